@@ -1,0 +1,38 @@
+module ICGx1_ASAP7_75t_R (
+  output wire GCLK,
+  input  wire ENA,
+  input  wire SE,
+  input  wire CLK
+);
+
+  reg open_latch;
+
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      open_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & open_latch;
+
+endmodule
+
+module DFFASRHQNx1_ASAP7_75t_R (
+  output reg  QN,
+  input  wire D,
+  input  wire RESETN,
+  input  wire SETN,
+  input  wire CLK
+);
+
+  always @(posedge CLK or negedge RESETN or negedge SETN) begin
+    if (!RESETN) begin
+      QN <= 1'b1;
+    end else if (!SETN) begin
+      QN <= 1'b0;
+    end else begin
+      QN <= ~D;
+    end
+  end
+
+endmodule
