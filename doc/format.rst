@@ -105,19 +105,21 @@ match of M bytes at some offset, in that order. M is 0 (no match) or at least
 3. The length stream gives each token one symbol: 16 times the literal class
 plus the match class.
 
-========= ============ ========== ========= =========== ==========
-class     literal base extra bits match base  extra bits  note
-========= ============ ========== ========= =========== ==========
-0 to 7    class        0          class + 2   0           match class 0: M = 0
-8         8            1          10          1
-9         10           2          12          2
-10        14           3          16          3
-11        22           4          24          4
-12        38           6          40          5
-13        102          8          72          7
-14        358          12         200         10
-15        4454         16         1224        16
-========= ============ ========== ========= =========== ==========
+===== ============ ========== ========== ==========
+class literal base extra bits match base extra bits
+===== ============ ========== ========== ==========
+0-7   class        0          class + 2  0
+8     8            1          10         1
+9     10           2          12         2
+10    14           3          16         3
+11    22           4          24         4
+12    38           6          40         5
+13    102          8          72         7
+14    358          12         200        10
+15    4454         16         1224       16
+===== ============ ========== ========== ==========
+
+Match class 0 is the exception: it means M = 0, with no extra bits.
 
 L is the literal base plus the literal extra bits' value, and M the match base
 plus the match extra bits' value. A token's extra bits are the literal extra

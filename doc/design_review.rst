@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+and again later. Each row gives a case that failed on the plan, its severity,
+the change made, and the test or run that covers it. Runs are those of the
+top-level testbench unless another test is named.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A token of 1 literal and a 5-byte match needed a literal segment and a match segment, so 3.0 bytes per cycle per slice and 10.8 for four slices after dispatch overhead, short of 12.
+     - serious
+     - One 16-byte segment holds the tail of a literal run and the head of the next match, offsets under 16 replicate from literals earlier in the segment, and a token takes the largest of its segments, L/2 and one cycle.
+     - model rate report (``python3 -m model.rate``), runs ``workload`` and ``directed_r1_short_tokens``
+   * - R2
+     - The length and offset decoders took two cycles per symbol because the next code's position waited for the symbol table read.
+     - serious
+     - A symbol's extra bits follow the next symbol's code, so the code loop holds only the window shift, the first-code compares and the add of a registered count.
+     - run ``directed_r2_match_only``, model round-trip tests
+   * - R3
+     - A chunk at 0x10_0000_0FD0 fetched 64 bytes across a 4 KB boundary, and an empty stream at the chunk's end fetched bytes beyond it.
+     - serious
+     - Only naturally aligned 64-byte blocks that hold bytes of a stream are fetched, nothing for an empty stream, and a read past a stream's end is a format error.
+     - run ``r3_boundaries`` with the AXI model's 4 KB and chunk-block flags
+   * - R4
+     - A rejected header issued no AW, so a completion that waited for the last B never came. After a SLVERR, beats still owed were decoded as the next chunk's header.
+     - serious
+     - A chunk completes when the slice is done with no AR outstanding, no input beat owed and no AW waiting for B. Late R beats are discarded and issued W beats are sent.
+     - run ``errors``
+   * - R5
+     - No ASAP7 scan flop has an asynchronous reset, so flops behind a closed clock gate stayed unknown and AXI handshakes were high for cycles after reset.
+     - serious
+     - Scan flops with synchronous reset behind listed asynchronous synchronizers, clock gates open in reset, and handshake outputs gated by the asynchronously asserted reset.
+     - four-state reset simulation, the testbench's reset assertion, scan shift simulation
+   * - R6
+     - Resetting one side of a Gray-coded crossing could let the other side see a false pointer and pop stale commands.
+     - serious
+     - Both sides' pointers go to zero while either domain is in reset, as each side sees it through its own synchronizer.
+     - runs ``reset_cfg``, ``reset_core`` and ``reset_min``
+   * - R7
+     - A core reset with a write burst in flight left the fabric owed W beats, which the next burst's data filled.
+     - serious
+     - ``core_rst_n`` is ARESETn of both AXI4 interfaces, as *Interface* states, and the testbench's AXI model resets with it.
+     - run ``reset_core``
+   * - R8
+     - A beat for a full staging region blocked beats that other streams needed.
+     - minor
+     - A fetch takes credit in its stream's region when it is requested, so the slice never holds ``in_ready`` low.
+     - run ``r8_latency``
+   * - R9
+     - Token symbol entries needed 44 bits with bases and counts.
+     - minor
+     - Entries hold class numbers, and a fixed class table gives bases and extra-bit counts.
+     - model tests, slice decode tests
+   * - R10
+     - Single-ported output buffers halve the copy rate of two busy slices.
+     - minor
+     - Stated in the rate model: the 12-byte target needs 42% of the 32 bytes per cycle that the two buffers move.
+     - model rate report, run ``workload``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A slice's done, no AR outstanding and every issued AW acknowledged could all hold while its last 512 bytes still waited for an AW, so software read stale data.
+     - serious
+     - Completion also needs the slice's output link and buffer region empty, with every byte issued in an AW burst, before the B responses are counted.
+     - run ``completion_order``
+   * - S2
+     - Beats of a rejected chunk still in the input buffer or the link registers were parsed as the next chunk's header.
+     - serious
+     - A block counts as owed from the fetch request until its last beat is accepted or discarded by the slice, and the slice is freed only when none is owed.
+     - run ``errors``
+   * - S3
+     - Clock insertion delay to the AXI port flops was not in the 300 ps left inside the block.
+     - serious
+     - Port budgets count from the mean clock arrival at the port registers, whose latency is a hand-off figure that the chip's tree balances. The port flops take an early branch of the tree.
+     - sign-off timing of the routed top (not built yet)
+   * - S4
+     - After a cfg reset alone, a chunk that was still running completed with an old tag and was taken for a new chunk.
+     - serious
+     - Chunks running at a cfg reset are orphaned and their completions dropped. STATUS.DRAINING shows when they have stopped writing.
+     - run ``reset_cfg``
+   * - S5
+     - The register port acknowledged descriptors that a core reset then discarded, with no sign to software.
+     - serious
+     - A PUSH while CORE_READY is 0 is acknowledged and dropped with PUSH_DROPPED, and a core reset loses queued commands and sets the sticky CORE_RESET.
+     - runs ``reset_core`` and ``reset_min``
+   * - S6
+     - An asynchronous reset near a clock edge could leave a held crossing pointer with some bits stepped, which nothing repaired.
+     - serious
+     - No pointer is held across a one-sided reset: both sides go to zero before either resumes, and the minimum reset length covers the handshake.
+     - run ``reset_min``
+
+Checked and found sound
+-----------------------
+
+An offset of exactly 16,384 bytes, the history write buffer under long
+matches, one read per cycle on each literal table, the slice at 54%
+utilization, the outline, the pin counts of the south edges, the AXI4 port
+budget, the tANS update and the history read at the slow corner, the
+farthest link run, and the split of the IR-drop limit between the levels.

@@ -1,0 +1,275 @@
+Interface
+=========
+
+Chartreuse-LZD has two clocks. ``core_clk`` (1.0667 GHz) runs the AXI4
+masters, the dispatcher, the engines and the four slices. ``cfg_clk``
+(250 MHz, asynchronous to ``core_clk``) runs the register port and the
+register file. Software queues one descriptor per chunk on the register port,
+the top fetches the chunk's streams over the AXI4 read master, a slice decodes
+it, the AXI4 write master stores the output, and a completion entry is queued
+for software.
+
+Top-level ports
+---------------
+
+================== ===== ====== =====================================================
+port               dir   width  function
+================== ===== ====== =====================================================
+``core_clk``       in    1      core clock
+``core_rst_n``     in    1      core reset, active low, asynchronous assertion; also
+                                ARESETn of both AXI4 interfaces
+``cfg_clk``        in    1      register port clock
+``cfg_rst_n``      in    1      cfg reset, active low, asynchronous assertion
+``reg_req``        in    1      register request
+``reg_we``         in    1      1 for a write
+``reg_addr``       in    16     byte address
+``reg_wdata``      in    32     write data
+``reg_ack``        out   1      transfer done in this cycle
+``reg_rdata``      out   32     read data, valid with ``reg_ack``
+``irq``            out   1      completion interrupt, registered on ``core_clk``
+``m_axi_ar*``      out          read address channel (table below)
+``m_axi_r*``       in           read data channel
+``m_axi_aw*``      out          write address channel
+``m_axi_w*``       out          write data channel
+``m_axi_b*``       in           write response channel
+``scan_en``        in    1      scan shift enable, also the clock gates' test enable
+``test_mode``      in    1      0 in functional mode; bypasses the reset synchronizers
+``scan_in``        in    72     scan chain inputs
+``scan_out``       out   72     scan chain outputs
+================== ===== ====== =====================================================
+
+AXI4 master
+-----------
+
+Both interfaces are 256 bits wide with 40-bit addresses. Every burst is INCR
+with 32-byte beats (AxSIZE 5). AxLOCK, AxPROT and AxQOS are 0, and AxCACHE is
+``0011`` (normal, non-cacheable, bufferable).
+
+=================== ====== ==========================================================
+signal              width  use
+=================== ====== ==========================================================
+``m_axi_arid``      5      {slice[1:0], stream[2:0]}
+``m_axi_araddr``    40     a naturally aligned 64-byte block
+``m_axi_arlen``     8      always 1 (two beats)
+``m_axi_rid``       5      returned ID
+``m_axi_rresp``     2      SLVERR or DECERR ends the chunk with ``READ_ERROR``
+``m_axi_awid``      2      slice number
+``m_axi_awaddr``    40     destination address of the burst's first byte
+``m_axi_awlen``     8      0 to 15 (at most 512 bytes)
+``m_axi_wstrb``     32     byte enables; partial only on the last word of a chunk
+``m_axi_bid``       2      returned ID
+``m_axi_bresp``     2      SLVERR or DECERR ends the chunk with ``WRITE_ERROR``
+=================== ====== ==========================================================
+
+Read bursts fetch exactly the 64-byte blocks that hold bytes of a stream of
+the chunk, so a read never leaves the chunk's aligned blocks and never
+crosses 4 KB. Write bursts never cross a 4 KB boundary. W beats follow the
+AW handshake of their burst, in AW order. ``m_axi_rready`` and
+``m_axi_bready`` may be held low, and the block accepts R beats of different
+IDs interleaved at any beat.
+
+All AXI4 valid and ready outputs are low while ``core_rst_n`` is asserted,
+from the first instant of the reset. The fabric must treat ``core_rst_n`` as
+ARESETn: a core reset drops every outstanding transaction on both sides.
+
+Register port
+-------------
+
+A transfer completes in a ``cfg_clk`` cycle in which ``reg_req`` and
+``reg_ack`` are both high. The requester holds ``reg_we``, ``reg_addr`` and
+``reg_wdata`` stable from raising ``reg_req`` until it sees ``reg_ack``.
+``reg_ack`` is high for one cycle per transfer and never in two consecutive
+cycles, and ``reg_rdata`` is valid in that cycle. ``reg_ack`` is low while
+``cfg_rst_n`` is asserted. Addresses are byte addresses of 32-bit registers.
+Offsets not listed read as 0 and ignore writes.
+
+Registers
+---------
+
+====== ============ ====== ===================================================
+offset name         access fields
+====== ============ ====== ===================================================
+0x00   ID           RO     0x4C5A4431
+0x04   CONFIG       RO     [3:0] LIT_STATES (4), [7:4] slices (4), [11:8]
+                           command queue depth (8), [15:12] completion queue
+                           depth (8)
+0x08   CTRL         RW     [0] IRQ_EN
+0x0C   STATUS       RO     [3:0] CMD_FREE, [7:4] COMP_COUNT, [10] DRAINING,
+                           [11] CORE_READY, [15:12] SLICE_BUSY
+                    W1C    [8] CORE_RESET, [9] PUSH_DROPPED
+0x10   SRC_LO       RW     source address bits 31:0
+0x14   SRC_HI       RW     [7:0] source address bits 39:32
+0x18   SRC_LEN      RW     [16:0] compressed chunk length in bytes
+0x1C   DST_LO       RW     destination address bits 31:0
+0x20   DST_HI       RW     [7:0] destination address bits 39:32
+0x24   DST_LEN      RW     [16:0] destination capacity in bytes
+0x28   TAG          RW     [15:0] software tag
+0x2C   PUSH         WO     any write queues the staged descriptor
+0x30   COMP_HEAD    RO     [31] VALID, [27:24] status, [21:20] slice, [15:0] tag
+0x34   COMP_BYTES   RO     [16:0] output bytes written
+0x38   COMP_POP     WO     any write removes the head completion
+====== ============ ====== ===================================================
+
+All RW fields reset to 0. STATUS fields are:
+
+============ =========================================================================
+field        meaning
+============ =========================================================================
+CMD_FREE     free entries in the command queue (0 to 8)
+COMP_COUNT   entries in the completion queue (0 to 8)
+CORE_RESET   set when the cfg side sees a core reset; cleared by writing 1
+PUSH_DROPPED set when a PUSH is dropped; cleared by writing 1
+DRAINING     chunks started before a cfg reset are still running
+CORE_READY   the core domain is out of reset and the command queue can be used
+SLICE_BUSY   one bit per slice, synchronized from the core domain
+============ =========================================================================
+
+A sticky bit that is set and cleared in the same cycle stays set.
+
+Descriptors and completions
+---------------------------
+
+Software writes SRC_LO to TAG and then PUSH. The descriptor is copied into the
+command queue at the PUSH, so the staging registers may be rewritten at once,
+also while chunks run. The dispatcher takes descriptors in queue order and
+starts each on the lowest-numbered idle slice. A descriptor with SRC_LEN under
+64, a destination that is not 64-byte aligned, or DST_LEN of 0 is completed at
+once with ``BAD_DESCRIPTOR`` and slice field 0, and no slice is used.
+
+A completion entry holds the tag, the status, the slice and the number of
+output bytes written. The head is read in place at COMP_HEAD and COMP_BYTES,
+and a write to COMP_POP removes it. ``irq`` is high while COMP_COUNT is not 0
+and IRQ_EN is 1.
+
+A chunk completes when all of these hold:
+
+- the slice has reported done, which it does only after its last output beat;
+- every output byte has been written in the W beats of issued AW bursts, and
+  every such burst has its B response;
+- no AR burst of the slice is outstanding;
+- every input beat owed to the slice has been accepted or discarded by it,
+  the link registers included.
+
+Only then is the slice free for the next descriptor. After a read error the
+slice requests nothing more, and R beats still owed are passed to it and
+discarded. After a write error the remaining W beats of bursts already issued
+are still sent, with WSTRB zero where the data is gone. ``WRITE_ERROR``
+replaces an OK status from the slice.
+
+The output of a chunk with an error status is undefined, but no byte is
+written outside [destination, destination + DST_LEN).
+
+Status codes
+------------
+
+==== ========================= ==============================================
+code name                      source
+==== ========================= ==============================================
+0    ``OK``
+1-9  format errors             the slice, as the compressed format specifies
+10   ``READ_ERROR``            an R beat of the chunk had SLVERR or DECERR
+11   ``WRITE_ERROR``           a B response of the chunk had SLVERR or DECERR
+12   ``BAD_DESCRIPTOR``        the dispatcher
+==== ========================= ==============================================
+
+Requests that meet
+------------------
+
+================================================= =========================================================
+case                                              outcome
+================================================= =========================================================
+fetch requests of several slices in one cycle     AR bursts issue in round-robin order over the slices;
+                                                  the order is otherwise free
+fetch requests of several streams of one slice    round robin over the streams inside the slice
+R beats of several IDs                            accepted in any interleaving; beats of one ID stay in
+                                                  order, as AXI4 requires
+two slices finishing in one cycle                 both complete; their order in the queue is free
+completion order against dispatch order           free between slices; software matches entries by tag
+PUSH while the command queue is full              acknowledged, the descriptor is dropped, PUSH_DROPPED set
+PUSH while CORE_READY is 0                        acknowledged, dropped, PUSH_DROPPED set
+COMP_HEAD read with the queue empty               VALID is 0 and the other fields are 0
+COMP_POP write with the queue empty               no effect
+completion queue full                             the finished slice waits, busy, until an entry is popped
+descriptor registers written while chunks run     no effect on queued or running chunks
+CTRL.IRQ_EN written                               ``irq`` follows within 4 ``core_clk`` cycles
+STATUS W1C write in the cycle a bit is set        the bit stays set
+================================================= =========================================================
+
+Resets
+------
+
+Each reset asserts asynchronously and is released through a synchronizer in
+its own domain. From the first instant of a reset, every handshake output of
+that domain is low, so no port accepts a transfer while the logic behind it is
+in reset. The minimum length of either reset is 32 ns, which is 8 ``cfg_clk``
+and 34 ``core_clk`` cycles. It covers the two-stage reset synchronizers, the
+three-cycle synchronizers that carry each domain's reset state to the other,
+and one more cycle of each clock for the pointers to reach zero.
+
+Both crossing queues are emptied whenever either domain is in reset: each side
+sets its own pointer to zero while its own reset or the other domain's reset
+(as seen through its synchronizer) is asserted. A pointer that an
+asynchronous assertion catches in mid-step is therefore never used again.
+
+============================= =====================================================================
+reset                         effect
+============================= =====================================================================
+``cfg_rst_n`` alone           registers and queues are cleared; queued commands are lost. Chunks
+                              already on slices run to the end, but their completions are dropped,
+                              and DRAINING is 1 until the last of them has finished writing.
+``core_rst_n`` alone          slices, engines and both queues are reset; queued commands, running
+                              chunks and completions not yet popped are lost; the AXI4 interfaces
+                              are reset; CORE_RESET is set and CORE_READY is 0 until the core
+                              domain is out of reset. Register contents stay.
+both                          everything is reset
+============================= =====================================================================
+
+After a core reset, software queues again every chunk that has no completion.
+A PUSH made in the last cycles before the cfg side sees a core reset is lost
+with the other queued commands, which CORE_RESET reports.
+
+Slice ports
+-----------
+
+Each slice has registered ports on its south edge, and the top registers its
+side of every link next to the slice.
+
+===================== ===== ====== ===================================================
+port                  dir   width  function
+===================== ===== ====== ===================================================
+``core_clk``          in    1      clock
+``core_rst_n``        in    1      raw core reset (the slice has its own synchronizer)
+``test_mode``         in    1      reset bypass
+``scan_en``           in    1      scan enable
+``scan_in``           in    16     chain inputs
+``scan_out``          out   16     chain outputs
+``cmd_valid``         in    1      chunk start
+``cmd_ready``         out   1      idle, and no input beat owed
+``cmd_src_addr``      in    40     chunk byte address
+``cmd_src_len``       in    17     compressed length
+``cmd_dst_len``       in    17     destination capacity
+``fetch_valid``       out   1      block request
+``fetch_ready``       in    1
+``fetch_block``       out   34     address bits 39:6 of a 64-byte block
+``fetch_stream``      out   3      stream number
+``in_valid``          in    1      input beat
+``in_ready``          out   1      high whenever out of reset
+``in_data``           in    128    16 bytes, lowest address in bits 7:0
+``in_stream``         in    3      stream number
+``in_error``          in    1      the beat's AXI4 response was an error
+``out_valid``         out   1      output beat
+``out_ready``         in    1
+``out_data``          out   128    16 output bytes in order, first in bits 7:0
+``done_valid``        out   1      chunk finished, after the last output beat
+``done_ready``        in    1
+``done_status``       out   4      status code
+``done_bytes``        out   17     bytes sent on ``out_*``
+===================== ===== ====== ===================================================
+
+Each accepted fetch request is answered by exactly four input beats of its
+stream, lowest address first, and blocks of one stream return in request
+order. The two 16-byte halves of one R beat arrive on consecutive input beats,
+lower half first. The slice takes space in its staging buffer when it
+requests a block, so it never holds ``in_ready`` low. The last output beat of
+a chunk is padded with zeros. After an error the output stops at a beat
+boundary and ``done_bytes`` counts the bytes sent.
