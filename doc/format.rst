@@ -86,8 +86,9 @@ status                       condition
                              over 65,536; lit_count, token_count or match_count
                              breaks its rule; a used stream that is not empty
                              starts before the end of the header or ends after
-                             src_len; a stored chunk's stream 3 length differs
-                             from raw_size
+                             src_len (offset + length computed without
+                             overflow); a stored chunk's stream 3 length
+                             differs from raw_size
 ``DST_TOO_SMALL`` (4)        raw_size exceeds dst_len
 ``BAD_TANS_COUNTS`` (5)      the 256 counts do not add up to exactly 256
 ``BAD_CODE_LENGTHS`` (6)     a length over 12; an offset symbol from 18 to 31 with
@@ -95,14 +96,17 @@ status                       condition
 ============================ ======================================================
 
 The tables are checked only for a compressed chunk. A code is complete when
-the sum of 2^(12 - length) over its used symbols is exactly 4096.
+the sum of 2^(12 - length) over its used symbols is exactly 4096. Both codes
+must be complete even when their stream holds no symbol, so a chunk without
+matches still carries a complete offset code (two symbols of length 1 will
+do).
 
 Tokens
 ------
 
 A chunk is a sequence of tokens. A token is a run of L literals followed by a
 match of M bytes at some offset, in that order. M is 0 (no match) or at least
-3. The length stream gives each token one symbol: 16 times the literal class
+3. A token with L = 0 and M = 0 is allowed and outputs nothing. The length stream gives each token one symbol: 16 times the literal class
 plus the match class.
 
 ===== ============ ========== ========== ==========
@@ -177,8 +181,9 @@ x to the entry's base plus nb bits read from the substream.
 Literal i of the chunk (counting from 0 in output order) belongs to decoder
 i mod D, and to that decoder's state (i div D) mod 2. Each decoder's substream
 holds the 8-bit start value of its state 0, then that of its state 1, and then
-the bits of its literals' steps in order. A decoder with no literals reads
-nothing from its substream.
+the bits of its literals' steps in order. A decoder with at least one literal
+reads both start values, even when its state 1 decodes nothing. A decoder
+with no literals reads nothing from its substream.
 
 Stored chunks
 -------------
@@ -195,11 +200,16 @@ chunk breaks more than one rule, which of these statuses is reported is free.
 ============================ ======================================================
 status                       condition
 ============================ ======================================================
-``STREAM_OVERRUN`` (7)       a decoder needs bits beyond its stream's length
+``STREAM_OVERRUN`` (7)       a code, its extra bits, a start value or a tANS step
+                             needs bits beyond its stream's length; bits past
+                             the end that a decoder looks at but does not use
+                             do not count
 ``BAD_OFFSET`` (8)           a match's offset exceeds the bytes output before it
-``SIZE_MISMATCH`` (9)        a token takes more literals than lit_count leaves, or
-                             its output passes raw_size; after the last token the
-                             output differs from raw_size or literals remain
+``SIZE_MISMATCH`` (9)        a token takes more literals than lit_count leaves,
+                             has a match beyond match_count, or its output
+                             passes raw_size; after the last token the output
+                             differs from raw_size, or literals or offset
+                             symbols remain
 ============================ ======================================================
 
 The top adds ``READ_ERROR`` (10), ``WRITE_ERROR`` (11) and ``BAD_DESCRIPTOR``
