@@ -9,6 +9,7 @@ SYNTH ?= gatesyn
 PNR ?= laypnr -exit -threads $(THREADS)
 SIM ?= poppy
 EQUIV ?= eqcheck
+EQUIV_SCRIPTS := tools/eqcheck.sh tools/export_netlist.tcl
 
 # kit views at the slow corner
 kit_lib_dir := $(PLATFORM_DIR)/lib/NLDM
