@@ -1,0 +1,125 @@
+SHELL := /bin/bash
+BUILD_DIR := build
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+include tools/tools.mk
+
+# sources, as the design files list them
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
+SLICE_RTL ?= $(call design_files,designs/lzd_slice.json,["files"])
+TOP_RTL ?= $(call design_files,design.json,["files"])
+BENCH_FILES ?= $(call design_files,design.json,["bench"]["files"])
+
+slice_synth := $(BUILD_DIR)/lzd_slice/synth
+top_synth := $(BUILD_DIR)/lzd_top/synth
+slice_place := $(BUILD_DIR)/lzd_slice/place
+
+# the layout reads the netlist and constraints that synthesis used
+NETLIST_lzd_slice := $(slice_synth)/lzd_slice.v
+NETLIST_lzd_top := $(top_synth)/lzd_top.v
+SDC_lzd_slice := $(slice_synth)/lzd_slice.sdc
+SDC_lzd_top := $(top_synth)/lzd_top.sdc
+-include flow/stages.mk
+
+.DELETE_ON_ERROR:
+
+.PHONY: all model tests sim synth-slice synth-top layout-slice layout-top check-setup-slice equivalence \
+  early early-slice early-top ci-signoff ci signoff signoff-slice signoff-top views clean
+
+all: synth-slice synth-top
+
+# reference model
+model:
+	$(PYTHON) -m model.rate
+
+tests:
+	$(PYTHON) -m pytest -q tests
+
+# the testbench outside sign-off: make sim TEST=errors SEED=3
+TEST ?= workload
+SEED ?= 1
+sim:
+	@mkdir -p $(BUILD_DIR)/sim
+	@$(call simulate,$(TOP_RTL) tb/models/*.v $(BENCH_FILES),lzd_tb,tb tests/cases,+test=$(TEST) +seed=$(SEED),$(SEED),$(BUILD_DIR)/sim/$(TEST)_$(SEED).log)
+
+# synthesis
+synth-slice: $(NETLIST_lzd_slice)
+synth-top: $(NETLIST_lzd_top)
+
+$(NETLIST_lzd_slice): $(SLICE_RTL) designs/lzd_slice.json constraints/lzd_slice.sdc tools/synth.tcl tools/tools.mk
+	@echo "synthesis of lzd_slice"
+	@$(call synthesize,lzd_slice,$(SLICE_RTL),constraints/lzd_slice.sdc,)
+	cp constraints/lzd_slice.sdc $(SDC_lzd_slice)
+	@cat $(slice_synth)/cell_counts.txt
+
+$(NETLIST_lzd_top): $(TOP_RTL) design.json constraints/lzd_top.sdc tools/synth.tcl tools/tools.mk
+	@echo "synthesis of lzd_top"
+	@$(call synthesize,lzd_top,$(TOP_RTL),constraints/lzd_top.sdc,lzd_slice)
+	cp constraints/lzd_top.sdc $(SDC_lzd_top)
+	@cat $(top_synth)/cell_counts.txt
+
+$(SDC_lzd_slice): $(NETLIST_lzd_slice)
+$(SDC_lzd_top): $(NETLIST_lzd_top)
+
+# layout through global placement, and the checks on its result
+layout-slice: $(slice_place)/done check-setup-slice
+layout-top: $(BUILD_DIR)/lzd_top/place/done
+
+check-setup-slice: $(slice_place)/setup.done
+
+$(BUILD_DIR)/%/place/setup.done: $(BUILD_DIR)/%/place/done flow/check_setup.tcl
+	LEVEL=$* BUILD_DIR=$(BUILD_DIR) ODB=$(BUILD_DIR)/$*/place/$*.odb SDC=constraints/$*.sdc \
+	  $(PNR) flow/check_setup.tcl > $(BUILD_DIR)/$*/logs/check_setup.log 2>&1 || \
+	  { tail -n 40 $(BUILD_DIR)/$*/logs/check_setup.log; exit 1; }
+	@tail -n 6 $(BUILD_DIR)/$*/logs/check_setup.log
+	touch $@
+
+# equivalence of the slice's placed netlist with its RTL
+equivalence: $(BUILD_DIR)/lzd_slice/equivalence/pass
+
+$(BUILD_DIR)/lzd_slice/equivalence/pass: $(slice_place)/done $(NETLIST_lzd_slice) $(EQUIV_SCRIPTS)
+	@$(call prove_equal,lzd_slice,$(slice_place)/lzd_slice.odb,$(SLICE_RTL),$(slice_synth)/stages,core_clk)
+
+# constraints and taps before routing: the slice on its placed layout, the top on its netlist
+early: early-slice early-top
+
+early-slice: $(slice_place)/done
+	signoff run signoff/lzd_slice.toml --early $(slice_place)/lzd_slice.def --out $(BUILD_DIR)/signoff-early-slice -j $(THREADS)
+
+early-top: $(NETLIST_lzd_top)
+	signoff run signoff/lzd_top.toml --early $(NETLIST_lzd_top) --out $(BUILD_DIR)/signoff-early-top -j $(THREADS)
+
+# continuous integration
+ci-signoff:
+	signoff lock
+	signoff run signoff/lzd_slice.toml --only lock,design,bench --out $(BUILD_DIR)/signoff-ci-slice -j $(THREADS)
+	signoff run signoff/lzd_top.toml --only lock,design,bench --out $(BUILD_DIR)/signoff-ci-top -j $(THREADS)
+
+ci: ci-signoff tests layout-slice equivalence early check_floorplan-lzd_slice
+
+# sign-off from a clean build, slice first
+signoff: clean
+	$(MAKE) signoff-slice
+	$(MAKE) signoff-top
+
+signoff-slice: $(BUILD_DIR)/lzd_slice/final/lzd_slice.def $(BUILD_DIR)/lzd_slice/final/lzd_slice.gds abstract-lzd_slice
+	signoff run signoff/lzd_slice.toml -j $(THREADS)
+
+signoff-top: $(BUILD_DIR)/lzd_top/final/lzd_top.def $(BUILD_DIR)/lzd_top/final/lzd_top.gds
+	signoff run signoff/lzd_top.toml -j $(THREADS)
+
+# hand-off views
+view_files := $(foreach level,lzd_slice lzd_top,$(BUILD_DIR)/$(level)/final/$(level).gds \
+  $(BUILD_DIR)/$(level)/final/$(level).v $(BUILD_DIR)/$(level)/final/$(level).sdc) \
+  $(BUILD_DIR)/lzd_slice/abstract/lzd_slice.lef \
+  $(foreach corner,$(SLICE_CORNERS),$(BUILD_DIR)/lzd_slice/abstract/lzd_slice_$(corner).lib) \
+  $(BUILD_DIR)/signoff/lzd_slice/parasitics $(BUILD_DIR)/signoff/lzd_top/parasitics \
+  $(BUILD_DIR)/lzd_top/axi_pin_order.csv
+
+views: $(view_files)
+	mkdir -p $(BUILD_DIR)/views
+	cp -r $(view_files) $(BUILD_DIR)/views/
+
+clean:
+	rm -rf $(BUILD_DIR)/lzd_slice $(BUILD_DIR)/lzd_top $(BUILD_DIR)/signoff $(BUILD_DIR)/signoff-* $(BUILD_DIR)/sim

@@ -1,0 +1,63 @@
+# LZD_MODE is func or shift in sign-off. The layout runs without it: func timing with
+# scan_en left free, so that shift paths get hold repair too.
+set mode [expr {[info exists ::env(LZD_MODE)] ? $::env(LZD_MODE) : "layout"}]
+set shift [expr {$mode eq "shift"}]
+
+# clock
+set core_period [expr {$shift ? 10000.0 : 937.5}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the macros have a typical view only, so their delays take 10% each way
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# test controls
+if {$mode eq "func"} {
+  # functional mode: no shift, and the reset comes through the synchronizer
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+} elseif {$shift} {
+  # scan shift: chains shift, and the reset bypasses the synchronizer
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+} else {
+  # layout: the reset comes through the synchronizer, and scan_en is timed as an input
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# port budgets
+# Both sides of every port are registered, so the top's register and wire get 560 ps
+# (60% of the period) and the slice keeps the rest. One set holds for all four placements.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set input_budget [expr {$shift ? 4000 : 560}]
+set output_budget [expr {$shift ? 4000 : 560}]
+
+set data_inputs [get_ports {cmd_valid cmd_src_addr* cmd_src_len* cmd_dst_len* fetch_ready in_valid in_data*
+                             in_stream* in_error out_ready done_ready scan_in*}]
+set data_outputs [all_outputs]
+if {$mode eq "layout"} {
+  lappend data_inputs [get_ports scan_en]
+}
+if {$shift} {
+  lappend data_inputs [get_ports core_rst_n]
+}
+set_input_delay {*}$outside -max $input_budget $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+set_output_delay {*}$outside -max $output_budget $data_outputs
+set_output_delay {*}$outside -min 0 $data_outputs
+
+# reset
+if {!$shift} {
+  # The raw reset is asynchronous. It only reaches the synchronizer and the handshake
+  # gates, so it is bounded to one period and has no hold check.
+  set_max_delay 937.5 -ignore_clock_latency -from [get_ports core_rst_n]
+  set_false_path -hold -from [get_ports core_rst_n]
+}

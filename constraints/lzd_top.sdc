@@ -1,0 +1,148 @@
+# LZD_MODE is func or shift in sign-off. The layout runs without it: func timing with
+# scan_en left free, so that shift paths get hold repair too.
+set mode [expr {[info exists ::env(LZD_MODE)] ? $::env(LZD_MODE) : "layout"}]
+set shift [expr {$mode eq "shift"}]
+
+# clocks
+set core_period [expr {$shift ? 10000.0 : 937.5}]
+set cfg_period [expr {$shift ? 10000.0 : 4000.0}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the macros have a typical view only, so their delays take 10% each way
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# test controls
+if {$mode eq "func"} {
+  # functional mode: no shift, and the resets come through their synchronizers
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+} elseif {$shift} {
+  # scan shift: chains shift, and the resets bypass their synchronizers
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+} else {
+  # layout: the resets come through their synchronizers
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# scan chains
+# A scan port takes the clock of the registers that it reaches, so that the top's
+# cfg_clk chains are timed on cfg_clk. Before the chains are stitched, every scan
+# port counts as core_clk.
+set cfg_scan_in {}
+set cfg_scan_out {}
+set cfg_pins [lmap pin [concat [all_registers -clock cfg_clk -data_pins] [all_registers -clock cfg_clk -clock_pins]] {
+  get_full_name $pin
+}]
+foreach port [get_ports scan_in*] {
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    if {[get_full_name $pin] in $cfg_pins} {
+      lappend cfg_scan_in [get_full_name $port]
+      break
+    }
+  }
+}
+foreach port [get_ports scan_out*] {
+  foreach pin [get_fanin -to $port -startpoints_only -flat] {
+    if {[get_full_name $pin] in $cfg_pins} {
+      lappend cfg_scan_out [get_full_name $port]
+      break
+    }
+  }
+}
+set core_scan_in {}
+set core_scan_out {}
+foreach port [get_ports scan_in*] {
+  if {[get_full_name $port] ni $cfg_scan_in} {
+    lappend core_scan_in [get_full_name $port]
+  }
+}
+foreach port [get_ports scan_out*] {
+  if {[get_full_name $port] ni $cfg_scan_out} {
+    lappend core_scan_out [get_full_name $port]
+  }
+}
+
+# port budgets
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set cfg_outside [at_mean_arrival cfg_clk]
+
+# The scan ports carry no data in func, and keep a loose budget there so that
+# their paths stay timed.
+set scan_budget [expr {$shift ? 4000 : 300}]
+set axi_budget [expr {$shift ? 4000 : 610}]
+set irq_budget [expr {$shift ? 4000 : 420}]
+set reg_budget [expr {$shift ? 4000 : 1800}]
+
+set axi_inputs [get_ports -filter "direction == input" m_axi_*]
+set axi_outputs [get_ports -filter "direction == output" m_axi_*]
+set reg_inputs [get_ports -filter "direction == input" reg_*]
+set reg_outputs [get_ports -filter "direction == output" reg_*]
+set core_scan_in [get_ports $core_scan_in]
+set core_scan_out [get_ports $core_scan_out]
+
+set_input_delay {*}$core_outside -max $axi_budget $axi_inputs
+set_input_delay {*}$core_outside -min 0 $axi_inputs
+set_output_delay {*}$core_outside -max $axi_budget $axi_outputs
+set_output_delay {*}$core_outside -min 0 $axi_outputs
+set_output_delay {*}$core_outside -max $irq_budget [get_ports irq]
+set_output_delay {*}$core_outside -min 0 [get_ports irq]
+set_input_delay {*}$core_outside -max $scan_budget $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max $scan_budget $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+
+set_input_delay {*}$cfg_outside -max $reg_budget $reg_inputs
+set_input_delay {*}$cfg_outside -min 0 $reg_inputs
+set_output_delay {*}$cfg_outside -max $reg_budget $reg_outputs
+set_output_delay {*}$cfg_outside -min 0 $reg_outputs
+if {[llength $cfg_scan_in]} {
+  set_input_delay {*}$cfg_outside -max $scan_budget [get_ports $cfg_scan_in]
+  set_input_delay {*}$cfg_outside -min 0 [get_ports $cfg_scan_in]
+}
+if {[llength $cfg_scan_out]} {
+  set_output_delay {*}$cfg_outside -max $scan_budget [get_ports $cfg_scan_out]
+  set_output_delay {*}$cfg_outside -min 0 [get_ports $cfg_scan_out]
+}
+
+# resets
+set slice_resets [get_pins -of_objects [get_cells -filter "ref_name == lzd_slice" *] -filter "name == core_rst_n"]
+if {$shift} {
+  set_input_delay {*}$core_outside -max 4000 [get_ports core_rst_n]
+  set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+  set_input_delay {*}$cfg_outside -max 4000 [get_ports cfg_rst_n]
+  set_input_delay {*}$cfg_outside -min 0 [get_ports cfg_rst_n]
+} else {
+  # The raw resets are asynchronous. Each reaches only the synchronizers of its domain
+  # and the handshake gates, so it is bounded to one period of its clock and has no hold check.
+  set_max_delay 937.5 -ignore_clock_latency -from [get_ports core_rst_n]
+  set_max_delay 4000 -ignore_clock_latency -from [get_ports cfg_rst_n]
+  set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
+  # the slices' reset pins lead to their own synchronizers
+  set_max_delay 937.5 -ignore_clock_latency -to $slice_resets
+}
+
+# scan_en changes only while the clocks are held, and reaches both domains, so the
+# layout bounds it from the pin
+if {$mode eq "layout"} {
+  set_max_delay 2000 -ignore_clock_latency -from [get_ports scan_en]
+}
+
+# crossings
+# The clocks are asynchronous. Every path between them ends on a synchronizer or on a
+# queue word that a synchronized pointer selects, so it is bounded to one core period
+# and has no hold check.
+set_max_delay 937.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay 937.5 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
