@@ -8,6 +8,7 @@ PYTHON ?= python3
 SYNTH ?= gatesyn
 PNR ?= laypnr -exit -threads $(THREADS)
 SIM ?= poppy
+SIM_VERILATE ?= poppy verilate
 EQUIV ?= eqcheck
 EQUIV_SCRIPTS := tools/eqcheck.sh tools/export_netlist.tcl
 
