@@ -150,3 +150,66 @@ The four slices must deliver 12 bytes per cycle, so 3.0 per slice. With about
 2,000 cycles per 64 KB chunk for the header fetch and table building (about
 10% of a chunk's decode time), a slice needs about 3.3 bytes per cycle while
 it decodes.
+
+Match copy pipeline
+-------------------
+
+The copy engine builds one 16-byte output segment per cycle in four stages.
+
+===== ==========================================================================
+stage work
+===== ==========================================================================
+0     plans one step, which fills part of a segment: first the literal tail
+      (as far as the literal FIFO holds it), then the match head, up to the
+      segment's end; drives the bank addresses and enables; arbitrates history
+      writes and searches the write buffer
+1     takes the bank data (218 ps after the edge) through a one-hot pick among
+      the four banks, the two write-buffer entries and the segment registers;
+      aligns the literals; forms each byte's source index
+2     selects each byte's source word and byte and merges kept, literal and
+      match bytes into the segment register; this is the only loop
+3     writes a finished segment to its bank, or to the write buffer when that
+      bank is being read
+===== ==========================================================================
+
+Offsets up to 16 replicate from the current segment (with this step's
+literals) and the previous one, offsets from 17 to 32 use the two finished
+segments, and longer offsets take the words read in stage 1.
+
+The recent-byte window is three words: the segment being built and the two
+before it, 48 bytes. A read issued in cycle t sees only history writes made by
+the end of cycle t - 1, and a word can be written three cycles after its last
+step issues. A word two or more segments behind the newest one is therefore
+always in a bank or in the write buffer by the time stage 1 picks it, and the
+window covers the rest with one word to spare.
+
+The write buffer holds two words. On a long match the two banks being read
+move on by one bank per segment, like the word being written. A new word
+collides with the lower read (and waits one cycle) or with the upper read and
+then the lower one (two cycles), so at one word per cycle at most two words
+wait and long matches never stall. A stall needs a word held for four
+segments, which only tokens that keep changing their offset can cause; the
+step is then held for a cycle with no reads. The copy engine's unit testbench
+(``tb/unit/lzd_copy_engine_tb.sv``, seed 1) measured no stall cycles on random
+64 KB chunks and 15.2 to 17.9% on chunks built to keep one bank pair busy.
+
+The same run measured 15.95 bytes per cycle on 4,096-byte matches at offset 64
+and 4.80 bytes per cycle on tokens of one literal and a 5-byte match at
+offsets 1 to 20. The second figure is what one segment per step gives: two of
+every eight token starts cross a segment boundary, so 48 bytes take 10 cycles.
+
+Top buffers
+-----------
+
+An R beat is written into its input buffer in the cycle it arrives, ahead of
+any read, so ``m_axi_rready`` stays high: the read engine reserves the space
+before it issues the AR burst. The two slices of a pair read the buffer in the
+remaining cycles, one 32-byte word every two cycles each, which is the 16
+bytes per cycle that the 128-bit link carries. The reservation is capped at 32
+words (16 blocks, 1 KB) per slice, because each word's stream and error tags
+are kept in flops.
+
+Each output buffer arbitrates between the words of its two slices and the
+reads for W beats, alternating when both want the port, so a pair moves 16
+bytes per cycle with every word written once and read once. A slice link holds
+five beat credits, which lets one slice reach about 11 bytes per cycle.
