@@ -104,7 +104,8 @@
     "fakeram7_256x256",
     "fakeram7_64x256",
     "fakeram7_256x32",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "lzd_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -40,8 +40,10 @@ Header
 ------
 
 A compressed chunk has a 512-byte header. A stored chunk has a 64-byte header,
-which holds the fields below up to offset 0x03F. The slice reads the first 64
-bytes, and the other 448 only for a compressed chunk.
+which holds the fields below up to offset 0x03F. The slice opens the header
+stream over the first 512 bytes of the chunk (all of it, for a shorter chunk)
+before it knows the type, so the blocks of that range may be fetched for any
+chunk. Of a stored chunk, only the first 64 bytes are used as header.
 
 ====== ====== ================== ===============================================
 offset bytes  field              rule
@@ -95,7 +97,9 @@ status                       condition
                              a nonzero length; either code not complete
 ============================ ======================================================
 
-The tables are checked only for a compressed chunk. A code is complete when
+A slice may start fetching the streams as soon as the stream table has passed
+its checks, ahead of the later checks. The tables are checked only for a
+compressed chunk. A code is complete when
 the sum of 2^(12 - length) over its used symbols is exactly 4096. Both codes
 must be complete even when their stream holds no symbol, so a chunk without
 matches still carries a complete offset code (two symbols of length 1 will

@@ -1,0 +1,977 @@
+  function automatic realtime watchdog_for(input string name);
+    int limit_us;
+    if ($value$plusargs("watchdog_us=%d", limit_us)) begin
+      return realtime'(limit_us) * 1000.0;
+    end
+    case (name)
+      "workload": return 200_000;
+      "reset_min": return 400_000;
+      "random": return 400_000;
+      default: return 200_000;
+    endcase
+  endfunction
+
+  function automatic logic [39:0] block_of(input logic [39:0] addr);
+    return {addr[39:6], 6'd0};
+  endfunction
+
+  function automatic int raw_of(input int chunk);
+    return scoreboard.chunk_raw[chunk];
+  endfunction
+
+  task automatic wait_status(input int bit_low, input int width, input int value, input realtime limit,
+                             output logic [31:0] status);
+    realtime start;
+    start = $realtime;
+    forever begin
+      read_status(status);
+      if (transfer_done && ((status >> bit_low) & ((1 << width) - 1)) == value) begin
+        break;
+      end
+      if ($realtime - start > limit) begin
+        fail($sformatf("STATUS %h: field at bit %0d never reached %0d", status, bit_low, value));
+        break;
+      end
+      cfg_cycles(4);
+    end
+  endtask
+
+  // rate of one chunk over its W beats, against the bound of one token, two literals and 16 bytes a cycle
+  function automatic void report_rate(input int chunk);
+    longint cycles;
+    real rate;
+    real bound;
+    real tokens;
+    real literals;
+    real raw;
+    cycles = memory.chunk_w_last_cycle[chunk] - memory.chunk_w_first_cycle[chunk];
+    if (cycles <= 0) begin
+      fail($sformatf("%s: no write window to measure", scoreboard.chunk_name[chunk]));
+      return;
+    end
+    raw = real'(raw_of(chunk));
+    tokens = real'(scoreboard.chunk_tokens[chunk]);
+    literals = real'(scoreboard.chunk_literals[chunk]);
+    rate = real'(memory.chunk_w_bytes[chunk] - memory.chunk_w_first_bytes[chunk]) / real'(cycles);
+    bound = tokens;
+    if (literals / 2.0 > bound) begin
+      bound = literals / 2.0;
+    end
+    if (raw / 16.0 > bound) begin
+      bound = raw / 16.0;
+    end
+    $display("note: %s on slice %0d: %0.2f bytes per cycle over its writes, %0.3f tokens per cycle, bound %0.2f bytes per cycle",
+             scoreboard.chunk_name[chunk], scoreboard.chunk_slice[chunk], rate, rate * tokens / raw, raw / bound);
+  endfunction
+
+  // sustained throughput of the texture workload
+  task automatic test_workload();
+    int chunks [$];
+    int rounds;
+    int next;
+    int free;
+    int slices;
+    longint total;
+    longint cycles;
+    logic [31:0] status;
+    bit got;
+
+    if (!$value$plusargs("rounds=%d", rounds)) begin
+      rounds = 1;
+    end
+    memory_plain();
+    power_on(40);
+    reg_write(REG_CTRL, 1);
+    total = 0;
+    for (int r = 0; r < rounds; r++) begin
+      for (int i = 0; i < scoreboard.CASE_COUNT; i++) begin
+        if (scoreboard.CASE_WORKLOAD[i] != 0) begin
+          chunks.push_back(scoreboard.load(i, random_place(), random_dst()));
+          total += longint'(scoreboard.CASE_RAW_SIZE[i]);
+        end
+      end
+    end
+    if (chunks.size() < 8) begin
+      fail($sformatf("only %0d workload chunks", chunks.size()));
+    end
+
+    // window: from the acknowledge of the first PUSH to the register read that returns the last completion
+    first_push_cycle = -1;
+    next = 0;
+    while (pending(chunks) != 0) begin
+      read_status(status);
+      free = int'(status[3:0]);
+      while (next < chunks.size() && free > 0) begin
+        push(chunks[next]);
+        next++;
+        free--;
+      end
+      for (int i = 0; i < int'(status[7:4]); i++) begin
+        pop(got);
+      end
+      for (int wait_cycles = 0; wait_cycles < 256 && !irq && next == chunks.size(); wait_cycles++) begin
+        @(posedge cfg_clk);
+      end
+    end
+    cycles = last_head_cycle - first_push_cycle;
+
+    slices = 0;
+    foreach (chunks[i]) begin
+      if (scoreboard.chunk_slice[chunks[i]] >= 0) begin
+        slices |= 1 << scoreboard.chunk_slice[chunks[i]];
+      end
+      $display("note: %s on slice %0d, %0d cycles from PUSH to completion", scoreboard.chunk_name[chunks[i]],
+               scoreboard.chunk_slice[chunks[i]],
+               longint'((scoreboard.chunk_done_time[chunks[i]] - scoreboard.chunk_push_time[chunks[i]]) / core_period));
+    end
+    if (slices != 4'hF) begin
+      fail($sformatf("workload ran on slices %b only", 4'(slices)));
+    end
+    $display("note: %0d output bytes in %0d core cycles", total, cycles);
+    $display("FIGURE output_bytes_per_cycle %0.2f", real'(total) / real'(cycles));
+    finish_checks();
+  endtask
+
+  // one chunk alone, then four copies on all slices
+  task automatic test_directed(input string name);
+    int chunks [$];
+    int chunk;
+    memory_plain();
+    power_on(40);
+    chunk = load_case(name);
+    run_one(chunk, 100_000);
+    report_rate(chunk);
+    for (int i = 0; i < 4; i++) begin
+      chunks.push_back(load_case(name));
+    end
+    run(chunks, 100_000);
+    foreach (chunks[i]) begin
+      report_rate(chunks[i]);
+    end
+    finish_checks();
+  endtask
+
+  // sources next to 4 KB boundaries, empty streams, tight destinations
+  task automatic test_boundaries();
+    int chunks [$];
+    int chunk;
+    memory_rough();
+    power_on(40);
+
+    // the first slot sits at 0x10_0000_0000, so this source starts at 0x10_0000_0FD0
+    chunks.push_back(scoreboard.load(scoreboard.find_case("stored"), 'h0FD0, 'h0FC0));
+    chunks.push_back(scoreboard.load(scoreboard.find_case("small"), 'h1FF1, 'h1FC0));
+    chunks.push_back(scoreboard.load(scoreboard.find_case("match_only"), 'h0FFF, 'h0040));
+    chunks.push_back(scoreboard.load(scoreboard.find_case("no_matches"), 'h0FC1, 'h0FC0));
+    chunks.push_back(scoreboard.load(scoreboard.find_case("few_literals"), 'h2FFF, 'h0000));
+    chunks.push_back(scoreboard.load(scoreboard.find_case("odd_size"), 'h003F, 'h0FC0));
+    chunks.push_back(scoreboard.load(scoreboard.find_case("overlap"), 'h0FE0, 'h1F80));
+    chunks.push_back(scoreboard.load_stored(100, 64, 'h0FC0, 'h0FC0, 100, 0));
+    chunks.push_back(scoreboard.load_stored(200, 77, 'h0F90, 'h0FC0, 201, 0));
+    chunks.push_back(scoreboard.load_stored(4129, 64, 'h0FFF, 'h1FC0, 4129, 0));
+    chunks.push_back(scoreboard.load_stored(1, 64, 'h0FBF, 'h0FC0, 1, 0));
+    chunks.push_back(scoreboard.load_stored(300, 64, 'h0F00, 'h0000, 300, 700));
+    chunks.push_back(scoreboard.load_stored(65536, 64, 'h0FD0, 'h0FC0, 65536, 0));
+    chunks.push_back(scoreboard.load_stored(4096, 4032, 'h0FC0, 'h0FC0, 4096, 0));
+
+    foreach (chunks[i]) begin
+      for (int stream = 1; stream <= 6; stream++) begin
+        if (scoreboard.chunk_case[chunks[i]] >= 0 && memory.chunk_stream_low[chunks[i]][stream]
+            == memory.chunk_stream_high[chunks[i]][stream] && (stream <= 2 + scoreboard.CASE_LIT_STATES / 2)
+            && memory.read_byte(scoreboard.chunk_src[chunks[i]]) == 8'd1) begin
+          $display("note: %s has an empty stream %0d", scoreboard.chunk_name[chunks[i]], stream);
+        end
+      end
+    end
+    run(chunks, 150_000);
+    finish_checks();
+  endtask
+
+  // error cases, each followed by a good chunk on the same slice
+  localparam int ERROR_SCENARIOS = 16;
+
+  task automatic error_scenario(input int kind, input int slice);
+    int chunk;
+    int good;
+    logic [39:0] src;
+    logic [39:0] dst;
+    string names [9];
+    names = '{"error_bad_type", "error_bad_lit_states", "error_bad_header", "error_dst_too_small",
+              "error_bad_tans_counts", "error_bad_code_lengths", "error_stream_overrun", "error_bad_offset",
+              "error_size_mismatch"};
+
+    if (kind < 9) begin
+      chunk = load_case(names[kind]);
+    end else begin
+      case (kind)
+        9: chunk = load_case("small");
+        10: chunk = load_case("odd_size");
+        11: chunk = load_case("short_tokens");
+        12: chunk = load_case("odd_size");
+        default: chunk = load_case("small");
+      endcase
+      src = scoreboard.chunk_src[chunk];
+      dst = scoreboard.chunk_dst[chunk];
+      case (kind)
+        9: begin
+          // the very first header beat fails and the rest are slow
+          scoreboard.set_status(chunk, scoreboard.READ_ERROR);
+          memory.add_fault(chunk, 0, block_of(src), block_of(src) + 64, SLVERR, 0, 1, 2);
+          memory.r_latency_min = 200;
+          memory.r_latency_max = 300;
+        end
+        10: begin
+          // a header block fails fast while the other header blocks are still owed
+          scoreboard.set_status(chunk, scoreboard.READ_ERROR);
+          memory.add_fault(chunk, 0, block_of(src) + 64, block_of(src) + 128, SLVERR, -1, 1, 2);
+          memory.r_latency_min = 200;
+          memory.r_latency_max = 300;
+        end
+        11: begin
+          // a literal block fails with many bursts outstanding
+          scoreboard.set_status(chunk, scoreboard.READ_ERROR);
+          memory.add_fault(chunk, 0, block_of(src + 4000), block_of(src + 4000) + 64, DECERR, 1, 1, 2);
+          memory.r_latency_min = 100;
+          memory.r_latency_max = 200;
+        end
+        12: begin
+          scoreboard.set_status(chunk, scoreboard.WRITE_ERROR);
+          memory.add_fault(chunk, 1, dst + 1024, dst + 4096, DECERR, -1, 1, -1);
+        end
+        13: scoreboard.set_descriptor(chunk, 63, 0, scoreboard.chunk_dst_len[chunk]);
+        14: scoreboard.set_descriptor(chunk, scoreboard.chunk_src_len[chunk], 32, scoreboard.chunk_dst_len[chunk]);
+        default: scoreboard.set_descriptor(chunk, scoreboard.chunk_src_len[chunk], 0, 0);
+      endcase
+    end
+
+    run_one(chunk, 50_000);
+    memory.r_latency_min = 24;
+    memory.r_latency_max = 64;
+    memory.clear_faults();
+    if (scoreboard.chunk_status[chunk] != scoreboard.BAD_DESCRIPTOR && scoreboard.chunk_slice[chunk] != slice) begin
+      fail($sformatf("%s ran on slice %0d, want the lowest idle slice %0d", scoreboard.chunk_name[chunk],
+                     scoreboard.chunk_slice[chunk], slice));
+    end
+
+    good = (kind % 2 == 0) ? load_case("small") : scoreboard.load_stored(1000, 64, random_place(), random_dst(),
+                                                                         1000, 0);
+    run_one(good, 50_000);
+    if (scoreboard.chunk_slice[good] != slice) begin
+      fail($sformatf("good chunk after %s ran on slice %0d, want %0d", scoreboard.chunk_name[chunk],
+                     scoreboard.chunk_slice[good], slice));
+    end
+  endtask
+
+  task automatic test_errors();
+    int fillers [$];
+    memory_plain();
+    power_on(40);
+    reg_write(REG_CTRL, 1);
+    for (int slice = 0; slice < 4; slice++) begin
+      // stalled chunks hold the lower slices, so the dispatcher picks this one
+      fillers.delete();
+      memory.r_hold_slices = 4'((1 << slice) - 1);
+      for (int i = 0; i < slice; i++) begin
+        fillers.push_back(scoreboard.load_stored(2000, 64, random_place(), random_dst(), 2000, 0));
+        push(fillers[i]);
+        wait_fetching(fillers[i], 20_000);
+      end
+      for (int kind = slice; kind < ERROR_SCENARIOS; kind += 4) begin
+        error_scenario(kind, slice);
+      end
+      memory.r_hold_slices = 0;
+      run(fillers, 50_000);
+      foreach (fillers[i]) begin
+        if (scoreboard.chunk_slice[fillers[i]] != i) begin
+          fail($sformatf("filler %0d ran on slice %0d", i, scoreboard.chunk_slice[fillers[i]]));
+        end
+      end
+    end
+    finish_checks();
+  endtask
+
+  // literal-only stretch under high memory latency
+  task automatic test_latency();
+    int chunks [$];
+    memory_plain();
+    memory.ar_ready_pct = 60;
+    memory.r_latency_min = 150;
+    memory.r_latency_max = 400;
+    memory.r_gap_pct = 30;
+    power_on(40);
+    chunks.push_back(load_case("no_matches"));
+    chunks.push_back(load_case("offset_16384"));
+    chunks.push_back(scoreboard.load_stored(8000, 64, random_place(), random_dst(), 8000, 0));
+    run(chunks, 150_000);
+    finish_checks();
+  endtask
+
+  // cfg reset alone with chunks running and queued
+  task automatic test_reset_cfg();
+    int old [$];
+    int fresh [$];
+    int writing;
+    logic [31:0] status;
+    realtime start;
+
+    memory_plain();
+    power_on(40);
+    reg_write(REG_CTRL, 1);
+    old.push_back(load_case("offset_16384"));
+    old.push_back(load_case("no_matches"));
+    old.push_back(load_case("few_literals"));
+    old.push_back(load_case("odd_size"));
+    old.push_back(load_case("short_tokens"));
+    old.push_back(load_case("stored"));
+    foreach (old[i]) begin
+      push(old[i]);
+    end
+
+    // wait until two running chunks are writing
+    start = $realtime;
+    do begin
+      core_cycles(16);
+      writing = 0;
+      for (int i = 0; i < 4; i++) begin
+        if (memory.chunk_w_bytes[old[i]] != 0) begin
+          writing++;
+        end
+      end
+    end while (writing < 2 && $realtime - start < 50_000);
+    reg_write(REG_SRC_LO, 32'hDEAD_BEEF);
+    reg_write(REG_TAG, 32'h0000_BEEF);
+    reg_write(REG_DST_LEN, 32'h0001_2345);
+    #(real'($urandom_range(3999, 0)) / 1000.0);
+    reset_pulse(RESET_CFG, 40.0 + real'($urandom_range(9999, 0)) / 1000.0);
+
+    // access in the first cycle after the reset
+    expect_read(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    read_status(status);
+    if (status[7:4] != 0 || status[9:8] != 0) begin
+      fail($sformatf("STATUS %h after a cfg reset, want no completion and no sticky bit", status));
+    end
+    expect_read(REG_SRC_LO, 32'hFFFF_FFFF, 0);
+    expect_read(REG_TAG, 32'hFFFF_FFFF, 0);
+    expect_read(REG_DST_LEN, 32'hFFFF_FFFF, 0);
+    expect_read(REG_CTRL, 32'hFFFF_FFFF, 0);
+    wait_status(11, 1, 1, 2000, status);
+    if (status[3:0] != 8) begin
+      fail($sformatf("STATUS %h after a cfg reset, want 8 free entries", status));
+    end
+    if (scoreboard.orphans() != 0 && !status[10]) begin
+      $display("note: orphans finished before the first STATUS read");
+    end
+    reg_write(REG_CTRL, 1);
+
+    // new chunks run beside the orphans
+    fresh.push_back(load_case("small"));
+    fresh.push_back(scoreboard.load_stored(3000, 64, random_place(), random_dst(), 3000, 0));
+    fresh.push_back(load_case("match_only"));
+    run(fresh, 100_000);
+    settle(100_000);
+    foreach (old[i]) begin
+      if (memory.chunk_ar_count[old[i]] != 0 && memory.chunk_b_bytes[old[i]] != longint'(raw_of(old[i]))) begin
+        fail($sformatf("orphaned %s stopped after %0d of %0d bytes", scoreboard.chunk_name[old[i]],
+                       memory.chunk_b_bytes[old[i]], raw_of(old[i])));
+      end
+    end
+
+    // completions waiting in the queue are lost
+    fresh.delete();
+    fresh.push_back(load_case("small"));
+    fresh.push_back(scoreboard.load_stored(500, 64, random_place(), random_dst(), 500, 0));
+    foreach (fresh[i]) begin
+      push(fresh[i]);
+    end
+    wait_status(4, 4, 2, 50_000, status);
+    @(posedge cfg_clk);
+    #(real'($urandom_range(3999, 0)) / 1000.0);
+    reset_pulse(RESET_CFG, 32.0);
+    expect_read(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    expect_read(REG_COMP_HEAD, 32'hFFFF_FFFF, 0);
+    settle(5000);
+    read_status(status);
+    if (status[7:4] != 0) begin
+      fail($sformatf("STATUS %h: completions survived a cfg reset", status));
+    end
+
+    // the next chunk runs normally
+    run_one(load_case("odd_size"), 50_000);
+    finish_checks();
+  endtask
+
+  // core reset alone: in mid-burst, with a PUSH in the first cycle after it, while pushing, with queued work
+  task automatic test_reset_core();
+    int old [$];
+    int again [$];
+    int staged;
+    int extra;
+    logic [31:0] status;
+    logic [39:0] src;
+    logic [39:0] dst;
+    realtime start;
+    realtime ack_time;
+
+    memory_plain();
+    power_on(40);
+    reg_write(REG_CTRL, 1);
+
+    // reset with a write burst half sent
+    memory.w_ready_pct = 25;
+    old.push_back(load_case("offset_16384"));
+    old.push_back(load_case("no_matches"));
+    old.push_back(load_case("few_literals"));
+    old.push_back(load_case("odd_size"));
+    foreach (old[i]) begin
+      push(old[i]);
+    end
+    staged = scoreboard.load_stored(2048, 64, random_place(), random_dst(), 2048, 0);
+    src = scoreboard.chunk_src[staged];
+    dst = scoreboard.chunk_dst[staged];
+    reg_write(REG_SRC_LO, src[31:0]);
+    reg_write(REG_SRC_HI, {24'd0, src[39:32]});
+    reg_write(REG_SRC_LEN, 32'(scoreboard.chunk_src_len[staged]));
+    reg_write(REG_DST_LO, dst[31:0]);
+    reg_write(REG_DST_HI, {24'd0, dst[39:32]});
+    reg_write(REG_DST_LEN, 32'(scoreboard.chunk_dst_len[staged]));
+    reg_write(REG_TAG, {16'd0, scoreboard.chunk_tag[staged]});
+    start = $realtime;
+    while (!memory.write_midburst() && $realtime - start < 50_000) begin
+      @(posedge core_clk);
+    end
+    if (!memory.write_midburst()) begin
+      fail("no write burst in progress to reset");
+    end
+    #0.2;
+    reset_pulse(RESET_CORE, 40.0);
+    memory.w_ready_pct = 100;
+
+    // PUSH of the staged descriptor in the first cycle after the reset: taken or dropped, never both
+    expect_drop = 1;
+    reg_write(REG_PUSH, 0);
+    scoreboard.pushed(staged);
+    read_status(status);
+    if (!status[8]) begin
+      fail($sformatf("STATUS %h after a core reset, want CORE_RESET", status));
+    end
+    if (status[9]) begin
+      $display("note: the PUSH right after the core reset was dropped");
+      scoreboard.dropped(staged);
+      reg_write(REG_STATUS, 32'h0000_0200);
+    end
+    expect_drop = 0;
+    expect_read(REG_SRC_LO, 32'hFFFF_FFFF, src[31:0]);
+    expect_read(REG_SRC_HI, 32'hFFFF_FFFF, {24'd0, src[39:32]});
+    expect_read(REG_DST_LO, 32'hFFFF_FFFF, dst[31:0]);
+    expect_read(REG_TAG, 32'hFFFF_FFFF, {16'd0, scoreboard.chunk_tag[staged]});
+    expect_read(REG_CTRL, 32'hFFFF_FFFF, 1);
+    reg_write(REG_STATUS, 32'h0000_0100);
+    settle(5000);
+    read_status(status);
+    if (status[9:8] != 0) begin
+      fail($sformatf("STATUS %h: sticky bits survived their clear", status));
+    end
+
+    // software queues again every chunk without a completion
+    foreach (old[i]) begin
+      again.push_back(scoreboard.load(scoreboard.chunk_case[old[i]], random_place(), random_dst()));
+    end
+    if (scoreboard.chunk_state[staged] == scoreboard.PUSHED) begin
+      again.push_back(staged);
+    end
+    run(again, 150_000);
+
+    // PUSH while the core domain is held in reset
+    reset_assert(RESET_CORE);
+    cfg_cycles(6);
+    read_status(status);
+    if (status[11] || !status[8]) begin
+      fail($sformatf("STATUS %h in a core reset, want CORE_READY 0 and CORE_RESET 1", status));
+    end
+    extra = scoreboard.load_stored(512, 64, random_place(), random_dst(), 512, 0);
+    expect_drop = 1;
+    push(extra);
+    read_status(status);
+    if (!status[9]) begin
+      fail($sformatf("STATUS %h: a PUSH in core reset was not reported as dropped", status));
+    end
+    scoreboard.dropped(extra);
+    reg_write(REG_STATUS, 32'h0000_0200);
+    read_status(status);
+    if (status[9]) begin
+      fail($sformatf("STATUS %h: PUSH_DROPPED survived its clear", status));
+    end
+    expect_drop = 0;
+    cfg_cycles(4);
+    reset_release(RESET_CORE);
+    settle(5000);
+    read_status(status);
+    if (status[3:0] != 8 || status[7:4] != 0) begin
+      fail($sformatf("STATUS %h after a core reset, want an empty command and completion queue", status));
+    end
+    reg_write(REG_STATUS, 32'h0000_0100);
+
+    // queued commands and unread completions are lost
+    again.delete();
+    again.push_back(load_case("small"));
+    again.push_back(scoreboard.load_stored(700, 64, random_place(), random_dst(), 700, 0));
+    foreach (again[i]) begin
+      push(again[i]);
+    end
+    wait_status(4, 4, 2, 50_000, status);
+    old.delete();
+    old.push_back(load_case("offset_16384"));
+    old.push_back(load_case("long_literals"));
+    old.push_back(load_case("no_matches"));
+    old.push_back(load_case("odd_size"));
+    old.push_back(load_case("short_tokens"));
+    old.push_back(load_case("match_only"));
+    old.push_back(load_case("stored"));
+    foreach (old[i]) begin
+      push(old[i]);
+    end
+    wait_fetching(old[3], 20_000);
+    core_cycles(200);
+
+    // a CORE_RESET clear that lands before the cfg side can see the reset leaves the bit set
+    reset_assert(RESET_CORE);
+    reg_write(REG_STATUS, 32'h0000_0100);
+    ack_time = regs.last_ack_time;
+    #(40.0 - ($realtime - reset_time));
+    reset_release(RESET_CORE);
+    read_status(status);
+    if (ack_time - reset_time <= 2.0 * cfg_period && !status[8]) begin
+      fail($sformatf("STATUS %h: CORE_RESET cleared by a write %0t into the core reset", status,
+                     ack_time - reset_time));
+    end
+    settle(5000);
+    read_status(status);
+    if (status[3:0] != 8 || status[7:4] != 0 || !status[8]) begin
+      fail($sformatf("STATUS %h after a core reset, want empty queues and CORE_RESET", status));
+    end
+    expect_read(REG_COMP_HEAD, 32'hFFFF_FFFF, 0);
+    reg_write(REG_STATUS, 32'h0000_0100);
+    foreach (again[i]) begin
+      old.push_back(again[i]);
+    end
+    again.delete();
+    foreach (old[i]) begin
+      again.push_back(scoreboard.load(scoreboard.chunk_case[old[i]] >= 0 ? scoreboard.chunk_case[old[i]]
+                                      : scoreboard.find_case("stored"), random_place(), random_dst()));
+    end
+    run(again, 200_000);
+    finish_checks();
+  endtask
+
+  // one reset of minimum length, then the first access and the next chunk
+  task automatic recover(input int kind);
+    logic [31:0] status;
+    if (kind == RESET_CORE) begin
+      read_status(status);
+      if (!status[8]) begin
+        fail($sformatf("STATUS %h right after a core reset, want CORE_RESET", status));
+      end
+    end else begin
+      expect_read(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    end
+    settle(5000);
+    read_status(status);
+    if (status[3:0] != 8 || status[7:4] != 0 || status[9]) begin
+      fail($sformatf("STATUS %h after reset kind %0d, want empty queues", status, kind));
+    end
+    if (kind == RESET_CFG && status[8]) begin
+      fail($sformatf("STATUS %h: CORE_RESET after a cfg reset alone", status));
+    end
+    if (kind == RESET_CORE && !status[8]) begin
+      fail($sformatf("STATUS %h: CORE_RESET missing after a core reset", status));
+    end
+    expect_read(REG_COMP_HEAD, 32'hFFFF_FFFF, 0);
+    reg_write(REG_STATUS, 32'h0000_0300);
+    if (!irq_enable) begin
+      reg_write(REG_CTRL, 1);
+    end
+  endtask
+
+  task automatic small_chunk_check();
+    run_one(scoreboard.load_stored(64 + int'($urandom_range(192, 0)), 64, random_place(), random_dst(), 512, 0),
+            20_000);
+  endtask
+
+  task automatic test_reset_min();
+    int chunk;
+    int steps;
+    int kind;
+    int chunks [$];
+    realtime start;
+
+    memory_plain();
+    memory.r_latency_min = 4;
+    memory.r_latency_max = 12;
+    memory.b_latency_min = 2;
+    memory.b_latency_max = 6;
+    if (!$value$plusargs("steps=%d", steps)) begin
+      steps = 25;
+    end
+
+    // power-on reset of minimum length from whatever state the flops start in
+    power_on(32);
+    reg_write(REG_CTRL, 1);
+    small_chunk_check();
+
+    // each cycle of a command crossing from cfg to core
+    for (kind = 0; kind < 3; kind++) begin
+      for (int k = 0; k < 16; k++) begin
+        chunk = scoreboard.load_stored(256, 64, random_place(), random_dst(), 256, 0);
+        push(chunk);
+        core_cycles(k);
+        #0.1;
+        reset_pulse(kind, 32.0);
+        recover(kind);
+        small_chunk_check();
+      end
+    end
+
+    // each cycle of a completion crossing from core to cfg, counted from its last B response
+    for (kind = 0; kind < 3; kind++) begin
+      for (int k = 0; k < steps; k++) begin
+        chunk = scoreboard.load_stored(128, 64, random_place(), random_dst(), 128, 0);
+        memory.b_hold = 1;
+        push(chunk);
+        start = $realtime;
+        while (memory.chunk_w_bytes[chunk] < 128 && $realtime - start < 10_000) begin
+          @(posedge core_clk);
+        end
+        core_cycles(4);
+        memory.b_hold = 0;
+        while (memory.chunk_aw_pending[chunk] != 0 && $realtime - start < 10_000) begin
+          @(posedge core_clk);
+        end
+        core_cycles(k);
+        #0.1;
+        reset_pulse(kind, 32.0);
+        recover(kind);
+        small_chunk_check();
+      end
+    end
+
+    // from random points of mixed traffic
+    for (int trial = 0; trial < 6; trial++) begin
+      chunks.delete();
+      for (int i = 0; i < 6; i++) begin
+        chunks.push_back(scoreboard.load_stored(64 + int'($urandom_range(3000, 0)), 64, random_place(), random_dst(),
+                                                4096, 0));
+      end
+      chunks.push_back(load_case("small"));
+      chunks.push_back(load_case("odd_size"));
+      foreach (chunks[i]) begin
+        push(chunks[i]);
+      end
+      core_cycles(int'($urandom_range(3000, 50)));
+      #(real'($urandom_range(999, 0)) / 1000.0);
+      kind = int'($urandom_range(2, 0));
+      reset_pulse(kind, 32.0);
+      recover(kind);
+      small_chunk_check();
+    end
+    finish_checks();
+  endtask
+
+  // completion after the last B, full queues, empty reads, register writes while chunks run
+  task automatic test_completion_order();
+    int chunk;
+    int chunks [$];
+    int extra;
+    int pushed_count;
+    logic [31:0] status;
+    logic [31:0] value;
+    realtime start;
+    bit got;
+
+    memory_plain();
+    power_on(40);
+    reg_write(REG_CTRL, 1);
+
+    // empty completion queue
+    expect_read(REG_COMP_HEAD, 32'hFFFF_FFFF, 0);
+    reg_write(REG_COMP_POP, 0);
+    reg_write(REG_COMP_POP, 0);
+    read_status(status);
+    if (status[7:4] != 0 || status[3:0] != 8) begin
+      fail($sformatf("STATUS %h after popping an empty queue", status));
+    end
+
+    // a 300-byte chunk whose AW is held back, then its B
+    memory.aw_hold = 1;
+    chunk = load_case("small");
+    push(chunk);
+    for (int i = 0; i < 200; i++) begin
+      pop(got);
+    end
+    memory.aw_hold = 0;
+    memory.b_hold = 1;
+    start = $realtime;
+    while (memory.chunk_w_bytes[chunk] < longint'(raw_of(chunk)) && $realtime - start < 20_000) begin
+      core_cycles(8);
+    end
+    for (int i = 0; i < 100; i++) begin
+      pop(got);
+    end
+    memory.b_hold = 0;
+    run_one(chunk, 20_000);
+
+    // a small chunk behind a write port kept busy by three other slices
+    memory.w_ready_pct = 35;
+    chunks.push_back(load_case("offset_16384"));
+    chunks.push_back(load_case("match_only"));
+    chunks.push_back(load_case("no_matches"));
+    chunks.push_back(scoreboard.load_stored(480, 64, random_place(), random_dst(), 480, 0));
+    chunks.push_back(load_case("small"));
+    run(chunks, 200_000);
+    memory_plain();
+
+    // full command queue: four chunks stalled on slices and eight queued
+    memory.r_hold_slices = 4'hF;
+    chunks.delete();
+    for (int i = 0; i < 14; i++) begin
+      chunks.push_back(scoreboard.load_stored(256 + 32 * i, 64, random_place(), random_dst(), 1024, 0));
+    end
+    pushed_count = 0;
+    start = $realtime;
+    forever begin
+      read_status(status);
+      if (status[3:0] == 0 || pushed_count == chunks.size() || $realtime - start > 20_000) begin
+        break;
+      end
+      push(chunks[pushed_count]);
+      pushed_count++;
+      cfg_cycles(20);
+    end
+    if (pushed_count < 12 || pushed_count > 13) begin
+      fail($sformatf("the command queue filled after %0d pushes, want 12 behind four busy slices",
+                     pushed_count));
+    end
+    for (int i = chunks.size() - 1; i >= pushed_count; i--) begin
+      scoreboard.dropped(chunks[i]);
+      chunks.delete(i);
+    end
+    cfg_cycles(50);
+    read_status(status);
+    if (status[3:0] != 0 || status[15:12] != 4'hF) begin
+      fail($sformatf("STATUS %h with the queue full and chunks stalled, want no free entry and four busy slices",
+                     status));
+    end
+    extra = scoreboard.load_stored(100, 64, random_place(), random_dst(), 100, 0);
+    expect_drop = 1;
+    push(extra);
+    read_status(status);
+    if (!status[9]) begin
+      fail($sformatf("STATUS %h: a PUSH into a full queue was not dropped", status));
+    end
+    scoreboard.dropped(extra);
+    reg_write(REG_STATUS, 32'h0000_0200);
+    read_status(status);
+    if (status[9]) begin
+      fail($sformatf("STATUS %h: PUSH_DROPPED survived its clear", status));
+    end
+    expect_drop = 0;
+
+    // full completion queue: the last four slices wait busy
+    memory.r_hold_slices = 0;
+    wait_status(4, 4, 8, 50_000, status);
+    core_cycles(1000);
+    read_status(status);
+    if (status[7:4] != 8 || status[15:12] != 4'hF) begin
+      fail($sformatf("STATUS %h with the completion queue full, want 8 entries and four busy slices", status));
+    end
+
+    // IRQ_EN follows within 4 core cycles both ways
+    reg_write(REG_CTRL, 0);
+    core_cycles(20);
+    reg_write(REG_CTRL, 1);
+    irq_monitor.expect_level(1, irq_enable_time + 4.0 * core_period + 0.01);
+    core_cycles(20);
+    run(chunks, 50_000);
+
+    // register writes while chunks run
+    chunks.delete();
+    chunks.push_back(load_case("short_tokens"));
+    chunks.push_back(load_case("odd_size"));
+    chunks.push_back(load_case("few_literals"));
+    chunks.push_back(load_case("stored"));
+    chunks.push_back(load_case("overlap"));
+    foreach (chunks[i]) begin
+      push(chunks[i]);
+    end
+    for (int round = 0; round < 3; round++) begin
+      value = $urandom;
+      reg_write(REG_SRC_LO, value);
+      expect_read(REG_SRC_LO, 32'hFFFF_FFFF, value);
+      reg_write(REG_SRC_HI, ~value);
+      expect_read(REG_SRC_HI, 32'hFFFF_FFFF, {24'd0, ~value[7:0]});
+      reg_write(REG_SRC_LEN, value);
+      expect_read(REG_SRC_LEN, 32'hFFFF_FFFF, {15'd0, value[16:0]});
+      reg_write(REG_DST_LO, ~value);
+      expect_read(REG_DST_LO, 32'hFFFF_FFFF, ~value);
+      reg_write(REG_DST_HI, value);
+      expect_read(REG_DST_HI, 32'hFFFF_FFFF, {24'd0, value[7:0]});
+      reg_write(REG_DST_LEN, ~value);
+      expect_read(REG_DST_LEN, 32'hFFFF_FFFF, {15'd0, ~value[16:0]});
+      reg_write(REG_TAG, value);
+      expect_read(REG_TAG, 32'hFFFF_FFFF, {16'd0, value[15:0]});
+      reg_write(REG_CTRL, {value[31:1], 1'b1});
+      expect_read(REG_CTRL, 32'hFFFF_FFFF, 1);
+      reg_write(REG_ID, value);
+      expect_read(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+      reg_write(REG_CONFIG, value);
+      expect_read(REG_CONFIG, 32'hFFFF_FFFF, CONFIG_VALUE);
+      reg_write(REG_STATUS, value & 32'hFFFF_FCFF);
+      reg_write(16'h003C, value);
+      expect_read(16'h003C, 32'hFFFF_FFFF, 0);
+      reg_write(16'h0100, value);
+      expect_read(16'h0100, 32'hFFFF_FFFF, 0);
+      reg_write(16'hFFFC, value);
+      expect_read(16'hFFFC, 32'hFFFF_FFFF, 0);
+      expect_read(16'h8030, 32'hFFFF_FFFF, 0);
+    end
+    run(chunks, 100_000);
+
+    // with every slice idle the dispatcher takes slice 0
+    core_cycles(100);
+    chunk = load_case("small");
+    run_one(chunk, 20_000);
+    if (scoreboard.chunk_slice[chunk] != 0) begin
+      fail($sformatf("a chunk with every slice idle ran on slice %0d", scoreboard.chunk_slice[chunk]));
+    end
+    finish_checks();
+  endtask
+
+  task automatic test_stored_and_small();
+    int chunks [$];
+    int sizes [17];
+    int raw;
+    sizes = '{1, 15, 16, 17, 31, 32, 33, 63, 64, 65, 511, 512, 513, 4095, 4096, 4097, 65536};
+    memory_rough();
+    power_on(40);
+    reg_write(REG_CTRL, 32'($urandom_range(1, 0)));
+
+    chunks.push_back(load_case("stored"));
+    chunks.push_back(load_case("small"));
+    chunks.push_back(load_case("odd_size"));
+    chunks.push_back(load_case("overlap"));
+    chunks.push_back(load_case("offset_16384"));
+    chunks.push_back(load_case("few_literals"));
+    run(chunks, 150_000);
+
+    chunks.delete();
+    foreach (sizes[i]) begin
+      raw = sizes[i];
+      chunks.push_back(scoreboard.load_stored(raw, 64 + int'($urandom_range(40, 0)) * (i % 2), random_place(),
+                                              random_dst(), (i % 2 == 0) ? raw : raw + int'($urandom_range(100, 1)),
+                                              0));
+    end
+    run(chunks, 150_000);
+
+    // many tiny chunks back to back
+    chunks.delete();
+    for (int i = 0; i < 24; i++) begin
+      chunks.push_back(scoreboard.load_stored(int'($urandom_range(100, 1)), 64, random_place(), random_dst(),
+                                              128, 0));
+    end
+    run(chunks, 100_000);
+    finish_checks();
+  endtask
+
+  // random cases, placements, memory behaviour, bus errors and register traffic
+  task automatic test_random();
+    int chunks [$];
+    int chunk;
+    int count;
+    int pick;
+    int next;
+    int free;
+    int stream;
+    longint low;
+    longint high;
+    logic [31:0] status;
+    bit got;
+    string good [10];
+    good = '{"short_tokens", "match_only", "overlap", "offset_16384", "no_matches", "few_literals", "stored",
+             "small", "odd_size", "long_literals"};
+
+    memory_rough();
+    memory.r_interleave = $urandom_range(1, 0);
+    power_on(40);
+    reg_write(REG_CTRL, 32'($urandom_range(1, 0)));
+    if (!$value$plusargs("chunks=%d", count)) begin
+      count = 28;
+    end
+
+    for (int i = 0; i < count; i++) begin
+      pick = int'($urandom_range(99, 0));
+      if (pick < 45) begin
+        chunk = load_case(good[$urandom_range(9, 0)]);
+      end else if (pick < 65) begin
+        chunk = scoreboard.load_stored(int'($urandom_range(6000, 1)), 64 + int'($urandom_range(100, 0)),
+                                       random_place(), random_dst(), 6000 + int'($urandom_range(100, 0)), 0);
+      end else if (pick < 80) begin
+        do begin
+          pick = int'($urandom_range(scoreboard.CASE_COUNT - 1, 0));
+        end while (scoreboard.CASE_STATUS[pick] == 0);
+        chunk = scoreboard.load(pick, random_place(), random_dst());
+      end else if (pick < 90) begin
+        // a read error inside the first half of a used stream
+        chunk = load_case(good[$urandom_range(8, 0)]);
+        do begin
+          stream = int'($urandom_range(6, 0));
+          low = memory.chunk_stream_low[chunk][stream];
+          high = memory.chunk_stream_high[chunk][stream];
+        end while (high <= low);
+        low = low + longint'($urandom_range(int'((high - low) / 2), 0));
+        memory.add_fault(chunk, 0, block_of(scoreboard.chunk_src[chunk] + 40'(low)),
+                         block_of(scoreboard.chunk_src[chunk] + 40'(low)) + 64,
+                         ($urandom_range(1, 0) != 0) ? SLVERR : DECERR, int'($urandom_range(2, 0)) - 1, 1, -1);
+        scoreboard.set_status(chunk, scoreboard.READ_ERROR);
+      end else if (pick < 95) begin
+        chunk = load_case(good[$urandom_range(8, 0)]);
+        memory.add_fault(chunk, 1, scoreboard.chunk_dst[chunk], scoreboard.chunk_dst[chunk] + 40'(raw_of(chunk)),
+                         ($urandom_range(1, 0) != 0) ? SLVERR : DECERR, -1, 1, -1);
+        scoreboard.set_status(chunk, scoreboard.WRITE_ERROR);
+      end else begin
+        chunk = load_case("small");
+        case ($urandom_range(2, 0))
+          0: scoreboard.set_descriptor(chunk, int'($urandom_range(63, 0)), 0, scoreboard.chunk_dst_len[chunk]);
+          1: scoreboard.set_descriptor(chunk, scoreboard.chunk_src_len[chunk], int'($urandom_range(63, 1)),
+                                       scoreboard.chunk_dst_len[chunk]);
+          default: scoreboard.set_descriptor(chunk, scoreboard.chunk_src_len[chunk], 0, 0);
+        endcase
+      end
+      chunks.push_back(chunk);
+    end
+
+    // software with random pacing
+    next = 0;
+    while (pending(chunks) != 0) begin
+      read_status(status);
+      free = int'(status[3:0]);
+      while (next < chunks.size() && free > 0 && $urandom_range(3, 0) != 0) begin
+        push(chunks[next]);
+        next++;
+        free--;
+      end
+      if ($urandom_range(3, 0) != 0) begin
+        for (int i = 0; i < int'(status[7:4]); i++) begin
+          pop(got);
+        end
+      end
+      case ($urandom_range(9, 0))
+        0: reg_write(REG_CTRL, 32'($urandom_range(1, 0)));
+        1: reg_write(REG_TAG, $urandom);
+        2: memory_rough();
+        3: memory_plain();
+        default: ;
+      endcase
+      memory.r_interleave = $urandom_range(1, 0);
+      cfg_cycles(int'($urandom_range(40, 1)));
+    end
+    finish_checks();
+  endtask
