@@ -28,7 +28,7 @@ if {$mode eq "func"} {
   # scan shift: chains shift, and the reset bypasses the synchronizer
   set_case_analysis 1 [get_ports {scan_en test_mode}]
 } else {
-  # layout: the reset comes through the synchronizer, and scan_en is timed as an input
+  # layout: the reset comes through the synchronizer, and scan_en is left free
   set_case_analysis 0 [get_ports test_mode]
 }
 
@@ -43,9 +43,6 @@ set output_budget [expr {$shift ? 4000 : 560}]
 set data_inputs [get_ports {cmd_valid cmd_src_addr* cmd_src_len* cmd_dst_len* fetch_ready in_valid in_data*
                              in_stream* in_error out_ready done_ready scan_in*}]
 set data_outputs [all_outputs]
-if {$mode eq "layout"} {
-  lappend data_inputs [get_ports scan_en]
-}
 if {$shift} {
   lappend data_inputs [get_ports core_rst_n]
 }
@@ -53,6 +50,14 @@ set_input_delay {*}$outside -max $input_budget $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max $output_budget $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
+
+# Sign-off times scan_en in shift mode only. The layout times it from the core_clk
+# edge with no outside delay, so its buffer tree to every scan flop and clock gate
+# is built for one core cycle and the shift paths still get hold repair.
+if {$mode eq "layout"} {
+  set_input_delay -clock core_clk -max 0 [get_ports scan_en]
+  set_input_delay -clock core_clk -min 0 [get_ports scan_en]
+}
 
 # reset
 if {!$shift} {

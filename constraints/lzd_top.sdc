@@ -132,10 +132,12 @@ if {$shift} {
   set_max_delay 937.5 -ignore_clock_latency -to $slice_resets
 }
 
-# scan_en changes only while the clocks are held, and reaches both domains, so the
-# layout bounds it from the pin
+# Sign-off times scan_en in shift mode only. The layout times it from the core_clk
+# edge with no outside delay, so its buffer tree to every scan flop and clock gate
+# is built for one core cycle and the shift paths still get hold repair.
 if {$mode eq "layout"} {
-  set_max_delay 2000 -ignore_clock_latency -from [get_ports scan_en]
+  set_input_delay -clock core_clk -max 0 [get_ports scan_en]
+  set_input_delay -clock core_clk -min 0 [get_ports scan_en]
 }
 
 # crossings

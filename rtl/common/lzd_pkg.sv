@@ -1,11 +1,11 @@
 package lzd_pkg;
 
   // sizing
-  localparam int LIT_STATES = 4;
+  localparam int LIT_STATES = 6;
   localparam int LIT_DECODERS = LIT_STATES / 2;
   localparam int SLICES = 4;
   localparam int SLICE_CHAINS = 16;
-  localparam int TOP_CHAINS = 8;
+  localparam int TOP_CHAINS = 24;
   localparam int SCAN_CHAINS = SLICES * SLICE_CHAINS + TOP_CHAINS;
 
   // addresses and sizes

@@ -1,6 +1,7 @@
 module lzd_bit_reader #(
   parameter int BASE = 0,
-  parameter int WORDS = 8
+  parameter int WORDS = 8,
+  parameter int CONSUME_BITS = 7
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -10,11 +11,13 @@ module lzd_bit_reader #(
   input  logic         clear,
   input  logic         init,
   input  logic [5:0]   init_start,
-  input  logic [17:0]  init_end,
+  input  logic [13:0]  init_halves,
+  input  logic [14:0]  init_lanes,
+  input  logic [2:0]   init_end_byte,
   input  logic         init_empty,
 
   // staging buffer reads
-  input  logic [12:0]  words_written,
+  input  logic         word_written,
   output logic         read_request,
   output logic [5:0]   read_address,
   output logic         read_half,
@@ -65,7 +68,11 @@ module lzd_bit_reader #(
   logic word_ready;
   logic slot_free;
 
-  assign word_ready = half_next[13:1] < words_written;
+  // staged words not yet requested, negative while the first half-word lies in the
+  // block's second word; a counter rather than a comparison, as it leads the arbitration
+  logic signed [7:0] words_waiting;
+
+  assign word_ready = ~words_waiting[7] & (words_waiting != 8'sd0);
   assign slot_free = ~slot_full[half_next[0]] & ~slot_pending[half_next[0]];
   assign read_request = active & (halves_left != 14'd0) & slot_free & word_ready;
   assign read_address = word_address;
@@ -85,45 +92,82 @@ module lzd_bit_reader #(
 
   // the window moves by consume within the three lanes, and lane 0 is dropped
   // once the window has left it
-  logic [6:0]   moved;
+  logic [5:0]   moved;
+  logic [6:0]   drop_at;
   logic         drop;
   logic         load;
-  logic [1:0]   load_lane;
   logic [191:0] held;
+  logic [127:0] held_ahead;
   logic [63:0]  window_next;
   logic [63:0]  lanes_next [3];
+  logic [2:0]   fill_stay;
+  logic [2:0]   fill_drop;
+  logic [2:0]   fill;
+  logic [2:0]   lane_enable;
+  logic [5:0]   shift_offset [4];
 
-  assign moved = {1'b0, offset} + consume;
-  assign drop = moved[6];
+  assign moved = offset + consume[5:0];
+  assign drop_at = 7'd64 - {1'b0, offset};
+  assign drop = consume >= drop_at;
   assign load = lane_ready & ((lanes_valid != 2'd3) | drop);
-  assign load_lane = lanes_valid - {1'b0, drop};
   assign held = {lanes[2], lanes[1], lanes[0]};
-  assign window_next = held[{1'b0, moved} +: 64];
 
+  // the offset shift comes from registers alone (copies of the offset, one for each
+  // quarter, for fanout), so consume only drives the last shift
+  for (genvar q = 0; q < 4; q++) begin : g_quarter
+    assign held_ahead[32*q +: 32] = 32'(held[191:32*q] >> shift_offset[q]);
+  end
+  assign window_next = 64'(held_ahead >> consume[CONSUME_BITS-1:0]);
+
+  // the lane taking the next word, for both outcomes of the drop; a lane that is not
+  // enabled holds, and one that is enabled and not filled takes the lane above
   always_comb begin
     for (int j = 0; j < 3; j++) begin
-      if (load && load_lane == 2'(j)) begin
-        lanes_next[j] = lane_word;
-      end else if (drop && j < 2) begin
-        lanes_next[j] = lanes[j + 1];
-      end else begin
-        lanes_next[j] = lanes[j];
-      end
+      fill_stay[j] = lane_ready & (lanes_valid == 2'(j));
+      fill_drop[j] = lane_ready & (lanes_valid == 2'(j + 1));
+      fill[j] = drop ? fill_drop[j] : fill_stay[j];
+      lane_enable[j] = fill[j] | (drop & (j < 2));
+      lanes_next[j] = (fill[j] || j == 2) ? lane_word : lanes[(j < 2) ? j + 1 : j];
     end
   end
 
-  // bits held from the window start, negative only before the first lane
-  logic [8:0] ahead;
-  logic [8:0] left;
+  // bits held from the window start, negative only before the first lane; the
+  // limits come from registers, so consume meets only comparisons
+  logic signed [9:0] ahead;
+  logic signed [9:0] full_at;
+  logic signed [9:0] taken;
+  logic [6:0]        left_low;
+  logic              left_negative;
+  logic              left_full;
+  logic              left_final;
 
-  assign ahead = {1'b0, extent} - {3'd0, offset};
-  assign left = ahead - {2'd0, consume};
+  assign ahead = $signed({2'b00, extent}) - $signed({4'd0, offset});
+  assign full_at = ahead - 10'sd64;
+  assign taken = $signed({3'd0, consume});
+  assign left_negative = taken > ahead;
+  assign left_full = taken <= full_at;
+  assign left_final = taken >= full_at;
+  assign left_low = ahead[6:0] - consume;
+
+  // lane count and extent for both outcomes of the drop
+  logic       load_stay;
+  logic [1:0] lanes_valid_stay;
+  logic [1:0] lanes_valid_drop;
+  logic [7:0] extent_stay;
+  logic [7:0] extent_drop;
+
+  assign load_stay = lane_ready & (lanes_valid != 2'd3);
+  assign lanes_valid_stay = lanes_valid + {1'b0, load_stay};
+  assign lanes_valid_drop = lanes_valid - 2'd1 + {1'b0, lane_ready};
+  assign extent_stay = extent + (load_stay ? lane_bits : 8'd0);
+  assign extent_drop = extent - 8'd64 + (lane_ready ? lane_bits : 8'd0);
 
   // control
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       active <= 1'b0;
       half_next <= 14'd0;
+      words_waiting <= 8'sd0;
       halves_left <= 14'd0;
       word_address <= FIRST_WORD;
       lanes_left <= 15'd0;
@@ -134,26 +178,31 @@ module lzd_bit_reader #(
       lanes_valid <= 2'd0;
       extent <= 8'd0;
       offset <= 6'd0;
+      shift_offset <= '{default: 6'd0};
       placed_all <= 1'b0;
       avail_q <= 7'd0;
       final_q <= 1'b0;
     end else if (init) begin
       active <= 1'b1;
       half_next <= {12'd0, init_start[5:4]};
-      halves_left <= init_empty ? 14'd0 : init_end[17:4] - {12'd0, init_start[5:4]} + 14'd1;
+      words_waiting <= -$signed({7'd0, init_start[5]});
+      halves_left <= init_empty ? 14'd0 : init_halves;
       word_address <= FIRST_WORD + {5'd0, init_start[5]};
-      lanes_left <= init_empty ? 15'd0 : init_end[17:3] - {12'd0, init_start[5:3]} + 15'd1;
+      lanes_left <= init_empty ? 15'd0 : init_lanes;
       lane_next <= init_start[4:3];
-      end_byte <= init_end[2:0];
+      end_byte <= init_end_byte;
       slot_full <= 2'b00;
       slot_pending <= 2'b00;
       lanes_valid <= 2'd0;
       extent <= 8'd0;
       offset <= {init_start[2:0], 3'b000};
+      shift_offset <= '{default: {init_start[2:0], 3'b000}};
       placed_all <= init_empty;
       avail_q <= 7'd0;
       final_q <= init_empty;
     end else begin
+      words_waiting <= words_waiting + $signed({7'd0, word_written}) - $signed({7'd0, read_grant & half_next[0]});
+
       if (read_grant) begin
         slot_pending[half_next[0]] <= 1'b1;
         half_next <= half_next + 14'd1;
@@ -176,20 +225,21 @@ module lzd_bit_reader #(
         end
       end
 
-      lanes_valid <= lanes_valid - {1'b0, drop} + {1'b0, load};
-      extent <= extent - {1'b0, drop, 6'd0} + (load ? lane_bits : 8'd0);
-      offset <= moved[5:0];
+      lanes_valid <= drop ? lanes_valid_drop : lanes_valid_stay;
+      extent <= drop ? extent_drop : extent_stay;
+      offset <= moved;
+      shift_offset <= '{default: moved};
       placed_all <= placed_all | (load & lane_final);
 
       // a lane loaded now reaches the window one cycle later
-      if (left[8]) begin
+      if (left_negative) begin
         avail_q <= 7'd0;
-      end else if (left >= 9'd64) begin
+      end else if (left_full) begin
         avail_q <= 7'd64;
       end else begin
-        avail_q <= left[6:0];
+        avail_q <= left_low;
       end
-      final_q <= placed_all & (left[8] | (left <= 9'd64));
+      final_q <= placed_all & left_final;
     end
   end
 
@@ -217,7 +267,7 @@ module lzd_bit_reader #(
     lzd_clock_gate u_lane_gate (
       .clk(clk),
       .rst_n(rst_n),
-      .enable(drop | (load & (load_lane == 2'(j)))),
+      .enable(lane_enable[j]),
       .scan_en(scan_en),
       .gated_clk(lane_clk)
     );
@@ -261,6 +311,7 @@ module lzd_bit_reader #(
   always_ff @(posedge clk) begin
     if (rst_n && !clear && !init) begin
       assert (consume <= avail_q);
+      assert (int'(consume) < (1 << CONSUME_BITS));
     end
   end
 

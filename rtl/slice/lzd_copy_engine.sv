@@ -138,18 +138,18 @@ module lzd_copy_engine
   logic [4:0] literal_avail;
   logic literal_done;
   logic [4:0] literal_take;
-  logic [4:0] room_after;
-  logic match_fits;
   logic [4:0] match_take;
   logic token_done;
-  logic [4:0] step_bytes;
   logic [4:0] end_position;
+  logic [4:0] avail_end;
+  logic [12:0] segment_after;
   logic [4:0] match_start;
   logic segment_end;
   logic last_done;
   logic beat;
   logic progress;
-  logic [2:0] reserved;
+  // beats reserved and not yet sent, as a level: bit k set for more than k
+  logic [4:0] reserved;
   logic history_stall;
   logic buffer_block;
   logic fresh_valid;
@@ -216,30 +216,46 @@ module lzd_copy_engine
   assign position_low = position[3:0];
   assign segment_index = position[16:4];
   assign room = 5'd16 - 5'(position_low);
+
+  // a match is read only in a step that takes every literal of its token, so its
+  // start and end come from registers and the reads wait on no take
+  logic [4:0] ready_match_start;
+  logic [4:0] ready_room;
+  logic       ready_fits;
+  logic [4:0] ready_end;
+
+  assign ready_match_start = 5'(position_low) + cur_literals[4:0];
+  assign ready_room = 5'd16 - ready_match_start;
+  assign ready_fits = (cur_match[16:5] == '0)
+                    && ((6'(position_low) + 6'(cur_literals[4:0]) + 6'(cur_match[4:0])) <= 6'd16);
+  assign ready_end = ready_fits ? ready_match_start + cur_match[4:0] : 5'd16;
+
   assign literal_avail = (fifo_count >= 6'(room)) ? room : fifo_count[4:0];
-  assign literal_done = (cur_literals[16:5] == '0) && (cur_literals[4:0] <= literal_avail);
+  assign literal_done = (cur_literals[16:5] == '0) && (6'(cur_literals[4:0]) <= fifo_count)
+                      && (cur_literals[4:0] <= room);
   assign literal_take = literal_done ? cur_literals[4:0] : literal_avail;
-  assign room_after = room - literal_take;
-  assign match_fits = (cur_match[16:5] == '0) && (cur_match[4:0] <= room_after);
-  assign match_take = !literal_done ? 5'd0 : (match_fits ? cur_match[4:0] : room_after);
-  assign token_done = literal_done & match_fits;
-  assign step_bytes = literal_take + match_take;
+  assign match_take = !literal_done ? 5'd0 : (ready_fits ? cur_match[4:0] : ready_room);
+  assign token_done = literal_done & ready_fits;
   assign match_start = 5'(position_low) + literal_take;
-  assign end_position = 5'(position_low) + step_bytes;
+
+  // the step ends where its token's match does, or where the fifo's literals run out
+  assign avail_end = (fifo_count >= 6'(room)) ? 5'd16 : 5'(position_low) + fifo_count[4:0];
+  assign end_position = literal_done ? ready_end : avail_end;
+  assign segment_after = segment_index + 13'd1;
   assign segment_end = end_position[4];
   assign last_done = token_done & cur_last;
   assign beat = segment_end | (last_done & (end_position != 5'd0));
-  assign progress = (literal_take != 5'd0) | literal_done;
+  assign progress = literal_done | (fifo_count != 6'd0);
 
   // a step is held when the reads it may make would leave a third word with no place
   assign history_stall = buffer_block;
-  assign step = active & !flush & cur_valid & progress & !reserved[2] & !history_stall & !done_issued;
+  assign step = active & !flush & cur_valid & progress & !reserved[4] & !history_stall & !done_issued;
 
   always_ff @(posedge clk) begin
     if (!rst_n || chunk_start) begin
       position <= '0;
     end else if (step) begin
-      position <= position + 17'(step_bytes);
+      position <= {end_position[4] ? segment_after : segment_index, end_position[3:0]};
     end
   end
 
@@ -252,7 +268,7 @@ module lzd_copy_engine
       recent_segment <= '0;
       recent_segment_1 <= '0;
     end else begin
-      if (step && step_bytes != 5'd0) begin
+      if (step && end_position != 5'(position_low)) begin
         recent_segment <= segment_index[1:0];
       end
       recent_segment_1 <= recent_segment;
@@ -276,8 +292,6 @@ module lzd_copy_engine
   logic match_ready;
   logic reserve_low;
   logic reserve_high;
-  logic read_low;
-  logic read_high;
   logic [1:0] buffer_valid;
   logic [9:0] buffer_word [2];
   logic [127:0] buffer_data [2];
@@ -311,8 +325,11 @@ module lzd_copy_engine
   assign low_depth = 3'(cur_words[2:0] - 3'(lag));
   assign high_depth = 3'(cur_words[2:0] - 3'(lag) - 3'd1);
 
-  assign low_needed = (5'(cur_rotation) + match_start) < 5'd16;
-  assign high_needed = (6'(cur_rotation) + 6'(end_position)) > 6'd16;
+  // each test is one sum of the registers, not a chain of the sums above
+  assign low_needed = (6'(cur_rotation) + 6'(position_low) + 6'(cur_literals[4:0])) < 6'd16;
+  assign high_needed = ready_fits ? (7'(cur_rotation) + 7'(position_low) + 7'(cur_literals[4:0])
+                                     + 7'(cur_match[4:0])) > 7'd16
+                                  : (cur_rotation != 4'd0);
 
   // the plan bounds the reads from registers alone and decides the stall; the
   // reservation fixes bank addresses and writes without waiting for the step
@@ -320,9 +337,7 @@ module lzd_copy_engine
   assign plan_high = cur_valid & cur_far & high_in_memory & (cur_rotation != 4'd0);
   assign match_ready = literal_done & (cur_match != 17'd0) & !buffer_block;
   assign reserve_low = plan_low & match_ready & low_needed;
-  assign reserve_high = plan_high & match_ready & !match_start[4] & high_needed;
-  assign read_low = step & reserve_low;
-  assign read_high = step & reserve_high;
+  assign reserve_high = plan_high & match_ready & !ready_match_start[4] & high_needed;
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
@@ -603,8 +618,6 @@ module lzd_copy_engine
     .rst_n(rst_n),
     .scan_en(scan_en),
     .flush(flush),
-    .read_low(read_low),
-    .read_high(read_high),
     .read_low_word(low_word[9:0]),
     .read_high_word(high_word),
     .plan_low(plan_low),
@@ -642,12 +655,60 @@ module lzd_copy_engine
   logic [4:0] queue_count [OUT_DEPTH];
   logic [1:0] queue_write;
   logic [1:0] queue_read;
-  logic [2:0] queue_fill;
+  logic [OUT_DEPTH-1:0] queue_fill;
   logic [OUT_DEPTH-1:0] queue_clock;
   logic enqueue;
   logic out_accept;
 
+  // head register at the port; a beat goes straight to it when the queue is empty
+  logic         head_valid;
+  logic [127:0] head_data;
+  logic [4:0]   head_count;
+  logic         head_load;
+  logic         bypass;
+  logic         queue_push;
+  logic         queue_pop;
+  logic         head_clock;
+
+  // both outcomes of the port are formed from registers, and out_ready only selects
+  logic [1:0] free_if;
+  logic [1:0] push_if;
+  logic [1:0] pop_if;
+  logic [1:0] load_if;
+  logic [OUT_DEPTH-1:0] fill_if [2];
+
+  // an accepted beat leaves the credit and the byte count one cycle later, so
+  // out_ready reaches neither; the fifth credit covers that cycle
+  logic       sent;
+  logic       sent_credit;
+  logic [4:0] sent_count;
+
+  function automatic logic [4:0] level_step(input logic [4:0] level, input logic up, input logic down);
+    if (up && !down) begin
+      return {level[3:0], 1'b1};
+    end else if (down && !up) begin
+      return {1'b0, level[4:1]};
+    end
+    return level;
+  endfunction
+
   assign enqueue = s2_valid & s2_beat;
+  assign out_accept = out_valid & out_ready;
+  assign bypass = enqueue & ~queue_fill[0];
+
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      free_if[a] = ~head_valid | (a == 1);
+      pop_if[a] = free_if[a] & queue_fill[0];
+      push_if[a] = enqueue & ~(bypass & free_if[a]);
+      load_if[a] = pop_if[a] | (bypass & free_if[a]);
+      fill_if[a] = 4'(level_step(5'(queue_fill), push_if[a], pop_if[a]));
+    end
+  end
+
+  assign queue_pop = out_ready ? pop_if[1] : pop_if[0];
+  assign queue_push = out_ready ? push_if[1] : push_if[0];
+  assign head_load = out_ready ? load_if[1] : load_if[0];
 
   for (genvar e = 0; e < OUT_DEPTH; e++) begin : out_entry
     logic [127:0] stored_data;
@@ -656,7 +717,7 @@ module lzd_copy_engine
     lzd_clock_gate u_gate (
       .clk(clk),
       .rst_n(rst_n),
-      .enable(enqueue & (queue_write == 2'(e))),
+      .enable(out_ready ? push_if[1] & (queue_write == 2'(e)) : push_if[0] & (queue_write == 2'(e))),
       .scan_en(scan_en),
       .gated_clk(queue_clock[e])
     );
@@ -670,9 +731,27 @@ module lzd_copy_engine
     assign queue_count[e] = stored_count;
   end
 
-  assign out_valid = rst_n & !abort & (queue_fill != 3'd0);
-  assign out_data = queue_data[queue_read];
-  assign out_accept = out_valid & out_ready;
+  lzd_clock_gate u_head_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(head_load),
+    .scan_en(scan_en),
+    .gated_clk(head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    if (queue_fill[0]) begin
+      head_data <= queue_data[queue_read];
+      head_count <= queue_count[queue_read];
+    end else begin
+      head_data <= segment_next;
+      head_count <= s2_count;
+    end
+  end
+
+  // an abort flushes the queue at its edge; the slice gates valid with the reset
+  assign out_valid = head_valid & ~abort;
+  assign out_data = head_data;
 
   // output credit: every beat is reserved when its step issues
   always_ff @(posedge clk) begin
@@ -680,17 +759,30 @@ module lzd_copy_engine
       queue_write <= '0;
       queue_read <= '0;
       queue_fill <= '0;
+      head_valid <= 1'b0;
       reserved <= '0;
     end else begin
-      if (enqueue) begin
+      if (queue_push) begin
         queue_write <= queue_write + 2'd1;
       end
-      if (out_accept) begin
+      if (queue_pop) begin
         queue_read <= queue_read + 2'd1;
       end
-      queue_fill <= queue_fill + 3'(enqueue) - 3'(out_accept);
-      reserved <= reserved + 3'(step & beat) - 3'(out_accept);
+      head_valid <= out_ready ? load_if[1] : load_if[0] | head_valid;
+      queue_fill <= out_ready ? fill_if[1] : fill_if[0];
+      reserved <= level_step(reserved, step & beat, sent_credit);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent <= 1'b0;
+      sent_credit <= 1'b0;
+    end else begin
+      sent <= out_accept;
+      sent_credit <= out_accept & ~flush;
+    end
+    sent_count <= head_count;
   end
 
   // completion and byte count
@@ -699,10 +791,10 @@ module lzd_copy_engine
       bytes_out <= '0;
       finished <= 1'b0;
     end else begin
-      if (out_accept) begin
-        bytes_out <= bytes_out + 17'(queue_count[queue_read]);
+      if (sent) begin
+        bytes_out <= bytes_out + 17'(sent_count);
       end
-      if (active && !abort && done_issued && reserved == 3'd0) begin
+      if (active && !abort && done_issued && (!reserved[0] || (!reserved[1] && sent_credit))) begin
         finished <= 1'b1;
       end
     end
@@ -710,7 +802,7 @@ module lzd_copy_engine
 
   always_ff @(posedge clk) begin
     if (rst_n && !flush) begin
-      assert (!(enqueue && queue_fill == 3'(OUT_DEPTH)))
+      assert (!(queue_push && queue_fill[OUT_DEPTH-1]))
         else $error("output queue overflow");
       assert (!(step && cur_far && lag == 2'd3))
         else $error("history read lag out of range");

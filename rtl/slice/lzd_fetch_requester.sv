@@ -20,7 +20,8 @@ module lzd_fetch_requester #(
   input  logic               fetch_ready,
   output logic [33:0]        fetch_block,
   output logic [2:0]         fetch_stream,
-  output logic               fetch_stale
+  output logic               issue,
+  output logic [2:0]         issue_stream
 );
 
   // per stream
@@ -33,7 +34,6 @@ module lzd_fetch_requester #(
   logic        valid_q;
   logic [33:0] block_q;
   logic [2:0]  stream_q;
-  logic        stale_q;
 
   // the stream loaded last cycle has its next block written back this cycle
   logic        loaded;
@@ -86,27 +86,17 @@ module lzd_fetch_requester #(
     end
   end
 
-  logic waiting_cleared;
-
-  always_comb begin
-    waiting_cleared = 1'b0;
-    for (int s = 0; s < STREAMS; s++) begin
-      if (stream_q == 3'(s) && clear[s]) begin
-        waiting_cleared = 1'b1;
-      end
-    end
-  end
-
+  // a request loads only into an empty register, so fetch_ready reaches no more than
+  // valid_q; the link takes at most one request every two cycles anyway
   logic load;
 
-  assign load = found & (~valid_q | fetch_ready);
+  assign load = found & ~valid_q;
 
   // request register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
       stream_q <= 3'd0;
-      stale_q <= 1'b0;
       loaded <= 1'b0;
       loaded_stream <= 3'd0;
       last_winner <= 3'(STREAMS - 1);
@@ -114,13 +104,9 @@ module lzd_fetch_requester #(
       if (load) begin
         valid_q <= 1'b1;
         stream_q <= winner;
-        stale_q <= 1'b0;
         last_winner <= winner;
       end else if (fetch_ready) begin
         valid_q <= 1'b0;
-        stale_q <= 1'b0;
-      end else if (valid_q && waiting_cleared) begin
-        stale_q <= 1'b1;
       end
       loaded <= load;
       loaded_stream <= winner;
@@ -187,9 +173,10 @@ module lzd_fetch_requester #(
     assign next_block[s] = value;
   end
 
-  assign fetch_valid = valid_q & rst_n;
+  assign fetch_valid = valid_q;
   assign fetch_block = block_q;
   assign fetch_stream = stream_q;
-  assign fetch_stale = stale_q;
+  assign issue = load;
+  assign issue_stream = winner;
 
 endmodule

@@ -3,8 +3,6 @@ module lzd_history (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         flush,
-  input  logic         read_low,
-  input  logic         read_high,
   input  logic [9:0]   read_low_word,
   input  logic [9:0]   read_high_word,
   input  logic         plan_low,
@@ -22,7 +20,6 @@ module lzd_history (
   output logic         fresh_buffered
 );
 
-  logic [3:0] bank_read;
   logic [3:0] bank_reserved;
   logic [3:0] bank_write;
   logic [1:0] buffer_grant;
@@ -58,7 +55,6 @@ module lzd_history (
       logic grant_0;
       logic grant_1;
       bank_reserved[b] = (reserve_low & (read_low_word[1:0] == 2'(b))) | (reserve_high & (read_high_word[1:0] == 2'(b)));
-      bank_read[b] = (read_low & (read_low_word[1:0] == 2'(b))) | (read_high & (read_high_word[1:0] == 2'(b)));
       candidate_0 = buffer_valid[0] & (buffer_word[0][1:0] == 2'(b));
       candidate_1 = buffer_valid[1] & (buffer_word[1][1:0] == 2'(b));
       candidate_fresh = fresh_valid & (fresh_word[1:0] == 2'(b));
@@ -87,11 +83,12 @@ module lzd_history (
     end
   end
 
-  // banks
+  // a reserved bank reads even when the step is held: the data goes unused then,
+  // and the enable waits on no step
   for (genvar b = 0; b < 4; b++) begin : bank
     lzd_sram_256x128 u_sram (
       .clk(clk),
-      .enable(bank_read[b] | bank_write[b]),
+      .enable(bank_reserved[b] | bank_write[b]),
       .write(bank_write[b]),
       .address(bank_address[b]),
       .write_data(bank_write_data[b]),

@@ -36,6 +36,9 @@ module lzd_slice
 );
 
   logic        rst_n;
+  logic        decode_rst_n;
+  logic        fetch_rst_n;
+  logic        copy_rst_n;
 
   // unit handshakes before the reset gate
   logic        decode_cmd_ready;
@@ -85,9 +88,17 @@ module lzd_slice
     .rst_n(rst_n)
   );
 
+  // each unit takes its own registered copy of the reset, so the synchronizer drives
+  // only these flops and the port gates
+  always_ff @(posedge core_clk) begin
+    decode_rst_n <= rst_n;
+    fetch_rst_n <= rst_n;
+    copy_rst_n <= rst_n;
+  end
+
   lzd_decode u_decode (
     .clk(core_clk),
-    .rst_n(rst_n),
+    .rst_n(decode_rst_n),
     .scan_en(scan_en),
     .cmd_valid(cmd_valid),
     .cmd_ready(decode_cmd_ready),
@@ -127,9 +138,13 @@ module lzd_slice
     .bytes_out(bytes_out)
   );
 
-  lzd_stream_fetch u_fetch (
+  // widest step of each stream's decoder: 64 bits of header or stored data, a
+  // length code with 32 extra bits, an offset code with 13, two tANS start values
+  lzd_stream_fetch #(
+    .CONSUME_BITS('{7, 6, 5, 7, 5, 5, 5})
+  ) u_fetch (
     .clk(core_clk),
-    .rst_n(rst_n),
+    .rst_n(fetch_rst_n),
     .scan_en(scan_en),
     .fetch_valid(fetch_request_valid),
     .fetch_ready(fetch_ready),
@@ -158,7 +173,7 @@ module lzd_slice
 
   lzd_copy_engine u_copy (
     .clk(core_clk),
-    .rst_n(rst_n),
+    .rst_n(copy_rst_n),
     .scan_en(scan_en),
     .chunk_start(chunk_start),
     .abort(abort),
@@ -179,7 +194,8 @@ module lzd_slice
     .bytes_out(bytes_out)
   );
 
-  // no port takes a transfer while the slice is in reset
+  // no port takes a transfer while the slice is in reset; the units hold these
+  // handshakes low through their own reset, which ends one cycle later
   assign cmd_ready = decode_cmd_ready & rst_n;
   assign done_valid = decode_done_valid & rst_n;
   assign fetch_valid = fetch_request_valid & rst_n;

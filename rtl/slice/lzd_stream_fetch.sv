@@ -1,6 +1,9 @@
 module lzd_stream_fetch
   import lzd_pkg::*;
-(
+#(
+  // widest consume of each reader, in bits of its shift amount
+  parameter int CONSUME_BITS [7] = '{7, 7, 7, 7, 7, 7, 7}
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -100,13 +103,28 @@ module lzd_stream_fetch
   logic        start_a;
   logic [2:0]  start_a_id;
   logic [16:0] start_a_offset;
-  logic [16:0] start_a_length;
+  logic [17:0] start_a_length_less;
+  logic [17:0] start_a_room_less;
+  logic [17:0] start_a_end;
+  logic [17:0] start_a_address_low;
 
   // stage b: absolute start and the length clipped to the chunk
   logic        start_b;
   logic [2:0]  start_b_id;
   logic [39:0] start_b_address;
-  logic [16:0] start_b_length;
+  logic [13:0] start_b_halves [2];
+  logic [14:0] start_b_lanes [2];
+  logic [11:0] start_b_blocks [2];
+  logic [2:0]  start_b_end_byte [2];
+  logic        start_b_clip;
+  logic        start_b_empty;
+
+  // stage a takes the chunk base and length, so a stream never starts with its chunk
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(chunk_start && stream_start));
+    end
+  end
 
   logic kill_a;
   logic kill_b;
@@ -128,13 +146,41 @@ module lzd_stream_fetch
     end
   end
 
-  logic [16:0] room;
-  logic [16:0] clipped_length;
+  // the flags of stage b stay on the free-running clock
+  always_ff @(posedge clk) begin
+    if (start_a) begin
+      start_b_clip <= start_a_end > {1'b0, length_q};
+      start_b_empty <= (start_a_offset >= length_q) | start_a_length_less[17];
+    end
+  end
 
-  assign room = length_q - start_a_offset;
-  assign clipped_length = (start_a_offset >= length_q) ? 17'd0
-                        : (start_a_length > room) ? room
-                        : start_a_length;
+  logic [5:0]  start_a_first;
+  logic [22:0] base_high_next;
+
+  assign start_a_first = start_a_address_low[5:0];
+
+  // the upper address bits only take the carry of the lower sum
+  assign base_high_next = base_q[39:17] + 23'd1;
+
+  // half-words, lanes and blocks of the stream for its full and its clipped length;
+  // both are registered and stage c picks one, so the clip meets no sum
+  logic [17:0] count_less [2];
+  logic [17:0] last_byte [2];
+  logic [13:0] halves [2];
+  logic [14:0] lanes [2];
+  logic [11:0] blocks [2];
+
+  assign count_less[0] = start_a_length_less;
+  assign count_less[1] = start_a_room_less;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      last_byte[c] = {12'd0, start_a_first} + count_less[c];
+      halves[c] = 14'(({14'd0, start_a_first[3:0]} + count_less[c] + 18'd16) >> 4);
+      lanes[c] = 15'(({15'd0, start_a_first[2:0]} + count_less[c] + 18'd8) >> 3);
+      blocks[c] = 12'(({12'd0, start_a_first} + count_less[c] + 18'd64) >> 6);
+    end
+  end
 
   logic start_a_clk;
   logic start_b_clk;
@@ -149,7 +195,10 @@ module lzd_stream_fetch
 
   always_ff @(posedge start_a_clk) begin
     start_a_offset <= stream_offset;
-    start_a_length <= stream_length;
+    start_a_length_less <= {1'b0, stream_length} - 18'd1;
+    start_a_room_less <= {1'b0, length_q} - {1'b0, stream_offset} - 18'd1;
+    start_a_end <= {1'b0, stream_offset} + {1'b0, stream_length};
+    start_a_address_low <= {1'b0, base_q[16:0]} + {1'b0, stream_offset};
   end
 
   lzd_clock_gate u_start_b_gate (
@@ -161,21 +210,30 @@ module lzd_stream_fetch
   );
 
   always_ff @(posedge start_b_clk) begin
-    start_b_address <= base_q + {23'd0, start_a_offset};
-    start_b_length <= clipped_length;
+    start_b_address <= {start_a_address_low[17] ? base_high_next : base_q[39:17], start_a_address_low[16:0]};
+    for (int c = 0; c < 2; c++) begin
+      start_b_halves[c] <= halves[c];
+      start_b_lanes[c] <= lanes[c];
+      start_b_blocks[c] <= blocks[c];
+      start_b_end_byte[c] <= last_byte[c][2:0];
+    end
   end
 
   // stage c: the stream's fields, relative to its first block
   logic [STREAMS-1:0] init;
   logic [5:0]         init_start;
-  logic [17:0]        init_end;
   logic               init_empty;
   logic [11:0]        init_blocks;
+  logic [13:0]        init_halves;
+  logic [14:0]        init_lanes;
+  logic [2:0]         init_end_byte;
 
   assign init_start = start_b_address[5:0];
-  assign init_end = {12'd0, init_start} + {1'b0, start_b_length} - 18'd1;
-  assign init_empty = start_b_length == 17'd0;
-  assign init_blocks = init_empty ? 12'd0 : init_end[17:6] + 12'd1;
+  assign init_empty = start_b_empty;
+  assign init_blocks = init_empty ? 12'd0 : start_b_blocks[start_b_clip];
+  assign init_halves = start_b_halves[start_b_clip];
+  assign init_lanes = start_b_lanes[start_b_clip];
+  assign init_end_byte = start_b_end_byte[start_b_clip];
 
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
@@ -187,7 +245,8 @@ module lzd_stream_fetch
   logic [STREAMS-1:0] block_release;
   logic [STREAMS-1:0] hold;
   logic               request_valid;
-  logic               request_stale;
+  logic               request_issue;
+  logic [2:0]         request_stream;
 
   lzd_fetch_requester #(
     .STREAMS(STREAMS)
@@ -207,7 +266,8 @@ module lzd_stream_fetch
     .fetch_ready(fetch_ready),
     .fetch_block(fetch_block),
     .fetch_stream(fetch_stream),
-    .fetch_stale(request_stale)
+    .issue(request_issue),
+    .issue_stream(request_stream)
   );
 
   assign fetch_valid = request_valid;
@@ -252,7 +312,7 @@ module lzd_stream_fetch
   logic [4:0]  owed [STREAMS];
   logic [4:0]  stale [STREAMS];
   logic [5:0]  write_address [STREAMS];
-  logic [12:0] words_written [STREAMS];
+  logic [STREAMS-1:0] word_written;
 
   logic       beat_used;
   logic [2:0] beat_index;
@@ -289,15 +349,16 @@ module lzd_stream_fetch
   assign complete = beat_valid & beat_used & (beat_place == 2'd3);
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_receive
-    logic       accepted;
+    logic       issued;
     logic       completed;
     logic       written;
     logic [4:0] owed_next;
 
-    assign accepted = request_valid & fetch_ready & (fetch_stream == 3'(s));
+    assign issued = request_issue & (request_stream == 3'(s));
     assign completed = complete & (beat_index == 3'(s));
     assign written = write_now & (beat_index == 3'(s));
-    assign owed_next = owed[s] + {4'd0, accepted} - {4'd0, completed};
+    assign word_written[s] = written;
+    assign owed_next = owed[s] + {4'd0, issued} - {4'd0, completed};
     assign hold[s] = stale[s] != 5'd0;
 
     always_ff @(posedge clk) begin
@@ -310,12 +371,12 @@ module lzd_stream_fetch
           beat_count[s] <= beat_count[s] + 2'd1;
         end
         owed[s] <= owed_next;
-        // every block still owed at a restart belongs to the earlier start
+        // every block owed at a restart belongs to the earlier start, the one
+        // still waiting in the request register included
         if (clear[s]) begin
           stale[s] <= owed_next;
         end else begin
-          stale[s] <= stale[s] + {4'd0, accepted & request_stale}
-                    - {4'd0, completed & (stale[s] != 5'd0)};
+          stale[s] <= stale[s] - {4'd0, completed & (stale[s] != 5'd0)};
         end
       end
     end
@@ -323,14 +384,12 @@ module lzd_stream_fetch
     always_ff @(posedge clk) begin
       if (!rst_n || init[s]) begin
         write_address[s] <= 6'(region_base(s));
-        words_written[s] <= 13'd0;
       end else if (written) begin
         if (write_address[s] == 6'(region_base(s) + region_words(s) - 1)) begin
           write_address[s] <= 6'(region_base(s));
         end else begin
           write_address[s] <= write_address[s] + 6'd1;
         end
-        words_written[s] <= words_written[s] + 13'd1;
       end
     end
   end
@@ -466,7 +525,8 @@ module lzd_stream_fetch
     if (s < STREAMS) begin : g_used
       lzd_bit_reader #(
         .BASE(region_base(s)),
-        .WORDS(region_words(s))
+        .WORDS(region_words(s)),
+        .CONSUME_BITS(CONSUME_BITS[s])
       ) u_reader (
         .clk(clk),
         .rst_n(rst_n),
@@ -474,9 +534,11 @@ module lzd_stream_fetch
         .clear(clear[s]),
         .init(init[s]),
         .init_start(init_start),
-        .init_end(init_end),
+        .init_halves(init_halves),
+        .init_lanes(init_lanes),
+        .init_end_byte(init_end_byte),
         .init_empty(init_empty),
-        .words_written(words_written[s]),
+        .word_written(word_written[s]),
         .read_request(read_request[s]),
         .read_address(read_address[s]),
         .read_half(read_half[s]),

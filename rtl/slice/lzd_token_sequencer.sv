@@ -159,7 +159,21 @@ module lzd_token_sequencer
   end
 
   assign position_literals = position + {1'b0, stage1_literals};
-  assign position_end = position + {1'b0, stage1_literals} + {1'b0, stage1_match};
+
+  // the running position is a loop, so its sum is split in halves with the upper
+  // half formed for each carry of the lower one
+  logic [10:0] end_low;
+  logic [8:0]  end_high [4];
+
+  assign end_low = {2'd0, position[8:0]} + {2'd0, stage1_literals[8:0]} + {2'd0, stage1_match[8:0]};
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      end_high[c] = position[17:9] + {1'b0, stage1_literals[16:9]} + {1'b0, stage1_match[16:9]} + 9'(c);
+    end
+  end
+
+  assign position_end = {end_high[end_low[10:9]], end_low[8:0]};
   assign literals_after = literals_left - {1'b0, stage1_literals};
 
   lzd_clock_gate u_stage2_gate (
