@@ -207,8 +207,8 @@ def test_hand_assembled_chunk():
     literal_stream_0 = bytes([0, 70, 0, 0])
     literal_stream_1 = bytes([163, 0, 0])
     chunk = bytes(header) + length_stream + offset_stream + literal_stream_0 + literal_stream_1
-    assert decoder.decompress(chunk) == (fmt.OK, b"abcabcabc")
-    assert decoder.decompress(chunk[:-1] + bytes(1), len(chunk) - 1)[0] == fmt.BAD_HEADER
+    assert decoder.decompress(chunk, lit_states=4) == (fmt.OK, b"abcabcabc")
+    assert decoder.decompress(chunk[:-1] + bytes(1), len(chunk) - 1, lit_states=4)[0] == fmt.BAD_HEADER
 
 
 # cases
@@ -445,9 +445,10 @@ def test_rate_totals():
     assert totals["slice_rate"] == pytest.approx(65536 / 6096)
     assert totals["four_slice_rate"] == pytest.approx(32)
 
-    estimate = rate.Estimate(fmt.LIT_STATES)
+    # two literal decoders, as the figures below assume
+    estimate = rate.Estimate(4)
     data = bytes(random.Random(2).choice(b"abcd") for _ in range(20000))
-    estimate.add_chunk("literals", encoder.compress(data, stored=False, tokens=[(20000, 0, 0)]), fmt.LIT_STATES)
+    estimate.add_chunk("literals", encoder.compress(data, 4, stored=False, tokens=[(20000, 0, 0)]), 4)
     totals = estimate.totals()
     assert totals["literal_fraction"] == 1
     assert totals["slice_rate"] == pytest.approx(20000 / 12000)
