@@ -2,7 +2,7 @@
 
 module lzd_tb;
 
-  localparam int SCAN_CHAINS = 72;
+  localparam int SCAN_CHAINS = 88;
 
   localparam logic [15:0] REG_ID = 16'h00;
   localparam logic [15:0] REG_CONFIG = 16'h04;
@@ -21,7 +21,6 @@ module lzd_tb;
   localparam logic [15:0] REG_COMP_POP = 16'h38;
 
   localparam logic [31:0] ID_VALUE = 32'h4C5A_4431;
-  localparam logic [31:0] CONFIG_VALUE = 32'h0000_8844;
 
   localparam logic [1:0] SLVERR = 2'b10;
   localparam logic [1:0] DECERR = 2'b11;
@@ -215,6 +214,9 @@ module lzd_tb;
   );
 
   lzd_scoreboard scoreboard ();
+
+  // queue depths 8 and 8, four slices, the cases' literal state count
+  wire [31:0] config_value = 32'h0000_8840 | 32'(scoreboard.CASE_LIT_STATES);
 
   // clocks
   bit clocks_ready = 0;
@@ -666,7 +668,7 @@ module lzd_tb;
     cfg_cycles(4);
     settle(2000);
     expect_read(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
-    expect_read(REG_CONFIG, 32'hFFFF_FFFF, CONFIG_VALUE);
+    expect_read(REG_CONFIG, 32'hFFFF_FFFF, config_value);
   endtask
 
   `include "lzd_tb_tests.svh"

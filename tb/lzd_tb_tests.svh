@@ -823,7 +823,7 @@
       reg_write(REG_ID, value);
       expect_read(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
       reg_write(REG_CONFIG, value);
-      expect_read(REG_CONFIG, 32'hFFFF_FFFF, CONFIG_VALUE);
+      expect_read(REG_CONFIG, 32'hFFFF_FFFF, config_value);
       reg_write(REG_STATUS, value & 32'hFFFF_FCFF);
       reg_write(16'h003C, value);
       expect_read(16'h003C, 32'hFFFF_FFFF, 0);
