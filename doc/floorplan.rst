@@ -1,0 +1,413 @@
+Floorplan
+=========
+
+The floorplan follows the data flow. Compressed data enters at the AXI4 read
+port on the south edge of the top, passes through the input buffers in the
+centre column and runs along the south strip to the slices. Each slice takes
+it in on its own south edge, decodes it next to its staging buffer and
+decode tables, copies matches between its two columns of history banks and
+returns the output through the same edge. The strip carries the output back
+to the output buffers and the AXI4 write port. The register port, the
+interrupt, the clocks, the resets and the scan ports enter on the west edge.
+
+The slice ``lzd_slice`` is hardened once and placed four times in a row along
+the north edge of the top ``lzd_top``. Both levels are laid out by the scripts
+in ``flow/``, one stage each, and every placed database is held to the rules
+of this document by ``scripts/check_floorplan.tcl``.
+
+Utilization is the area of standard cells, taps and macros over the core
+area, as the placed database counts it. Coordinates are in micrometres from
+the lower left corner of a level's core unless a die position is stated.
+
+Slice
+-----
+
+Outline
+~~~~~~~
+
+The core area follows from the cell count at 54% utilization. The height is
+set by the top. The width of the top is that of four slices, two channels,
+the centre column and two margins, its height is half of that, and a slice
+fills the height above the strip. With a core area *a*, a slice margin of
+0.54 um, a top margin of 1.08 um, 12 um channels, a 106.5 um column and a
+40 um strip, the slice's core height *h* is the positive root of
+
+.. math::
+
+   h^2 + b h - 2a = 0, \qquad b = 40 + 1.08 - 2 \cdot 0.54 - 12 - 106.5/2 = -25.25\ \mu m
+
+The width is then *a/h*, rounded up so that the die width is a whole number of
+1.728 um steps. That step is 32 sites and a whole number of M1, M3, M5 and M7
+track pitches, so a mirrored copy keeps its pins on the top's tracks. The
+height then takes up what the rounding of the width leaves, to the nearest
+row. The flow counts every flop as the scan twin that replaces it, adds the
+taps, and allows 5.5% of the cell area for the buffers and larger cells of
+timing-driven placement and repair, which the first placement of the
+synthesized netlist measured.
+
+===================== ==================================== =================== ===================
+quantity              derivation                           plan                synthesized
+                                                           (``LIT_STATES`` 4)  (``LIT_STATES`` 6)
+===================== ==================================== =================== ===================
+standard cells        26,000 at 0.12 um2; the netlist's    3,120 um2           6,790 um2
+                      40,850 with scan twins
+placement growth      5.5% of the cell area                172 um2             373 um2
+macros                33.25 x 46.8 + *n* x 8.36 x 42.0     8,578.5 um2         8,929.6 um2
+                      + 4 x 16.72 x 84.0, *n* = 4 or 5
+taps                  estimated at three a row             70 um2              83 um2 (56 placed)
+core area *a*         the sum / 0.54                       22,110 um2          29,957 um2
+core height *h*       root above, then the rounding        223.02 um           257.31 um
+core width            *a / h*                              99.144 um           116.424 um
+die                   0.54 um margins                      100.224 x 224.10 um 117.504 x 258.39 um
+===================== ==================================== =================== ===================
+
+Macros
+~~~~~~
+
+The fakeram pins all lie on one edge, on M4, which is the west edge in R0.
+Each macro is turned so that this edge faces the logic that uses it, and is
+found by its master and instance name.
+
+============================== ===================== ======================== ====== ==========
+instance                       role                  lower left corner        orient pins face
+============================== ===================== ======================== ====== ==========
+``*bank[0]*`` fakeram_256x128  history bank 0        (0, h - 84)              MY     east
+``*bank[1]*``                  history bank 1        (w - 16.72, h - 84)      R0     west
+``*bank[2]*``                  history bank 2        (0, h - 168)             MY     east
+``*bank[3]*``                  history bank 3        (w - 16.72, h - 168)     R0     west
+fakeram7_64x256                staging buffer        (0, s)                   MY     east
+``*g_decoder[0]*`` 256x32      literal table 0       (33.25 + g, s)           R0     west
+``*g_decoder[1]*``             literal table 1       (41.61 + g, s)           MY     east
+``*g_decoder[2]*``             literal table 2       (49.97 + 2g, s)          R0     west
+``*u_length_decoder*``         length table          (58.33 + 2g, s)          MY     east
+``*u_offset_decoder*``         offset table          (66.69 + 3g, s)          R0     west
+============================== ===================== ======================== ====== ==========
+
+Here *w* and *h* are the core width and height, *s = h - 214.8* is the height
+of the strip of rows below the south macros (42.5 um in the synthesized
+slice), and *g = (w - 75.05)/4* is the width of each channel between them
+(10.3 um).
+Vertical positions are rounded down to
+the M4 pitch (0.048 um) from the die origin, which puts the macro pins on
+tracks.
+
+The history banks stand in two columns along the west and east edges, with
+their pins toward the copy logic in the channel between them (*w* - 33.44
+um, 83.0 um in the synthesized slice). An unaligned 16-byte read touches banks *b* and *b* + 1 (mod 4), one
+even and one odd, so every read takes one word from each column and the
+read multiplexers sit in the middle of the channel.
+
+The band below the columns holds the staging buffer at the west edge and the
+five decode tables, two back-to-back pairs and the offset table, with four
+channels of equal width between them. The staging buffer and literal table
+0 face the first channel (stream fetch and literal decoder 0), literal tables
+1 and 2 the second, and the length and offset tables the third. The fourth
+reaches the east edge and holds logic only. The strip of rows below them
+runs over the whole width and holds the port registers.
+
+Rows end 1.08 um from every macro edge, which is the keep-out around each
+macro. Taps (``TAPCELL_ASAP7_75t_R``) stand 25 um apart in a checkerboard;
+row pieces in the channels that are too short for the pattern get taps of
+their own.
+
+Pins
+~~~~
+
+Every signal pin lies on the south edge, on M5, so that each port faces the
+top's link registers in the strip below. The pins of each group are spread
+evenly over the free M5 tracks of their stretch of the edge, in the order
+given, buses from bit 0 up.
+
+==================================== ========================================================
+stretch of the south edge            ports, west to east
+==================================== ========================================================
+west end + 2.0 um to middle - 1.0    ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
+                                     ``fetch_*``, ``in_*`` (``in_data`` last)
+middle                               ``core_clk``
+middle + 1.0 um to east end - 2.0    ``cmd_*``, ``done_*``, ``out_*`` (``out_data`` last),
+                                     ``scan_out``
+==================================== ========================================================
+
+The input side lies under the staging buffer and the stream fetch. The
+output side lies under the decode tables and the mouth of the copy channel.
+
+Power grid
+~~~~~~~~~~
+
+===== =============== ========== =========================================
+layer use             width (um) pitch of a VDD and VSS pair (um)
+===== =============== ========== =========================================
+M1    rails           0.018      every row
+M2    rails           0.018      every row
+M5    straps          0.216      5.4, first pair 1.35 from the core edge
+M6    straps, pins    0.288      5.4, first pair 2.7 from the core edge
+M5    over each SRAM  0.12       2.16
+===== =============== ========== =========================================
+
+The M6 straps are the slice's supply pins, and the top feeds them from
+above. No point of a rail lies more than 2.7 um from an M5 strap, and no
+point of an M5 strap more than 2.7 um from an M6 pin. Over each fakeram, M5 straps join the macro's M4 supply stripes to
+the M6 straps. The slice's share of the static IR drop is 1.0%, from its M6
+pins. Sign-off judges it; the flow does not analyse the drop.
+
+Scan
+~~~~
+
+After the floorplan every plain flop is replaced by its scan twin of the same
+drive and threshold (``DFFHQNx1`` to ``x3`` become ``SDFHx1`` to ``x3``), under
+its own name, with ``SE`` on ``scan_en``. Every clock gate takes ``SE`` from
+``scan_en``. The reset synchronizer's ``DFFASRHQNx1`` stages have no scan twin
+and stay as they are. So does the first stage of every ``lzd_sync``
+(``*.stage1[*]``), which must never be in a chain. The flow lists the plain
+flops that it keeps in ``build/<level>/scan/plain_flops.txt``.
+
+After global placement the flops are stitched by location into 16 chains on
+``scan_in[i]`` and ``scan_out[i]``, all on ``core_clk``. The flops are cut
+into 16 vertical stripes of equal count. Each chain runs north through the
+west half of its stripe and back south through the east half, so both ends
+lie near the south edge. A buffer drives each ``scan_out``. ``SDFH`` has only
+``QN``, so each flop passes on the complement of its state: a bit that
+crosses *k* flops leaves the chain complemented when *k* is odd. The order
+of every chain is written to ``build/<level>/scan/chains.txt``.
+
+Top
+---
+
+Outline
+~~~~~~~
+
+The four slices, the two channels and the centre column stand side by side
+along the north edge, and the die is twice as wide as it is high. With a
+slice die of width *W*\ :sub:`s` and height *H*\ :sub:`s`:
+
+===================== ================================================ =========== ============
+quantity              derivation                                       plan        synthesized
+===================== ================================================ =========== ============
+row width             4 *W*\ :sub:`s` + 2 x 12 + 106.5 + 2 x 1.08      533.6 um    602.7 um
+die height            half the row width, rounded up to a row          267.03 um   301.59 um
+die width             twice the height                                 534.06 um   603.18 um
+strip                 die height - 2 x 1.08 - *H*\ :sub:`s`            40.8 um     41.0 um
+===================== ================================================ =========== ============
+
+The rounding to a whole row widens the centre column.
+
+Slices and centre column
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+============== =============================================== ======
+slice          lower left corner (core)                        orient
+============== =============================================== ======
+``g_slice[0]`` (0, h - *H*\ :sub:`s`)                           R0
+``g_slice[1]`` (*W*\ :sub:`s` + 12, h - *H*\ :sub:`s`)          R0
+``g_slice[2]`` (w - 2 *W*\ :sub:`s` - 12, h - *H*\ :sub:`s`)    MY
+``g_slice[3]`` (w - *W*\ :sub:`s`, h - *H*\ :sub:`s`)           MY
+============== =============================================== ======
+
+S2 and S3 are mirrored, so the output side of every slice's south edge
+(``cmd_*``, ``done_*``, ``out_*``) turns toward the centre column. One
+abstract serves all four copies, mirrored or not, with every pin on the top's
+tracks. Every slice's clock pin stays at the middle
+of its south edge. The channels between S0 and S1 and between S2 and S3 are
+12 um wide and hold no rows (row pieces under 14 um are dropped), so they
+carry wires only.
+
+The centre column holds the four ``fakeram7_256x256`` buffers in two stacks,
+1.08 um clear of the slices beside it. Input buffer 0 stands above output
+buffer 0 on the west side (MY, pins east), and input buffer 1 above output
+buffer 1 on the east side (R0, pins west). Buffer 0 of each kind serves
+slices 0 and 1, buffer 1 slices 2 and 3. The channel between the stacks
+(about 38 um) holds the read and write engines, and below the buffers the
+column opens into the strip.
+
+The strip along the south edge holds the AXI4 port registers under the
+centre column and the link registers of each slice beneath it. Its west end
+holds the register file, the crossings and the ``irq`` flop, next to their
+pins.
+
+Pins
+~~~~
+
+========================= ===== ===========================================================
+stretch (die)             layer ports, in order
+========================= ===== ===========================================================
+west, 2.0 um to H/3       M4    ``core_clk``, ``core_rst_n``, ``irq``, ``cfg_clk``,
+                                ``cfg_rst_n``, ``reg_req``, ``reg_we``, ``reg_ack``,
+                                ``reg_addr``, ``reg_wdata``, ``reg_rdata``, south to north
+west, H/3 + 2.0 to H - 2  M4    ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (88 each)
+south, the centre column  M5    AR (``arvalid``, ``arready``, then the fields), R (``rdata``
+                                last), AW, W (``wdata`` last), B, west to east
+========================= ===== ===========================================================
+
+The 704 AXI4 pins take every third M5 track or so across the column. The
+order for the fabric's port is generated from the placed database by
+``flow/axi_pin_order.tcl`` (``make axi_pin_order``) into
+``build/lzd_top/axi_pin_order.csv``: position, port, direction, layer and the
+pin's centre.
+
+Power grid
+~~~~~~~~~~
+
+===== =============== ========== ======================================== ============
+layer use             width (um) pitch of a VDD and VSS pair (um)         vias below
+===== =============== ========== ======================================== ============
+M1    rails           0.018      every row
+M2    rails           0.018      every row                                M1
+M5    straps          0.12       5.4                                      M2
+M6    straps          0.288      10.8                                     M5
+M7    straps          0.544      10.8, first pair 5.4 from the core edge  M6, cuts 0.078 apart
+M8    straps          1.6        25.0                                     M7
+M9    straps, pins    1.6        50.0, VDD and VSS 25 apart               M8, cuts 0.114 apart
+M5    over each SRAM  0.12       2.16                                     M4
+===== =============== ========== ======================================== ============
+
+M8 and M9 carry only the grid. The M6 to M7 and M8 to M9 vias use the cut
+pitches in the table, because pdngen's default cut arrays break the kit's
+via spacing there. M5 and M6 stop at the slices, whose abstract blocks M1 to M6.
+A slice joins the grid where the top's M7 straps cross its M6 pins.
+
+The grid is fed from a bump array. One bump stands on every M9 strap in rows
+50 um apart, centred on the die's height, so each rail's bumps stand 50 um apart in
+both directions and VDD and VSS alternate every 25 um along a row. Each bump
+pad is 16 um wide and is fed at five points along its strap, 4 um apart. The
+flow writes the bumps to ``build/lzd_top/pdn/bumps.csv`` and the feed points,
+as sign-off's ``[power]`` sources, to ``build/lzd_top/pdn/bumps.toml``. The
+top's share of the static IR drop is 2.0%, from these points to every cell
+and slice pin.
+
+Scan
+~~~~
+
+The top's flops are swapped and stitched as in the slice. Chains 64 to 83
+run on ``core_clk`` and chains 84 to 87 on ``cfg_clk``, with no chain crossing
+between the clocks. The flops of each clock are cut into horizontal stripes
+of equal count, and each chain runs east through the lower half of its stripe
+and back west through the upper half, so both ends lie near the west edge.
+The slices' chains reach ``scan_in[16s + i]`` and ``scan_out[16s + i]``
+directly, as the RTL wires them.
+
+Layers
+------
+
+=========== =============== ============ =================== ====================
+level       signal routing  clock nets   supply pins         supply grid
+=========== =============== ============ =================== ====================
+lzd_slice   M2 to M6        M4 to M6     M6                  M1 to M6
+lzd_top     M2 to M7        M4 to M7     M9                  M1 to M9
+=========== =============== ============ =================== ====================
+
+Signal pins stand on M5 (south edges) and M4 (the top's west edge).
+
+Flow
+----
+
+Each stage reads the database of the one before and the slow-corner views,
+and writes its own. All stages run with four threads, and the same inputs
+give the same placement byte for byte.
+
+============ ========================= ============================== ====================================
+stage        script                    writes (``build/<level>/``)    work
+============ ========================= ============================== ====================================
+floorplan    ``flow/floorplan.tcl``    ``floorplan.odb``              netlist, SDC, outline, rows, tracks
+scan swap    ``flow/scan_swap.tcl``    ``scan_swap.odb``              scan twins, test enables
+macros       ``flow/macros.tcl``       ``macros.odb``                 macros by query, rows, taps
+power grid   ``flow/pdn.tcl``          ``pdn.odb``                    grid, bumps (top)
+pins         ``flow/pins.tcl``         ``pins.odb``                   ordered pins on their edges
+placement    ``flow/place.tcl``        ``global_place.odb``           timing-driven global placement
+scan stitch  ``flow/scan_stitch.tcl``  ``scan_stitch.odb``            chains by location
+legalizing   ``flow/detail_place.tcl`` ``place/<level>.odb``          electrical repair, detailed
+                                       and ``.def``, ``.v``, reports  placement, reports
+picture      ``flow/picture.tcl``      ``place/<level>.png``          OpenROAD, from the DEF
+views        ``flow/abstract.tcl``     ``abstract/lzd_slice.lef``,    one corner a session, from the SDC
+                                       ``lzd_slice_<corner>.lib``     without its driving cells
+============ ========================= ============================== ====================================
+
+The make targets are ``place-<level>``, ``global_place-<level>``,
+``picture-<level>``, ``check_floorplan-<level>``, ``layout-<level>`` (all of
+these), ``abstract-lzd_slice``, ``axi_pin_order`` and ``layout`` (both
+levels). The top needs the slice's abstract and its three timing views
+(slow, typical, fast). These are written from the placed slice, each corner
+in a session of its own so that no view takes another corner's delays, and
+from a copy of the SDC without ``set_driving_cell``, which the view would
+otherwise count into every arc.
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` runs in OpenROAD on the placed DEF and the
+level's settings, and fails on any of these:
+
+=================== ================================================================
+check               rule
+=================== ================================================================
+placed              every instance is placed
+utilization         the slice within 1.0 point of 54%
+macros_legal        every macro inside the die, none overlapping another
+keep_outs           no cell within 1.08 um of a macro
+macro_pins_facing   the 5 um band in front of each macro's pin edge lies in the core,
+                    clear of other macros, over rows
+pin_sides           slice: every signal pin on the south edge; top: ``m_axi_*`` on the
+                    south edge, ``reg_*``, ``irq``, clocks, resets, ``scan_*`` and
+                    ``test_mode`` on the west edge, and no other port
+pin_layers          no signal pin above M6 (slice) or M7 (top)
+clock_pin           the slice's ``core_clk`` within 1 um of the middle of its south edge
+channels            four slices, the channels between S0 and S1 and between S2 and S3
+                    at most 12 um
+slices_north        every slice within 0.1 um of the core's north edge
+plain_channels      no cell in those channels
+scan_chains         each chain, traced through the netlist from ``scan_in`` to
+                    ``scan_out``, holds at most 600 flops, all on the clock that the
+                    settings give it, and none a synchronizer's first stage (by name,
+                    or because its ``D`` comes from a flop on another clock)
+scan_coverage       every scan flop on exactly one chain; every plain flop a
+                    synchronizer stage
+scan_enable         every scan flop and clock gate behind ``scan_en``
+signal_layers       the flow's signal and clock layers end at M6 (slice) or M7 (top)
+supply_layers       the grid ends at M6 with pins on M6 (slice), or ends at M9 with
+                    pins on M9 (top)
+power_only_layers   M8 and M9 hold the grid and no signal (top)
+abstract_layers     the slice's abstract has supply pins on M6 only and no shape
+                    above M6 (top)
+=================== ================================================================
+
+Placed results
+--------------
+
+The figures below come from ``make layout-lzd_slice`` and ``make
+layout-lzd_top`` on the netlists of ``make synth-slice`` (37,054 cells,
+8,547 flops) and ``make synth-top`` (27,365 cells, 11,604 flops), with four
+threads; the top ran in a build folder of its own, ahead of the main build's
+top netlist. Timing is at the slow corner in the ``func`` mode of the SDC, with
+ideal clocks and placement parasitics, before the clock tree and any timing
+repair. The layout pictures are ``build/<level>/place/<level>.png``.
+
+=============================== ======================== =============================
+figure                          lzd_slice                lzd_top
+=============================== ======================== =============================
+die                             114.048 x 248.670 um     589.140 x 294.570 um
+utilization (check)             53.83%                   76.24% (slices as macros)
+channels between slices                                  12.000 and 11.952 um
+strip                                                    43.7 um
+scan chains, longest            16, 535 flops            8, 1,476 flops
+setup WNS, TNS                  -105.7 ps, -14.97 ns     -917.0 ps, -62.57 ns
+time to global placement        15 s
+time to placed views            36 s                     31 s
+=============================== ======================== =============================
+
+``scripts/check_floorplan.tcl`` passes every rule on the slice. On the top
+it fails ``scan_chains``: 10,329 ``core_clk`` flops on seven chains and 1,245
+``cfg_clk`` flops on one give chains of up to 1,476 flops, where 600 is the
+limit. Eight top chains cannot hold this netlist's flops; 600 flops a chain
+need 18 chains on ``core_clk`` and 3 on ``cfg_clk``. The flow stitches the
+longer chains all the same, so that the rest of the layout can go on.
+
+The slice's worst paths are the token sequencer's position adder
+(``u_decode.u_sequencer.position[17]``, -105.7 ps) and the reset-gated
+handshake outputs ``in_ready`` and ``cmd_ready`` (-78.9 ps against the 560 ps
+output budget). The top's worst paths cross the die: ``scan_in[48..63]`` and
+``scan_out[48..63]`` run from the west edge to S3 (-917 ps against their
+300 ps budget in ``func``), the raw ``core_rst_n`` reaches the handshake
+gates of S3 and comes back as ``fetch_valid`` (-826 ps against its
+937.5 ps bound), the AXI4 valid and ready outputs miss by up to 117 ps, and
+``fetch_ready`` into S3, the slice farthest from the centre column, misses
+by 74.5 ps. The worst register-to-register path of the top misses by 50.6 ps
+(``u_write_engine.g_slice[0].u_next_addr``).

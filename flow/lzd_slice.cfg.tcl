@@ -1,0 +1,76 @@
+set macro_masters {fakeram7_64x256 fakeram7_256x32 fakeram_256x128}
+set hardened_blocks {}
+
+# floorplan
+set utilization 54.0
+# cell area that timing-driven placement and repair add, in percent, as the first placement of the netlist showed
+set placement_growth 5.5
+set outline_level lzd_top
+set core_space 0.54
+set width_step 1.728
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set row_halo 1.08
+set row_min_width 0
+
+# macros
+# strip of rows under the south macros, and the four channels beside them
+set macro_derived {
+  strip {$h - 2 * 84.0 - 46.8}
+  gap {($w - 33.25 - 5 * 8.36) / 4}
+}
+# master, rank by name or name pattern, lower left corner in the core (w by h; the macro mw by mh), orientation;
+# fakeram pins face west in R0
+set macro_places {
+  {fakeram_256x128 {*bank\[0\]*} 0 {$h - $mh} MY}
+  {fakeram_256x128 {*bank\[1\]*} {$w - $mw} {$h - $mh} R0}
+  {fakeram_256x128 {*bank\[2\]*} 0 {$h - 2 * $mh} MY}
+  {fakeram_256x128 {*bank\[3\]*} {$w - $mw} {$h - 2 * $mh} R0}
+  {fakeram7_64x256 0 0 {$strip} MY}
+  {fakeram7_256x32 {*g_decoder\[0\]*} {33.25 + $gap} {$strip} R0}
+  {fakeram7_256x32 {*g_decoder\[1\]*} {33.25 + $gap + 8.36} {$strip} MY}
+  {fakeram7_256x32 {*g_decoder\[2\]*} {33.25 + 2 * $gap + 16.72} {$strip} R0}
+  {fakeram7_256x32 {*u_length_decoder*} {33.25 + 2 * $gap + 25.08} {$strip} MY}
+  {fakeram7_256x32 {*u_offset_decoder*} {33.25 + 3 * $gap + 33.44} {$strip} R0}
+}
+
+# power grid
+# straps: layer, width, pitch of a VDD and VSS pair, offset
+set rail_layers {M1 M2}
+set rail_width 0.018
+set straps {
+  {M5 0.216 5.4 1.35}
+  {M6 0.288 5.4 2.7}
+}
+set grid_connects {{M1 M2} {M2 M5} {M5 M6}}
+set grid_pins {M6}
+# fakeram supply pins are M4 stripes
+set macro_straps {M5 0.12 2.16 0.54}
+set macro_connects {{M4 M5} {M5 M6}}
+set block_connects {}
+
+# pins
+# edge, stretch in um from the die corner (die_w by die_h), layer, ports in order
+set pin_groups {
+  {bottom 2.0 {$die_w / 2 - 1.0} M5 {core_rst_n test_mode scan_en scan_in* fetch_valid fetch_ready
+    fetch_stream* fetch_block* in_valid in_ready in_error in_stream* in_data*}}
+  {bottom {$die_w / 2} {$die_w / 2} M5 {core_clk}}
+  {bottom {$die_w / 2 + 1.0} {$die_w - 2.0} M5 {cmd_valid cmd_ready cmd_src_addr* cmd_src_len* cmd_dst_len*
+    done_valid done_ready done_status* done_bytes* out_valid out_ready out_data* scan_out*}}
+}
+
+# scan
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+# clock domain and its first and last chain
+set scan_chain_ports {core_clk {0 15}}
+set scan_stripes vertical
+set scan_max_length 600
+# synchronizer first stages stay plain flops, off the chains
+set scan_exclude {{\.stage1(\[[0-9]+\])?(\$|$)} {\.u_stage1$}}
+
+# placement
+set signal_layers M2-M6
+set clock_layers M4-M6
+set place_density 0.60

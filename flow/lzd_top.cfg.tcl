@@ -1,0 +1,87 @@
+set macro_masters {fakeram7_256x256}
+set hardened_blocks {lzd_slice}
+
+# floorplan
+set row_block lzd_slice
+set block_channel 12.0
+set centre_column 106.5
+set aspect 2.0
+# the slices' height leaves this strip beneath them
+set strip_height 40.0
+set core_space 1.08
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set row_halo 1.08
+# no rows in the channels between slices
+set row_min_width 14.0
+
+# macros
+# S2 and S3 are mirrored so that every slice turns its output side to the centre column
+set column_gap 1.08
+set macro_derived {
+  bw {[master_width lzd_slice]}
+  column_x {2 * $bw + $block_channel + $column_gap}
+  column_w {$w - 4 * $bw - 2 * $block_channel - 2 * $column_gap}
+}
+set macro_places {
+  {lzd_slice {*g_slice\[0\]*} 0 {$h - $mh} R0}
+  {lzd_slice {*g_slice\[1\]*} {$bw + $block_channel} {$h - $mh} R0}
+  {lzd_slice {*g_slice\[2\]*} {$w - 2 * $bw - $block_channel} {$h - $mh} MY}
+  {lzd_slice {*g_slice\[3\]*} {$w - $bw} {$h - $mh} MY}
+  {fakeram7_256x256 {*g_buffer\[0\].u_input_buffer*} {$column_x} {$h - $mh} MY}
+  {fakeram7_256x256 {*g_buffer\[0\].u_output_buffer*} {$column_x} {$h - 2 * $mh} MY}
+  {fakeram7_256x256 {*g_buffer\[1\].u_input_buffer*} {$column_x + $column_w - $mw} {$h - $mh} R0}
+  {fakeram7_256x256 {*g_buffer\[1\].u_output_buffer*} {$column_x + $column_w - $mw} {$h - 2 * $mh} R0}
+}
+
+# power grid
+# straps: layer, width, pitch of a VDD and VSS pair, offset
+set rail_layers {M1 M2}
+set rail_width 0.018
+set straps {
+  {M5 0.12 5.4 1.35}
+  {M6 0.288 10.8 2.7}
+  {M7 0.544 10.8 5.4}
+  {M8 1.6 25.0 6.25}
+  {M9 1.6 50.0 12.5}
+}
+# pdngen's default cut arrays break the via spacing rules above M6
+set grid_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8} {M8 M9 0.114}}
+set grid_pins {M9}
+set macro_straps {M5 0.12 2.16 0.54}
+set macro_connects {{M4 M5} {M5 M6}}
+set block_connects {{M6 M7 0.078}}
+# a bump on every M9 strap in rows 50 um apart
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# pins
+# edge, stretch in um from the die corner (die_w by die_h), layer, ports in order
+set pin_groups {
+  {left 2.0 {$die_h / 3} M4 {core_clk core_rst_n irq cfg_clk cfg_rst_n reg_req reg_we reg_ack reg_addr*
+    reg_wdata* reg_rdata*}}
+  {left {$die_h / 3 + 2.0} {$die_h - 2.0} M4 {test_mode scan_en scan_in* scan_out*}}
+  {bottom {$core_x + $column_x} {$core_x + $column_x + $column_w} M5 {
+    m_axi_arvalid m_axi_arready m_axi_arid* m_axi_araddr* m_axi_arlen* m_axi_arsize* m_axi_arburst*
+    m_axi_arlock m_axi_arcache* m_axi_arprot* m_axi_arqos*
+    m_axi_rvalid m_axi_rready m_axi_rid* m_axi_rresp* m_axi_rlast m_axi_rdata*
+    m_axi_awvalid m_axi_awready m_axi_awid* m_axi_awaddr* m_axi_awlen* m_axi_awsize* m_axi_awburst*
+    m_axi_awlock m_axi_awcache* m_axi_awprot* m_axi_awqos*
+    m_axi_wvalid m_axi_wready m_axi_wlast m_axi_wstrb* m_axi_wdata*
+    m_axi_bvalid m_axi_bready m_axi_bid* m_axi_bresp*}}
+}
+
+# scan
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+# clock domain and its first and last chain
+set scan_chain_ports {core_clk {64 83} cfg_clk {84 87}}
+set scan_stripes horizontal
+set scan_max_length 600
+set scan_exclude {{\.stage1(\[[0-9]+\])?(\$|$)} {\.u_stage1$}}
+
+# placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.60

@@ -1,0 +1,169 @@
+source flow/setup.tcl
+open_stage global_place
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# clock root of a net: the port behind clock gates, buffers and inverters
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs $iterm
+      }
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL"} {
+      set net [$clock getNet]
+    } elseif {[llength $inputs] == 1} {
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# scan flops by clock domain
+set domains {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  if {$root eq ""} {
+    error "scan: no clock port behind [$inst getName]"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend domains $root [list $inst $x $y]
+}
+
+# chains of each domain on its own scan ports
+set shares {}
+foreach {root range} $scan_chain_ports {
+  if {![dict exists $domains $root]} {
+    error "scan: no scan flops on $root"
+  }
+  lassign $range first last
+  dict set shares $root [expr {$last - $first + 1}]
+  dict set first_port $root $first
+}
+foreach root [dict keys $domains] {
+  if {![dict exists $shares $root]} {
+    error "scan: no scan ports for the flops on $root"
+  }
+  set longest [expr {int(ceil([llength [dict get $domains $root]] / double([dict get $shares $root])))}]
+  # an over-long chain is stitched all the same, and the floorplan check fails on it
+  if {$longest > $scan_max_length} {
+    puts "scan: chains on $root hold up to $longest flops, over the limit of $scan_max_length"
+  }
+}
+
+# stripes of equal count across the scan ports' edge, each run out along one half and back along the other
+proc chain_order {flops count across} {
+  set along [expr {$across == 1 ? 2 : 1}]
+  set sorted [lsort -real -index $across $flops]
+  set chains {}
+  for {set i 0} {$i < $count} {incr i} {
+    set stripe [lrange $sorted [expr {$i * [llength $sorted] / $count}] [expr {($i + 1) * [llength $sorted] / $count - 1}]]
+    set half [expr {[llength $stripe] / 2}]
+    set out [lsort -real -increasing -index $along [lrange $stripe 0 [expr {$half - 1}]]]
+    set back [lsort -real -decreasing -index $along [lrange $stripe $half end]]
+    lappend chains [concat $out $back]
+  }
+  return $chains
+}
+
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
+  }
+  return [$bterm getNet]
+}
+
+# a tie or buffer, and the ties and buffers before it that drive nothing else
+proc remove_tie_chain {inst} {
+  while {$inst ne ""} {
+    set next ""
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [regexp {^(TIE|BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+          set next [$driver getInst]
+        }
+      }
+    }
+    odb::dbInst_destroy $inst
+    set inst $next
+  }
+}
+
+set across [expr {$scan_stripes eq "vertical" ? 1 : 2}]
+set report [open $run_dir/scan/chains.txt w]
+puts $report "# chain port_in port_out clock flops; each flop passes QN on, so the data inverts at every flop"
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+foreach root [dict keys $shares] {
+  set port [dict get $first_port $root]
+  foreach chain [chain_order [dict get $domains $root] [dict get $shares $root] $across] {
+    set in_net [port_net ${scan_in_port}\[$port\]]
+    set out_net [port_net ${scan_out_port}\[$port\]]
+
+    # the tie that held the output low in the netlist goes, with the buffers behind it
+    foreach iterm [$out_net getITerms] {
+      if {![$iterm isOutputSignal] || ![regexp {^(TIE|BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        error "scan: ${scan_out_port}\[$port\] is joined to [[$iterm getInst] getName]"
+      }
+      remove_tie_chain [$iterm getInst]
+    }
+
+    set previous $in_net
+    set names {}
+    foreach flop $chain {
+      set inst [lindex $flop 0]
+      [$inst findITerm SI] connect $previous
+      set output [$inst findITerm QN]
+      if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create $block [$inst getName]_scan]
+      }
+      set previous [$output getNet]
+      lappend names [string map {\\ ""} [$inst getName]]
+    }
+
+    # a buffer keeps the port's load off the last flop
+    set last [lindex $chain end 0]
+    set buffer [odb::dbInst_create $block $buffer_master ${scan_out_port}_buffer_$port]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
+
+    puts $report "chain $port ${scan_in_port}\[$port\] ${scan_out_port}\[$port\] $root [llength $names]"
+    foreach name $names {
+      puts $report "  $name"
+    }
+    puts "scan: chain $port on $root, [llength $names] flops"
+    incr port
+  }
+}
+close $report
+global_connect
+
+save_stage scan_stitch

@@ -1,0 +1,104 @@
+set level $::env(LEVEL)
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set run_dir $build_dir/$level
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$run_dir/synth/$level.v"}]
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$level.sdc"}]
+file mkdir $run_dir
+
+set_thread_count 4
+
+source flow/$level.cfg.tcl
+
+# kit
+set cell_flavours {R L SL}
+set liberty_sets {AO_%s_%s_nldm_211120 INVBUF_%s_%s_nldm_220122 OA_%s_%s_nldm_211120
+                  SIMPLE_%s_%s_nldm_211120 SEQ_%s_%s_nldm_220123}
+array set corner_tag {slow SS typical TT fast FF}
+
+proc read_libraries {corner} {
+  global platform_dir cell_flavours liberty_sets corner_tag macro_masters hardened_blocks build_dir
+  foreach flavour $cell_flavours {
+    foreach set $liberty_sets {
+      set name [format $set ${flavour}VT $corner_tag($corner)]
+      read_liberty [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_$name.lib*] 0]
+    }
+  }
+  foreach master $macro_masters {
+    read_liberty $platform_dir/lib/NLDM/$master.lib
+  }
+  foreach block $hardened_blocks {
+    read_liberty $build_dir/$block/abstract/${block}_$corner.lib
+  }
+}
+
+proc read_physical {} {
+  global platform_dir cell_flavours macro_masters hardened_blocks build_dir
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach flavour $cell_flavours {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform_dir/lef/$master.lef
+  }
+  foreach block $hardened_blocks {
+    read_lef $build_dir/$block/abstract/$block.lef
+  }
+}
+
+proc read_constraints {} {
+  global platform_dir sdc_file
+  read_sdc $sdc_file
+  source $platform_dir/setRC.tcl
+}
+
+proc open_stage {stage} {
+  read_libraries slow
+  read_db $::run_dir/$stage.odb
+  read_constraints
+}
+
+proc save_stage {stage} {
+  write_db $::run_dir/$stage.odb
+}
+
+# repair stays out of the kit's weakest cells, and adds no super-low-threshold cells
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4* DFFLQx4*}
+
+# core size and the settings derived from it, for macros and pins
+proc master_width {name} {
+  return [ord::dbu_to_microns [[[ord::get_db] findMaster $name] getWidth]]
+}
+
+proc core_geometry {} {
+  global core_x core_y w h macro_derived
+  set core [[ord::get_db_block] getCoreArea]
+  set core_x [ord::dbu_to_microns [$core xMin]]
+  set core_y [ord::dbu_to_microns [$core yMin]]
+  set w [expr {[ord::dbu_to_microns [$core xMax]] - $core_x}]
+  set h [expr {[ord::dbu_to_microns [$core yMax]] - $core_y}]
+  foreach {name formula} $macro_derived {
+    uplevel #0 [list set $name [uplevel #0 [list expr $formula]]]
+  }
+}
+
+# scan twins: SDFH and SDFL keep only QN, so a Q flop needs an inverter behind its twin
+proc scan_twin {master_name} {
+  if {[regexp {^DFF([HL])QNx([123])_(ASAP7_75t_[A-Z]+)$} $master_name -> edge size flavour]} {
+    return SDF${edge}x${size}_$flavour
+  }
+  if {[regexp {^DFF([HL])Qx4_(ASAP7_75t_[A-Z]+)$} $master_name -> edge flavour]} {
+    return SDF${edge}x4_$flavour
+  }
+  return ""
+}
+
+proc scan_excluded {inst_name} {
+  set plain_name [string map {\\ ""} $inst_name]
+  foreach pattern $::scan_exclude {
+    if {[regexp $pattern $plain_name]} {
+      return 1
+    }
+  }
+  return 0
+}

@@ -1,0 +1,92 @@
+BUILD_DIR ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+PYTHON ?= python3
+LAYOUT_LEVELS := lzd_slice lzd_top
+SLICE_CORNERS := slow typical fast
+
+NETLIST_lzd_slice ?= $(BUILD_DIR)/lzd_slice/synth/lzd_slice.v
+NETLIST_lzd_top ?= $(BUILD_DIR)/lzd_top/synth/lzd_top.v
+SDC_lzd_slice ?= constraints/lzd_slice.sdc
+SDC_lzd_top ?= constraints/lzd_top.sdc
+
+slice_views := $(BUILD_DIR)/lzd_slice/abstract/lzd_slice.lef \
+  $(foreach corner,$(SLICE_CORNERS),$(BUILD_DIR)/lzd_slice/abstract/lzd_slice_$(corner).lib)
+
+# $(1) level, $(2) script, $(3) more settings
+layout_step = mkdir -p $(BUILD_DIR)/$(1)/logs && \
+  LEVEL=$(1) BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) $(3) \
+  $(PNR) flow/$(2).tcl > $(BUILD_DIR)/$(1)/logs/$(2)$(4).log 2>&1 || \
+  { tail -n 30 $(BUILD_DIR)/$(1)/logs/$(2)$(4).log; exit 1; }
+
+layout_common := flow/setup.tcl flow/%.cfg.tcl
+
+$(BUILD_DIR)/%/floorplan.odb: flow/floorplan.tcl $(layout_common)
+	$(call layout_step,$*,floorplan)
+
+$(BUILD_DIR)/%/scan_swap.odb: $(BUILD_DIR)/%/floorplan.odb flow/scan_swap.tcl $(layout_common)
+	$(call layout_step,$*,scan_swap)
+
+$(BUILD_DIR)/%/macros.odb: $(BUILD_DIR)/%/scan_swap.odb flow/macros.tcl $(layout_common)
+	$(call layout_step,$*,macros)
+
+$(BUILD_DIR)/%/pdn.odb: $(BUILD_DIR)/%/macros.odb flow/pdn.tcl $(layout_common)
+	$(call layout_step,$*,pdn)
+
+$(BUILD_DIR)/%/pins.odb: $(BUILD_DIR)/%/pdn.odb flow/pins.tcl $(layout_common)
+	$(call layout_step,$*,pins)
+
+$(BUILD_DIR)/%/global_place.odb: $(BUILD_DIR)/%/pins.odb flow/place.tcl $(layout_common)
+	$(call layout_step,$*,place)
+
+$(BUILD_DIR)/%/scan_stitch.odb: $(BUILD_DIR)/%/global_place.odb flow/scan_stitch.tcl $(layout_common)
+	$(call layout_step,$*,scan_stitch)
+
+$(BUILD_DIR)/%/place/done: $(BUILD_DIR)/%/scan_stitch.odb flow/detail_place.tcl $(layout_common)
+	$(call layout_step,$*,detail_place)
+	touch $@
+
+$(BUILD_DIR)/%/place/picture.done: $(BUILD_DIR)/%/place/done flow/picture.tcl
+	LEVEL=$* BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl \
+	  > $(BUILD_DIR)/$*/logs/picture.log 2>&1 || { tail -n 30 $(BUILD_DIR)/$*/logs/picture.log; exit 1; }
+	touch $@
+
+$(BUILD_DIR)/%/place/check.done: $(BUILD_DIR)/%/place/done scripts/check_floorplan.tcl flow/%.cfg.tcl
+	LEVEL=$* BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl \
+	  > $(BUILD_DIR)/$*/logs/check_floorplan.log 2>&1 || { grep -E "^(FAIL|PASS|check_)|rror" $(BUILD_DIR)/$*/logs/check_floorplan.log; exit 1; }
+	grep -E "^(FAIL|check_floorplan: [0-9])" $(BUILD_DIR)/$*/logs/check_floorplan.log
+	touch $@
+
+# netlists and the slice's views
+$(BUILD_DIR)/lzd_slice/floorplan.odb: $(NETLIST_lzd_slice) $(SDC_lzd_slice)
+$(BUILD_DIR)/lzd_top/floorplan.odb: $(NETLIST_lzd_top) $(SDC_lzd_top) $(slice_views)
+
+$(BUILD_DIR)/lzd_slice/abstract/lzd_slice_%.lib: $(BUILD_DIR)/lzd_slice/place/done flow/abstract.tcl flow/setup.tcl
+	$(call layout_step,lzd_slice,abstract,CORNER=$*,_$*)
+
+$(BUILD_DIR)/lzd_slice/abstract/lzd_slice.lef: $(BUILD_DIR)/lzd_slice/abstract/lzd_slice_slow.lib
+
+$(BUILD_DIR)/lzd_top/axi_pin_order.csv: $(BUILD_DIR)/lzd_top/place/done flow/axi_pin_order.tcl
+	$(call layout_step,lzd_top,axi_pin_order)
+
+.PRECIOUS: $(foreach stage,floorplan scan_swap macros pdn pins global_place scan_stitch,$(BUILD_DIR)/%/$(stage).odb) \
+  $(BUILD_DIR)/%/place/done
+
+.PHONY: layout abstract-lzd_slice axi_pin_order
+define level_targets
+.PHONY: floorplan-$(1) global_place-$(1) place-$(1) picture-$(1) check_floorplan-$(1) layout-$(1)
+floorplan-$(1): $(BUILD_DIR)/$(1)/pins.odb
+global_place-$(1): $(BUILD_DIR)/$(1)/global_place.odb
+place-$(1): $(BUILD_DIR)/$(1)/place/done
+picture-$(1): $(BUILD_DIR)/$(1)/place/picture.done
+check_floorplan-$(1): $(BUILD_DIR)/$(1)/place/check.done
+layout-$(1): place-$(1) picture-$(1) check_floorplan-$(1)
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call level_targets,$(level))))
+
+abstract-lzd_slice: $(slice_views)
+axi_pin_order: $(BUILD_DIR)/lzd_top/axi_pin_order.csv
+
+layout-lzd_slice: abstract-lzd_slice
+layout-lzd_top: axi_pin_order
+layout: $(foreach level,$(LAYOUT_LEVELS),layout-$(level))
