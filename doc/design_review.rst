@@ -112,6 +112,37 @@ Second review
      - No pointer is held across a one-sided reset: both sides go to zero before either resumes, and the minimum reset length covers the handshake.
      - run ``reset_min``
 
+Changes after the reviews
+-------------------------
+
+These changes came from the first synthesis, placement and testbench runs and
+were worked through the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - With ``LIT_STATES`` = 4, the eight workload chunks predicted 10.54 bytes per cycle for four slices in the rate model and gave 9.83 in the testbench's workload run, short of 12. Most workload tokens are set by the two literals per cycle.
+     - serious
+     - ``LIT_STATES`` = 6: three literal decoders, five decode tables per slice and 44 SRAMs in all. The slice grew from 37,054 to 39,791 cells at first synthesis (7%).
+     - model rate report (14.24), run ``workload`` (14.07)
+   * - C2
+     - The top's 11,574 flops in 8 chains of its own gave chains of up to 1,476 flops, over the limit of about 600.
+     - serious
+     - The top has 24 chains of its own, 20 on ``core_clk`` and 4 on ``cfg_clk``, and 88 scan ports.
+     - scan shift simulation, floorplan check
+   * - C3
+     - The handshake gates on the AXI4 outputs shared the core reset synchronizer with every core flop and missed the 610 ps output budget by 45 ps at synthesis.
+     - minor
+     - A second synchronizer beside the south edge drives only the AXI4 handshake gates.
+     - sign-off timing of the top (not yet routed)
+
 Checked and found sound
 -----------------------
 

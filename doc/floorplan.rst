@@ -373,41 +373,35 @@ Placed results
 --------------
 
 The figures below come from ``make layout-lzd_slice`` and ``make
-layout-lzd_top`` on the netlists of ``make synth-slice`` (37,054 cells,
-8,547 flops) and ``make synth-top`` (27,365 cells, 11,604 flops), with four
-threads; the top ran in a build folder of its own, ahead of the main build's
-top netlist. Timing is at the slow corner in the ``func`` mode of the SDC, with
-ideal clocks and placement parasitics, before the clock tree and any timing
-repair. The layout pictures are ``build/<level>/place/<level>.png``.
+layout-lzd_top`` on the netlists of ``make synth-slice`` (40,850 cells,
+9,511 flops, ``LIT_STATES`` 6) and ``make synth-top`` (27,508 cells, 11,604
+flops), run with four threads in a build folder of their own. Timing is at
+the slow corner in the ``func`` mode of the SDC, with ideal clocks and
+placement parasitics, before the clock tree and any timing repair. The layout
+pictures are ``build/<level>/place/<level>.png``.
 
 =============================== ======================== =============================
 figure                          lzd_slice                lzd_top
 =============================== ======================== =============================
-die                             114.048 x 248.670 um     589.140 x 294.570 um
-utilization (check)             53.83%                   76.24% (slices as macros)
-channels between slices                                  12.000 and 11.952 um
-strip                                                    43.7 um
-scan chains, longest            16, 535 flops            8, 1,476 flops
-setup WNS, TNS                  -105.7 ps, -14.97 ns     -917.0 ps, -62.57 ns
-time to global placement        15 s
-time to placed views            36 s                     31 s
+die                             117.504 x 258.390 um     603.180 x 301.590 um
+utilization (check)             53.33%                   77.17% (slices as macros)
+channels between slices                                  12.000 and 11.904 um
+strip                                                    41.0 um
+scan chains, longest            16, 595 flops            24, 517 flops
+setup WNS, TNS                  +0.2 ps, 0 ns            -846.8 ps, -57.43 ns
+time to global placement        14 s
+time to placed views            43 s                     32 s
 =============================== ======================== =============================
 
-``scripts/check_floorplan.tcl`` passes every rule on the slice. On the top
-it fails ``scan_chains``: 10,329 ``core_clk`` flops on seven chains and 1,245
-``cfg_clk`` flops on one give chains of up to 1,476 flops, where 600 is the
-limit. Eight top chains cannot hold this netlist's flops; 600 flops a chain
-need 18 chains on ``core_clk`` and 3 on ``cfg_clk``. The flow stitches the
-longer chains all the same, so that the rest of the layout can go on.
+``scripts/check_floorplan.tcl`` passes every rule on both levels. The slice's
+chains hold 594 or 595 flops, so a few more flops will need more than 16
+chains.
 
-The slice's worst paths are the token sequencer's position adder
-(``u_decode.u_sequencer.position[17]``, -105.7 ps) and the reset-gated
-handshake outputs ``in_ready`` and ``cmd_ready`` (-78.9 ps against the 560 ps
-output budget). The top's worst paths cross the die: ``scan_in[48..63]`` and
-``scan_out[48..63]`` run from the west edge to S3 (-917 ps against their
-300 ps budget in ``func``), the raw ``core_rst_n`` reaches the handshake
-gates of S3 and comes back as ``fetch_valid`` (-826 ps against its
-937.5 ps bound), the AXI4 valid and ready outputs miss by up to 117 ps, and
-``fetch_ready`` into S3, the slice farthest from the centre column, misses
-by 74.5 ps. The worst register-to-register path of the top misses by 50.6 ps
-(``u_write_engine.g_slice[0].u_next_addr``).
+The slice meets setup at placement. The top's worst paths cross the die.
+The raw ``core_rst_n`` runs from the west edge to the handshake gates of S3
+and comes back as ``fetch_valid`` into the link registers (-846.8 ps against
+its 937.5 ps bound). ``scan_in[48..63]`` and ``scan_out[48..63]`` run between
+the west edge and S3 (-558.9 ps against their 300 ps budget in ``func``). The
+AXI4 handshake outputs, gated by the same raw reset, miss by up to 520.9 ps
+at the south edge. The worst register-to-register path of the top is the
+read engine's AR stage (``u_read_engine.u_ar_stage``, -82.0 ps).

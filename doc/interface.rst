@@ -34,8 +34,8 @@ port               dir   width  function
 ``m_axi_b*``       in           write response channel
 ``scan_en``        in    1      scan shift enable, also the clock gates' test enable
 ``test_mode``      in    1      0 in functional mode; bypasses the reset synchronizers
-``scan_in``        in    72     scan chain inputs
-``scan_out``       out   72     scan chain outputs
+``scan_in``        in    88     scan chain inputs
+``scan_out``       out   88     scan chain outputs
 ================== ===== ====== =====================================================
 
 AXI4 master
@@ -90,7 +90,7 @@ Registers
 offset name         access fields
 ====== ============ ====== ===================================================
 0x00   ID           RO     0x4C5A4431
-0x04   CONFIG       RO     [3:0] LIT_STATES (4), [7:4] slices (4), [11:8]
+0x04   CONFIG       RO     [3:0] LIT_STATES (6), [7:4] slices (4), [11:8]
                            command queue depth (8), [15:12] completion queue
                            depth (8)
 0x08   CTRL         RW     [0] IRQ_EN

@@ -9,7 +9,8 @@ the output at the chunk's own address. The block is built in ASAP7 for
 1.0667 GHz (937.5 ps) at the slow corner (SS, 0.63 V, 100 C).
 
 The design has two levels: the top ``lzd_top`` and the slice ``lzd_slice``,
-which is hardened once and placed four times. The compressed format is
+which is hardened once and placed four times. ``LIT_STATES`` is 6, so each
+slice has three literal decoders and ten SRAMs, and the block has 44. The compressed format is
 specified in *Compressed chunk format*, the ports and registers in
 *Interface*, and the floorplan in *Floorplan*.
 
@@ -38,7 +39,8 @@ stream fetch                  requests blocks with credit in the stream's stagin
 table builder and sequencer   parses the header, writes the tANS table to both literal tables and the
                               two canonical Huffman symbol tables, sequences tokens with the three
                               repeat offsets, and checks every decoding rule
-tANS literal decoders (2)     two interleaved states each; a state update takes two cycles (table
+tANS literal decoders (3)     ``LIT_STATES/2`` decoders of two interleaved states each; a state
+                              update takes two cycles (table
                               read, then bit extraction and state add), so each decoder gives one
                               literal per cycle
 Huffman decoders (2)          lengths and offsets; one code per cycle from the window and per-length
@@ -52,11 +54,12 @@ match copy and output         one 16-byte segment per cycle, holding the tail of
 role                           macro               count size (um)
 ============================== =================== ===== ===============
 input staging buffer           ``fakeram7_64x256`` 1     33.25 x 46.8
-decode tables                  ``fakeram7_256x32`` 4     8.36 x 42.0
+decode tables                  ``fakeram7_256x32`` 5     8.36 x 42.0
 history banks                  ``fakeram_256x128`` 4     16.72 x 84.0
 ============================== =================== ===== ===============
 
-The tables are literal A, literal B, length and offset. The history banks
+The tables are one literal table for each literal decoder, then length and
+offset. The history banks
 hold the 16 KB window as 1,024 words of 16 bytes. Word w lives in bank
 w mod 4 at row (w div 4) mod 256, so an unaligned 16-byte read touches two
 adjacent banks.
@@ -124,7 +127,8 @@ in ``func``.
 Scan chains stay within one clock domain, hold at most about 600 flops each,
 and never include the first stage of a synchronizer. The reset synchronizer
 flops are not on any chain. Each slice has 16 chains of its own, and the top
-has 8, so the top-level ``scan_in`` and ``scan_out`` ports are 72 bits wide.
+has 24 (20 on ``core_clk``, 4 on ``cfg_clk``), so the top-level ``scan_in``
+and ``scan_out`` ports are 88 bits wide.
 
 Budgets
 -------

@@ -4,7 +4,7 @@ Texture workload
 The throughput of the decoder is stated on a texture workload that the
 reference model generates itself, without outside data. The workload is eight
 chunks of 65,536 bytes made from seeds 0 to 7 by ``model/lzd/workload.py``,
-compressed by the model's encoder with ``LIT_STATES`` = 4. The chunks are kept
+compressed by the model's encoder with ``LIT_STATES`` = 6. The chunks are kept
 as the test cases ``workload_0`` to ``workload_7`` in ``tests/cases``, which
 ``python3 -m model.make_cases`` writes and the testbench's workload run
 decodes.
@@ -61,7 +61,7 @@ four slices give 2 min(2r, 16). The estimate has no overlap between tokens,
 which the literal FIFO allows, and no stall of the fetch or the history banks.
 
 The figures below come from ``python3 -m model.rate`` (eight chunks, seeds 0 to
-7, ``LIT_STATES`` = 4).
+7, ``LIT_STATES`` = 6).
 
 =================================================== ========
 figure                                              value
@@ -70,28 +70,33 @@ compression ratio                                   1.338
 literal fraction f                                  0.635
 tokens                                              26,546
 output bytes per token                              19.75
-slice bytes per cycle, tokens only                  2.87
-slice bytes per cycle, with 2,000 cycles per chunk  2.64
-four slices, bytes per cycle                        10.54
+slice bytes per cycle, tokens only                  3.99
+slice bytes per cycle, with 2,000 cycles per chunk  3.56
+four slices, bytes per cycle                        14.24
 =================================================== ========
 
-The estimate for the eight chunks is under the 12 bytes per cycle that the
+The estimate for the eight chunks is over the 12 bytes per cycle that the
 four slices must sustain. The output buffers do not limit it, because a pair
-of slices reaches 5.3 of its 16 bytes per cycle. Of the tokens, 48.3% take one
-cycle, 38.7% are set by the literal decoders and 13.0% by their output words.
+of slices reaches 7.1 of its 16 bytes per cycle. Of the tokens, 52.0% take one
+cycle, 30.2% are set by the literal decoders and 17.8% by their output words.
 
 ============= ======= ========== ======== ======= ======= =============
 chunk         raw     compressed f        tokens  cycles  bytes/cycle
 ============= ======= ========== ======== ======= ======= =============
-workload_0    65,536  52,721     0.684    3,486   24,177  2.71
-workload_1    65,536  64,250     0.954    618     31,405  2.09
-workload_2    65,536  51,100     0.605    4,995   21,919  2.99
-workload_3    65,536  35,498     0.338    6,546   15,195  4.31
-workload_4    65,536  58,276     0.836    1,595   27,961  2.34
-workload_5    65,536  37,769     0.513    1,734   18,991  3.45
-workload_6    65,536  40,731     0.579    1,030   20,764  3.16
-workload_7    65,536  51,511     0.573    6,542   22,541  2.91
+workload_0    65,536  52,723     0.684    3,486   17,238  3.80
+workload_1    65,536  64,252     0.954    618     21,116  3.10
+workload_2    65,536  51,102     0.605    4,995   16,067  4.08
+workload_3    65,536  35,500     0.338    6,546   12,539  5.23
+workload_4    65,536  58,278     0.836    1,595   19,171  3.42
+workload_5    65,536  37,771     0.513    1,734   13,586  4.82
+workload_6    65,536  40,733     0.579    1,030   14,571  4.50
+workload_7    65,536  51,513     0.573    6,542   16,984  3.86
 ============= ======= ========== ======== ======= ======= =============
+
+With ``LIT_STATES`` = 4 (two literals per cycle) the same chunks give 2.64
+bytes per cycle per slice and 10.54 for the four slices, under the target,
+and with ``LIT_STATES`` = 2 they give 5.85 (``python3 -m model.rate
+--lit-states 4`` and ``--lit-states 2``).
 
 The per-chunk rate in the last column leaves out the 2,000 cycles per chunk.
 Chunks ``workload_1`` (mostly BC4) and ``workload_4`` (mostly BC7-like blocks)
