@@ -24,7 +24,7 @@ SDC_lzd_top := $(top_synth)/lzd_top.sdc
 
 .DELETE_ON_ERROR:
 
-.PHONY: all model tests sim synth-slice synth-top layout-slice layout-top check-setup-slice equivalence \
+.PHONY: all model tests sim unit reset-xcheck scan-shift-slice scan-shift-top synth-slice synth-top layout-slice layout-top check-setup-slice equivalence \
   early early-slice early-top ci-signoff ci signoff signoff-slice signoff-top views clean
 
 all: synth-slice synth-top
@@ -42,6 +42,50 @@ SEED ?= 1
 sim:
 	@mkdir -p $(BUILD_DIR)/sim
 	@$(call simulate,$(TOP_RTL) tb/models/*.v $(BENCH_FILES),lzd_tb,tb tests/cases,+test=$(TEST) +seed=$(SEED),$(SEED),$(BUILD_DIR)/sim/$(TEST)_$(SEED).log)
+
+# unit testbenches of the slice's parts and the slice itself
+unit_scripts := run_stream_fetch run_copy_engine run_slice
+unit:
+	@for script in $(unit_scripts); do \
+	  echo "unit: $$script"; \
+	  SIM_VERILATE="$(SIM_VERILATE)" BUILD_DIR=$(BUILD_DIR)/unit/$$script LZD_BUILD=$(BUILD_DIR)/unit/$$script \
+	    sh tb/unit/$$script.sh > $(BUILD_DIR)/unit-$$script.log 2>&1 || { tail -n 20 $(BUILD_DIR)/unit-$$script.log; exit 1; }; \
+	  tail -n 2 $(BUILD_DIR)/unit-$$script.log; \
+	done
+
+# no control output unknown after reset, from an all-unknown start
+reset-xcheck:
+	@mkdir -p $(BUILD_DIR)/checks
+	@$(call simulate,$(TOP_RTL) tb/models/*.v scripts/reset_xcheck/lzd_reset_xcheck_tb.sv,lzd_reset_xcheck_tb,,,1,$(BUILD_DIR)/checks/reset_xcheck.log)
+
+# scan shift through every chain of a placed level, on its netlist with the kit's cell models
+scan_dir := $(BUILD_DIR)/checks/scan_shift
+kit_cell_models := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+scan_bench := rtl/common/lzd_pkg.sv tb/models/fakeram*.v scripts/scan_shift/lzd_scan_checker.sv
+scan_lefs_lzd_slice := $(foreach m,$(macros_lzd_slice),$(kit_lef_dir)/$(m).lef)
+scan_lefs_lzd_top := $(foreach m,$(macros_lzd_top),$(kit_lef_dir)/$(m).lef) $(BUILD_DIR)/lzd_slice/abstract/lzd_slice.lef
+
+$(scan_dir)/lzd_slice.v $(scan_dir)/lzd_top.v: $(scan_dir)/%.v: $(BUILD_DIR)/%/place/done scripts/scan_shift/write_netlist.tcl
+	@mkdir -p $(scan_dir)
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD_DIR)/$*/place/$*.def NETLIST=$@ MACRO_LEFS="$(scan_lefs_$*)" \
+	  $(OPENROAD) -exit -no_splash scripts/scan_shift/write_netlist.tcl > $(scan_dir)/$*_netlist.log 2>&1 || \
+	  { tail -n 20 $(scan_dir)/$*_netlist.log; exit 1; }
+
+$(scan_dir)/lzd_slice_cells.v: $(scan_dir)/lzd_slice.v scripts/scan_shift/cell_models.py
+	$(PYTHON) scripts/scan_shift/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --models tb/models/fakeram*.v \
+	  --out $@ $(scan_dir)/lzd_slice.v
+
+$(scan_dir)/lzd_top_cells.v: $(scan_dir)/lzd_top.v $(scan_dir)/lzd_slice.v scripts/scan_shift/cell_models.py
+	$(PYTHON) scripts/scan_shift/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --models tb/models/fakeram*.v \
+	  --out $@ $(scan_dir)/lzd_top.v $(scan_dir)/lzd_slice.v
+
+scan-shift-slice: $(scan_dir)/lzd_slice_cells.v
+	@$(call simulate,$< $(scan_bench) scripts/scan_shift/lzd_slice_scan_tb.sv $(scan_dir)/lzd_slice.v \
+	  $(kit_cell_models),lzd_slice_scan_tb,,,1,$(scan_dir)/lzd_slice.log)
+
+scan-shift-top: $(scan_dir)/lzd_top_cells.v
+	@$(call simulate,$< $(scan_bench) scripts/scan_shift/lzd_top_scan_tb.sv $(scan_dir)/lzd_top.v $(scan_dir)/lzd_slice.v \
+	  $(kit_cell_models),lzd_top_scan_tb,,,1,$(scan_dir)/lzd_top.log)
 
 # synthesis
 synth-slice: $(NETLIST_lzd_slice)

@@ -101,6 +101,18 @@ set_input_delay {*}$core_outside -max $scan_budget $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max $scan_budget $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
+if {!$shift} {
+  # Outside shift, scan_en is 0 at every scan flop, so no flop takes a scan input and
+  # the chains' outputs carry nothing. The core chains cross the die to S2 and S3, so
+  # their ports get two core periods here and keep the hold check at the first edge.
+  # Proof: every scan flop's SE pin and every clock gate's SE pin is on the scan_en
+  # net (the floorplan check's scan_enable item), and scan_en is 0 outside shift, so
+  # a value on scan_in reaches no D pin in any cycle and scan_out is never sampled.
+  set_multicycle_path 2 -setup -from $core_scan_in
+  set_multicycle_path 1 -hold -from $core_scan_in
+  set_multicycle_path 2 -setup -to $core_scan_out
+  set_multicycle_path 1 -hold -to $core_scan_out
+}
 
 set_input_delay {*}$cfg_outside -max $reg_budget $reg_inputs
 set_input_delay {*}$cfg_outside -min 0 $reg_inputs
@@ -117,6 +129,7 @@ if {[llength $cfg_scan_out]} {
 
 # resets
 set slice_resets [get_pins -of_objects [get_cells -filter "ref_name == lzd_slice" *] -filter "name == core_rst_n"]
+set axi_handshake_outputs [get_ports {m_axi_arvalid m_axi_rready m_axi_awvalid m_axi_wvalid m_axi_bready}]
 if {$shift} {
   set_input_delay {*}$core_outside -max 4000 [get_ports core_rst_n]
   set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
@@ -128,8 +141,22 @@ if {$shift} {
   set_max_delay 937.5 -ignore_clock_latency -from [get_ports core_rst_n]
   set_max_delay 4000 -ignore_clock_latency -from [get_ports cfg_rst_n]
   set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
+  # The fabric takes core_rst_n as its ARESETn, so it is in reset while the AXI4 valid
+  # and ready pins fall. The pins must fall within one period of the assertion, and
+  # the fabric's input delay does not count on these paths.
+  set_max_delay [expr {$core_period + $axi_budget}] -ignore_clock_latency -from [get_ports core_rst_n] \
+    -to $axi_handshake_outputs
+  # The raw reset's other core paths run through the synchronizers' asynchronous arcs
+  # and the slices' handshake gates into registers that the same reset holds, into
+  # data registers that it leaves unused, into clock gates that open in reset, or to
+  # in_ready, which the top leaves open. The release comes at least 34 cycles after
+  # the assertion, so these paths are bounded to two periods.
+  set reset_held [concat [all_registers -clock core_clk -data_pins] \
+    [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == ENA"] \
+    [get_pins -of_objects [get_cells -filter "ref_name == lzd_slice" *] -filter "name == in_ready"]]
+  set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports core_rst_n] -to $reset_held
   # the slices' reset pins lead to their own synchronizers
-  set_max_delay 937.5 -ignore_clock_latency -to $slice_resets
+  set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -to $slice_resets
 }
 
 # Sign-off times scan_en in shift mode only. The layout times it from the core_clk
@@ -138,6 +165,13 @@ if {$shift} {
 if {$mode eq "layout"} {
   set_input_delay -clock core_clk -max 0 [get_ports scan_en]
   set_input_delay -clock core_clk -min 0 [get_ports scan_en]
+  # A slice's own scan_en tree takes most of a core period behind its pin, so the
+  # top's part to the slices gets a second period here. Only the layout times this:
+  # scan_en moves only between shift and capture, with the clocks held, and sign-off
+  # times it in shift mode at 10 ns.
+  set slice_scan_enables [get_pins -of_objects [get_cells -filter "ref_name == lzd_slice" *] -filter "name == scan_en"]
+  set_multicycle_path 2 -setup -from [get_ports scan_en] -to $slice_scan_enables
+  set_multicycle_path 1 -hold -from [get_ports scan_en] -to $slice_scan_enables
 }
 
 # crossings

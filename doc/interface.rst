@@ -68,9 +68,10 @@ AW handshake of their burst, in AW order. ``m_axi_rready`` and
 ``m_axi_bready`` may be held low, and the block accepts R beats of different
 IDs interleaved at any beat.
 
-All AXI4 valid and ready outputs are low while ``core_rst_n`` is asserted,
-from the first instant of the reset. The fabric must treat ``core_rst_n`` as
-ARESETn: a core reset drops every outstanding transaction on both sides.
+All AXI4 valid and ready outputs are low while ``core_rst_n`` is asserted.
+They fall asynchronously, within one ``core_clk`` period of the reset's edge at
+the pin, and never through a clock edge. The fabric must treat ``core_rst_n``
+as ARESETn: a core reset drops every outstanding transaction on both sides.
 
 Register port
 -------------
@@ -199,9 +200,10 @@ Resets
 ------
 
 Each reset asserts asynchronously and is released through a synchronizer in
-its own domain. From the first instant of a reset, every handshake output of
-that domain is low, so no port accepts a transfer while the logic behind it is
-in reset. The minimum length of either reset is 32 ns, which is 8 ``cfg_clk``
+its own domain. Every handshake output of that domain falls asynchronously when
+the reset asserts, within one period of the domain's clock, and stays low until
+the release, so no port accepts a transfer while the logic behind it is in
+reset. The minimum length of either reset is 32 ns, which is 8 ``cfg_clk``
 and 34 ``core_clk`` cycles. It covers the two-stage reset synchronizers, the
 three-cycle synchronizers that carry each domain's reset state to the other,
 and one more cycle of each clock for the pointers to reach zero.

@@ -50,6 +50,7 @@ module lzd_read_engine #(
   logic [3:0][2:0]            pending_stream;
   logic [3:0][RESERVE_W-1:0]  reserved;
   logic [3:0]                 eligible;
+  logic [3:0]                 ar_pick;
   logic [3:0]                 ar_grant;
   logic [1:0]                 ar_grant_index;
   logic [1:0]                 ar_last;
@@ -114,12 +115,16 @@ module lzd_read_engine #(
   // round robin over slices, space reserved before the address goes out
   assign ar_stage_free = !ar_stage_valid || ar_up_ready;
 
+  // The pick ignores whether the stage is free, so the address select does
+  // not wait for the port's ready.
   lzd_round_robin u_ar_arbiter (
-    .request(ar_stage_free ? eligible : 4'd0),
+    .request(eligible),
     .last(ar_last),
-    .grant(ar_grant),
+    .grant(ar_pick),
     .grant_index(ar_grant_index)
   );
+
+  assign ar_grant = ar_stage_free ? ar_pick : 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -139,11 +144,12 @@ module lzd_read_engine #(
     end
   end
 
+  // a free stage loads every cycle, and its valid flop marks an empty load
   lzd_data_reg #(.WIDTH(45)) u_ar_stage (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .enable(ar_grant != 4'd0),
+    .enable(ar_stage_free),
     .d({ar_grant_index, pending_stream[ar_grant_index], pending_block[ar_grant_index], 6'd0}),
     .q(ar_stage_data)
   );

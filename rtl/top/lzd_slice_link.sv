@@ -60,6 +60,7 @@ module lzd_slice_link #(
   logic                command_held;
   logic                fetch_held;
   logic                fetch_accept;
+  logic                fetch_accepted;
   logic                fetch_send;
   logic                request_credit_held;
   logic                request_credit_arrived;
@@ -156,16 +157,20 @@ module lzd_slice_link #(
 
   assign in_valid = in_held && rst_n;
 
-  // four beats owed per accepted request
-  assign owed_next = owed + (fetch_accept ? 9'd4 : 9'd0) - {8'd0, in_held};
+  // Four beats are owed per accepted request. The count takes the accept a
+  // cycle late, so the adder starts at flops, and the idle flag masks the
+  // current accept to stay exact. No beat of a block comes that early.
+  assign owed_next = owed + (fetch_accepted ? 9'd4 : 9'd0) - {8'd0, in_held};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      fetch_accepted <= 1'b0;
       owed <= 9'd0;
       owed_idle <= 1'b1;
     end else begin
+      fetch_accepted <= fetch_accept;
       owed <= owed_next;
-      owed_idle <= owed_next == 9'd0;
+      owed_idle <= owed_next == 9'd0 && !fetch_accept;
     end
   end
 
