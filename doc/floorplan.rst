@@ -372,11 +372,11 @@ abstract_layers     the slice's abstract has supply pins on M6 only and no shape
 Placed results
 --------------
 
-The figures below come from ``make layout-lzd_slice`` and ``make
-layout-lzd_top`` on the netlists of ``make synth-slice`` (40,850 cells,
-9,511 flops, ``LIT_STATES`` 6) and ``make synth-top`` (27,508 cells, 11,604
-flops), run with four threads in a build folder of their own. Timing is at
-the slow corner in the ``func`` mode of the SDC, with ideal clocks and
+The figures below come from ``make layout early`` at commit 5998ea4, run with
+four threads in a build folder of its own, on the netlists of ``make
+synth-slice`` (40,850 cells, 9,511 flops, ``LIT_STATES`` 6) and ``make
+synth-top`` (27,539 cells, 11,608 flops). Timing is at the slow corner in the
+layout mode of the SDC (``func`` with ``scan_en`` free), with ideal clocks and
 placement parasitics, before the clock tree and any timing repair. The layout
 pictures are ``build/<level>/place/<level>.png``.
 
@@ -384,24 +384,20 @@ pictures are ``build/<level>/place/<level>.png``.
 figure                          lzd_slice                lzd_top
 =============================== ======================== =============================
 die                             117.504 x 258.390 um     603.180 x 301.590 um
-utilization (check)             53.33%                   77.17% (slices as macros)
+placed instances                44,971                   37,521
+utilization (check)             53.32%                   77.19% (slices as macros)
 channels between slices                                  12.000 and 11.904 um
-strip                                                    41.0 um
+centre column                                            107.016 um
 scan chains, longest            16, 595 flops            24, 517 flops
-setup WNS, TNS                  +0.2 ps, 0 ns            -846.8 ps, -57.43 ns
-time to global placement        14 s
-time to placed views            43 s                     32 s
+setup WNS, TNS                  +7.06 ps, 0 ns           +23.08 ps, 0 ns
 =============================== ======================== =============================
 
 ``scripts/check_floorplan.tcl`` passes every rule on both levels. The slice's
 chains hold 594 or 595 flops, so a few more flops will need more than 16
 chains.
 
-The slice meets setup at placement. The top's worst paths cross the die.
-The raw ``core_rst_n`` runs from the west edge to the handshake gates of S3
-and comes back as ``fetch_valid`` into the link registers (-846.8 ps against
-its 937.5 ps bound). ``scan_in[48..63]`` and ``scan_out[48..63]`` run between
-the west edge and S3 (-558.9 ps against their 300 ps budget in ``func``). The
-AXI4 handshake outputs, gated by the same raw reset, miss by up to 520.9 ps
-at the south edge. The worst register-to-register path of the top is the
-read engine's AR stage (``u_read_engine.u_ar_stage``, -82.0 ps).
+Both levels meet setup at placement. Before the top's constraints bounded the
+raw reset's asynchronous paths by one period to the AXI4 handshake pins and
+two periods to the registers that it holds, and before the core scan ports got
+two periods outside shift, the top's worst paths crossed the die at up to
+-846.8 ps (the record of the top's placement in ``runs/`` gives the paths).
