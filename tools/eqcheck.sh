@@ -25,6 +25,24 @@ $SYNTH ref --top "$level" "${libs[@]}" --remove-port scan_out --findings "$work/
 
 cp -r "$STAGES" "$work/in/stages"
 
+# The reference writes x where the RTL leaves a value open (a read past the end of an
+# array) and synthesis picks one there, so its x is a don't care, but only when the
+# findings name such places.
+[ -f "$work/in/ref.found" ] || { echo "equivalence of $level: no findings of the reference"; exit 1; }
+open_values=$(grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.found" || true)
+if [ -n "$open_values" ]; then
+  golden_x=dont_care
+  echo "reference leaves values open, golden_x: dont_care at:"
+  sed 's/^/  /' <<< "$open_values"
+else
+  golden_x=free
+fi
+if grep -qE '^(stop|z) ' "$work/in/ref.found"; then
+  grep -E '^(stop|z) ' "$work/in/ref.found"
+  echo "equivalence of $level: the findings of the reference name a stop or z"
+  exit 1
+fi
+
 clock_list=$(printf "'%s', " $CLOCKS)
 lib_list=$(printf "'%s', " $CELL_LIBS $MACRO_LIBS)
 cat > "$work/job.yaml" <<EOF
@@ -35,7 +53,7 @@ verilog_design1_top: '$level'
 verilog_design2_top: '$level'
 liberty_files: [${lib_list%, }]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: [${clock_list%, }]
 constants: {scan_en: 0}

@@ -56,4 +56,4 @@ prove_equal = PNR="$(PNR)" SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" THREADS=$(THREADS) 
 
 # repair may take cells of any threshold, so the proof reads all three
 EQUIV_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach set,$(kit_lib_sets),$(kit_lib_dir)/asap7sc7p5t_$(subst %,$(vt),$(set))))
-EQUIV_BUDGET_S ?= 1800
+EQUIV_BUDGET_S ?= 600
