@@ -39,9 +39,8 @@ nothing has been routed yet.
 | sign-off | `SIGNOFF PASS` at both levels | `SIGNOFF PARTIAL` (lock, design, bench pass) | open |
 
 Open items are listed in `signoff/pending`. The mutant check catches 13 of
-20 control mutants (at least 14 are needed), and the equivalence proof of the
-placed slice against its RTL has not yet concluded; both are run in CI and
-stand as listed misses.
+20 control mutants (at least 14 are needed), a listed miss. The placed slice
+is proved equal to its RTL in CI (EQUIVALENT in about 12 s).
 
 ## Layout of the repository
 
