@@ -25,11 +25,14 @@ module DFFASRHQNx1_ASAP7_75t_R (
   input  wire CLK
 );
 
+  // an unknown clear or preset leaves the flop unknown
   always @(posedge CLK or negedge RESETN or negedge SETN) begin
-    if (!RESETN) begin
+    if (RESETN === 1'b0) begin
       QN <= 1'b1;
-    end else if (!SETN) begin
+    end else if (SETN === 1'b0) begin
       QN <= 1'b0;
+    end else if (RESETN !== 1'b1 || SETN !== 1'b1) begin
+      QN <= 1'bx;
     end else begin
       QN <= ~D;
     end
