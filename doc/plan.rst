@@ -150,6 +150,21 @@ from the mean clock arrival at the port registers. The port flops therefore
 stand at the south edge with no logic between them and the pins but the reset
 gate on valid and ready.
 
+The planned sizes are the measured ones, because the first synthesis came
+out well over the first estimates (slice 26,000 cells, top 15,000) and the
+literal state count moves the slice by only about 2,500 cells a step:
+
+=========== ================= ======================= ==============================
+level       synthesized cells placed instances        source
+=========== ================= ======================= ==============================
+lzd_slice   40,850            44,971                  commit 5998ea4, ``make layout``
+lzd_top     27,539            37,521                  commit 5998ea4, ``make layout``
+=========== ================= ======================= ==============================
+
+The four slices and the top thus place about 217,000 instances. Most of a
+slice is its stream fetch unit (the readers' prefetch lanes, about 15,000
+cells) and its copy engine (two 16-byte byte crossbars, about 13,000).
+
 The four slices must deliver 12 bytes per cycle, so 3.0 per slice. With about
 2,000 cycles per 64 KB chunk for the header fetch and table building (about
 10% of a chunk's decode time), a slice needs about 3.3 bytes per cycle while
