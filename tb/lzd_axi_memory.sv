@@ -66,6 +66,9 @@ module lzd_axi_memory (
     if (!$value$plusargs("trace_axi=%d", trace)) begin
       trace = 0;
     end
+    for (int c = 0; c < CHUNKS; c++) begin
+      chunk_active[c] = 0;
+    end
   end
 
   // behaviour knobs, set by the test
@@ -81,6 +84,10 @@ module lzd_axi_memory (
   bit aw_hold = 0;
   bit b_hold = 0;
   logic [3:0] r_hold_slices = 0;
+
+  // R beats sent to each slice since reset, and one beat per slice that returns SLVERR
+  int r_sent [4] = '{0, 0, 0, 0};
+  int r_fault_beat [4] = '{-1, -1, -1, -1};
 
   // chunk table
   bit          chunk_active [CHUNKS];
@@ -568,6 +575,10 @@ module lzd_axi_memory (
 
     if (!rst_n) begin
       drop_all();
+      for (int i = 0; i < 4; i++) begin
+        r_sent[i] = 0;
+        r_fault_beat[i] = -1;
+      end
       arready_q <= 0;
       rvalid_q <= 0;
       awready_q <= 0;
@@ -649,6 +660,11 @@ module lzd_axi_memory (
           for (int i = 0; i < 32; i++) begin
             data[8*i +: 8] = read_byte(beat_addr + 40'(i));
           end
+          if (r_sent[pick / 8] == r_fault_beat[pick / 8]) begin
+            head.resp[head.beat] = RESP_SLVERR;
+            r_fault_beat[pick / 8] = -1;
+          end
+          r_sent[pick / 8]++;
           if (head.resp[head.beat] != RESP_OKAY) begin
             data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
           end

@@ -267,6 +267,7 @@ module lzd_tb;
 
   // errors and the verdict
   int errors = 0;
+  int draining_reads = 0;
   string test_name = "";
   int seed = 1;
   realtime watchdog_ns = 0;
@@ -282,8 +283,8 @@ module lzd_tb;
 
   task automatic verdict();
     if (total_errors() == 0) begin
-      $display("note: %s done at %0t, %0d completions, %0d register transfers", test_name, $realtime,
-               scoreboard.completions, regs.transfers);
+      $display("note: %s done at %0t, %0d completions, %0d register transfers, %0d STATUS reads with DRAINING, %0d irq samples checked",
+               test_name, $realtime, scoreboard.completions, regs.transfers, draining_reads, irq_monitor.checked);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %s: %0d errors", test_name, total_errors());
@@ -328,7 +329,7 @@ module lzd_tb;
   longint last_head_cycle = 0;
   bit expect_drop = 0;
 
-  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+  task automatic do_write(input logic [15:0] address, input logic [31:0] data);
     logic [31:0] unused;
     regs.transfer(1, address, data, unused, transfer_done);
     if (transfer_done && address == REG_CTRL) begin
@@ -343,7 +344,7 @@ module lzd_tb;
     end
   endtask
 
-  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+  task automatic do_read(input logic [15:0] address, output logic [31:0] data);
     regs.transfer(0, address, 32'h0, data, transfer_done);
   endtask
 
@@ -374,8 +375,8 @@ module lzd_tb;
     end
   endfunction
 
-  task automatic read_status(output logic [31:0] status);
-    reg_read(REG_STATUS, status);
+  task automatic do_status(output logic [31:0] status);
+    do_read(REG_STATUS, status);
     if (!transfer_done) begin
       return;
     end
@@ -386,25 +387,27 @@ module lzd_tb;
       fail($sformatf("STATUS %h: PUSH_DROPPED without a dropped PUSH", status));
     end
     irq_after_read(int'(status[7:4]));
-    if (!status[10]) begin
+    if (status[10]) begin
+      draining_reads++;
+    end else begin
       scoreboard.drained();
       scoreboard.close_orphans();
     end
   endtask
 
-  task automatic push(input int chunk);
+  task automatic do_push(input int chunk);
     logic [39:0] src;
     logic [39:0] dst;
     src = scoreboard.chunk_src[chunk];
     dst = scoreboard.chunk_dst[chunk];
-    reg_write(REG_SRC_LO, src[31:0]);
-    reg_write(REG_SRC_HI, {24'd0, src[39:32]});
-    reg_write(REG_SRC_LEN, 32'(scoreboard.chunk_src_len[chunk]));
-    reg_write(REG_DST_LO, dst[31:0]);
-    reg_write(REG_DST_HI, {24'd0, dst[39:32]});
-    reg_write(REG_DST_LEN, 32'(scoreboard.chunk_dst_len[chunk]));
-    reg_write(REG_TAG, {16'd0, scoreboard.chunk_tag[chunk]});
-    reg_write(REG_PUSH, $urandom);
+    do_write(REG_SRC_LO, src[31:0]);
+    do_write(REG_SRC_HI, {24'd0, src[39:32]});
+    do_write(REG_SRC_LEN, 32'(scoreboard.chunk_src_len[chunk]));
+    do_write(REG_DST_LO, dst[31:0]);
+    do_write(REG_DST_HI, {24'd0, dst[39:32]});
+    do_write(REG_DST_LEN, 32'(scoreboard.chunk_dst_len[chunk]));
+    do_write(REG_TAG, {16'd0, scoreboard.chunk_tag[chunk]});
+    do_write(REG_PUSH, $urandom);
     if (transfer_done) begin
       scoreboard.pushed(chunk);
       if (first_push_cycle < 0) begin
@@ -417,11 +420,11 @@ module lzd_tb;
     end
   endtask
 
-  task automatic pop(output bit got);
+  task automatic do_pop(output bit got);
     logic [31:0] head;
     logic [31:0] count;
     got = 0;
-    reg_read(REG_COMP_HEAD, head);
+    do_read(REG_COMP_HEAD, head);
     if (!transfer_done) begin
       return;
     end
@@ -433,12 +436,12 @@ module lzd_tb;
     end
     last_head_cycle = core_cycle;
     irq_after_read(1);
-    reg_read(REG_COMP_BYTES, count);
+    do_read(REG_COMP_BYTES, count);
     if (!transfer_done) begin
       return;
     end
     scoreboard.check_completion(head, count);
-    reg_write(REG_COMP_POP, $urandom);
+    do_write(REG_COMP_POP, $urandom);
     last_pop_time = $realtime;
     if (irq_enable) begin
       irq_monitor.forget();
@@ -459,7 +462,7 @@ module lzd_tb;
   endfunction
 
   // pushes the chunks as the queue has room and pops completions until every one has completed
-  task automatic run(input int chunks[$], input realtime limit);
+  task automatic do_run(input int chunks[$], input realtime limit);
     realtime start;
     logic [31:0] status;
     int next;
@@ -468,17 +471,17 @@ module lzd_tb;
     start = $realtime;
     next = 0;
     while (pending(chunks) != 0) begin
-      read_status(status);
+      do_status(status);
       free = int'(status[3:0]);
       while (next < chunks.size() && free > 0 && status[11]) begin
         if (scoreboard.chunk_state[chunks[next]] == scoreboard.LOADED) begin
-          push(chunks[next]);
+          do_push(chunks[next]);
           free--;
         end
         next++;
       end
       for (int i = 0; i < int'(status[7:4]); i++) begin
-        pop(got);
+        do_pop(got);
       end
       if (status[7:4] == 0) begin
         cfg_cycles(4);
@@ -499,27 +502,13 @@ module lzd_tb;
     end
   endtask
 
-  task automatic run_one(input int chunk, input realtime limit);
-    int chunks [$];
-    chunks.push_back(chunk);
-    run(chunks, limit);
-  endtask
-
-  task automatic pop_all();
-    bit got;
-    got = 1;
-    while (got) begin
-      pop(got);
-    end
-  endtask
-
   // waits for CORE_READY and for the end of DRAINING
-  task automatic settle(input realtime limit);
+  task automatic do_settle(input realtime limit);
     logic [31:0] status;
     realtime start;
     start = $realtime;
     forever begin
-      read_status(status);
+      do_status(status);
       if (transfer_done && status[11] && !status[10]) begin
         break;
       end
@@ -626,12 +615,9 @@ module lzd_tb;
     return 64 * int'($urandom_range(63, 0));
   endfunction
 
-  function automatic int load_case(input string name);
-    return scoreboard.load(scoreboard.find_case(name), random_place(), random_dst());
-  endfunction
 
   // end of a run: nothing left on the bus or in the queues
-  task automatic finish_checks();
+  task automatic do_finish();
     logic [31:0] status;
     logic [31:0] head;
     realtime start;
@@ -646,15 +632,188 @@ module lzd_tb;
       fail($sformatf("%0d chunks never completed", scoreboard.live()));
     end
     core_cycles(64);
-    read_status(status);
+    do_status(status);
     if (status[3:0] != 8 || status[7:4] != 0 || status[15:12] != 0 || status[10]) begin
       fail($sformatf("STATUS %h at the end, want 8 free, no completion, no busy slice, not draining", status));
     end
-    reg_read(REG_COMP_HEAD, head);
+    do_read(REG_COMP_HEAD, head);
     if (head != 0) begin
       fail($sformatf("COMP_HEAD %h at the end", head));
     end
   endtask
+
+  // every register access runs in one process, so its code is built once
+  localparam int OP_WRITE = 1;
+  localparam int OP_READ = 2;
+  localparam int OP_STATUS = 3;
+  localparam int OP_PUSH = 4;
+  localparam int OP_POP = 5;
+  localparam int OP_RUN = 6;
+  localparam int OP_SETTLE = 7;
+  localparam int OP_FINISH = 8;
+  localparam int OP_LOAD = 9;
+  localparam int OP_LOAD_STORED = 10;
+  localparam int OP_SET_STATUS = 11;
+  localparam int OP_SET_DESCRIPTOR = 12;
+
+  int          op = 0;
+  bit          op_busy = 0;
+  logic [15:0] op_addr = 0;
+  logic [31:0] op_data = 0;
+  int          op_chunk = 0;
+  realtime     op_limit = 0;
+  int          op_list [$];
+  logic [31:0] op_result = 0;
+  bit          op_got = 0;
+  string       op_name = "";
+  int          op_index = 0;
+  int          op_place = 0;
+  int          op_dst = 0;
+  int          op_raw = 0;
+  int          op_payload = 0;
+  int          op_dst_len = 0;
+  int          op_trailing = 0;
+  int          op_status = 0;
+  int          op_src_len = 0;
+  int          new_chunk = 0;
+
+  task automatic call(input int code);
+    if (op_busy) begin
+      fail("register access started twice");
+    end
+    op = code;
+    op_busy = 1;
+    wait (!op_busy);
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    op_addr = address;
+    op_data = data;
+    call(OP_WRITE);
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    op_addr = address;
+    call(OP_READ);
+    data = op_result;
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    call(OP_STATUS);
+    status = op_result;
+  endtask
+
+  task automatic push(input int chunk);
+    op_chunk = chunk;
+    call(OP_PUSH);
+  endtask
+
+  task automatic pop(output bit got);
+    call(OP_POP);
+    got = op_got;
+  endtask
+
+  task automatic run(input int chunks[$], input realtime limit);
+    op_list = chunks;
+    op_limit = limit;
+    call(OP_RUN);
+  endtask
+
+  task automatic run_one(input int chunk, input realtime limit);
+    op_list.delete();
+    op_list.push_back(chunk);
+    op_limit = limit;
+    call(OP_RUN);
+  endtask
+
+  task automatic settle(input realtime limit);
+    op_limit = limit;
+    call(OP_SETTLE);
+  endtask
+
+  task automatic finish_checks();
+    call(OP_FINISH);
+  endtask
+
+  // chunk loads, so their loops are built once
+  task automatic load_index(input int index, input int place, input int dst, output int chunk);
+    op_index = index;
+    op_place = place;
+    op_dst = dst;
+    call(OP_LOAD);
+    chunk = op_chunk;
+  endtask
+
+  task automatic load_named(input string name, input int place, input int dst, output int chunk);
+    op_name = name;
+    op_index = -1;
+    op_place = place;
+    op_dst = dst;
+    call(OP_LOAD);
+    chunk = op_chunk;
+  endtask
+
+  task automatic load_case(input string name, output int chunk);
+    load_named(name, random_place(), random_dst(), chunk);
+  endtask
+
+  task automatic load_stored(input int raw, input int payload, input int place, input int dst, input int dst_len,
+                             input int trailing, output int chunk);
+    op_raw = raw;
+    op_payload = payload;
+    op_place = place;
+    op_dst = dst;
+    op_dst_len = dst_len;
+    op_trailing = trailing;
+    call(OP_LOAD_STORED);
+    chunk = op_chunk;
+  endtask
+
+  task automatic set_status(input int chunk, input int status);
+    op_chunk = chunk;
+    op_status = status;
+    call(OP_SET_STATUS);
+  endtask
+
+  task automatic set_descriptor(input int chunk, input int src_len, input int dst_offset, input int dst_len);
+    op_chunk = chunk;
+    op_src_len = src_len;
+    op_dst = dst_offset;
+    op_dst_len = dst_len;
+    call(OP_SET_DESCRIPTOR);
+  endtask
+
+  task automatic pop_all();
+    bit got;
+    got = 1;
+    while (got) begin
+      pop(got);
+    end
+  endtask
+
+  initial begin
+    forever begin
+      wait (op_busy);
+      case (op)
+        OP_WRITE: do_write(op_addr, op_data);
+        OP_READ: do_read(op_addr, op_result);
+        OP_STATUS: do_status(op_result);
+        OP_PUSH: do_push(op_chunk);
+        OP_POP: do_pop(op_got);
+        OP_RUN: do_run(op_list, op_limit);
+        OP_SETTLE: do_settle(op_limit);
+        OP_FINISH: do_finish();
+        OP_LOAD: op_chunk = scoreboard.load((op_index >= 0) ? op_index : scoreboard.find_case(op_name), op_place,
+                                            op_dst);
+        OP_LOAD_STORED: op_chunk = scoreboard.load_stored(op_raw, op_payload, op_place, op_dst, op_dst_len,
+                                                          op_trailing);
+        OP_SET_STATUS: scoreboard.set_status(op_chunk, op_status);
+        OP_SET_DESCRIPTOR: scoreboard.set_descriptor(op_chunk, op_src_len, op_dst, op_dst_len);
+        default: fail($sformatf("unknown register operation %0d", op));
+      endcase
+      op_busy = 0;
+    end
+  end
 
   task automatic power_on(input realtime length);
     #1.0;
@@ -665,6 +824,8 @@ module lzd_tb;
     off_edge();
     core_rst_n = 1;
     cfg_rst_n = 1;
+    irq_enable = 0;
+    irq_monitor.expect_level(0, $realtime);
     cfg_cycles(4);
     settle(2000);
     expect_read(REG_ID, 32'hFFFF_FFFF, ID_VALUE);

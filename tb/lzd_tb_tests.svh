@@ -77,7 +77,7 @@
     bit got;
 
     if (!$value$plusargs("rounds=%d", rounds)) begin
-      rounds = 1;
+      rounds = 2;
     end
     memory_plain();
     power_on(40);
@@ -86,7 +86,8 @@
     for (int r = 0; r < rounds; r++) begin
       for (int i = 0; i < scoreboard.CASE_COUNT; i++) begin
         if (scoreboard.CASE_WORKLOAD[i] != 0) begin
-          chunks.push_back(scoreboard.load(i, random_place(), random_dst()));
+          load_index(i, random_place(), random_dst(), new_chunk);
+          chunks.push_back(new_chunk);
           total += longint'(scoreboard.CASE_RAW_SIZE[i]);
         end
       end
@@ -138,11 +139,12 @@
     int chunk;
     memory_plain();
     power_on(40);
-    chunk = load_case(name);
+    load_case(name, chunk);
     run_one(chunk, 100_000);
     report_rate(chunk);
     for (int i = 0; i < 4; i++) begin
-      chunks.push_back(load_case(name));
+      load_case(name, new_chunk);
+      chunks.push_back(new_chunk);
     end
     run(chunks, 100_000);
     foreach (chunks[i]) begin
@@ -159,20 +161,34 @@
     power_on(40);
 
     // the first slot sits at 0x10_0000_0000, so this source starts at 0x10_0000_0FD0
-    chunks.push_back(scoreboard.load(scoreboard.find_case("stored"), 'h0FD0, 'h0FC0));
-    chunks.push_back(scoreboard.load(scoreboard.find_case("small"), 'h1FF1, 'h1FC0));
-    chunks.push_back(scoreboard.load(scoreboard.find_case("match_only"), 'h0FFF, 'h0040));
-    chunks.push_back(scoreboard.load(scoreboard.find_case("no_matches"), 'h0FC1, 'h0FC0));
-    chunks.push_back(scoreboard.load(scoreboard.find_case("few_literals"), 'h2FFF, 'h0000));
-    chunks.push_back(scoreboard.load(scoreboard.find_case("odd_size"), 'h003F, 'h0FC0));
-    chunks.push_back(scoreboard.load(scoreboard.find_case("overlap"), 'h0FE0, 'h1F80));
-    chunks.push_back(scoreboard.load_stored(100, 64, 'h0FC0, 'h0FC0, 100, 0));
-    chunks.push_back(scoreboard.load_stored(200, 77, 'h0F90, 'h0FC0, 201, 0));
-    chunks.push_back(scoreboard.load_stored(4129, 64, 'h0FFF, 'h1FC0, 4129, 0));
-    chunks.push_back(scoreboard.load_stored(1, 64, 'h0FBF, 'h0FC0, 1, 0));
-    chunks.push_back(scoreboard.load_stored(300, 64, 'h0F00, 'h0000, 300, 700));
-    chunks.push_back(scoreboard.load_stored(65536, 64, 'h0FD0, 'h0FC0, 65536, 0));
-    chunks.push_back(scoreboard.load_stored(4096, 4032, 'h0FC0, 'h0FC0, 4096, 0));
+    load_named("stored", 'h0FD0, 'h0FC0, new_chunk);
+    chunks.push_back(new_chunk);
+    load_named("small", 'h1FF1, 'h1FC0, new_chunk);
+    chunks.push_back(new_chunk);
+    load_named("match_only", 'h0FFF, 'h0040, new_chunk);
+    chunks.push_back(new_chunk);
+    load_named("no_matches", 'h0FC1, 'h0FC0, new_chunk);
+    chunks.push_back(new_chunk);
+    load_named("few_literals", 'h2FFF, 'h0000, new_chunk);
+    chunks.push_back(new_chunk);
+    load_named("odd_size", 'h003F, 'h0FC0, new_chunk);
+    chunks.push_back(new_chunk);
+    load_named("overlap", 'h0FE0, 'h1F80, new_chunk);
+    chunks.push_back(new_chunk);
+    load_stored(100, 64, 'h0FC0, 'h0FC0, 100, 0, new_chunk);
+    chunks.push_back(new_chunk);
+    load_stored(200, 77, 'h0F90, 'h0FC0, 201, 0, new_chunk);
+    chunks.push_back(new_chunk);
+    load_stored(4129, 64, 'h0FFF, 'h1FC0, 4129, 0, new_chunk);
+    chunks.push_back(new_chunk);
+    load_stored(1, 64, 'h0FBF, 'h0FC0, 1, 0, new_chunk);
+    chunks.push_back(new_chunk);
+    load_stored(300, 64, 'h0F00, 'h0000, 300, 700, new_chunk);
+    chunks.push_back(new_chunk);
+    load_stored(65536, 64, 'h0FD0, 'h0FC0, 65536, 0, new_chunk);
+    chunks.push_back(new_chunk);
+    load_stored(4096, 4032, 'h0FC0, 'h0FC0, 4096, 0, new_chunk);
+    chunks.push_back(new_chunk);
 
     foreach (chunks[i]) begin
       for (int stream = 1; stream <= 6; stream++) begin
@@ -201,46 +217,49 @@
               "error_size_mismatch"};
 
     if (kind < 9) begin
-      chunk = load_case(names[kind]);
+      // slow header blocks, so beats are still owed when the header is rejected
+      load_case(names[kind], chunk);
+      memory.r_latency_min = 24;
+      memory.r_latency_max = 300;
     end else begin
       case (kind)
-        9: chunk = load_case("small");
-        10: chunk = load_case("odd_size");
-        11: chunk = load_case("short_tokens");
-        12: chunk = load_case("odd_size");
-        default: chunk = load_case("small");
+        9: load_case("small", chunk);
+        10: load_case("odd_size", chunk);
+        11: load_case("short_tokens", chunk);
+        12: load_case("odd_size", chunk);
+        default: load_case("small", chunk);
       endcase
       src = scoreboard.chunk_src[chunk];
       dst = scoreboard.chunk_dst[chunk];
       case (kind)
         9: begin
           // the very first header beat fails and the rest are slow
-          scoreboard.set_status(chunk, scoreboard.READ_ERROR);
+          set_status(chunk, scoreboard.READ_ERROR);
           memory.add_fault(chunk, 0, block_of(src), block_of(src) + 64, SLVERR, 0, 1, 2);
           memory.r_latency_min = 200;
           memory.r_latency_max = 300;
         end
         10: begin
           // a header block fails fast while the other header blocks are still owed
-          scoreboard.set_status(chunk, scoreboard.READ_ERROR);
+          set_status(chunk, scoreboard.READ_ERROR);
           memory.add_fault(chunk, 0, block_of(src) + 64, block_of(src) + 128, SLVERR, -1, 1, 2);
           memory.r_latency_min = 200;
           memory.r_latency_max = 300;
         end
         11: begin
           // a literal block fails with many bursts outstanding
-          scoreboard.set_status(chunk, scoreboard.READ_ERROR);
+          set_status(chunk, scoreboard.READ_ERROR);
           memory.add_fault(chunk, 0, block_of(src + 4000), block_of(src + 4000) + 64, DECERR, 1, 1, 2);
           memory.r_latency_min = 100;
           memory.r_latency_max = 200;
         end
         12: begin
-          scoreboard.set_status(chunk, scoreboard.WRITE_ERROR);
+          set_status(chunk, scoreboard.WRITE_ERROR);
           memory.add_fault(chunk, 1, dst + 1024, dst + 4096, DECERR, -1, 1, -1);
         end
-        13: scoreboard.set_descriptor(chunk, 63, 0, scoreboard.chunk_dst_len[chunk]);
-        14: scoreboard.set_descriptor(chunk, scoreboard.chunk_src_len[chunk], 32, scoreboard.chunk_dst_len[chunk]);
-        default: scoreboard.set_descriptor(chunk, scoreboard.chunk_src_len[chunk], 0, 0);
+        13: set_descriptor(chunk, 63, 0, scoreboard.chunk_dst_len[chunk]);
+        14: set_descriptor(chunk, scoreboard.chunk_src_len[chunk], 32, scoreboard.chunk_dst_len[chunk]);
+        default: set_descriptor(chunk, scoreboard.chunk_src_len[chunk], 0, 0);
       endcase
     end
 
@@ -253,13 +272,256 @@
                      scoreboard.chunk_slice[chunk], slice));
     end
 
-    good = (kind % 2 == 0) ? load_case("small") : scoreboard.load_stored(1000, 64, random_place(), random_dst(),
-                                                                         1000, 0);
+    if (kind % 2 == 0) begin
+      load_case("small", good);
+    end else begin
+      load_stored(1000, 64, random_place(), random_dst(), 1000, 0, good);
+    end
     run_one(good, 50_000);
     if (scoreboard.chunk_slice[good] != slice) begin
       fail($sformatf("good chunk after %s ran on slice %0d, want %0d", scoreboard.chunk_name[chunk],
                      scoreboard.chunk_slice[good], slice));
     end
+  endtask
+
+  // header faults made here from valid chunks, one rule of the header checks each
+  localparam int HEADER_FAULTS = 29;
+
+  function automatic void put_word32(input logic [39:0] addr, input longint value);
+    for (int i = 0; i < 4; i++) begin
+      memory.write_byte(addr + 40'(i), 8'(value >> (8 * i)));
+    end
+  endfunction
+
+  function automatic int code_length(input logic [39:0] table_addr, input int symbol);
+    logic [7:0] value;
+    value = memory.read_byte(table_addr + 40'(symbol / 2));
+    return (symbol % 2 == 0) ? int'(value[3:0]) : int'(value[7:4]);
+  endfunction
+
+  function automatic void put_code_length(input logic [39:0] table_addr, input int symbol, input int length);
+    logic [7:0] value;
+    value = memory.read_byte(table_addr + 40'(symbol / 2));
+    if (symbol % 2 == 0) begin
+      value[3:0] = 4'(length);
+    end else begin
+      value[7:4] = 4'(length);
+    end
+    memory.write_byte(table_addr + 40'(symbol / 2), value);
+  endfunction
+
+  // first symbol whose code length lies in [low, high], or -1
+  function automatic int find_length(input logic [39:0] table_addr, input int symbols, input int low,
+                                     input int high);
+    for (int symbol = 0; symbol < symbols; symbol++) begin
+      if (code_length(table_addr, symbol) >= low && code_length(table_addr, symbol) <= high) begin
+        return symbol;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic header_fault(input int variant);
+    int chunk;
+    int good;
+    int status;
+    int symbol;
+    int literal_streams;
+    logic [39:0] src;
+    longint raw;
+
+    if (variant < 21 || variant > 24) begin
+      load_case("small", chunk);
+    end else begin
+      load_stored(200, 64, random_place(), random_dst(), 4096, 0, chunk);
+    end
+    src = scoreboard.chunk_src[chunk];
+    raw = longint'(raw_of(chunk));
+    literal_streams = scoreboard.CASE_LIT_STATES / 2;
+    status = 3;
+    symbol = 0;
+    case (variant)
+      0: begin
+        memory.write_byte(src, 8'd2);
+        status = 1;
+      end
+      1: begin
+        memory.write_byte(src, 8'd255);
+        status = 1;
+      end
+      2: begin
+        memory.write_byte(src + 1, 8'(scoreboard.CASE_LIT_STATES - 2));
+        status = 2;
+      end
+      3: begin
+        memory.write_byte(src + 1, 8'd0);
+        status = 2;
+      end
+      4: put_word32(src + 4, 0);
+      5: put_word32(src + 4, 65537);
+      6: put_word32(src + 8, raw + 1);
+      7: put_word32(src + 12, raw + 1);
+      8: put_word32(src + 16, scoreboard.chunk_tokens[chunk] + 1);
+      9: put_word32(src + 32, 511);
+      10: put_word32(src + 36 + 8 * (1 + literal_streams), 40'(scoreboard.chunk_src_len[chunk]));
+      11: scoreboard.chunk_src_len[chunk] = 511;
+      12: begin
+        scoreboard.chunk_dst_len[chunk] = int'(raw) - 1;
+        status = 4;
+      end
+      13, 14: begin
+        status = 5;
+        symbol = 0;
+        while (symbol < 255 && (memory.read_byte(src + 40'(96 + symbol)) == 0
+                                || memory.read_byte(src + 40'(96 + symbol)) == 8'hFF)) begin
+          symbol++;
+        end
+        memory.write_byte(src + 40'(96 + symbol),
+                          memory.read_byte(src + 40'(96 + symbol)) + ((variant == 13) ? 8'd1 : 8'hFF));
+      end
+      15: begin
+        status = 6;
+        symbol = find_length(src + 40'h160, 256, 1, 11);
+        put_code_length(src + 40'h160, symbol, code_length(src + 40'h160, symbol) + 1);
+      end
+      16: begin
+        status = 6;
+        symbol = find_length(src + 40'h160, 256, 0, 0);
+        put_code_length(src + 40'h160, symbol, 12);
+      end
+      17: begin
+        status = 6;
+        symbol = find_length(src + 40'h160, 256, 1, 12);
+        put_code_length(src + 40'h160, symbol, 13);
+      end
+      18: begin
+        status = 6;
+        symbol = 18;
+        put_code_length(src + 40'h1E0, 18, 1);
+      end
+      19: begin
+        status = 6;
+        symbol = 31;
+        put_code_length(src + 40'h1E0, 31, 12);
+      end
+      20: begin
+        status = 6;
+        symbol = find_length(src + 40'h1E0, 18, 1, 11);
+        put_code_length(src + 40'h1E0, symbol, code_length(src + 40'h1E0, symbol) + 1);
+      end
+      21: put_word32(src + 52, raw - 1);
+      22: put_word32(src + 48, 63);
+      23: begin
+        // stored payload past a src_len of exactly 64, which the dispatcher must pass on
+        scoreboard.chunk_src_len[chunk] = 64;
+        put_word32(src + 4, 1);
+        put_word32(src + 52, 1);
+      end
+      24: put_word32(src + 4, 65537);
+      25: begin
+        // too short for the start values of the first literal decoder
+        put_word32(src + 36 + 8 * 2, 1);
+        status = 7;
+      end
+      26: begin
+        put_word32(src + 12, 0);
+        put_word32(src + 16, 0);
+        status = 9;
+      end
+      27: begin
+        put_word32(src + 36, 1);
+        status = 7;
+      end
+      default: begin
+        put_word32(src + 44, 1);
+        status = 7;
+      end
+    endcase
+    if (symbol < 0) begin
+      fail($sformatf("header fault %0d found no symbol to change", variant));
+    end
+    set_status(chunk, status);
+    run_one(chunk, 20_000);
+    if (scoreboard.chunk_slice[chunk] != 0) begin
+      fail($sformatf("header fault %0d ran on slice %0d", variant, scoreboard.chunk_slice[chunk]));
+    end
+    load_stored(100 + variant, 64, random_place(), random_dst(), 200, 0, good);
+    run_one(good, 20_000);
+  endtask
+
+  // one SLVERR beat per chunk, stepped over the beat positions of every slice since the reset
+  localparam int SWEEP_SLOTS = 32;
+
+  task automatic error_sweep();
+    int chunks [$];
+    int blocks;
+    int first;
+    int next;
+    int score;
+    int best;
+    int left;
+    int step;
+    logic [SWEEP_SLOTS-1:0] covered [4];
+
+    for (int s = 0; s < 4; s++) begin
+      covered[s] = '0;
+    end
+    left = 4 * SWEEP_SLOTS;
+    for (step = 0; step < 2 * SWEEP_SLOTS && left > 0; step++) begin
+      // held R beats keep every chunk on its slice until all four have started
+      memory.r_hold_slices = 4'hF;
+      chunks.delete();
+      for (int s = 0; s < 4; s++) begin
+        // a header of two or three blocks moves the next chunk's first beat by four or six
+        blocks = 2;
+        best = -1;
+        for (int b = 2; b <= 3; b++) begin
+          score = 0;
+          for (int o = 0; o < 2; o++) begin
+            if (!covered[s][(memory.r_sent[s] + 2 * b + o) % SWEEP_SLOTS]) begin
+              score++;
+            end
+          end
+          if (score > best) begin
+            best = score;
+            blocks = b;
+          end
+        end
+        load_stored(64 * blocks - 64, 64, 64 * int'($urandom_range(63, 0)), random_dst(), 256, 0, new_chunk);
+        set_status(new_chunk, scoreboard.READ_ERROR);
+        chunks.push_back(new_chunk);
+      end
+      foreach (chunks[i]) begin
+        push(chunks[i]);
+      end
+      foreach (chunks[i]) begin
+        wait_fetching(chunks[i], 5_000);
+      end
+      core_cycles(8);
+
+      // the error sits on one of the two beats of the first header block, so the header never completes
+      for (int s = 0; s < 4; s++) begin
+        first = memory.r_sent[s] % SWEEP_SLOTS;
+        next = (first + 1) % SWEEP_SLOTS;
+        if (!covered[s][first] || covered[s][next]) begin
+          memory.r_fault_beat[s] = memory.r_sent[s];
+          left -= covered[s][first] ? 0 : 1;
+          covered[s][first] = 1;
+        end else begin
+          memory.r_fault_beat[s] = memory.r_sent[s] + 1;
+          left--;
+          covered[s][next] = 1;
+        end
+      end
+      memory.r_hold_slices = 0;
+      run(chunks, 20_000);
+      foreach (chunks[i]) begin
+        if (scoreboard.chunk_slice[chunks[i]] != i) begin
+          fail($sformatf("sweep chunk %0d ran on slice %0d", i, scoreboard.chunk_slice[chunks[i]]));
+        end
+      end
+    end
+    $display("note: read error sweep took %0d steps, %0d beat positions left", step, left);
   endtask
 
   task automatic test_errors();
@@ -272,7 +534,8 @@
       fillers.delete();
       memory.r_hold_slices = 4'((1 << slice) - 1);
       for (int i = 0; i < slice; i++) begin
-        fillers.push_back(scoreboard.load_stored(2000, 64, random_place(), random_dst(), 2000, 0));
+        load_stored(2000, 64, random_place(), random_dst(), 2000, 0, new_chunk);
+        fillers.push_back(new_chunk);
         push(fillers[i]);
         wait_fetching(fillers[i], 20_000);
       end
@@ -287,6 +550,10 @@
         end
       end
     end
+    for (int variant = 0; variant < HEADER_FAULTS; variant++) begin
+      header_fault(variant);
+    end
+    error_sweep();
     finish_checks();
   endtask
 
@@ -299,9 +566,12 @@
     memory.r_latency_max = 400;
     memory.r_gap_pct = 30;
     power_on(40);
-    chunks.push_back(load_case("no_matches"));
-    chunks.push_back(load_case("offset_16384"));
-    chunks.push_back(scoreboard.load_stored(8000, 64, random_place(), random_dst(), 8000, 0));
+    load_case("no_matches", new_chunk);
+    chunks.push_back(new_chunk);
+    load_case("offset_16384", new_chunk);
+    chunks.push_back(new_chunk);
+    load_stored(8000, 64, random_place(), random_dst(), 8000, 0, new_chunk);
+    chunks.push_back(new_chunk);
     run(chunks, 150_000);
     finish_checks();
   endtask
@@ -317,12 +587,18 @@
     memory_plain();
     power_on(40);
     reg_write(REG_CTRL, 1);
-    old.push_back(load_case("offset_16384"));
-    old.push_back(load_case("no_matches"));
-    old.push_back(load_case("few_literals"));
-    old.push_back(load_case("odd_size"));
-    old.push_back(load_case("short_tokens"));
-    old.push_back(load_case("stored"));
+    load_case("offset_16384", new_chunk);
+    old.push_back(new_chunk);
+    load_case("no_matches", new_chunk);
+    old.push_back(new_chunk);
+    load_case("few_literals", new_chunk);
+    old.push_back(new_chunk);
+    load_case("odd_size", new_chunk);
+    old.push_back(new_chunk);
+    load_case("short_tokens", new_chunk);
+    old.push_back(new_chunk);
+    load_case("stored", new_chunk);
+    old.push_back(new_chunk);
     foreach (old[i]) begin
       push(old[i]);
     end
@@ -364,9 +640,12 @@
     reg_write(REG_CTRL, 1);
 
     // new chunks run beside the orphans
-    fresh.push_back(load_case("small"));
-    fresh.push_back(scoreboard.load_stored(3000, 64, random_place(), random_dst(), 3000, 0));
-    fresh.push_back(load_case("match_only"));
+    load_case("small", new_chunk);
+    fresh.push_back(new_chunk);
+    load_stored(3000, 64, random_place(), random_dst(), 3000, 0, new_chunk);
+    fresh.push_back(new_chunk);
+    load_case("match_only", new_chunk);
+    fresh.push_back(new_chunk);
     run(fresh, 100_000);
     settle(100_000);
     foreach (old[i]) begin
@@ -378,8 +657,10 @@
 
     // completions waiting in the queue are lost
     fresh.delete();
-    fresh.push_back(load_case("small"));
-    fresh.push_back(scoreboard.load_stored(500, 64, random_place(), random_dst(), 500, 0));
+    load_case("small", new_chunk);
+    fresh.push_back(new_chunk);
+    load_stored(500, 64, random_place(), random_dst(), 500, 0, new_chunk);
+    fresh.push_back(new_chunk);
     foreach (fresh[i]) begin
       push(fresh[i]);
     end
@@ -396,7 +677,8 @@
     end
 
     // the next chunk runs normally
-    run_one(load_case("odd_size"), 50_000);
+    load_case("odd_size", new_chunk);
+    run_one(new_chunk, 50_000);
     finish_checks();
   endtask
 
@@ -418,14 +700,18 @@
 
     // reset with a write burst half sent
     memory.w_ready_pct = 25;
-    old.push_back(load_case("offset_16384"));
-    old.push_back(load_case("no_matches"));
-    old.push_back(load_case("few_literals"));
-    old.push_back(load_case("odd_size"));
+    load_case("offset_16384", new_chunk);
+    old.push_back(new_chunk);
+    load_case("no_matches", new_chunk);
+    old.push_back(new_chunk);
+    load_case("few_literals", new_chunk);
+    old.push_back(new_chunk);
+    load_case("odd_size", new_chunk);
+    old.push_back(new_chunk);
     foreach (old[i]) begin
       push(old[i]);
     end
-    staged = scoreboard.load_stored(2048, 64, random_place(), random_dst(), 2048, 0);
+    load_stored(2048, 64, random_place(), random_dst(), 2048, 0, staged);
     src = scoreboard.chunk_src[staged];
     dst = scoreboard.chunk_dst[staged];
     reg_write(REG_SRC_LO, src[31:0]);
@@ -474,7 +760,8 @@
 
     // software queues again every chunk without a completion
     foreach (old[i]) begin
-      again.push_back(scoreboard.load(scoreboard.chunk_case[old[i]], random_place(), random_dst()));
+      load_index(scoreboard.chunk_case[old[i]], random_place(), random_dst(), new_chunk);
+      again.push_back(new_chunk);
     end
     if (scoreboard.chunk_state[staged] == scoreboard.PUSHED) begin
       again.push_back(staged);
@@ -488,7 +775,7 @@
     if (status[11] || !status[8]) begin
       fail($sformatf("STATUS %h in a core reset, want CORE_READY 0 and CORE_RESET 1", status));
     end
-    extra = scoreboard.load_stored(512, 64, random_place(), random_dst(), 512, 0);
+    load_stored(512, 64, random_place(), random_dst(), 512, 0, extra);
     expect_drop = 1;
     push(extra);
     read_status(status);
@@ -513,20 +800,29 @@
 
     // queued commands and unread completions are lost
     again.delete();
-    again.push_back(load_case("small"));
-    again.push_back(scoreboard.load_stored(700, 64, random_place(), random_dst(), 700, 0));
+    load_case("small", new_chunk);
+    again.push_back(new_chunk);
+    load_stored(700, 64, random_place(), random_dst(), 700, 0, new_chunk);
+    again.push_back(new_chunk);
     foreach (again[i]) begin
       push(again[i]);
     end
     wait_status(4, 4, 2, 50_000, status);
     old.delete();
-    old.push_back(load_case("offset_16384"));
-    old.push_back(load_case("long_literals"));
-    old.push_back(load_case("no_matches"));
-    old.push_back(load_case("odd_size"));
-    old.push_back(load_case("short_tokens"));
-    old.push_back(load_case("match_only"));
-    old.push_back(load_case("stored"));
+    load_case("offset_16384", new_chunk);
+    old.push_back(new_chunk);
+    load_case("long_literals", new_chunk);
+    old.push_back(new_chunk);
+    load_case("no_matches", new_chunk);
+    old.push_back(new_chunk);
+    load_case("odd_size", new_chunk);
+    old.push_back(new_chunk);
+    load_case("short_tokens", new_chunk);
+    old.push_back(new_chunk);
+    load_case("match_only", new_chunk);
+    old.push_back(new_chunk);
+    load_case("stored", new_chunk);
+    old.push_back(new_chunk);
     foreach (old[i]) begin
       push(old[i]);
     end
@@ -556,8 +852,9 @@
     end
     again.delete();
     foreach (old[i]) begin
-      again.push_back(scoreboard.load(scoreboard.chunk_case[old[i]] >= 0 ? scoreboard.chunk_case[old[i]]
-                                      : scoreboard.find_case("stored"), random_place(), random_dst()));
+      load_index(scoreboard.chunk_case[old[i]] >= 0 ? scoreboard.chunk_case[old[i]]
+                                      : scoreboard.find_case("stored"), random_place(), random_dst(), new_chunk);
+      again.push_back(new_chunk);
     end
     run(again, 200_000);
     finish_checks();
@@ -593,7 +890,8 @@
   endtask
 
   task automatic small_chunk_check();
-    run_one(scoreboard.load_stored(64 + int'($urandom_range(192, 0)), 64, random_place(), random_dst(), 512, 0),
+    load_stored(64 + int'($urandom_range(192, 0)), 64, random_place(), random_dst(), 512, 0, new_chunk);
+    run_one(new_chunk,
             20_000);
   endtask
 
@@ -621,7 +919,7 @@
     // each cycle of a command crossing from cfg to core
     for (kind = 0; kind < 3; kind++) begin
       for (int k = 0; k < 16; k++) begin
-        chunk = scoreboard.load_stored(256, 64, random_place(), random_dst(), 256, 0);
+        load_stored(256, 64, random_place(), random_dst(), 256, 0, chunk);
         push(chunk);
         core_cycles(k);
         #0.1;
@@ -634,7 +932,7 @@
     // each cycle of a completion crossing from core to cfg, counted from its last B response
     for (kind = 0; kind < 3; kind++) begin
       for (int k = 0; k < steps; k++) begin
-        chunk = scoreboard.load_stored(128, 64, random_place(), random_dst(), 128, 0);
+        load_stored(128, 64, random_place(), random_dst(), 128, 0, chunk);
         memory.b_hold = 1;
         push(chunk);
         start = $realtime;
@@ -658,11 +956,14 @@
     for (int trial = 0; trial < 6; trial++) begin
       chunks.delete();
       for (int i = 0; i < 6; i++) begin
-        chunks.push_back(scoreboard.load_stored(64 + int'($urandom_range(3000, 0)), 64, random_place(), random_dst(),
-                                                4096, 0));
+        load_stored(64 + int'($urandom_range(3000, 0)), 64, random_place(), random_dst(),
+                                                4096, 0, new_chunk);
+        chunks.push_back(new_chunk);
       end
-      chunks.push_back(load_case("small"));
-      chunks.push_back(load_case("odd_size"));
+      load_case("small", new_chunk);
+      chunks.push_back(new_chunk);
+      load_case("odd_size", new_chunk);
+      chunks.push_back(new_chunk);
       foreach (chunks[i]) begin
         push(chunks[i]);
       end
@@ -702,7 +1003,7 @@
 
     // a 300-byte chunk whose AW is held back, then its B
     memory.aw_hold = 1;
-    chunk = load_case("small");
+    load_case("small", chunk);
     push(chunk);
     for (int i = 0; i < 200; i++) begin
       pop(got);
@@ -721,11 +1022,16 @@
 
     // a small chunk behind a write port kept busy by three other slices
     memory.w_ready_pct = 35;
-    chunks.push_back(load_case("offset_16384"));
-    chunks.push_back(load_case("match_only"));
-    chunks.push_back(load_case("no_matches"));
-    chunks.push_back(scoreboard.load_stored(480, 64, random_place(), random_dst(), 480, 0));
-    chunks.push_back(load_case("small"));
+    load_case("offset_16384", new_chunk);
+    chunks.push_back(new_chunk);
+    load_case("match_only", new_chunk);
+    chunks.push_back(new_chunk);
+    load_case("no_matches", new_chunk);
+    chunks.push_back(new_chunk);
+    load_stored(480, 64, random_place(), random_dst(), 480, 0, new_chunk);
+    chunks.push_back(new_chunk);
+    load_case("small", new_chunk);
+    chunks.push_back(new_chunk);
     run(chunks, 200_000);
     memory_plain();
 
@@ -733,7 +1039,8 @@
     memory.r_hold_slices = 4'hF;
     chunks.delete();
     for (int i = 0; i < 14; i++) begin
-      chunks.push_back(scoreboard.load_stored(256 + 32 * i, 64, random_place(), random_dst(), 1024, 0));
+      load_stored(256 + 32 * i, 64, random_place(), random_dst(), 1024, 0, new_chunk);
+      chunks.push_back(new_chunk);
     end
     pushed_count = 0;
     start = $realtime;
@@ -760,7 +1067,7 @@
       fail($sformatf("STATUS %h with the queue full and chunks stalled, want no free entry and four busy slices",
                      status));
     end
-    extra = scoreboard.load_stored(100, 64, random_place(), random_dst(), 100, 0);
+    load_stored(100, 64, random_place(), random_dst(), 100, 0, extra);
     expect_drop = 1;
     push(extra);
     read_status(status);
@@ -775,6 +1082,16 @@
     end
     expect_drop = 0;
 
+    // offsets next to PUSH or above the map queue nothing
+    reg_write(16'h002D, 0);
+    reg_write(16'h002E, 0);
+    reg_write(16'h102C, 0);
+    reg_write(16'h802C, 0);
+    read_status(status);
+    if (status[3:0] != 0) begin
+      fail($sformatf("STATUS %h after writes to offsets that are not PUSH", status));
+    end
+
     // full completion queue: the last four slices wait busy
     memory.r_hold_slices = 0;
     wait_status(4, 4, 8, 50_000, status);
@@ -782,6 +1099,14 @@
     read_status(status);
     if (status[7:4] != 8 || status[15:12] != 4'hF) begin
       fail($sformatf("STATUS %h with the completion queue full, want 8 entries and four busy slices", status));
+    end
+    reg_write(16'h0039, 0);
+    reg_write(16'h003A, 0);
+    reg_write(16'h1038, 0);
+    reg_write(16'h4038, 0);
+    read_status(status);
+    if (status[7:4] != 8) begin
+      fail($sformatf("STATUS %h after writes to offsets that are not COMP_POP", status));
     end
 
     // IRQ_EN follows within 4 core cycles both ways
@@ -794,11 +1119,16 @@
 
     // register writes while chunks run
     chunks.delete();
-    chunks.push_back(load_case("short_tokens"));
-    chunks.push_back(load_case("odd_size"));
-    chunks.push_back(load_case("few_literals"));
-    chunks.push_back(load_case("stored"));
-    chunks.push_back(load_case("overlap"));
+    load_case("short_tokens", new_chunk);
+    chunks.push_back(new_chunk);
+    load_case("odd_size", new_chunk);
+    chunks.push_back(new_chunk);
+    load_case("few_literals", new_chunk);
+    chunks.push_back(new_chunk);
+    load_case("stored", new_chunk);
+    chunks.push_back(new_chunk);
+    load_case("overlap", new_chunk);
+    chunks.push_back(new_chunk);
     foreach (chunks[i]) begin
       push(chunks[i]);
     end
@@ -833,11 +1163,29 @@
       expect_read(16'hFFFC, 32'hFFFF_FFFF, 0);
       expect_read(16'h8030, 32'hFFFF_FFFF, 0);
     end
+
+    // byte offsets inside a register and aliases above the map read 0 and ignore writes
+    for (int offset = 1; offset < 4; offset++) begin
+      for (int register = 0; register <= 16'h38; register += 4) begin
+        expect_read(16'(register + offset), 32'hFFFF_FFFF, 0);
+      end
+    end
+    for (int high = 6; high < 16; high++) begin
+      expect_read(16'(1 << high), 32'hFFFF_FFFF, 0);
+      expect_read(16'((1 << high) | 16'h0004), 32'hFFFF_FFFF, 0);
+      expect_read(16'((1 << high) | 16'h000C), 32'hFFFF_FFFF, 0);
+    end
+    reg_write(16'h0009, 0);
+    reg_write(16'h1008, 0);
+    expect_read(REG_CTRL, 32'hFFFF_FFFF, 1);
+    reg_write(16'h0011, 32'hFFFF_FFFF);
+    reg_write(16'h2010, 32'hFFFF_FFFF);
+    expect_read(REG_SRC_LO, 32'hFFFF_FFFF, value);
     run(chunks, 100_000);
 
     // with every slice idle the dispatcher takes slice 0
     core_cycles(100);
-    chunk = load_case("small");
+    load_case("small", chunk);
     run_one(chunk, 20_000);
     if (scoreboard.chunk_slice[chunk] != 0) begin
       fail($sformatf("a chunk with every slice idle ran on slice %0d", scoreboard.chunk_slice[chunk]));
@@ -854,28 +1202,36 @@
     power_on(40);
     reg_write(REG_CTRL, 32'($urandom_range(1, 0)));
 
-    chunks.push_back(load_case("stored"));
-    chunks.push_back(load_case("small"));
-    chunks.push_back(load_case("odd_size"));
-    chunks.push_back(load_case("overlap"));
-    chunks.push_back(load_case("offset_16384"));
-    chunks.push_back(load_case("few_literals"));
+    load_case("stored", new_chunk);
+    chunks.push_back(new_chunk);
+    load_case("small", new_chunk);
+    chunks.push_back(new_chunk);
+    load_case("odd_size", new_chunk);
+    chunks.push_back(new_chunk);
+    load_case("overlap", new_chunk);
+    chunks.push_back(new_chunk);
+    load_case("offset_16384", new_chunk);
+    chunks.push_back(new_chunk);
+    load_case("few_literals", new_chunk);
+    chunks.push_back(new_chunk);
     run(chunks, 150_000);
 
     chunks.delete();
     foreach (sizes[i]) begin
       raw = sizes[i];
-      chunks.push_back(scoreboard.load_stored(raw, 64 + int'($urandom_range(40, 0)) * (i % 2), random_place(),
+      load_stored(raw, 64 + int'($urandom_range(40, 0)) * (i % 2), random_place(),
                                               random_dst(), (i % 2 == 0) ? raw : raw + int'($urandom_range(100, 1)),
-                                              0));
+                                              0, new_chunk);
+      chunks.push_back(new_chunk);
     end
     run(chunks, 150_000);
 
     // many tiny chunks back to back
     chunks.delete();
     for (int i = 0; i < 24; i++) begin
-      chunks.push_back(scoreboard.load_stored(int'($urandom_range(100, 1)), 64, random_place(), random_dst(),
-                                              128, 0));
+      load_stored(int'($urandom_range(100, 1)), 64, random_place(), random_dst(),
+                                              128, 0, new_chunk);
+      chunks.push_back(new_chunk);
     end
     run(chunks, 100_000);
     finish_checks();
@@ -909,18 +1265,18 @@
     for (int i = 0; i < count; i++) begin
       pick = int'($urandom_range(99, 0));
       if (pick < 45) begin
-        chunk = load_case(good[$urandom_range(9, 0)]);
+        load_case(good[$urandom_range(9, 0)], chunk);
       end else if (pick < 65) begin
-        chunk = scoreboard.load_stored(int'($urandom_range(6000, 1)), 64 + int'($urandom_range(100, 0)),
-                                       random_place(), random_dst(), 6000 + int'($urandom_range(100, 0)), 0);
+        load_stored(int'($urandom_range(6000, 1)), 64 + int'($urandom_range(100, 0)),
+                                       random_place(), random_dst(), 6000 + int'($urandom_range(100, 0)), 0, chunk);
       end else if (pick < 80) begin
         do begin
           pick = int'($urandom_range(scoreboard.CASE_COUNT - 1, 0));
         end while (scoreboard.CASE_STATUS[pick] == 0);
-        chunk = scoreboard.load(pick, random_place(), random_dst());
+        load_index(pick, random_place(), random_dst(), chunk);
       end else if (pick < 90) begin
         // a read error inside the first half of a used stream
-        chunk = load_case(good[$urandom_range(8, 0)]);
+        load_case(good[$urandom_range(8, 0)], chunk);
         do begin
           stream = int'($urandom_range(6, 0));
           low = memory.chunk_stream_low[chunk][stream];
@@ -930,19 +1286,19 @@
         memory.add_fault(chunk, 0, block_of(scoreboard.chunk_src[chunk] + 40'(low)),
                          block_of(scoreboard.chunk_src[chunk] + 40'(low)) + 64,
                          ($urandom_range(1, 0) != 0) ? SLVERR : DECERR, int'($urandom_range(2, 0)) - 1, 1, -1);
-        scoreboard.set_status(chunk, scoreboard.READ_ERROR);
+        set_status(chunk, scoreboard.READ_ERROR);
       end else if (pick < 95) begin
-        chunk = load_case(good[$urandom_range(8, 0)]);
+        load_case(good[$urandom_range(8, 0)], chunk);
         memory.add_fault(chunk, 1, scoreboard.chunk_dst[chunk], scoreboard.chunk_dst[chunk] + 40'(raw_of(chunk)),
                          ($urandom_range(1, 0) != 0) ? SLVERR : DECERR, -1, 1, -1);
-        scoreboard.set_status(chunk, scoreboard.WRITE_ERROR);
+        set_status(chunk, scoreboard.WRITE_ERROR);
       end else begin
-        chunk = load_case("small");
+        load_case("small", chunk);
         case ($urandom_range(2, 0))
-          0: scoreboard.set_descriptor(chunk, int'($urandom_range(63, 0)), 0, scoreboard.chunk_dst_len[chunk]);
-          1: scoreboard.set_descriptor(chunk, scoreboard.chunk_src_len[chunk], int'($urandom_range(63, 1)),
+          0: set_descriptor(chunk, int'($urandom_range(63, 0)), 0, scoreboard.chunk_dst_len[chunk]);
+          1: set_descriptor(chunk, scoreboard.chunk_src_len[chunk], int'($urandom_range(63, 1)),
                                        scoreboard.chunk_dst_len[chunk]);
-          default: scoreboard.set_descriptor(chunk, scoreboard.chunk_src_len[chunk], 0, 0);
+          default: set_descriptor(chunk, scoreboard.chunk_src_len[chunk], 0, 0);
         endcase
       end
       chunks.push_back(chunk);
