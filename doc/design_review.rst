@@ -131,7 +131,7 @@ were worked through the same way.
      - With ``LIT_STATES`` = 4, the eight workload chunks predicted 10.54 bytes per cycle for four slices in the rate model and gave 9.83 in the testbench's workload run, short of 12. Most workload tokens are set by the two literals per cycle.
      - serious
      - ``LIT_STATES`` = 6: three literal decoders, five decode tables per slice and 44 SRAMs in all. The slice grew from 37,054 to 39,791 cells at first synthesis (7%).
-     - model rate report (14.24), run ``workload`` (14.07)
+     - model rate report (14.24), run ``workload`` (14.07 over the eight chunks once, 15.19 twice over)
    * - C2
      - The top's 11,574 flops in 8 chains of its own gave chains of up to 1,476 flops, over the limit of about 600.
      - serious

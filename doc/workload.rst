@@ -6,8 +6,8 @@ reference model generates itself, without outside data. The workload is eight
 chunks of 65,536 bytes made from seeds 0 to 7 by ``model/lzd/workload.py``,
 compressed by the model's encoder with ``LIT_STATES`` = 6. The chunks are kept
 as the test cases ``workload_0`` to ``workload_7`` in ``tests/cases``, which
-``python3 -m model.make_cases`` writes and the testbench's workload run
-decodes.
+``python3 -m model.make_cases`` writes. The testbench's workload run decodes
+them twice over, sixteen chunks on the four slices.
 
 Content
 -------
@@ -134,6 +134,6 @@ match length M tokens share
 ============== ====== =====
 
 Over a larger sample, ``python3 -m model.rate --chunks 64`` (seeds 0 to 63)
-gives a literal fraction of 0.520, a compression ratio of 1.513, 3.01 bytes per
-cycle per slice with the chunk overhead, and 12.03 bytes per cycle for the four
+gives a literal fraction of 0.520, a compression ratio of 1.513, 3.90 bytes per
+cycle per slice with the chunk overhead, and 15.61 bytes per cycle for the four
 slices. The eight chunks of the test cases thus lie below the mean of the mix.

@@ -32,8 +32,10 @@ fetch unit (about 15,000 cells, its seven readers of about 600 flops each)
 and the copy engine (about 13,000, two 16-byte byte crossbars). The planned
 size in the specification is corrected to the measured one, and
 ``LIT_STATES`` is set to 6, the smallest value whose rate meets the 12 bytes
-per cycle target in the model. The testbench's workload run then gave 14.07
-bytes per cycle, against 9.83 with ``LIT_STATES`` = 4.
+per cycle target in the model. The testbench's workload run over the eight
+workload chunks then gave 14.07 bytes per cycle, against 9.83 with
+``LIT_STATES`` = 4. Since commit 6daaa73 the run decodes the eight chunks
+twice over, which gives 15.19.
 
 The top's flop count also showed that 8 chains of its own would hold up to
 1,476 flops each, so the top now has 24 chains (88 scan ports).

@@ -15,15 +15,16 @@ top `lzd_top` and the slice `lzd_slice`, hardened once and placed four times.
 The design is **not signed off**. The table below gives the targets against
 the latest measured figures, with the run that made each.
 
-The figures come from commit 5998ea4: the placement and cell figures from
-`make layout early` (record `runs/003-top-placement.rst`), the throughput
-from the testbench's workload run in `signoff run --only lock,design,bench`.
+The placement and cell figures come from `make layout early` at commit
+5998ea4 (record `runs/003-top-placement.rst`), the throughput from the
+testbench's workload run (the eight workload chunks twice over on all four
+slices) in `signoff run --only lock,design,bench` at commit 6daaa73.
 Timing is setup at the slow corner with ideal clocks, before the clock tree;
 nothing has been routed yet.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| output bytes per cycle, four slices, texture workload | at least 12.0 | 14.07 | met |
+| output bytes per cycle, four slices, texture workload | at least 12.0 | 15.19 (14.07 over one round of the eight chunks) | met |
 | slice placed setup WNS, slow corner, layout mode (`func`, `scan_en` free) | 0 (placement goal: -47 ps) | +7.06 ps, TNS 0 | met at placement |
 | top placed setup WNS, slow corner, layout mode | 0 (placement goal: -47 ps) | +23.08 ps, TNS 0 | met at placement |
 | slice utilization | 54% | 53.32% | met |
