@@ -44,7 +44,7 @@ sim:
 	@$(call simulate,$(TOP_RTL) tb/models/*.v $(BENCH_FILES),lzd_tb,tb tests/cases,+test=$(TEST) +seed=$(SEED),$(SEED),$(BUILD_DIR)/sim/$(TEST)_$(SEED).log)
 
 # unit testbenches of the slice's parts and the slice itself
-unit_scripts := run_stream_fetch run_copy_engine run_slice
+unit_scripts := run_stream_fetch run_copy_engine run_decode run_slice
 unit:
 	@for script in $(unit_scripts); do \
 	  echo "unit: $$script"; \

@@ -32,9 +32,9 @@ module lzd_decode_tb;
   logic        chunk_stop;
   logic        owed_idle;
   logic        read_error;
-  logic [63:0] window [7];
-  logic [6:0]  avail [7];
-  logic        final_bits [7];
+  logic [63:0] window [7] = '{default: '0};
+  logic [6:0]  avail [7] = '{default: '0};
+  logic        final_bits [7] = '{default: 1'b0};
   logic [6:0]  consume [7];
   logic        tok_valid;
   logic        tok_ready;
@@ -155,18 +155,19 @@ module lzd_decode_tb;
       for (int b = 0; b < 64; b++) begin
         longint position;
         position = stream_position[s] + longint'(b);
+        // bit index by part-select, because a size cast keeps the sign and 3'(position) reads bits 4 to 7 as -4 to -1
         if (stream_open[s] && position < limit) begin
-          window[s][b] = src_bytes[stream_base[s] + int'(position >> 3)][3'(position)];
+          window[s][b] <= src_bytes[stream_base[s] + int'(position >> 3)][position[2:0]];
         end else begin
-          window[s][b] = garbage_bit(s, position);
+          window[s][b] <= garbage_bit(s, position);
         end
       end
       if (!stream_open[s]) begin
-        avail[s] = 7'd0;
-        final_bits[s] = 1'b0;
+        avail[s] <= 7'd0;
+        final_bits[s] <= 1'b0;
       end else begin
-        avail[s] = (bits > 64) ? 7'd64 : 7'(bits);
-        final_bits[s] = (stream_arrived[s] == stream_bytes[s]) && (8 * longint'(stream_bytes[s]) - stream_position[s] <= 64);
+        avail[s] <= (bits > 64) ? 7'd64 : 7'(bits);
+        final_bits[s] <= (stream_arrived[s] == stream_bytes[s]) && (8 * longint'(stream_bytes[s]) - stream_position[s] <= 64);
       end
     end
   endtask
@@ -237,6 +238,8 @@ module lzd_decode_tb;
   // model clocking: sample the design before the edge, drive the new reader state after it
   always @(posedge clk) begin
     if (!rst_n) begin
+      // every process has its own $urandom generator, so this block seeds its own from +seed
+      void'($urandom(seed + 1));
       for (int s = 0; s < 7; s++) begin
         stream_open[s] = 1'b0;
         stream_position[s] = 0;
@@ -347,6 +350,7 @@ module lzd_decode_tb;
     end
   end
 
+  // the reader outputs go by <= because the clock-gate latches are transparent on this edge and read avail
   always @(negedge clk) begin
     drive_readers();
   end
@@ -397,8 +401,8 @@ module lzd_decode_tb;
     do begin
       @(posedge clk);
     end while (!(cmd_valid && cmd_ready));
-    start_cycle = cycle;
     @(negedge clk);
+    start_cycle = cycle;
     cmd_valid = 1'b0;
 
     got_done = 1'b0;
@@ -501,7 +505,6 @@ module lzd_decode_tb;
     for (int s = 0; s < 7; s++) begin
       stream_open[s] = 1'b0;
     end
-    drive_readers();
     repeat (4) @(posedge clk);
     rst_n = 1'b1;
 
