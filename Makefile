@@ -46,6 +46,7 @@ sim:
 # unit testbenches of the slice's parts and the slice itself
 unit_scripts := run_stream_fetch run_copy_engine run_decode run_slice
 unit:
+	@mkdir -p $(BUILD_DIR)/unit
 	@for script in $(unit_scripts); do \
 	  echo "unit: $$script"; \
 	  SIM_VERILATE="$(SIM_VERILATE)" BUILD_DIR=$(BUILD_DIR)/unit/$$script LZD_BUILD=$(BUILD_DIR)/unit/$$script \
@@ -142,7 +143,7 @@ ci-signoff:
 	# the top's RTL holds the slice's, so its draw covers both levels
 	signoff run signoff/lzd_top.toml --only mutants --out $(BUILD_DIR)/signoff-ci-mutants -j $(THREADS)
 
-ci: ci-signoff tests layout-slice equivalence early check_floorplan-lzd_slice
+ci: ci-signoff tests unit reset-xcheck layout-slice equivalence early check_floorplan-lzd_slice
 
 # sign-off from a clean build, slice first
 signoff: clean

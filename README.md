@@ -72,7 +72,8 @@ and Python 3 with NumPy and pytest are also used.
     .ci/run
 
 It installs what it needs, then runs `make ci`: the lock comparison, the
-design and bench checks of both levels, the model tests, the slice through
+design and bench checks of both levels, the mutant check, the model tests,
+the unit testbenches, the four-state reset check, the slice through
 global placement with its constraint checks, the equivalence proof of the
 placed slice against its RTL, the early sign-off checks of both levels and
 the floorplan check.
