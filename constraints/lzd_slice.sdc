@@ -48,15 +48,20 @@ if {$shift} {
 }
 set_input_delay {*}$outside -max $input_budget $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
+
+# out_ready selects the enables of the output queue's clock gates, which the tree
+# clocks ahead of their registers, so the top's registered out_ready gets 400 ps
+set ready_budget [expr {$shift ? 4000 : 400}]
+set_input_delay {*}$outside -max $ready_budget [get_ports out_ready]
 set_output_delay {*}$outside -max $output_budget $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
 
-# Sign-off times scan_en in shift mode only. The layout times it from the core_clk
-# edge with no outside delay, so its buffer tree to every scan flop and clock gate
+# Sign-off times scan_en in shift mode only. The layout times it from the mean clock
+# arrival with no outside delay, so its buffer tree to every scan flop and clock gate
 # is built for one core cycle and the shift paths still get hold repair.
 if {$mode eq "layout"} {
-  set_input_delay -clock core_clk -max 0 [get_ports scan_en]
-  set_input_delay -clock core_clk -min 0 [get_ports scan_en]
+  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
 }
 
 # reset

@@ -159,12 +159,12 @@ if {$shift} {
   set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -to $slice_resets
 }
 
-# Sign-off times scan_en in shift mode only. The layout times it from the core_clk
-# edge with no outside delay, so its buffer tree to every scan flop and clock gate
+# Sign-off times scan_en in shift mode only. The layout times it from the mean clock
+# arrival with no outside delay, so its buffer tree to every scan flop and clock gate
 # is built for one core cycle and the shift paths still get hold repair.
 if {$mode eq "layout"} {
-  set_input_delay -clock core_clk -max 0 [get_ports scan_en]
-  set_input_delay -clock core_clk -min 0 [get_ports scan_en]
+  set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
+  set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
   # A slice's own scan_en tree takes most of a core period behind its pin, so the
   # top's part to the slices gets a second period here. Only the layout times this:
   # scan_en moves only between shift and capture, with the clocks held, and sign-off

@@ -5,7 +5,7 @@ file mkdir $run_dir/abstract
 
 # one corner a session, or every view takes the slow clock-to-output
 read_libraries $corner
-read_db $run_dir/place/$level.odb
+read_db $run_dir/final/$level.odb
 
 # the driving cell of the clock port would be counted into every arc of the view
 set source [open $sdc_file]
@@ -20,10 +20,10 @@ set view_sdc $run_dir/abstract/${level}_views_$corner.sdc
 set target [open $view_sdc w]
 puts $target [join $lines "\n"]
 close $target
+set ::clock_tree_built 1
 read_sdc $view_sdc
-source $platform_dir/setRC.tcl
-
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $run_dir/final/$level.spef
 write_timing_model -library_name ${level}_$corner $run_dir/abstract/${level}_$corner.lib
 
 if {$corner eq "slow"} {

@@ -1,6 +1,10 @@
 set macro_masters {fakeram7_64x256 fakeram7_256x32 fakeram_256x128}
 set hardened_blocks {}
 
+# effort of every step, and the area that one percent of the period is worth
+set flow_effort high
+set area_per_period 10
+
 # floorplan
 set utilization 54.0
 # cell area that timing-driven placement and repair add, in percent, as the first placement of the netlist showed
@@ -14,9 +18,12 @@ set row_halo 1.08
 set row_min_width 0
 
 # macros
-# strip of rows under the south macros, and the four channels beside them
+# strip of rows under the south macros, and the four channels beside them. Stacked
+# macros stand 1.08 um apart, because the router can't keep spacing to the lower
+# one's obstruction at the upper one's lowest pin (rd_out[0]) when they abut.
+set macro_gap 1.08
 set macro_derived {
-  strip {$h - 2 * 84.0 - 46.8}
+  strip {$h - 2 * 84.0 - 46.8 - 2 * $macro_gap}
   gap {($w - 33.25 - 5 * 8.36) / 4}
 }
 # master, rank by name or name pattern, lower left corner in the core (w by h; the macro mw by mh), orientation;
@@ -24,8 +31,8 @@ set macro_derived {
 set macro_places {
   {fakeram_256x128 {*bank\[0\]*} 0 {$h - $mh} MY}
   {fakeram_256x128 {*bank\[1\]*} {$w - $mw} {$h - $mh} R0}
-  {fakeram_256x128 {*bank\[2\]*} 0 {$h - 2 * $mh} MY}
-  {fakeram_256x128 {*bank\[3\]*} {$w - $mw} {$h - 2 * $mh} R0}
+  {fakeram_256x128 {*bank\[2\]*} 0 {$h - 2 * $mh - $macro_gap} MY}
+  {fakeram_256x128 {*bank\[3\]*} {$w - $mw} {$h - 2 * $mh - $macro_gap} R0}
   {fakeram7_64x256 0 0 {$strip} MY}
   {fakeram7_256x32 {*g_decoder\[0\]*} {33.25 + $gap} {$strip} R0}
   {fakeram7_256x32 {*g_decoder\[1\]*} {33.25 + $gap + 8.36} {$strip} MY}
@@ -74,3 +81,21 @@ set scan_exclude {{\.stage1(\[[0-9]+\])?(\$|$)} {\.u_stage1$}}
 set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.60
+
+# clock tree and repair, in ps: port registers within 30 ps of the mean arrival, and clock
+# pin slew under 60 ps at the typical corner
+set clock_max_skew 25
+set clock_max_sink_slew 60
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+# the hold uncertainty in the constraints is the margin, and the memories' own 50 ps
+# of hold makes every point of margin cost a cell on each of their inputs
+set hold_margin 2
+
+# fill, of each threshold flavour, since the implant layers follow the cells
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${master}_ASAP7_75t_$flavour
+  }
+}

@@ -1,6 +1,10 @@
 set macro_masters {fakeram7_256x256}
 set hardened_blocks {lzd_slice}
 
+# effort of every step, and the area that one percent of the period is worth
+set flow_effort high
+set area_per_period 10
+
 # floorplan
 set row_block lzd_slice
 set block_channel 12.0
@@ -16,8 +20,11 @@ set row_halo 1.08
 set row_min_width 14.0
 
 # macros
-# S2 and S3 are mirrored so that every slice turns its output side to the centre column
+# S2 and S3 are mirrored so that every slice turns its output side to the centre column.
+# Stacked buffers stand 1.08 um apart, so that the router keeps spacing at the upper one's
+# lowest pin.
 set column_gap 1.08
+set macro_gap 1.08
 set macro_derived {
   bw {[master_width lzd_slice]}
   column_x {2 * $bw + $block_channel + $column_gap}
@@ -29,9 +36,9 @@ set macro_places {
   {lzd_slice {*g_slice\[2\]*} {$w - 2 * $bw - $block_channel} {$h - $mh} MY}
   {lzd_slice {*g_slice\[3\]*} {$w - $bw} {$h - $mh} MY}
   {fakeram7_256x256 {*g_buffer\[0\].u_input_buffer*} {$column_x} {$h - $mh} MY}
-  {fakeram7_256x256 {*g_buffer\[0\].u_output_buffer*} {$column_x} {$h - 2 * $mh} MY}
+  {fakeram7_256x256 {*g_buffer\[0\].u_output_buffer*} {$column_x} {$h - 2 * $mh - $macro_gap} MY}
   {fakeram7_256x256 {*g_buffer\[1\].u_input_buffer*} {$column_x + $column_w - $mw} {$h - $mh} R0}
-  {fakeram7_256x256 {*g_buffer\[1\].u_output_buffer*} {$column_x + $column_w - $mw} {$h - 2 * $mh} R0}
+  {fakeram7_256x256 {*g_buffer\[1\].u_output_buffer*} {$column_x + $column_w - $mw} {$h - 2 * $mh - $macro_gap} R0}
 }
 
 # power grid
@@ -85,3 +92,27 @@ set scan_exclude {{\.stage1(\[[0-9]+\])?(\$|$)} {\.u_stage1$}}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
+
+# core_clk trunk: from the west pin along the middle of the south strip to the centre,
+# a buffer every 60 um; the tree branches from its end
+set clock_trunks {
+  {core_clk BUFx16f_ASAP7_75t_L {{2.0 20.0} {62.0 20.0} {122.0 20.0} {182.0 20.0} {242.0 20.0} {{$w / 2} 20.0}}}
+}
+
+# clock tree and repair, in ps: port registers within 30 ps of the mean arrival, and clock
+# pin slew under 60 ps at the typical corner
+set clock_max_skew 25
+set clock_max_sink_slew 60
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+# the hold uncertainty in the constraints is the margin, and the memories' own 50 ps
+# of hold makes every point of margin cost a cell on each of their inputs
+set hold_margin 2
+
+# fill, of each threshold flavour, since the implant layers follow the cells
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${master}_ASAP7_75t_$flavour
+  }
+}

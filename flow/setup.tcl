@@ -6,9 +6,9 @@ set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$run_dir/sy
 set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$level.sdc"}]
 file mkdir $run_dir
 
-set_thread_count 4
 
 source flow/$level.cfg.tcl
+set_effort $flow_effort
 
 # kit
 set cell_flavours {R L SL}
@@ -32,6 +32,26 @@ proc read_libraries {corner} {
   }
 }
 
+# slow and fast together, for the repairs after the tree
+proc read_corner_libraries {corners} {
+  global platform_dir cell_flavours liberty_sets corner_tag macro_masters hardened_blocks build_dir
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach flavour $cell_flavours {
+      foreach set $liberty_sets {
+        set name [format $set ${flavour}VT $corner_tag($corner)]
+        read_liberty -corner $corner [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_$name.lib*] 0]
+      }
+    }
+    foreach master $macro_masters {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/$master.lib
+    }
+    foreach block $hardened_blocks {
+      read_liberty -corner $corner $build_dir/$block/abstract/${block}_$corner.lib
+    }
+  }
+}
+
 proc read_physical {} {
   global platform_dir cell_flavours macro_masters hardened_blocks build_dir
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -52,8 +72,12 @@ proc read_constraints {} {
   source $platform_dir/setRC.tcl
 }
 
-proc open_stage {stage} {
-  read_libraries slow
+proc open_stage {stage {corners slow}} {
+  if {[llength $corners] == 1} {
+    read_libraries $corners
+  } else {
+    read_corner_libraries $corners
+  }
   read_db $::run_dir/$stage.odb
   read_constraints
 }
@@ -101,4 +125,37 @@ proc scan_excluded {inst_name} {
     }
   }
   return 0
+}
+
+# worst slack over the corners, limits, skew and the worst paths of a stage
+proc report_stage {stage} {
+  global run_dir level
+  file mkdir $run_dir/$stage
+  set report $run_dir/$stage/$level.timing.rpt
+  set channel [open $report w]
+  puts $channel [format "setup wns %.2f tns %.2f hold wns %.2f tns %.2f" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  close $channel
+  puts "$stage: [string trim [read [set channel [open $report]]]]"
+  close $channel
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_clock_skew >> $report
+  report_clock_skew -hold >> $report
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $report
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
+  report_design_area
+}
+
+# after the tree: budgets from the mean clock arrival, propagated clocks
+proc open_clocked_stage {path} {
+  global signal_layers clock_layers dont_use_cells
+  read_corner_libraries {slow fast}
+  read_db $path
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer M5
+  set_dont_use $dont_use_cells
+  set_routing_layers -signal $signal_layers -clock $clock_layers
 }

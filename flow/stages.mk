@@ -46,6 +46,19 @@ $(BUILD_DIR)/%/place/done: $(BUILD_DIR)/%/scan_stitch.odb flow/detail_place.tcl 
 	$(call layout_step,$*,detail_place)
 	touch $@
 
+$(BUILD_DIR)/%/cts.odb: $(BUILD_DIR)/%/place/done flow/cts.tcl $(layout_common)
+	$(call layout_step,$*,cts)
+
+$(BUILD_DIR)/%/global_route.odb: $(BUILD_DIR)/%/cts.odb flow/global_route.tcl $(layout_common)
+	$(call layout_step,$*,global_route)
+
+$(BUILD_DIR)/%/route.odb: $(BUILD_DIR)/%/global_route.odb flow/detail_route.tcl $(layout_common)
+	$(call layout_step,$*,detail_route)
+
+$(BUILD_DIR)/%/final/done: $(BUILD_DIR)/%/route.odb flow/final.tcl $(layout_common)
+	$(call layout_step,$*,final)
+	touch $@
+
 $(BUILD_DIR)/%/place/picture.done: $(BUILD_DIR)/%/place/done flow/picture.tcl
 	LEVEL=$* BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl \
 	  > $(BUILD_DIR)/$*/logs/picture.log 2>&1 || { tail -n 30 $(BUILD_DIR)/$*/logs/picture.log; exit 1; }
@@ -61,7 +74,7 @@ $(BUILD_DIR)/%/place/check.done: $(BUILD_DIR)/%/place/done scripts/check_floorpl
 $(BUILD_DIR)/lzd_slice/floorplan.odb: $(NETLIST_lzd_slice) $(SDC_lzd_slice)
 $(BUILD_DIR)/lzd_top/floorplan.odb: $(NETLIST_lzd_top) $(SDC_lzd_top) $(slice_views)
 
-$(BUILD_DIR)/lzd_slice/abstract/lzd_slice_%.lib: $(BUILD_DIR)/lzd_slice/place/done flow/abstract.tcl flow/setup.tcl
+$(BUILD_DIR)/lzd_slice/abstract/lzd_slice_%.lib: $(BUILD_DIR)/lzd_slice/final/done flow/abstract.tcl flow/setup.tcl
 	$(call layout_step,lzd_slice,abstract,CORNER=$*,_$*)
 
 $(BUILD_DIR)/lzd_slice/abstract/lzd_slice.lef: $(BUILD_DIR)/lzd_slice/abstract/lzd_slice_slow.lib
@@ -69,8 +82,8 @@ $(BUILD_DIR)/lzd_slice/abstract/lzd_slice.lef: $(BUILD_DIR)/lzd_slice/abstract/l
 $(BUILD_DIR)/lzd_top/axi_pin_order.csv: $(BUILD_DIR)/lzd_top/place/done flow/axi_pin_order.tcl
 	$(call layout_step,lzd_top,axi_pin_order)
 
-.PRECIOUS: $(foreach stage,floorplan scan_swap macros pdn pins global_place scan_stitch,$(BUILD_DIR)/%/$(stage).odb) \
-  $(BUILD_DIR)/%/place/done
+.PRECIOUS: $(foreach stage,floorplan scan_swap macros pdn pins global_place scan_stitch cts global_route route,$(BUILD_DIR)/%/$(stage).odb) \
+  $(BUILD_DIR)/%/place/done $(BUILD_DIR)/%/final/done
 
 .PHONY: layout abstract-lzd_slice axi_pin_order
 define level_targets
@@ -81,6 +94,14 @@ place-$(1): $(BUILD_DIR)/$(1)/place/done
 picture-$(1): $(BUILD_DIR)/$(1)/place/picture.done
 check_floorplan-$(1): $(BUILD_DIR)/$(1)/place/check.done
 layout-$(1): place-$(1) picture-$(1) check_floorplan-$(1)
+.PHONY: cts-$(1) global_route-$(1) route-$(1) final-$(1)
+cts-$(1): $(BUILD_DIR)/$(1)/cts.odb
+global_route-$(1): $(BUILD_DIR)/$(1)/global_route.odb
+route-$(1): $(BUILD_DIR)/$(1)/route.odb
+final-$(1): $(BUILD_DIR)/$(1)/final/done
+$(BUILD_DIR)/$(1)/final/$(1).def $(BUILD_DIR)/$(1)/final/$(1).gds $(BUILD_DIR)/$(1)/final/$(1).v \
+  $(BUILD_DIR)/$(1)/final/$(1).sdc $(BUILD_DIR)/$(1)/final/$(1).spef: $(BUILD_DIR)/$(1)/final/done
+	@test -f $$@
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call level_targets,$(level))))
 

@@ -16,7 +16,13 @@ name = "shift"
 sdc = ["constraints/lzd_slice.sdc"]
 vars = { LZD_MODE = "shift" }
 
-# the slice's port budgets, one set for all four placements (doc/plan.rst, Slice ports)
+# the slice's port budgets, one set for all four placements (doc/interface.rst, Slice ports);
+# out_ready steers the output queue's clock gates and gets less outside
+[[timing.port]]
+name = ["out_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.40]
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

@@ -1,0 +1,21 @@
+source flow/setup.tcl
+open_clocked_stage $run_dir/route.odb
+
+file mkdir $run_dir/final
+global_connect
+check_placement
+write_db $run_dir/final/$level.odb
+write_def $run_dir/final/$level.def
+write_verilog $run_dir/final/$level.v
+write_sdc $run_dir/final/$level.sdc
+
+set cell_layouts [glob $platform_dir/gds/asap7sc7p5t_28_*_220121a.gds]
+foreach block $hardened_blocks {
+  lappend cell_layouts $build_dir/$block/final/$block.gds
+}
+write_gds -tech $platform_dir/KLayout/asap7.lyt -cells $cell_layouts -allow_empty {fakeram.*} \
+  -blocks $hardened_blocks $run_dir/final/$level.gds
+
+# the parasitics come last, since extraction drops the router's patches
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $run_dir/final/$level.spef
