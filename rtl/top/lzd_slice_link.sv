@@ -106,7 +106,9 @@ module lzd_slice_link #(
     end
   end
 
-  assign cmd_valid = command_held && rst_n;
+  // The link's outputs come straight from registers. The slice gates its own
+  // handshakes with its reset, so no transfer starts while either side is in reset.
+  assign cmd_valid = command_held;
 
   // fetch requests, one held here and one credit for the read engine
   assign fetch_accept = fetch_valid && fetch_ready_held;
@@ -137,7 +139,7 @@ module lzd_slice_link #(
     end
   end
 
-  assign fetch_ready = fetch_ready_held && rst_n;
+  assign fetch_ready = fetch_ready_held;
 
   // The input beat bank loads every cycle, because its inputs come
   // straight off the long run from the central column.
@@ -155,7 +157,7 @@ module lzd_slice_link #(
     in_data <= beat_in_data;
   end
 
-  assign in_valid = in_held && rst_n;
+  assign in_valid = in_held;
 
   // Four beats are owed per accepted request. The count takes the accept a
   // cycle late, so the adder starts at flops, and the idle flag masks the
@@ -201,7 +203,7 @@ module lzd_slice_link #(
     .q(beat_out_data)
   );
 
-  assign out_ready = out_ready_held && rst_n;
+  assign out_ready = out_ready_held;
 
   // done follows the last output beat with the same latency
   assign done_accept = done_valid && done_ready_held;
@@ -225,7 +227,7 @@ module lzd_slice_link #(
     .q({done_out_status, done_out_bytes})
   );
 
-  assign done_ready = done_ready_held && rst_n;
+  assign done_ready = done_ready_held;
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
