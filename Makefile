@@ -66,17 +66,17 @@ scan_bench := rtl/common/lzd_pkg.sv tb/models/fakeram*.v scripts/scan_shift/lzd_
 scan_lefs_lzd_slice := $(foreach m,$(macros_lzd_slice),$(kit_lef_dir)/$(m).lef)
 scan_lefs_lzd_top := $(foreach m,$(macros_lzd_top),$(kit_lef_dir)/$(m).lef) $(BUILD_DIR)/lzd_slice/abstract/lzd_slice.lef
 
-$(scan_dir)/lzd_slice.v $(scan_dir)/lzd_top.v: $(scan_dir)/%.v: $(BUILD_DIR)/%/place/done scripts/scan_shift/write_netlist.tcl
+$(scan_dir)/lzd_slice.v $(scan_dir)/lzd_top.v: $(scan_dir)/%.v: $(BUILD_DIR)/%/place/done $(call stamp,scripts/scan_shift/write_netlist.tcl)
 	@mkdir -p $(scan_dir)
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD_DIR)/$*/place/$*.def NETLIST=$@ MACRO_LEFS="$(scan_lefs_$*)" \
 	  $(OPENROAD) -exit -no_splash scripts/scan_shift/write_netlist.tcl > $(scan_dir)/$*_netlist.log 2>&1 || \
 	  { tail -n 20 $(scan_dir)/$*_netlist.log; exit 1; }
 
-$(scan_dir)/lzd_slice_cells.v: $(scan_dir)/lzd_slice.v scripts/scan_shift/cell_models.py
+$(scan_dir)/lzd_slice_cells.v: $(scan_dir)/lzd_slice.v $(call stamp,scripts/scan_shift/cell_models.py)
 	$(PYTHON) scripts/scan_shift/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --models tb/models/fakeram*.v \
 	  --out $@ $(scan_dir)/lzd_slice.v
 
-$(scan_dir)/lzd_top_cells.v: $(scan_dir)/lzd_top.v $(scan_dir)/lzd_slice.v scripts/scan_shift/cell_models.py
+$(scan_dir)/lzd_top_cells.v: $(scan_dir)/lzd_top.v $(scan_dir)/lzd_slice.v $(call stamp,scripts/scan_shift/cell_models.py)
 	$(PYTHON) scripts/scan_shift/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --models tb/models/fakeram*.v \
 	  --out $@ $(scan_dir)/lzd_top.v $(scan_dir)/lzd_slice.v
 
@@ -92,13 +92,13 @@ scan-shift-top: $(scan_dir)/lzd_top_cells.v
 synth-slice: $(NETLIST_lzd_slice)
 synth-top: $(NETLIST_lzd_top)
 
-$(NETLIST_lzd_slice): $(SLICE_RTL) designs/lzd_slice.json constraints/lzd_slice.sdc tools/synth.tcl tools/tools.mk
+$(NETLIST_lzd_slice): $(call stamp,$(SLICE_RTL) designs/lzd_slice.json constraints/lzd_slice.sdc tools/synth.tcl tools/tools.mk)
 	@echo "synthesis of lzd_slice"
 	@$(call synthesize,lzd_slice,$(SLICE_RTL),constraints/lzd_slice.sdc,)
 	cp constraints/lzd_slice.sdc $(SDC_lzd_slice)
 	@cat $(slice_synth)/cell_counts.txt
 
-$(NETLIST_lzd_top): $(TOP_RTL) design.json constraints/lzd_top.sdc tools/synth.tcl tools/tools.mk
+$(NETLIST_lzd_top): $(call stamp,$(TOP_RTL) design.json constraints/lzd_top.sdc tools/synth.tcl tools/tools.mk)
 	@echo "synthesis of lzd_top"
 	@$(call synthesize,lzd_top,$(TOP_RTL),constraints/lzd_top.sdc,lzd_slice)
 	cp constraints/lzd_top.sdc $(SDC_lzd_top)
@@ -113,7 +113,7 @@ layout-top: $(BUILD_DIR)/lzd_top/place/done
 
 check-setup-slice: $(slice_place)/setup.done
 
-$(BUILD_DIR)/%/place/setup.done: $(BUILD_DIR)/%/place/done flow/check_setup.tcl
+$(BUILD_DIR)/%/place/setup.done: $(BUILD_DIR)/%/place/done $(call stamp,flow/check_setup.tcl)
 	LEVEL=$* BUILD_DIR=$(BUILD_DIR) ODB=$(BUILD_DIR)/$*/place/$*.odb SDC=constraints/$*.sdc \
 	  $(PNR) flow/check_setup.tcl > $(BUILD_DIR)/$*/logs/check_setup.log 2>&1 || \
 	  { tail -n 40 $(BUILD_DIR)/$*/logs/check_setup.log; exit 1; }
@@ -123,7 +123,7 @@ $(BUILD_DIR)/%/place/setup.done: $(BUILD_DIR)/%/place/done flow/check_setup.tcl
 # equivalence of the slice's placed netlist with its RTL
 equivalence: $(BUILD_DIR)/lzd_slice/equivalence/pass
 
-$(BUILD_DIR)/lzd_slice/equivalence/pass: $(slice_place)/done $(NETLIST_lzd_slice) $(EQUIV_SCRIPTS)
+$(BUILD_DIR)/lzd_slice/equivalence/pass: $(slice_place)/done $(NETLIST_lzd_slice) $(call stamp,$(EQUIV_SCRIPTS))
 	@$(call prove_equal,lzd_slice,$(slice_place)/lzd_slice.odb,$(SLICE_RTL),$(slice_synth)/stages,core_clk)
 
 # constraints and taps before routing: the slice on its placed layout, the top on its netlist
@@ -157,16 +157,12 @@ signoff-top: $(BUILD_DIR)/lzd_top/final/lzd_top.def $(BUILD_DIR)/lzd_top/final/l
 	signoff run signoff/lzd_top.toml -j $(THREADS)
 
 # hand-off views
-view_files := $(foreach level,lzd_slice lzd_top,$(BUILD_DIR)/$(level)/final/$(level).gds \
-  $(BUILD_DIR)/$(level)/final/$(level).v $(BUILD_DIR)/$(level)/final/$(level).sdc) \
-  $(BUILD_DIR)/lzd_slice/abstract/lzd_slice.lef \
-  $(foreach corner,$(SLICE_CORNERS),$(BUILD_DIR)/lzd_slice/abstract/lzd_slice_$(corner).lib) \
-  $(BUILD_DIR)/signoff/lzd_slice/parasitics $(BUILD_DIR)/signoff/lzd_top/parasitics \
-  $(BUILD_DIR)/lzd_top/axi_pin_order.csv
+view_files := $(foreach level,lzd_slice lzd_top,$(foreach ext,gds v sdc spef,$(BUILD_DIR)/$(level)/final/$(level).$(ext))) \
+  $(slice_views) $(top_views) $(BUILD_DIR)/lzd_top/axi_pin_order.csv
 
 views: $(view_files)
 	mkdir -p $(BUILD_DIR)/views
-	cp -r $(view_files) $(BUILD_DIR)/views/
+	cp $(view_files) $(BUILD_DIR)/views/
 
 clean:
 	rm -rf $(BUILD_DIR)/lzd_slice $(BUILD_DIR)/lzd_top $(BUILD_DIR)/signoff $(BUILD_DIR)/signoff-* $(BUILD_DIR)/sim

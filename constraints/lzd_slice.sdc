@@ -19,6 +19,8 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
+# a slew limit at the outputs, so that repairs buffer the long runs to the pins
+set_max_transition 100 [all_outputs]
 
 # test controls
 if {$mode eq "func"} {
@@ -67,7 +69,10 @@ if {$mode eq "layout"} {
 # reset
 if {!$shift} {
   # The raw reset is asynchronous. It only reaches the synchronizer and the handshake
-  # gates, so it is bounded to one period and has no hold check.
+  # gates, so it is bounded to one period, and in func it has no hold check.
   set_max_delay 937.5 -ignore_clock_latency -from [get_ports core_rst_n]
-  set_false_path -hold -from [get_ports core_rst_n]
+}
+if {$mode eq "layout"} {
+  # shift times the reset pin as data, so the layout repairs its hold and removal too
+  set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
 }

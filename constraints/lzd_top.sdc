@@ -21,6 +21,8 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
+# a slew limit at the outputs, so that repairs buffer the long runs to the pins
+set_max_transition 100 [all_outputs]
 
 # test controls
 if {$mode eq "func"} {
@@ -140,7 +142,13 @@ if {$shift} {
   # and the handshake gates, so it is bounded to one period of its clock and has no hold check.
   set_max_delay 937.5 -ignore_clock_latency -from [get_ports core_rst_n]
   set_max_delay 4000 -ignore_clock_latency -from [get_ports cfg_rst_n]
-  set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
+  if {$mode eq "func"} {
+    set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
+  } else {
+    # shift times the reset pins as data, so the layout repairs their hold and removal too
+    set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+    set_input_delay {*}$cfg_outside -min 0 [get_ports cfg_rst_n]
+  }
   # The fabric takes core_rst_n as its ARESETn, so it is in reset while the AXI4 valid
   # and ready pins fall. The pins must fall within one period of the assertion, and
   # the fabric's input delay does not count on these paths.
@@ -172,6 +180,9 @@ if {$mode eq "layout"} {
   set slice_scan_enables [get_pins -of_objects [get_cells -filter "ref_name == lzd_slice" *] -filter "name == scan_en"]
   set_multicycle_path 2 -setup -from [get_ports scan_en] -to $slice_scan_enables
   set_multicycle_path 1 -hold -from [get_ports scan_en] -to $slice_scan_enables
+  # scan_en is timed on core_clk only, and its cfg_clk loads get their buffers from
+  # the slew and fanout limits
+  set_false_path -from [get_ports scan_en] -to [get_clocks cfg_clk]
 }
 
 # crossings

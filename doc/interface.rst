@@ -234,7 +234,17 @@ Slice ports
 -----------
 
 Each slice has registered ports on its south edge, and the top registers its
-side of every link next to the slice.
+side of every link next to the slice. The top drives the slice's inputs
+straight from these registers, since the slice gates its own handshakes with
+its reset.
+
+Each port's cycle is split at the slice's pin, counted from the mean clock
+arrival at the slice's registers. The top's register and wire get 560 ps (60%
+of the period) and the slice keeps the rest, except for ``out_ready``, which
+gets 400 ps because inside the slice it selects the enables of the output
+queue's clock gates, and the tree clocks those gates ahead of their registers.
+In ``shift`` every port gets 4 ns of the 10 ns period. The same budgets hold
+for all four placements.
 
 ===================== ===== ====== ===================================================
 port                  dir   width  function

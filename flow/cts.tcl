@@ -8,24 +8,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # the clock runs on M5 and above, not at the kit's default clock wire
 set_wire_rc -clock -layer M5
 
-# a designed trunk where the level has one, legalized and held before the tree
-set tree_nets {}
-if {[info exists clock_trunks]} {
-  source flow/clock_trunk.tcl
-  core_geometry
-  foreach trunk $clock_trunks {
-    lassign $trunk port master points
-    lappend tree_nets [build_clock_trunk $port $master $points]
-  }
-  global_connect
-  detailed_placement
-  foreach trunk $clock_trunks {
-    foreach inst [get_cells [lindex $trunk 0]_trunk_*] {
-      set_dont_touch $inst
-    }
-  }
-}
-
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew
 
@@ -39,7 +21,7 @@ estimate_parasitics -placement
 repair_design
 # setup and hold together: the memories want 50 ps of hold on every input, and hold
 # cells put in alone land on the long paths into them
-repair_timing -hold_margin $hold_margin
+repair_timing -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 

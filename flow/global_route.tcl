@@ -7,8 +7,7 @@ global_route -congestion_report_file $run_dir/global_route/congestion.rpt -verbo
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental -congestion_report_file $run_dir/global_route/congestion_repair.rpt
 

@@ -91,6 +91,8 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 # the hold uncertainty in the constraints is the margin, and the memories' own 50 ps
 # of hold makes every point of margin cost a cell on each of their inputs
 set hold_margin 2
+# hold cells may reach this share of the instances: every memory input and port needs some
+set hold_buffer_percent 40
 
 # fill, of each threshold flavour, since the implant layers follow the cells
 set fill_cells {}

@@ -64,10 +64,12 @@ set bump_pad 16.0
 
 # pins
 # edge, stretch in um from the die corner (die_w by die_h), layer, ports in order
+# The west pins stay beside the south strip: above it the slice S0 leaves only the core
+# spacing to the die's edge, and its wires could not leave the pins there.
 set pin_groups {
-  {left 2.0 {$die_h / 3} M4 {core_clk core_rst_n irq cfg_clk cfg_rst_n reg_req reg_we reg_ack reg_addr*
+  {left 2.0 12.0 M4 {core_clk core_rst_n irq cfg_clk cfg_rst_n reg_req reg_we reg_ack reg_addr*
     reg_wdata* reg_rdata*}}
-  {left {$die_h / 3 + 2.0} {$die_h - 2.0} M4 {test_mode scan_en scan_in* scan_out*}}
+  {left 13.0 {$strip_height - 1.0} M4 {test_mode scan_en scan_in* scan_out*}}
   {bottom {$core_x + $column_x} {$core_x + $column_x + $column_w} M5 {
     m_axi_arvalid m_axi_arready m_axi_arid* m_axi_araddr* m_axi_arlen* m_axi_arsize* m_axi_arburst*
     m_axi_arlock m_axi_arcache* m_axi_arprot* m_axi_arqos*
@@ -93,12 +95,6 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
 
-# core_clk trunk: from the west pin along the middle of the south strip to the centre,
-# a buffer every 60 um; the tree branches from its end
-set clock_trunks {
-  {core_clk BUFx16f_ASAP7_75t_L {{2.0 20.0} {62.0 20.0} {122.0 20.0} {182.0 20.0} {242.0 20.0} {{$w / 2} 20.0}}}
-}
-
 # clock tree and repair, in ps: port registers within 30 ps of the mean arrival, and clock
 # pin slew under 60 ps at the typical corner
 set clock_max_skew 25
@@ -108,6 +104,8 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 # the hold uncertainty in the constraints is the margin, and the memories' own 50 ps
 # of hold makes every point of margin cost a cell on each of their inputs
 set hold_margin 2
+# hold cells may reach this share of the instances: every memory input and port needs some
+set hold_buffer_percent 100
 
 # fill, of each threshold flavour, since the implant layers follow the cells
 set fill_cells {}

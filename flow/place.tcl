@@ -5,6 +5,10 @@ set_signoff_aim
 # area is cheap here, since the core was sized for utilization and not for the logic
 set_opt_config -area_per_period $area_per_period -close_reachable 1
 
+# every port that switches gets a buffer of its own, and repairs keep it
+set_opt_config -keep_port_buffers 1
+buffer_ports -inputs -outputs
+
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -117,6 +117,17 @@ proc remove_tie_chain {inst} {
 }
 
 set across [expr {$scan_stripes eq "vertical" ? 1 : 2}]
+proc place_at_pin {inst port} {
+  set block [ord::get_db_block]
+  set master [$inst getMaster]
+  set pin [[$block findBTerm $port] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 set report [open $run_dir/scan/chains.txt w]
 puts $report "# chain port_in port_out clock flops; each flop passes QN on, so the data inverts at every flop"
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
@@ -134,7 +145,13 @@ foreach root [dict keys $shares] {
       remove_tie_chain [$iterm getInst]
     }
 
-    set previous $in_net
+    # each scan port has a buffer of its own at its pin
+    set in_buffer [odb::dbInst_create $block $buffer_master ${scan_in_port}_buffer_$port]
+    [$in_buffer findITerm A] connect $in_net
+    set previous [odb::dbNet_create $block ${scan_in_port}_buffer_${port}_net]
+    [$in_buffer findITerm Y] connect $previous
+    place_at_pin $in_buffer ${scan_in_port}\[$port\]
+
     set names {}
     foreach flop $chain {
       set inst [lindex $flop 0]
@@ -147,13 +164,12 @@ foreach root [dict keys $shares] {
       lappend names [string map {\\ ""} [$inst getName]]
     }
 
-    # a buffer keeps the port's load off the last flop
-    set last [lindex $chain end 0]
+    # the port's buffer stands at its pin, so that repair buffers the run from the
+    # last flop like any other net
     set buffer [odb::dbInst_create $block $buffer_master ${scan_out_port}_buffer_$port]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $out_net
-    $buffer setLocation {*}[$last getLocation]
-    $buffer setPlacementStatus PLACED
+    place_at_pin $buffer ${scan_out_port}\[$port\]
 
     puts $report "chain $port ${scan_in_port}\[$port\] ${scan_out_port}\[$port\] $root [llength $names]"
     foreach name $names {
