@@ -80,7 +80,8 @@ A transfer completes in a ``cfg_clk`` cycle in which ``reg_req`` and
 ``reg_ack`` are both high. The requester holds ``reg_we``, ``reg_addr`` and
 ``reg_wdata`` stable from raising ``reg_req`` until it sees ``reg_ack``.
 ``reg_ack`` is high for one cycle per transfer and never in two consecutive
-cycles, and ``reg_rdata`` is valid in that cycle. ``reg_ack`` is low while
+cycles, and ``reg_rdata`` is valid in that cycle of a read and 0 in that cycle
+of a write. ``reg_ack`` is low while
 ``cfg_rst_n`` is asserted. Addresses are byte addresses of 32-bit registers.
 Offsets not listed read as 0 and ignore writes.
 
@@ -181,6 +182,8 @@ case                                              outcome
 ================================================= =========================================================
 fetch requests of several slices in one cycle     AR bursts issue in round-robin order over the slices;
                                                   the order is otherwise free
+write bursts of several slices ready in one cycle AW bursts issue in round-robin order over the slices,
+                                                  starting from slice 0 after a core reset
 fetch requests of several streams of one slice    round robin over the streams inside the slice
 R beats of several IDs                            accepted in any interleaving; beats of one ID stay in
                                                   order, as AXI4 requires
@@ -189,8 +192,11 @@ completion order against dispatch order           free between slices; software 
 PUSH while the command queue is full              acknowledged, the descriptor is dropped, PUSH_DROPPED set
 PUSH while CORE_READY is 0                        acknowledged, dropped, PUSH_DROPPED set
 COMP_HEAD read with the queue empty               VALID is 0 and the other fields are 0
+COMP_BYTES read with the queue empty              reads 0
 COMP_POP write with the queue empty               no effect
 completion queue full                             the finished slice waits, busy, until an entry is popped
+descriptor rejected, completion queue full        its ``BAD_DESCRIPTOR`` entry waits for room, as a
+                                                  finished slice's does
 descriptor registers written while chunks run     no effect on queued or running chunks
 CTRL.IRQ_EN written                               ``irq`` follows within 4 ``core_clk`` cycles
 STATUS W1C write in the cycle a bit is set        the bit stays set
@@ -284,4 +290,7 @@ order. The two 16-byte halves of one R beat arrive on consecutive input beats,
 lower half first. The slice takes space in its staging buffer when it
 requests a block, so it never holds ``in_ready`` low. The last output beat of
 a chunk is padded with zeros. After an error the output stops at a beat
-boundary and ``done_bytes`` counts the bytes sent.
+boundary and ``done_bytes`` counts the bytes sent. A slice raises no fetch
+request after the last output beat of a chunk, although a request raised
+before it may still be taken, so at most six AR bursts of a chunk follow the
+AW burst that carries its last byte.

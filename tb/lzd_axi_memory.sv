@@ -77,13 +77,21 @@ module lzd_axi_memory (
   int r_latency_max = 8;
   int r_gap_pct = 0;
   bit r_interleave = 1;
+  bit r_ordered = 0;
+  // a slice's R beats only go out in cycles of this parity, or in any cycle for -1
+  int r_slot_parity [4] = '{-1, -1, -1, -1};
   int aw_ready_pct = 100;
   int w_ready_pct = 100;
   int b_latency_min = 4;
   int b_latency_max = 4;
+  bit ar_hold = 0;
   bit aw_hold = 0;
   bit b_hold = 0;
   logic [3:0] r_hold_slices = 0;
+
+  // AW bursts since reset, and the slice of the first
+  int aw_since_reset = 0;
+  logic [1:0] aw_first_id = 0;
 
   // R beats sent to each slice since reset, and one beat per slice that returns SLVERR
   int r_sent [4] = '{0, 0, 0, 0};
@@ -110,6 +118,9 @@ module lzd_axi_memory (
   longint      chunk_w_last_cycle [CHUNKS];
   longint      chunk_w_bytes [CHUNKS];
   longint      chunk_w_first_bytes [CHUNKS];
+  bit          chunk_final_aw [CHUNKS];
+  int          chunk_late_ar [CHUNKS];
+  longint      chunk_stream_reach [CHUNKS][7];
 
   // injected responses
   typedef struct {
@@ -260,6 +271,11 @@ module lzd_axi_memory (
     chunk_w_last_cycle[chunk] = -1;
     chunk_w_bytes[chunk] = 0;
     chunk_w_first_bytes[chunk] = 0;
+    chunk_final_aw[chunk] = 0;
+    chunk_late_ar[chunk] = 0;
+    for (int s = 0; s < 7; s++) begin
+      chunk_stream_reach[chunk][s] = 0;
+    end
   endfunction
 
   // a stream's byte range, relative to the chunk's source
@@ -380,6 +396,13 @@ module lzd_axi_memory (
       chunk_slices[chunk] |= 1 << id[4:3];
       chunk_ar_outstanding[chunk]++;
       chunk_ar_count[chunk]++;
+      if (chunk_final_aw[chunk]) begin
+        chunk_late_ar[chunk]++;
+      end
+      offset = longint'({24'd0, addr}) - longint'({24'd0, chunk_src[chunk]}) + 64;
+      if (offset > chunk_stream_reach[chunk][stream]) begin
+        chunk_stream_reach[chunk][stream] = offset;
+      end
     end
 
     entry.id = id;
@@ -453,7 +476,16 @@ module lzd_axi_memory (
       chunk_slices[chunk] |= 1 << id;
       chunk_aw_pending[chunk]++;
       chunk_aw_count[chunk]++;
+      // the burst with the last byte of a good chunk goes out only after the slice's done
+      if (chunk_exact_strobe[chunk] && offset + span >= chunk_burst_limit[chunk]) begin
+        chunk_final_aw[chunk] = 1;
+      end
     end
+
+    if (aw_since_reset == 0) begin
+      aw_first_id = id;
+    end
+    aw_since_reset++;
 
     entry.id = id;
     entry.addr = addr;
@@ -579,6 +611,7 @@ module lzd_axi_memory (
         r_sent[i] = 0;
         r_fault_beat[i] = -1;
       end
+      aw_since_reset = 0;
       arready_q <= 0;
       rvalid_q <= 0;
       awready_q <= 0;
@@ -648,13 +681,14 @@ module lzd_axi_memory (
           candidates.push_back(r_current);
         end else begin
           for (int i = 0; i < 32; i++) begin
-            if (read_queue[i].size() != 0 && read_queue[i][0].ready_cycle <= cycle && !r_hold_slices[i / 8]) begin
+            if (read_queue[i].size() != 0 && read_queue[i][0].ready_cycle <= cycle && !r_hold_slices[i / 8]
+                && (r_slot_parity[i / 8] < 0 || r_slot_parity[i / 8] == int'(cycle % 2))) begin
               candidates.push_back(i);
             end
           end
         end
         if (candidates.size() != 0 && !percent(r_gap_pct)) begin
-          pick = candidates[$urandom_range(candidates.size() - 1, 0)];
+          pick = r_ordered ? candidates[0] : candidates[$urandom_range(candidates.size() - 1, 0)];
           head = read_queue[pick][0];
           beat_addr = head.addr + 40'(32 * head.beat);
           for (int i = 0; i < 32; i++) begin
@@ -710,7 +744,7 @@ module lzd_axi_memory (
         end
       end
 
-      arready_q <= percent(ar_ready_pct);
+      arready_q <= !ar_hold && percent(ar_ready_pct);
       awready_q <= !aw_hold && percent(aw_ready_pct);
       wready_q <= percent(w_ready_pct);
     end

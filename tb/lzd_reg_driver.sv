@@ -104,6 +104,9 @@ module lzd_reg_driver (
     if (ack && !rst_n) begin
       fail("reg_ack while cfg_rst_n is asserted");
     end
+    if (ack && we && rdata !== 32'd0) begin
+      fail($sformatf("reg_rdata %h in the acknowledge of a write to 0x%h", rdata, addr));
+    end
     ack_seen <= ack;
   end
 

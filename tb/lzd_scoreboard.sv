@@ -25,6 +25,10 @@ module lzd_scoreboard;
   localparam int WRITE_ERROR = 11;
   localparam int BAD_DESCRIPTOR = 12;
 
+  // A slice requests no block after its last output beat. Requests raised before it may still stand in the
+  // slice's request register, the link, the read engine's slot for the slice and the AR stage, port and skid.
+  localparam int LATE_AR_LIMIT = 6;
+
   int errors = 0;
   int completions = 0;
   int bad_expect = 0;
@@ -517,6 +521,10 @@ module lzd_scoreboard;
         if (lzd_tb.memory.chunk_b_bytes[chunk] != longint'(chunk_raw[chunk])) begin
           fail($sformatf("%s completed with %0d of %0d bytes acknowledged by B", chunk_name[chunk],
                          lzd_tb.memory.chunk_b_bytes[chunk], chunk_raw[chunk]));
+        end
+        if (lzd_tb.memory.chunk_late_ar[chunk] > LATE_AR_LIMIT) begin
+          fail($sformatf("%s: %0d AR bursts after the AW burst of its last byte, want at most %0d",
+                         chunk_name[chunk], lzd_tb.memory.chunk_late_ar[chunk], LATE_AR_LIMIT));
         end
         mismatch = lzd_tb.memory.compare(dst, longint'(chunk_raw[chunk]));
         if (mismatch >= 0) begin

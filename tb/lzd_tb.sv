@@ -583,10 +583,13 @@ module lzd_tb;
     memory.r_latency_max = 64;
     memory.r_gap_pct = 0;
     memory.r_interleave = 1;
+    memory.r_ordered = 0;
+    memory.r_slot_parity = '{-1, -1, -1, -1};
     memory.aw_ready_pct = 100;
     memory.w_ready_pct = 100;
     memory.b_latency_min = 8;
     memory.b_latency_max = 24;
+    memory.ar_hold = 0;
     memory.aw_hold = 0;
     memory.b_hold = 0;
     memory.r_hold_slices = 0;
@@ -598,10 +601,13 @@ module lzd_tb;
     memory.r_latency_max = 120;
     memory.r_gap_pct = 25;
     memory.r_interleave = 1;
+    memory.r_ordered = 0;
+    memory.r_slot_parity = '{-1, -1, -1, -1};
     memory.aw_ready_pct = 60;
     memory.w_ready_pct = 70;
     memory.b_latency_min = 1;
     memory.b_latency_max = 60;
+    memory.ar_hold = 0;
     memory.aw_hold = 0;
     memory.b_hold = 0;
     memory.r_hold_slices = 0;
@@ -639,6 +645,10 @@ module lzd_tb;
     do_read(REG_COMP_HEAD, head);
     if (head != 0) begin
       fail($sformatf("COMP_HEAD %h at the end", head));
+    end
+    do_read(REG_COMP_BYTES, head);
+    if (head != 0) begin
+      fail($sformatf("COMP_BYTES %h at the end", head));
     end
   endtask
 
@@ -815,12 +825,9 @@ module lzd_tb;
     end
   end
 
+  // both resets went low before the first clock edge
   task automatic power_on(input realtime length);
-    #1.0;
-    off_edge();
-    core_rst_n = 0;
-    cfg_rst_n = 0;
-    #(length);
+    #(length - ($realtime - reset_time));
     off_edge();
     core_rst_n = 1;
     cfg_rst_n = 1;
@@ -851,6 +858,13 @@ module lzd_tb;
     end
     cfg_phase = real'($urandom_range(3999, 0)) / 1000.0;
     watchdog_ns = watchdog_for(test_name);
+
+    // Both resets fall before the first clock edge. From a random start the synchronizers may read as released,
+    // and the design's assertions would then judge flops that no reset has set.
+    #0.001;
+    core_rst_n = 0;
+    cfg_rst_n = 0;
+    reset_time = $realtime;
     clocks_ready = 1;
     $display("note: test %s seed %0d core %0.4f ns cfg %0.3f ns phase %0.3f ns", test_name, seed, core_period,
              cfg_period, cfg_phase);

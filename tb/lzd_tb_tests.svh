@@ -557,6 +557,71 @@
     finish_checks();
   endtask
 
+  // every used stream of a compressed chunk runs on to the end of a longer source, past the bits it decodes
+  function automatic void extend_streams(input int chunk, input int extra);
+    logic [39:0] src;
+    longint offset;
+    int length;
+    src = scoreboard.chunk_src[chunk];
+    length = scoreboard.chunk_src_len[chunk] + extra;
+    for (int i = scoreboard.chunk_src_len[chunk]; i < length; i++) begin
+      memory.write_byte(src + 40'(i), 8'($urandom));
+    end
+    for (int stream = 1; stream <= 2 + scoreboard.CASE_LIT_STATES / 2; stream++) begin
+      offset = longint'(memory.read_word32(src + 40'(32 + 8 * (stream - 1))));
+      put_word32(src + 40'(36 + 8 * (stream - 1)), longint'(length) - offset);
+    end
+    scoreboard.chunk_src_len[chunk] = length;
+    scoreboard.set_status(chunk, scoreboard.chunk_status[chunk]);
+  endfunction
+
+  // one chunk with long streams, run alone
+  task automatic late_fetch(input string name);
+    int chunk;
+    int streams;
+    longint data_end [7];
+    logic [39:0] src;
+    realtime start;
+    bit reached;
+
+    load_case(name, chunk);
+    src = scoreboard.chunk_src[chunk];
+    streams = 2 + scoreboard.CASE_LIT_STATES / 2;
+    for (int stream = 1; stream <= streams; stream++) begin
+      data_end[stream] = longint'(memory.read_word32(src + 40'(32 + 8 * (stream - 1))))
+                       + longint'(memory.read_word32(src + 40'(36 + 8 * (stream - 1))));
+    end
+    extend_streams(chunk, 4096);
+    push(chunk);
+
+    // hold AR once every stream has a block past its data, so the decode never waits on a held block
+    start = $realtime;
+    do begin
+      core_cycles(1);
+      reached = 1;
+      for (int stream = 1; stream <= streams; stream++) begin
+        if (memory.chunk_stream_reach[chunk][stream] < data_end[stream] + 64) begin
+          reached = 0;
+        end
+      end
+    end while (!reached && $realtime - start < 50_000);
+    memory.ar_hold = 1;
+    start = $realtime;
+    while (!memory.chunk_final_aw[chunk] && $realtime - start < 20_000) begin
+      core_cycles(1);
+    end
+    if (!reached) begin
+      fail($sformatf("%s with long streams: the blocks past the data were never requested", name));
+    end else if (!memory.chunk_final_aw[chunk]) begin
+      fail($sformatf("%s with long streams: no last burst with AR held", name));
+    end
+    core_cycles(16);
+    memory.ar_hold = 0;
+    run_one(chunk, 50_000);
+    $display("note: %s with long streams: %0d AR bursts, %0d after the AW burst of its last byte", name,
+             memory.chunk_ar_count[chunk], memory.chunk_late_ar[chunk]);
+  endtask
+
   // literal-only stretch under high memory latency
   task automatic test_latency();
     int chunks [$];
@@ -573,6 +638,12 @@
     load_stored(8000, 64, random_place(), random_dst(), 8000, 0, new_chunk);
     chunks.push_back(new_chunk);
     run(chunks, 150_000);
+
+    // streams longer than their data: with the AR channel held near the end, the slice finishes with room for
+    // more blocks and must request none of them
+    memory_plain();
+    late_fetch("short_tokens");
+    late_fetch("no_matches");
     finish_checks();
   endtask
 
@@ -693,6 +764,9 @@
     logic [39:0] dst;
     realtime start;
     realtime ack_time;
+    int first_even;
+    int first_odd;
+    bit tied;
 
     memory_plain();
     power_on(40);
@@ -857,7 +931,76 @@
       again.push_back(new_chunk);
     end
     run(again, 200_000);
+
+    // Mirrored trials swap the slices' parities and sizes. They name the same first slice only when both slices
+    // had a burst ready in the same cycle, and the round robin then starts from slice 0.
+    tied = 0;
+    for (int shorter = 0; shorter <= 32 && !tied; shorter += 4) begin
+      first_burst_trial(160, 0, 160 - shorter, first_even);
+      first_burst_trial(160 - shorter, 1, 160, first_odd);
+      if (first_even == first_odd) begin
+        tied = 1;
+        if (first_even != 0) begin
+          fail($sformatf("first AW burst after a core reset from slice %0d with slices 0 and 2 ready together",
+                         first_even));
+        end
+      end
+    end
+    if (!tied) begin
+      fail("no trial had bursts of slices 0 and 2 ready in the same cycle");
+    end
     finish_checks();
+  endtask
+
+  // After a core reset, stored chunks run on slices 0 and 2 while a filler holds slice 1. Their R beats go out on
+  // cycles of opposite parity from one even cycle on, so the slice on odd cycles runs a cycle behind.
+  task automatic first_burst_trial(input int size0, input int parity0, input int size2, output int first);
+    int chunks [$];
+    realtime start;
+
+    reset_pulse(RESET_CORE, 40.0);
+    recover(RESET_CORE);
+    memory_plain();
+    memory.r_latency_min = 16;
+    memory.r_latency_max = 16;
+    memory.r_ordered = 1;
+    memory.r_hold_slices = 4'hF;
+    load_stored(size0, 64, 'h100, 0, size0, 0, new_chunk);
+    chunks.push_back(new_chunk);
+    load_stored(100, 64, 'h100, 0, 100, 0, new_chunk);
+    chunks.push_back(new_chunk);
+    load_stored(size2, 64, 'h100, 0, size2, 0, new_chunk);
+    chunks.push_back(new_chunk);
+    foreach (chunks[i]) begin
+      push(chunks[i]);
+    end
+    foreach (chunks[i]) begin
+      wait_fetching(chunks[i], 5_000);
+    end
+    core_cycles(64);
+    while (memory.cycle % 2 != 0) begin
+      core_cycles(1);
+    end
+    memory.r_slot_parity[0] = parity0;
+    memory.r_slot_parity[2] = 1 - parity0;
+    memory.r_hold_slices = 4'h2;
+
+    start = $realtime;
+    while (memory.aw_since_reset == 0 && $realtime - start < 5_000) begin
+      core_cycles(1);
+    end
+    first = int'(memory.aw_first_id);
+    if (memory.aw_since_reset == 0) begin
+      fail("first burst trial: no AW burst");
+    end
+    memory.r_hold_slices = 0;
+    run(chunks, 20_000);
+    foreach (chunks[i]) begin
+      if (scoreboard.chunk_slice[chunks[i]] != i) begin
+        fail($sformatf("first burst trial: chunk %0d ran on slice %0d", i, scoreboard.chunk_slice[chunks[i]]));
+      end
+    end
+    memory_plain();
   endtask
 
   // one reset of minimum length, then the first access and the next chunk
@@ -994,6 +1137,7 @@
 
     // empty completion queue
     expect_read(REG_COMP_HEAD, 32'hFFFF_FFFF, 0);
+    expect_read(REG_COMP_BYTES, 32'hFFFF_FFFF, 0);
     reg_write(REG_COMP_POP, 0);
     reg_write(REG_COMP_POP, 0);
     read_status(status);
@@ -1107,6 +1251,17 @@
     read_status(status);
     if (status[7:4] != 8) begin
       fail($sformatf("STATUS %h after writes to offsets that are not COMP_POP", status));
+    end
+
+    // a rejected descriptor waits for room in the full completion queue like a finished slice
+    load_case("small", extra);
+    set_descriptor(extra, scoreboard.chunk_src_len[extra], 0, 0);
+    push(extra);
+    chunks.push_back(extra);
+    core_cycles(200);
+    read_status(status);
+    if (status[7:4] != 8) begin
+      fail($sformatf("STATUS %h with a rejected descriptor behind a full completion queue, want 8 entries", status));
     end
 
     // IRQ_EN follows within 4 core cycles both ways
