@@ -138,8 +138,8 @@ early-top: $(NETLIST_lzd_top)
 # continuous integration
 ci-signoff:
 	signoff lock
-	signoff run signoff/lzd_slice.toml --only lock,design,bench --out $(BUILD_DIR)/signoff-ci-slice -j $(THREADS)
-	signoff run signoff/lzd_top.toml --only lock,design,bench --out $(BUILD_DIR)/signoff-ci-top -j $(THREADS)
+	signoff run signoff/lzd_slice.toml --only lock,design,bench,coverage --out $(BUILD_DIR)/signoff-ci-slice -j $(THREADS)
+	signoff run signoff/lzd_top.toml --only lock,design,bench,coverage --out $(BUILD_DIR)/signoff-ci-top -j $(THREADS)
 	# the top's RTL holds the slice's, so its draw covers both levels
 	signoff run signoff/lzd_top.toml --only mutants --out $(BUILD_DIR)/signoff-ci-mutants -j $(THREADS)
 

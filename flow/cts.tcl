@@ -8,8 +8,22 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # the clock runs on M5 and above, not at the kit's default clock wire
 set_wire_rc -clock -layer M5
 
+# Memories and blocks come off the clock nets, so that the tree builder puts them on
+# no macro tree of their own. The memories then join the register tree's leaves, and
+# the blocks a trunk that is balanced against their internal latency.
+source flow/clock_tree.tcl
+set memory_clocks [detach_clock_pins $macro_masters $clock_ports]
+set block_clocks [detach_clock_pins $hardened_blocks $clock_ports]
+
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew
+
+set_wire_rc -clock -layer M5
+if {[llength $block_clocks]} {
+  core_geometry
+  build_block_trunk $block_clocks core_clk $clock_trunk $clock_trunk_buffer $clock_leaf_buffer $clock_delay_buffer
+}
+attach_to_register_tree $memory_clocks $clock_memory_buffer $clock_delay_buffer
 
 # port budgets count from the mean clock arrival once the tree is built
 set ::clock_tree_built 1

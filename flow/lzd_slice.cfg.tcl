@@ -88,6 +88,9 @@ set clock_max_skew 25
 set clock_max_sink_slew 60
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_memory_buffer BUFx8_ASAP7_75t_L
+set clock_delay_buffer BUFx8_ASAP7_75t_L
+set clock_ports {core_clk}
 # the hold uncertainty in the constraints is the margin, and the memories' own 50 ps
 # of hold makes every point of margin cost a cell on each of their inputs
 set hold_margin 2

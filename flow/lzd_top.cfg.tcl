@@ -101,6 +101,14 @@ set clock_max_skew 25
 set clock_max_sink_slew 60
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_memory_buffer BUFx8_ASAP7_75t_L
+set clock_ports {core_clk cfg_clk}
+# the slices' trunk, from the west pin along the middle of the south strip to the
+# centre, a buffer every 100 um; the register tree waits behind delay cells
+set clock_trunk {{2.0 20.0} {100.0 20.0} {200.0 20.0} {{$w / 2} 20.0}}
+set clock_trunk_buffer BUFx24_ASAP7_75t_L
+set clock_leaf_buffer BUFx16f_ASAP7_75t_L
+set clock_delay_buffer BUFx8_ASAP7_75t_L
 # the hold uncertainty in the constraints is the margin, and the memories' own 50 ps
 # of hold makes every point of margin cost a cell on each of their inputs
 set hold_margin 2

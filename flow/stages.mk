@@ -61,7 +61,7 @@ $(BUILD_DIR)/%/place/done: $(BUILD_DIR)/%/scan_stitch.odb $(call stamp,flow/deta
 	$(call layout_step,$*,detail_place)
 	touch $@
 
-$(BUILD_DIR)/%/cts.odb: $(BUILD_DIR)/%/place/done $(call stamp,flow/cts.tcl) $(layout_common)
+$(BUILD_DIR)/%/cts.odb: $(BUILD_DIR)/%/place/done $(call stamp,flow/cts.tcl flow/clock_tree.tcl) $(layout_common)
 	$(call layout_step,$*,cts)
 
 $(BUILD_DIR)/%/global_route.odb: $(BUILD_DIR)/%/cts.odb $(call stamp,flow/global_route.tcl) $(layout_common)

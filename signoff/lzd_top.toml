@@ -1,4 +1,6 @@
-include = "signoff/lzd_top.limits.toml"
+# the bumps' feed points come from the power grid stage (flow/pdn.tcl), and the
+# committed copy is checked against the one just built
+include = ["signoff/lzd_top.limits.toml", "signoff/lzd_top.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -79,3 +81,7 @@ reason = "levels: each domain's reset state, the interrupt enable, the slices' b
 scheme = "qualified"
 from = ["u_command_queue_write.g_entry*", "u_completion_queue_write.g_entry*"]
 reason = "queue words, read only once the synchronized write pointer has passed them"
+
+[[rebuilt]]
+committed = "signoff/lzd_top.bumps.toml"
+built = "build/lzd_top/pdn/bumps.toml"
