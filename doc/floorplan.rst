@@ -285,6 +285,34 @@ and back west through the upper half, so both ends lie near the west edge.
 The slices' chains reach ``scan_in[16s + i]`` and ``scan_out[16s + i]``
 directly, as the RTL wires them.
 
+Clock trees
+-----------
+
+Both levels build their registers' trees with the tree builder, from LVT
+buffers (``BUFx4`` to ``BUFx24``) on M5 and above, with skew held to 25 ps and
+the slew at register pins to 60 ps at the slow corner. The memories' and the
+slices' clock pins are taken off the clock nets first, because the builder
+otherwise puts them on a macro tree of their own, which left the top's
+memories up to 150 ps ahead of its registers.
+
+Each memory then joins the register tree at the nearest ungated tree buffer
+that reaches it at least 60 ps before the registers' mean arrival, through a
+buffer at the memory's pin and as many delay cells (``BUFx8``) behind it as
+bring the pin to within 15 ps of that mean, at the slow corner. No memory
+shares a clock gate's branch.
+
+At the top the slices hang on a trunk of their own. It runs from the
+``core_clk`` pin on the west edge along the middle of the south strip (20 um
+above the core's edge) to the centre, with a ``BUFx24`` every 100 um, then
+branches to each side with a ``BUFx24`` between the two slices' pins, and a
+``BUFx16f`` under each slice's pin. A slice's registers see the clock at its
+pin's arrival plus its own latency, which its timing view gives. Delay cells
+(``BUFx8``) at the root of the top's register tree hold the top's registers
+back until their mean arrival meets the slices' registers, on the mean of the
+slow-corner and fast-corner gaps, because the slices' trees and the delay
+cells scale differently between the corners. The flow prints each step of
+this balance in the tree stage's log.
+
 Layers
 ------
 

@@ -6,6 +6,8 @@ file mkdir $run_dir/abstract
 # one corner a session, or every view takes the slow clock-to-output
 read_libraries $corner
 read_db $run_dir/final/$level.odb
+# the views carry plain timing, as sign-off reads it, without the flow's margins
+set_signoff_aim -off
 
 # the driving cell of the clock port would be counted into every arc of the view
 set source [open $sdc_file]

@@ -4,6 +4,7 @@ set hardened_blocks {}
 # effort of every step, and the area that one percent of the period is worth
 set flow_effort high
 set area_per_period 10
+set signoff_aim_options {}
 
 # floorplan
 set utilization 54.0

@@ -4,6 +4,9 @@ set hardened_blocks {lzd_slice}
 # effort of every step, and the area that one percent of the period is worth
 set flow_effort high
 set area_per_period 10
+# Sign-off's timing counts no crosstalk, and the aim's allowance for it closed the
+# AXI4 inputs' window between hold at the fast corner and setup at the slow one.
+set signoff_aim_options {-coupling 1}
 
 # floorplan
 set row_block lzd_slice

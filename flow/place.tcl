@@ -1,7 +1,7 @@
 source flow/setup.tcl
 open_stage pins
 # every later stage times as sign-off will, with the margins for the extracted wires
-set_signoff_aim
+set_signoff_aim {*}$signoff_aim_options
 # area is cheap here, since the core was sized for utilization and not for the logic
 set_opt_config -area_per_period $area_per_period -close_reachable 1
 
