@@ -25,7 +25,7 @@ SDC_lzd_top := $(top_synth)/lzd_top.sdc
 .DELETE_ON_ERROR:
 
 .PHONY: all model tests sim unit reset-xcheck scan-shift-slice scan-shift-top synth-slice synth-top layout-slice layout-top check-setup-slice equivalence \
-  early early-slice early-top ci-signoff ci signoff signoff-slice signoff-top views clean
+  early early-slice early-top ci-signoff ci signoff signoff-slice signoff-top own-checks views clean
 
 all: synth-slice synth-top
 
@@ -59,16 +59,16 @@ reset-xcheck:
 	@mkdir -p $(BUILD_DIR)/checks
 	@$(call simulate,$(TOP_RTL) tb/models/*.v scripts/reset_xcheck/lzd_reset_xcheck_tb.sv,lzd_reset_xcheck_tb,,,1,$(BUILD_DIR)/checks/reset_xcheck.log)
 
-# scan shift through every chain of a placed level, on its netlist with the kit's cell models
+# scan shift through every chain of a routed level, on its netlist with the kit's cell models
 scan_dir := $(BUILD_DIR)/checks/scan_shift
 kit_cell_models := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 scan_bench := rtl/common/lzd_pkg.sv tb/models/fakeram*.v scripts/scan_shift/lzd_scan_checker.sv
 scan_lefs_lzd_slice := $(foreach m,$(macros_lzd_slice),$(kit_lef_dir)/$(m).lef)
 scan_lefs_lzd_top := $(foreach m,$(macros_lzd_top),$(kit_lef_dir)/$(m).lef) $(BUILD_DIR)/lzd_slice/abstract/lzd_slice.lef
 
-$(scan_dir)/lzd_slice.v $(scan_dir)/lzd_top.v: $(scan_dir)/%.v: $(BUILD_DIR)/%/place/done $(call stamp,scripts/scan_shift/write_netlist.tcl)
+$(scan_dir)/lzd_slice.v $(scan_dir)/lzd_top.v: $(scan_dir)/%.v: $(BUILD_DIR)/%/final/done $(call stamp,scripts/scan_shift/write_netlist.tcl)
 	@mkdir -p $(scan_dir)
-	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD_DIR)/$*/place/$*.def NETLIST=$@ MACRO_LEFS="$(scan_lefs_$*)" \
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD_DIR)/$*/final/$*.def NETLIST=$@ MACRO_LEFS="$(scan_lefs_$*)" \
 	  $(OPENROAD) -exit -no_splash scripts/scan_shift/write_netlist.tcl > $(scan_dir)/$*_netlist.log 2>&1 || \
 	  { tail -n 20 $(scan_dir)/$*_netlist.log; exit 1; }
 
@@ -146,9 +146,16 @@ ci-signoff:
 ci: ci-signoff tests unit reset-xcheck layout-slice equivalence early check_floorplan-lzd_slice
 
 # sign-off from a clean build, slice first
+# Every step runs even when one before it fails, and the run fails if any did.
 signoff: clean
-	$(MAKE) signoff-slice
-	$(MAKE) signoff-top
+	@status=0; \
+	$(MAKE) signoff-slice || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k own-checks views || status=1; \
+	echo "make signoff: $$([ $$status = 0 ] && echo passed || echo failed)"; exit $$status
+
+# the project's own checks on the routed levels and their sign-off runs
+own-checks: scan-shift-top reset-xcheck project-checks
 
 signoff-slice: $(BUILD_DIR)/lzd_slice/final/lzd_slice.def $(BUILD_DIR)/lzd_slice/final/lzd_slice.gds abstract-lzd_slice
 	signoff run signoff/lzd_slice.toml -j $(THREADS)

@@ -79,6 +79,12 @@ $(BUILD_DIR)/%/place/picture.done: $(BUILD_DIR)/%/place/done $(call stamp,flow/p
 	  > $(BUILD_DIR)/$*/logs/picture.log 2>&1 || { tail -n 30 $(BUILD_DIR)/$*/logs/picture.log; exit 1; }
 	touch $@
 
+$(BUILD_DIR)/%/final/picture.done: $(BUILD_DIR)/%/final/done $(call stamp,flow/picture.tcl)
+	LEVEL=$* BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD_DIR)/$*/final/$*.def \
+	  IMAGE=$(BUILD_DIR)/$*/final/$*.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl \
+	  > $(BUILD_DIR)/$*/logs/final_picture.log 2>&1 || { tail -n 30 $(BUILD_DIR)/$*/logs/final_picture.log; exit 1; }
+	touch $@
+
 $(BUILD_DIR)/%/place/check.done: $(BUILD_DIR)/%/place/done $(call stamp,scripts/check_floorplan.tcl) $(call stamp,flow/%.cfg.tcl)
 	LEVEL=$* BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl \
 	  > $(BUILD_DIR)/$*/logs/check_floorplan.log 2>&1 || { grep -E "^(FAIL|PASS|check_)|rror" $(BUILD_DIR)/$*/logs/check_floorplan.log; exit 1; }
@@ -118,7 +124,7 @@ layout-$(1): place-$(1) picture-$(1) check_floorplan-$(1)
 cts-$(1): $(BUILD_DIR)/$(1)/cts.odb
 global_route-$(1): $(BUILD_DIR)/$(1)/global_route.odb
 route-$(1): $(BUILD_DIR)/$(1)/route.odb
-final-$(1): $(BUILD_DIR)/$(1)/final/done
+final-$(1): $(BUILD_DIR)/$(1)/final/done $(BUILD_DIR)/$(1)/final/picture.done
 $(BUILD_DIR)/$(1)/final/$(1).def $(BUILD_DIR)/$(1)/final/$(1).gds $(BUILD_DIR)/$(1)/final/$(1).v \
   $(BUILD_DIR)/$(1)/final/$(1).sdc $(BUILD_DIR)/$(1)/final/$(1).spef: $(BUILD_DIR)/$(1)/final/done
 	@test -f $$@

@@ -1,4 +1,4 @@
-# netlist of a placed level with its scan chains, for the shift simulation
+# netlist of a routed level with its scan chains, for the shift simulation
 set platform_dir $::env(PLATFORM_DIR)
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
