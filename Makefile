@@ -21,6 +21,7 @@ NETLIST_lzd_top := $(top_synth)/lzd_top.v
 SDC_lzd_slice := $(slice_synth)/lzd_slice.sdc
 SDC_lzd_top := $(top_synth)/lzd_top.sdc
 -include flow/stages.mk
+include scripts/checks.mk
 
 .DELETE_ON_ERROR:
 
@@ -147,6 +148,7 @@ ci: ci-signoff tests unit reset-xcheck layout-slice equivalence early check_floo
 
 # sign-off from a clean build, slice first
 # Every step runs even when one before it fails, and the run fails if any did.
+# RECORD=1 renews the sign-off figures in runs/signoff.csv.
 signoff: clean
 	@status=0; \
 	$(MAKE) signoff-slice || status=1; \
@@ -158,10 +160,10 @@ signoff: clean
 own-checks: scan-shift-top reset-xcheck project-checks
 
 signoff-slice: $(BUILD_DIR)/lzd_slice/final/lzd_slice.def $(BUILD_DIR)/lzd_slice/final/lzd_slice.gds abstract-lzd_slice
-	signoff run signoff/lzd_slice.toml -j $(THREADS)
+	signoff run signoff/lzd_slice.toml -j $(THREADS) $(if $(RECORD),--record)
 
 signoff-top: $(BUILD_DIR)/lzd_top/final/lzd_top.def $(BUILD_DIR)/lzd_top/final/lzd_top.gds
-	signoff run signoff/lzd_top.toml -j $(THREADS)
+	signoff run signoff/lzd_top.toml -j $(THREADS) $(if $(RECORD),--record)
 
 # hand-off views
 view_files := $(foreach level,lzd_slice lzd_top,$(foreach ext,gds v sdc spef,$(BUILD_DIR)/$(level)/final/$(level).$(ext))) \

@@ -156,13 +156,15 @@ if {$shift} {
     -to $axi_handshake_outputs
   # The raw reset's other core paths run through the synchronizers' asynchronous arcs
   # and the slices' handshake gates into registers that the same reset holds, into
-  # data registers that it leaves unused, into clock gates that open in reset, or to
-  # in_ready, which the top leaves open. The release comes at least 34 cycles after
-  # the assertion, so these paths are bounded to two periods.
+  # data registers that it leaves unused, or into clock gates that open in reset. The
+  # release comes at least 34 cycles after the assertion, so these paths are bounded
+  # to two periods.
   set reset_held [concat [all_registers -clock core_clk -data_pins] \
-    [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == ENA"] \
-    [get_pins -of_objects [get_cells -filter "ref_name == lzd_slice" *] -filter "name == in_ready"]]
+    [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == ENA"]]
   set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports core_rst_n] -to $reset_held
+  # The slices' in_ready pins are left open at the top, and nothing reads them.
+  set_max_delay [expr {4 * $core_period}] -ignore_clock_latency -from [get_ports core_rst_n] \
+    -to [get_pins -of_objects [get_cells -filter "ref_name == lzd_slice" *] -filter "name == in_ready"]
   # the slices' reset pins lead to their own synchronizers
   set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -to $slice_resets
 }
@@ -188,8 +190,9 @@ if {$mode eq "layout"} {
 # crossings
 # The clocks are asynchronous. Every path between them ends on a synchronizer or on a
 # queue word that a synchronized pointer selects, so it is bounded to one core period
-# and has no hold check.
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+# (the shift period in shift, where the reset pins drive these paths as data) and has
+# no hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]

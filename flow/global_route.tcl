@@ -2,6 +2,19 @@ source flow/setup.tcl
 open_clocked_stage $run_dir/cts.odb
 
 file mkdir $run_dir/global_route
+if {[info exists edge_blockages]} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  foreach blockage $edge_blockages {
+    lassign $blockage layer edge depth
+    set depth [ord::microns_to_dbu $depth]
+    switch $edge {
+      bottom {set box [list [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $depth}]]}
+      top {set box [list [$die xMin] [expr {[$die yMax] - $depth}] [$die xMax] [$die yMax]]}
+    }
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box
+  }
+}
 global_route -congestion_report_file $run_dir/global_route/congestion.rpt -verbose
 
 estimate_parasitics -global_routing

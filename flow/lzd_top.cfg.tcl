@@ -52,7 +52,7 @@ set straps {
   {M5 0.12 5.4 1.35}
   {M6 0.288 10.8 2.7}
   {M7 0.544 10.8 5.4}
-  {M8 1.6 25.0 6.25}
+  {M8 1.6 12.5 3.125}
   {M9 1.6 50.0 12.5}
 }
 # pdngen's default cut arrays break the via spacing rules above M6
@@ -61,8 +61,9 @@ set grid_pins {M9}
 set macro_straps {M5 0.12 2.16 0.54}
 set macro_connects {{M4 M5} {M5 M6}}
 set block_connects {{M6 M7 0.078}}
-# a bump on every M9 strap in rows 50 um apart
-set bump_pitch 50.0
+# a bump on every M9 strap in rows 25 um apart; at 50 um the static drop at the
+# slices' pins was 2.99% (VSS) against the top's 2.0%
+set bump_pitch 25.0
 set bump_pad 16.0
 
 # pins
@@ -113,8 +114,9 @@ set clock_trunk_buffer BUFx24_ASAP7_75t_L
 set clock_leaf_buffer BUFx16f_ASAP7_75t_L
 set clock_delay_buffer BUFx8_ASAP7_75t_L
 # the hold uncertainty in the constraints is the margin, and the memories' own 50 ps
-# of hold makes every point of margin cost a cell on each of their inputs
-set hold_margin 2
+# of hold makes every point of margin cost a cell on each of their inputs; the top
+# keeps 6 ps, since its first sign-off missed hold by 4.2 ps at 17 memory inputs
+set hold_margin 6
 # hold cells may reach this share of the instances: every memory input and port needs some
 set hold_buffer_percent 100
 
@@ -125,3 +127,8 @@ foreach flavour {R L SL} {
     lappend fill_cells ${master}_ASAP7_75t_$flavour
   }
 }
+
+# routing
+# no M3 or M4 below the core's south edge, where the power grid's via stacks to the
+# bottom rails stand; the tracer found a signal wire there shorted to one
+set edge_blockages {{M3 bottom 1.2} {M4 bottom 1.2}}

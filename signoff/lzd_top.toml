@@ -85,3 +85,15 @@ reason = "queue words, read only once the synchronized write pointer has passed 
 [[rebuilt]]
 committed = "signoff/lzd_top.bumps.toml"
 built = "build/lzd_top/pdn/bumps.toml"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arburst*", "m_axi_arcache*", "m_axi_arlen*", "m_axi_arlock", "m_axi_arprot*", "m_axi_arqos*",
+         "m_axi_arsize*", "m_axi_awburst*", "m_axi_awcache*", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]",
+         "m_axi_awlen[7]", "m_axi_awlock", "m_axi_awprot*", "m_axi_awqos*", "m_axi_awsize*"]
+reason = "fixed AXI4 attributes (interface, AXI4 ports): INCR bursts of 32-byte beats, cache 0011, no lock, prot and QoS 0, reads of two beats and writes of at most 16"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bresp[0]", "m_axi_rresp[0]", "m_axi_rlast"]
+reason = "bit 0 tells SLVERR from DECERR, which both count as errors, and every read burst has exactly two beats, so RLAST adds nothing"

@@ -25,7 +25,22 @@ module lzd_reset_sync (
     .CLK(clk)
   );
 
-  // scan takes the reset straight from the pin
-  assign rst_n = test_mode ? rst_in_n : stage2_qn;
+  // Scan takes the reset straight from the pin. The bypass is a cell of its own, so that
+  // synthesis merges no consensus term of the pin into the logic behind it, where the
+  // timer would find a path from the raw reset that test_mode does not cut.
+  logic functional;
+
+  INVx1_ASAP7_75t_R u_functional (
+    .Y(functional),
+    .A(test_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .Y(rst_n),
+    .A1(test_mode),
+    .A2(rst_in_n),
+    .B1(functional),
+    .B2(stage2_qn)
+  );
 
 endmodule

@@ -88,13 +88,22 @@ module lzd_slice
     .rst_n(rst_n)
   );
 
-  // each unit takes its own registered copy of the reset, so the synchronizer drives
-  // only these flops and the port gates
+  // Each unit takes its own registered copy of the reset, so the synchronizer drives
+  // only these flops and the port gates. The copies assert with the synchronizer, so
+  // no unit runs from an unknown start while the slice is in reset.
+  logic decode_rst_q;
+  logic fetch_rst_q;
+  logic copy_rst_q;
+
   always_ff @(posedge core_clk) begin
-    decode_rst_n <= rst_n;
-    fetch_rst_n <= rst_n;
-    copy_rst_n <= rst_n;
+    decode_rst_q <= rst_n;
+    fetch_rst_q <= rst_n;
+    copy_rst_q <= rst_n;
   end
+
+  assign decode_rst_n = decode_rst_q & rst_n;
+  assign fetch_rst_n = fetch_rst_q & rst_n;
+  assign copy_rst_n = copy_rst_q & rst_n;
 
   lzd_decode u_decode (
     .clk(core_clk),

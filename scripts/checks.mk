@@ -1,0 +1,114 @@
+# checks of the project's own on the final layouts and the sign-off runs
+SIGNOFF_DIR ?= $(BUILD_DIR)/signoff
+CHECKS_DIR ?= $(BUILD_DIR)/checks
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
+CLOCK_CORNERS ?= slow fast
+TYPICAL_LIBERTY ?= $(kit_lib_dir)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
+SCRIPTS_TEST_DIR ?= /tmp/scripts-test
+
+.PHONY: project-checks flat-timing clock-figures ir-sum final-checks \
+  scripts-selftest flat-timing-selftest clock-figures-selftest ir-sum-selftest final-checks-selftest
+
+project-checks: flat-timing clock-figures ir-sum final-checks
+
+# $(1) script, $(2) mode, $(3) corner, $(4) sign-off folder, $(5) output folder; the exit code goes to $(5)/status
+flat_session = rm -rf $(5) && mkdir -p $(5) && \
+  CORNER=$(3) LZD_MODE=$(2) SIGNOFF_DIR=$(4) OUT_DIR=$(5) BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(PNR) $(1) > $(5).log 2>&1; echo $$? > $(5)/status
+
+# setup and hold across both levels, each mode and corner in a session of its own
+flat-timing:
+	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  $(call flat_session,scripts/flat_timing/flat_timing.tcl,$$mode,$$corner,$(SIGNOFF_DIR),$(CHECKS_DIR)/flat_timing/$${mode}_$${corner}); \
+	done; done
+	$(PYTHON) scripts/flat_timing/collect.py $(CHECKS_DIR)/flat_timing --modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)"
+
+# clock arrival at the link and AXI4 port registers, and insertion delay to the slices
+clock-figures:
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	  dir=$(CHECKS_DIR)/clock_figures/func_$$corner; \
+	  $(call flat_session,scripts/clock_figures/clock_figures.tcl,func,$$corner,$(SIGNOFF_DIR),$$dir); \
+	  echo "clock figures, func at $$corner:"; grep -v -E "^(\[|read |generated-by|flat: )" $$dir.log; \
+	  [ "$$(cat $$dir/status)" = 0 ] || status=1; \
+	done; exit $$status
+
+# static drop of the top at each slice's pins plus the slice's own, per rail
+ir_sum = $(PYTHON) scripts/ir_sum/ir_sum.py --top $(1) --slice $(2) --liberty $(TYPICAL_LIBERTY)
+
+ir-sum:
+	$(call ir_sum,$(SIGNOFF_DIR)/lzd_top,$(SIGNOFF_DIR)/lzd_slice) --out $(CHECKS_DIR)/ir_sum.txt
+
+# threshold shares, utilization and channels on the final DEFs
+# $(1) level, $(2) more settings, $(3) log
+final_check = LEVEL=$(1) BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) $(2) $(OPENROAD) -exit -no_splash \
+  scripts/final_checks/final_checks.tcl > $(3) 2>&1
+
+final-checks:
+	@mkdir -p $(CHECKS_DIR)/final_checks
+	@status=0; for level in lzd_slice lzd_top; do \
+	  $(call final_check,$$level,OUT=$(CHECKS_DIR)/final_checks/$$level.txt,$(CHECKS_DIR)/final_checks/$$level.log) || status=1; \
+	  grep -E "^(PASS|FAIL|final_checks)" $(CHECKS_DIR)/final_checks/$$level.log; \
+	done; exit $$status
+
+# Each check is run on bad inputs made from the real ones, and must fail on each.
+scripts-selftest: flat-timing-selftest clock-figures-selftest ir-sum-selftest final-checks-selftest
+
+# $(1) the run, with its exit code in $(1)/status and its output in $(1).log; $(2) what the failure must say
+expect_failure = if [ "$$(cat $(1)/status)" = 0 ]; then echo "FAIL: $(1) passed on a bad input"; exit 1; fi; \
+  grep -F -m 3 "$(2)" $(1).log || { echo "FAIL: $(1) failed without '$(2)'"; tail -n 5 $(1).log; exit 1; }
+
+# $(3): a sign-off folder of links to the real netlists and parasitics, with $(1) left out,
+# or replaced by a copy of $(2)
+bad_signoff = rm -rf $(3) && for level in lzd_slice lzd_top; do \
+  mkdir -p $(3)/$$level/layout $(3)/$$level/parasitics && \
+  ln -s $(abspath $(SIGNOFF_DIR))/$$level/layout/final.v $(3)/$$level/layout/final.v && \
+  for corner in SS FF; do ln -s $(abspath $(SIGNOFF_DIR))/$$level/parasitics/$$corner.spef $(3)/$$level/parasitics/$$corner.spef; done; \
+  done && rm $(3)/$(1) && { [ -z "$(2)" ] || cp $(2) $(3)/$(1); }
+
+flat-timing-selftest:
+	@mkdir -p $(SCRIPTS_TEST_DIR)
+	@$(call bad_signoff,lzd_slice/parasitics/SS.spef,,$(SCRIPTS_TEST_DIR)/flat-missing)
+	@$(call flat_session,scripts/flat_timing/flat_timing.tcl,func,slow,$(SCRIPTS_TEST_DIR)/flat-missing,$(SCRIPTS_TEST_DIR)/flat-missing/run); \
+	  $(call expect_failure,$(SCRIPTS_TEST_DIR)/flat-missing/run,missing or empty input)
+	$(PYTHON) scripts/flat_timing/scale_spef.py --net in_valid --factor 10000 \
+	  $(SIGNOFF_DIR)/lzd_slice/parasitics/SS.spef $(SCRIPTS_TEST_DIR)/slow_in_valid.spef
+	@$(call bad_signoff,lzd_slice/parasitics/SS.spef,$(SCRIPTS_TEST_DIR)/slow_in_valid.spef,$(SCRIPTS_TEST_DIR)/flat-slow-net)
+	@$(call flat_session,scripts/flat_timing/flat_timing.tcl,func,slow,$(SCRIPTS_TEST_DIR)/flat-slow-net,$(SCRIPTS_TEST_DIR)/flat-slow-net/run); \
+	  $(call expect_failure,$(SCRIPTS_TEST_DIR)/flat-slow-net/run,flat: FAIL setup slack)
+
+# the top's wire into slice 2's clock pin made slow
+CLOCK_SELFTEST_FACTOR ?= 100
+clock-figures-selftest:
+	@mkdir -p $(SCRIPTS_TEST_DIR)
+	$(PYTHON) scripts/flat_timing/scale_spef.py --pin "g_slice[2].u_slice:core_clk" --factor $(CLOCK_SELFTEST_FACTOR) \
+	  $(SIGNOFF_DIR)/lzd_top/parasitics/SS.spef $(SCRIPTS_TEST_DIR)/slow_slice_clock.spef
+	@$(call bad_signoff,lzd_top/parasitics/SS.spef,$(SCRIPTS_TEST_DIR)/slow_slice_clock.spef,$(SCRIPTS_TEST_DIR)/clock-slow-branch)
+	@$(call flat_session,scripts/clock_figures/clock_figures.tcl,func,slow,$(SCRIPTS_TEST_DIR)/clock-slow-branch,$(SCRIPTS_TEST_DIR)/clock-slow-branch/run); \
+	  $(call expect_failure,$(SCRIPTS_TEST_DIR)/clock-slow-branch/run,clock: FAIL g_slice[2].u_slice link: port registers)
+
+ir-sum-selftest:
+	@rm -rf $(SCRIPTS_TEST_DIR)/ir
+	$(PYTHON) scripts/ir_sum/bad_inputs.py --top $(SIGNOFF_DIR)/lzd_top $(SCRIPTS_TEST_DIR)/ir
+	@for case in sag blind; do \
+	  $(call ir_sum,$(SCRIPTS_TEST_DIR)/ir/$$case,$(SIGNOFF_DIR)/lzd_slice) > $(SCRIPTS_TEST_DIR)/ir/$$case.log 2>&1; \
+	  echo $$? > $(SCRIPTS_TEST_DIR)/ir/$$case/status; \
+	done
+	@$(call expect_failure,$(SCRIPTS_TEST_DIR)/ir/sag,FAIL VDD at g_slice[1].u_slice)
+	@$(call expect_failure,$(SCRIPTS_TEST_DIR)/ir/blind,no voltage column)
+	@mkdir -p $(SCRIPTS_TEST_DIR)/ir/no_slice
+	@$(call ir_sum,$(SIGNOFF_DIR)/lzd_top,$(SCRIPTS_TEST_DIR)/ir/no_slice) > $(SCRIPTS_TEST_DIR)/ir/no_slice.log 2>&1; \
+	  echo $$? > $(SCRIPTS_TEST_DIR)/ir/no_slice/status; \
+	  $(call expect_failure,$(SCRIPTS_TEST_DIR)/ir/no_slice,missing or empty)
+
+final-checks-selftest:
+	@rm -rf $(SCRIPTS_TEST_DIR)/final
+	$(PYTHON) scripts/final_checks/bad_defs.py --slice-def $(BUILD_DIR)/lzd_slice/final/lzd_slice.def \
+	  --top-def $(BUILD_DIR)/lzd_top/final/lzd_top.def $(SCRIPTS_TEST_DIR)/final
+	@mkdir -p $(SCRIPTS_TEST_DIR)/final/slvt $(SCRIPTS_TEST_DIR)/final/wide $(SCRIPTS_TEST_DIR)/final/missing
+	@$(call final_check,lzd_slice,DEF=$(SCRIPTS_TEST_DIR)/final/lzd_slice_slvt.def OUT=$(SCRIPTS_TEST_DIR)/final/slvt.txt,$(SCRIPTS_TEST_DIR)/final/slvt.log); \
+	  echo $$? > $(SCRIPTS_TEST_DIR)/final/slvt/status; $(call expect_failure,$(SCRIPTS_TEST_DIR)/final/slvt,FAIL slvt_count)
+	@$(call final_check,lzd_top,DEF=$(SCRIPTS_TEST_DIR)/final/lzd_top_wide.def OUT=$(SCRIPTS_TEST_DIR)/final/wide.txt,$(SCRIPTS_TEST_DIR)/final/wide.log); \
+	  echo $$? > $(SCRIPTS_TEST_DIR)/final/wide/status; $(call expect_failure,$(SCRIPTS_TEST_DIR)/final/wide,FAIL channels)
+	@$(call final_check,lzd_top,DEF=$(SCRIPTS_TEST_DIR)/final/none.def OUT=$(SCRIPTS_TEST_DIR)/final/missing.txt,$(SCRIPTS_TEST_DIR)/final/missing.log); \
+	  echo $$? > $(SCRIPTS_TEST_DIR)/final/missing/status; $(call expect_failure,$(SCRIPTS_TEST_DIR)/final/missing,missing or empty)
