@@ -230,15 +230,18 @@ Pins
 ========================= ===== ===========================================================
 stretch (die)             layer ports, in order
 ========================= ===== ===========================================================
-west, 2.0 um to H/3       M4    ``core_clk``, ``core_rst_n``, ``irq``, ``cfg_clk``,
+west, 2.0 to 12.0 um      M4    ``core_clk``, ``core_rst_n``, ``irq``, ``cfg_clk``,
                                 ``cfg_rst_n``, ``reg_req``, ``reg_we``, ``reg_ack``,
                                 ``reg_addr``, ``reg_wdata``, ``reg_rdata``, south to north
-west, H/3 + 2.0 to H - 2  M4    ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (88 each)
+west, 13.0 to 39.0 um     M4    ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (88 each)
 south, the centre column  M5    AR (``arvalid``, ``arready``, then the fields), R (``rdata``
                                 last), AW, W (``wdata`` last), B, west to east
 ========================= ===== ===========================================================
 
-The 704 AXI4 pins take every third M5 track or so across the column. The
+Every west pin stands beside the south strip. Above it the slice S0 stands
+only the 1.08 um core spacing from the die's edge, and the wires of pins
+there could not leave them. The 704 AXI4 pins take every third M5 track or
+so across the column. The
 order for the fabric's port is generated from the placed database by
 ``flow/axi_pin_order.tcl`` (``make axi_pin_order``) into
 ``build/lzd_top/axi_pin_order.csv``: position, port, direction, layer and the
@@ -255,7 +258,7 @@ M2    rails           0.018      every row                                M1
 M5    straps          0.12       5.4                                      M2
 M6    straps          0.288      10.8                                     M5
 M7    straps          0.544      10.8, first pair 5.4 from the core edge  M6, cuts 0.078 apart
-M8    straps          1.6        25.0                                     M7
+M8    straps          1.6        12.5                                     M7
 M9    straps, pins    1.6        50.0, VDD and VSS 25 apart               M8, cuts 0.114 apart
 M5    over each SRAM  0.12       2.16                                     M4
 ===== =============== ========== ======================================== ============
@@ -266,11 +269,14 @@ via spacing there. M5 and M6 stop at the slices, whose abstract blocks M1 to M6.
 A slice joins the grid where the top's M7 straps cross its M6 pins.
 
 The grid is fed from a bump array. One bump stands on every M9 strap in rows
-50 um apart, centred on the die's height, so each rail's bumps stand 50 um apart in
-both directions and VDD and VSS alternate every 25 um along a row. Each bump
+25 um apart, centred on the die's height, so each rail's bumps stand 50 um
+apart along a row and VDD and VSS alternate every 25 um along it. Each bump
 pad is 16 um wide and is fed at five points along its strap, 4 um apart. The
 flow writes the bumps to ``build/lzd_top/pdn/bumps.csv`` and the feed points,
-as sign-off's ``[power]`` sources, to ``build/lzd_top/pdn/bumps.toml``. The
+as sign-off's ``[power]`` sources, to ``build/lzd_top/pdn/bumps.toml``, whose
+committed copy ``signoff/lzd_top.bumps.toml`` sign-off reads and holds to the
+built one. M3 and M4 are blocked for routing below the core's south edge,
+where the grid's via stacks to the bottom rails stand. The
 top's share of the static IR drop is 2.0%, from these points to every cell
 and slice pin.
 
@@ -328,9 +334,11 @@ Signal pins stand on M5 (south edges) and M4 (the top's west edge).
 Flow
 ----
 
-Each stage reads the database of the one before and the slow-corner views,
-and writes its own. All stages run with four threads, and the same inputs
-give the same placement byte for byte.
+Each stage reads the database of the one before and writes its own. The
+stages up to placement read the slow-corner views, and those from the clock
+tree on read the slow and fast corners together. A stage is redone when the
+content of a script or setting it reads changes, not its date. The same
+inputs gave the same slice at four and at eight threads.
 
 ============ ========================= ============================== ====================================
 stage        script                    writes (``build/<level>/``)    work
@@ -345,18 +353,30 @@ scan stitch  ``flow/scan_stitch.tcl``  ``scan_stitch.odb``            chains by 
 legalizing   ``flow/detail_place.tcl`` ``place/<level>.odb``          electrical repair, detailed
                                        and ``.def``, ``.v``, reports  placement, reports
 picture      ``flow/picture.tcl``      ``place/<level>.png``          OpenROAD, from the DEF
-views        ``flow/abstract.tcl``     ``abstract/lzd_slice.lef``,    one corner a session, from the SDC
-                                       ``lzd_slice_<corner>.lib``     without its driving cells
+clock tree   ``flow/cts.tcl``,         ``cts.odb``                    trees, memories and slices on them,
+             ``flow/clock_tree.tcl``                                  setup and hold repair
+global route ``flow/global_route.tcl`` ``global_route.odb``           routes, repair on routed estimates
+detail route ``flow/detail_route.tcl`` ``route.odb``                  routing, fill, repair on extracted
+                                                                      wires, the router's check
+final        ``flow/final.tcl``        ``final/<level>.odb``,         hand-off files
+                                       ``.def``, ``.v``, ``.sdc``,
+                                       ``.gds``, ``.spef``
+views        ``flow/abstract.tcl``     ``abstract/<level>.lef``,      one corner a session, from the SDC
+                                       ``<level>_<corner>.lib``       without its driving cells, plain
+                                                                      timing
 ============ ========================= ============================== ====================================
 
 The make targets are ``place-<level>``, ``global_place-<level>``,
 ``picture-<level>``, ``check_floorplan-<level>``, ``layout-<level>`` (all of
-these), ``abstract-lzd_slice``, ``axi_pin_order`` and ``layout`` (both
-levels). The top needs the slice's abstract and its three timing views
-(slow, typical, fast). These are written from the placed slice, each corner
-in a session of its own so that no view takes another corner's delays, and
-from a copy of the SDC without ``set_driving_cell``, which the view would
-otherwise count into every arc.
+these), ``cts-<level>``, ``global_route-<level>``, ``route-<level>``,
+``final-<level>`` (with the routed picture ``final/<level>.png``),
+``abstract-<level>``, ``axi_pin_order`` and ``views`` (every hand-off file
+in ``build/views``). The top needs the slice's abstract and its three timing
+views (slow, typical, fast). These are written from the routed slice with its
+extracted parasitics, each corner in a session of its own so that no view
+takes another corner's delays, from a copy of the SDC without
+``set_driving_cell``, which the view would otherwise count into every arc,
+and with plain timing, without the flow's margins.
 
 Checks
 ------
