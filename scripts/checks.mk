@@ -75,16 +75,17 @@ flat-timing-selftest:
 	  $(SIGNOFF_DIR)/lzd_slice/parasitics/SS.spef $(SCRIPTS_TEST_DIR)/slow_in_valid.spef
 	@$(call bad_signoff,lzd_slice/parasitics/SS.spef,$(SCRIPTS_TEST_DIR)/slow_in_valid.spef,$(SCRIPTS_TEST_DIR)/flat-slow-net)
 	@$(call flat_session,scripts/flat_timing/flat_timing.tcl,func,slow,$(SCRIPTS_TEST_DIR)/flat-slow-net,$(SCRIPTS_TEST_DIR)/flat-slow-net/run); \
-	  $(call expect_failure,$(SCRIPTS_TEST_DIR)/flat-slow-net/run,flat: FAIL setup slack)
+	  $(call expect_failure,$(SCRIPTS_TEST_DIR)/flat-slow-net/run,/in_valid: top side takes)
 
-# the top's wire into slice 2's clock pin made slow
+# the top's wire into slice 2's clock pin made slow, at the fast corner, where the real links are within
+# their limit (at the slow corner they are not, so a failure there would prove nothing)
 CLOCK_SELFTEST_FACTOR ?= 100
 clock-figures-selftest:
 	@mkdir -p $(SCRIPTS_TEST_DIR)
 	$(PYTHON) scripts/flat_timing/scale_spef.py --pin "g_slice[2].u_slice:core_clk" --factor $(CLOCK_SELFTEST_FACTOR) \
-	  $(SIGNOFF_DIR)/lzd_top/parasitics/SS.spef $(SCRIPTS_TEST_DIR)/slow_slice_clock.spef
-	@$(call bad_signoff,lzd_top/parasitics/SS.spef,$(SCRIPTS_TEST_DIR)/slow_slice_clock.spef,$(SCRIPTS_TEST_DIR)/clock-slow-branch)
-	@$(call flat_session,scripts/clock_figures/clock_figures.tcl,func,slow,$(SCRIPTS_TEST_DIR)/clock-slow-branch,$(SCRIPTS_TEST_DIR)/clock-slow-branch/run); \
+	  $(SIGNOFF_DIR)/lzd_top/parasitics/FF.spef $(SCRIPTS_TEST_DIR)/slow_slice_clock.spef
+	@$(call bad_signoff,lzd_top/parasitics/FF.spef,$(SCRIPTS_TEST_DIR)/slow_slice_clock.spef,$(SCRIPTS_TEST_DIR)/clock-slow-branch)
+	@$(call flat_session,scripts/clock_figures/clock_figures.tcl,func,fast,$(SCRIPTS_TEST_DIR)/clock-slow-branch,$(SCRIPTS_TEST_DIR)/clock-slow-branch/run); \
 	  $(call expect_failure,$(SCRIPTS_TEST_DIR)/clock-slow-branch/run,clock: FAIL g_slice[2].u_slice link: port registers)
 
 ir-sum-selftest:
