@@ -9,7 +9,7 @@ detailed_route -output_drc $run_dir/route/drc.rpt -verbose 1
 filler_placement $fill_cells
 global_connect
 
-repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 
 check_placement -verbose
 detailed_route -check_only -output_drc $run_dir/route/drc_final.rpt

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-open_clocked_stage $run_dir/route.odb
+open_clocked_stage $run_dir/eco.odb
 
 file mkdir $run_dir/final
 global_connect
@@ -10,8 +10,9 @@ write_verilog $run_dir/final/$level.v
 write_sdc $run_dir/final/$level.sdc
 
 set cell_layouts [glob $platform_dir/gds/asap7sc7p5t_28_*_220121a.gds]
+# each block's GDS as flow/block_gds.py leaves it for this level
 foreach block $hardened_blocks {
-  lappend cell_layouts $build_dir/$block/final/$block.gds
+  lappend cell_layouts $build_dir/$block/final/$block.block.gds
 }
 write_gds -tech $platform_dir/KLayout/asap7.lyt -cells $cell_layouts -allow_empty {fakeram.*} \
   -blocks $hardened_blocks $run_dir/final/$level.gds

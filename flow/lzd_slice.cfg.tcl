@@ -95,6 +95,7 @@ set clock_ports {core_clk}
 # the hold uncertainty in the constraints is the margin, and the memories' own 50 ps
 # of hold makes every point of margin cost a cell on each of their inputs
 set hold_margin 2
+set setup_margin 0
 # hold cells may reach this share of the instances: every memory input and port needs some
 set hold_buffer_percent 40
 
@@ -105,3 +106,9 @@ foreach flavour {R L SL} {
     lappend fill_cells ${master}_ASAP7_75t_$flavour
   }
 }
+
+# the last hold misses after routing: a delay cell each, where setup can pay for it
+# (one cell costs about 25 ps at the slow corner)
+set eco_delay_cell BUFx2_ASAP7_75t_R
+set eco_setup_floor 40
+set eco_rounds 2

@@ -117,6 +117,9 @@ set clock_delay_buffer BUFx8_ASAP7_75t_L
 # of hold makes every point of margin cost a cell on each of their inputs; the top
 # keeps 6 ps, since its first sign-off missed hold by 4.2 ps at 17 memory inputs
 set hold_margin 6
+# The flow's extraction read the memories' address paths 22 ps better than sign-off's
+# (+5.6 against -16.6 ps at the slow corner), so the routed repair aims that much higher.
+set setup_margin 20
 # hold cells may reach this share of the instances: every memory input and port needs some
 set hold_buffer_percent 100
 
@@ -130,5 +133,13 @@ foreach flavour {R L SL} {
 
 # routing
 # no M3 or M4 below the core's south edge, where the power grid's via stacks to the
-# bottom rails stand; the tracer found a signal wire there shorted to one
-set edge_blockages {{M3 bottom 1.2} {M4 bottom 1.2}}
+# bottom rails stand; the tracer found a signal wire there shorted to one. The
+# blockage ends at the core's edge: 0.12 um further in, the first row's vias on M3
+# touched it and the router left six markers.
+set edge_blockages [list [list M3 bottom $core_space] [list M4 bottom $core_space]]
+
+# the last hold misses after routing: a delay cell each, where setup can pay for it
+# (one cell costs about 25 ps at the slow corner)
+set eco_delay_cell BUFx2_ASAP7_75t_R
+set eco_setup_floor 40
+set eco_rounds 2

@@ -70,9 +70,22 @@ $(BUILD_DIR)/%/global_route.odb: $(BUILD_DIR)/%/cts.odb $(call stamp,flow/global
 $(BUILD_DIR)/%/route.odb: $(BUILD_DIR)/%/global_route.odb $(call stamp,flow/detail_route.tcl) $(layout_common)
 	$(call layout_step,$*,detail_route)
 
-$(BUILD_DIR)/%/final/done: $(BUILD_DIR)/%/route.odb $(call stamp,flow/final.tcl) $(layout_common)
+$(BUILD_DIR)/%/eco.odb: $(BUILD_DIR)/%/route.odb $(call stamp,flow/eco.tcl) $(layout_common)
+	$(call layout_step,$*,eco)
+
+$(BUILD_DIR)/%/final/done: $(BUILD_DIR)/%/eco.odb $(call stamp,flow/final.tcl) $(layout_common)
 	$(call layout_step,$*,final)
 	touch $@
+
+# the slice's GDS for the top: the kit's cells left to the kit's layouts, its vias renamed
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+kit_cell_gds = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
+$(BUILD_DIR)/lzd_slice/final/lzd_slice.block.gds: $(BUILD_DIR)/lzd_slice/final/done $(call stamp,flow/block_gds.py)
+	$(KLAYOUT_PYTHON) flow/block_gds.py $(addprefix --kit ,$(kit_cell_gds)) $(BUILD_DIR)/lzd_slice/final/lzd_slice.gds $@ \
+	  > $(BUILD_DIR)/lzd_slice/logs/block_gds.log 2>&1 || { tail -n 5 $(BUILD_DIR)/lzd_slice/logs/block_gds.log; exit 1; }
+	@cat $(BUILD_DIR)/lzd_slice/logs/block_gds.log
+
+$(BUILD_DIR)/lzd_top/final/done: $(BUILD_DIR)/lzd_slice/final/lzd_slice.block.gds
 
 $(BUILD_DIR)/%/place/picture.done: $(BUILD_DIR)/%/place/done $(call stamp,flow/picture.tcl)
 	LEVEL=$* BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl \
