@@ -131,7 +131,6 @@ if {[llength $cfg_scan_out]} {
 
 # resets
 set slice_resets [get_pins -of_objects [get_cells -filter "ref_name == lzd_slice" *] -filter "name == core_rst_n"]
-set axi_handshake_outputs [get_ports {m_axi_arvalid m_axi_rready m_axi_awvalid m_axi_wvalid m_axi_bready}]
 if {$shift} {
   set_input_delay {*}$core_outside -max 4000 [get_ports core_rst_n]
   set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
@@ -149,11 +148,9 @@ if {$shift} {
     set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
     set_input_delay {*}$cfg_outside -min 0 [get_ports cfg_rst_n]
   }
-  # The fabric takes core_rst_n as its ARESETn, so it is in reset while the AXI4 valid
-  # and ready pins fall. The pins must fall within one period of the assertion, and
-  # the fabric's input delay does not count on these paths.
-  set_max_delay [expr {$core_period + $axi_budget}] -ignore_clock_latency -from [get_ports core_rst_n] \
-    -to $axi_handshake_outputs
+  # The AXI4 valid and ready pins fall through the port reset synchronizer's
+  # asynchronous clear, outside test mode: the timer finds no path from core_rst_n to
+  # them, so their one-period fall has no bound here (signoff/pending lists it).
   # The raw reset's other core paths run through the synchronizers' asynchronous arcs
   # and the slices' handshake gates into registers that the same reset holds, into
   # data registers that it leaves unused, or into clock gates that open in reset. The
@@ -162,9 +159,6 @@ if {$shift} {
   set reset_held [concat [all_registers -clock core_clk -data_pins] \
     [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == ENA"]]
   set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports core_rst_n] -to $reset_held
-  # The slices' in_ready pins are left open at the top, and nothing reads them.
-  set_max_delay [expr {4 * $core_period}] -ignore_clock_latency -from [get_ports core_rst_n] \
-    -to [get_pins -of_objects [get_cells -filter "ref_name == lzd_slice" *] -filter "name == in_ready"]
   # the slices' reset pins lead to their own synchronizers
   set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -to $slice_resets
 }
