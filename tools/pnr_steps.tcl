@@ -1,0 +1,81 @@
+# laypnr: the layout steps that only laypnr has, as procedures of the project.
+# flow/setup.tcl sources this file; the layout scripts in flow/ call these
+# procedures and otherwise use OpenROAD's commands alone.
+
+# effort of every step: low, medium or high
+proc pnr_set_effort {effort} {
+  set_effort $effort
+}
+
+# Timing, repairs and reports aim at sign-off from here on. coupling is how much
+# crosstalk the aim counts, from 1 (none, as sign-off's timing) to 2; an empty value
+# keeps laypnr's default.
+proc pnr_aim_at_signoff {coupling} {
+  if {$coupling eq ""} {
+    set_signoff_aim
+  } else {
+    set_signoff_aim -coupling $coupling
+  }
+}
+
+# plain timing, as views for the level above are written
+proc pnr_plain_timing {} {
+  set_signoff_aim -off
+}
+
+# repairs: area_per_period is the area in percent that one percent of the period is
+# worth; repairs reach every path that can close, and keep the ports' buffers
+proc pnr_repair_settings {area_per_period} {
+  set_opt_config -area_per_period $area_per_period -close_reachable 1
+}
+
+proc pnr_keep_port_buffers {} {
+  set_opt_config -keep_port_buffers 1
+}
+
+# the power grid, with its rails fed at their ends
+proc pnr_build_grid {} {
+  pdngen -feed_rail_ends
+}
+
+# the clock tree builder's bounds on skew (ps) and on the slew at the sinks (ps)
+proc pnr_clock_tree_bounds {max_skew max_sink_slew} {
+  return [list -max_skew $max_skew -max_sink_slew $max_sink_slew]
+}
+
+# extraction for timing with the kit's rules
+proc pnr_extraction_rules {rules} {
+  set_extraction_rules_file $rules
+}
+
+proc pnr_extract_for_timing {rules} {
+  extract_parasitics -for_timing -ext_model_file $rules
+}
+
+# repair of the routed design on its extracted parasitics, with route and extraction
+# again after each round
+proc pnr_repair_routed {hold_margin setup_margin rules} {
+  repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin \
+    -extract_args [list -ext_model_file $rules]
+}
+
+# the router's check of a routed design, its markers written to drc_file
+proc pnr_check_route {drc_file} {
+  detailed_route -check_only -output_drc $drc_file
+}
+
+# edits of a routed design: open a session before the first edit, then place, route
+# and time the edits; returns a dict of overflow, violations, setup, hold and tns
+proc pnr_edits_open {} {
+  follow_edits
+}
+
+proc pnr_edits_route {rules} {
+  return [follow_edits -detailed -extract_args [list -ext_model_file $rules]]
+}
+
+# the GDS of the design from the cells' layouts; cells matching allow_empty may have
+# none, and blocks are the hardened blocks among the cells
+proc pnr_write_gds {lyt cell_layouts allow_empty blocks path} {
+  write_gds -tech $lyt -cells $cell_layouts -allow_empty $allow_empty -blocks $blocks $path
+}
