@@ -7,7 +7,7 @@ file mkdir $run_dir/abstract
 read_libraries $corner
 read_db $run_dir/final/$level.odb
 # the views carry plain timing, as sign-off reads it, without the flow's margins
-set_signoff_aim -off
+pnr_plain_timing
 
 # the driving cell of the clock port would be counted into every arc of the view
 set source [open $sdc_file]

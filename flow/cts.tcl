@@ -16,7 +16,7 @@ set memory_clocks [detach_clock_pins $macro_masters $clock_ports]
 set block_clocks [detach_clock_pins $hardened_blocks $clock_ports]
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew
+  {*}[pnr_clock_tree_bounds $clock_max_skew $clock_max_sink_slew]
 
 set_wire_rc -clock -layer M5
 if {[llength $block_clocks]} {

@@ -3,9 +3,9 @@
 # extraction. An end whose setup slack is too small is left and reported.
 source flow/setup.tcl
 open_clocked_stage $run_dir/route.odb
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
-extract_parasitics -for_timing {*}$extract_args
+set rules $platform_dir/rcx_patterns.rules
+pnr_extraction_rules $rules
+pnr_extract_for_timing $rules
 
 file mkdir $run_dir/eco
 set log [open $run_dir/eco/$level.eco.txt w]
@@ -16,7 +16,7 @@ proc note {text} {
 }
 
 # the edits session opens before the first edit
-follow_edits
+pnr_edits_open
 set added 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set ends {}
@@ -45,13 +45,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       $round $name $hold $setup $eco_delay_cell $added]
     incr added
   }
-  set result [follow_edits -detailed -extract_args $extract_args]
+  set result [pnr_edits_route $rules]
   note "round $round: $result"
 }
 global_route -end_incremental
 check_placement -verbose
-detailed_route -check_only -output_drc $run_dir/eco/drc.rpt
-extract_parasitics -for_timing {*}$extract_args
+pnr_check_route $run_dir/eco/drc.rpt
+pnr_extract_for_timing $rules
 note "$added delay cells added"
 close $log
 report_stage eco

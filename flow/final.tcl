@@ -14,8 +14,7 @@ set cell_layouts [glob $platform_dir/gds/asap7sc7p5t_28_*_220121a.gds]
 foreach block $hardened_blocks {
   lappend cell_layouts $build_dir/$block/final/$block.block.gds
 }
-write_gds -tech $platform_dir/KLayout/asap7.lyt -cells $cell_layouts -allow_empty {fakeram.*} \
-  -blocks $hardened_blocks $run_dir/final/$level.gds
+pnr_write_gds $platform_dir/KLayout/asap7.lyt $cell_layouts {fakeram.*} $hardened_blocks $run_dir/final/$level.gds
 
 # the parasitics come last, since extraction drops the router's patches
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -4,7 +4,8 @@ set hardened_blocks {}
 # effort of every step, and the area that one percent of the period is worth
 set flow_effort high
 set area_per_period 10
-set signoff_aim_options {}
+# crosstalk that the aim at sign-off counts, from 1 (none) to 2; empty for the default
+set aim_coupling {}
 
 # floorplan
 set utilization 54.0

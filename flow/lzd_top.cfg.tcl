@@ -6,7 +6,7 @@ set flow_effort high
 set area_per_period 10
 # Sign-off's timing counts no crosstalk, and the aim's allowance for it closed the
 # AXI4 inputs' window between hold at the fast corner and setup at the slow one.
-set signoff_aim_options {-coupling 1}
+set aim_coupling 1
 
 # floorplan
 set row_block lzd_slice

@@ -41,7 +41,7 @@ if {[llength $block_connects] > 0} {
   }
 }
 
-pdngen -feed_rail_ends
+pnr_build_grid
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -1,12 +1,12 @@
 source flow/setup.tcl
 open_stage pins
 # every later stage times as sign-off will, with the margins for the extracted wires
-set_signoff_aim {*}$signoff_aim_options
+pnr_aim_at_signoff $aim_coupling
 # area is cheap here, since the core was sized for utilization and not for the logic
-set_opt_config -area_per_period $area_per_period -close_reachable 1
+pnr_repair_settings $area_per_period
 
 # every port that switches gets a buffer of its own, and repairs keep it
-set_opt_config -keep_port_buffers 1
+pnr_keep_port_buffers
 buffer_ports -inputs -outputs
 
 set_dont_use $dont_use_cells

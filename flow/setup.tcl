@@ -8,7 +8,8 @@ file mkdir $run_dir
 
 
 source flow/$level.cfg.tcl
-set_effort $flow_effort
+source tools/pnr_steps.tcl
+pnr_set_effort $flow_effort
 
 # kit
 set cell_flavours {R L SL}

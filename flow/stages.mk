@@ -34,7 +34,7 @@ $(STAMP_DIR)/%.sha256: FORCE
 FORCE:
 .NOTINTERMEDIATE: $(STAMP_DIR)/%.sha256
 
-layout_common := $(call stamp,flow/setup.tcl flow/%.cfg.tcl)
+layout_common := $(call stamp,flow/setup.tcl flow/%.cfg.tcl tools/pnr_steps.tcl)
 
 $(BUILD_DIR)/%/floorplan.odb: $(call stamp,flow/floorplan.tcl) $(layout_common)
 	$(call layout_step,$*,floorplan)
