@@ -80,13 +80,44 @@ Routing before that
 -------------------
 
 An earlier placement put the west pins from 2 um to the top of the die,
-beside slice S0, which stands only the 1.08 um core spacing from the edge:
-
-::
-
-    [WARNING GRT-1285] 230 nets must cross the edge of the area from (0.0, 42.2) to (1.1, 301.6) um,
-    but at these settings the router counts 133 tracks across it, so the route can't finish.
+beside slice S0, which stands only the 1.08 um core spacing from the edge.
+Global routing warned that 230 nets had to cross the strip from (0.0, 42.2)
+to (1.1, 301.6) um, which held 133 tracks at those settings, so the route
+could not finish.
 
 All west pins now stand beside the south strip (2 to 39 um). The scan ports'
 buffers had been placed at the last flop of each chain, which left a 1.7 ns
 wire to ``scan_out[72]``; they now stand at their pins.
+
+First sign-off
+--------------
+
+``signoff run signoff/lzd_top.toml`` on this layout (flow of commit 8538a0c)
+failed six checks; the drc and mutant checks had not finished when the run
+was stopped. The report's lines, the diagnosis and the fix of each (commit
+e6a88e3):
+
+- structure: the fixed AXI4 attributes (constant outputs) and three unread
+  response bits. They are listed under ``[[allow]]`` with their reasons.
+- crossings: synthesis merged the reset synchronizer's ``test_mode`` bypass
+  into an OA222 with a consensus term of the raw reset, so ``cfg_rst_n``
+  reached 759 clock-gate enables past ``test_mode``. The bypass is now an
+  AO22 and an inverter of the kit, instantiated, which synthesis keeps.
+- slack: setup in ``func`` by 38.0 ps from ``core_rst_n`` to the open
+  ``in_ready`` pins of slice 3 (now bounded to four periods, since nothing
+  reads them); setup in ``shift`` by 4.1 ns into the crossing synchronizers
+  (the bound between the clocks is now the mode's period, not the functional
+  one); hold by 4.2 ps at 17 memory inputs (the top's flow now keeps 6 ps of
+  hold margin).
+- gatesim: from a random start state the slice's registered unit resets
+  were released before the first edge, and the copy engine's overflow
+  assertion fired in slice 2 (seed 2 and all ones). The copies now assert
+  with the synchronizer and release a cycle after it.
+- ir: 2.85% on VDD and 2.99% on VSS at the slices' pins, against 2.0%. Bump
+  rows now stand 25 um apart, and the M8 straps 12.5 um.
+- lvs: one short, a signal wire on M4 below the core's south edge at
+  (302.13, 1.05) against a power via stack. M3 and M4 are blocked there.
+
+Passed: lock, rebuilt, placement, size, grid, design, rtl, equiv,
+parasitics, electrical, corners, bench, macros, coverage, exceptions,
+clocks, constrained, sdc, routing and power.
