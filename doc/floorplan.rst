@@ -358,9 +358,14 @@ clock tree   ``flow/cts.tcl``,         ``cts.odb``                    trees, mem
 global route ``flow/global_route.tcl`` ``global_route.odb``           routes, repair on routed estimates
 detail route ``flow/detail_route.tcl`` ``route.odb``                  routing, fill, repair on extracted
                                                                       wires, the router's check
-final        ``flow/final.tcl``        ``final/<level>.odb``,         hand-off files
-                                       ``.def``, ``.v``, ``.sdc``,
-                                       ``.gds``, ``.spef``
+ECO          ``flow/eco.tcl``          ``eco.odb``, ``eco/``          a delay cell before each end that
+                                                                      still misses hold, where its setup
+                                                                      slack pays for it; placed, routed
+                                                                      and checked as an edit
+final        ``flow/final.tcl``        ``final/<level>.odb``,         hand-off files; the top's GDS
+                                       ``.def``, ``.v``, ``.sdc``,    takes the slice's from
+                                       ``.gds``, ``.spef``            ``flow/block_gds.py`` (kit cells
+                                                                      left to the kit, vias renamed)
 views        ``flow/abstract.tcl``     ``abstract/<level>.lef``,      one corner a session, from the SDC
                                        ``<level>_<corner>.lib``       without its driving cells, plain
                                                                       timing

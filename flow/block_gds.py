@@ -7,7 +7,8 @@ under one name but drew differently (seen: VIA_VIA45_1_2_58_58, whose M4 pad
 is 416 x 96 nm in the top and 480 x 384 nm in the slice) would carry both
 pads at every place in either level. This copy of the block's GDS leaves each
 cell that a kit file defines empty, so that the kit's layout alone fills it,
-and gives every other cell but the block's own the block's name as a prefix.
+and gives every other cell that holds shapes, but the block's own, the block's
+name as a prefix. Empty cells, the macros' black boxes, keep their names.
 
     python3 flow/block_gds.py --kit KIT.gds [--kit ...] BLOCK.gds OUT.gds
 """
@@ -49,7 +50,7 @@ def main():
                 sys.exit(f"block_gds: kit cell {cell.name} places cells of its own")
             cell.clear_shapes()
             emptied.append(cell.name)
-        else:
+        elif not cell.is_empty():
             renamed.append(cell.name)
             cell.name = f"{top.name}_{cell.name}"
     if not emptied:

@@ -32,7 +32,7 @@ $(STAMP_DIR)/%.sha256: FORCE
 
 .PHONY: FORCE
 FORCE:
-.NOTINTERMEDIATE: $(STAMP_DIR)/%.sha256
+.NOTINTERMEDIATE: $(STAMP_DIR)/%.sha256 $(BUILD_DIR)/%.odb
 
 layout_common := $(call stamp,flow/setup.tcl flow/%.cfg.tcl tools/pnr_steps.tcl)
 
@@ -133,10 +133,11 @@ place-$(1): $(BUILD_DIR)/$(1)/place/done
 picture-$(1): $(BUILD_DIR)/$(1)/place/picture.done
 check_floorplan-$(1): $(BUILD_DIR)/$(1)/place/check.done
 layout-$(1): place-$(1) picture-$(1) check_floorplan-$(1)
-.PHONY: cts-$(1) global_route-$(1) route-$(1) final-$(1)
+.PHONY: cts-$(1) global_route-$(1) route-$(1) eco-$(1) final-$(1)
 cts-$(1): $(BUILD_DIR)/$(1)/cts.odb
 global_route-$(1): $(BUILD_DIR)/$(1)/global_route.odb
 route-$(1): $(BUILD_DIR)/$(1)/route.odb
+eco-$(1): $(BUILD_DIR)/$(1)/eco.odb
 final-$(1): $(BUILD_DIR)/$(1)/final/done $(BUILD_DIR)/$(1)/final/picture.done
 $(BUILD_DIR)/$(1)/final/$(1).def $(BUILD_DIR)/$(1)/final/$(1).gds $(BUILD_DIR)/$(1)/final/$(1).v \
   $(BUILD_DIR)/$(1)/final/$(1).sdc $(BUILD_DIR)/$(1)/final/$(1).spef: $(BUILD_DIR)/$(1)/final/done
