@@ -54,6 +54,13 @@ stage = "layout"
 reason = "flops become scan flops after the floorplan and are chained after global placement; the RTL ties the top's scan_out bits low"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["g_slice*.u_slice.core_rst_n"]
+modes = ["func"]
+reason = "each slice takes the raw core reset at its pin into its own two-stage synchronizer, which the slice's sign-off checks as a reset crossing"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
