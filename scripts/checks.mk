@@ -7,10 +7,10 @@ CLOCK_CORNERS ?= slow fast
 TYPICAL_LIBERTY ?= $(kit_lib_dir)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
 SCRIPTS_TEST_DIR ?= /tmp/scripts-test
 
-.PHONY: project-checks flat-timing clock-figures ir-sum final-checks \
-  scripts-selftest flat-timing-selftest clock-figures-selftest ir-sum-selftest final-checks-selftest
+.PHONY: project-checks flat-timing clock-figures ir-sum final-checks block-drc \
+  scripts-selftest flat-timing-selftest clock-figures-selftest ir-sum-selftest final-checks-selftest block-drc-selftest
 
-project-checks: flat-timing clock-figures ir-sum final-checks
+project-checks: flat-timing clock-figures ir-sum final-checks block-drc
 
 # $(1) script, $(2) mode, $(3) corner, $(4) sign-off folder, $(5) output folder; the exit code goes to $(5)/status
 flat_session = rm -rf $(5) && mkdir -p $(5) && \
@@ -51,8 +51,30 @@ final-checks:
 	  grep -E "^(PASS|FAIL|final_checks)" $(CHECKS_DIR)/final_checks/$$level.log; \
 	done; exit $$status
 
+# the top's DRC markers of failing rules, held to the slices' memories, whose pins the
+# top's DRC does not take from their LEF
+block_drc = $(PYTHON) scripts/block_drc/memory_pads.py --report $(SIGNOFF_DIR)/lzd_top/report.json \
+  --top-def $(BUILD_DIR)/lzd_top/final/lzd_top.def --slice-def $(BUILD_DIR)/lzd_slice/final/lzd_slice.def \
+  --slice-lef $(BUILD_DIR)/lzd_slice/abstract/lzd_slice.lef --lef-dir $(PLATFORM_DIR)/lef
+
+block-drc:
+	@mkdir -p $(CHECKS_DIR)
+	$(block_drc) | tee $(CHECKS_DIR)/block_drc.txt; exit $${PIPESTATUS[0]}
+
 # Each check is run on bad inputs made from the real ones, and must fail on each.
-scripts-selftest: flat-timing-selftest clock-figures-selftest ir-sum-selftest final-checks-selftest
+scripts-selftest: flat-timing-selftest clock-figures-selftest ir-sum-selftest final-checks-selftest block-drc-selftest
+
+# the real markers and one more in the top's strip, outside every memory
+block-drc-selftest:
+	@mkdir -p $(SCRIPTS_TEST_DIR)/block_drc
+	cp $(SIGNOFF_DIR)/lzd_top/drc/violations.txt $(SCRIPTS_TEST_DIR)/block_drc/violations.txt
+	@rules=$$($(PYTHON) -c 'import json,sys; print(" ".join(i["name"][5:] for i in json.load(open(sys.argv[1]))["checks"]["drc"]["items"] if i["name"].startswith("rule/") and i["status"] != "pass"))' $(SIGNOFF_DIR)/lzd_top/report.json); \
+	  [ -n "$$rules" ] || { echo "block-drc-selftest: the top's drc failed no rule, so there is nothing to test against"; exit 1; }; \
+	  echo "$${rules%% *} 300.000 20.000 300.010 20.020" >> $(SCRIPTS_TEST_DIR)/block_drc/violations.txt; \
+	  $(block_drc) --violations $(SCRIPTS_TEST_DIR)/block_drc/violations.txt > $(SCRIPTS_TEST_DIR)/block_drc/run.log 2>&1; \
+	  echo $$? > $(SCRIPTS_TEST_DIR)/block_drc/status
+	@mkdir -p $(SCRIPTS_TEST_DIR)/block_drc/run && cp $(SCRIPTS_TEST_DIR)/block_drc/status $(SCRIPTS_TEST_DIR)/block_drc/run/status
+	@$(call expect_failure,$(SCRIPTS_TEST_DIR)/block_drc/run,markers outside the slices' memories)
 
 # $(1) the run, with its exit code in $(1)/status and its output in $(1).log; $(2) what the failure must say
 expect_failure = if [ "$$(cat $(1)/status)" = 0 ]; then echo "FAIL: $(1) passed on a bad input"; exit 1; fi; \
