@@ -1,25 +1,51 @@
 Runs
 ====
 
-Each row is a run that decided something. Timing is setup at the slow corner
-with ideal clocks; hold, overflow and DRC need the clock tree and routing,
-which no run has reached yet.
+Each row is a run that decided something. Up to placement, timing is setup at
+the slow corner with ideal clocks. From the clock tree on, WNS and hold are the
+flow's own worst over the slow and fast corners at the stage named, or, in rows
+whose stage is sign-off, the sign-off command's worst setup (func, slow) and
+worst hold over every mode and corner; TNS is in ns.
 
-==== ========== ========================= ========== ========= ========= ====== ======== ===== ==================
-run  commit     stage reached             level      WNS (ps)  TNS (ns)  hold   overflow DRC   area
-==== ========== ========================= ========== ========= ========= ====== ======== ===== ==================
-001  9452faf    synthesis                 lzd_slice  -275.5    -94.8     n/a    n/a      n/a   37,054 cells
-001  9452faf    synthesis                 lzd_top    n/r       n/r       n/a    n/a      n/a   27,359 cells
-002  9452faf    detailed placement        lzd_slice  -105.47   -25.94    n/a    n/a      n/a   53.83% of 27,970 um2
-002  7cdc8ef    detailed placement        lzd_slice  +7.06     0         n/a    n/a      n/a   n/r
-003  ef1a299    detailed placement        lzd_top    -621.0    -38.45    n/a    n/a      n/a   77.2%
-003  5998ea4    detailed placement        lzd_slice  +7.06     0         n/a    n/a      n/a   53.32% of 29,957 um2
-003  5998ea4    detailed placement        lzd_top    +23.08    0         n/a    n/a      n/a   77.19% of 179,963 um2
-==== ========== ========================= ========== ========= ========= ====== ======== ===== ==================
+==== ========== ========================= ========== ========= ========= ====== ======== ====== ==================
+run  commit     stage reached             level      WNS (ps)  TNS (ns)  hold   overflow DRC    area
+==== ========== ========================= ========== ========= ========= ====== ======== ====== ==================
+001  9452faf    synthesis                 lzd_slice  -275.5    -94.8     n/a    n/a      n/a    37,054 cells
+001  9452faf    synthesis                 lzd_top    n/r       n/r       n/a    n/a      n/a    27,359 cells
+002  9452faf    detailed placement        lzd_slice  -105.47   -25.94    n/a    n/a      n/a    53.83% of 27,970 um2
+002  7cdc8ef    detailed placement        lzd_slice  +7.06     0         n/a    n/a      n/a    n/r
+003  ef1a299    detailed placement        lzd_top    -621.0    -38.45    n/a    n/a      n/a    77.2%
+003  5998ea4    detailed placement        lzd_slice  +7.06     0         n/a    n/a      n/a    53.32% of 29,957 um2
+003  5998ea4    detailed placement        lzd_top    +23.08    0         n/a    n/a      n/a    77.19% of 179,963 um2
+004  af36383    clock tree                lzd_slice  +4.48     0         +0.39  n/a      n/a    n/r
+004  af36383    detailed route            lzd_slice  +12.04    0         +5.05  0        0      n/r
+004  af36383    sign-off (FAIL, 5)        lzd_slice  +61.6     0         -70.6  0        0      n/r
+004  d5bfc71    sign-off (PASS)           lzd_slice  +72.3     0         +9.6   0        0      58.18%
+004  89fc057    sign-off (PASS)           lzd_slice  +63.2     0         +9.8   0        0      57.82%
+005  8538a0c    clock tree                lzd_top    +5.63     0         -22.25 n/a      n/a    n/r
+005  8538a0c    global route              lzd_top    +6.93     0         -29.84 0        n/a    n/r
+005  8538a0c    detailed route            lzd_top    +5.61     0         -3.85  0        0      n/r
+005  8538a0c    sign-off (FAIL, 6)        lzd_top    -38.0     n/r       -4.2   0        n/r    n/r
+006  d8cc08b    sign-off (PASS)           lzd_slice  +64.4     0         +9.2   0        0      58.15%
+006  d8cc08b    detailed route (stopped)  lzd_top    n/r       n/r       n/r    0        6      n/r
+006  d8cc08b*   sign-off (FAIL, 4)        lzd_top    -16.6     n/r       -8.8   0        17,034 n/r
+006  0f171b1    ECO                       lzd_slice  +22.71    0         +3.87  0        0      n/r
+006  0f171b1    sign-off (PASS)           lzd_slice  +64.4     0         +9.2   0        0      58.15%
+006  0f171b1    ECO                       lzd_top    +4.99     0         +2.28  0        0      n/r
+006  0f171b1    sign-off (FAIL, 2)        lzd_top    -19.3     -0.050    -2.1   0        7,813  77.49%
+==== ========== ========================= ========== ========= ========= ====== ======== ====== ==================
 
-n/a: not reached by the run. n/r: not recorded. The synthesis figures are the
+n/a: not reached by the run. n/r: not recorded. d8cc08b*: the layout of that
+commit with the south-edge blockage ending at the core's edge, signed off in a
+build folder of its own; its DRC count is that of the drc check's markers of
+classes that stock blocks do not show. The synthesis figures are the
 tool's own estimate before repair. The records:
 
 - ``001-first-synthesis.rst``: cell counts and the choice of ``LIT_STATES``.
 - ``002-slice-placement.rst``: the slice's placed timing and its fixes.
 - ``003-top-placement.rst``: the top's placed timing and its constraints.
+- ``004-slice-routing.rst``: the slice's clock tree, routing and sign-off.
+- ``005-top-clock-and-routing.rst``: the top's clock tree, routing and first
+  sign-off.
+- ``006-first-full-pass.rst``: ``make signoff`` from a clean checkout, both
+  levels to GDS and sign-off, and the project's own checks.
