@@ -128,6 +128,21 @@ Own checks
   11.904 um: pass. Slice utilization 58.15% against 54% (at most 55%): fail.
 - DRC markers inside the slices: all 7,813 within the memories: pass.
 
+``make scripts-selftest`` on this run's files (commit edc9d3c) exited 0:
+each check failed on its bad input. Flat timing without the slice's slow
+parasitics (missing input) and with the slice's ``in_valid`` net at ten
+thousand times its resistance (``in_valid`` takes 809.9 to 864.9 ps of its
+560 ps budget); clock figures at the fast corner with the top's wire into
+slice 2's clock pin at a hundred times its resistance (134.45 ps apart); IR
+sum with 30 mV less at one pin (6.007%), a file without a voltage column and
+no slice report; final checks on a slice swapped to SLVT, slice 1 moved
+0.5 um and a missing DEF; block DRC with one more marker in the top's strip.
+Two self-tests were added after it (commit after edc9d3c) and fail as they
+must: the scan shift with the first chain flop's scan input of the top's
+netlist tied low (chain 72: ``scan_out[72] never changes``), and the
+four-state reset check on the RTL with ``m_axi_bready`` driven unknown
+(``BENCH FAIL 1 control outputs unknown after reset``).
+
 What this run decided
 ---------------------
 

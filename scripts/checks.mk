@@ -8,7 +8,8 @@ TYPICAL_LIBERTY ?= $(kit_lib_dir)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
 SCRIPTS_TEST_DIR ?= /tmp/scripts-test
 
 .PHONY: project-checks flat-timing clock-figures ir-sum final-checks block-drc \
-  scripts-selftest flat-timing-selftest clock-figures-selftest ir-sum-selftest final-checks-selftest block-drc-selftest
+  scripts-selftest flat-timing-selftest clock-figures-selftest ir-sum-selftest final-checks-selftest block-drc-selftest \
+  scan-shift-selftest reset-xcheck-selftest
 
 project-checks: flat-timing clock-figures ir-sum final-checks block-drc
 
@@ -62,7 +63,8 @@ block-drc:
 	$(block_drc) | tee $(CHECKS_DIR)/block_drc.txt; exit $${PIPESTATUS[0]}
 
 # Each check is run on bad inputs made from the real ones, and must fail on each.
-scripts-selftest: flat-timing-selftest clock-figures-selftest ir-sum-selftest final-checks-selftest block-drc-selftest
+scripts-selftest: flat-timing-selftest clock-figures-selftest ir-sum-selftest final-checks-selftest block-drc-selftest \
+  scan-shift-selftest reset-xcheck-selftest
 
 # the real markers and one more in the top's strip, outside every memory
 block-drc-selftest:
@@ -135,3 +137,24 @@ final-checks-selftest:
 	  echo $$? > $(SCRIPTS_TEST_DIR)/final/wide/status; $(call expect_failure,$(SCRIPTS_TEST_DIR)/final/wide,FAIL channels)
 	@$(call final_check,lzd_top,DEF=$(SCRIPTS_TEST_DIR)/final/none.def OUT=$(SCRIPTS_TEST_DIR)/final/missing.txt,$(SCRIPTS_TEST_DIR)/final/missing.log); \
 	  echo $$? > $(SCRIPTS_TEST_DIR)/final/missing/status; $(call expect_failure,$(SCRIPTS_TEST_DIR)/final/missing,missing or empty)
+
+# the top's netlist with the first scan input of the first chain flop tied low, which breaks that chain
+scan-shift-selftest: $(BUILD_DIR)/checks/scan_shift/lzd_top_cells.v
+	@mkdir -p $(SCRIPTS_TEST_DIR)/scan_shift/run
+	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(scan_dir)/lzd_top.v > $(SCRIPTS_TEST_DIR)/scan_shift/lzd_top.v
+	@! cmp -s $(scan_dir)/lzd_top.v $(SCRIPTS_TEST_DIR)/scan_shift/lzd_top.v || { echo "scan-shift-selftest: nothing was changed"; exit 1; }
+	@$(call simulate,$< $(scan_bench) scripts/scan_shift/lzd_top_scan_tb.sv $(SCRIPTS_TEST_DIR)/scan_shift/lzd_top.v \
+	  $(scan_dir)/lzd_slice.v $(kit_cell_models),lzd_top_scan_tb,,,1,$(SCRIPTS_TEST_DIR)/scan_shift/run.log); \
+	  echo $$? > $(SCRIPTS_TEST_DIR)/scan_shift/run/status
+	@$(call expect_failure,$(SCRIPTS_TEST_DIR)/scan_shift/run,scan_out[)
+
+# the RTL with m_axi_bready driven unknown, a control output that must be known after reset
+XCHECK_BAD_FILE := rtl/top/lzd_write_engine.sv
+reset-xcheck-selftest:
+	@rm -rf $(SCRIPTS_TEST_DIR)/reset_xcheck && mkdir -p $(SCRIPTS_TEST_DIR)/reset_xcheck/run
+	sed 's/assign m_axi_bready = .*;/assign m_axi_bready = 1'"'"'bx;/' $(XCHECK_BAD_FILE) > $(SCRIPTS_TEST_DIR)/reset_xcheck/$(notdir $(XCHECK_BAD_FILE))
+	@! cmp -s $(XCHECK_BAD_FILE) $(SCRIPTS_TEST_DIR)/reset_xcheck/$(notdir $(XCHECK_BAD_FILE)) || { echo "reset-xcheck-selftest: nothing was changed"; exit 1; }
+	@$(call simulate,$(filter-out $(XCHECK_BAD_FILE),$(TOP_RTL)) $(SCRIPTS_TEST_DIR)/reset_xcheck/$(notdir $(XCHECK_BAD_FILE)) \
+	  tb/models/*.v scripts/reset_xcheck/lzd_reset_xcheck_tb.sv,lzd_reset_xcheck_tb,,,1,$(SCRIPTS_TEST_DIR)/reset_xcheck/run.log); \
+	  echo $$? > $(SCRIPTS_TEST_DIR)/reset_xcheck/run/status
+	@$(call expect_failure,$(SCRIPTS_TEST_DIR)/reset_xcheck/run,m_axi_bready is unknown after reset)
