@@ -5,7 +5,7 @@ The slice was taken from its placed database through the clock tree, global
 and detailed routing, fill and the GDS (``make final-lzd_slice``), and signed
 off with ``signoff run signoff/lzd_slice.toml``. All layout runs used eight
 threads. Slack below is the flow's own, worst over the slow and fast corners,
-with ``set_signoff_aim`` from placement on.
+with the aim at sign-off (``pnr_aim_at_signoff``) from placement on.
 
 Clock tree
 ----------
@@ -32,7 +32,7 @@ first tree                                     -138.8       8,973
 ``scan_en`` from the mean arrival, LVT tree    -102.3       7,948
   cells, M5 clock wire (latency 248 to 264 ps)
 setup and hold repaired together               -75.6        8,354
-``set_signoff_aim`` at placement               -67.5        7,921
+aim at sign-off from placement                 -67.5        7,921
 high effort, area at 10% a percent of period   -24.8        8,499
 ``out_ready`` budget 400 ps                    +2.84        n/r
 ============================================== ============ ===========

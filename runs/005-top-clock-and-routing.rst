@@ -63,7 +63,7 @@ the tree. Two causes:
   derates on a 370 ps tree, 10 ps of uncertainty and the flops' hold), which
   costs about 134 ps at slow, against about 160 ps left for setup once the
   aim's allowance for crosstalk was counted. Sign-off's timing counts no
-  crosstalk, so the top aims without it (``set_signoff_aim -coupling 1``).
+  crosstalk, so the top aims without it (``aim_coupling`` 1 in its settings).
 
 ========================= ============== ==============
 stage                     setup WNS (ps) hold WNS (ps)
