@@ -115,8 +115,8 @@ design, bench and coverage checks of both levels, the mutant check, the model
 tests, the unit testbenches, the four-state reset check, the slice through
 global placement with its constraint checks, the equivalence proof of the
 placed slice against its RTL, the early sign-off checks of both levels and
-the floorplan check. A clean clone of commit 0f171b1 ran it with an empty HOME
-in 24 min 14 s and exited 0.
+the floorplan check. A clean clone of commit edc9d3c ran it with an empty HOME
+in 20 min 3 s and exited 0.
 
 `make signoff` rebuilds every level from a clean checkout to GDS and its
 views (`build/views`), runs the sign-off command on the slice and then the
