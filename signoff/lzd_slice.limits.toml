@@ -25,3 +25,10 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.028]
+
+# The slice outline at 54% utilization: cells, taps and macros of the routed
+# slice (17,364 um2 in the first full pass) over 54%, plus the margin between
+# die and core.
+[[goal]]
+figure = "die_area_um2"
+max = 32600

@@ -61,3 +61,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_output_bytes_per_cycle"
 min = 12.0
+
+# The top outline, twice as wide as high, that holds four slices at their
+# 54% outline with channels of at most 12 um, the centre column and the south
+# strip of the first full pass.
+[[goal]]
+figure = "die_area_um2"
+max = 196000
