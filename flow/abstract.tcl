@@ -28,6 +28,55 @@ set_propagated_clock [all_clocks]
 read_spef $run_dir/final/$level.spef
 write_timing_model -library_name ${level}_$corner $run_dir/abstract/${level}_$corner.lib
 
+# Clock arrival at the port registers, midway between early and late, from the clock pin.
+# The level above balances its own port registers on this figure, and the chip on the
+# top's. Test and reset inputs reach every register and are left out.
+set test_ports [get_ports {scan_en test_mode core_rst_n cfg_rst_n scan_in* scan_out*}]
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[lsearch -exact $test_ports $port] < 0} {
+    lappend inputs $port
+  }
+}
+set outputs {}
+foreach port [all_outputs] {
+  if {[lsearch -exact $test_ports $port] < 0} {
+    lappend outputs $port
+  }
+}
+set port_clocks {}
+foreach pin [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to $outputs -startpoints_only]] {
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_macro]} {
+    continue
+  }
+  foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock"] {
+    dict set port_clocks [get_full_name $clock_pin] $clock_pin
+  }
+}
+set arrivals {}
+foreach pin [dict values $port_clocks] {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {$early eq "" || $late eq ""} {
+    continue
+  }
+  lappend arrivals [expr {($early + $late) / 2.0}]
+}
+if {![llength $arrivals]} {
+  error "abstract: no clocked port registers"
+}
+set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}]
+set figure [open $run_dir/abstract/${level}_${corner}_port_clock.txt w]
+puts $figure [format "registers %d min %.2f mean %.2f max %.2f" [llength $arrivals] \
+  [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
+close $figure
+puts "abstract: port registers' clock, [read [set figure [open $run_dir/abstract/${level}_${corner}_port_clock.txt]]]"
+close $figure
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $run_dir/abstract/$level.lef
 }

@@ -27,8 +27,10 @@ proc iterm_location {iterm} {
 
 # A memory's clock pin joins the register tree at the nearest ungated buffer that is
 # early enough, through a buffer at the pin and as many delay cells behind that buffer
-# as bring the pin to the registers' mean arrival.
-proc attach_to_register_tree {detached master delay_master} {
+# as bring the pin to the registers' mean arrival. A memory whose inputs have setup to
+# spare stays up to early_limit ps ahead of that, keeping reserve ps of their slack, so
+# that its inputs' hold takes fewer cells.
+proc attach_to_register_tree {detached master delay_master early_limit reserve} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
   set mean [mean_arrival [sample_registers core_clk] slow]
@@ -66,10 +68,15 @@ proc attach_to_register_tree {detached master delay_master} {
     set pin [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
     set tap_input [[$block findInst $name] findITerm A]
     lassign [[$best getInst] getLocation] bx by
+    estimate_parasitics -placement
+    set start [clock_arrival $pin slow]
+    set slack [memory_input_slack [$iterm getInst]]
+    set target [expr {$mean - 15.0}]
+    set target [expr {min($target, max($target - $early_limit, $start + $reserve - $slack))}]
     for {set delays 0} {$delays < 20} {incr delays} {
       estimate_parasitics -placement
       set arrival [clock_arrival $pin slow]
-      if {$arrival > $mean - 15.0} {
+      if {$arrival > $target} {
         break
       }
       set source [$tap_input getNet]
@@ -77,9 +84,28 @@ proc attach_to_register_tree {detached master delay_master} {
       $tap_input connect [add_buffer ${name}_delay_$delays $delay_master [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by] $source]
     }
     [$block findInst $name] setDoNotTouch 1
-    puts [format "clock: %s at %.1f ps against the registers' %.1f ps, from %s %.1f um away, %d delay cells" \
-      $pin $arrival $mean [[$best getNet] getName] [ord::dbu_to_microns $best_distance] $delays]
+    puts [format "clock: %s at %.1f ps against the registers' %.1f ps (inputs' setup slack %.1f ps at %.1f ps), from %s %.1f um away, %d delay cells" \
+      $pin $arrival $mean $slack $start [[$best getNet] getName] [ord::dbu_to_microns $best_distance] $delays]
   }
+}
+
+# worst setup slack at a memory's inputs, in ps
+proc memory_input_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]]
+    if {[get_property $pin is_clock]} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
 }
 
 # every sixteenth register of a clock stands for the mean
@@ -142,13 +168,14 @@ proc clock_arrival {pin corner} {
   return [expr {($early + $late) / 2}]
 }
 
-# internal clock latency of a block at one corner, from its timing view
-proc block_latency {master corner} {
-  set view [open $::build_dir/$master/abstract/${master}_$corner.lib]
-  set text [read $view]
-  close $view
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)} $text -> value]} {
-    error "clock: no max_clock_tree_path in the $corner view of $master"
+# mean clock arrival at a block's port registers from its clock pin, at one corner, as its
+# abstract gives it
+proc block_port_clock {master corner} {
+  set figure [open $::build_dir/$master/abstract/${master}_${corner}_port_clock.txt]
+  set text [read $figure]
+  close $figure
+  if {![regexp {mean ([0-9.]+)} $text -> value]} {
+    error "clock: no mean in the $corner port clock figure of $master"
   }
   return $value
 }
@@ -163,9 +190,37 @@ proc mean_arrival {pins corner} {
 
 # The blocks' clock pins hang on a trunk of their own: from the clock pin along the given
 # points to the centre, then a branch to each side and a buffer under each pin. The
-# register tree is then held back by delay cells at its root until its registers' mean
-# arrival meets the blocks' registers, whose latency the blocks' views give, at the
-# slow and the fast corner alike.
+# register tree moves to the trunk's end, so that the paths across the links share the
+# trunk, and is held back there by delay cells until the top's link registers meet the
+# blocks' port registers, whose clock the blocks' abstracts give, at the slow and the fast
+# corner alike.
+# every fourth register of the links to the blocks
+proc link_registers {clock} {
+  set registers {}
+  set index 0
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if {[string match *u_link* [get_full_name $pin]] && [incr index] % 4 == 0} {
+      lappend registers $pin
+    }
+  }
+  if {![llength $registers]} {
+    error "clock: no link registers on $clock"
+  }
+  return $registers
+}
+
+# how far the top's link registers come ahead of the blocks' port registers, slow and fast
+proc block_gaps {block_pins block_master link_registers} {
+  set gaps {}
+  foreach corner {slow fast} {
+    set target [expr {[mean_arrival $block_pins $corner] + [block_port_clock $block_master $corner]}]
+    set mean [mean_arrival $link_registers $corner]
+    puts [format "clock: block port registers at %.1f ps, top link registers at %.1f ps (%s)" $target $mean $corner]
+    lappend gaps [expr {$target - $mean}]
+  }
+  return $gaps
+}
+
 proc build_block_trunk {detached port points master leaf_master delay_master} {
   set block [ord::get_db_block]
   set port_net [[$block findBTerm $port] getNet]
@@ -174,9 +229,11 @@ proc build_block_trunk {detached port points master leaf_master delay_master} {
   # trunk along the points, from the port
   set net $port_net
   set index 0
+  set taps {}
   foreach point $points {
     lassign [lmap value $point {uplevel #0 [list expr $value]}] x y
     set net [add_buffer ${port}_trunk_$index $master [expr {$::core_x + $x}] [expr {$::core_y + $y}] $net]
+    lappend taps [list $net [expr {$::core_x + $x}] [expr {$::core_y + $y + 2.0}]]
     set trunk_y [expr {$::core_y + $y}]
     set centre_x [expr {$::core_x + $x}]
     incr index
@@ -202,7 +259,9 @@ proc build_block_trunk {detached port points master leaf_master delay_master} {
     }
   }
 
-  # hold the register tree back at its root
+  # The register tree joins the trunk at the last point that leaves the top's link
+  # registers ahead of the blocks' port registers at both corners, and its root buffer
+  # moves there.
   estimate_parasitics -placement
   set block_pins {}
   foreach entry $detached {
@@ -210,37 +269,54 @@ proc build_block_trunk {detached port points master leaf_master delay_master} {
     lappend block_pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
   }
   set block_master [[[[lindex $detached 0 0] getInst] getMaster] getName]
-  set registers [sample_registers $port]
-  set root $port_net
-  set delays 0
-  for {set step 0} {$step < 40} {incr step} {
-    set target [expr {[mean_arrival $block_pins slow] + [block_latency $block_master slow]}]
-    set mean [mean_arrival $registers slow]
-    set gap [expr {$target - $mean}]
-    set fast_target [expr {[mean_arrival $block_pins fast] + [block_latency $block_master fast]}]
-    set fast_mean [mean_arrival $registers fast]
-    puts [format "clock: block registers at %.1f ps, top registers at %.1f ps (slow); %.1f and %.1f ps (fast)" \
-      $target $mean $fast_target $fast_mean]
-    # the blocks' views scale otherwise than delay cells from slow to fast, so the
-    # balance is on the mean of the two corners' gaps
-    set gap [expr {($gap + $fast_target - $fast_mean) / 2}]
-    if {$gap < 9.0} {
+  set link_registers [link_registers $port]
+  foreach tap [lreverse $taps] {
+    lassign $tap tap_net tap_x tap_y
+    foreach load $register_loads {
+      $load disconnect
+      $load connect $tap_net
+      if {[string match clkbuf_* [[$load getInst] getName]]} {
+        [$load getInst] setLocation [ord::microns_to_dbu $tap_x] [ord::microns_to_dbu $tap_y]
+      }
+    }
+    estimate_parasitics -placement
+    set gaps [block_gaps $block_pins $block_master $link_registers]
+    puts [format "clock: register tree at trunk point %.1f um, %.1f ps ahead (slow), %.1f ps (fast)" $tap_x {*}$gaps]
+    if {[tcl::mathfunc::min {*}$gaps] >= 0.0} {
       break
     }
-    # one more delay cell between the port and the register tree
-    set cell [lindex $register_loads 0]
-    lassign [iterm_location $cell] x y
-    set delayed [add_buffer ${port}_delay_$delays $delay_master [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $root]
+  }
+  # then delay cells at the tap, while they bring the worse corner closer
+  set root $tap_net
+  set delays 0
+  set cost [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
+  while {([lindex $gaps 0] + [lindex $gaps 1]) / 2 > 0.0 && $delays < 40} {
+    set delayed [add_buffer ${port}_delay_$delays $delay_master $tap_x $tap_y $root]
     foreach load $register_loads {
       $load disconnect
       $load connect $delayed
     }
-    set root $delayed
-    incr delays
     estimate_parasitics -placement
+    set next_gaps [block_gaps $block_pins $block_master $link_registers]
+    set next_cost [tcl::mathfunc::max {*}[lmap gap $next_gaps {expr {abs($gap)}}]]
+    if {$next_cost > $cost} {
+      foreach load $register_loads {
+        $load disconnect
+        $load connect $root
+      }
+      odb::dbInst_destroy [$block findInst ${port}_delay_$delays]
+      odb::dbNet_destroy $delayed
+      estimate_parasitics -placement
+      break
+    }
+    set root $delayed
+    set gaps $next_gaps
+    set cost $next_cost
+    incr delays
   }
-  if {$gap < -20.0} {
-    error [format "clock: the top's registers come %.1f ps after the blocks' registers" [expr {-$gap}]]
+  puts [format "clock: top link registers %.1f ps ahead of the blocks' port registers (slow), %.1f ps (fast)" {*}$gaps]
+  if {$cost > 30.0} {
+    error [format "clock: the top's link registers stay %.1f ps from the blocks' port registers" $cost]
   }
   puts "clock: $delays delay cells at the register tree's root"
 

@@ -3,7 +3,7 @@ read_corner_libraries {slow fast}
 read_db $run_dir/place/$level.odb
 read_constraints
 
-set_dont_use $dont_use_cells
+restrict_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # the clock runs on M5 and above, not at the kit's default clock wire
 set_wire_rc -clock -layer M5
@@ -23,7 +23,7 @@ if {[llength $block_clocks]} {
   core_geometry
   build_block_trunk $block_clocks core_clk $clock_trunk $clock_trunk_buffer $clock_leaf_buffer $clock_delay_buffer
 }
-attach_to_register_tree $memory_clocks $clock_memory_buffer $clock_delay_buffer
+attach_to_register_tree $memory_clocks $clock_memory_buffer $clock_delay_buffer $memory_clock_early $memory_setup_reserve
 
 # port budgets count from the mean clock arrival once the tree is built
 set ::clock_tree_built 1

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 open_stage scan_stitch
 
-set_dont_use $dont_use_cells
+restrict_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # scan_en and the new chain nets get their buffers here

@@ -4,13 +4,15 @@ set hardened_blocks {}
 # effort of every step, and the area that one percent of the period is worth
 set flow_effort high
 set area_per_period 10
-# crosstalk that the aim at sign-off counts, from 1 (none) to 2; empty for the default
-set aim_coupling {}
+# Sign-off's timing counts no crosstalk. The aim's default allowance for it took the
+# tree's hold repair to 8,550 cells, most of them on scan paths that sign-off passes.
+set aim_coupling 1
 
 # floorplan
 set utilization 54.0
-# cell area that timing-driven placement and repair add, in percent, as the first placement of the netlist showed
-set placement_growth 5.5
+# cell area that placement, the tree and the repairs add to the netlist's, in percent, as
+# the routed slice showed once hold repair took delay cells (8.3%)
+set placement_growth 8.5
 set outline_level lzd_top
 set core_space 0.54
 set width_step 1.728
@@ -91,6 +93,10 @@ set clock_max_sink_slew 60
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_memory_buffer BUFx8_ASAP7_75t_L
+# memories come up to their 50 ps of hold ahead of the registers, where their inputs keep
+# 80 ps of setup slack before repair
+set memory_clock_early 50
+set memory_setup_reserve 80
 set clock_delay_buffer BUFx8_ASAP7_75t_L
 set clock_ports {core_clk}
 # the hold uncertainty in the constraints is the margin, and the memories' own 50 ps

@@ -106,6 +106,10 @@ set clock_max_sink_slew 60
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_memory_buffer BUFx8_ASAP7_75t_L
+# memories come up to their 50 ps of hold ahead of the registers, where their inputs keep
+# 80 ps of setup slack before repair
+set memory_clock_early 50
+set memory_setup_reserve 80
 set clock_ports {core_clk cfg_clk}
 # the slices' trunk, from the west pin along the middle of the south strip to the
 # centre, a buffer every 100 um; the register tree waits behind delay cells

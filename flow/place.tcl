@@ -9,7 +9,7 @@ pnr_repair_settings $area_per_period
 pnr_keep_port_buffers
 buffer_ports -inputs -outputs
 
-set_dont_use $dont_use_cells
+restrict_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_placement -timing_driven -density $place_density

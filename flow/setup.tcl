@@ -89,6 +89,14 @@ proc save_stage {stage} {
 
 # repair stays out of the kit's weakest cells, and adds no super-low-threshold cells
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4* DFFLQx4*}
+# The delay cells are among the weak ones by name, but one of them pads a hold path
+# that would take a chain of two to four buffers.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc restrict_cells {} {
+  set_dont_use $::dont_use_cells
+  unset_dont_use $::hold_delay_cells
+}
 
 # core size and the settings derived from it, for macros and pins
 proc master_width {name} {
@@ -150,13 +158,13 @@ proc report_stage {stage} {
 
 # after the tree: budgets from the mean clock arrival, propagated clocks
 proc open_clocked_stage {path} {
-  global signal_layers clock_layers dont_use_cells
+  global signal_layers clock_layers
   read_corner_libraries {slow fast}
   read_db $path
   set ::clock_tree_built 1
   read_constraints
   set_propagated_clock [all_clocks]
   set_wire_rc -clock -layer M5
-  set_dont_use $dont_use_cells
+  restrict_cells
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
