@@ -18,6 +18,12 @@ proc pnr_aim_at_signoff {coupling} {
   }
 }
 
+# timing as sign-off's plain tables read it: no factor on late data, no allowance for
+# stacked inputs and none for crosstalk; the clocks follow the tree as under the aim
+proc pnr_aim_at_tables {} {
+  set_signoff_aim -share 1 -stacks 0 -coupling 1
+}
+
 # plain timing, as views for the level above are written
 proc pnr_plain_timing {} {
   set_signoff_aim -off
