@@ -158,3 +158,22 @@ reset-xcheck-selftest:
 	  tb/models/*.v scripts/reset_xcheck/lzd_reset_xcheck_tb.sv,lzd_reset_xcheck_tb,,,1,$(SCRIPTS_TEST_DIR)/reset_xcheck/run.log); \
 	  echo $$? > $(SCRIPTS_TEST_DIR)/reset_xcheck/run/status
 	@$(call expect_failure,$(SCRIPTS_TEST_DIR)/reset_xcheck/run,m_axi_bready is unknown after reset)
+
+# the flow's parasitics and timing against sign-off's on the same routed top, per path class
+CORRELATION_DIR ?= $(CHECKS_DIR)/flow_correlation
+.PHONY: flow-correlation flow-correlation-selftest
+flow-correlation:
+	$(PYTHON) scripts/flow_correlation/correlate.py --build-dir $(BUILD_DIR) --signoff-dir $(SIGNOFF_DIR) \
+	  --out-dir $(CORRELATION_DIR) --pnr "$(PNR)" --openroad $(OPENROAD) --threads $(THREADS)
+
+# sign-off's folder without the fast corner's parasitics
+flow-correlation-selftest:
+	@top=$(SIGNOFF_DIR); [ -d $$top/lzd_top/layout ] && top=$$top/lzd_top; \
+	  rm -rf $(SCRIPTS_TEST_DIR)/correlation && mkdir -p $(SCRIPTS_TEST_DIR)/correlation/signoff/parasitics && \
+	  for item in layout timing liberty; do ln -s $$(cd $$top && pwd)/$$item $(SCRIPTS_TEST_DIR)/correlation/signoff/$$item; done && \
+	  ln -s $$(cd $$top && pwd)/parasitics/SS.spef $(SCRIPTS_TEST_DIR)/correlation/signoff/parasitics/SS.spef
+	@mkdir -p $(SCRIPTS_TEST_DIR)/correlation/run
+	@$(PYTHON) scripts/flow_correlation/correlate.py --build-dir $(BUILD_DIR) --signoff-dir $(SCRIPTS_TEST_DIR)/correlation/signoff \
+	  --out-dir $(SCRIPTS_TEST_DIR)/correlation/out --pnr "$(PNR)" --openroad $(OPENROAD) --threads $(THREADS) \
+	  > $(SCRIPTS_TEST_DIR)/correlation/run.log 2>&1; echo $$? > $(SCRIPTS_TEST_DIR)/correlation/run/status
+	@$(call expect_failure,$(SCRIPTS_TEST_DIR)/correlation/run,missing or empty input)
