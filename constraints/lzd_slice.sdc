@@ -43,11 +43,8 @@ set input_budget [expr {$shift ? 4000 : 560}]
 set output_budget [expr {$shift ? 4000 : 560}]
 
 set data_inputs [get_ports {cmd_valid cmd_src_addr* cmd_src_len* cmd_dst_len* fetch_ready in_valid in_data*
-                             in_stream* in_error out_ready done_ready scan_in*}]
+                             in_stream* in_error out_ready done_ready}]
 set data_outputs [all_outputs]
-if {$shift} {
-  lappend data_inputs [get_ports core_rst_n]
-}
 set_input_delay {*}$outside -max $input_budget $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 
@@ -57,6 +54,20 @@ set ready_budget [expr {$shift ? 4000 : 400}]
 set_input_delay {*}$outside -max $ready_budget [get_ports out_ready]
 set_output_delay {*}$outside -max $output_budget $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
+
+# The chains, and the reset in shift, pass from the chip's pins through the top. In
+# shift the chip's 4.0 ns outside delay and the top's 1.2 ns share both count as
+# outside, and the slice keeps the other 4.8 ns.
+set pass_budget [expr {$shift ? 5200 : 560}]
+set pass_inputs [get_ports scan_in*]
+if {$shift} {
+  lappend pass_inputs [get_ports core_rst_n]
+}
+set_input_delay {*}$outside -max $pass_budget $pass_inputs
+set_input_delay {*}$outside -min 0 $pass_inputs
+# these replace the data outputs' delays on the chain outputs
+set_output_delay {*}$outside -max $pass_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Sign-off times scan_en in shift mode only. The layout times it from the mean clock
 # arrival with no outside delay, so its buffer tree to every scan flop and clock gate

@@ -130,6 +130,14 @@ if {[llength $cfg_scan_out]} {
 }
 
 # resets
+# The handshake outputs fall through their reset synchronizers' asynchronous set, and
+# the timer follows no path through a set or clear pin unless this is on. In shift,
+# test_mode closes the synchronizers' side of the bypass, so the new arcs end there.
+set ::sta_preset_clear_arcs_enabled 1
+
+# The raw reset reaches each slice's pin through the top in 1.2 ns, in every mode. The
+# slices count this share into their own budgets (Interface, Slice ports).
+set slice_reset_share 1200
 set slice_resets [get_pins -of_objects [get_cells -filter "ref_name == lzd_slice" *] -filter "name == core_rst_n"]
 if {$shift} {
   set_input_delay {*}$core_outside -max 4000 [get_ports core_rst_n]
@@ -137,8 +145,8 @@ if {$shift} {
   set_input_delay {*}$cfg_outside -max 4000 [get_ports cfg_rst_n]
   set_input_delay {*}$cfg_outside -min 0 [get_ports cfg_rst_n]
 } else {
-  # The raw resets are asynchronous. Each reaches only the synchronizers of its domain
-  # and the handshake gates, so it is bounded to one period of its clock and has no hold check.
+  # The raw resets are asynchronous. Each is bounded to one period of its clock and has
+  # no hold check.
   set_max_delay 937.5 -ignore_clock_latency -from [get_ports core_rst_n]
   set_max_delay 4000 -ignore_clock_latency -from [get_ports cfg_rst_n]
   if {$mode eq "func"} {
@@ -148,19 +156,21 @@ if {$shift} {
     set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
     set_input_delay {*}$cfg_outside -min 0 [get_ports cfg_rst_n]
   }
-  # The AXI4 valid and ready pins fall through the port reset synchronizer's
-  # asynchronous clear, outside test mode: the timer finds no path from core_rst_n to
-  # them, so their one-period fall has no bound here (signoff/pending lists it).
-  # The raw reset's other core paths run through the synchronizers' asynchronous arcs
-  # and the slices' handshake gates into registers that the same reset holds, into
-  # data registers that it leaves unused, or into clock gates that open in reset. The
-  # release comes at least 34 cycles after the assertion, so these paths are bounded
-  # to two periods.
+  # The AXI4 valid and ready outputs must fall within one core_clk period of the reset
+  # at its pin, and reg_ack within one cfg_clk period. The timer takes a port's output
+  # delay off a maximum delay to that port, so each bound adds the port's budget back.
+  set axi_handshakes [get_ports {m_axi_arvalid m_axi_awvalid m_axi_wvalid m_axi_rready m_axi_bready}]
+  set_max_delay [expr {$core_period + $axi_budget}] -ignore_clock_latency -from [get_ports core_rst_n] -to $axi_handshakes
+  set_max_delay [expr {$cfg_period + $reg_budget}] -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_ports reg_ack]
+  # Through the main synchronizer's set and the slices' handshake gates, the raw reset
+  # reaches registers that the same reset holds, data registers that it leaves unused,
+  # and clock gates that open in reset. The release comes at least 34 cycles after the
+  # assertion, so these paths are bounded to two periods.
   set reset_held [concat [all_registers -clock core_clk -data_pins] \
     [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == ENA"]]
   set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports core_rst_n] -to $reset_held
   # the slices' reset pins lead to their own synchronizers
-  set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -to $slice_resets
+  set_max_delay $slice_reset_share -ignore_clock_latency -from [get_ports core_rst_n] -to $slice_resets
 }
 
 # Sign-off times scan_en in shift mode only. The layout times it from the mean clock

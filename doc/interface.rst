@@ -249,8 +249,29 @@ arrival at the slice's registers. The top's register and wire get 560 ps (60%
 of the period) and the slice keeps the rest, except for ``out_ready``, which
 gets 400 ps because inside the slice it selects the enables of the output
 queue's clock gates, and the tree clocks those gates ahead of their registers.
-In ``shift`` every port gets 4 ns of the 10 ns period. The same budgets hold
-for all four placements.
+In ``shift`` every registered port gets 4 ns of the 10 ns period. The same
+budgets hold for all four placements.
+
+The reset and the scan chains are not registered at the top. They pass from the
+chip's pins through the top's buffers to the slice, so their cycle is split
+three ways: the chip's outside delay, the top's share from the chip's pin to the
+slice's pin, and the slice's share. The top's share covers the run to the
+placement farthest from the pins. The slice's budget counts the first two as
+its outside delay, which is 5.2 ns in ``shift``.
+
+================== ======= ================== ============= =================================
+port               mode    chip's outside     top's share   slice's share
+================== ======= ================== ============= =================================
+``core_rst_n``     func    asynchronous       1.2 ns        one period, to its synchronizer
+                                                            and handshake gates
+``core_rst_n``     shift   4.0 ns             1.2 ns        4.8 ns
+``scan_in``        shift   4.0 ns             1.2 ns        4.8 ns
+``scan_out``       shift   4.0 ns             1.2 ns        4.8 ns
+================== ======= ================== ============= =================================
+
+In ``func`` the scan ports carry no data, because ``scan_en`` is 0 at every scan
+flop, and keep the data ports' 560 ps at the slice. ``scan_en`` and
+``test_mode`` are held constant in both modes.
 
 ===================== ===== ====== ===================================================
 port                  dir   width  function
