@@ -76,7 +76,13 @@ foreach port [get_ports scan_out*] {
 
 # port budgets
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
+# The budgets count from the top's own registers. Flat timing, where the slices'
+# registers would join the helper's mean, passes a procedure that leaves them out.
+if {[info exists ::port_reference]} {
+  set core_outside [$::port_reference core_clk]
+} else {
+  set core_outside [at_mean_arrival core_clk]
+}
 set cfg_outside [at_mean_arrival cfg_clk]
 
 # The scan ports carry no data in func, and keep a loose budget there so that

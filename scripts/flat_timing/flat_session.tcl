@@ -128,11 +128,6 @@ if {[llength $loaded_unannotated]} {
 }
 puts "flat: parasitics on every loaded driver ([llength $unannotated] drivers without loads left out)"
 
-# The SDC counts the port budgets from the mean arrival only once it knows the tree is built.
-set ::clock_tree_built 1
-read_sdc $top_sdc
-set_propagated_clock [all_clocks]
-
 # clock arrival at a register clock pin, early and late, in ps
 proc clock_arrival {pin} {
   set early [get_property $pin arrival_min_rise]
@@ -169,9 +164,9 @@ proc slice_flop_clocks {slice} {
   return $pins
 }
 
-proc top_flop_clocks {} {
+proc top_flop_clocks {{clock core_clk}} {
   set pins {}
-  foreach pin [all_registers -clock core_clk -clock_pins] {
+  foreach pin [all_registers -clock $clock -clock_pins] {
     if {![string match {g_slice*.u_slice/*} [get_full_name $pin]] && [is_flop_clock $pin]} {
       lappend pins $pin
     }
@@ -187,3 +182,35 @@ proc stats {values} {
   set sum [tcl::mathop::+ {*}$values]
   return [list $count [tcl::mathfunc::min {*}$values] [expr {$sum / $count}] [tcl::mathfunc::max {*}$values]]
 }
+
+# Sign-off times the top with the slices as views, so the top's port budgets count
+# from the mean clock arrival at the top's own registers. The helper would take the
+# slices' registers into the mean here, so the SDC is handed this procedure, which
+# picks the top's register nearest the mean of the top's own.
+proc top_reference {clock} {
+  set_propagated_clock [all_clocks]
+  set arrivals {}
+  foreach pin [top_flop_clocks $clock] {
+    dict set arrivals $pin [midway $pin]
+  }
+  if {![dict size $arrivals]} {
+    fail "no registers of $clock in the top"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set reference ""
+  dict for {pin arrival} $arrivals {
+    if {$reference eq "" || abs($arrival - $mean) < $nearest} {
+      set reference $pin
+      set nearest [expr {abs($arrival - $mean)}]
+    }
+  }
+  puts [format "flat: %s port budgets from %s, %.2f ps from the mean of %d top registers" $clock \
+    [get_full_name $reference] $nearest [dict size $arrivals]]
+  return [list -clock $clock -reference_pin $reference]
+}
+set ::port_reference top_reference
+
+# The SDC counts the port budgets from the mean arrival only once it knows the tree is built.
+set ::clock_tree_built 1
+read_sdc $top_sdc
+set_propagated_clock [all_clocks]
