@@ -100,6 +100,11 @@ flat-timing-selftest:
 	@$(call bad_signoff,lzd_slice/parasitics/SS.spef,$(SCRIPTS_TEST_DIR)/slow_in_valid.spef,$(SCRIPTS_TEST_DIR)/flat-slow-net)
 	@$(call flat_session,scripts/flat_timing/flat_timing.tcl,func,slow,$(SCRIPTS_TEST_DIR)/flat-slow-net,$(SCRIPTS_TEST_DIR)/flat-slow-net/run); \
 	  $(call expect_failure,$(SCRIPTS_TEST_DIR)/flat-slow-net/run,/in_valid: top side takes)
+	$(PYTHON) scripts/flat_timing/open_port.py --instance "g_slice[1].u_slice" --pin done_ready \
+	  $(SIGNOFF_DIR)/lzd_top/layout/final.v $(SCRIPTS_TEST_DIR)/open_done_ready.v
+	@$(call bad_signoff,lzd_top/layout/final.v,$(SCRIPTS_TEST_DIR)/open_done_ready.v,$(SCRIPTS_TEST_DIR)/flat-open-port)
+	@$(call flat_session,scripts/flat_timing/flat_timing.tcl,func,slow,$(SCRIPTS_TEST_DIR)/flat-open-port,$(SCRIPTS_TEST_DIR)/flat-open-port/run); \
+	  $(call expect_failure,$(SCRIPTS_TEST_DIR)/flat-open-port/run,untimed port without a reason: g_slice[1].u_slice/done_ready)
 
 # the top's wire into slice 2's clock pin made slow, at the fast corner, where the real links are within
 # their limit (at the slow corner they are not, so a failure there would prove nothing)

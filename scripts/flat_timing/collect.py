@@ -2,10 +2,12 @@ import argparse
 import pathlib
 import sys
 
+PLACEMENTS = tuple(f"g_slice[{index}].u_slice" for index in range(4))
 KEYS = (
     "mode", "corner", "period_ps", "setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps",
-    "setup_worst_path", "hold_worst_path", "budget_worst", "budget_ports", "budget_untimed",
-    "budget_not_judged", "budget_breaches", "result",
+    "setup_worst_path", "hold_worst_path",
+    *(f"{check}_worst_{slice}" for slice in PLACEMENTS for check in ("setup", "hold")),
+    "budget_worst", "budget_ports", "budget_untimed", "budget_not_judged", "budget_breaches", "result",
 )
 
 
@@ -70,9 +72,12 @@ def main():
     for row in rows:
         print(f"{row['mode']} {row['corner']}: worst setup {row['setup_worst_path']}")
         print(f"{row['mode']} {row['corner']}: worst hold {row['hold_worst_path']}")
+        for slice in PLACEMENTS:
+            print(f"{row['mode']} {row['corner']}: across {slice}, worst setup {row[f'setup_worst_{slice}']}, "
+                  f"worst hold {row[f'hold_worst_{slice}']}")
         print(f"{row['mode']} {row['corner']}: port budget, worst {row['budget_worst']}; "
               f"{row['budget_ports']} ports measured, untimed {row['budget_untimed']}, "
-              f"not judged {row['budget_not_judged']}")
+              f"not judged {row['budget_not_judged']} (reasons in {row['mode']}_{row['corner']}/untimed.tsv)")
     for fault in faults:
         print(f"FAIL {fault}")
     print(f"flat timing: {len(rows) - sum(row['result'] != 'PASS' for row in rows)} passed, "

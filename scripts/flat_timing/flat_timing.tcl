@@ -3,37 +3,6 @@ set slice_sdc [expr {[info exists ::env(SLICE_SDC)] ? $::env(SLICE_SDC) : "const
 need_file $slice_sdc
 set failures {}
 
-# slack
-set summary {}
-foreach {side check} {max setup min hold} {
-  set wns [worst_slack -$side]
-  set tns [total_negative_slack -$side]
-  if {![string is double -strict $wns] || ![string is double -strict $tns]} {
-    fail "no $check slack from the timer"
-  }
-  lappend summary [list $check wns [format %.2f $wns] tns [format %.2f $tns]]
-  if {$wns < 0} {
-    lappend failures [format "%s slack %.2f ps, TNS %.2f ps" $check $wns $tns]
-  }
-}
-
-# worst paths
-report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {slew capacitance input_pin} \
-  -digits 2 > $out_dir/setup_paths.rpt
-report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {slew capacitance input_pin} \
-  -digits 2 > $out_dir/hold_paths.rpt
-report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 -sort_by_slack -format end -digits 2 > $out_dir/setup_ends.rpt
-report_checks -path_delay min -group_path_count 50 -endpoint_path_count 1 -sort_by_slack -format end -digits 2 > $out_dir/hold_ends.rpt
-set worst {}
-foreach {side check} {max setup min hold} {
-  set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
-  if {$path eq ""} {
-    fail "no $check path"
-  }
-  lappend worst [list $check [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
-    [format %.2f [get_property $path slack]]]
-}
-
 # The slice's own constraints are run in a child interpreter with stand-ins for the
 # timer's commands, so that its budgets are read as the slice was built to them.
 set child [interp create]
@@ -73,6 +42,13 @@ $child eval {
   }
   proc set_input_delay {args} { record input $args }
   proc set_output_delay {args} { record output $args }
+  set ::reset_bound ""
+  proc set_max_delay {args} {
+    set from [lsearch -exact $args -from]
+    if {$from >= 0 && [lindex $args $from+1] eq "core_rst_n" && "-to" ni $args} {
+      set ::reset_bound [lindex $args 0]
+    }
+  }
 }
 $child eval [list set ::env(LZD_MODE) $mode]
 set sdc_text [read [set channel [open $slice_sdc]]][close $channel]
@@ -81,12 +57,94 @@ if {[catch {$child eval $sdc_text} message]} {
 }
 set slice_delays [$child eval {set ::delays}]
 set slice_uncertainty [$child eval {set ::uncertainty}]
+set slice_reset_bound [$child eval {set ::reset_bound}]
 interp delete $child
 if {![llength $slice_delays] || ![dict exists $slice_uncertainty setup] || ![dict exists $slice_uncertainty hold]} {
   fail "no port delays or uncertainty in $slice_sdc for $mode"
 }
 set setup_uncertainty [dict get $slice_uncertainty setup]
 set hold_uncertainty [dict get $slice_uncertainty hold]
+
+# constraints that differ when flat
+# The top bounds the raw reset to each slice's pin, which is no endpoint in a flat
+# design. The bound is restated at the cells inside the slice that the pin drives, and
+# a path that runs on through them gets the top's share and the slice's own bound.
+if {$mode ne "shift"} {
+  if {![info exists ::slice_reset_share] || ![string is double -strict $::slice_reset_share]} {
+    fail "no slice_reset_share in $top_sdc"
+  }
+  if {![string is double -strict $slice_reset_bound]} {
+    fail "no bound on core_rst_n in $slice_sdc for $mode"
+  }
+  set reset_loads {}
+  foreach slice $slices {
+    set loads {}
+    foreach pin [get_fanout -from [get_pins $slice/core_rst_n] -pin_levels 1] {
+      if {[in_slice [get_full_name $pin] $slice] && [get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical]} {
+        lappend loads $pin
+      }
+    }
+    if {![llength $loads]} {
+      fail "$slice/core_rst_n drives no cell"
+    }
+    set_max_delay $::slice_reset_share -ignore_clock_latency -from [get_ports core_rst_n] -to $loads
+    set_max_delay [expr {$::slice_reset_share + $slice_reset_bound}] -ignore_clock_latency -from [get_ports core_rst_n] -through $loads
+    lappend reset_loads $slice $loads
+  }
+  dict for {slice loads} $reset_loads {
+    set path [lindex [find_timing_paths -path_delay max -from [get_ports core_rst_n] -to $loads] 0]
+    if {$path eq ""} {
+      fail "no reset path to $slice"
+    }
+    puts [format "flat: %s reset bound %.1f ps at %s, slack %.2f ps; %.1f ps beyond" $slice $::slice_reset_share \
+      [join [lmap pin $loads {get_full_name $pin}] {, }] [get_property $path slack] \
+      [expr {$::slice_reset_share + $slice_reset_bound}]]
+  }
+}
+
+# slack
+set summary {}
+foreach {side check} {max setup min hold} {
+  set wns [worst_slack -$side]
+  set tns [total_negative_slack -$side]
+  if {![string is double -strict $wns] || ![string is double -strict $tns]} {
+    fail "no $check slack from the timer"
+  }
+  lappend summary [list $check wns [format %.2f $wns] tns [format %.2f $tns]]
+  if {$wns < 0} {
+    lappend failures [format "%s slack %.2f ps, TNS %.2f ps" $check $wns $tns]
+  }
+}
+
+# worst paths
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {slew capacitance input_pin} \
+  -digits 2 > $out_dir/setup_paths.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {slew capacitance input_pin} \
+  -digits 2 > $out_dir/hold_paths.rpt
+report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 -sort_by_slack -format end -digits 2 > $out_dir/setup_ends.rpt
+report_checks -path_delay min -group_path_count 50 -endpoint_path_count 1 -sort_by_slack -format end -digits 2 > $out_dir/hold_ends.rpt
+set worst {}
+foreach {side check} {max setup min hold} {
+  set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq ""} {
+    fail "no $check path"
+  }
+  lappend worst [list $check [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+    [format %.2f [get_property $path slack]]]
+}
+
+# worst path across each placement's pins, so that the nearest and the farthest slice show
+set placement_worst {}
+foreach slice $slices {
+  foreach {side check} {max setup min hold} {
+    set path [lindex [find_timing_paths -path_delay $side -through [get_pins $slice/*] -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq ""} {
+      fail "no $check path through $slice"
+    }
+    lappend placement_worst [list $check $slice [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]] [format %.2f [get_property $path slack]]]
+  }
+}
 
 # the budget of a port on one side; later delays replace earlier ones, as in the timer
 proc budget {port direction side} {
@@ -115,6 +173,12 @@ set period [get_property [get_clocks core_clk] period]
 # Outside shift, scan_en is 0 at every scan flop, so the scan ports carry no data, and
 # the top times its own scan ports over two periods. They are judged in shift only.
 set dataless [expr {$mode eq "shift" ? {} : {scan_in* scan_out*}}]
+set dataless_reason "scan_en is 0 at every scan flop outside shift, so the chains carry no data"
+
+# Slice outputs that the top leaves open, each with its reason. Any other untimed port,
+# and any of these once the top loads it, fails the check.
+set open_reasons [dict create \
+  in_ready "the top leaves it open, because the slice holds it high whenever it is out of reset"]
 set budget_rows {}
 set untimed {}
 set not_judged {}
@@ -160,7 +224,7 @@ foreach slice $slices {
       }
     }
     if {$skip} {
-      lappend not_judged $slice/$port
+      lappend not_judged [list $slice/$port $dataless_reason]
       continue
     }
     set inner {}
@@ -214,7 +278,18 @@ foreach slice $slices {
       fail "$slice/$port has [llength $inner] drivers in the slice"
     }
     if {$outside_max eq "" && $outside_min eq ""} {
-      lappend untimed $slice/$port
+      set reason ""
+      if {$direction eq "output" && ![llength $outer]} {
+        dict for {pattern text} $open_reasons {
+          if {[string match $pattern $port]} {
+            set reason $text
+          }
+        }
+      }
+      lappend untimed [list $slice/$port $reason]
+      if {$reason eq ""} {
+        lappend failures "untimed port without a reason: $slice/$port"
+      }
       continue
     }
     set bus [regsub {\[\d+\]$} $port {}]
@@ -233,6 +308,19 @@ if {![llength $budget_rows]} {
 foreach breach $breaches {
   lappend failures "budget $breach"
 }
+
+# ports not timed or not judged, each with its reason
+set channel [open $out_dir/untimed.tsv w]
+puts $channel [join {port verdict reason} "\t"]
+foreach row $untimed {
+  lassign $row name reason
+  puts $channel [join [list $name untimed [expr {$reason eq "" ? "none" : $reason}]] "\t"]
+}
+foreach row $not_judged {
+  lassign $row name reason
+  puts $channel [join [list $name "not judged" $reason] "\t"]
+}
+close $channel
 
 # budgets by bus, worst bit
 set channel [open $out_dir/budgets.tsv w]
@@ -290,6 +378,10 @@ foreach row $worst {
   lassign $row check from to slack
   puts $channel "${check}_worst_path\t$from -> $to ($slack ps)"
 }
+foreach row $placement_worst {
+  lassign $row check slice from to slack
+  puts $channel "${check}_worst_$slice\t$from -> $to ($slack ps)"
+}
 set margins {}
 foreach row $budget_rows {
   lassign $row slice bus port direction budget_max outside_max
@@ -301,8 +393,14 @@ lassign [lindex [lsort -real -index 0 $margins] 0] margin worst_port budget_max 
 puts $channel [format "budget_worst\t%s takes %.1f ps (%.1f%%) of %.1f ps (%.1f%%)" $worst_port $outside_max \
   [expr {100.0 * $outside_max / $period}] $budget_max [expr {100.0 * $budget_max / $period}]]
 puts $channel "budget_ports\t[llength $budget_rows]"
-puts $channel "budget_untimed\t[llength $untimed] [join [lrange $untimed 0 7] {, }]"
-puts $channel "budget_not_judged\t[llength $not_judged] [join [lrange $not_judged 0 3] {, }]"
+set unexplained {}
+foreach row $untimed {
+  if {[lindex $row 1] eq ""} {
+    lappend unexplained [lindex $row 0]
+  }
+}
+puts $channel "budget_untimed\t[llength $untimed], [llength $unexplained] without a reason [join $unexplained {, }]"
+puts $channel "budget_not_judged\t[llength $not_judged]"
 puts $channel "budget_breaches\t[llength $breaches]"
 puts $channel "result\t[expr {[llength $failures] ? "FAIL" : "PASS"}]"
 close $channel
