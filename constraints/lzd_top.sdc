@@ -76,8 +76,8 @@ foreach port [get_ports scan_out*] {
 
 # port budgets
 source /opt/signoff/sdc.tcl
-# The budgets count from the top's own registers. Flat timing, where the slices'
-# registers would join the helper's mean, passes a procedure that leaves them out.
+# The budgets count from the top's own registers. Flat timing, where at_mean_arrival
+# would take the slices' registers into the mean, passes a procedure that leaves them out.
 if {[info exists ::port_reference]} {
   set core_outside [$::port_reference core_clk]
 } else {

@@ -184,8 +184,8 @@ proc stats {values} {
 }
 
 # Sign-off times the top with the slices as views, so the top's port budgets count
-# from the mean clock arrival at the top's own registers. The helper would take the
-# slices' registers into the mean here, so the SDC is handed this procedure, which
+# from the mean clock arrival at the top's own registers. at_mean_arrival would take
+# the slices' registers into the mean here, so the SDC is handed this procedure, which
 # picks the top's register nearest the mean of the top's own.
 proc top_reference {clock} {
   set_propagated_clock [all_clocks]
