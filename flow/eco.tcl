@@ -1,6 +1,7 @@
 # Last hold misses on the routed design: a delay cell before each missing end whose
 # setup slack can pay for it, placed and routed as an edit, with the flow's own
-# extraction. An end whose setup slack is too small is left and reported.
+# extraction. Memory inputs count as missing below eco_memory_hold. An end whose setup
+# slack is too small is left and reported.
 source flow/setup.tcl
 open_clocked_stage $run_dir/route.odb
 set rules $platform_dir/rcx_patterns.rules
@@ -20,29 +21,53 @@ pnr_edits_open
 set added 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set ends {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  set targets {}
+  set slack_max [expr {max(0.0, $eco_memory_hold)}]
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $slack_max] {
     set pin [get_property $path endpoint]
     set name [get_full_name $pin]
     set hold [get_property $path slack]
+    set memory [expr {![get_property $pin is_port] && [get_property [get_cells -of_objects $pin] ref_name] in $macro_masters}]
+    if {$hold >= 0.0 && !$memory} {
+      continue
+    }
     if {[get_property $pin is_port]} {
-      note "round $round: $name misses hold by [format %.2f $hold] ps at a port; left"
+      note "round $round: $name has [format %.2f $hold] ps of hold slack at a port; left"
       continue
     }
-    set setup [get_property $pin slack_max]
-    if {![string is double -strict $setup] || $setup < $eco_setup_floor} {
-      note "round $round: $name misses hold by [format %.2f $hold] ps, setup slack $setup ps; left"
+    # The cell goes before the pin of the path where setup has most to spare, which for a
+    # port's path can lie ahead of logic shared with tighter paths.
+    set target ""
+    set setup -1e9
+    foreach point [get_property $path points] {
+      set point_pin [get_property $point pin]
+      if {[get_property $point_pin is_port] || [get_property $point_pin direction] ne "input"} {
+        continue
+      }
+      set slack [get_property $point_pin slack_max]
+      if {[string is double -strict $slack] && $slack > $setup} {
+        set target [get_full_name $point_pin]
+        set setup $slack
+      }
+    }
+    if {$target eq "" || $setup < $eco_setup_floor} {
+      note "round $round: $name has [format %.2f $hold] ps of hold slack, and at most $setup ps of setup slack on its path; left"
       continue
     }
-    lappend ends [list $name $hold $setup]
+    if {[dict exists $targets $target]} {
+      continue
+    }
+    dict set targets $target 1
+    lappend ends [list $name $hold $setup $target]
   }
   if {![llength $ends]} {
     break
   }
   foreach end $ends {
-    lassign $end name hold setup
-    insert_buffer -buffer_cell $eco_delay_cell -load_pins [list $name] -buffer_name eco_hold_$added -net_name eco_hold_$added
-    note [format "round %d: %s misses hold by %.2f ps with %.2f ps of setup slack; %s eco_hold_%d put before it" \
-      $round $name $hold $setup $eco_delay_cell $added]
+    lassign $end name hold setup target
+    insert_buffer -buffer_cell $eco_delay_cell -load_pins [list $target] -buffer_name eco_hold_$added -net_name eco_hold_$added
+    note [format "round %d: %s has %.2f ps of hold slack; %s eco_hold_%d put before %s, with %.2f ps of setup slack" \
+      $round $name $hold $eco_delay_cell $added $target $setup]
     incr added
   }
   set result [pnr_edits_route $rules]

@@ -4,9 +4,6 @@ set hardened_blocks {}
 # effort of every step, and the area that one percent of the period is worth
 set flow_effort high
 set area_per_period 10
-# Sign-off's timing counts no crosstalk. The aim's default allowance for it took the
-# tree's hold repair to 8,550 cells, most of them on scan paths that sign-off passes.
-set aim_coupling 1
 
 # floorplan
 set utilization 54.0
@@ -116,6 +113,7 @@ foreach flavour {R L SL} {
 
 # the last hold misses after routing: a delay cell each, where setup can pay for it
 # (one cell costs about 25 ps at the slow corner)
-set eco_delay_cell BUFx2_ASAP7_75t_R
+set eco_delay_cell HB1xp67_ASAP7_75t_R
 set eco_setup_floor 40
 set eco_rounds 2
+set eco_memory_hold 0

@@ -4,9 +4,6 @@ set hardened_blocks {lzd_slice}
 # effort of every step, and the area that one percent of the period is worth
 set flow_effort high
 set area_per_period 10
-# Sign-off's timing counts no crosstalk, and the aim's allowance for it closed the
-# AXI4 inputs' window between hold at the fast corner and setup at the slow one.
-set aim_coupling 1
 
 # floorplan
 set row_block lzd_slice
@@ -121,9 +118,9 @@ set clock_delay_buffer BUFx8_ASAP7_75t_L
 # of hold makes every point of margin cost a cell on each of their inputs; the top
 # keeps 6 ps, since its first sign-off missed hold by 4.2 ps at 17 memory inputs
 set hold_margin 6
-# The flow's extraction read the memories' address paths 22 ps better than sign-off's
-# (+5.6 against -16.6 ps at the slow corner), so the routed repair aims that much higher.
-set setup_margin 20
+# At plain tables the flow reads setup at most 5.6 ps better than sign-off on any path
+# class of the top (slice links), and most classes worse.
+set setup_margin 6
 # hold cells may reach this share of the instances: every memory input and port needs some
 set hold_buffer_percent 100
 
@@ -143,7 +140,9 @@ foreach flavour {R L SL} {
 set edge_blockages [list [list M3 bottom $core_space] [list M4 bottom $core_space]]
 
 # the last hold misses after routing: a delay cell each, where setup can pay for it
-# (one cell costs about 25 ps at the slow corner)
-set eco_delay_cell BUFx2_ASAP7_75t_R
+# (one cell costs about 25 ps at the slow corner). The flow's extraction reads hold at
+# the memories' inputs up to 14.4 ps better than sign-off's, so there it aims at 15 ps.
+set eco_delay_cell HB1xp67_ASAP7_75t_R
 set eco_setup_floor 40
 set eco_rounds 2
+set eco_memory_hold 15

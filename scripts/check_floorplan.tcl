@@ -15,7 +15,6 @@ array set target {
   lzd_top,supply_pin_layers M9
   lzd_top,top_supply_layer M9
 }
-set utilization_tolerance 1.0
 set channel_limit 12.0
 set chain_limit 600
 set facing_depth 5.0
@@ -184,9 +183,11 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 result placed [expr {[llength $unplaced] == 0}] "[llength $unplaced] unplaced instances [lrange $unplaced 0 2]"
+# The outline is sized for the target after the tree and the repairs, which the final
+# checks judge on the routed slice; placed, the slice must stay under it.
 if {[info exists target($level,utilization)]} {
-  result utilization [expr {abs($utilization - $target($level,utilization)) <= $utilization_tolerance}] \
-    [format "%.2f%% of %.1f um2 (target %.1f%% within %.1f)" $utilization $core_area $target($level,utilization) $utilization_tolerance]
+  result utilization [expr {$utilization <= $target($level,utilization)}] \
+    [format "%.2f%% of %.1f um2 (at most the routed target %.1f%%)" $utilization $core_area $target($level,utilization)]
 } else {
   result utilization 1 [format "%.2f%% of %.1f um2 (no target)" $utilization $core_area]
 }
