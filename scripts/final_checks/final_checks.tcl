@@ -157,6 +157,35 @@ if {[llength $hardened_blocks]} {
   }
 }
 
+# placed cells by class, from the names that synthesis, the tree and the repairs give
+set classes {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
+  set name [$inst getName]
+  if {[string match clkbuf_* $name] || [string match core_clk_* $name] || [string match cfg_clk_* $name] ||
+      [string match *_clock $name] || [string match *_clock_delay_* $name]} {
+    set class clock_tree
+  } elseif {[string match hold* $name] || [string match eco_hold* $name]} {
+    set class hold
+  } elseif {[regexp {^(rebuffer|split|input|output|wire|max_length|load_slew|max_cap|clone|gate_|place|repair|eco_)[0-9_]} $name]} {
+    set class other_repair
+  } else {
+    set class logic
+  }
+  dict incr classes $class
+}
+foreach class {logic clock_tree hold other_repair} {
+  if {![dict exists $classes $class]} {
+    dict set classes $class 0
+  }
+}
+lappend results [format "cells: logic %d, clock tree %d, hold %d, other repair %d" \
+  [dict get $classes logic] [dict get $classes clock_tree] [dict get $classes hold] [dict get $classes other_repair]]
+puts [lindex $results end]
+
 file mkdir [file dirname $out_file]
 set summary [open $out_file w]
 puts $summary [join $results "\n"]
