@@ -58,6 +58,14 @@ def main():
                 faults.append(f"{mode} {corner}: result {values['result']} but exit code {code}")
             elif not passed:
                 faults.append(f"{mode} {corner}: failed (see {session}.log)")
+            untimed = session / "untimed.tsv"
+            if not untimed.is_file():
+                faults.append(f"{mode} {corner}: no list of untimed ports ({untimed} missing)")
+                continue
+            values["untimed"] = [line.split("\t") for line in untimed.read_text().splitlines()[1:]]
+            if any(len(fields) != 3 for fields in values["untimed"]):
+                faults.append(f"{untimed}: unparsed line")
+                continue
             rows.append(values)
 
     header = ("mode", "corner", "period", "setup WNS", "setup TNS", "hold WNS", "hold TNS", "budget breaches", "result")
@@ -78,6 +86,9 @@ def main():
         print(f"{row['mode']} {row['corner']}: port budget, worst {row['budget_worst']}; "
               f"{row['budget_ports']} ports measured, untimed {row['budget_untimed']}, "
               f"not judged {row['budget_not_judged']} (reasons in {row['mode']}_{row['corner']}/untimed.tsv)")
+        for port, verdict, reason in row["untimed"]:
+            if verdict == "untimed":
+                print(f"{row['mode']} {row['corner']}: untimed {port}: {reason}")
     for fault in faults:
         print(f"FAIL {fault}")
     print(f"flat timing: {len(rows) - sum(row['result'] != 'PASS' for row in rows)} passed, "

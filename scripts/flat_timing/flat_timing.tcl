@@ -133,13 +133,30 @@ foreach {side check} {max setup min hold} {
     [format %.2f [get_property $path slack]]]
 }
 
-# worst path across each placement's pins, so that the nearest and the farthest slice show
+# The worst path of each placement, across the slice's pins or into a register of the
+# slice or of the top's logic beside it (g_slice[N]), so that the nearest and the
+# farthest slice both show.
+set data_pins [all_registers -edge_triggered -data_pins]
 set placement_worst {}
 foreach slice $slices {
+  set prefix [regsub {\.u_slice$} $slice .]
+  set ends {}
+  foreach pin $data_pins {
+    if {[string equal -length [string length $prefix] $prefix [get_full_name $pin]]} {
+      lappend ends $pin
+    }
+  }
   foreach {side check} {max setup min hold} {
-    set path [lindex [find_timing_paths -path_delay $side -through [get_pins $slice/*] -group_path_count 1 -sort_by_slack] 0]
+    set path ""
+    foreach found [list [find_timing_paths -path_delay $side -through [get_pins $slice/*] -group_path_count 1 -sort_by_slack] \
+      [find_timing_paths -path_delay $side -to $ends -group_path_count 1 -sort_by_slack]] {
+      set found [lindex $found 0]
+      if {$found ne "" && ($path eq "" || [get_property $found slack] < [get_property $path slack])} {
+        set path $found
+      }
+    }
     if {$path eq ""} {
-      fail "no $check path through $slice"
+      fail "no $check path in $slice"
     }
     lappend placement_worst [list $check $slice [get_full_name [get_property $path startpoint]] \
       [get_full_name [get_property $path endpoint]] [format %.2f [get_property $path slack]]]
@@ -399,7 +416,7 @@ foreach row $untimed {
     lappend unexplained [lindex $row 0]
   }
 }
-puts $channel "budget_untimed\t[llength $untimed], [llength $unexplained] without a reason [join $unexplained {, }]"
+puts $channel [string trimright "budget_untimed\t[llength $untimed], [llength $unexplained] without a reason [join $unexplained {, }]"]
 puts $channel "budget_not_judged\t[llength $not_judged]"
 puts $channel "budget_breaches\t[llength $breaches]"
 puts $channel "result\t[expr {[llength $failures] ? "FAIL" : "PASS"}]"
