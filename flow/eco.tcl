@@ -74,6 +74,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   note "round $round: $result"
 }
 global_route -end_incremental
+# the edits take the fill out of every row, so it goes back
+filler_placement $fill_cells
+global_connect
 check_placement -verbose
 pnr_check_route $run_dir/eco/drc.rpt
 pnr_extract_for_timing $rules
