@@ -22,6 +22,7 @@ SDC_lzd_slice := $(slice_synth)/lzd_slice.sdc
 SDC_lzd_top := $(top_synth)/lzd_top.sdc
 -include flow/stages.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 .DELETE_ON_ERROR:
 
