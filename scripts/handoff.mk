@@ -88,7 +88,7 @@ $(HANDOFF_DIR)/scan/scan_chains.tsv: $(HANDOFF_DIR)/scan/lzd_top_chains.txt $(HA
 # Report folders are taken whole, each file with its own record; the files that the
 # check expects are the ones that every run writes.
 flat_sessions := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
-flat_files := summary.tsv budgets.tsv setup_paths.rpt hold_paths.rpt
+flat_files := summary.tsv budgets.tsv untimed.tsv setup_paths.rpt hold_paths.rpt
 ir_files := VDD.voltage.csv VSS.voltage.csv VDD.log VSS.log
 handoff_files += $(foreach session,$(flat_sessions),$(addprefix reports/flat_timing/$(session)/,$(flat_files)) \
   reports/flat_timing/$(session).log) $(foreach level,$(LAYOUT_LEVELS),$(addprefix reports/ir/$(level)/,$(ir_files)))
