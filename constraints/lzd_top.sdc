@@ -195,6 +195,18 @@ if {$mode eq "layout"} {
   # scan_en is timed on core_clk only, and its cfg_clk loads get their buffers from
   # the slew and fanout limits
   set_false_path -from [get_ports scan_en] -to [get_clocks cfg_clk]
+  # The top side of a slice output may take 560 ps from the slice's reference register,
+  # however early the slice's view drives it. The views drive out_valid about 85 ps
+  # ahead of that share, so the layout times the top's side of every slice output
+  # 100 ps short of the period.
+  set slice_outputs [get_pins -of_objects [get_cells -filter "ref_name == lzd_slice" *] -filter "direction == output"]
+  set slice_data_outputs {}
+  foreach pin $slice_outputs {
+    if {![string match scan_out* [get_property $pin name]]} {
+      lappend slice_data_outputs $pin
+    }
+  }
+  set_max_delay [expr {$core_period - 100}] -through $slice_data_outputs
 }
 
 # crossings
