@@ -51,6 +51,10 @@ A comment at the head of each file gives its clock arrival and the mean at
 each corner, and ``LEVEL_MODE_clocks.tsv`` gives the same figures with the
 spread over the port registers.
 
+The kit has one set of extraction rules, so sign-off's SS, TT and FF
+parasitics of a level are the same file (run 006). The corners differ in the
+cells' views only.
+
 Clocks
 ------
 
