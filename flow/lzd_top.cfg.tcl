@@ -140,9 +140,11 @@ foreach flavour {R L SL} {
 set edge_blockages [list [list M3 bottom $core_space] [list M4 bottom $core_space]]
 
 # the last hold misses after routing: a delay cell each, where setup can pay for it
-# (one cell costs about 25 ps at the slow corner). The flow's extraction reads hold at
-# the memories' inputs up to 14.4 ps better than sign-off's, so there it aims at 15 ps.
+# (one cell costs about 25 ps at the slow corner). The flow reads hold up to 14.4 ps
+# better than sign-off at the memories' inputs, through its extraction, and up to 11 ps
+# better on paths from input ports, whose reference register it picks for both corners
+# at once, so there it aims at 15 ps.
 set eco_delay_cell HB1xp67_ASAP7_75t_R
 set eco_setup_floor 40
 set eco_rounds 2
-set eco_memory_hold 15
+set eco_hold_target 15
