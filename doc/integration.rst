@@ -1,8 +1,8 @@
 Integration
 ===========
 
-Chartreuse-LZD is delivered as a hard block, ``lzd_top`` (603.18 x 301.59 um),
-which holds four placements of the hardened slice ``lzd_slice``. The chip sees
+Chartreuse-LZD is delivered as a hard block, ``lzd_top`` (603.18 x 301.59 um
+in run 006), which holds four placements of the hardened slice ``lzd_slice``. The chip sees
 two clocks, two resets, the two AXI4 masters, the register port, the interrupt
 and the test ports, all on the west and south edges, and a supply grid whose
 pins are the M9 straps. The hand-off package (``make handoff``, after ``make
@@ -205,8 +205,9 @@ height. M8 carries 1.6 um straps under them, a VDD and VSS pair every
 apart, centred on the die's height (bump centres at y = 13.295 + 25 *k* um),
 so 144 VDD bumps (x = 13.58 + 50 *k* um) and 144 VSS bumps (x = 38.58 + 50
 *k* um). Each bump pad is 16 um wide and feeds its strap at five points 4 um
-apart. The chip's bump array must match these places, or the drop figures no
-longer hold.
+apart. These places are run 006's, and ``signoff/lzd_top.bumps.toml`` gives them for
+the current outline. The chip's bump array must match them, or the drop
+figures no longer hold.
 
 ============================= ================================= ==========
 figure                        value                             source
