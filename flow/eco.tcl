@@ -1,7 +1,7 @@
 # Last hold misses on the routed design: a delay cell before each missing end whose
 # setup slack can pay for it, placed and routed as an edit, with the flow's own
-# extraction. Memory inputs and paths from input ports count as missing below
-# eco_hold_target. An end whose setup slack is too small is left and reported.
+# extraction. Memory inputs count as missing below eco_memory_hold, and paths from input
+# ports below eco_port_hold. An end whose setup slack is too small is left and reported.
 source flow/setup.tcl
 open_clocked_stage $run_dir/route.odb
 set rules $platform_dir/rcx_patterns.rules
@@ -22,14 +22,15 @@ set added 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set ends {}
   set targets {}
-  set slack_max [expr {max(0.0, $eco_hold_target)}]
-  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $slack_max] {
+  set slack_max [expr {max(0.0, $eco_memory_hold, $eco_port_hold)}]
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $slack_max] {
     set pin [get_property $path endpoint]
     set name [get_full_name $pin]
     set hold [get_property $path slack]
     set memory [expr {![get_property $pin is_port] && [get_property [get_cells -of_objects $pin] ref_name] in $macro_masters}]
     set from_port [get_property [get_property $path startpoint] is_port]
-    if {$hold >= 0.0 && !$memory && !$from_port} {
+    if {($memory && $hold >= $eco_memory_hold) || ($from_port && $hold >= $eco_port_hold) ||
+        (!$memory && !$from_port && $hold >= 0.0)} {
       continue
     }
     if {[get_property $pin is_port]} {

@@ -116,4 +116,5 @@ foreach flavour {R L SL} {
 set eco_delay_cell HB1xp67_ASAP7_75t_R
 set eco_setup_floor 40
 set eco_rounds 2
-set eco_hold_target 0
+set eco_memory_hold 0
+set eco_port_hold 0
