@@ -143,10 +143,10 @@ set edge_blockages [list [list M3 bottom $core_space] [list M4 bottom $core_spac
 # (one cell costs about 25 ps at the slow corner). The flow reads hold up to 14.4 ps
 # better than sign-off at the memories' inputs, through its extraction. On paths from
 # input ports it picks the budgets' reference register for both corners at once, and
-# read 17.0 ps at slice 0's scan_in[0] where the flat check found its slice-side budget
-# missed by 1.7 ps.
+# read 26.1 ps at slice 0's scan_in[4] where the flat check found its slice-side
+# minimum missed by 1.4 ps.
 set eco_delay_cell HB1xp67_ASAP7_75t_R
 set eco_setup_floor 40
 set eco_rounds 2
 set eco_memory_hold 15
-set eco_port_hold 25
+set eco_port_hold 35
