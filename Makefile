@@ -27,7 +27,7 @@ include scripts/handoff.mk
 .DELETE_ON_ERROR:
 
 .PHONY: all model tests sim unit reset-xcheck scan-shift-slice scan-shift-top synth-slice synth-top layout-slice layout-top check-setup-slice equivalence \
-  early early-slice early-top ci-signoff ci signoff signoff-slice signoff-top own-checks views clean
+  early early-slice early-top ci-signoff ci signoff signoff-slice signoff-top own-checks views readme-picture clean
 
 all: synth-slice synth-top
 
@@ -169,6 +169,10 @@ signoff-top: $(BUILD_DIR)/lzd_top/final/lzd_top.def $(BUILD_DIR)/lzd_top/final/l
 # hand-off views
 view_files := $(foreach level,lzd_slice lzd_top,$(foreach ext,gds v sdc spef,$(BUILD_DIR)/$(level)/final/$(level).$(ext))) \
   $(slice_views) $(top_views) $(BUILD_DIR)/lzd_top/axi_pin_order.csv
+
+# the README's picture, 960 pixels wide, from the routed top's
+readme-picture: $(BUILD_DIR)/lzd_top/final/picture.done
+	convert $(BUILD_DIR)/lzd_top/final/lzd_top.png -resize 960x doc/images/lzd_top.png
 
 views: $(view_files)
 	mkdir -p $(BUILD_DIR)/views
