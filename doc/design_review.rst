@@ -143,6 +143,58 @@ were worked through the same way.
      - A second synchronizer beside the south edge drives only the AXI4 handshake gates.
      - sign-off timing of the top (not yet routed)
 
+Review of the first full pass
+-----------------------------
+
+The first full pass (run 006) was read against its reports. Each row gives a
+finding, the fix and the run that shows it closed; the records are
+``runs/007-closure.rst`` and ``runs/008-release.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - closed by
+   * - L1
+     - The top's link registers were clocked 76 to 86 ps after the slices' port registers at SS (20 to 31 ps at FF): the tree balanced each slice's clock pin on the view's latest register latency and on its own estimate of the trunk. The slice-to-link paths took about 300 ps of hold cells, one chain of which set the top's setup miss at ``g_slice[2].u_link.command_held``.
+     - serious
+     - The slice's abstract gives the mean clock arrival at its port registers per corner, and the top's register tree taps the slices' trunk where its link registers come just ahead of them, with delay cells at the tap for the rest. The tree and every later stage were run again.
+     - run 008: link port registers 14.1 to 26.7 ps apart at SS and 22.4 to 32.9 ps at FF; slices 0 and 1 stay over 30 ps at FF (``own:clock-figures``)
+   * - L2
+     - The flow read the top 22 to 24 ps better in setup and up to 8.7 ps better in hold than sign-off, so neither the routed repair nor the ECO stage saw the misses.
+     - serious
+     - Correlated on run 006's routed top (``make flow-correlation``): the layout tool's own aim took late data at 0.94 of the tables, and its extraction reads hold at the memories' inputs up to 14.4 ps better. Every stage now times at plain tables, the routed repair aims at 6 ps of setup, and the ECO stage pads memory inputs below 15 ps and paths from input ports below 35 ps.
+     - run 007 (per-class table), run 008: top setup and hold met
+   * - L3
+     - The slice was at 53.95% placed and 58.15% routed, with 10,226 hold buffers.
+     - serious
+     - Most hold cells padded scan paths for the aim's crosstalk allowance, which sign-off does not count; about 9% padded the memories' inputs. The slice aims without crosstalk, hold repair takes the kit's delay cells, memories with setup to spare are clocked early, and the outline is sized for the routed slice (119.232 x 257.040 um).
+     - run 008: 54.10% routed, 2,557 hold cells
+   * - L4
+     - Flat timing's own constraints dropped the top's bound on each slice's ``core_rst_n``, counted the AXI4 budgets from the slices' registers too, and passed the top's 4.0 ns shift delay straight to the slices' reset and scan ports.
+     - serious
+     - The bound is restated at the slices' first cells, the AXI4 budgets count from the top's registers, and the interface splits the pass-through ports' shift cycle into 4.0, 1.2 and 4.8 ns. The slice was signed again with it, and its budgets are frozen.
+     - run 008: flat timing passes in all four sessions with no budget breach
+   * - L5
+     - The one-period fall of the AXI4 valid and ready outputs after ``core_rst_n`` ran through the port synchronizer's asynchronous set, which the timer did not time.
+     - serious
+     - The top's constraints enable timing through preset and clear arcs and bound the fall to one period at the pin, in sign-off and in flat timing.
+     - run 008, sign-off timing of the top
+   * - L6
+     - The top's tree was 585 ps deep at SS, balanced up to the slices' mean.
+     - minor
+     - With L1 the tree aims at the slices' port registers.
+     - run 008: top latency 516 ps at SS
+   * - L7
+     - ``in_ready`` showed as untimed in flat timing with no reason given.
+     - minor
+     - The flat report lists each port that it does not time with its reason, and fails on one without.
+     - run 008, ``make flat-timing-selftest``
+
 Checked and found sound
 -----------------------
 

@@ -33,12 +33,24 @@ run  commit     stage reached             level      WNS (ps)  TNS (ns)  hold   
 006  0f171b1    sign-off (PASS)           lzd_slice  +64.4     0         +9.2   0        0      58.15%
 006  0f171b1    ECO                       lzd_top    +4.99     0         +2.28  0        0      n/r
 006  0f171b1    sign-off (FAIL, 2)        lzd_top    -19.3     -0.050    -2.1   0        7,813  77.49%
+007a e053b65    sign-off, timing only     lzd_slice  +33.8     0         +7.2   n/r      n/r    54.55%
+007a e053b65    sign-off, timing only     lzd_top    -3.2      -0.005    +0.4   n/r      n/r    n/r
+007b 46d5559    sign-off, timing only     lzd_slice  +55.2     0         +6.3   n/r      n/r    54.10%
+007b 46d5559    sign-off, timing only     lzd_top    +5.9      0         +2.6   n/r      n/r    n/r
+007c 2a6c044    sign-off, timing only     lzd_top    +7.3      0         -0.15  n/r      n/r    n/r
+007d 53f29f8    sign-off, timing only     lzd_top    +6.3      0         +2.8   n/r      n/r    n/r
+007e 9aeb5f8    sign-off, timing only     lzd_top    +3.2      0         +6.2   n/r      n/r    n/r
+007f 59fa80a    sign-off, timing only     lzd_top    +3.2      0         +6.2   n/r      n/r    n/r
+008  88bd26d    sign-off (PASS)           lzd_slice  +55.2     0         +6.3   0        0      54.10%
+008  88bd26d    sign-off (OPEN, 1)        lzd_top    +3.2      0         +6.2   0        8,564  76.48%
 ==== ========== ========================= ========== ========= ========= ====== ======== ====== ==================
 
 n/a: not reached by the run. n/r: not recorded. d8cc08b*: the layout of that
 commit with the south-edge blockage ending at the core's edge, signed off in a
 build folder of its own; its DRC count is that of the drc check's markers of
-classes that stock blocks do not show. The synthesis figures are the
+classes that stock blocks do not show. Rows 007a to 007f ran only the timing
+groups of the sign-off command on a dev build; the top's 008 DRC count is
+rule M4.W.3 inside the slices' memories (the pending ``tool:`` row). The synthesis figures are the
 tool's own estimate before repair. The records:
 
 - ``001-first-synthesis.rst``: cell counts and the choice of ``LIT_STATES``.
@@ -49,3 +61,7 @@ tool's own estimate before repair. The records:
   sign-off.
 - ``006-first-full-pass.rst``: ``make signoff`` from a clean checkout, both
   levels to GDS and sign-off, and the project's own checks.
+- ``007-closure.rst``: the fixes of the first pass's misses by class, judged
+  on dev runs 007a to 007f.
+- ``008-release.rst``: ``make signoff`` from a clean checkout for release
+  1.0, the hand-off package and the release runs of the sign-off command.

@@ -1,0 +1,65 @@
+Release 1.0
+===========
+
+Release 1.0 of Chartreuse-LZD is the hard block ``lzd_top`` with four
+placements of the hardened slice ``lzd_slice``. Its design and flow are those
+of commit 88bd26d, built by ``make signoff`` in run 008 from a clean clone and
+packaged by ``make handoff``. The release commit adds the records of that run,
+the documents and the target that draws the README's picture; it changes no
+file that the build reads. The README names the release commit. The chip team
+integrates the block as the integration notes (*Integration*) describe.
+
+Contents
+--------
+
+The package in ``build/handoff/`` holds:
+
+- the top's GDS with each slice drawn once, its abstract (LEF) and its timing
+  views at the slow, typical and fast corners;
+- the slice's abstract and views, and its port budgets for all four
+  placements;
+- the scan-inserted netlists of both levels and sign-off's parasitics of each
+  at SS, TT and FF;
+- self-contained constraints of each level in ``func`` and ``shift``, every
+  port delay a number from a named register, with the clock arrival that it
+  counts from;
+- the clock arrival at each level's registers and port registers per corner;
+- the AXI4 pin order along the south edge;
+- the scan chains with their ports, clocks and lengths;
+- the reports of timing across both levels and of the static drop, each
+  level's and summed at the slices' pins;
+- the integration notes and *Interface*, and a manifest with each file's
+  source, the command that made it and its checksum.
+
+``make handoff`` ends with the package check, which fails on a file that is
+missing, empty, unlisted or changed since the manifest, on constraints that
+still call the sign-off helper, and on a view of the wrong corner. ``make
+handoff-selftest`` shows it failing on a package without a file.
+
+Sign-off
+--------
+
+============== ============================================ ===================================
+level          verdict                                      run
+============== ============================================ ===================================
+``lzd_slice``  ``SIGNOFF PASS``, 27 checks passed           run 008; ``--release``: PASS, 28
+``lzd_top``    ``SIGNOFF OPEN``, 28 checks passed, drc open run 008; ``--release``: see below
+============== ============================================ ===================================
+
+The slice is signed off. The top is not: its one open check is the DRC rule
+M4.W.3 on the via pads of the memories inside the slices, which the sign-off
+command draws as bare pins at the top. The slice's own DRC passes on the same
+pads, and ``make block-drc`` holds all 8,564 markers to the slices' 40
+memories. Setup and hold are met at every mode and corner of both levels
+(top: +3.2 ps setup at SS, +6.2 ps hold at FF), and timing across both levels
+passes in all four sessions with no budget breach.
+
+Open items
+----------
+
+Each stands in ``signoff/pending`` with its figure:
+
+- the top's DRC rule M4.W.3 (8,564 markers), a limit of the sign-off command,
+  for which the DRC inside the slices stands in;
+- the clock figures: the link port registers of slices 0 and 1 are 30.84 and
+  32.89 ps apart at the fast corner, against the project's 30 ps.
