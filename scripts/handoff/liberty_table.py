@@ -157,6 +157,9 @@ def port_timing(path, conditions):
             elif kind == "rising_edge":
                 delays = [values[k] for k in ("cell_rise", "cell_fall") if k in values]
                 entry.setdefault("early" if early else "late", []).extend(delays)
+            elif kind == "combinational":
+                delays = [values[k] for k in ("cell_rise", "cell_fall") if k in values]
+                entry.setdefault("through", []).extend(delays)
             elif kind in ("min_clock_tree_path", "max_clock_tree_path"):
                 entry[kind] = values.get("cell_rise")
             elif kind in ("min_pulse_width", "minimum_period"):
@@ -190,13 +193,14 @@ def rows(views, grouping, clocks):
                 merged[group] = {}
                 order.append(group)
             for check, pick in (("setup_rising", max), ("hold_rising", max), ("recovery_rising", max),
-                                ("removal_rising", max), ("early", min), ("late", max)):
+                                ("removal_rising", max), ("early", min), ("late", max), ("through", max)):
                 if entry.get(check):
                     value = pick(entry[check])
                     slot = merged[group].setdefault(check, {})
                     slot[corner] = pick(value, slot[corner]) if corner in slot else value
     labels = {"setup_rising": "setup", "hold_rising": "hold", "recovery_rising": "recovery",
-              "removal_rising": "removal", "early": "clock to output, min", "late": "clock to output, max"}
+              "removal_rising": "removal", "early": "clock to output, min", "late": "clock to output, max",
+              "through": "from an input, max"}
     table = []
     for clock in clocks:
         for check in ("min_clock_tree_path", "max_clock_tree_path"):
