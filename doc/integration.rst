@@ -1,8 +1,8 @@
 Integration
 ===========
 
-Chartreuse-LZD is delivered as a hard block, ``lzd_top`` (603.18 x 301.59 um
-in run 006), which holds four placements of the hardened slice ``lzd_slice``. The chip sees
+Chartreuse-LZD is delivered as a hard block, ``lzd_top`` (609.660 x 304.830 um),
+which holds four placements of the hardened slice ``lzd_slice``. The chip sees
 two clocks, two resets, the two AXI4 masters, the register port, the interrupt
 and the test ports, all on the west and south edges, and a supply grid whose
 pins are the M9 straps. The hand-off package (``make handoff``, after ``make
@@ -10,9 +10,9 @@ signoff``) holds the views, layouts, constraints, parasitics and reports that
 this document refers to. Its ``manifest.tsv`` gives every file's source, the
 command that made it and its checksum.
 
-The figures below come from run 006 (the first full pass, commit 0f171b1)
-unless a row says otherwise. The top's views were written after that run from
-its routed database by ``make abstract-lzd_top``.
+The figures below come from run 008 (the release run, commit 88bd26d): ``make
+signoff`` on both levels from synthesis to sign-off in a clean clone, then
+``make handoff`` on the same build.
 
 Package
 -------
@@ -52,7 +52,7 @@ each corner, and ``LEVEL_MODE_clocks.tsv`` gives the same figures with the
 spread over the port registers.
 
 The kit has one set of extraction rules, so sign-off's SS, TT and FF
-parasitics of a level are the same file (run 006). The corners differ in the
+parasitics of a level are the same file (run 008). The corners differ in the
 cells' views only.
 
 Clocks
@@ -77,28 +77,30 @@ late arrival, is (ps):
 ============ ======= =================== ===============================
 clock        corner  mean, all registers port registers, mean (range)
 ============ ======= =================== ===============================
-``core_clk`` SS      584.9               581.7 (575.5 to 588.8)
-``core_clk`` TT      439.0               437.4 (432.9 to 441.3)
-``core_clk`` FF      356.1               355.7 (351.9 to 359.0)
-``cfg_clk``  SS      218.5               218.0 (216.3 to 221.3)
-``cfg_clk``  TT      167.4               165.9 (163.4 to 169.4)
-``cfg_clk``  FF      138.6               136.4 (133.4 to 140.1)
+``core_clk`` SS      515.8               513.1 (508.6 to 525.5)
+``core_clk`` TT      399.2               396.3 (391.2 to 405.4)
+``core_clk`` FF      332.5               329.4 (323.2 to 336.3)
+``cfg_clk``  SS      234.6               235.2 (233.4 to 237.7)
+``cfg_clk``  TT      179.5               179.2 (177.6 to 182.1)
+``cfg_clk``  FF      148.4               147.5 (145.9 to 150.4)
 ============ ======= =================== ===============================
 
-The means are run 006's sign-off figures. The port registers are the 658
+The means are run 008's sign-off figures. The port registers are the 658
 flops on paths to and from the AXI4 ports and ``irq`` (``core_clk``) and the
 183 of the register port (``cfg_clk``), from the hand-off timing session on
-run 006's routed top with its sign-off parasitics
-(``lzd_top/lzd_top_func_clocks.tsv``). The skew over all of the top's
-``core_clk`` registers is 26 ps at SS.
+run 008's routed top with its sign-off parasitics
+(``lzd_top/lzd_top_func_clocks.tsv``). The 657 AXI4 port registers alone
+have a mean of 513.06 ps at SS and 329.42 ps at FF in the flat timing's clock
+figures. The skew over all of the top's ``core_clk`` registers is 29.7 ps in
+sign-off (29.6 ps at SS over its 10,347 flops in the flat timing).
 
-Sign-off held the registers on port paths within 10.3 ps of the mean at SS
-(``core_clk``) and 2.8 ps (``cfg_clk``), against 46.9 ps and 200 ps. The AXI4
+Sign-off held the registers on port paths within 10.4 ps of the mean at SS
+(``core_clk``) and 3.1 ps (``cfg_clk``), against 46.9 ps and 200 ps. The AXI4
 port registers take an early branch of the tree at the centre of the die.
 
 Inside the block, each slice's clock pin is balanced against the slice's own
-insertion delay (234.6 ps at SS, 176.7 ps at TT, 144.4 ps at FF in the
-slice's sign-off, skew 33 ps). The chip sees only the top's pins.
+insertion delay (233.6 ps at SS, 177.4 ps at TT, 146.0 ps at FF in the
+slice's sign-off, skew 30.1 ps). The chip sees only the top's pins.
 
 Resets
 ------
@@ -124,6 +126,11 @@ A reset must stay asserted for at least 32 ns, which is 8 ``cfg_clk`` and 34
 that *Interface* (Resets) gives. The constraints bound each raw reset to one
 period of its own clock (937.5 ps and 4.0 ns), with no hold check.
 
+In run 008's sign-off the AXI4 valid and ready outputs fall 559.6 ps after
+``core_rst_n`` at SS and 278.0 ps at FF, against one period (937.5 ps) at the
+pin. ``reg_ack`` falls 911.3 ps after ``cfg_rst_n`` at SS and 444.0 ps at FF,
+against 4.0 ns.
+
 AXI4 ports
 ----------
 
@@ -143,8 +150,8 @@ therefore register every AXI4 signal at its own port, on a clock balanced to
 the block's port registers (above). The minimum input and output delays are
 0, so the block meets hold on its side without delay from the fabric's wires.
 
-The 704 AXI4 pins stand on M5 along the south edge, from x = 250.956 to
-352.188 um, in the order AR, R, AW, W, B (each channel's valid and ready
+The 704 AXI4 pins stand on M5 along the south edge, from x = 254.220 to
+355.452 um, in the order AR, R, AW, W, B (each channel's valid and ready
 first, data last). ``lzd_top/axi_pin_order.csv`` gives every pin's position,
 direction, layer and centre, from the placed top.
 
@@ -166,7 +173,7 @@ The block has 88 chains on ``scan_in[87:0]`` and ``scan_out[87:0]``, on M4 on
 the west edge from 13.0 to 39.0 um, after ``test_mode`` and ``scan_en``.
 
 ============= ========================== ============= =================
-ports         chains                     clock         flops (run 006)
+ports         chains                     clock         flops (run 008)
 ============= ========================== ============= =================
 0 to 63       chain *i* of slice *s* on  ``core_clk``  594 or 595 each
               port 16\ *s* + *i*
@@ -176,7 +183,8 @@ ports         chains                     clock         flops (run 006)
 
 ``scan/scan_chains.tsv`` lists every chain with its length and its first and
 last flop, and checks each chain's clock against the shift constraints. Run
-006 shifted all 88 chains of the routed top, 49,614 flops, the longest 595.
+008 shifted all 88 chains of the routed top, 49,614 flops, the longest 595,
+in 2,560 cycles.
 Every flop passes on its inverted output, so a bit leaves a chain with an odd
 number of flops complemented. The synchronizers' flops are on no chain.
 
@@ -202,30 +210,38 @@ The supply pins are the top's vertical M9 straps, 1.6 um wide, VDD and VSS
 alternating every 25 um (each rail's straps 50 um apart) over the die's
 height. M8 carries 1.6 um straps under them, a VDD and VSS pair every
 12.5 um. M8 and M9 carry only the grid. Sign-off assumes a bump on every M9 strap in 12 rows 25 um
-apart, centred on the die's height (bump centres at y = 13.295 + 25 *k* um),
+apart, centred on the die's height (bump centres at y = 14.915 + 25 *k* um),
 so 144 VDD bumps (x = 13.58 + 50 *k* um) and 144 VSS bumps (x = 38.58 + 50
 *k* um). Each bump pad is 16 um wide and feeds its strap at five points 4 um
-apart. These places are run 006's, and ``signoff/lzd_top.bumps.toml`` gives them for
-the current outline. The chip's bump array must match them, or the drop
-figures no longer hold.
+apart. These places are run 008's, for the outline above, and
+``signoff/lzd_top.bumps.toml`` gives every feed point. The chip's bump array
+must match them, or the drop figures no longer hold.
 
 ============================= ================================= ==========
 figure                        value                             source
 ============================= ================================= ==========
-static drop, top              1.90% (13.3 mV) VSS, 1.77% VDD    run 006
-                              (limit 2.0%)
-static drop, slice            0.30% (2.08 mV) (limit 1.0%)      run 006
-drop summed at a slice's pins 2.19% worst, VSS at slice 0       run 006
+static drop, top              1.87% (13.10 mV) VSS, 1.78%       run 008
+                              (12.5 mV) VDD (limit 2.0%)
+static drop, slice            0.27% (1.91 mV) VDD, 0.26%        run 008
+                              (1.81 mV) VSS (limit 1.0%)
+drop summed at a slice's pins 2.13% worst, VSS at slice 0       run 008
                               (limit 3%)
-power at TT, workload, top    263.4 mW, of which 247.9 mW in    run 006
-                              macros
-power at TT, workload, slice  55.2 mW each                      run 006
+power at TT, workload, block  260.1 mW, of which 244.8 mW in    run 008
+                              the slices and memories
+power at TT, workload, slice  54.5 mW, of which 42.9 mW in its  run 008
+                              memories
 ============================= ================================= ==========
 
-The top's sign-off takes the slices from their views, which carry no power,
-so its figure leaves them out. The block's total is about the top's figure
-plus four slices' (484.2 mW), where the slice's figure comes from its own
-sign-off bench, not from the top's workload.
+The top's sign-off figure is the whole block's. It counts each of the four
+slices at the 54.5 mW of the slice's own sign-off (218.0 mW together), the
+top's four memories at 26.8 mW and the top's own logic, clock tree and flops
+at 15.3 mW. The slice's figure comes from the activity of slice 0 in the
+top's testbench on the same workload, so slices 1 to 3 are counted at slice
+0's activity rather than their own. Memory power is an estimate at both
+levels, because sign-off takes each memory's Liberty power and adds a fixed
+figure per memory from the sign-off settings (3.5 mW for each of the top's,
+0.6 to 2.0 mW for the slice's). The top's static drop analysis draws the same
+260.1 mW, the slices' share included.
 
 Slices
 ------
@@ -233,15 +249,15 @@ Slices
 ========================== ======================== ==============
 instance                   origin (die, um)         orientation
 ========================== ======================== ==============
-``g_slice[0].u_slice``     (1.104, 42.912)          R0
-``g_slice[1].u_slice``     (130.608, 42.912)        R0
-``g_slice[2].u_slice``     (355.128, 42.912)        MY
-``g_slice[3].u_slice``     (484.536, 42.912)        MY
+``g_slice[0].u_slice``     (1.104, 46.704)          R0
+``g_slice[1].u_slice``     (132.336, 46.704)        R0
+``g_slice[2].u_slice``     (358.152, 46.704)        MY
+``g_slice[3].u_slice``     (489.288, 46.704)        MY
 ========================== ======================== ==============
 
-Each slice is 117.504 x 258.390 um. The two mirrored slices turn their output
-side toward the centre column. One abstract, one set of views and one set of
-port budgets serve all four placements.
+Each slice is 119.232 x 257.040 um (run 008). The two mirrored slices turn
+their output side toward the centre column. One abstract, one set of views and
+one set of port budgets serve all four placements.
 
 The slice's port budgets are the delays outside the slice, in ps from the
 clock arrival at its reference register, as its hand-off constraints give
@@ -279,10 +295,12 @@ scan_out     out 560      0        5200      0
 In ``func``, ``core_rst_n`` is bounded to one period (937.5 ps) from the pin,
 with no hold check. In ``shift`` it is timed as data, and its 5.2 ns and that
 of the chains count the chip's 4.0 ns and the top's 1.2 ns together. The
-slice's port registers see the clock 232.6 ps after its pin at SS on average
-(225.6 to 242.1 ps), 174.3 ps at TT and 141.7 ps at FF, against a mean of
-234.6, 176.7 and 144.4 ps over all its registers (run 006's routed slice with
-its sign-off parasitics, ``lzd_slice/lzd_slice_func_clocks.tsv``).
+slice's 413 port registers see the clock 231.3 ps after its pin at SS on
+average (228.2 to 237.8 ps), 175.6 ps at TT and 144.3 ps at FF, against a
+mean of 233.6, 177.4 and 146.0 ps over all its registers (run 008's routed
+slice with its sign-off parasitics, ``lzd_slice/lzd_slice_func_clocks.tsv``).
+The slice's views are written on the layout's own extraction, which puts the
+same registers at 220.6, 167.7 and 137.9 ps.
 
 Keep-out
 --------
@@ -295,74 +313,78 @@ reached from outside the outline on the same layer.
 Timing views
 ------------
 
-The views are written from the routed levels with their extracted
-parasitics, one corner a session, with plain timing and the constraints'
-layout mode (``func`` with ``scan_en`` free). Each view holds the clock's
-insertion delay from its pin (``min_clock_tree_path`` and
-``max_clock_tree_path``). Setup and hold count to the edge at the block's
-clock pin, and the clock to output from it, so they already hold that
-insertion delay. The tables give the worst bit of each port group (the
-earliest for the minimum clock to output) at 20 ps transition on data and clock pins and 10 fF on each output, in ps. They are
-written by ``scripts/handoff/liberty_table.py`` from run 006's slice views and
-the top's views written afterwards from run 006's routed top.
+The views are written from the routed levels with their extracted parasitics,
+one corner a session, with plain timing and the constraints' layout mode
+(``func`` with ``scan_en`` free). Each view holds the clock's insertion delay
+from its pin (``min_clock_tree_path`` and ``max_clock_tree_path``). Setup and
+hold count to the edge at the block's clock pin, and the clock to output from
+it, so they already hold that insertion delay. The tables give the worst bit
+of each port group (the earliest for the minimum clock to output) at 20 ps
+transition on data and clock pins and 10 fF on each output, in ps. The top's
+view also holds the combinational arcs from each reset to the handshake
+outputs that it clears (``core_rst_n`` to the AXI4 valid and ready outputs,
+``cfg_rst_n`` to ``reg_ack``), given as "from an input, max". The tables are
+written by ``scripts/handoff/liberty_table.py`` from run 008's views of both
+levels, in the script's version of commit e94a87c, because the version of
+commit 88bd26d stops on those arcs.
 
 Slice:
 
 ================== ==================== ===== ===== =====
 port               timing               SS    TT    FF
 ================== ==================== ===== ===== =====
-core_clk           insertion, min       209.1 158.4 129.3
-core_clk           insertion, max       255.7 197.3 164.0
-cmd_dst_len (in)   setup                -3.5  -26.3 -31.9
-cmd_dst_len (in)   hold                 116.7 95.9  90.1
-cmd_ready (out)    clock to output, min 379.9 276.4 217.0
-cmd_ready (out)    clock to output, max 434.7 317.2 250.6
-cmd_src_addr (in)  setup                -2.5  -24.9 -29.6
-cmd_src_addr (in)  hold                 116.7 96.1  90.3
-cmd_src_len (in)   setup                -3.4  -24.8 -29.5
-cmd_src_len (in)   hold                 112.8 95.6  89.3
-cmd_valid (in)     setup                19.6  -1.5  -10.1
-cmd_valid (in)     hold                 96.1  85.2  79.4
-core_rst_n (in)    setup                22.8  0.0   -11.6
-core_rst_n (in)    hold                 79.8  73.5  67.1
-done_bytes (out)   clock to output, min 335.5 247.1 196.0
-done_bytes (out)   clock to output, max 398.8 292.5 234.8
-done_ready (in)    setup                34.1  8.5   -1.1
-done_ready (in)    hold                 115.1 92.2  82.2
-done_status (out)  clock to output, min 362.6 266.7 210.2
-done_status (out)  clock to output, max 401.5 292.1 229.8
-done_valid (out)   clock to output, min 348.7 258.3 205.2
-done_valid (out)   clock to output, max 425.8 311.1 246.0
-fetch_block (out)  clock to output, min 337.6 250.9 199.9
-fetch_block (out)  clock to output, max 413.4 296.1 229.9
-fetch_ready (in)   setup                -16.6 -27.7 -29.0
-fetch_ready (in)   hold                 101.1 88.4  76.8
-fetch_stream (out) clock to output, min 350.4 257.9 203.7
-fetch_stream (out) clock to output, max 405.7 294.3 231.2
-fetch_valid (out)  clock to output, min 355.1 262.1 208.9
-fetch_valid (out)  clock to output, max 421.8 310.2 247.0
-in_data (in)       setup                -5.1  -21.6 -26.7
-in_data (in)       hold                 129.3 105.3 92.0
-in_error (in)      setup                -32.3 -40.1 -38.5
-in_error (in)      hold                 113.0 96.6  86.3
-in_ready (out)     clock to output, min 360.4 267.3 213.9
-in_ready (out)     clock to output, max 424.0 311.2 247.1
-in_stream (in)     setup                -32.5 -40.8 -38.9
-in_stream (in)     hold                 112.4 96.3  86.6
-in_valid (in)      setup                -14.1 -24.7 -25.4
-in_valid (in)      hold                 113.2 94.7  83.8
-out_data (out)     clock to output, min 358.4 265.8 211.1
-out_data (out)     clock to output, max 458.1 342.4 277.0
-out_ready (in)     setup                139.1 82.1  57.5
-out_ready (in)     hold                 63.6  56.5  52.6
-out_valid (out)    clock to output, min 350.8 261.0 209.2
-out_valid (out)    clock to output, max 438.1 322.9 257.7
-scan_en (in)       setup                487.6 319.1 242.2
-scan_en (in)       hold                 101.8 86.4  77.8
-scan_in (in)       setup                12.5  -9.6  -21.7
-scan_in (in)       hold                 127.2 100.8 86.3
-scan_out (out)     clock to output, min 351.0 259.5 206.3
-scan_out (out)     clock to output, max 406.8 297.5 235.7
+core_clk           insertion, min       178.5 135.4 110.2
+core_clk           insertion, max       254.5 193.3 158.6
+cmd_dst_len (in)   setup                -2.2  -26.1 -35.8
+cmd_dst_len (in)   hold                 111.1 100.5 93.4
+cmd_ready (out)    clock to output, min 388.1 288.6 229.4
+cmd_ready (out)    clock to output, max 425.6 309.4 248.1
+cmd_src_addr (in)  setup                6.4   -20.7 -31.9
+cmd_src_addr (in)  hold                 115.5 103.6 95.8
+cmd_src_len (in)   setup                4.3   -21.8 -32.9
+cmd_src_len (in)   hold                 114.7 102.9 94.9
+cmd_valid (in)     setup                45.4  6.3   -11.8
+cmd_valid (in)     hold                 108.2 96.2  90.4
+core_rst_n (in)    setup                -4.3  -23.6 -33.2
+core_rst_n (in)    hold                 109.2 97.4  89.3
+done_bytes (out)   clock to output, min 334.6 249.7 200.2
+done_bytes (out)   clock to output, max 396.8 288.0 226.4
+done_ready (in)    setup                16.0  -9.6  -22.5
+done_ready (in)    hold                 101.1 90.7  85.0
+done_status (out)  clock to output, min 357.2 264.5 210.7
+done_status (out)  clock to output, max 393.3 286.0 225.0
+done_valid (out)   clock to output, min 382.1 281.6 223.1
+done_valid (out)   clock to output, max 416.0 306.3 244.8
+fetch_block (out)  clock to output, min 351.5 259.6 206.7
+fetch_block (out)  clock to output, max 433.4 311.8 242.7
+fetch_ready (in)   setup                8.0   -20.6 -31.2
+fetch_ready (in)   hold                 87.6  85.5  84.1
+fetch_stream (out) clock to output, min 383.0 281.9 223.1
+fetch_stream (out) clock to output, max 419.7 303.1 236.5
+fetch_valid (out)  clock to output, min 380.8 279.1 220.5
+fetch_valid (out)  clock to output, max 426.9 315.8 252.9
+in_data (in)       setup                25.7  -9.4  -24.6
+in_data (in)       hold                 128.4 109.0 99.0
+in_error (in)      setup                4.5   -20.1 -30.2
+in_error (in)      hold                 87.8  83.5  80.9
+in_ready (out)     clock to output, min 340.9 255.3 204.1
+in_ready (out)     clock to output, max 412.3 306.1 245.8
+in_stream (in)     setup                9.5   -16.1 -27.4
+in_stream (in)     hold                 112.9 100.2 92.5
+in_valid (in)      setup                -9.9  -24.0 -26.2
+in_valid (in)      hold                 118.2 103.0 94.3
+out_data (out)     clock to output, min 331.0 243.5 192.4
+out_data (out)     clock to output, max 452.9 324.6 251.6
+out_ready (in)     setup                132.3 91.5  77.2
+out_ready (in)     hold                 106.3 78.7  65.9
+out_valid (out)    clock to output, min 358.4 266.0 212.4
+out_valid (out)    clock to output, max 417.5 309.9 248.2
+scan_en (in)       setup                442.6 300.9 241.7
+scan_en (in)       hold                 121.0 96.8  83.9
+scan_in (in)       setup                7.5   -19.2 -33.5
+scan_in (in)       hold                 167.7 126.6 106.9
+scan_out (out)     clock to output, min 368.3 272.9 212.4
+scan_out (out)     clock to output, max 428.8 311.6 244.2
 test_mode (in)     untimed
 ================== ==================== ===== ===== =====
 
@@ -371,66 +393,76 @@ Top:
 =============== ==================== ====== ====== ======
 port            timing               SS     TT     FF
 =============== ==================== ====== ====== ======
-core_clk        insertion, min       455.0  356.6  299.5
-core_clk        insertion, max       629.3  486.4  403.1
-cfg_clk         insertion, min       201.8  154.5  127.0
-cfg_clk         insertion, max       219.8  170.2  141.4
-core_rst_n (in) setup                653.7  394.0  249.2
-core_rst_n (in) hold                 312.7  259.0  225.7
-cfg_rst_n (in)  setup                138.8  75.3   38.7
-cfg_rst_n (in)  hold                 -39.5  -2.8   17.1
-reg_* (in)      setup                755.0  499.1  360.4
-reg_* (in)      hold                 92.4   79.8   71.4
-reg_* (out)     clock to output, min 526.2  374.4  286.2
-reg_* (out)     clock to output, max 707.9  491.3  367.6
-irq (out)       clock to output, min 794.8  588.1  469.8
-irq (out)       clock to output, max 830.6  610.7  485.3
-m_axi_ar* (in)  setup                -311.7 -249.4 -211.9
-m_axi_ar* (in)  hold                 468.7  359.8  298.3
-m_axi_ar* (out) clock to output, min 664.5  495.6  398.4
-m_axi_ar* (out) clock to output, max 760.2  563.1  449.6
-m_axi_r* (in)   setup                -311.5 -251.9 -213.0
-m_axi_r* (in)   hold                 471.3  363.5  302.1
-m_axi_r* (out)  clock to output, min 698.2  518.5  415.3
-m_axi_r* (out)  clock to output, max 758.0  561.6  448.4
-m_axi_aw* (in)  setup                -323.9 -258.6 -217.9
-m_axi_aw* (in)  hold                 485.7  372.0  306.1
-m_axi_aw* (out) clock to output, min 662.0  496.1  400.8
-m_axi_aw* (out) clock to output, max 764.9  566.8  452.5
-m_axi_w* (in)   setup                -328.3 -260.8 -219.3
-m_axi_w* (in)   hold                 493.0  378.5  312.4
-m_axi_w* (out)  clock to output, min 649.0  487.6  395.6
-m_axi_w* (out)  clock to output, max 753.2  558.5  446.7
-m_axi_b* (in)   setup                -322.5 -254.0 -214.7
-m_axi_b* (in)   hold                 452.2  350.1  293.7
-m_axi_b* (out)  clock to output, min 706.1  525.6  421.6
-m_axi_b* (out)  clock to output, max 758.0  562.6  450.2
-scan_en (in)    setup                769.2  490.9  358.3
-scan_en (in)    hold                 423.5  316.1  258.9
+core_clk        insertion, min       431.1  339.6  285.7
+core_clk        insertion, max       541.9  431.3  365.9
+cfg_clk         insertion, min       216.6  166.2  136.8
+cfg_clk         insertion, max       234.6  181.6  151.5
+core_rst_n (in) setup                602.8  375.3  248.3
+core_rst_n (in) hold                 267.6  231.0  208.8
+cfg_rst_n (in)  setup                898.2  575.2  399.1
+cfg_rst_n (in)  hold                 -102.2 -11.9  34.4
+reg_* (in)      setup                686.0  441.3  306.1
+reg_* (in)      hold                 84.1   76.2   70.7
+reg_* (out)     clock to output, min 561.2  400.3  306.5
+reg_* (out)     clock to output, max 704.6  488.9  369.2
+reg_* (out)     from an input, max   881.8  591.3  430.3
+irq (out)       clock to output, min 712.4  537.5  435.8
+irq (out)       clock to output, max 753.5  562.0  452.4
+m_axi_ar* (in)  setup                -239.1 -202.9 -176.3
+m_axi_ar* (in)  hold                 403.7  320.9  274.2
+m_axi_ar* (out) clock to output, min 600.5  456.9  373.7
+m_axi_ar* (out) clock to output, max 686.8  514.1  415.0
+m_axi_ar* (out) from an input, max   516.3  352.7  260.2
+m_axi_r* (in)   setup                -233.9 -202.3 -179.4
+m_axi_r* (in)   hold                 392.1  311.5  268.3
+m_axi_r* (out)  clock to output, min 623.8  470.9  383.2
+m_axi_r* (out)  clock to output, max 710.1  529.3  425.8
+m_axi_r* (out)  from an input, max   539.6  367.8  271.0
+m_axi_aw* (in)  setup                -237.8 -203.7 -181.2
+m_axi_aw* (in)  hold                 414.4  326.0  277.3
+m_axi_aw* (out) clock to output, min 593.4  450.0  365.6
+m_axi_aw* (out) clock to output, max 697.3  515.7  415.3
+m_axi_aw* (out) from an input, max   514.6  352.2  260.5
+m_axi_w* (in)   setup                -238.4 -202.2 -178.1
+m_axi_w* (in)   hold                 405.4  322.7  271.5
+m_axi_w* (out)  clock to output, min 578.2  444.3  366.3
+m_axi_w* (out)  clock to output, max 683.5  512.6  414.6
+m_axi_w* (out)  from an input, max   513.0  351.2  259.8
+m_axi_b* (in)   setup                -238.5 -205.2 -184.3
+m_axi_b* (in)   hold                 376.9  304.8  261.9
+m_axi_b* (out)  clock to output, min 618.1  469.7  382.4
+m_axi_b* (out)  clock to output, max 695.9  521.9  421.9
+m_axi_b* (out)  from an input, max   525.4  360.5  267.1
+scan_en (in)    setup                624.7  420.7  330.7
+scan_en (in)    hold                 361.7  291.5  253.1
 test_mode (in)  untimed
-scan_in (in)    setup                396.4  223.9  135.8
-scan_in (in)    hold                 479.5  366.6  303.6
-scan_out (out)  clock to output, min 467.4  338.6  264.3
-scan_out (out)  clock to output, max 1386.3 982.4  777.9
+scan_in (in)    setup                301.0  151.6  76.2
+scan_in (in)    hold                 355.8  284.8  248.0
+scan_out (out)  clock to output, min 518.4  373.0  288.9
+scan_out (out)  clock to output, max 1427.9 1009.5 780.7
 =============== ==================== ====== ====== ======
 
 Open items
 ----------
 
-==================================================== ============================================
-item                                                 figure (run 006)
-==================================================== ============================================
-top setup, ``func`` at SS                            -19.3 ps at ``g_slice[2].u_link.command_held``,
-                                                     5 endpoints, TNS -49.7 ps
-top hold, ``func`` and ``shift`` at FF               -2.1 ps at 9 inputs of an output buffer
-                                                     memory, TNS -6.2 ps
-top DRC, rule M4.W.3                                 7,813 markers on the slices' memory pin via
-                                                     pads, all within the slices' memories
-link port registers, top and slice                   90.6 to 100.4 ps apart at slow, 28.3 to
-                                                     42.6 ps at fast, against 30 ps
-timing across both levels                            fails: ``func`` slow setup -155.1 ps, hold
-                                                     -33.8 ps, 32 budget breaches
-one-period fall of the AXI4 valid and ready outputs  not timed in run 006, and bounded by
-                                                     the constraints since
-slice utilization after routing                      58.15% against at most 55%
-==================================================== ============================================
+In run 008 the slice signs off, and the top passes every sign-off check but
+the DRC row below. Both levels meet setup and hold (the top by 3.2 ps of
+setup at SS and 6.2 ps of hold at FF), timing across both levels passes in all
+four sessions, and the slice's utilization after routing is 54.10%. Two items
+are open:
+
+=========================== =====================================================
+item                        figure (run 008)
+=========================== =====================================================
+top DRC, rule M4.W.3        8,564 markers in the 379 of 1,891 windows that the
+                            deck ran on, all within the slices' 40 memories
+                            (``make block-drc``). They are the via pads on the
+                            memories' M4 supply pins, which stand alone because
+                            the sign-off command's DRC of the top leaves out
+                            the memories inside the slices. The slice's own
+                            DRC passes.
+link port registers, top    slices 0 and 1 at FF, 30.84 and 32.89 ps apart
+and slice                   against 30 ps. The other six figures (all four
+                            slices at SS, slices 2 and 3 at FF) are 14.1 to
+                            26.7 ps.
+=========================== =====================================================
