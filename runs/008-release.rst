@@ -52,7 +52,41 @@ its own folder:
 
 - ``lzd_slice``: ``SIGNOFF PASS``, 28 passed (the record check against
   ``runs/signoff.csv`` included).
-- ``lzd_top``: see below.
+- ``lzd_top``: still running its DRC when this record was committed; its
+  verdict follows in the next commit. The drc check is open there by
+  definition, since ``--release`` admits no pending row.
+
+Hand-off package
+----------------
+
+``make handoff THREADS=4`` on the run's build folder first stopped at the
+table of the top's port timing: with the reset synchronizers' set and clear
+arcs timed, the top's view holds combinational arcs from the resets to the
+handshake outputs, which the table's script did not take. Commit e94a87c
+takes them, and changes no file that the build reads; the clone was moved to
+it and then to 211a26a (the refreshed integration notes), and ``make
+handoff`` ran again on the same build. It ended ``handoff: PASS 83 files in
+build/handoff, 67 expected ones among them``, 919 MB in all:
+
+================ ======= ==========================================================
+folder           size    contents
+================ ======= ==========================================================
+``lzd_top/``     409 MB  GDS (162 MB), LEF, Liberty at SS, TT and FF, netlist,
+                         SPEF at SS, TT and FF (81 MB each, one file, since the kit
+                         has one set of rules), constraints and clock figures for
+                         func and shift, port timing table, AXI4 pin order
+``lzd_slice/``   265 MB  LEF, Liberty at three corners, netlist, SPEF at three
+                         corners (88 MB each), constraints and clock figures per
+                         mode, port timing table, frozen port budgets
+``reports/``     245 MB  flat timing (four sessions) and IR drop of each level and
+                         summed at the slices' pins
+``scan/``        1.2 MB  chain orders of both levels and the table of all 88 chains
+``doc/``         52 KB   integration notes and *Interface*
+================ ======= ==========================================================
+
+``make handoff-selftest`` failed the check on a copy without
+``lzd_top/lzd_top_fast.lib`` and on a copy whose slice constraints source the
+sign-off helper again, each with its named message, and exited 0.
 
 The project's own checks
 ------------------------
