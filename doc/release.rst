@@ -4,9 +4,10 @@ Release 1.0
 Release 1.0 of Chartreuse-LZD is the hard block ``lzd_top`` with four
 placements of the hardened slice ``lzd_slice``. Its design and flow are those
 of commit 88bd26d, built by ``make signoff`` in run 008 from a clean clone and
-packaged by ``make handoff``. The release commit adds the records of that run,
-the documents and the target that draws the README's picture; it changes no
-file that the build reads. The README names the release commit. The chip team
+packaged by ``make handoff``. The release commit, c1c8e7d, adds the records
+of that run, the documents, the target that draws the README's picture and a
+fix to the hand-off's table of the views' port timing (commit e94a87c); it
+changes no file that synthesis, the layout or sign-off reads. The chip team
 integrates the block as the integration notes (*Integration*) describe.
 
 Contents
@@ -43,14 +44,15 @@ Sign-off
 level          verdict                                      run
 ============== ============================================ ===================================
 ``lzd_slice``  ``SIGNOFF PASS``, 27 checks passed           run 008; ``--release``: PASS, 28
-``lzd_top``    ``SIGNOFF OPEN``, 28 checks passed, drc open run 008; ``--release``: see below
+``lzd_top``    ``SIGNOFF OPEN``, 28 checks passed, drc open run 008; ``--release``: FAIL, drc
 ============== ============================================ ===================================
 
 The slice is signed off. The top is not: its one open check is the DRC rule
 M4.W.3 on the via pads of the memories inside the slices, which the sign-off
 command draws as bare pins at the top. The slice's own DRC passes on the same
 pads, and ``make block-drc`` holds all 8,564 markers to the slices' 40
-memories. Setup and hold are met at every mode and corner of both levels
+memories. Under ``--release``, which admits no pending row, the top fails
+on that check alone (29 passed). Setup and hold are met at every mode and corner of both levels
 (top: +3.2 ps setup at SS, +6.2 ps hold at FF), and timing across both levels
 passes in all four sessions with no budget breach.
 

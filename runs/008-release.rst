@@ -52,9 +52,12 @@ its own folder:
 
 - ``lzd_slice``: ``SIGNOFF PASS``, 28 passed (the record check against
   ``runs/signoff.csv`` included).
-- ``lzd_top``: still running its DRC when this record was committed; its
-  verdict follows in the next commit. The drc check is open there by
-  definition, since ``--release`` admits no pending row.
+- ``lzd_top``: ``SIGNOFF FAIL``, 29 passed (the record check included) and
+  drc failed on the same 8,564 markers of rule M4.W.3, since ``--release``
+  admits no pending row. Nothing else was open.
+
+A clean clone of the release commit c1c8e7d ran ``.ci/run`` with an empty HOME
+in 19 min 2 s and exited 0.
 
 Hand-off package
 ----------------

@@ -12,7 +12,8 @@ top `lzd_top` and the slice `lzd_slice`, hardened once and placed four times.
 
 ![The routed top: four slices along the north edge, the buffers and memories in the centre column, the strip along the south edge](doc/images/lzd_top.png)
 
-**Release 1.0** (`doc/release.rst`) is the design of commit 88bd26d. The slice is
+**Release 1.0 is commit c1c8e7d** (`doc/release.rst`), with the design of
+commit 88bd26d. The slice is
 signed off: `SIGNOFF PASS`, also under `--release`. The top is **not signed
 off**: `SIGNOFF OPEN`, with one item open, the top's DRC rule M4.W.3 on the
 via pads of the memories inside the slices, which the sign-off command takes
@@ -30,7 +31,7 @@ in `runs/excerpts/`), unless the row says otherwise.
 |---|---|---|---|
 | output bytes per cycle, four slices, texture workload | at least 12.0 | 15.19 (sign-off bench, both levels) | met |
 | slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks passed; `--release` 28 passed | met |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, 28 checks passed, drc open (`tool:` row) | open |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, 28 checks passed, drc open (`tool:` row); `--release` `SIGNOFF FAIL` on drc alone, 29 passed | open |
 | slice setup, func SS | 0 | +55.2 ps (TT +160.3, FF +210.0; shift SS +379.9) | met |
 | slice hold | 0 | +6.3 ps at FF (SS +24.7, TT +12.9), func and shift | met |
 | top setup, func SS | 0 | +3.2 ps (TT +91.0, FF +135.8; shift SS +1126.2) | met |
@@ -139,7 +140,8 @@ design, bench and coverage checks of both levels, the mutant check, the model
 tests, the unit testbenches, the four-state reset check, the slice through
 global placement with its constraint checks, the equivalence proof of the
 placed slice against its RTL, the early sign-off checks of both levels and
-the floorplan check.
+the floorplan check. A clean clone of the release commit c1c8e7d ran it with
+an empty HOME in 19 min 2 s and exited 0.
 
 `make signoff` rebuilds every level from a clean checkout to GDS and its
 views (`build/views`), runs the sign-off command on the slice and then the
