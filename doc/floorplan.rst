@@ -309,15 +309,36 @@ shares a clock gate's branch.
 
 At the top the slices hang on a trunk of their own. It runs from the
 ``core_clk`` pin on the west edge along the middle of the south strip (20 um
-above the core's edge) to the centre, with a ``BUFx24`` every 100 um, then
-branches to each side with a ``BUFx24`` between the two slices' pins, and a
-``BUFx16f`` under each slice's pin. A slice's registers see the clock at its
-pin's arrival plus its own latency, which its timing view gives. Delay cells
-(``BUFx8``) at the root of the top's register tree hold the top's registers
-back until their mean arrival meets the slices' registers, on the mean of the
-slow-corner and fast-corner gaps, because the slices' trees and the delay
-cells scale differently between the corners. The flow prints each step of
-this balance in the tree stage's log.
+above the core's edge) to the centre, with a ``BUFx24`` every 100 um. From the
+centre an arm runs to each side, with a ``BUFx24`` repeater at most every
+60 um, to a ``BUFx24`` between the two slices' pins, and a ``BUFx16f`` stands
+under each slice's pin. Without the repeaters one 357 um M6 wire fed both
+sides: sign-off read it 30 to 35% slower than the layout's extraction, and its
+delay barely changed from the slow to the fast corner, while the delay cells
+that hold the register tree back do.
+
+A slice's port registers see the clock at its pin's arrival plus the latency
+that the slice's abstract gives for them. That figure is given for a sharp edge
+and for a 40 ps ramp at the pin, and the top reads it at the slew that its
+leaf buffer gives (about 0.3 ps of latency for each ps of slew at slow).
+Delay cells (``BUFx8``) at the root of the top's register tree hold the top's
+registers back until their link registers meet the slices' port registers at
+both corners, and the last of them is then swapped for, or followed by, the
+cell of a trim list (``BUFx2`` to ``BUFx6f``, ``HB1xp67``, ``HB2xp67``) that
+brings the worse corner closest. The balance leaves the top's link registers
+6 ps after the slices' port registers (``clock_link_allowance``), since
+sign-off reads the slices' side 3 to 10 ps later than the routed layout does
+(dev run 009b). The flow prints each step of this balance in the tree
+stage's log.
+
+Once routed, the ECO stage trims this again on the extracted layout: it swaps
+the master of the register tree's last delay cell (one for all four slices)
+and of each slice's leaf buffer, from lists in the top's settings, for the
+choice whose worst spread of link port registers over the four links and the
+two corners is least, and routes the swapped cells as an edit. The routed
+west slices' pins arrive up to 6 ps after the east ones, which the tree's
+estimate does not show. ``eco/lzd_top.eco.txt`` lists each link's spread
+before and after.
 
 Layers
 ------
@@ -358,7 +379,8 @@ clock tree   ``flow/cts.tcl``,         ``cts.odb``                    trees, mem
 global route ``flow/global_route.tcl`` ``global_route.odb``           routes, repair on routed estimates
 detail route ``flow/detail_route.tcl`` ``route.odb``                  routing, fill, repair on extracted
                                                                       wires, the router's check
-ECO          ``flow/eco.tcl``          ``eco.odb``, ``eco/``          a delay cell before each end that
+ECO          ``flow/eco.tcl``          ``eco.odb``, ``eco/``          the slices' clock trim; then a
+                                                                      delay cell before each end that
                                                                       still misses hold, where its setup
                                                                       slack pays for it; placed, routed
                                                                       and checked as an edit

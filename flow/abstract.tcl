@@ -57,22 +57,36 @@ foreach pin [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to $o
     dict set port_clocks [get_full_name $clock_pin] $clock_pin
   }
 }
-set arrivals {}
-foreach pin [dict values $port_clocks] {
-  set early [get_property $pin arrival_min_rise]
-  set late [get_property $pin arrival_max_rise]
-  if {$early eq "" || $late eq ""} {
-    continue
+proc port_register_arrivals {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} {
+      continue
+    }
+    lappend arrivals [expr {($early + $late) / 2.0}]
   }
-  lappend arrivals [expr {($early + $late) / 2.0}]
+  if {![llength $arrivals]} {
+    error "abstract: no clocked port registers"
+  }
+  return $arrivals
 }
-if {![llength $arrivals]} {
-  error "abstract: no clocked port registers"
+proc mean {values} {
+  return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
 }
-set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}]
+set arrivals [port_register_arrivals [dict values $port_clocks]]
+# The figure moves with the slew at the clock pin, by about 0.3 ps a ps at slow, so it is
+# given for a sharp edge and for a ramp, and the level above reads it at its own slew.
+set ramp 40.0
+foreach clock [all_clocks] {
+  set_input_transition $ramp [get_property $clock sources]
+}
+set ramped [port_register_arrivals [dict values $port_clocks]]
 set figure [open $run_dir/abstract/${level}_${corner}_port_clock.txt w]
 puts $figure [format "registers %d min %.2f mean %.2f max %.2f" [llength $arrivals] \
-  [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
+  [tcl::mathfunc::min {*}$arrivals] [mean $arrivals] [tcl::mathfunc::max {*}$arrivals]]
+puts $figure [format "input slew %.1f ps: mean %.2f" $ramp [mean $ramped]]
 close $figure
 puts "abstract: port registers' clock, [read [set figure [open $run_dir/abstract/${level}_${corner}_port_clock.txt]]]"
 close $figure

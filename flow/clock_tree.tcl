@@ -170,14 +170,24 @@ proc clock_arrival {pin corner} {
 
 # mean clock arrival at a block's port registers from its clock pin, at one corner, as its
 # abstract gives it
-proc block_port_clock {master corner} {
+proc block_port_clock {master corner slew} {
   set figure [open $::build_dir/$master/abstract/${master}_${corner}_port_clock.txt]
   set text [read $figure]
   close $figure
-  if {![regexp {mean ([0-9.]+)} $text -> value]} {
-    error "clock: no mean in the $corner port clock figure of $master"
+  if {![regexp {registers \d+ min [0-9.]+ mean ([0-9.]+)} $text -> ideal] ||
+      ![regexp {input slew ([0-9.]+) ps: mean ([0-9.]+)} $text -> ramp sloped]} {
+    error "clock: no means in the $corner port clock figure of $master"
   }
-  return $value
+  return [expr {$ideal + ($sloped - $ideal) * $slew / $ramp}]
+}
+
+# the late rising slew at a pin, at one corner, in ps
+proc clock_slew {pin corner} {
+  with_output_to_variable text [list report_slews -scene $corner -digits 6 $pin]
+  if {![regexp {\^ ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    error "clock: no slew at $pin"
+  }
+  return $late
 }
 
 proc mean_arrival {pins corner} {
@@ -189,8 +199,9 @@ proc mean_arrival {pins corner} {
 }
 
 # The blocks' clock pins hang on a trunk of their own: from the clock pin along the given
-# points to the centre, then a branch to each side and a buffer under each pin. The
-# register tree moves to the trunk's end, so that the paths across the links share the
+# points to the centre, then an arm with repeaters to a branch on each side and a buffer
+# under each pin. The register tree moves to the trunk's last point that leaves its link
+# registers ahead, so that the paths across the links share the
 # trunk, and is held back there by delay cells until the top's link registers meet the
 # blocks' port registers, whose clock the blocks' abstracts give, at the slow and the fast
 # corner alike.
@@ -209,19 +220,24 @@ proc link_registers {clock} {
   return $registers
 }
 
-# how far the top's link registers come ahead of the blocks' port registers, slow and fast
+# how far the top's link registers come ahead of the blocks' port registers, slow and fast,
+# less the allowance by which sign-off reads the blocks' side later than the layout does
 proc block_gaps {block_pins block_master link_registers} {
   set gaps {}
   foreach corner {slow fast} {
-    set target [expr {[mean_arrival $block_pins $corner] + [block_port_clock $block_master $corner]}]
+    set ports {}
+    foreach pin $block_pins {
+      lappend ports [expr {[clock_arrival $pin $corner] + [block_port_clock $block_master $corner [clock_slew $pin $corner]]}]
+    }
+    set target [expr {[tcl::mathop::+ {*}$ports] / [llength $ports]}]
     set mean [mean_arrival $link_registers $corner]
     puts [format "clock: block port registers at %.1f ps, top link registers at %.1f ps (%s)" $target $mean $corner]
-    lappend gaps [expr {$target - $mean}]
+    lappend gaps [expr {$target - $mean + $::clock_link_allowance}]
   }
   return $gaps
 }
 
-proc build_block_trunk {detached port points master leaf_master delay_master} {
+proc build_block_trunk {detached port points arm_step master leaf_master delay_master trim_masters} {
   set block [ord::get_db_block]
   set port_net [[$block findBTerm $port] getNet]
   set register_loads [$port_net getITerms]
@@ -250,7 +266,18 @@ proc build_block_trunk {detached port points master leaf_master delay_master} {
   dict for {side iterms} $sides {
     set xs [lmap iterm $iterms {ord::dbu_to_microns [lindex [iterm_location $iterm] 0]}]
     set branch_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-    set branch [add_buffer ${port}_branch_$side $master $branch_x $trunk_y $net]
+    # Repeaters split the arm from the centre to the branch into runs of at most
+    # arm_step um. Past the register tree's tap the blocks' clock runs alone, and a long
+    # wire there is read 30 to 35% faster by the layout's extraction than by sign-off's
+    # and scales less from slow to fast than the delay cells that the register tree
+    # waits behind.
+    set runs [expr {max(1, int(ceil(abs($branch_x - $centre_x) / $arm_step)))}]
+    set arm $net
+    for {set index 1} {$index < $runs} {incr index} {
+      set arm_x [expr {$centre_x + ($branch_x - $centre_x) * $index / $runs}]
+      set arm [add_buffer ${port}_arm_${side}_$index $master $arm_x $trunk_y $arm]
+    }
+    set branch [add_buffer ${port}_branch_$side $master $branch_x $trunk_y $arm]
     foreach iterm $iterms {
       set leaf_x [ord::dbu_to_microns [lindex [iterm_location $iterm] 0]]
       set name ${port}_leaf_[string map {\\ "" [ _ ] _ . _} [[$iterm getInst] getName]]
@@ -314,6 +341,56 @@ proc build_block_trunk {detached port points master leaf_master delay_master} {
     set cost $next_cost
     incr delays
   }
+  # A delay cell of the tree's delay master moves the register tree by about 23 ps at
+  # slow, so the balance ends on the cell of the trim list, in place of the last delay
+  # cell or after it, that brings the worse corner closest.
+  set best [list "" $cost $gaps]
+  foreach trim_master $trim_masters {
+    if {$delays > 0} {
+      set last [$block findInst ${port}_delay_[expr {$delays - 1}]]
+      replace_cell [$last getName] $trim_master
+      estimate_parasitics -placement
+      set trim_gaps [block_gaps $block_pins $block_master $link_registers]
+      set trim_cost [tcl::mathfunc::max {*}[lmap gap $trim_gaps {expr {abs($gap)}}]]
+      if {$trim_cost < [lindex $best 1]} {
+        set best [list [list replace $trim_master] $trim_cost $trim_gaps]
+      }
+      replace_cell [$last getName] $delay_master
+    }
+    set delayed [add_buffer ${port}_delay_trim $trim_master $tap_x $tap_y $root]
+    foreach load $register_loads {
+      $load disconnect
+      $load connect $delayed
+    }
+    estimate_parasitics -placement
+    set trim_gaps [block_gaps $block_pins $block_master $link_registers]
+    set trim_cost [tcl::mathfunc::max {*}[lmap gap $trim_gaps {expr {abs($gap)}}]]
+    if {$trim_cost < [lindex $best 1]} {
+      set best [list [list append $trim_master] $trim_cost $trim_gaps]
+    }
+    foreach load $register_loads {
+      $load disconnect
+      $load connect $root
+    }
+    odb::dbInst_destroy [$block findInst ${port}_delay_trim]
+    odb::dbNet_destroy $delayed
+  }
+  lassign $best choice cost gaps
+  if {$choice ne ""} {
+    lassign $choice how trim_master
+    if {$how eq "replace"} {
+      replace_cell ${port}_delay_[expr {$delays - 1}] $trim_master
+      puts "clock: $trim_master takes the last delay cell's place"
+    } else {
+      set root [add_buffer ${port}_delay_trim $trim_master $tap_x $tap_y $root]
+      foreach load $register_loads {
+        $load disconnect
+        $load connect $root
+      }
+      puts "clock: $trim_master after the delay cells"
+    }
+  }
+  estimate_parasitics -placement
   puts [format "clock: top link registers %.1f ps ahead of the blocks' port registers (slow), %.1f ps (fast)" {*}$gaps]
   if {$cost > 30.0} {
     error [format "clock: the top's link registers stay %.1f ps from the blocks' port registers" $cost]
@@ -322,8 +399,221 @@ proc build_block_trunk {detached port points master leaf_master delay_master} {
 
   foreach inst [$block getInsts] {
     if {[string match ${port}_trunk_* [$inst getName]] || [string match ${port}_branch_* [$inst getName]] ||
+        [string match ${port}_arm_* [$inst getName]] ||
         [string match ${port}_leaf_* [$inst getName]] || [string match ${port}_delay_* [$inst getName]]} {
       $inst setDoNotTouch 1
     }
   }
+}
+
+# Once routed, the blocks' clock is trimmed on the extracted layout: the register tree's
+# last delay cell, one master for all blocks, and each block's leaf buffer on its own,
+# are chosen from the given masters so that the port registers of every link, the top's
+# and the block's, lie as close together as they can at the slow and the fast corner
+# alike. The blocks' side counts the allowance later.
+
+# the block's port registers, earliest and latest, from their mean at a sharp edge
+proc block_port_range {master corner} {
+  set figure [open $::build_dir/$master/abstract/${master}_${corner}_port_clock.txt]
+  set text [read $figure]
+  close $figure
+  if {![regexp {min ([0-9.]+) mean ([0-9.]+) max ([0-9.]+)} $text -> low mean high]} {
+    error "clock: no range in the $corner port clock figure of $master"
+  }
+  return [list [expr {$low - $mean}] [expr {$high - $mean}]]
+}
+
+# for each block and corner: the top's link registers (earliest, mean, latest) and the
+# block's port registers (mean, earliest, latest), the allowance added
+proc block_link_figures {blocks port block_master} {
+  set figures {}
+  foreach block $blocks {
+    set pin $block/$port
+    set index [lindex [regexp -inline {\[(\d+)\]} $block] 1]
+    set registers {}
+    foreach clock_pin [all_registers -clock [get_clocks $port] -edge_triggered -clock_pins] {
+      if {[string match "g_slice\\\[$index\\\].u_link*" [get_full_name $clock_pin]]} {
+        lappend registers [get_full_name $clock_pin]
+      }
+    }
+    if {![llength $registers]} {
+      error "clock: no link registers of $block"
+    }
+    foreach corner {slow fast} {
+      set arrivals [lmap register $registers {clock_arrival $register $corner}]
+      set ports [expr {[clock_arrival $pin $corner] + [block_port_clock $block_master $corner [clock_slew $pin $corner]] +
+                       $::clock_link_allowance}]
+      lassign [block_port_range $block_master $corner] low high
+      dict set figures $block $corner [list [tcl::mathfunc::min {*}$arrivals] \
+        [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals] \
+        $ports [expr {$ports + $low}] [expr {$ports + $high}]]
+    }
+  }
+  return $figures
+}
+
+# how far apart a link's port registers lie, with the top's side moved by top_move and
+# the block's by block_move
+proc link_spread {figure top_move block_move} {
+  lassign $figure top_low top_mean top_high ports port_low port_high
+  return [expr {max($top_high + $top_move, $port_high + $block_move) - min($top_low + $top_move, $port_low + $block_move)}]
+}
+
+proc swap_master {name master} {
+  set inst [[ord::get_db_block] findInst $name]
+  $inst setDoNotTouch 0
+  replace_cell $name $master
+  $inst setDoNotTouch 1
+}
+
+proc trunk_blocks {port} {
+  set blocks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $::hardened_blocks} {
+      lappend blocks [string map {\\ ""} [$inst getName]] [[$inst getMaster] getName]
+    }
+  }
+  return $blocks
+}
+
+proc trim_block_clocks {port root_masters leaf_masters} {
+  set block [ord::get_db_block]
+  set blocks {}
+  set leaves {}
+  foreach {name block_master} [trunk_blocks $port] {
+    lappend blocks $name
+    set driver ""
+    foreach iterm [[[[$block findInst $name] findITerm $port] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getName]
+      }
+    }
+    if {![string match ${port}_leaf_* $driver]} {
+      error "clock: $name/$port is not driven by a leaf of the trunk"
+    }
+    dict set leaves $name $driver
+  }
+  if {![llength $blocks]} {
+    return {}
+  }
+  # the register tree's last delay cell
+  set root ""
+  set last -1
+  foreach inst [$block getInsts] {
+    if {[regexp "^${port}_delay_(\\d+)$" [$inst getName] -> number] && $number > $last} {
+      set root [$inst getName]
+      set last $number
+    }
+  }
+  if {[$block findInst ${port}_delay_trim] ne "NULL"} {
+    set root ${port}_delay_trim
+  }
+  if {$root eq ""} {
+    error "clock: no delay cell at the register tree's root"
+  }
+  set root_master [[[$block findInst $root] getMaster] getName]
+  set leaf_master [[[$block findInst [lindex [dict values $leaves] 0]] getMaster] getName]
+
+  set base [block_link_figures $blocks $port $block_master]
+  # each root master moves the top's side of every link, each leaf master one block's side
+  set root_moves {}
+  foreach master $root_masters {
+    swap_master $root $master
+    set moved [block_link_figures $blocks $port $block_master]
+    foreach name $blocks {
+      foreach corner {slow fast} {
+        dict set root_moves $master $name $corner \
+          [expr {[lindex [dict get $moved $name $corner] 1] - [lindex [dict get $base $name $corner] 1]}]
+      }
+    }
+  }
+  swap_master $root $root_master
+  set leaf_moves {}
+  foreach master $leaf_masters {
+    foreach name $blocks {
+      swap_master [dict get $leaves $name] $master
+    }
+    set moved [block_link_figures $blocks $port $block_master]
+    foreach name $blocks {
+      foreach corner {slow fast} {
+        dict set leaf_moves $master $name $corner \
+          [expr {[lindex [dict get $moved $name $corner] 3] - [lindex [dict get $base $name $corner] 3]}]
+      }
+    }
+  }
+  foreach name $blocks {
+    swap_master [dict get $leaves $name] $leaf_master
+  }
+
+  # the root master, and then each block's leaf master, with the least worst spread
+  set best ""
+  foreach master $root_masters {
+    set choice [list $master]
+    set worst 0.0
+    foreach name $blocks {
+      set block_best ""
+      foreach leaf $leaf_masters {
+        set cost 0.0
+        foreach corner {slow fast} {
+          set spread [link_spread [dict get $base $name $corner] [dict get $root_moves $master $name $corner] \
+            [dict get $leaf_moves $leaf $name $corner]]
+          set cost [expr {max($cost, $spread)}]
+        }
+        if {$block_best eq "" || $cost < [lindex $block_best 1]} {
+          set block_best [list $leaf $cost]
+        }
+      }
+      lappend choice [lindex $block_best 0]
+      set worst [expr {max($worst, [lindex $block_best 1])}]
+    }
+    if {$best eq "" || $worst < [lindex $best 1]} {
+      set best [list $choice $worst]
+    }
+  }
+  set worst_before 0.0
+  foreach name $blocks {
+    foreach corner {slow fast} {
+      set worst_before [expr {max($worst_before, [link_spread [dict get $base $name $corner] 0.0 0.0])}]
+    }
+  }
+  lassign $best choice worst
+  puts [format "clock: link port registers at most %.2f ps apart, %.2f ps with the trim" $worst_before $worst]
+  set changed {}
+  if {$worst < $worst_before} {
+    set leaf_choices [lassign $choice chosen_root]
+    if {$chosen_root ne $root_master} {
+      swap_master $root $chosen_root
+      lappend changed "$root $root_master to $chosen_root"
+    }
+    foreach name $blocks leaf $leaf_choices {
+      if {$leaf ne $leaf_master} {
+        swap_master [dict get $leaves $name] $leaf
+        lappend changed "[dict get $leaves $name] $leaf_master to $leaf"
+      }
+    }
+  }
+  return $changed
+}
+
+# each block's link figures, one line a block and corner
+proc report_block_links {port} {
+  set blocks {}
+  set block_master ""
+  foreach {name master} [trunk_blocks $port] {
+    lappend blocks $name
+    set block_master $master
+  }
+  set lines {}
+  if {[llength $blocks]} {
+    set figures [block_link_figures $blocks $port $block_master]
+    foreach name $blocks {
+      foreach corner {slow fast} {
+        set figure [dict get $figures $name $corner]
+        lassign $figure top_low top_mean top_high ports port_low port_high
+        lappend lines [format "%s, %s: link port registers %.2f ps apart, the block's side %+.2f ps from the top's with the allowance" \
+          $name $corner [link_spread $figure 0.0 0.0] [expr {$ports - $top_mean}]]
+      }
+    }
+  }
+  return $lines
 }

@@ -21,7 +21,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 set_wire_rc -clock -layer M5
 if {[llength $block_clocks]} {
   core_geometry
-  build_block_trunk $block_clocks core_clk $clock_trunk $clock_trunk_buffer $clock_leaf_buffer $clock_delay_buffer
+  build_block_trunk $block_clocks core_clk $clock_trunk $clock_arm_step $clock_trunk_buffer $clock_leaf_buffer $clock_delay_buffer \
+    $clock_trim_buffers
 }
 attach_to_register_tree $memory_clocks $clock_memory_buffer $clock_delay_buffer $memory_clock_early $memory_setup_reserve
 

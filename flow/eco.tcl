@@ -18,6 +18,28 @@ proc note {text} {
 
 # the edits session opens before the first edit
 pnr_edits_open
+
+# The blocks' clock first: once routed, the west blocks' clock pins arrive some ps after
+# the east ones, which the tree's estimate did not show. The trim swaps the masters of the
+# register tree's last delay cell and of the blocks' leaf buffers on the routed layout.
+if {[llength $hardened_blocks]} {
+  source flow/clock_tree.tcl
+  foreach line [report_block_links core_clk] {
+    note "before the clock trim, $line"
+  }
+  set swapped [trim_block_clocks core_clk $eco_root_masters $eco_leaf_masters]
+  foreach swap $swapped {
+    note "clock trim: $swap"
+  }
+  if {[llength $swapped]} {
+    set result [pnr_edits_route $rules]
+    note "clock trim: $result"
+  }
+  foreach line [report_block_links core_clk] {
+    note "after the clock trim, $line"
+  }
+}
+
 set added 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set ends {}

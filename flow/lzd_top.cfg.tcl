@@ -112,8 +112,15 @@ set clock_ports {core_clk cfg_clk}
 # centre, a buffer every 100 um; the register tree waits behind delay cells
 set clock_trunk {{2.0 20.0} {100.0 20.0} {200.0 20.0} {{$w / 2} 20.0}}
 set clock_trunk_buffer BUFx24_ASAP7_75t_L
+# from the centre each side's arm to its branch has a repeater every 60 um at most
+set clock_arm_step 60.0
 set clock_leaf_buffer BUFx16f_ASAP7_75t_L
 set clock_delay_buffer BUFx8_ASAP7_75t_L
+# Sign-off reads the slices' port registers 3 to 10 ps later against the top's link
+# registers than the routed layout does, 6 on average (dev run 009b, both corners), so
+# the balance leaves the top's link registers that much after the slices' port registers.
+set clock_link_allowance 6.0
+set clock_trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 # the hold uncertainty in the constraints is the margin, and the memories' own 50 ps
 # of hold makes every point of margin cost a cell on each of their inputs; the top
 # keeps 6 ps, since its first sign-off missed hold by 4.2 ps at 17 memory inputs
@@ -145,6 +152,10 @@ set edge_blockages [list [list M3 bottom $core_space] [list M4 bottom $core_spac
 # input ports it picks the budgets' reference register for both corners at once, and
 # read 26.1 ps at slice 0's scan_in[4] where the flat check found its slice-side
 # minimum missed by 1.4 ps.
+# The routed clock trim picks the register tree's last delay cell and each slice's leaf
+# buffer from these.
+set eco_root_masters [concat $clock_delay_buffer $clock_trim_buffers]
+set eco_leaf_masters {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set eco_delay_cell HB1xp67_ASAP7_75t_R
 set eco_setup_floor 40
 set eco_rounds 2
