@@ -19,7 +19,16 @@ proc note {text} {
 # the edits session opens before the first edit
 pnr_edits_open
 
-# The blocks' clock first: once routed, the west blocks' clock pins arrive some ps after
+# Slew on long nets: sign-off read 342 ps at SS on a hold cell's 2-pin net that the
+# flow's extraction read at 296 ps, against a limit of 320 (dev run 009c). Where a level
+# sets eco_slew_margin, the nets within that share of their limit are repaired first.
+if {[info exists eco_slew_margin]} {
+  repair_design -slew_margin $eco_slew_margin
+  set result [pnr_edits_route $rules]
+  note "slew repair at a margin of $eco_slew_margin%: $result"
+}
+
+# The blocks' clock next: once routed, the west blocks' clock pins arrive some ps after
 # the east ones, which the tree's estimate did not show. The trim swaps the masters of the
 # register tree's last delay cell and of the blocks' leaf buffers on the routed layout.
 if {[llength $hardened_blocks]} {

@@ -152,6 +152,8 @@ set edge_blockages [list [list M3 bottom $core_space] [list M4 bottom $core_spac
 # input ports it picks the budgets' reference register for both corners at once, and
 # read 26.1 ps at slice 0's scan_in[4] where the flat check found its slice-side
 # minimum missed by 1.4 ps.
+# sign-off reads slew on long nets up to 16% above the flow's extraction
+set eco_slew_margin 15
 # The routed clock trim picks the register tree's last delay cell and each slice's leaf
 # buffer from these.
 set eco_root_masters [concat $clock_delay_buffer $clock_trim_buffers]
