@@ -7,17 +7,6 @@ proc pnr_set_effort {effort} {
   set_effort $effort
 }
 
-# Timing, repairs and reports aim at sign-off from here on. coupling is how much
-# crosstalk the aim counts, from 1 (none, as sign-off's timing) to 2; an empty value
-# keeps laypnr's default.
-proc pnr_aim_at_signoff {coupling} {
-  if {$coupling eq ""} {
-    set_signoff_aim
-  } else {
-    set_signoff_aim -coupling $coupling
-  }
-}
-
 # timing as sign-off's plain tables read it: no factor on late data, no allowance for
 # stacked inputs and none for crosstalk; the clocks follow the tree as under the aim
 proc pnr_aim_at_tables {} {
