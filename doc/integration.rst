@@ -10,7 +10,7 @@ signoff``) holds the views, layouts, constraints, parasitics and reports that
 this document refers to. Its ``manifest.tsv`` gives every file's source, the
 command that made it and its checksum.
 
-The figures below come from run 008 (the release run, commit 88bd26d): ``make
+The figures below come from run 010 (the release run, commit 0e0f503): ``make
 signoff`` on both levels from synthesis to sign-off in a clean clone, then
 ``make handoff`` on the same build.
 
@@ -52,7 +52,7 @@ each corner, and ``LEVEL_MODE_clocks.tsv`` gives the same figures with the
 spread over the port registers.
 
 The kit has one set of extraction rules, so sign-off's SS, TT and FF
-parasitics of a level are the same file (run 008). The corners differ in the
+parasitics of a level are the same file (run 010). The corners differ in the
 cells' views only.
 
 Clocks
@@ -77,25 +77,27 @@ late arrival, is (ps):
 ============ ======= =================== ===============================
 clock        corner  mean, all registers port registers, mean (range)
 ============ ======= =================== ===============================
-``core_clk`` SS      515.8               513.1 (508.6 to 525.5)
-``core_clk`` TT      399.2               396.3 (391.2 to 405.4)
-``core_clk`` FF      332.5               329.4 (323.2 to 336.3)
-``cfg_clk``  SS      234.6               235.2 (233.4 to 237.7)
-``cfg_clk``  TT      179.5               179.2 (177.6 to 182.1)
-``cfg_clk``  FF      148.4               147.5 (145.9 to 150.4)
+``core_clk`` SS      537.6               534.9 (529.8 to 546.8)
+``core_clk`` TT      415.2               412.2 (406.7 to 420.9)
+``core_clk`` FF      345.0               341.8 (335.2 to 348.4)
+``cfg_clk``  SS      233.7               234.5 (233.1 to 237.1)
+``cfg_clk``  TT      179.0               178.9 (177.6 to 181.8)
+``cfg_clk``  FF      148.2               147.5 (146.1 to 150.4)
 ============ ======= =================== ===============================
 
-The means are run 008's sign-off figures. The port registers are the 658
+The means are from the hand-off timing session on run 010's routed top with
+its sign-off parasitics (``lzd_top/lzd_top_func_clocks.tsv``); sign-off gives
+the same 537.6 ps for all registers at SS. The port registers are the 658
 flops on paths to and from the AXI4 ports and ``irq`` (``core_clk``) and the
-183 of the register port (``cfg_clk``), from the hand-off timing session on
-run 008's routed top with its sign-off parasitics
-(``lzd_top/lzd_top_func_clocks.tsv``). The 657 AXI4 port registers alone
-have a mean of 513.06 ps at SS and 329.42 ps at FF in the flat timing's clock
-figures. The skew over all of the top's ``core_clk`` registers is 29.7 ps in
-sign-off (29.6 ps at SS over its 10,347 flops in the flat timing).
+183 of the register port (``cfg_clk``). The 657 AXI4 port registers alone
+have a mean of 534.85 ps at SS and 341.78 ps at FF in the flat timing's clock
+figures. The skew over all of the top's ``core_clk`` registers is 32.1 ps in
+sign-off. Run 008's tree was 22 ps shallower (515.8 ps at SS): the slices'
+clock now passes repeaters on the trunk's arms, and the top's registers wait
+for it (``runs/009-link-clock.rst``).
 
-Sign-off held the registers on port paths within 10.4 ps of the mean at SS
-(``core_clk``) and 3.1 ps (``cfg_clk``), against 46.9 ps and 200 ps. The AXI4
+Sign-off held the registers on port paths within 11.7 ps of the mean at SS
+(``core_clk``) and 3.3 ps (``cfg_clk``), against 46.9 ps and 200 ps. The AXI4
 port registers take an early branch of the tree at the centre of the die.
 
 Inside the block, each slice's clock pin is balanced against the slice's own
@@ -126,10 +128,12 @@ A reset must stay asserted for at least 32 ns, which is 8 ``cfg_clk`` and 34
 that *Interface* (Resets) gives. The constraints bound each raw reset to one
 period of its own clock (937.5 ps and 4.0 ns), with no hold check.
 
-In run 008's sign-off the AXI4 valid and ready outputs fall 559.6 ps after
-``core_rst_n`` at SS and 278.0 ps at FF, against one period (937.5 ps) at the
-pin. ``reg_ack`` falls 911.3 ps after ``cfg_rst_n`` at SS and 444.0 ps at FF,
-against 4.0 ns.
+In run 010's sign-off the AXI4 valid and ready outputs fall 589.9 ps after
+``core_rst_n`` at SS and 291.3 ps at FF (``m_axi_wvalid``), against one period
+(937.5 ps) at the pin. ``reg_ack`` falls 739.0 ps after ``cfg_rst_n`` at SS
+and 364.6 ps at FF, against 4.0 ns; that figure comes from a timing session on
+the hand-off netlist, constraints and parasitics, which reads the AXI4 fall
+within 0.2 ps of sign-off.
 
 AXI4 ports
 ----------
@@ -173,7 +177,7 @@ The block has 88 chains on ``scan_in[87:0]`` and ``scan_out[87:0]``, on M4 on
 the west edge from 13.0 to 39.0 um, after ``test_mode`` and ``scan_en``.
 
 ============= ========================== ============= =================
-ports         chains                     clock         flops (run 008)
+ports         chains                     clock         flops (run 010)
 ============= ========================== ============= =================
 0 to 63       chain *i* of slice *s* on  ``core_clk``  594 or 595 each
               port 16\ *s* + *i*
@@ -183,7 +187,7 @@ ports         chains                     clock         flops (run 008)
 
 ``scan/scan_chains.tsv`` lists every chain with its length and its first and
 last flop, and checks each chain's clock against the shift constraints. Run
-008 shifted all 88 chains of the routed top, 49,614 flops, the longest 595,
+010 shifted all 88 chains of the routed top, 49,614 flops, the longest 595,
 in 2,560 cycles.
 Every flop passes on its inverted output, so a bit leaves a chain with an odd
 number of flops complemented. The synchronizers' flops are on no chain.
@@ -213,35 +217,35 @@ height. M8 carries 1.6 um straps under them, a VDD and VSS pair every
 apart, centred on the die's height (bump centres at y = 14.915 + 25 *k* um),
 so 144 VDD bumps (x = 13.58 + 50 *k* um) and 144 VSS bumps (x = 38.58 + 50
 *k* um). Each bump pad is 16 um wide and feeds its strap at five points 4 um
-apart. These places are run 008's, for the outline above, and
+apart. These places are run 010's, for the outline above, and
 ``signoff/lzd_top.bumps.toml`` gives every feed point. The chip's bump array
 must match them, or the drop figures no longer hold.
 
 ============================= ================================= ==========
 figure                        value                             source
 ============================= ================================= ==========
-static drop, top              1.87% (13.10 mV) VSS, 1.78%       run 008
+static drop, top              1.87% (13.10 mV) VSS, 1.78%       run 010
                               (12.5 mV) VDD (limit 2.0%)
-static drop, slice            0.27% (1.91 mV) VDD, 0.26%        run 008
+static drop, slice            0.27% (1.91 mV) VDD, 0.26%        run 010
                               (1.81 mV) VSS (limit 1.0%)
-drop summed at a slice's pins 2.13% worst, VSS at slice 0       run 008
+drop summed at a slice's pins 2.13% worst, VSS at slice 0       run 010
                               (limit 3%)
-power at TT, workload, block  260.1 mW, of which 244.8 mW in    run 008
+power at TT, workload, block  260.2 mW, of which 244.8 mW in    run 010
                               the slices and memories
-power at TT, workload, slice  54.5 mW, of which 42.9 mW in its  run 008
+power at TT, workload, slice  54.5 mW, of which 42.9 mW in its  run 010
                               memories
 ============================= ================================= ==========
 
 The top's sign-off figure is the whole block's. It counts each of the four
 slices at the 54.5 mW of the slice's own sign-off (218.0 mW together), the
 top's four memories at 26.8 mW and the top's own logic, clock tree and flops
-at 15.3 mW. The slice's figure comes from the activity of slice 0 in the
+at 15.4 mW. The slice's figure comes from the activity of slice 0 in the
 top's testbench on the same workload, so slices 1 to 3 are counted at slice
 0's activity rather than their own. Memory power is an estimate at both
 levels, because sign-off takes each memory's Liberty power and adds a fixed
 figure per memory from the sign-off settings (3.5 mW for each of the top's,
 0.6 to 2.0 mW for the slice's). The top's static drop analysis draws the same
-260.1 mW, the slices' share included.
+260.2 mW, the slices' share included.
 
 Slices
 ------
@@ -255,7 +259,7 @@ instance                   origin (die, um)         orientation
 ``g_slice[3].u_slice``     (489.288, 46.704)        MY
 ========================== ======================== ==============
 
-Each slice is 119.232 x 257.040 um (run 008). The two mirrored slices turn
+Each slice is 119.232 x 257.040 um (run 010, as in run 008). The two mirrored slices turn
 their output side toward the centre column. One abstract, one set of views and
 one set of port budgets serve all four placements.
 
@@ -297,10 +301,13 @@ with no hold check. In ``shift`` it is timed as data, and its 5.2 ns and that
 of the chains count the chip's 4.0 ns and the top's 1.2 ns together. The
 slice's 413 port registers see the clock 231.3 ps after its pin at SS on
 average (228.2 to 237.8 ps), 175.6 ps at TT and 144.3 ps at FF, against a
-mean of 233.6, 177.4 and 146.0 ps over all its registers (run 008's routed
-slice with its sign-off parasitics, ``lzd_slice/lzd_slice_func_clocks.tsv``).
-The slice's views are written on the layout's own extraction, which puts the
-same registers at 220.6, 167.7 and 137.9 ps.
+mean of 233.6, 177.4 and 146.0 ps over all its registers (the routed slice
+of runs 008 and 010, which are the same, with its sign-off parasitics,
+``lzd_slice/lzd_slice_func_clocks.tsv``). These figures take the clock at the
+pin as sign-off's constraints give it. The slice's views are written on the
+layout's own extraction, which puts the same registers at 220.6, 167.7 and
+137.9 ps for a sharp edge at the pin and at 232.1, 177.7 and 145.8 ps for a
+40 ps ramp; the top's tree reads them at the slew that it gives the pin.
 
 Keep-out
 --------
@@ -324,9 +331,8 @@ transition on data and clock pins and 10 fF on each output, in ps. The top's
 view also holds the combinational arcs from each reset to the handshake
 outputs that it clears (``core_rst_n`` to the AXI4 valid and ready outputs,
 ``cfg_rst_n`` to ``reg_ack``), given as "from an input, max". The tables are
-written by ``scripts/handoff/liberty_table.py`` from run 008's views of both
-levels, in the script's version of commit e94a87c, because the version of
-commit 88bd26d stops on those arcs.
+written by ``scripts/handoff/liberty_table.py`` from run 010's views of both
+levels; the slice's views are byte for byte those of run 008.
 
 Slice:
 
@@ -393,76 +399,73 @@ Top:
 =============== ==================== ====== ====== ======
 port            timing               SS     TT     FF
 =============== ==================== ====== ====== ======
-core_clk        insertion, min       431.1  339.6  285.7
-core_clk        insertion, max       541.9  431.3  365.9
-cfg_clk         insertion, min       216.6  166.2  136.8
-cfg_clk         insertion, max       234.6  181.6  151.5
-core_rst_n (in) setup                602.8  375.3  248.3
-core_rst_n (in) hold                 267.6  231.0  208.8
-cfg_rst_n (in)  setup                898.2  575.2  399.1
-cfg_rst_n (in)  hold                 -102.2 -11.9  34.4
-reg_* (in)      setup                686.0  441.3  306.1
-reg_* (in)      hold                 84.1   76.2   70.7
-reg_* (out)     clock to output, min 561.2  400.3  306.5
-reg_* (out)     clock to output, max 704.6  488.9  369.2
-reg_* (out)     from an input, max   881.8  591.3  430.3
-irq (out)       clock to output, min 712.4  537.5  435.8
-irq (out)       clock to output, max 753.5  562.0  452.4
-m_axi_ar* (in)  setup                -239.1 -202.9 -176.3
-m_axi_ar* (in)  hold                 403.7  320.9  274.2
-m_axi_ar* (out) clock to output, min 600.5  456.9  373.7
-m_axi_ar* (out) clock to output, max 686.8  514.1  415.0
-m_axi_ar* (out) from an input, max   516.3  352.7  260.2
-m_axi_r* (in)   setup                -233.9 -202.3 -179.4
-m_axi_r* (in)   hold                 392.1  311.5  268.3
-m_axi_r* (out)  clock to output, min 623.8  470.9  383.2
-m_axi_r* (out)  clock to output, max 710.1  529.3  425.8
-m_axi_r* (out)  from an input, max   539.6  367.8  271.0
-m_axi_aw* (in)  setup                -237.8 -203.7 -181.2
-m_axi_aw* (in)  hold                 414.4  326.0  277.3
-m_axi_aw* (out) clock to output, min 593.4  450.0  365.6
-m_axi_aw* (out) clock to output, max 697.3  515.7  415.3
-m_axi_aw* (out) from an input, max   514.6  352.2  260.5
-m_axi_w* (in)   setup                -238.4 -202.2 -178.1
-m_axi_w* (in)   hold                 405.4  322.7  271.5
-m_axi_w* (out)  clock to output, min 578.2  444.3  366.3
-m_axi_w* (out)  clock to output, max 683.5  512.6  414.6
-m_axi_w* (out)  from an input, max   513.0  351.2  259.8
-m_axi_b* (in)   setup                -238.5 -205.2 -184.3
-m_axi_b* (in)   hold                 376.9  304.8  261.9
-m_axi_b* (out)  clock to output, min 618.1  469.7  382.4
-m_axi_b* (out)  clock to output, max 695.9  521.9  421.9
-m_axi_b* (out)  from an input, max   525.4  360.5  267.1
-scan_en (in)    setup                624.7  420.7  330.7
-scan_en (in)    hold                 361.7  291.5  253.1
+core_clk        insertion, min       460.1  358.6  299.0
+core_clk        insertion, max       553.6  436.7  367.8
+cfg_clk         insertion, min       217.5  166.7  137.2
+cfg_clk         insertion, max       235.8  183.3  153.0
+core_rst_n (in) setup                616.6  364.3  236.2
+core_rst_n (in) hold                 291.2  252.1  226.8
+cfg_rst_n (in)  setup                697.8  445.7  308.7
+cfg_rst_n (in)  hold                 94.1   117.6  127.2
+reg_* (in)      setup                636.3  410.1  284.7
+reg_* (in)      hold                 129.9  105.6  90.9
+reg_* (out)     clock to output, min 528.9  378.4  291.3
+reg_* (out)     clock to output, max 694.7  486.1  370.5
+reg_* (out)     from an input, max   714.6  477.0  346.0
+irq (out)       clock to output, min 746.4  558.4  449.6
+irq (out)       clock to output, max 790.1  587.2  470.4
+m_axi_ar* (in)  setup                -265.0 -219.8 -195.0
+m_axi_ar* (in)  hold                 429.4  344.0  294.1
+m_axi_ar* (out) clock to output, min 638.5  482.7  392.1
+m_axi_ar* (out) clock to output, max 707.2  529.1  427.3
+m_axi_ar* (out) from an input, max   551.9  375.1  275.6
+m_axi_r* (in)   setup                -268.5 -227.6 -199.7
+m_axi_r* (in)   hold                 425.0  337.8  291.3
+m_axi_r* (out)  clock to output, min 662.7  497.0  401.2
+m_axi_r* (out)  clock to output, max 702.1  525.4  424.2
+m_axi_r* (out)  from an input, max   546.8  371.3  272.7
+m_axi_aw* (in)  setup                -266.2 -223.8 -196.2
+m_axi_aw* (in)  hold                 440.0  345.8  292.7
+m_axi_aw* (out) clock to output, min 642.9  485.8  394.8
+m_axi_aw* (out) clock to output, max 739.0  542.7  430.3
+m_axi_aw* (out) from an input, max   553.7  377.2  278.1
+m_axi_w* (in)   setup                -270.7 -220.3 -192.2
+m_axi_w* (in)   hold                 435.7  344.7  292.3
+m_axi_w* (out)  clock to output, min 593.7  456.3  376.8
+m_axi_w* (out)  clock to output, max 724.5  540.1  434.6
+m_axi_w* (out)  from an input, max   569.2  386.0  283.5
+m_axi_b* (in)   setup                -270.7 -231.5 -203.2
+m_axi_b* (in)   hold                 399.6  323.7  278.0
+m_axi_b* (out)  clock to output, min 653.9  493.0  400.6
+m_axi_b* (out)  clock to output, max 712.7  534.2  431.7
+m_axi_b* (out)  from an input, max   557.4  380.2  280.5
+scan_en (in)    setup                557.0  373.8  292.5
+scan_en (in)    hold                 395.0  311.5  265.9
 test_mode (in)  untimed
-scan_in (in)    setup                301.0  151.6  76.2
-scan_in (in)    hold                 355.8  284.8  248.0
-scan_out (out)  clock to output, min 518.4  373.0  288.9
-scan_out (out)  clock to output, max 1427.9 1009.5 780.7
+scan_in (in)    setup                307.9  149.9  68.0
+scan_in (in)    hold                 380.8  302.2  264.5
+scan_out (out)  clock to output, min 527.8  378.8  292.1
+scan_out (out)  clock to output, max 1446.0 1013.1 774.1
 =============== ==================== ====== ====== ======
 
 Open items
 ----------
 
-In run 008 the slice signs off, and the top passes every sign-off check but
-the DRC row below. Both levels meet setup and hold (the top by 3.2 ps of
-setup at SS and 6.2 ps of hold at FF), timing across both levels passes in all
-four sessions, and the slice's utilization after routing is 54.10%. Two items
-are open:
+In run 010 the slice signs off, and the top passes every sign-off check but
+the DRC row below. Both levels meet setup and hold (the top by 6.9 ps of
+setup at SS and 6.1 ps of hold at FF), timing across both levels passes in all
+four sessions, the link port registers of every placement lie within 25.5 ps
+of each other at both corners, and the slice's utilization after routing is
+54.10%. One item is open:
 
 =========================== =====================================================
-item                        figure (run 008)
+item                        figure (run 010)
 =========================== =====================================================
-top DRC, rule M4.W.3        8,564 markers in the 379 of 1,891 windows that the
+top DRC, rule M4.W.3        8,553 markers in the 379 of 1,891 windows that the
                             deck ran on, all within the slices' 40 memories
                             (``make block-drc``). They are the via pads on the
                             memories' M4 supply pins, which stand alone because
                             the sign-off command's DRC of the top leaves out
                             the memories inside the slices. The slice's own
                             DRC passes.
-link port registers, top    slices 0 and 1 at FF, 30.84 and 32.89 ps apart
-and slice                   against 30 ps. The other six figures (all four
-                            slices at SS, slices 2 and 3 at FF) are 14.1 to
-                            26.7 ps.
 =========================== =====================================================

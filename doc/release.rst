@@ -1,14 +1,22 @@
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 of Chartreuse-LZD is the hard block ``lzd_top`` with four
+Release 1.1 of Chartreuse-LZD is the hard block ``lzd_top`` with four
 placements of the hardened slice ``lzd_slice``. Its design and flow are those
-of commit 88bd26d, built by ``make signoff`` in run 008 from a clean clone and
-packaged by ``make handoff``. The release commit, c1c8e7d, adds the records
-of that run, the documents, the target that draws the README's picture and a
-fix to the hand-off's table of the views' port timing (commit e94a87c); it
-changes no file that synthesis, the layout or sign-off reads. The chip team
-integrates the block as the integration notes (*Integration*) describe.
+of commit 0e0f503, built by ``make signoff`` in run 010 from a clean clone and
+packaged by ``make handoff``. The release commit adds the records of that
+run and the documents; it changes no file that synthesis, the layout or
+sign-off reads. The chip team integrates the block as the integration notes
+(*Integration*) describe.
+
+Against release 1.0 (commit c1c8e7d, run 008), the RTL, the slice's layout
+and its views are unchanged. The top's clock tree was rebuilt so that the
+slices' link port registers and the top's meet at both corners: repeaters on
+the trunk's arms, the slice's latency read at the slew of the top's clock at
+its pin, and a trim of the slices' clock on the routed layout
+(``runs/009-link-clock.rst``). The top's ECO stage also repairs slew at a 15%
+margin. The top's clock latency rose from 516 to 538 ps at SS, and its
+timing views changed with it.
 
 Contents
 --------
@@ -43,25 +51,25 @@ Sign-off
 ============== ============================================ ===================================
 level          verdict                                      run
 ============== ============================================ ===================================
-``lzd_slice``  ``SIGNOFF PASS``, 27 checks passed           run 008; ``--release``: PASS, 28
-``lzd_top``    ``SIGNOFF OPEN``, 28 checks passed, drc open run 008; ``--release``: FAIL, drc
+``lzd_slice``  ``SIGNOFF PASS``, 27 checks passed           run 010; ``--release``: PASS, 28
+``lzd_top``    ``SIGNOFF OPEN``, 28 checks passed, drc open run 010; ``--release``: FAIL, drc
 ============== ============================================ ===================================
 
 The slice is signed off. The top is not: its one open check is the DRC rule
 M4.W.3 on the via pads of the memories inside the slices, which the sign-off
 command draws as bare pins at the top. The slice's own DRC passes on the same
-pads, and ``make block-drc`` holds all 8,564 markers to the slices' 40
+pads, and ``make block-drc`` holds all 8,553 markers to the slices' 40
 memories. Under ``--release``, which admits no pending row, the top fails
-on that check alone (29 passed). Setup and hold are met at every mode and corner of both levels
-(top: +3.2 ps setup at SS, +6.2 ps hold at FF), and timing across both levels
-passes in all four sessions with no budget breach.
+on that check alone (29 passed). Setup and hold are met at every mode and corner of both
+levels (top: +6.9 ps setup at SS, +6.1 ps hold at FF), timing across both
+levels passes in all four sessions with no budget breach, and every one of
+the project's own checks passes, the link clock figures included (at most
+25.47 ps apart, against 30 ps).
 
 Open items
 ----------
 
-Each stands in ``signoff/pending`` with its figure:
+It stands in ``signoff/pending`` with its figure:
 
-- the top's DRC rule M4.W.3 (8,564 markers), a limit of the sign-off command,
-  for which the DRC inside the slices stands in;
-- the clock figures: the link port registers of slices 0 and 1 are 30.84 and
-  32.89 ps apart at the fast corner, against the project's 30 ps.
+- the top's DRC rule M4.W.3 (8,553 markers), a limit of the sign-off command,
+  for which the DRC inside the slices stands in.

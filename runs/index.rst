@@ -43,13 +43,21 @@ run  commit     stage reached             level      WNS (ps)  TNS (ns)  hold   
 007f 59fa80a    sign-off, timing only     lzd_top    +3.2      0         +6.2   n/r      n/r    n/r
 008  88bd26d    sign-off (PASS)           lzd_slice  +55.2     0         +6.3   0        0      54.10%
 008  88bd26d    sign-off (OPEN, 1)        lzd_top    +3.2      0         +6.2   0        8,564  76.48%
+009  c190b0a    sign-off, timing only     lzd_top    +3.2      0         +6.2   n/r      n/r    n/r
+009a 0f2e98f*   sign-off, timing only     lzd_top    +2.0      0         +1.3   n/r      n/r    n/r
+009b 0f2e98f*   sign-off, timing only     lzd_top    +3.1      0         +4.7   n/r      n/r    n/r
+009c 0f2e98f    sign-off, timing only     lzd_top    +7.3      0         +5.7   n/r      n/r    n/r
+009d 705d448    sign-off, timing only     lzd_top    +6.9      0         +6.1   n/r      n/r    n/r
+010  0e0f503    sign-off (PASS)           lzd_slice  +55.2     0         +6.3   0        0      54.10%
+010  0e0f503    sign-off (OPEN, 1)        lzd_top    +6.9      0         +6.1   0        8,553  76.53%
 ==== ========== ========================= ========== ========= ========= ====== ======== ====== ==================
 
 n/a: not reached by the run. n/r: not recorded. d8cc08b*: the layout of that
 commit with the south-edge blockage ending at the core's edge, signed off in a
 build folder of its own; its DRC count is that of the drc check's markers of
-classes that stock blocks do not show. Rows 007a to 007f ran only the timing
-groups of the sign-off command on a dev build; the top's 008 DRC count is
+classes that stock blocks do not show. Rows 007a to 007f and 009 to 009d ran only
+the timing groups of the sign-off command on a dev build; 0f2e98f*: uncommitted
+steps towards that commit, as ``009-link-clock.rst`` says; the top's 008 and 010 DRC counts are
 rule M4.W.3 inside the slices' memories (the pending ``tool:`` row). The synthesis figures are the
 tool's own estimate before repair. The records:
 
@@ -65,3 +73,7 @@ tool's own estimate before repair. The records:
   on dev runs 007a to 007f.
 - ``008-release.rst``: ``make signoff`` from a clean checkout for release
   1.0, the hand-off package and the release runs of the sign-off command.
+- ``009-link-clock.rst``: the cause and fixes of the link clock figures at
+  the fast corner, judged on dev runs 009 to 009d.
+- ``010-release.rst``: ``make signoff`` from a clean checkout for release
+  1.1, the hand-off package and the release runs of the sign-off command.

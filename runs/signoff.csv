@@ -14,17 +14,17 @@ lzd_slice,synth_cells,40228
 lzd_slice,timed_endpoints,40543
 lzd_slice,wire_length_um,406260
 lzd_top,bench_output_bytes_per_cycle,15.19
-lzd_top,cell_area_um2,6772.03
+lzd_top,cell_area_um2,6861.57
 lzd_top,core_area_um2,183872
 lzd_top,die_area_um2,185843
 lzd_top,excepted_endpoints,3321
 lzd_top,exceptions,17
-lzd_top,hold_slack_ns,0.006249
+lzd_top,hold_slack_ns,0.006097
 lzd_top,max_delays_ns,25.36
 lzd_top,multicycles,3
 lzd_top,period_ns,0.9375
-lzd_top,power_mw,260.14
-lzd_top,setup_slack_ns,0.003238
+lzd_top,power_mw,260.169
+lzd_top,setup_slack_ns,0.006922
 lzd_top,synth_cells,27331
 lzd_top,timed_endpoints,51511
-lzd_top,wire_length_um,810053
+lzd_top,wire_length_um,805185

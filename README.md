@@ -12,36 +12,34 @@ top `lzd_top` and the slice `lzd_slice`, hardened once and placed four times.
 
 ![The routed top: four slices along the north edge, the buffers and memories in the centre column, the strip along the south edge](doc/images/lzd_top.png)
 
-**Release 1.0 is commit c1c8e7d** (`doc/release.rst`), with the design of
-commit 88bd26d. The slice is
-signed off: `SIGNOFF PASS`, also under `--release`. The top is **not signed
-off**: `SIGNOFF OPEN`, with one item open, the top's DRC rule M4.W.3 on the
-via pads of the memories inside the slices, which the sign-off command takes
-as bare pins at the top (a `tool:` row; `make block-drc` holds all 8,564
-markers to the slices' 40 memories). Every other sign-off check of the top
-passes. Of the project's own checks, only the clock figures miss: the link
-port registers of slices 0 and 1 are 30.84 and 32.89 ps apart at the fast
-corner, against 30 ps.
+**Release 1.1** (`doc/release.rst`) has the design of commit 0e0f503; release
+1.0 was commit c1c8e7d. The slice is signed off: `SIGNOFF PASS`, also under
+`--release`. The top is **not signed off**: `SIGNOFF OPEN`, with one item
+open, the top's DRC rule M4.W.3 on the via pads of the memories inside the
+slices, which the sign-off command takes as bare pins at the top (a `tool:`
+row; `make block-drc` holds all 8,553 markers to the slices' 40 memories).
+Every other sign-off check of the top passes, and every one of the project's
+own checks passes: `make signoff` ended `passed`.
 
-Each figure below comes from run 008, `make signoff THREADS=8 RECORD=1` in a
-clean clone of commit 88bd26d (record `runs/008-release.rst`, report excerpts
+Each figure below comes from run 010, `make signoff THREADS=8 RECORD=1` in a
+clean clone of commit 0e0f503 (record `runs/010-release.rst`, report excerpts
 in `runs/excerpts/`), unless the row says otherwise.
 
-| target | specification | measured, run 008 | state |
+| target | specification | measured, run 010 | state |
 |---|---|---|---|
 | output bytes per cycle, four slices, texture workload | at least 12.0 | 15.19 (sign-off bench, both levels) | met |
-| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks passed; `--release` 28 passed | met |
+| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks passed; `--release` `SIGNOFF PASS`, 28 passed | met |
 | top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, 28 checks passed, drc open (`tool:` row); `--release` `SIGNOFF FAIL` on drc alone, 29 passed | open |
 | slice setup, func SS | 0 | +55.2 ps (TT +160.3, FF +210.0; shift SS +379.9) | met |
 | slice hold | 0 | +6.3 ps at FF (SS +24.7, TT +12.9), func and shift | met |
-| top setup, func SS | 0 | +3.2 ps (TT +91.0, FF +135.8; shift SS +1126.2) | met |
-| top hold | 0 | +6.2 ps at FF (SS +27.5, TT +16.3), func and shift | met |
-| AXI4 valid and ready fall after `core_rst_n` | one period at the pin | 559.6 ps at SS, 278.0 ps at FF | met |
-| flat timing, top and four slices | closes on the frozen budgets | passes in all four sessions: func SS +2.5 / +24.7 ps (setup / hold), func FF +135.6 / +6.3, shift SS +1089.2 / +24.7, shift FF +1533.8 / +6.3; no budget breach | met |
-| link port registers, top and slice, every placement | within 30 ps at SS and FF | SS 14.1 to 26.7 ps; FF 22.4 to 32.9 ps (slices 0 and 1 over) | missed at FF |
-| AXI4 port registers | within 30 ps of their mean | 17.0 ps apart at SS, 13.1 at FF, at most 12.4 ps from the mean | met |
-| clock latency and skew | none set | slice 234 / 30 ps, top 516 / 30 ps (SS) | reported |
-| DRC | no class beyond a stock block's | slice 0; top 8,564 of M4.W.3, all within the slices' memories | slice met, top open |
+| top setup, func SS | 0 | +6.9 ps (TT +89.5, FF +136.5; shift SS +1294.8) | met |
+| top hold | 0 | +6.1 ps at FF (SS +28.8, TT +15.8), func and shift | met |
+| AXI4 valid and ready fall after `core_rst_n` | one period at the pin | 589.9 ps at SS, 291.3 ps at FF | met |
+| flat timing, top and four slices | closes on the frozen budgets | passes in all four sessions: func SS +6.4 / +24.7 ps (setup / hold), func FF +136.5 / +4.3, shift SS +1257.9 / +24.7, shift FF +1614.7 / +4.3; no budget breach | met |
+| link port registers, top and slice, every placement | within 30 ps at SS and FF | SS 15.4 to 23.9 ps; FF 17.7 to 25.5 ps (run 008: 32.9 at FF) | met |
+| AXI4 port registers | within 30 ps of their mean | 17.1 ps apart at SS, 13.2 at FF, at most 12.0 ps from the mean | met |
+| clock latency and skew | none set | slice 234 / 30 ps, top 538 / 32 ps (SS) | reported |
+| DRC | no class beyond a stock block's | slice 0; top 8,553 of M4.W.3, all within the slices' memories | slice met, top open |
 | LVS, router markers, routing overflow | 0 | 0 at both levels | met |
 | static IR drop, each level | at most 1% (slice), 2% (top) | slice 0.27% (1.91 mV), top 1.87% (13.10 mV, 0.9 mV of headroom) | met |
 | IR drop summed over the levels | at most 3% | worst 2.13% (VSS at slice 0) | met |
@@ -49,22 +47,21 @@ in `runs/excerpts/`), unless the row says otherwise.
 | top die area | at most 196,000 um2 | 185,843 um2 (609.660 x 304.830 um), twice as wide as high | met |
 | slice utilization, routed | 54%, at most 55% | 54.10% | met |
 | channels between slices | at most 12 um | 12.000 and 11.904 um | met |
-| SLVT share of cells | at most 28% | slice 0.41%, top 0.08% | met |
+| SLVT share of cells | at most 28% | slice 0.41%, top 0.07% | met |
 | scan chains | at most about 600 flops | longest 595; shift simulation through all 88 top chains passes | met |
 | four-state reset check | no control output unknown | passes | met |
 | coverage, all runs | 90% of lines and branches | slice 98.92% / 98.30%, top 99.17% / 98.52% | met |
 | mutants | 26 of 30, 14 of 20 control | slice 26 / 18, top 30 / 15 | met |
 | slice cells | 26,000 estimated | 40,228 synthesized; 46,342 placed: 40,645 logic, 534 clock tree, 2,557 hold, 2,606 other repair | over the estimate |
-| top cells | 15,000 estimated | 27,331 synthesized; 40,929 placed: 26,948 logic, 886 clock tree, 6,741 hold, 6,354 other repair; 187,804 over all levels | over the estimate |
+| top cells | 15,000 estimated | 27,331 synthesized; 42,913 placed: 26,896 logic, 891 clock tree, 8,610 hold, 6,516 other repair; 228,281 placed over the top and four slices | over the estimate |
 | SRAMs | 40 planned at `LIT_STATES` 4 | 44 (10 per slice, 4 in the top) | follows `LIT_STATES` 6 |
-| power, workload at TT | none set | slice 54.5 mW, top 260.1 mW | reported |
+| power, workload at TT | none set | slice 54.5 mW, top 260.2 mW | reported |
 
 Closed since run 006: the top's setup and hold, the clock offset at the
-links at the slow corner, flat timing, the slice's routed utilization, the
-AXI4 handshakes' reset fall and the gap between the flow's timing and
-sign-off's (`runs/007-closure.rst`). Open, each in `signoff/pending` with its
-figure: the top's DRC rule M4.W.3 (`tool:`) and the clock figures of slices 0
-and 1 at the fast corner.
+links (`runs/007-closure.rst`, and at the fast corner `runs/009-link-clock.rst`),
+flat timing, the slice's routed utilization, the AXI4 handshakes' reset fall
+and the gap between the flow's timing and sign-off's. Open, in
+`signoff/pending` with its figure: the top's DRC rule M4.W.3 (`tool:`).
 
 ## RTL freeze and frozen budgets
 
@@ -73,23 +70,23 @@ slice's port budgets are frozen at commit 12fda37, one set for all four
 placements (*Interface*, slice ports): 560 ps of each data port's period for
 the top in func, 400 ps for `out_ready`, and in shift 4.0 ns outside the top,
 1.2 ns in the top and 4.8 ns in the slice for the ports that pass through the
-top. The slice was signed off with them in run 008.
+top. The slice was signed off with them in runs 008 and 010.
 
 ## The project's own checks
 
 They run after both sign-off runs in `make signoff` (`make own-checks`), each
 with a self-test that must fail on a bad input (`make scripts-selftest`):
 
-| check | make target | what it does | run 008 |
+| check | make target | what it does | run 010 |
 |---|---|---|---|
 | scan shift | `scan-shift-top` | shifts every chain of the routed top, the slices' chains in it, on the kit's cell models | pass, 88 chains, 49,614 flops |
 | reset four-state | `reset-xcheck` | a short four-state simulation: no control output unknown after reset | pass |
 | flat timing | `flat-timing` | both levels' routed netlists and sign-off parasitics as one design, each mode and corner, against the slice's budgets, with every untimed port and its reason (`scripts/flat_timing/README.rst`) | pass in all four sessions |
-| clock figures | `clock-figures` | clock arrival at the link and AXI4 port registers across the levels | fail: slices 0 and 1 at FF |
+| clock figures | `clock-figures` | clock arrival at the link and AXI4 port registers across the levels | pass, at most 25.47 ps apart (slice 1, FF) |
 | IR sum | `ir-sum` | the top's drop at each slice's pins plus the slice's own, per rail | pass, 2.13% |
 | final checks | `final-checks` | SLVT share, slice utilization, channels and placed cells by class on the routed DEFs | pass |
-| DRC inside the slices | `block-drc` | holds the top's failing DRC markers to the slices' memories (stands in for the top's DRC there) | pass, 8,564 of 8,564 |
-| flow correlation | `flow-correlation` | times a routed top in the flow's session and as sign-off does, with both parasitics, per path class | run on run 006's layout (`runs/007-closure.rst`) |
+| DRC inside the slices | `block-drc` | holds the top's failing DRC markers to the slices' memories (stands in for the top's DRC there) | pass, 8,553 of 8,553 |
+| flow correlation | `flow-correlation` | times a routed top in the flow's session and as sign-off does, with both parasitics, per path class | run on run 006's layout only (`runs/007-closure.rst`) |
 
 ## Hand-off
 
@@ -140,12 +137,11 @@ design, bench and coverage checks of both levels, the mutant check, the model
 tests, the unit testbenches, the four-state reset check, the slice through
 global placement with its constraint checks, the equivalence proof of the
 placed slice against its RTL, the early sign-off checks of both levels and
-the floorplan check. A clean clone of the release commit c1c8e7d ran it with
-an empty HOME in 19 min 2 s and exited 0.
+the floorplan check. A clean clone of commit 0e0f503 ran it with an empty
+HOME in 20 min 35 s and exited 0.
 
 `make signoff` rebuilds every level from a clean checkout to GDS and its
 views (`build/views`), runs the sign-off command on the slice and then the
 top, and then the project's own checks; `RECORD=1` renews
-`runs/signoff.csv`. It runs outside CI. Run 008 (commit 88bd26d, eight
-threads) took 66 minutes and ended `make signoff: failed`, on the clock
-figures alone.
+`runs/signoff.csv`. It runs outside CI. Run 010 (commit 0e0f503, eight
+threads) took 55 min 16 s and ended `make signoff: passed`.
