@@ -4,8 +4,8 @@ Release 1.1
 Release 1.1 of Chartreuse-LZD is the hard block ``lzd_top`` with four
 placements of the hardened slice ``lzd_slice``. Its design and flow are those
 of commit 0e0f503, built by ``make signoff`` in run 010 from a clean clone and
-packaged by ``make handoff``. The release commit adds the records of that
-run and the documents; it changes no file that synthesis, the layout or
+packaged by ``make handoff``. The release commit, 8cb286e, adds the records
+of that run and the documents; it changes no file that synthesis, the layout or
 sign-off reads. The chip team integrates the block as the integration notes
 (*Integration*) describe.
 

@@ -93,7 +93,9 @@ folder           size    contents
 Commit 0e0f503's integration notes still carried run 008's figures. The clone
 was then moved to the release commit, which carries run 010's and changes no
 file that the build reads, and ``make handoff`` ran again on the same build
-to take the new notes into the package and its manifest.
+to take the new notes into the package and its manifest. The release commit
+is 8cb286e; the second ``make handoff`` ended ``handoff: PASS 83 files in
+build/handoff, 67 expected ones among them``.
 
 ``make scripts-selftest handoff-selftest`` on the same build (53 s) failed
 every own check on its bad input, each with its named message, and exited 0:

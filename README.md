@@ -12,8 +12,8 @@ top `lzd_top` and the slice `lzd_slice`, hardened once and placed four times.
 
 ![The routed top: four slices along the north edge, the buffers and memories in the centre column, the strip along the south edge](doc/images/lzd_top.png)
 
-**Release 1.1** (`doc/release.rst`) has the design of commit 0e0f503; release
-1.0 was commit c1c8e7d. The slice is signed off: `SIGNOFF PASS`, also under
+**Release 1.1 is commit 8cb286e** (`doc/release.rst`), with the design of
+commit 0e0f503; release 1.0 was commit c1c8e7d. The slice is signed off: `SIGNOFF PASS`, also under
 `--release`. The top is **not signed off**: `SIGNOFF OPEN`, with one item
 open, the top's DRC rule M4.W.3 on the via pads of the memories inside the
 slices, which the sign-off command takes as bare pins at the top (a `tool:`
