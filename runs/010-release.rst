@@ -66,7 +66,8 @@ its own folder:
   admits no pending row. Nothing else was open.
 
 A clean clone of commit 0e0f503 ran ``.ci/run`` with an empty HOME in
-20 min 35 s and exited 0.
+20 min 35 s and exited 0; a clean clone of commit 1a02794, which names the
+release, did the same in 20 min 36 s.
 
 Hand-off package
 ----------------

@@ -137,8 +137,9 @@ design, bench and coverage checks of both levels, the mutant check, the model
 tests, the unit testbenches, the four-state reset check, the slice through
 global placement with its constraint checks, the equivalence proof of the
 placed slice against its RTL, the early sign-off checks of both levels and
-the floorplan check. A clean clone of commit 0e0f503 ran it with an empty
-HOME in 20 min 35 s and exited 0.
+the floorplan check. Clean clones of commit 0e0f503 (the design of release
+1.1) and of commit 1a02794 (the commit that names the release) each ran it
+with an empty HOME, in 20 min 35 s and 20 min 36 s, and exited 0.
 
 `make signoff` rebuilds every level from a clean checkout to GDS and its
 views (`build/views`), runs the sign-off command on the slice and then the
