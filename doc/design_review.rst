@@ -163,7 +163,7 @@ and ``runs/010-release.rst``.
    * - L1
      - The top's link registers were clocked 76 to 86 ps after the slices' port registers at SS (20 to 31 ps at FF): the tree balanced each slice's clock pin on the view's latest register latency and on its own estimate of the trunk. The slice-to-link paths took about 300 ps of hold cells, one chain of which set the top's setup miss at ``g_slice[2].u_link.command_held``.
      - serious
-     - The slice's abstract gives the mean clock arrival at its port registers per corner, and the top's register tree taps the slices' trunk where its link registers come just ahead of them, with delay cells at the tap for the rest. The tree and every later stage were run again. Run 008 left slices 0 and 1 at 30.84 and 32.89 ps at FF: one 357 um M6 wire fed both sides of the trunk, which sign-off read 30 to 35% slower than the layout's extraction and which barely scales between corners, and the abstract's figure was for a sharp clock edge. The trunk's arms now have a repeater every 60 um, the figure is read at the slew at each slice's pin, the balance ends on a trim cell with a 6 ps allowance, and the ECO stage trims the root cell and the slices' leaf buffers on the routed layout (``runs/009-link-clock.rst``).
+     - The slice's abstract gives the mean clock arrival at its port registers per corner, and the top's register tree taps the slices' trunk where its link registers come just ahead of them, with delay cells at the tap for the rest. The tree and every later stage were run again. Run 008 left slices 0 and 1 at 30.84 and 32.89 ps at FF: one 357 um M6 wire fed both sides of the trunk, which sign-off read 23 to 33% slower than the layout's extraction and which barely scales between corners, and the abstract's figure was for a sharp clock edge. The trunk's arms now have a repeater every 60 um, the figure is read at the slew at each slice's pin, the balance ends on a trim cell with a 6 ps allowance, and the ECO stage trims the root cell and the slices' leaf buffers on the routed layout (``runs/009-link-clock.rst``).
      - run 010: link port registers 15.4 to 23.9 ps apart at SS and 17.7 to 25.5 ps at FF in every placement; ``make clock-figures`` passes (run 008: 30.84 and 32.89 ps at FF)
    * - L2
      - The flow read the top 22 to 24 ps better in setup and up to 8.7 ps better in hold than sign-off, so neither the routed repair nor the ECO stage saw the misses.

@@ -313,7 +313,7 @@ above the core's edge) to the centre, with a ``BUFx24`` every 100 um. From the
 centre an arm runs to each side, with a ``BUFx24`` repeater at most every
 60 um, to a ``BUFx24`` between the two slices' pins, and a ``BUFx16f`` stands
 under each slice's pin. Without the repeaters one 357 um M6 wire fed both
-sides: sign-off read it 30 to 35% slower than the layout's extraction, and its
+sides: sign-off read it 23% (east) to 33% (west) slower than the layout's extraction, and its
 delay barely changed from the slow to the fast corner, while the delay cells
 that hold the register tree back do.
 

@@ -50,8 +50,10 @@ slice 0's top link registers, mean          503.4      516.9      +13.5
 Three causes came out:
 
 - The trunk's last buffer drove one 357 um M6 wire to both branch buffers.
-  Sign-off read its delay 30 to 35% above the layout's extraction (36.5
-  against 27.4 ps to the west branch, 30.4 against 24.7 to the east). A wire's
+  Sign-off read its delay 23 to 33% above the layout's extraction (36.5
+  against 27.4 ps to the west branch, 30.4 against 24.7 to the east; 27 to
+  36% on the shared 100 um runs before the tap). The comment in
+  ``flow/clock_tree.tcl`` rounds this to 30 to 35%. A wire's
   delay also barely changes between the corners, while the register tree
   waits behind delay cells, which scale with the cells. Past the tap the
   slices' side took 17 ps (west) and 13 ps (east) more in sign-off, the top's
