@@ -109,8 +109,9 @@ The last column is the top's worst setup (func, SS) and hold from the
 sign-off command's slack check, in ps. In 009a the arms alone took the
 difference between the fast and the slow corner's offsets from about +10 ps
 to about -2 ps, but the balance, still on a sharp edge, left every slice's
-side 19 to 30 ps late. Slice 3's spread at slow is bound by the top's own
-link registers, which the register tree spreads over 22 ps.
+side 19 to 30 ps late. Slice 3's spread at slow is set by the top's own
+link registers alone, which the register tree spreads over 21.9 ps in 009b
+and 16.45 ps in 009d.
 
 The flat timing of 009d passes in all four sessions with no budget breach:
 func SS +6.37 / +24.65 ps (setup / hold), func FF +136.52 / +4.32, shift SS
