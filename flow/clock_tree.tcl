@@ -463,6 +463,9 @@ proc swap_master {name master} {
   set inst [[ord::get_db_block] findInst $name]
   $inst setDoNotTouch 0
   replace_cell $name $master
+  if {[[$inst getMaster] getName] ne $master} {
+    error "clock: $name is still [[$inst getMaster] getName], not $master"
+  }
   $inst setDoNotTouch 1
 }
 
