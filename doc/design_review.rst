@@ -196,6 +196,61 @@ and ``runs/010-release.rst``.
      - The flat report lists each port that it does not time with its reason, and fails on one without.
      - run 008, ``make flat-timing-selftest``
 
+Review of the error interrupt ECO
+---------------------------------
+
+The plan for release 1.2, the error interrupt as a functional ECO on release
+1.1's routed top, was reviewed against the requirements and the whole plan,
+for faults at limits, errors and mode changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The plan stitched the new synchronizer's first stage into a scan chain. As a scan flop between two chain flops it would feed a second flop, which the floorplan check's chain item fails, and it would leave the scan exclusion that every other first stage is under.
+     - serious
+     - ``lzd_sync`` is used unchanged, without a reset. Its first stage is a plain flop off every chain, under the name that the scan exclusion matches, and only its second stage and the two new ``cfg_clk`` flops join chains of their own clock.
+     - run 011: the floorplan check's chain and scan items and the scan shift simulation on the edited top (``make eco-checks``); the ECO stage stops if the exclusion does not match the first stage
+   * - E2
+     - The ECO's sign-off configuration has a name of its own, so the top's DRC ``tool:`` row for rule M4.W.3 does not cover it, and the edited top, with the same slices and markers, would fail where release 1.1 is open.
+     - serious
+     - The row is listed again under ``lzd_top_eco`` with the same reason, ``runs/signoff.csv`` gets the configuration's record rows, and ``--only lock`` was tried on the configuration first. A configuration of that name that includes the locked top limits passes the lock check.
+     - ``signoff run signoff/lzd_top_eco.toml --only lock`` (pass), run 011
+   * - E3
+     - The plan said that a cfg reset alone leaves the completion term. IRQ_EN is CTRL[0], and a cfg reset also empties the completion queue, so with both enables set, two completions queued and PUSH_DROPPED set, a cfg reset drives ``irq`` low and keeps it low.
+     - serious
+     - *Interface* states that a cfg reset alone clears both enables, the sticky bits and the completion queue, so ``irq`` falls within 1 ``cfg_clk`` cycle plus 4 ``core_clk`` cycles and stays low until software sets an enable again.
+     - the ECO bench's cfg-reset test
+   * - E4
+     - ``irq`` is not low for the whole of a core reset, because its reset is synchronous and it falls only at the first ``core_clk`` edge after ``core_rst_n`` asserts.
+     - minor
+     - *Interface* says so, and the bench checks ``irq`` from that edge on.
+     - the ECO bench's core-reset test
+   * - E5
+     - A set and a W1C clear in one cycle cannot happen for PUSH_DROPPED, because PUSH and the STATUS write are separate transfers and ``reg_ack`` is never high two cycles in a row.
+     - minor
+     - Only CORE_RESET takes that test, with a core reset timed so that the cfg side sees it in the cycle of the clear.
+     - the ECO bench's W1C test of CORE_RESET
+   * - E6
+     - A bound of twice the synthesized change on the ECO's added cells has no stable base, because copying the fan-in cones of the changed registers duplicates unchanged logic (the completion count and the read decode) that the old gates still drive.
+     - minor
+     - The ECO makes the smallest netlist change that equivalence proves. It reuses the start's decode, reset and enable nets and adds only the new registers, their next-state gates, the OR at the ``irq`` register and one factor of the CTRL read bit. The run record derives the bounds on added cells and rerouted nets from that change before the ECO runs.
+     - run 011: sign-off's ``equiv`` against the patched copy's synthesis, ``frozen`` and ``goals`` of ``lzd_top_eco``
+
+The review found sound the crossing of ``error_pending`` under the existing
+constraints, the latency of 1 ``cfg_clk`` cycle plus 4 ``core_clk`` cycles,
+enable changes while a term holds, a core reset alone at its minimum length,
+both resets together from an unknown state, no false CORE_RESET at release,
+the ``[frozen]`` keep list with the added flops excepted, equivalence against
+the patched netlist, the lock on ``rtl/`` and the lengths of the ``cfg_clk``
+chains.
+
 Checked and found sound
 -----------------------
 

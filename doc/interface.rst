@@ -26,7 +26,7 @@ port               dir   width  function
 ``reg_wdata``      in    32     write data
 ``reg_ack``        out   1      transfer done in this cycle
 ``reg_rdata``      out   32     read data, valid with ``reg_ack``
-``irq``            out   1      completion interrupt, registered on ``core_clk``
+``irq``            out   1      interrupt, registered on ``core_clk``
 ``m_axi_ar*``      out          read address channel (table below)
 ``m_axi_r*``       in           read data channel
 ``m_axi_aw*``      out          write address channel
@@ -95,7 +95,7 @@ offset name         access fields
 0x04   CONFIG       RO     [3:0] LIT_STATES (6), [7:4] slices (4), [11:8]
                            command queue depth (8), [15:12] completion queue
                            depth (8)
-0x08   CTRL         RW     [0] IRQ_EN
+0x08   CTRL         RW     [0] IRQ_EN, [1] ERR_IRQ_EN
 0x0C   STATUS       RO     [3:0] CMD_FREE, [7:4] COMP_COUNT, [10] DRAINING,
                            [11] CORE_READY, [15:12] SLICE_BUSY
                     W1C    [8] CORE_RESET, [9] PUSH_DROPPED
@@ -112,7 +112,9 @@ offset name         access fields
 0x38   COMP_POP     WO     any write removes the head completion
 ====== ============ ====== ===================================================
 
-All RW fields reset to 0. STATUS fields are:
+All RW fields reset to 0, and CTRL reads ``{30'd0, ERR_IRQ_EN, IRQ_EN}``.
+ERR_IRQ_EN is new in release 1.2; in release 1.1 CTRL[1] reads 0 and ignores
+writes. STATUS fields are:
 
 ============ =========================================================================
 field        meaning
@@ -140,8 +142,7 @@ once with ``BAD_DESCRIPTOR`` and slice field 0, and no slice is used.
 
 A completion entry holds the tag, the status, the slice and the number of
 output bytes written. The head is read in place at COMP_HEAD and COMP_BYTES,
-and a write to COMP_POP removes it. ``irq`` is high while COMP_COUNT is not 0
-and IRQ_EN is 1.
+and a write to COMP_POP removes it.
 
 A chunk completes when all of these hold:
 
@@ -160,6 +161,61 @@ replaces an OK status from the slice.
 
 The output of a chunk with an error status is undefined, but no byte is
 written outside [destination, destination + DST_LEN).
+
+Interrupt
+---------
+
+``irq`` is high while either of its terms holds:
+
+- the completion term, IRQ_EN is 1 and COMP_COUNT is not 0;
+- the error term, ERR_IRQ_EN is 1 and PUSH_DROPPED or CORE_RESET is 1.
+
+The error term is computed in the ``cfg_clk`` domain from the registered
+sticky bits, registered there as ``error_pending``, and carried to the
+``irq`` register by a two-stage synchronizer, the same path that carries
+IRQ_EN. The bounds below count from the ``cfg_clk`` edge at which the named
+register takes its new value. A sticky bit is set at the edge after its
+cause, and an enable or a W1C clear takes effect at the edge of the write's
+ack.
+
+======================================= ==========================================
+event                                   ``irq``
+======================================= ==========================================
+IRQ_EN set, COMP_COUNT not 0            rises within 4 ``core_clk`` cycles
+IRQ_EN cleared                          the completion term ends within 4
+                                        ``core_clk`` cycles
+ERR_IRQ_EN set, a sticky bit set        rises within 1 ``cfg_clk`` cycle plus 4
+                                        ``core_clk`` cycles
+sticky bit set, ERR_IRQ_EN set          rises within 1 ``cfg_clk`` cycle plus 4
+                                        ``core_clk`` cycles
+ERR_IRQ_EN cleared                      the error term ends within 1 ``cfg_clk``
+                                        cycle plus 4 ``core_clk`` cycles
+W1C clear of the last set sticky bit    the error term ends within 1 ``cfg_clk``
+                                        cycle plus 4 ``core_clk`` cycles
+======================================= ==========================================
+
+The 4 ``core_clk`` cycles are the sample, one cycle for late resolution, the
+synchronizer's second stage and the ``irq`` register. ``irq`` falls only when
+both terms have ended. An enable that is set and cleared again while its term
+holds gives a pulse on ``irq``, because two register writes are at least 2
+``cfg_clk`` cycles apart.
+
+============================================= =====================================================
+case                                          outcome
+============================================= =====================================================
+both terms hold                               ``irq`` high; it stays high while either holds
+one term ends while the other holds           ``irq`` stays high
+W1C clear of CORE_RESET in the cycle that     CORE_RESET is set after the cycle, so with ERR_IRQ_EN
+the cfg side sees a core reset                set ``irq`` is high or rises as for a set bit
+ERR_IRQ_EN cleared in the cycle that the cfg  CORE_RESET is set but does not raise the error term
+side sees a core reset
+PUSH dropped (queue full or CORE_READY 0),    PUSH_DROPPED set, ``irq`` rises within 1 ``cfg_clk``
+ERR_IRQ_EN set                                cycle plus 4 ``core_clk`` cycles
+============================================= =====================================================
+
+Only CORE_RESET can be set and cleared in the same cycle, since PUSH and the
+STATUS write are separate transfers and ``reg_ack`` is never high in two
+consecutive cycles.
 
 Status codes
 ------------
@@ -198,7 +254,7 @@ completion queue full                             the finished slice waits, busy
 descriptor rejected, completion queue full        its ``BAD_DESCRIPTOR`` entry waits for room, as a
                                                   finished slice's does
 descriptor registers written while chunks run     no effect on queued or running chunks
-CTRL.IRQ_EN written                               ``irq`` follows within 4 ``core_clk`` cycles
+CTRL written                                      ``irq`` follows as *Interrupt* gives
 STATUS W1C write in the cycle a bit is set        the bit stays set
 ================================================= =========================================================
 
@@ -231,6 +287,30 @@ reset                         effect
                               domain is out of reset. Register contents stay.
 both                          everything is reset
 ============================= =====================================================================
+
+The ``irq`` register's reset is synchronous to ``core_clk`` on the core
+domain's reset, which asserts asynchronously, so ``irq`` is low from the first
+``core_clk`` edge after ``core_rst_n`` asserts until the core domain leaves
+reset.
+
+============================= =====================================================================
+reset                         ``irq``
+============================= =====================================================================
+``core_rst_n`` alone          low during the reset. CORE_RESET is set on the cfg side meanwhile, so
+                              with ERR_IRQ_EN set ``irq`` rises in the first ``core_clk`` cycle
+                              after the core domain leaves reset; otherwise it stays low, since the
+                              completion queue is empty.
+``cfg_rst_n`` alone           CTRL (both enables), the sticky bits and the completion queue are
+                              cleared, so ``irq`` falls within 1 ``cfg_clk`` cycle plus 4
+                              ``core_clk`` cycles of the assertion and stays low until software
+                              sets an enable again.
+both                          low from the first ``core_clk`` edge after ``core_rst_n`` asserts,
+                              and low after both end, since both enables are 0. CORE_RESET is not
+                              set by a reset of both domains.
+============================= =====================================================================
+
+The new synchronizer has the same depth as the existing ones, so the minimum
+reset lengths above hold unchanged.
 
 After a core reset, software queues again every chunk that has no completion.
 A PUSH made in the last cycles before the cfg side sees a core reset is lost
