@@ -23,6 +23,7 @@ SDC_lzd_top := $(top_synth)/lzd_top.sdc
 -include flow/stages.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include eco/eco.mk
 
 .DELETE_ON_ERROR:
 
@@ -137,24 +138,34 @@ early-slice: $(slice_place)/done
 early-top: $(NETLIST_lzd_top)
 	signoff run signoff/lzd_top.toml --early $(NETLIST_lzd_top) --out $(BUILD_DIR)/signoff-early-top -j $(THREADS)
 
-# continuous integration
-ci-signoff:
+# continuous integration, whose steps may run side by side (make -j)
+.PHONY: ci-lock ci-slice ci-top ci-mutants
+MUTANT_THREADS ?= $(THREADS)
+ci-lock:
 	signoff lock
+
+ci-slice:
 	signoff run signoff/lzd_slice.toml --only lock,design,bench,coverage --out $(BUILD_DIR)/signoff-ci-slice -j $(THREADS)
+
+ci-top:
 	signoff run signoff/lzd_top.toml --only lock,design,bench,coverage --out $(BUILD_DIR)/signoff-ci-top -j $(THREADS)
-	# the top's RTL holds the slice's, so its draw covers both levels
-	signoff run signoff/lzd_top.toml --only mutants --out $(BUILD_DIR)/signoff-ci-mutants -j $(THREADS)
 
-ci: ci-signoff tests unit reset-xcheck layout-slice equivalence early check_floorplan-lzd_slice
+# the top's RTL holds the slice's, so its draw covers both levels
+ci-mutants:
+	signoff run signoff/lzd_top.toml --only mutants --out $(BUILD_DIR)/signoff-ci-mutants -j $(MUTANT_THREADS)
 
-# sign-off from a clean build, slice first
-# Every step runs even when one before it fails, and the run fails if any did.
-# RECORD=1 renews the sign-off figures in runs/signoff.csv.
+ci-signoff: ci-lock ci-slice ci-top ci-mutants
+
+ci: ci-signoff eco-ci tests unit reset-xcheck layout-slice equivalence early check_floorplan-lzd_slice
+
+# Sign-off from a clean build: the slice and the top as released, the ECO on the top,
+# then the slice and the edited top. Every step runs even when one before it fails, and
+# the run fails if any did. RECORD=1 renews the sign-off figures in runs/signoff.csv.
 signoff: clean
 	@status=0; \
 	$(MAKE) signoff-slice || status=1; \
-	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k own-checks views || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) -k eco-checks views-eco || status=1; \
 	echo "make signoff: $$([ $$status = 0 ] && echo passed || echo failed)"; exit $$status
 
 # the project's own checks on the routed levels and their sign-off runs
@@ -179,4 +190,4 @@ views: $(view_files)
 	cp $(view_files) $(BUILD_DIR)/views/
 
 clean:
-	rm -rf $(BUILD_DIR)/lzd_slice $(BUILD_DIR)/lzd_top $(BUILD_DIR)/signoff $(BUILD_DIR)/signoff-* $(BUILD_DIR)/sim
+	rm -rf $(BUILD_DIR)/lzd_slice $(BUILD_DIR)/lzd_top $(BUILD_DIR)/eco $(BUILD_DIR)/signoff $(BUILD_DIR)/signoff-* $(BUILD_DIR)/sim
