@@ -67,6 +67,12 @@ def plain(name):
     return name.replace("\\", "")
 
 
+def keep_worst(slacks, end, slack, start):
+    """An end in more than one path group is listed once a group; its worst path counts."""
+    if end not in slacks or slack < slacks[end][0]:
+        slacks[end] = (slack, start)
+
+
 def read_slacks(path):
     need_file(path)
     slacks = {}
@@ -75,7 +81,7 @@ def read_slacks(path):
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 3:
                 fail(f"unparsed line in {path}: {line.strip()}")
-            slacks[plain(fields[1])] = (float(fields[0]), plain(fields[2]))
+            keep_worst(slacks, plain(fields[1]), float(fields[0]), plain(fields[2]))
     if not slacks:
         fail(f"no slacks in {path}")
     return slacks
@@ -89,7 +95,7 @@ def read_signoff_slacks(path, side):
             if fields[0] == "slack" and fields[1] == side:
                 if len(fields) != 7:
                     fail(f"unparsed slack line in {path}: {line.strip()}")
-                slacks[plain(fields[5])] = (float(fields[4]) * 1000.0, plain(fields[6]))
+                keep_worst(slacks, plain(fields[5]), float(fields[4]) * 1000.0, plain(fields[6]))
     if not slacks:
         fail(f"no {side} slacks in {path}")
     return slacks
@@ -148,16 +154,24 @@ def run(command, environment, log):
         fail(f"{command[0]} exited with {status}, see {log}")
 
 
-def read_spef(path):
-    """Per net: total, grounded and coupling capacitance (fF) and the sum of its resistors (ohm)."""
+def read_spef(path, pins=None):
+    """Per net: total, grounded and coupling capacitance (fF) and the sum of its resistors (ohm).
+
+    With a dict for pins, each connection's pin or port goes into it with its net.
+    """
     names = {}
     nets = {}
     section = None
     current = None
+    net_name = None
+    delimiter = ":"
     cap_scale = {"PF": 1000.0, "FF": 1.0}
     scale = None
     with open(need_file(path)) as lines:
         for line in lines:
+            if line.startswith("*DELIMITER"):
+                delimiter = line.split()[1]
+                continue
             if line.startswith("*C_UNIT"):
                 fields = line.split()
                 scale = float(fields[1]) * cap_scale[fields[2].upper()]
@@ -167,9 +181,9 @@ def read_spef(path):
                 continue
             if line.startswith("*D_NET"):
                 fields = line.split()
-                name = plain(names.get(fields[1], fields[1]))
+                net_name = plain(names.get(fields[1], fields[1]))
                 current = [float(fields[2]) * scale, 0.0, 0.0, 0.0]
-                nets[name] = current
+                nets[net_name] = current
                 section = None
                 continue
             if line.startswith("*CAP"):
@@ -178,7 +192,10 @@ def read_spef(path):
             if line.startswith("*RES"):
                 section = "res"
                 continue
-            if line.startswith("*CONN") or line.startswith("*END"):
+            if line.startswith("*CONN"):
+                section = "conn" if pins is not None else None
+                continue
+            if line.startswith("*END"):
                 section = None
                 continue
             if section == "map":
@@ -195,6 +212,13 @@ def read_spef(path):
                     current[2] += float(fields[3]) * scale
             elif section == "res":
                 current[3] += float(line.split()[3])
+            elif section == "conn":
+                fields = line.split()
+                if len(fields) >= 2 and fields[0] == "*P":
+                    pins[plain(names.get(fields[1], fields[1]))] = net_name
+                elif len(fields) >= 2 and fields[0] == "*I":
+                    instance, _, pin = fields[1].rpartition(delimiter)
+                    pins[plain(names.get(instance, instance)) + "/" + pin] = net_name
     if scale is None or not nets:
         fail(f"no nets or no capacitance unit in {path}")
     return nets
@@ -314,6 +338,141 @@ def net_table(paths, flow, signoff, layers):
     return lines
 
 
+def read_clock_links(path):
+    """Per slice: its master, clock pin arrival and slew, and its top link registers' count and mean arrival."""
+    slices = {}
+    with open(need_file(path)) as lines:
+        for line in lines:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "slice" and len(fields) == 5:
+                slices.setdefault(fields[1], {}).update(master=fields[2], pin=float(fields[3]), slew=float(fields[4]))
+            elif fields[0] == "link" and len(fields) == 6:
+                slices.setdefault(fields[1], {}).update(registers=int(fields[2]), link=float(fields[3]))
+            else:
+                fail(f"unparsed line in {path}: {line.strip()}")
+    for name, figures in slices.items():
+        if "pin" not in figures or "link" not in figures:
+            fail(f"no clock pin or no link registers of {name} in {path}")
+    if not slices:
+        fail(f"no slices in {path}")
+    return slices
+
+
+def read_port_clock(build_dir, master, corner):
+    """The slice's mean port register latency for a sharp edge, and the ramp and mean that its abstract gives with it."""
+    path = need_file(os.path.join(build_dir, master, "abstract", f"{master}_{corner}_port_clock.txt"))
+    text = open(path).read()
+    sharp = re.search(r"registers \d+ min [0-9.]+ mean ([0-9.]+)", text)
+    sloped = re.search(r"input slew ([0-9.]+) ps: mean ([0-9.]+)", text)
+    if not sharp or not sloped:
+        fail(f"no means in {path}")
+    return float(sharp.group(1)), float(sloped.group(1)), float(sloped.group(2))
+
+
+def port_latency(figure, slew):
+    sharp, ramp, sloped = figure
+    return sharp + (sloped - sharp) * slew / ramp
+
+
+SLEW_CHECK = re.compile(r"^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$")
+
+
+def read_slew_checks(path):
+    """Per pin its slew limit and slew (ps), from a report of every max slew check."""
+    checks = {}
+    with open(need_file(path)) as lines:
+        for line in lines:
+            match = SLEW_CHECK.match(line)
+            if not match:
+                continue
+            pin, limit, slew = plain(match.group(1)), float(match.group(2)), float(match.group(3))
+            if limit <= 0.0:
+                fail(f"slew limit {limit} at {pin} in {path}")
+            if pin not in checks or slew / limit > checks[pin][1] / checks[pin][0]:
+                checks[pin] = (limit, slew)
+    if not checks:
+        fail(f"no slew checks in {path}")
+    return checks
+
+
+def link_tables(corner, tag, links, abstracts):
+    """Clock figures of each slice at one corner, and per slice how much later sign-off reads its side than the flow."""
+    flow, plain_flow, signoff = (links[source] for source in ("flow", "plain_flow", "signoff"))
+    if not set(flow) == set(plain_flow) == set(signoff):
+        fail(f"the sessions find different slices at {corner}: {sorted(flow)}, {sorted(plain_flow)}, {sorted(signoff)}")
+    lines = [f"## Clock of the slice links at {tag} ({corner}), ps", "",
+             "| slice | point | flow | plain timer, flow RC | sign-off | sign-off minus flow |",
+             "|---|---|---|---|---|---|"]
+    differences = {}
+    for name in sorted(flow):
+        counts = {figures[name]["registers"] for figures in (flow, plain_flow, signoff)}
+        if len(counts) != 1:
+            fail(f"the sessions count {sorted(counts)} link registers of {name} at {corner}")
+        masters = {figures[name]["master"] for figures in (flow, plain_flow, signoff)}
+        if len(masters) != 1:
+            fail(f"the sessions find {name} as {sorted(masters)}")
+        figure = abstracts[masters.pop(), corner]
+        points = {}
+        for source, figures in (("flow", flow), ("plain_flow", plain_flow), ("signoff", signoff)):
+            found = figures[name]
+            points[source] = {"link": found["link"], "pin": found["pin"], "slew": found["slew"],
+                              "ports": found["pin"] + port_latency(figure, found["slew"])}
+        rows = [("link", f"top link registers ({counts.pop()}), mean"), ("pin", "clock pin"),
+                ("slew", "slew at the clock pin"), ("ports", "port registers, by the abstract at that slew")]
+        for key, label in rows:
+            values = [points[source][key] for source in ("flow", "plain_flow", "signoff")]
+            lines.append(f"| {name} | {label} | {values[0]:.2f} | {values[1]:.2f} | {values[2]:.2f} | "
+                         f"{values[2] - values[0]:+.2f} |")
+        later = {key: points["signoff"][key] - points["flow"][key] for key in ("link", "pin", "ports")}
+        differences[name] = (later["pin"] - later["link"], later["ports"] - later["link"])
+    return lines, differences
+
+
+def slew_table(corner, tag, signoff, flow, plain_flow, pins, count):
+    """The nets with the highest slew against their limit by sign-off, with the flow's slew at the same pin."""
+    chosen = []
+    seen = set()
+    for pin, (limit, slew) in sorted(signoff.items(), key=lambda item: item[1][1] / item[1][0], reverse=True):
+        if len(chosen) == count:
+            break
+        if pin not in pins:
+            fail(f"no net of {pin} in sign-off's parasitics")
+        if pins[pin] not in seen:
+            seen.add(pins[pin])
+            chosen.append((pins[pin], pin, limit, slew))
+    if len(chosen) < count:
+        fail(f"{len(chosen)} nets with a slew limit at {corner}, {count} wanted")
+    lines = [f"## Slew of the {count} nets nearest their limit at {tag} ({corner}), ps", "",
+             "| net | pin | limit | sign-off | of the limit | flow | plain timer, flow RC | sign-off over flow |",
+             "|---|---|---|---|---|---|---|---|"]
+    ratios = []
+    for net, pin, limit, slew in chosen:
+        for name, checks in (("the flow", flow), ("the plain timer on the flow's RC", plain_flow)):
+            if pin not in checks:
+                fail(f"no slew of {pin} from {name} at {corner}")
+        flow_slew = flow[pin][1]
+        if flow_slew <= 0.0:
+            fail(f"slew {flow_slew} at {pin} from the flow at {corner}")
+        ratio = slew / flow_slew
+        ratios.append((ratio, net, pin))
+        lines.append(f"| {net} | {pin} | {limit:.1f} | {slew:.2f} | {slew / limit:.3f} | {flow_slew:.2f} | "
+                     f"{plain_flow[pin][1]:.2f} | {ratio:.3f} |")
+    largest = max(ratios)
+    lines += ["", f"Largest ratio of sign-off's slew over the flow's at {tag}: {largest[0]:.3f}, net {largest[1]} "
+              f"at {largest[2]}."]
+    share, pin = max((slew / limit, pin) for pin, (limit, slew) in flow.items())
+    lines.append(f"Highest slew against its limit in the flow's own reading at {tag}: {pin}, "
+                 f"{flow[pin][1]:.2f} of {flow[pin][0]:.1f} ps ({share:.3f}).")
+    return lines, (largest[0], largest[1], tag), (share, pin, tag)
+
+
+def flow_setting(path, name):
+    match = re.search(r"^set %s ([-0-9.]+)\s*$" % name, open(need_file(path)).read(), re.M)
+    if not match:
+        fail(f"no {name} in {path}")
+    return float(match.group(1))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build-dir", required=True)
@@ -326,7 +485,22 @@ def main():
     parser.add_argument("--threads", default="4")
     parser.add_argument("--window", type=float, default=50.0, help="ends within this sign-off slack (ps) count in the residue")
     parser.add_argument("--reproduction-limit", type=float, default=0.5)
+    parser.add_argument("--slew-nets", type=int, default=20, help="nets listed at each corner by their slew against the limit")
+    parser.add_argument("--flow-config", default=os.path.join(HERE, "..", "..", "flow", "lzd_top.cfg.tcl"),
+                        help="the top's flow settings, for the link allowance and the slew margin")
+    parser.add_argument("--link-allowance", type=float, help="ps, default clock_link_allowance of the flow settings")
+    parser.add_argument("--slew-margin", type=float, help="percent, default eco_slew_margin of the flow settings")
     args = parser.parse_args()
+    if args.slew_nets < 1:
+        fail("--slew-nets must be at least 1")
+    allowance = args.link_allowance
+    if allowance is None:
+        allowance = flow_setting(args.flow_config, "clock_link_allowance")
+    margin = args.slew_margin
+    if margin is None:
+        margin = flow_setting(args.flow_config, "eco_slew_margin")
+    if not 0.0 <= margin < 100.0:
+        fail(f"slew margin {margin}% out of range")
 
     signoff_top = args.signoff_dir
     if os.path.isdir(os.path.join(signoff_top, "lzd_top", "layout")):
@@ -362,33 +536,31 @@ def main():
         environment = {key: value for key, value in os.environ.items() if key != "LZD_MODE"}
         environment.update(variables, LEVEL="lzd_top", BUILD_DIR=build_dir, OUT_DIR=run_dir, ROUTED_DB=routed_db,
                            SDC=sdc, SDC_TIME_UNIT=unit, CORNERS=corners_here, STEPS=steps,
-                           SIGNOFF_SPEF_SLOW=spefs["slow"], SIGNOFF_SPEF_FAST=spefs["fast"])
+                           SIGNOFF_SPEF_SLOW=spefs["slow"], SIGNOFF_SPEF_FAST=spefs["fast"], CORRELATION_SCRIPTS=HERE)
         run(shlex.split(args.pnr) + [os.path.join(HERE, "layout_timing.tcl")], environment, run_dir + ".log")
     flow_spef = need_file(os.path.join(out_dir, "layout_slow", "flow.spef"))
 
-    # the plain timer, set up as sign-off's sessions; the worst end of each class by sign-off goes to the path reports
+    # the slices as the flow's settings name them
+    flow_links = {corner: read_clock_links(os.path.join(out_dir, "layout_run", f"layout_flow_aim.{corner}.clocks.tsv"))
+                  for corner in corners}
+    masters = sorted({figures["master"] for links in flow_links.values() for figures in links.values()})
+    abstracts = {(master, corner): read_port_clock(build_dir, master, corner) for master in masters for corner in corners}
+
+    # the plain timer, set up as sign-off's sessions, one corner after the other to keep to the thread count;
+    # the worst end of each class by sign-off goes to the path reports, with the start of its worst path
     ends = {}
     for side in ("max", "min"):
         worst = worst_by_class(reference[side])
-        ends[side] = [(kind, worst[kind][1]) for kind in CLASSES if kind in worst]
-    children = []
+        ends[side] = [(kind, worst[kind][1], reference[side][worst[kind][1]][1]) for kind in CLASSES if kind in worst]
     for corner, side in (("slow", "max"), ("fast", "min")):
         session = sessions[corner]
         environment = dict(os.environ, OUT_DIR=out_dir, CORNER=corner, SIDE=side, SIGNOFF_DB=signoff_db,
                            SIGNOFF_SPEF=spefs[corner], FLOW_SPEF=flow_spef,
                            LIBRARIES=" ".join(session.libraries), CONSTRAINTS=session.constraints,
-                           ENDS=" ".join(end for _, end in ends[side]))
-        log = os.path.join(out_dir, f"signoff_{corner}.log")
-        command = [args.openroad, "-no_splash", "-no_init", "-threads", args.threads, "-exit",
-                   os.path.join(HERE, "signoff_timing.tcl")]
-        print("correlation: " + " ".join(command) + f" > {log}")
-        output = open(log, "w")
-        children.append((subprocess.Popen(command, env=environment, stdout=output, stderr=subprocess.STDOUT), output, log))
-    for child, output, log in children:
-        status = child.wait()
-        output.close()
-        if status != 0:
-            fail(f"{args.openroad} exited with {status}, see {log}")
+                           ENDS=" ".join(f"{start} {end}" for _, end, start in ends[side]),
+                           SLICE_MASTERS=" ".join(masters), CORRELATION_SCRIPTS=HERE)
+        run([args.openroad, "-no_splash", "-no_init", "-threads", args.threads, "-exit",
+             os.path.join(HERE, "signoff_timing.tcl")], environment, os.path.join(out_dir, f"signoff_{corner}.log"))
 
     layers_file = os.path.join(out_dir, "layers.tsv")
     run([args.openroad, "-python", "-no_splash", "-exit", os.path.join(HERE, "wire_layers.py"), signoff_db, layers_file],
@@ -430,7 +602,8 @@ def main():
                                    slacks[tag][side], reference[side], args.window) + [""]
 
     flow_nets = read_spef(flow_spef)
-    signoff_nets = {corner: read_spef(path) for corner, path in spefs.items()}
+    signoff_pins = {corner: {} for corner in corners}
+    signoff_nets = {corner: read_spef(path, signoff_pins[corner]) for corner, path in spefs.items()}
     layers, cuts = read_layers(layers_file)
     metals = {key for amounts in layers.values() for key in amounts} - cuts
     lines += ["## Resistance (ohm) and capacitance (fF) per um of metal and per via", ""]
@@ -439,9 +612,67 @@ def main():
         paths = report_nets(os.path.join(out_dir, f"signoff_engine_signoff.{corner}.paths.rpt"))
         if len(paths) != len(ends[side]):
             fail(f"{len(paths)} {title} paths reported for {len(ends[side])} ends")
-        titles = [f"**{CLASS_NAMES[kind]}, {end}**" for kind, end in ends[side]]
+        titles = [f"**{CLASS_NAMES[kind]}, {end}**" for kind, end, _ in ends[side]]
         lines += [f"## Nets on sign-off's worst {title} path of each class, capacitance in fF, resistance in ohm", ""]
         lines += net_table(list(zip(titles, paths)), flow_nets, signoff_nets[corner], layers) + [""]
+
+    # the slices' link clock and the nets nearest their slew limit, flow against sign-off
+    lines += ["## Link clock and slew, flow against sign-off", "",
+              "Flow is the layout tool as run, with its own extraction. Sign-off is the plain timer with sign-off's "
+              "SPEF, which gives sign-off's slacks. Clock arrivals lie midway between early and late, and the slew "
+              "at a slice's clock pin is the late rising one. A slice's port registers are its clock pin's arrival "
+              "and the latency that the slice's abstract gives at that slew, as the flow's clock trim counts them.",
+              ""]
+    later = {}
+    ratios = []
+    shares = []
+    for corner, tag in corners.items():
+        links = {"flow": flow_links[corner],
+                 "plain_flow": read_clock_links(os.path.join(out_dir, f"signoff_engine_flow.{corner}.clocks.tsv")),
+                 "signoff": read_clock_links(os.path.join(out_dir, f"signoff_engine_signoff.{corner}.clocks.tsv"))}
+        table, later[corner] = link_tables(corner, tag, links, abstracts)
+        lines += table + [""]
+    lines += ["## Slices' side against the top's link registers, how much later sign-off reads it than the flow, ps", "",
+              "| slice | corner | at the clock pin | at the port registers | allowance | port registers less the allowance |",
+              "|---|---|---|---|---|---|"]
+    residues = []
+    for corner, tag in corners.items():
+        for name, (at_pin, at_ports) in sorted(later[corner].items()):
+            lines.append(f"| {name} | {tag} | {at_pin:+.2f} | {at_ports:+.2f} | {allowance:.1f} | "
+                         f"{at_ports - allowance:+.2f} |")
+            residues.append((at_ports, name, tag))
+    lines.append("")
+    for corner, tag in corners.items():
+        checks = {source: read_slew_checks(os.path.join(out_dir, name)) for source, name in (
+            ("flow", f"layout_run/layout_flow_aim.{corner}.slews.rpt"),
+            ("plain_flow", f"signoff_engine_flow.{corner}.slews.rpt"),
+            ("signoff", f"signoff_engine_signoff.{corner}.slews.rpt"))}
+        table, largest, share = slew_table(corner, tag, checks["signoff"], checks["flow"], checks["plain_flow"],
+                                           signoff_pins[corner], args.slew_nets)
+        lines += table + [""]
+        ratios.append(largest)
+        shares.append(share)
+
+    lines += ["## Margins of the ECO stage", ""]
+    most, most_name, most_tag = max(residues)
+    least, least_name, least_tag = min(residues)
+    verdict = "covers" if most <= allowance else "does not cover"
+    lines.append(f"The link allowance of {allowance:.1f} ps {verdict} the difference seen: sign-off reads the slices' "
+                 f"port registers at most {most:.2f} ps later against the top's link registers than the flow does "
+                 f"({most_name} at {most_tag}), and at least {least:.2f} ps ({least_name} at {least_tag}). "
+                 f"The difference less the allowance ranges from {least - allowance:+.2f} to {most - allowance:+.2f} ps.")
+    lines.append("")
+    ratio, ratio_net, ratio_tag = max(ratios)
+    cover = 1.0 / (1.0 - margin / 100.0)
+    verdict = "covers" if ratio <= cover else "does not cover"
+    lines.append(f"A slew margin of {margin:g}% keeps the flow's slew to {1.0 - margin / 100.0:.2f} of each limit, "
+                 f"which covers sign-off reading up to {cover:.3f} times the flow's slew. It {verdict} the largest "
+                 f"ratio seen on the nets above, {ratio:.3f} on {ratio_net} at {ratio_tag}.")
+    share, share_pin, share_tag = max(shares)
+    if share > 1.0 - margin / 100.0:
+        lines.append(f"The flow itself does not keep to the margin: it reads {share_pin} at {share:.3f} of its limit "
+                     f"at {share_tag}.")
+    lines.append("")
 
     report = os.path.join(out_dir, "correlation.md")
     with open(report, "w") as output:

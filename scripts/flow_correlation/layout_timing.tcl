@@ -61,6 +61,14 @@ proc read_signoff_parasitics {} {
 pnr_extract_for_timing $rules
 write_slacks layout_flow_aim
 if {$steps eq "run"} {
+  source flow/clock_tree.tcl
+  source $::env(CORRELATION_SCRIPTS)/clock_links.tcl
+  foreach corner $corners {
+    write_clock_links $out_dir/layout_flow_aim.$corner.clocks.tsv $corner $hardened_blocks
+    report_check_types -max_slew -scenes $corner -max_count 100000000 -no_line_splits -digits 6 \
+      > $out_dir/layout_flow_aim.$corner.slews.rpt
+  }
+  puts "correlation: clock links and slews written"
   exit
 }
 write_spef $out_dir/flow.spef

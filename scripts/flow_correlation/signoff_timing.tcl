@@ -56,25 +56,65 @@ proc write_slacks {tag} {
   puts "correlation: $tag written"
 }
 
-# the worst path to each chosen end, with its nets, for the per-net comparison
+proc find_pin_or_port {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} {
+    set pin [get_ports -quiet $name]
+  }
+  if {[llength $pin] != 1} {
+    fail "no pin $name"
+  }
+  return $pin
+}
+
+# The worst path to each chosen end, with its nets, for the per-net comparison. An end
+# can lie in two path groups, one for a port's max delay and one for its clock, so the
+# path is chosen by its start as well.
 proc report_ends {tag} {
   global out_dir corner side
   set report $out_dir/$tag.$corner.paths.rpt
   file delete $report
-  foreach name $::env(ENDS) {
-    set pin [sta::find_pin $name]
-    if {$pin eq "" || $pin eq "NULL"} {
-      fail "no pin $name"
-    }
-    report_checks -path_delay $side -to $pin -format full_clock_expanded -fields {net cap slew input_pins} \
-      -digits 2 >> $report
+  foreach {start end} $::env(ENDS) {
+    report_checks -path_delay $side -from [find_pin_or_port $start] -to [find_pin_or_port $end] \
+      -format full_clock_expanded -fields {net cap slew input_pins} -digits 2 >> $report
   }
 }
+
+# the session has one corner
+proc clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -digits 6 [find_pin_or_port $pin]]
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no arrival at $pin"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc clock_slew {pin corner} {
+  with_output_to_variable text [list report_slews -digits 6 [find_pin_or_port $pin]]
+  if {![regexp {\^ ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    error "no slew at $pin"
+  }
+  return $late
+}
+
+# the slices' link clock and every pin's slew against its limit, in ps
+proc write_clock_links_and_slews {tag} {
+  global out_dir corner
+  set_cmd_units -time ps
+  write_clock_links $out_dir/$tag.$corner.clocks.tsv $corner $::env(SLICE_MASTERS)
+  report_check_types -max_slew -max_count 100000000 -no_line_splits -digits 6 > $out_dir/$tag.$corner.slews.rpt
+  set_cmd_units -time ns
+  puts "correlation: $tag clock links and slews written"
+}
+
+source $::env(CORRELATION_SCRIPTS)/clock_links.tcl
 
 read_spef $signoff_spef
 write_slacks signoff_engine_signoff
 report_ends signoff_engine_signoff
+write_clock_links_and_slews signoff_engine_signoff
 
 read_spef $flow_spef
 write_slacks signoff_engine_flow
 report_ends signoff_engine_flow
+write_clock_links_and_slews signoff_engine_flow
