@@ -57,8 +57,9 @@ signoff-eco: $(eco_final)/done $(eco_source)/design.json abstract-lzd_slice
 	signoff run signoff/lzd_top_eco.toml -j $(THREADS) $(if $(RECORD),--record)
 
 # The own checks and the hand-off run on the edited top in a make of their own, pointed
-# at $(eco_dir), whose slice and stamps are links to the released build's. -o keeps that
-# make from building the edited top again from the patched netlist.
+# at $(eco_dir), whose slice, stamps and placed top (for the pins, which the ECO keeps)
+# are links to the released build's. -o keeps that make from building the edited top
+# again from the patched netlist.
 eco_signoff := $(eco_dir)/signoff
 eco_make = $(MAKE) --no-print-directory BUILD_DIR=$(eco_dir) SIGNOFF_DIR=$(eco_signoff) CHECKS_DIR=$(eco_dir)/checks \
   TOP_RTL="$(ECO_RTL)" -o $(eco_final)/done
@@ -67,6 +68,7 @@ eco_make = $(MAKE) --no-print-directory BUILD_DIR=$(eco_dir) SIGNOFF_DIR=$(eco_s
 eco-links: $(eco_final)/done
 	mkdir -p $(eco_signoff)
 	ln -sfn $(abspath $(BUILD_DIR)/stamps) $(eco_dir)/stamps
+	ln -sfn $(abspath $(BUILD_DIR)/lzd_top/place) $(eco_top)/place
 	ln -sfn $(abspath $(BUILD_DIR)/signoff/lzd_top_eco) $(eco_signoff)/lzd_top
 	ln -sfn $(abspath $(BUILD_DIR)/signoff/lzd_slice) $(eco_signoff)/lzd_slice
 
