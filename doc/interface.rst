@@ -209,8 +209,17 @@ W1C clear of CORE_RESET in the cycle that     CORE_RESET is set after the cycle,
 the cfg side sees a core reset                set ``irq`` is high or rises as for a set bit
 ERR_IRQ_EN cleared in the cycle that the cfg  CORE_RESET is set but does not raise the error term
 side sees a core reset
-PUSH dropped (queue full or CORE_READY 0),    PUSH_DROPPED set, ``irq`` rises within 1 ``cfg_clk``
-ERR_IRQ_EN set                                cycle plus 4 ``core_clk`` cycles
+PUSH dropped while the command queue is      PUSH_DROPPED set, ``irq`` rises within 1 ``cfg_clk``
+full, ERR_IRQ_EN set                          cycle plus 4 ``core_clk`` cycles
+PUSH dropped while CORE_READY is 0,           PUSH_DROPPED set; ``irq`` is held low while the core
+ERR_IRQ_EN set                                domain is in reset and rises in the first ``core_clk``
+                                              cycle after it leaves reset, or within 1 ``cfg_clk``
+                                              cycle plus 4 ``core_clk`` cycles if it has left reset
+one CTRL write that clears IRQ_EN and sets    the completion term ends before the error term starts,
+ERR_IRQ_EN while both terms hold              so ``irq`` falls and rises again within 1 ``cfg_clk``
+                                              cycle plus 4 ``core_clk`` cycles of the write; an
+                                              edge-sensitive interrupt input sees two interrupts
+COMP_POP of the last entry, IRQ_EN set        the completion term ends within 8 ``core_clk`` cycles
 ============================================= =====================================================
 
 Only CORE_RESET can be set and cleared in the same cycle, since PUSH and the

@@ -8,7 +8,7 @@ eco_top := $(eco_dir)/lzd_top
 eco_final := $(eco_top)/final
 eco_netlist := $(eco_top)/synth/lzd_top.v
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
-ECO_TESTS ?=
+ECO_TESTS := irq_ctrl irq_terms irq_enables irq_clear irq_clear_sweep irq_push_dropped irq_reset_core irq_reset_cfg irq_reset_both
 ECO_RTL := $(patsubst rtl/%,$(eco_source)/rtl/%,$(TOP_RTL))
 ECO_BENCH := $(patsubst tb/%,$(eco_source)/tb/%,$(BENCH_FILES))
 
