@@ -840,6 +840,7 @@ module lzd_tb;
   endtask
 
   `include "lzd_tb_tests.svh"
+  `include "lzd_tb_corner_tests.svh"
 
   initial begin
     $timeformat(-9, 3, " ns", 0);
@@ -875,9 +876,11 @@ module lzd_tb;
       "r3_boundaries": test_boundaries();
       "errors": test_errors();
       "r8_latency": test_latency();
+      "long_streams": test_long_streams();
       "reset_cfg": test_reset_cfg();
       "reset_core": test_reset_core();
       "reset_min": test_reset_min();
+      "reset_at_done": test_reset_at_done();
       "completion_order": test_completion_order();
       "stored_and_small": test_stored_and_small();
       "random": test_random();

@@ -140,14 +140,19 @@
     memory_plain();
     power_on(40);
     load_case(name, chunk);
+    ar_log_start();
     run_one(chunk, 100_000);
+    check_stream_order(chunk);
     report_rate(chunk);
     for (int i = 0; i < 4; i++) begin
       load_case(name, new_chunk);
       chunks.push_back(new_chunk);
     end
+    ar_log_start();
     run(chunks, 100_000);
+    ar_log_stop();
     foreach (chunks[i]) begin
+      check_stream_order(chunks[i]);
       report_rate(chunks[i]);
     end
     finish_checks();
@@ -644,6 +649,7 @@
     memory_plain();
     late_fetch("short_tokens");
     late_fetch("no_matches");
+    long_streams();
     finish_checks();
   endtask
 
@@ -753,7 +759,8 @@
     finish_checks();
   endtask
 
-  // core reset alone: in mid-burst, with a PUSH in the first cycle after it, while pushing, with queued work
+  // core reset alone: in mid-burst, with a PUSH in the first cycle after it, while pushing, with queued work, at a
+  // slice's done
   task automatic test_reset_core();
     int old [$];
     int again [$];
@@ -949,6 +956,7 @@
     if (!tied) begin
       fail("no trial had bursts of slices 0 and 2 ready in the same cycle");
     end
+    reset_at_done();
     finish_checks();
   endtask
 
