@@ -15,7 +15,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design")
     parser.add_argument("source", help="folder of the patched copy, relative to the project's root")
-    parser.add_argument("--test", action="append", default=[], help="a test that the patch adds")
     args = parser.parse_args()
 
     design = json.load(open(args.design))
@@ -23,11 +22,6 @@ def main():
     bench = design["bench"]
     bench["files"] = [moved(path, args.source) for path in bench["files"]]
     bench["inc"] = [moved(path, args.source) for path in bench["inc"]]
-    for test in args.test:
-        plusarg = f"+test={test}"
-        if plusarg in bench["plusargs"]:
-            raise SystemExit(f"design: {plusarg} is in the bench already")
-        bench["plusargs"].append(plusarg)
     print(json.dumps(design, indent=2))
 
 

@@ -8,7 +8,6 @@ eco_top := $(eco_dir)/lzd_top
 eco_final := $(eco_top)/final
 eco_netlist := $(eco_top)/synth/lzd_top.v
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
-ECO_TESTS := irq_ctrl irq_terms irq_enables irq_clear irq_clear_sweep irq_push_dropped irq_reset_core irq_reset_cfg irq_reset_both
 ECO_RTL := $(patsubst rtl/%,$(eco_source)/rtl/%,$(TOP_RTL))
 ECO_BENCH := $(patsubst tb/%,$(eco_source)/tb/%,$(BENCH_FILES))
 
@@ -22,7 +21,7 @@ $(eco_source)/design.json: $(call stamp,$(ECO_PATCHES) eco/design.py design.json
 	cp -r rtl tb $(eco_source)/
 	patch -s -d $(eco_source) -p1 --no-backup-if-mismatch < eco/rtl.patch
 	patch -s -d $(eco_source) -p1 --no-backup-if-mismatch < eco/tb.patch
-	$(PYTHON) eco/design.py design.json $(eco_source) $(addprefix --test ,$(ECO_TESTS)) > $@.new && mv $@.new $@
+	$(PYTHON) eco/design.py design.json $(eco_source) > $@.new && mv $@.new $@
 
 # the patched copy's synthesis, which equivalence compares the edited top with
 eco-synth: $(eco_netlist)
@@ -37,12 +36,13 @@ $(eco_netlist): $(eco_source)/design.json $(call stamp,constraints/lzd_top.sdc t
 # the edit of the routed top, which starts from release 1.1's final database
 eco-lzd_top: $(eco_final)/done $(eco_final)/picture.done
 
-$(eco_final)/done: $(BUILD_DIR)/lzd_top/final/done $(eco_netlist) $(call stamp,flow/functional_eco.tcl) \
+# the stage makes the change of eco/rtl.patch by hand, and reads neither the patch nor its synthesis
+$(eco_final)/done: $(BUILD_DIR)/lzd_top/final/done $(call stamp,flow/functional_eco.tcl eco/rtl.patch) \
   $(subst %,lzd_top,$(layout_common))
 	ln -sfn $(abspath $(BUILD_DIR)/lzd_slice) $(eco_dir)/lzd_slice
 	mkdir -p $(eco_top)/logs
 	LEVEL=lzd_top BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST_lzd_top) SDC=$(SDC_lzd_top) \
-	  ECO_DIR=$(eco_top) ECO_NETLIST=$(eco_netlist) $(PNR) flow/functional_eco.tcl > $(eco_top)/logs/functional_eco.log 2>&1 || \
+	  ECO_DIR=$(eco_top) $(PNR) flow/functional_eco.tcl > $(eco_top)/logs/functional_eco.log 2>&1 || \
 	  { tail -n 30 $(eco_top)/logs/functional_eco.log; exit 1; }
 	touch $@
 
@@ -53,7 +53,7 @@ $(eco_final)/picture.done: $(eco_final)/done $(call stamp,flow/picture.tcl)
 	touch $@
 
 # sign-off of the edited top
-signoff-eco: $(eco_final)/done $(eco_source)/design.json abstract-lzd_slice
+signoff-eco: $(eco_final)/done $(eco_netlist) $(eco_source)/design.json abstract-lzd_slice
 	signoff run signoff/lzd_top_eco.toml -j $(THREADS) $(if $(RECORD),--record)
 
 # The own checks and the hand-off run on the edited top in a make of their own, pointed

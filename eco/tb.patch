@@ -52,8 +52,51 @@ diff -ruN a/tb/lzd_tb.sv b/tb/lzd_tb.sv
      end
      if (kind != RESET_CORE) begin
        cfg_rst_n = 1;
-@@ -881,9 +888,20 @@
-       "completion_order": test_completion_order();
+@@ -874,19 +881,58 @@
+       "directed_r1_short_tokens": test_directed("short_tokens");
+       "directed_r2_match_only": test_directed("match_only");
+       "r3_boundaries": test_boundaries();
+-      "errors": test_errors();
++      "errors": begin
++        test_errors();
++        irq_next_test();
++        test_irq_push_dropped();
++      end
+       "r8_latency": test_latency();
+       "long_streams": test_long_streams();
+-      "reset_cfg": test_reset_cfg();
+-      "reset_core": test_reset_core();
+-      "reset_min": test_reset_min();
++      "reset_cfg": begin
++        test_reset_cfg();
++        irq_next_test();
++        test_irq_reset_cfg();
++      end
++      "reset_core": begin
++        test_reset_core();
++        irq_next_test();
++        test_irq_reset_core();
++        irq_next_test();
++        test_irq_clear_sweep();
++      end
++      "reset_min": begin
++        test_reset_min();
++        irq_next_test();
++        test_irq_reset_both();
++      end
+       "reset_at_done": test_reset_at_done();
+-      "completion_order": test_completion_order();
++      "completion_order": begin
++        test_completion_order();
++        irq_next_test();
++        test_irq_ctrl();
++        irq_next_test();
++        test_irq_terms();
++        irq_next_test();
++        test_irq_enables();
++        irq_next_test();
++        test_irq_clear();
++      end
        "stored_and_small": test_stored_and_small();
        "random": test_random();
 +      "irq_ctrl": test_irq_ctrl();
@@ -76,7 +119,7 @@ diff -ruN a/tb/lzd_tb.sv b/tb/lzd_tb.sv
 diff -ruN a/tb/lzd_tb_irq_tests.svh b/tb/lzd_tb_irq_tests.svh
 --- a/tb/lzd_tb_irq_tests.svh
 +++ b/tb/lzd_tb_irq_tests.svh
-@@ -0,0 +1,885 @@
+@@ -0,0 +1,892 @@
 +  // irq edges, and a level that irq must hold over core_clk cycles
 +  realtime irq_change_time = 0;
 +  realtime irq_rise_time = 0;
@@ -307,6 +350,13 @@ diff -ruN a/tb/lzd_tb_irq_tests.svh b/tb/lzd_tb_irq_tests.svh
 +    if ((status & mask) != value) begin
 +      fail($sformatf("STATUS %h %s, want %h under mask %h", status, what, value, mask));
 +    end
++  endtask
++
++  // The sign-off bench has twelve runs at most, so the interrupt tests run after the
++  // existing tests of the same runs, each from both resets asserted, which its power_on
++  // releases.
++  task automatic irq_next_test();
++    reset_assert(RESET_BOTH);
 +  endtask
 +
 +  // CTRL reads {30'd0, ERR_IRQ_EN, IRQ_EN} from every value to every value
@@ -965,7 +1015,7 @@ diff -ruN a/tb/lzd_tb_irq_tests.svh b/tb/lzd_tb_irq_tests.svh
 diff -ruN a/tb/lzd_tb_tests.svh b/tb/lzd_tb_tests.svh
 --- a/tb/lzd_tb_tests.svh
 +++ b/tb/lzd_tb_tests.svh
-@@ -1304,7 +1304,7 @@
+@@ -1312,7 +1312,7 @@
        reg_write(REG_TAG, value);
        expect_read(REG_TAG, 32'hFFFF_FFFF, {16'd0, value[15:0]});
        reg_write(REG_CTRL, {value[31:1], 1'b1});
@@ -974,7 +1024,7 @@ diff -ruN a/tb/lzd_tb_tests.svh b/tb/lzd_tb_tests.svh
        reg_write(REG_ID, value);
        expect_read(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
        reg_write(REG_CONFIG, value);
-@@ -1332,7 +1332,7 @@
+@@ -1340,7 +1340,7 @@
      end
      reg_write(16'h0009, 0);
      reg_write(16'h1008, 0);
