@@ -297,12 +297,14 @@ proc chain_successor {flop} {
 }
 
 set stitched {}
+set successors {}
 foreach {flop anchor} [list $error_enable $irq_enable $pending $push_dropped $synced $enable_sync] {
   set successor [chain_successor $anchor]
   set shift_net [$successor getNet]
   connect $flop SI $shift_net
   $successor disconnect
   $successor connect [pin_net $flop QN]
+  lappend successors [[$successor getInst] getName]
   lappend stitched [list [string map {\\ ""} [$anchor getName]] [string map {\\ ""} [$flop getName]]]
   note "scan: [$flop getName] after [$anchor getName], before [[$successor getInst] getName]"
 }
@@ -357,9 +359,7 @@ note "after the edit: [slack_line]"
 # inputs and the reconnected pins, where their setup slack can pay.
 set touched_insts [lmap entry $added {lindex $entry 0}]
 lappend touched_insts [$irq_register getName] [$read_and getName]
-foreach pair $stitched {
-  lappend touched_insts [lindex $pair 1]
-}
+lappend touched_insts {*}$successors
 set repairs 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set ends {}
@@ -413,6 +413,23 @@ check_placement -verbose
 pnr_check_route $eco_dir/eco/drc.rpt
 pnr_extract_for_timing $rules
 note "after the repair: [slack_line]"
+foreach name $touched_insts {
+  set setup 1e9
+  set hold 1e9
+  foreach pin [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} $name]] -filter "direction == input"] {
+    foreach {figure property} {setup slack_max hold slack_min} {
+      set slack [get_property $pin $property]
+      if {[string is double -strict $slack] && $slack < [set $figure]} {
+        set $figure $slack
+      }
+    }
+  }
+  set figures {}
+  foreach figure {setup hold} {
+    lappend figures [expr {[set $figure] < 1e9 ? [format "%s %.2f ps" $figure [set $figure]] : "$figure not checked"}]
+  }
+  note "slack at the inputs of $name: [join $figures {, }]"
+}
 note "[llength $added] cells added: [lsort -unique [lmap entry $added {lindex $entry 1}]]"
 foreach entry $added {
   note "added [lindex $entry 0] [lindex $entry 1]"
