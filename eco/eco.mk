@@ -39,7 +39,6 @@ eco-lzd_top: $(eco_final)/done $(eco_final)/picture.done
 # the stage makes the change of eco/rtl.patch by hand, and reads neither the patch nor its synthesis
 $(eco_final)/done: $(BUILD_DIR)/lzd_top/final/done $(call stamp,flow/functional_eco.tcl eco/rtl.patch) \
   $(subst %,lzd_top,$(layout_common))
-	ln -sfn $(abspath $(BUILD_DIR)/lzd_slice) $(eco_dir)/lzd_slice
 	mkdir -p $(eco_top)/logs
 	LEVEL=lzd_top BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST_lzd_top) SDC=$(SDC_lzd_top) \
 	  ECO_DIR=$(eco_top) $(PNR) flow/functional_eco.tcl > $(eco_top)/logs/functional_eco.log 2>&1 || \
@@ -67,6 +66,7 @@ eco_make = $(MAKE) --no-print-directory BUILD_DIR=$(eco_dir) SIGNOFF_DIR=$(eco_s
 .PHONY: eco-links handoff-eco views-eco
 eco-links: $(eco_final)/done
 	mkdir -p $(eco_signoff)
+	ln -sfn $(abspath $(BUILD_DIR)/lzd_slice) $(eco_dir)/lzd_slice
 	ln -sfn $(abspath $(BUILD_DIR)/stamps) $(eco_dir)/stamps
 	ln -sfn $(abspath $(BUILD_DIR)/lzd_top/place) $(eco_top)/place
 	ln -sfn $(abspath $(BUILD_DIR)/signoff/lzd_top_eco) $(eco_signoff)/lzd_top
