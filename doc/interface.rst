@@ -209,7 +209,7 @@ W1C clear of CORE_RESET in the cycle that     CORE_RESET is set after the cycle,
 the cfg side sees a core reset                set ``irq`` is high or rises as for a set bit
 ERR_IRQ_EN cleared in the cycle that the cfg  CORE_RESET is set but does not raise the error term
 side sees a core reset
-PUSH dropped while the command queue is      PUSH_DROPPED set, ``irq`` rises within 1 ``cfg_clk``
+PUSH dropped while the command queue is       PUSH_DROPPED set, ``irq`` rises within 1 ``cfg_clk``
 full, ERR_IRQ_EN set                          cycle plus 4 ``core_clk`` cycles
 PUSH dropped while CORE_READY is 0,           PUSH_DROPPED set; ``irq`` is held low while the core
 ERR_IRQ_EN set                                domain is in reset and rises in the first ``core_clk``
