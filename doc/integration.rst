@@ -10,9 +10,10 @@ signoff``) holds the views, layouts, constraints, parasitics and reports that
 this document refers to. Its ``manifest.tsv`` gives every file's source, the
 command that made it and its checksum.
 
-The figures below come from run 010 (the release run, commit 0e0f503): ``make
-signoff`` on both levels from synthesis to sign-off in a clean clone, then
-``make handoff`` on the same build.
+The figures below come from run 011 (the release run of release 1.2, commit
+06536b6): ``make signoff`` from synthesis to sign-off in a clean clone, with
+the error interrupt's ECO on the routed top, then ``make handoff-eco`` on the
+same build. The slice and its views are release 1.1's, byte for byte.
 
 Package
 -------
@@ -52,7 +53,7 @@ each corner, and ``LEVEL_MODE_clocks.tsv`` gives the same figures with the
 spread over the port registers.
 
 The kit has one set of extraction rules, so sign-off's SS, TT and FF
-parasitics of a level are the same file (run 010). The corners differ in the
+parasitics of a level are the same file (run 011). The corners differ in the
 cells' views only.
 
 Clocks
@@ -77,20 +78,20 @@ late arrival, is (ps):
 ============ ======= =================== ===============================
 clock        corner  mean, all registers port registers, mean (range)
 ============ ======= =================== ===============================
-``core_clk`` SS      537.6               534.9 (529.8 to 546.8)
-``core_clk`` TT      415.2               412.2 (406.7 to 420.9)
-``core_clk`` FF      345.0               341.8 (335.2 to 348.4)
-``cfg_clk``  SS      233.7               234.5 (233.1 to 237.1)
-``cfg_clk``  TT      179.0               178.9 (177.6 to 181.8)
-``cfg_clk``  FF      148.2               147.5 (146.1 to 150.4)
+``core_clk`` SS      538.5               535.8 (530.6 to 547.7)
+``core_clk`` TT      415.9               412.9 (407.4 to 421.7)
+``core_clk`` FF      345.6               342.5 (335.8 to 349.0)
+``cfg_clk``  SS      234.0               234.7 (233.4 to 237.3)
+``cfg_clk``  TT      179.2               179.2 (177.8 to 182.0)
+``cfg_clk``  FF      148.4               147.7 (146.2 to 150.6)
 ============ ======= =================== ===============================
 
-The means are from the hand-off timing session on run 010's routed top with
+The means are from the hand-off timing session on run 011's edited top with
 its sign-off parasitics (``lzd_top/lzd_top_func_clocks.tsv``); sign-off gives
-the same 537.6 ps for all registers at SS. The port registers are the 658
+the same 538.5 ps for all registers at SS. The port registers are the 658
 flops on paths to and from the AXI4 ports and ``irq`` (``core_clk``) and the
-183 of the register port (``cfg_clk``). The 657 AXI4 port registers alone
-have a mean of 534.85 ps at SS and 341.78 ps at FF in the flat timing's clock
+184 of the register port (``cfg_clk``). The 657 AXI4 port registers alone
+have a mean of 535.74 ps at SS and 342.48 ps at FF in the flat timing's clock
 figures. The skew over all of the top's ``core_clk`` registers is 32.1 ps in
 sign-off. Run 008's tree was 22 ps shallower (515.8 ps at SS): the slices'
 clock now passes repeaters on the trunk's arms, and the top's registers wait
@@ -128,10 +129,11 @@ A reset must stay asserted for at least 32 ns, which is 8 ``cfg_clk`` and 34
 that *Interface* (Resets) gives. The constraints bound each raw reset to one
 period of its own clock (937.5 ps and 4.0 ns), with no hold check.
 
-In run 010's sign-off the AXI4 valid and ready outputs fall 589.9 ps after
+In run 011's sign-off the AXI4 valid and ready outputs fall 589.9 ps after
 ``core_rst_n`` at SS and 291.3 ps at FF (``m_axi_wvalid``), against one period
 (937.5 ps) at the pin. ``reg_ack`` falls 739.0 ps after ``cfg_rst_n`` at SS
-and 364.6 ps at FF, against 4.0 ns; that figure comes from a timing session on
+and 364.6 ps at FF, against 4.0 ns (run 010; not measured again on the edited
+top); that figure comes from a timing session on
 the hand-off netlist, constraints and parasitics, which reads the AXI4 fall
 within 0.2 ps of sign-off.
 
@@ -165,10 +167,16 @@ Register port and interrupt
 The register port has 1.8 ns input and output delay on ``cfg_clk``. Its
 transfer rules are in *Interface* (Register port). ``irq`` is registered on
 ``core_clk`` and has 420 ps output delay on it. An interrupt controller on
-another clock must synchronize it. The pins stand on M4 on the west edge,
-from 2.0 to 12.0 um above the die's south edge, south to north: ``core_clk``,
-``core_rst_n``, ``irq``, ``cfg_clk``, ``cfg_rst_n``, ``reg_req``, ``reg_we``,
-``reg_ack``, ``reg_addr``, ``reg_wdata``, ``reg_rdata``.
+another clock must synchronize it. From release 1.2 on, ``irq`` also rises for
+a dropped PUSH or a core reset when CTRL[1] (ERR_IRQ_EN) is set (*Interface*,
+Interrupt). ``irq`` is a level: a single CTRL write that clears IRQ_EN and
+sets ERR_IRQ_EN while both terms hold drops it for up to one ``cfg_clk``
+cycle, which an edge-sensitive input counts as a second interrupt, so software
+sets the new enable in a write of its own first. The pins stand on M4 on the
+west edge, from 2.0 to 12.0 um above the die's south edge, south to north:
+``core_clk``, ``core_rst_n``, ``irq``, ``cfg_clk``, ``cfg_rst_n``,
+``reg_req``, ``reg_we``, ``reg_ack``, ``reg_addr``, ``reg_wdata``,
+``reg_rdata``.
 
 Scan and test
 -------------
@@ -177,17 +185,17 @@ The block has 88 chains on ``scan_in[87:0]`` and ``scan_out[87:0]``, on M4 on
 the west edge from 13.0 to 39.0 um, after ``test_mode`` and ``scan_en``.
 
 ============= ========================== ============= =================
-ports         chains                     clock         flops (run 010)
+ports         chains                     clock         flops (run 011)
 ============= ========================== ============= =================
 0 to 63       chain *i* of slice *s* on  ``core_clk``  594 or 595 each
               port 16\ *s* + *i*
-64 to 83      the top's                  ``core_clk``  516 or 517 each
-84 to 87      the top's                  ``cfg_clk``   311 or 312 each
+64 to 83      the top's                  ``core_clk``  516 to 518 each
+84 to 87      the top's                  ``cfg_clk``   311 to 313 each
 ============= ========================== ============= =================
 
 ``scan/scan_chains.tsv`` lists every chain with its length and its first and
 last flop, and checks each chain's clock against the shift constraints. Run
-010 shifted all 88 chains of the routed top, 49,614 flops, the longest 595,
+011 shifted all 88 chains of the edited top, 49,617 flops, the longest 595,
 in 2,560 cycles.
 Every flop passes on its inverted output, so a bit leaves a chain with an odd
 number of flops complemented. The synchronizers' flops are on no chain.
@@ -217,22 +225,22 @@ height. M8 carries 1.6 um straps under them, a VDD and VSS pair every
 apart, centred on the die's height (bump centres at y = 14.915 + 25 *k* um),
 so 144 VDD bumps (x = 13.58 + 50 *k* um) and 144 VSS bumps (x = 38.58 + 50
 *k* um). Each bump pad is 16 um wide and feeds its strap at five points 4 um
-apart. These places are run 010's, for the outline above, and
+apart. These places are those of runs 010 and 011, for the outline above, and
 ``signoff/lzd_top.bumps.toml`` gives every feed point. The chip's bump array
 must match them, or the drop figures no longer hold.
 
 ============================= ================================= ==========
 figure                        value                             source
 ============================= ================================= ==========
-static drop, top              1.87% (13.10 mV) VSS, 1.78%       run 010
+static drop, top              1.87% (13.10 mV) VSS, 1.78%       run 011
                               (12.5 mV) VDD (limit 2.0%)
-static drop, slice            0.27% (1.91 mV) VDD, 0.26%        run 010
+static drop, slice            0.27% (1.91 mV) VDD, 0.26%        run 011
                               (1.81 mV) VSS (limit 1.0%)
-drop summed at a slice's pins 2.13% worst, VSS at slice 0       run 010
+drop summed at a slice's pins 2.13% worst, VSS at slice 0       run 011
                               (limit 3%)
-power at TT, workload, block  260.2 mW, of which 244.8 mW in    run 010
+power at TT, workload, block  260.2 mW, of which 244.8 mW in    run 011
                               the slices and memories
-power at TT, workload, slice  54.5 mW, of which 42.9 mW in its  run 010
+power at TT, workload, slice  54.5 mW, of which 42.9 mW in its  run 011
                               memories
 ============================= ================================= ==========
 
@@ -331,8 +339,8 @@ transition on data and clock pins and 10 fF on each output, in ps. The top's
 view also holds the combinational arcs from each reset to the handshake
 outputs that it clears (``core_rst_n`` to the AXI4 valid and ready outputs,
 ``cfg_rst_n`` to ``reg_ack``), given as "from an input, max". The tables are
-written by ``scripts/handoff/liberty_table.py`` from run 010's views of both
-levels; the slice's views are byte for byte those of run 008.
+written by ``scripts/handoff/liberty_table.py`` from run 011's views of both
+levels; the slice's views are byte for byte those of runs 008 and 010.
 
 Slice:
 
@@ -400,66 +408,66 @@ Top:
 port            timing               SS     TT     FF
 =============== ==================== ====== ====== ======
 core_clk        insertion, min       460.1  358.6  299.0
-core_clk        insertion, max       553.6  436.7  367.8
-cfg_clk         insertion, min       217.5  166.7  137.2
-cfg_clk         insertion, max       235.8  183.3  153.0
-core_rst_n (in) setup                616.6  364.3  236.2
-core_rst_n (in) hold                 291.2  252.1  226.8
-cfg_rst_n (in)  setup                697.8  445.7  308.7
-cfg_rst_n (in)  hold                 94.1   117.6  127.2
-reg_* (in)      setup                636.3  410.1  284.7
-reg_* (in)      hold                 129.9  105.6  90.9
-reg_* (out)     clock to output, min 528.9  378.4  291.3
-reg_* (out)     clock to output, max 694.7  486.1  370.5
-reg_* (out)     from an input, max   714.6  477.0  346.0
-irq (out)       clock to output, min 746.4  558.4  449.6
-irq (out)       clock to output, max 790.1  587.2  470.4
-m_axi_ar* (in)  setup                -265.0 -219.8 -195.0
-m_axi_ar* (in)  hold                 429.4  344.0  294.1
-m_axi_ar* (out) clock to output, min 638.5  482.7  392.1
-m_axi_ar* (out) clock to output, max 707.2  529.1  427.3
+core_clk        insertion, max       553.9  437.0  368.0
+cfg_clk         insertion, min       217.6  166.9  137.3
+cfg_clk         insertion, max       235.9  183.4  153.1
+core_rst_n (in) setup                616.3  364.0  236.0
+core_rst_n (in) hold                 291.5  252.4  227.0
+cfg_rst_n (in)  setup                701.3  448.5  310.7
+cfg_rst_n (in)  hold                 92.9   116.6  126.4
+reg_* (in)      setup                637.1  410.8  285.2
+reg_* (in)      hold                 130.1  105.8  91.0
+reg_* (out)     clock to output, min 529.0  378.6  291.4
+reg_* (out)     clock to output, max 694.8  486.3  370.6
+reg_* (out)     from an input, max   714.6  477.1  346.1
+irq (out)       clock to output, min 747.9  559.5  450.4
+irq (out)       clock to output, max 792.2  588.4  471.3
+m_axi_ar* (in)  setup                -265.3 -220.1 -195.2
+m_axi_ar* (in)  hold                 429.8  344.3  294.4
+m_axi_ar* (out) clock to output, min 638.8  483.0  392.3
+m_axi_ar* (out) clock to output, max 707.6  529.4  427.5
 m_axi_ar* (out) from an input, max   551.9  375.1  275.6
-m_axi_r* (in)   setup                -268.5 -227.6 -199.7
-m_axi_r* (in)   hold                 425.0  337.8  291.3
-m_axi_r* (out)  clock to output, min 662.7  497.0  401.2
-m_axi_r* (out)  clock to output, max 702.1  525.4  424.2
+m_axi_r* (in)   setup                -268.8 -227.8 -199.9
+m_axi_r* (in)   hold                 425.3  338.1  291.5
+m_axi_r* (out)  clock to output, min 663.0  497.2  401.5
+m_axi_r* (out)  clock to output, max 702.5  525.6  424.4
 m_axi_r* (out)  from an input, max   546.8  371.3  272.7
-m_axi_aw* (in)  setup                -266.2 -223.8 -196.2
-m_axi_aw* (in)  hold                 440.0  345.8  292.7
-m_axi_aw* (out) clock to output, min 642.9  485.8  394.8
-m_axi_aw* (out) clock to output, max 739.0  542.7  430.3
+m_axi_aw* (in)  setup                -266.5 -224.1 -196.4
+m_axi_aw* (in)  hold                 440.4  346.0  292.9
+m_axi_aw* (out) clock to output, min 643.2  486.1  395.0
+m_axi_aw* (out) clock to output, max 739.4  543.0  430.5
 m_axi_aw* (out) from an input, max   553.7  377.2  278.1
-m_axi_w* (in)   setup                -270.7 -220.3 -192.2
-m_axi_w* (in)   hold                 435.7  344.7  292.3
-m_axi_w* (out)  clock to output, min 593.7  456.3  376.8
-m_axi_w* (out)  clock to output, max 724.5  540.1  434.6
+m_axi_w* (in)   setup                -271.0 -220.6 -192.4
+m_axi_w* (in)   hold                 436.1  345.0  292.6
+m_axi_w* (out)  clock to output, min 594.0  456.5  377.1
+m_axi_w* (out)  clock to output, max 724.9  540.3  434.8
 m_axi_w* (out)  from an input, max   569.2  386.0  283.5
-m_axi_b* (in)   setup                -270.7 -231.5 -203.2
-m_axi_b* (in)   hold                 399.6  323.7  278.0
-m_axi_b* (out)  clock to output, min 653.9  493.0  400.6
-m_axi_b* (out)  clock to output, max 712.7  534.2  431.7
+m_axi_b* (in)   setup                -271.0 -231.8 -203.4
+m_axi_b* (in)   hold                 400.0  324.0  278.2
+m_axi_b* (out)  clock to output, min 654.3  493.3  400.8
+m_axi_b* (out)  clock to output, max 713.0  534.4  431.9
 m_axi_b* (out)  from an input, max   557.4  380.2  280.5
 scan_en (in)    setup                557.0  373.8  292.5
-scan_en (in)    hold                 395.0  311.5  265.9
-test_mode (in)  untimed
+scan_en (in)    hold                 395.4  311.8  266.1
+test_mode (in)  untimed              -      -      -
 scan_in (in)    setup                307.9  149.9  68.0
-scan_in (in)    hold                 380.8  302.2  264.5
-scan_out (out)  clock to output, min 527.8  378.8  292.1
+scan_in (in)    hold                 381.2  302.5  264.7
+scan_out (out)  clock to output, min 527.9  378.9  292.2
 scan_out (out)  clock to output, max 1446.0 1013.1 774.1
 =============== ==================== ====== ====== ======
 
 Open items
 ----------
 
-In run 010 the slice signs off, and the top passes every sign-off check but
-the DRC row below. Both levels meet setup and hold (the top by 6.9 ps of
-setup at SS and 6.1 ps of hold at FF), timing across both levels passes in all
-four sessions, the link port registers of every placement lie within 25.5 ps
-of each other at both corners, and the slice's utilization after routing is
-54.10%. One item is open:
+In run 011 the slice signs off, and the edited top passes every sign-off
+check but the DRC row below. Both levels meet setup and hold (the top by
+6.8 ps of setup at SS and 6.3 ps of hold at FF), timing across both levels
+passes in all four sessions, the link port registers of every placement lie
+within 24.8 ps of each other at both corners, and the slice's utilization
+after routing is 54.10%. One item is open:
 
 =========================== =====================================================
-item                        figure (run 010)
+item                        figure (run 011)
 =========================== =====================================================
 top DRC, rule M4.W.3        8,553 markers in the 379 of 1,891 windows that the
                             deck ran on, all within the slices' 40 memories

@@ -1,5 +1,72 @@
+Releases
+========
+
+Release 1.2
+-----------
+
+Release 1.2 of Chartreuse-LZD adds the error interrupt: CTRL[1] ERR_IRQ_EN,
+and a second term of ``irq`` that holds while ERR_IRQ_EN is set and
+PUSH_DROPPED or CORE_RESET is set (*Interface*, Interrupt). It is an ECO on
+release 1.1's routed top. The RTL in ``rtl/`` and every script of release
+1.1 are unchanged, so make rebuilds release 1.1's routed DEFs byte for byte.
+The change is ``eco/rtl.patch``, with its tests in ``eco/tb.patch``, and the
+layout stage ``flow/functional_eco.tcl`` makes it on the routed top with 14
+cells and 37 rerouted nets, no start cell moved
+(``runs/011-error-irq-eco.rst``). The slice, its views and its port budgets
+are release 1.1's.
+
+The design and flow are those of commit 06536b6, built by ``make signoff`` in
+run 011 from a clean clone and packaged by ``make handoff-eco``. The release
+commit, the one that records run 011, adds the records and documents only.
+
+Contents
+~~~~~~~~
+
+The package in ``build/eco/handoff/`` holds what release 1.1's holds (below),
+made from the edited top: its GDS, LEF, Liberty, netlist, parasitics,
+constraints, clock figures and scan chains (88 chains, three of the top's one
+flop longer), with *Interface* and the integration notes of this release.
+The slice's files are release 1.1's.
+
+Sign-off
+~~~~~~~~
+
+============== ============================================ ===================================
+level          verdict                                      run
+============== ============================================ ===================================
+``lzd_slice``  ``SIGNOFF PASS``, 28 checks passed           run 011; ``--release``: PASS, 29
+edited top     ``SIGNOFF OPEN``, 30 checks passed, drc open run 011; ``--release``: FAIL, drc
+============== ============================================ ===================================
+
+The slice is signed off. The edited top (``signoff/lzd_top_eco.toml``) is not:
+its one open check is the DRC rule M4.W.3 on the via pads of the memories
+inside the slices, as in release 1.1, and ``make block-drc`` on the edited
+top holds all 8,553 markers to the slices' 40 memories. Equivalence with the
+patched copy's synthesis, the frozen table (no start cell moved, 14 cells
+added, 37 nets rerouted) and the bench on the patched RTL and both netlists
+pass. Setup and hold are met at every mode and corner (top: +6.8 ps setup at
+SS, +6.3 ps hold at FF), timing across both levels passes in all four
+sessions, and every one of the project's own checks passes on the edited top,
+the scan shift through all 88 chains (49,617 flops) included.
+
+Open items
+~~~~~~~~~~
+
+They stand in ``signoff/pending`` with their figures:
+
+- the top's DRC rule M4.W.3 (8,553 markers), under ``lzd_top`` and
+  ``lzd_top_eco``, a limit of the sign-off command, for which the DRC inside
+  the slices stands in.
+
+Also open (``runs/011-error-irq-eco.rst``): eight mutant survivors of release
+1.1 argued to have no effect at the ports, the ECO stage's 6 ps link
+allowance, which sign-off's reading exceeds by up to 2.34 ps (the link
+figures still pass), and the untraced 1,869 hold cells of run 010's top. A
+CTRL write that swaps the two enables while both terms hold drops ``irq``
+for up to a ``cfg_clk`` cycle (*Interface*, Interrupt).
+
 Release 1.1
-===========
+-----------
 
 Release 1.1 of Chartreuse-LZD is the hard block ``lzd_top`` with four
 placements of the hardened slice ``lzd_slice``. Its design and flow are those
@@ -19,7 +86,7 @@ margin. The top's clock latency rose from 516 to 538 ps at SS, and its
 timing views changed with it.
 
 Contents
---------
+~~~~~~~~
 
 The package in ``build/handoff/`` holds:
 
@@ -46,7 +113,7 @@ still call the sign-off helper, and on a view of the wrong corner. ``make
 handoff-selftest`` shows it failing on a package without a file.
 
 Sign-off
---------
+~~~~~~~~
 
 ============== ============================================ ===================================
 level          verdict                                      run
@@ -67,7 +134,7 @@ the project's own checks passes, the link clock figures included (at most
 25.47 ps apart, against 30 ps).
 
 Open items
-----------
+~~~~~~~~~~
 
 It stands in ``signoff/pending`` with its figure:
 

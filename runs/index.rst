@@ -7,55 +7,61 @@ flow's own worst over the slow and fast corners at the stage named, or, in rows
 whose stage is sign-off, the sign-off command's worst setup (func, slow) and
 worst hold over every mode and corner; TNS is in ns.
 
-==== ========== ========================= ========== ========= ========= ====== ======== ====== ==================
-run  commit     stage reached             level      WNS (ps)  TNS (ns)  hold   overflow DRC    area
-==== ========== ========================= ========== ========= ========= ====== ======== ====== ==================
-001  9452faf    synthesis                 lzd_slice  -275.5    -94.8     n/a    n/a      n/a    37,054 cells
-001  9452faf    synthesis                 lzd_top    n/r       n/r       n/a    n/a      n/a    27,359 cells
-002  9452faf    detailed placement        lzd_slice  -105.47   -25.94    n/a    n/a      n/a    53.83% of 27,970 um2
-002  7cdc8ef    detailed placement        lzd_slice  +7.06     0         n/a    n/a      n/a    n/r
-003  ef1a299    detailed placement        lzd_top    -621.0    -38.45    n/a    n/a      n/a    77.2%
-003  5998ea4    detailed placement        lzd_slice  +7.06     0         n/a    n/a      n/a    53.32% of 29,957 um2
-003  5998ea4    detailed placement        lzd_top    +23.08    0         n/a    n/a      n/a    77.19% of 179,963 um2
-004  af36383    clock tree                lzd_slice  +4.48     0         +0.39  n/a      n/a    n/r
-004  af36383    detailed route            lzd_slice  +12.04    0         +5.05  0        0      n/r
-004  af36383    sign-off (FAIL, 5)        lzd_slice  +61.6     0         -70.6  0        0      n/r
-004  d5bfc71    sign-off (PASS)           lzd_slice  +72.3     0         +9.6   0        0      58.18%
-004  89fc057    sign-off (PASS)           lzd_slice  +63.2     0         +9.8   0        0      57.82%
-005  8538a0c    clock tree                lzd_top    +5.63     0         -22.25 n/a      n/a    n/r
-005  8538a0c    global route              lzd_top    +6.93     0         -29.84 0        n/a    n/r
-005  8538a0c    detailed route            lzd_top    +5.61     0         -3.85  0        0      n/r
-005  8538a0c    sign-off (FAIL, 6)        lzd_top    -38.0     n/r       -4.2   0        n/r    n/r
-006  d8cc08b    sign-off (PASS)           lzd_slice  +64.4     0         +9.2   0        0      58.15%
-006  d8cc08b    detailed route (stopped)  lzd_top    n/r       n/r       n/r    0        6      n/r
-006  d8cc08b*   sign-off (FAIL, 4)        lzd_top    -16.6     n/r       -8.8   0        17,034 n/r
-006  0f171b1    ECO                       lzd_slice  +22.71    0         +3.87  0        0      n/r
-006  0f171b1    sign-off (PASS)           lzd_slice  +64.4     0         +9.2   0        0      58.15%
-006  0f171b1    ECO                       lzd_top    +4.99     0         +2.28  0        0      n/r
-006  0f171b1    sign-off (FAIL, 2)        lzd_top    -19.3     -0.050    -2.1   0        7,813  77.49%
-007a e053b65    sign-off, timing only     lzd_slice  +33.8     0         +7.2   n/r      n/r    54.55%
-007a e053b65    sign-off, timing only     lzd_top    -3.2      -0.005    +0.4   n/r      n/r    n/r
-007b 46d5559    sign-off, timing only     lzd_slice  +55.2     0         +6.3   n/r      n/r    54.10%
-007b 46d5559    sign-off, timing only     lzd_top    +5.9      0         +2.6   n/r      n/r    n/r
-007c 2a6c044    sign-off, timing only     lzd_top    +7.3      0         -0.15  n/r      n/r    n/r
-007d 53f29f8    sign-off, timing only     lzd_top    +6.3      0         +2.8   n/r      n/r    n/r
-007e 9aeb5f8    sign-off, timing only     lzd_top    +3.2      0         +6.2   n/r      n/r    n/r
-007f 59fa80a    sign-off, timing only     lzd_top    +3.2      0         +6.2   n/r      n/r    n/r
-008  88bd26d    sign-off (PASS)           lzd_slice  +55.2     0         +6.3   0        0      54.10%
-008  88bd26d    sign-off (OPEN, 1)        lzd_top    +3.2      0         +6.2   0        8,564  76.48%
-009  c190b0a    sign-off, timing only     lzd_top    +3.2      0         +6.2   n/r      n/r    n/r
-009a 0f2e98f*   sign-off, timing only     lzd_top    +2.0      0         +1.3   n/r      n/r    n/r
-009b 0f2e98f*   sign-off, timing only     lzd_top    +3.1      0         +4.7   n/r      n/r    n/r
-009c 0f2e98f    sign-off, timing only     lzd_top    +7.3      0         +5.7   n/r      n/r    n/r
-009d 705d448    sign-off, timing only     lzd_top    +6.9      0         +6.1   n/r      n/r    n/r
-010  0e0f503    sign-off (PASS)           lzd_slice  +55.2     0         +6.3   0        0      54.10%
-010  0e0f503    sign-off (OPEN, 1)        lzd_top    +6.9      0         +6.1   0        8,553  76.53%
-==== ========== ========================= ========== ========= ========= ====== ======== ====== ==================
+==== ========== ========================= =========== ========= ========= ====== ======== ====== ==================
+run  commit     stage reached             level       WNS (ps)  TNS (ns)  hold   overflow DRC    area
+==== ========== ========================= =========== ========= ========= ====== ======== ====== ==================
+001  9452faf    synthesis                 lzd_slice   -275.5    -94.8     n/a    n/a      n/a    37,054 cells
+001  9452faf    synthesis                 lzd_top     n/r       n/r       n/a    n/a      n/a    27,359 cells
+002  9452faf    detailed placement        lzd_slice   -105.47   -25.94    n/a    n/a      n/a    53.83% of 27,970 um2
+002  7cdc8ef    detailed placement        lzd_slice   +7.06     0         n/a    n/a      n/a    n/r
+003  ef1a299    detailed placement        lzd_top     -621.0    -38.45    n/a    n/a      n/a    77.2%
+003  5998ea4    detailed placement        lzd_slice   +7.06     0         n/a    n/a      n/a    53.32% of 29,957 um2
+003  5998ea4    detailed placement        lzd_top     +23.08    0         n/a    n/a      n/a    77.19% of 179,963 um2
+004  af36383    clock tree                lzd_slice   +4.48     0         +0.39  n/a      n/a    n/r
+004  af36383    detailed route            lzd_slice   +12.04    0         +5.05  0        0      n/r
+004  af36383    sign-off (FAIL, 5)        lzd_slice   +61.6     0         -70.6  0        0      n/r
+004  d5bfc71    sign-off (PASS)           lzd_slice   +72.3     0         +9.6   0        0      58.18%
+004  89fc057    sign-off (PASS)           lzd_slice   +63.2     0         +9.8   0        0      57.82%
+005  8538a0c    clock tree                lzd_top     +5.63     0         -22.25 n/a      n/a    n/r
+005  8538a0c    global route              lzd_top     +6.93     0         -29.84 0        n/a    n/r
+005  8538a0c    detailed route            lzd_top     +5.61     0         -3.85  0        0      n/r
+005  8538a0c    sign-off (FAIL, 6)        lzd_top     -38.0     n/r       -4.2   0        n/r    n/r
+006  d8cc08b    sign-off (PASS)           lzd_slice   +64.4     0         +9.2   0        0      58.15%
+006  d8cc08b    detailed route (stopped)  lzd_top     n/r       n/r       n/r    0        6      n/r
+006  d8cc08b*   sign-off (FAIL, 4)        lzd_top     -16.6     n/r       -8.8   0        17,034 n/r
+006  0f171b1    ECO                       lzd_slice   +22.71    0         +3.87  0        0      n/r
+006  0f171b1    sign-off (PASS)           lzd_slice   +64.4     0         +9.2   0        0      58.15%
+006  0f171b1    ECO                       lzd_top     +4.99     0         +2.28  0        0      n/r
+006  0f171b1    sign-off (FAIL, 2)        lzd_top     -19.3     -0.050    -2.1   0        7,813  77.49%
+007a e053b65    sign-off, timing only     lzd_slice   +33.8     0         +7.2   n/r      n/r    54.55%
+007a e053b65    sign-off, timing only     lzd_top     -3.2      -0.005    +0.4   n/r      n/r    n/r
+007b 46d5559    sign-off, timing only     lzd_slice   +55.2     0         +6.3   n/r      n/r    54.10%
+007b 46d5559    sign-off, timing only     lzd_top     +5.9      0         +2.6   n/r      n/r    n/r
+007c 2a6c044    sign-off, timing only     lzd_top     +7.3      0         -0.15  n/r      n/r    n/r
+007d 53f29f8    sign-off, timing only     lzd_top     +6.3      0         +2.8   n/r      n/r    n/r
+007e 9aeb5f8    sign-off, timing only     lzd_top     +3.2      0         +6.2   n/r      n/r    n/r
+007f 59fa80a    sign-off, timing only     lzd_top     +3.2      0         +6.2   n/r      n/r    n/r
+008  88bd26d    sign-off (PASS)           lzd_slice   +55.2     0         +6.3   0        0      54.10%
+008  88bd26d    sign-off (OPEN, 1)        lzd_top     +3.2      0         +6.2   0        8,564  76.48%
+009  c190b0a    sign-off, timing only     lzd_top     +3.2      0         +6.2   n/r      n/r    n/r
+009a 0f2e98f*   sign-off, timing only     lzd_top     +2.0      0         +1.3   n/r      n/r    n/r
+009b 0f2e98f*   sign-off, timing only     lzd_top     +3.1      0         +4.7   n/r      n/r    n/r
+009c 0f2e98f    sign-off, timing only     lzd_top     +7.3      0         +5.7   n/r      n/r    n/r
+009d 705d448    sign-off, timing only     lzd_top     +6.9      0         +6.1   n/r      n/r    n/r
+010  0e0f503    sign-off (PASS)           lzd_slice   +55.2     0         +6.3   0        0      54.10%
+010  0e0f503    sign-off (OPEN, 1)        lzd_top     +6.9      0         +6.1   0        8,553  76.53%
+011a 5eb7485*   sign-off (FAIL, 1)        lzd_top_eco +6.8      0         +6.3   0        8,553  76.53%
+011  f38095b    functional ECO (stopped)  lzd_top_eco n/a       n/a       n/a    n/a      n/a    n/a
+011  06536b6    sign-off (PASS)           lzd_slice   +55.2     0         +6.3   0        0      54.10%
+011  06536b6    sign-off (OPEN, 1)        lzd_top_eco +6.8      0         +6.3   0        8,553  76.53%
+==== ========== ========================= =========== ========= ========= ====== ======== ====== ==================
 
 n/a: not reached by the run. n/r: not recorded. d8cc08b*: the layout of that
 commit with the south-edge blockage ending at the core's edge, signed off in a
 build folder of its own; its DRC count is that of the drc check's markers of
-classes that stock blocks do not show. Rows 007a to 007f and 009 to 009d ran only
+classes that stock blocks do not show. 5eb7485*: the ECO of that commit with
+the later fixes, as ``011-error-irq-eco.rst`` says; its one failed check was
+the record, which only a ``--record`` run writes. Rows 007a to 007f and 009 to 009d ran only
 the timing groups of the sign-off command on a dev build; 0f2e98f*: uncommitted
 steps towards that commit, as ``009-link-clock.rst`` says; the top's 008 and 010 DRC counts are
 rule M4.W.3 inside the slices' memories (the pending ``tool:`` row). The synthesis figures are the
@@ -77,3 +83,7 @@ tool's own estimate before repair. The records:
   the fast corner, judged on dev runs 009 to 009d.
 - ``010-release.rst``: ``make signoff`` from a clean checkout for release
   1.1, the hand-off package and the release runs of the sign-off command.
+- ``011-error-irq-eco.rst``: the error interrupt as a functional ECO on
+  release 1.1's routed top, ``make signoff`` from a clean checkout for
+  release 1.2, the mutant survivors of release 1.1 and the ECO stage's
+  margins.

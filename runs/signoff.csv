@@ -28,3 +28,18 @@ lzd_top,setup_slack_ns,0.006922
 lzd_top,synth_cells,27331
 lzd_top,timed_endpoints,51511
 lzd_top,wire_length_um,805185
+lzd_top_eco,bench_output_bytes_per_cycle,15.19
+lzd_top_eco,cell_area_um2,6863.78
+lzd_top_eco,core_area_um2,183872
+lzd_top_eco,die_area_um2,185843
+lzd_top_eco,excepted_endpoints,3329
+lzd_top_eco,exceptions,17
+lzd_top_eco,hold_slack_ns,0.006346
+lzd_top_eco,max_delays_ns,25.36
+lzd_top_eco,multicycles,3
+lzd_top_eco,period_ns,0.9375
+lzd_top_eco,power_mw,260.174
+lzd_top_eco,setup_slack_ns,0.006805
+lzd_top_eco,synth_cells,27136
+lzd_top_eco,timed_endpoints,51525
+lzd_top_eco,wire_length_um,805513
