@@ -17,7 +17,7 @@ are release 1.1's.
 
 The design and flow are those of commit 06536b6, built by ``make signoff`` in
 run 011 from a clean clone and packaged by ``make handoff-eco``. The release
-commit, the one that records run 011, adds the records and documents only.
+commit, 59ac081, adds the records and documents only.
 
 Contents
 ~~~~~~~~

@@ -12,7 +12,7 @@ top `lzd_top` and the slice `lzd_slice`, hardened once and placed four times.
 
 ![The routed top: four slices along the north edge, the buffers and memories in the centre column, the strip along the south edge](doc/images/lzd_top.png)
 
-**Release 1.2 is the commit that records run 011** (`doc/release.rst`): release 1.1 with the
+**Release 1.2 is commit 59ac081** (`doc/release.rst`): release 1.1 with the
 error interrupt (CTRL[1] ERR_IRQ_EN, *Interface*, Interrupt), made as a
 functional ECO on release 1.1's routed top. `rtl/` and every script of
 release 1.1 are unchanged and rebuild its routed DEFs byte for byte; the
