@@ -165,9 +165,9 @@ bench checks of the ECO's patched copy (`make eco-ci`), the model tests, the
 unit testbenches, the four-state reset check, the slice through global
 placement with its constraint checks, the equivalence proof of the placed
 slice against its RTL, the early sign-off checks of both levels and the
-floorplan check. A clean clone of commit f38095b, whose CI steps are those
-of the release, ran it with an empty HOME in 10 min 54 s beside a release
-run and exited 0.
+floorplan check. A clean clone of commit 56659e8, which names release 1.2,
+ran it with an empty HOME in 8 min 48 s and exited 0 (commit f38095b: 10 min
+54 s beside a release run).
 
 `make signoff` rebuilds the slice and the released top from a clean checkout
 to GDS, applies the ECO to the routed top, runs the sign-off command on the
