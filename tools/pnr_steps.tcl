@@ -47,11 +47,32 @@ proc pnr_extract_for_timing {rules} {
   extract_parasitics -for_timing -ext_model_file $rules
 }
 
+# options of hold repair that a level's settings choose; a level that sets none gets the
+# tool's defaults
+#   hold_pad_met_ends 0   hold repair pads only the ends that miss the hold margin, and
+#                         aims them at the margin, keeping nothing more in hand
+proc pnr_hold_options {} {
+  set options {}
+  if {[info exists ::hold_pad_met_ends] && !$::hold_pad_met_ends} {
+    lappend options -hold_missed_only -hold_beyond 0
+  }
+  return $options
+}
+
+# setup and hold repair together, with the level's options
+proc pnr_repair_timing {hold_margin buffer_percent} {
+  repair_timing -hold_margin $hold_margin -max_buffer_percent $buffer_percent {*}[pnr_hold_options]
+}
+
 # repair of the routed design on its extracted parasitics, with route and extraction
 # again after each round
 proc pnr_repair_routed {hold_margin setup_margin rules} {
+  set options {}
+  if {[llength [pnr_hold_options]]} {
+    lappend options -hold_args [pnr_hold_options]
+  }
   repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin \
-    -extract_args [list -ext_model_file $rules]
+    -extract_args [list -ext_model_file $rules] {*}$options
 }
 
 # the router's check of a routed design, its markers written to drc_file
