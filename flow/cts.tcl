@@ -36,7 +36,7 @@ estimate_parasitics -placement
 repair_design
 # setup and hold together: the memories want 50 ps of hold on every input, and hold
 # cells put in alone land on the long paths into them
-repair_timing -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+pnr_repair_timing $hold_margin $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 

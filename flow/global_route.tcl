@@ -20,7 +20,7 @@ global_route -congestion_report_file $run_dir/global_route/congestion.rpt -verbo
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+pnr_repair_timing $hold_margin $hold_buffer_percent
 detailed_placement
 global_route -end_incremental -congestion_report_file $run_dir/global_route/congestion_repair.rpt
 

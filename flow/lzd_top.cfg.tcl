@@ -130,6 +130,15 @@ set hold_margin 6
 set setup_margin 6
 # hold cells may reach this share of the instances: every memory input and port needs some
 set hold_buffer_percent 100
+# Hold repair pads only the ends that miss the margin, and aims them at it: by default it
+# also padded ends that met the margin narrowly and aimed past it, so that the hold paths
+# through release 1.2's 8,610 hold cells kept a median of 20 to 40 ps at the worse of FF
+# and SS where the margin asks for 6 (scripts/cell_classes, run 012).
+set hold_pad_met_ends 0
+# Scan hops across clock-gating branches, whose capture clock came a median 19 ps after
+# the launch at FF, took most of the hold cells of release 1.2 (5,151 of 8,610); the
+# chains keep each gate's flops together (flow/scan_stitch.tcl).
+set scan_group_by_gate 1
 
 # fill, of each threshold flavour, since the implant layers follow the cells
 set fill_cells {}

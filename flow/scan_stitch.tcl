@@ -40,6 +40,16 @@ proc clock_root {net} {
   return ""
 }
 
+# the cell that drives a flop's clock pin before the tree is built: its clock gate, or
+# the clock port's net ("" for that)
+proc clock_group {inst} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    return ""
+  }
+  return [[$driver getInst] getName]
+}
+
 # scan flops by clock domain
 set domains {}
 foreach inst [$block getInsts] {
@@ -51,7 +61,7 @@ foreach inst [$block getInsts] {
     error "scan: no clock port behind [$inst getName]"
   }
   lassign [$inst getLocation] x y
-  dict lappend domains $root [list $inst $x $y]
+  dict lappend domains $root [list $inst $x $y [clock_group $inst]]
 }
 
 # chains of each domain on its own scan ports
@@ -75,6 +85,34 @@ foreach root [dict keys $domains] {
   }
 }
 
+# A run along one half of a stripe, by place. Where the level sets scan_group_by_gate,
+# the flops of each clock gate (and those on no gate) go together, the groups in the
+# order of their mean place along the run: a hop between two gates' branches then comes
+# only where a group ends, since flops on one branch see little skew between them and
+# hops across branches needed hold cells.
+proc run_order {flops along direction} {
+  if {![info exists ::scan_group_by_gate] || !$::scan_group_by_gate} {
+    return [lsort -real -$direction -index $along $flops]
+  }
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [lindex $flop 3] $flop
+  }
+  set keys {}
+  dict for {key members} $groups {
+    set sum 0.0
+    foreach flop $members {
+      set sum [expr {$sum + [lindex $flop $along]}]
+    }
+    lappend keys [list $key [expr {$sum / [llength $members]}]]
+  }
+  set order {}
+  foreach item [lsort -real -$direction -index 1 [lsort -index 0 $keys]] {
+    lappend order {*}[lsort -real -$direction -index $along [dict get $groups [lindex $item 0]]]
+  }
+  return $order
+}
+
 # stripes of equal count across the scan ports' edge, each run out along one half and back along the other
 proc chain_order {flops count across} {
   set along [expr {$across == 1 ? 2 : 1}]
@@ -83,8 +121,8 @@ proc chain_order {flops count across} {
   for {set i 0} {$i < $count} {incr i} {
     set stripe [lrange $sorted [expr {$i * [llength $sorted] / $count}] [expr {($i + 1) * [llength $sorted] / $count - 1}]]
     set half [expr {[llength $stripe] / 2}]
-    set out [lsort -real -increasing -index $along [lrange $stripe 0 [expr {$half - 1}]]]
-    set back [lsort -real -decreasing -index $along [lrange $stripe $half end]]
+    set out [run_order [lrange $stripe 0 [expr {$half - 1}]] $along increasing]
+    set back [run_order [lrange $stripe $half end] $along decreasing]
     lappend chains [concat $out $back]
   }
   return $chains
