@@ -9,7 +9,7 @@ SCRIPTS_TEST_DIR ?= /tmp/scripts-test
 
 .PHONY: project-checks flat-timing clock-figures ir-sum final-checks block-drc \
   scripts-selftest flat-timing-selftest clock-figures-selftest ir-sum-selftest final-checks-selftest block-drc-selftest \
-  scan-shift-selftest reset-xcheck-selftest
+  scan-shift-selftest reset-xcheck-selftest cell-classes-selftest
 
 project-checks: flat-timing clock-figures ir-sum final-checks block-drc
 
@@ -64,7 +64,7 @@ block-drc:
 
 # Each check is run on bad inputs made from the real ones, and must fail on each.
 scripts-selftest: flat-timing-selftest clock-figures-selftest ir-sum-selftest final-checks-selftest block-drc-selftest \
-  scan-shift-selftest reset-xcheck-selftest
+  scan-shift-selftest reset-xcheck-selftest cell-classes-selftest
 
 # the real markers and one more in the top's strip, outside every memory
 block-drc-selftest:
@@ -154,8 +154,8 @@ scan-shift-selftest: $(BUILD_DIR)/checks/scan_shift/lzd_top_cells.v
 	@$(call expect_failure,$(SCRIPTS_TEST_DIR)/scan_shift/run,scan_out[)
 
 # the RTL with m_axi_bready driven unknown, a control output that must be known after reset
-XCHECK_BAD_FILE := rtl/top/lzd_write_engine.sv
-reset-xcheck-selftest:
+XCHECK_BAD_FILE := $(eco_source)/rtl/top/lzd_write_engine.sv
+reset-xcheck-selftest: $(TOP_DESIGN)
 	@rm -rf $(SCRIPTS_TEST_DIR)/reset_xcheck && mkdir -p $(SCRIPTS_TEST_DIR)/reset_xcheck/run
 	sed 's/assign m_axi_bready = .*;/assign m_axi_bready = 1'"'"'bx;/' $(XCHECK_BAD_FILE) > $(SCRIPTS_TEST_DIR)/reset_xcheck/$(notdir $(XCHECK_BAD_FILE))
 	@! cmp -s $(XCHECK_BAD_FILE) $(SCRIPTS_TEST_DIR)/reset_xcheck/$(notdir $(XCHECK_BAD_FILE)) || { echo "reset-xcheck-selftest: nothing was changed"; exit 1; }
@@ -182,3 +182,31 @@ flow-correlation-selftest:
 	  --out-dir $(SCRIPTS_TEST_DIR)/correlation/out --pnr "$(PNR)" --openroad $(OPENROAD) --threads $(THREADS) \
 	  > $(SCRIPTS_TEST_DIR)/correlation/run.log 2>&1; echo $$? > $(SCRIPTS_TEST_DIR)/correlation/run/status
 	@$(call expect_failure,$(SCRIPTS_TEST_DIR)/correlation/run,missing or empty input)
+
+# The top's placed cells by class over its layout stages: the end that each hold cell
+# protects, and the reason for each other repair cell (scripts/cell_classes/README.rst)
+CELL_CLASS_STAGES ?= place:place/lzd_top.odb cts:cts.odb global_route:global_route.odb route:route.odb final:final/lzd_top.odb
+cell_class_dir := $(CHECKS_DIR)/cell_classes
+.PHONY: cell-classes cell-classes-selftest
+cell-classes: $(BUILD_DIR)/lzd_top/final/done
+	@mkdir -p $(cell_class_dir)
+	@for item in $(CELL_CLASS_STAGES); do \
+	  stage=$${item%%:*}; odb=$(BUILD_DIR)/lzd_top/$${item#*:}; \
+	  spef=$$([ $$stage = final ] && echo $(BUILD_DIR)/lzd_top/final/lzd_top.spef); \
+	  LEVEL=lzd_top BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) STAGE_ODB=$$odb SPEF=$$spef OUT=$(cell_class_dir)/$$stage.tsv \
+	    $(PNR) scripts/cell_classes/cell_classes.tcl > $(cell_class_dir)/$$stage.log 2>&1 & \
+	done; status=0; for pid in $$(jobs -p); do wait $$pid || status=1; done; \
+	for item in $(CELL_CLASS_STAGES); do stage=$${item%%:*}; \
+	  grep -q "^cell_classes: [0-9]* cells written" $(cell_class_dir)/$$stage.log || { echo "cell-classes: $$stage failed"; tail -n 5 $(cell_class_dir)/$$stage.log; status=1; }; \
+	done; [ $$status = 0 ]
+	$(PYTHON) scripts/cell_classes/cell_classes.py $(foreach item,$(CELL_CLASS_STAGES),--stage $(firstword $(subst :, ,$(item)))=$(cell_class_dir)/$(firstword $(subst :, ,$(item))).tsv) \
+	  --out $(cell_class_dir)/lzd_top.txt > $(cell_class_dir)/summary.log
+
+# a stage's table cut short in a line must stop the count
+cell-classes-selftest:
+	@rm -rf $(SCRIPTS_TEST_DIR)/cell_classes && mkdir -p $(SCRIPTS_TEST_DIR)/cell_classes/run
+	head -n 200 $(cell_class_dir)/final.tsv > $(SCRIPTS_TEST_DIR)/cell_classes/final.tsv
+	printf 'hold1\tHB1xp67_ASAP7_75t_R\t0.0583\thold\n' >> $(SCRIPTS_TEST_DIR)/cell_classes/final.tsv
+	@$(PYTHON) scripts/cell_classes/cell_classes.py --stage final=$(SCRIPTS_TEST_DIR)/cell_classes/final.tsv \
+	  > $(SCRIPTS_TEST_DIR)/cell_classes/run.log 2>&1; echo $$? > $(SCRIPTS_TEST_DIR)/cell_classes/run/status
+	@$(call expect_failure,$(SCRIPTS_TEST_DIR)/cell_classes/run,has 4 fields)
