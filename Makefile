@@ -8,8 +8,9 @@ include tools/tools.mk
 # sources, as the design files list them
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
 SLICE_RTL ?= $(call design_files,designs/lzd_slice.json,["files"])
-TOP_RTL ?= $(call design_files,design.json,["files"])
-BENCH_FILES ?= $(call design_files,design.json,["bench"]["files"])
+# rtl/ and tb/ as released; the top builds from their patched copy (eco/eco.mk)
+RELEASED_TOP_RTL := $(call design_files,design.json,["files"])
+RELEASED_BENCH_FILES := $(call design_files,design.json,["bench"]["files"])
 
 slice_synth := $(BUILD_DIR)/lzd_slice/synth
 top_synth := $(BUILD_DIR)/lzd_top/synth
@@ -24,6 +25,12 @@ SDC_lzd_top := $(top_synth)/lzd_top.sdc
 include scripts/checks.mk
 include scripts/handoff.mk
 include eco/eco.mk
+TOP_RTL ?= $(ECO_RTL)
+BENCH_FILES ?= $(ECO_BENCH)
+TOP_DESIGN := $(eco_source)/design.json
+# the top's sign-off configuration; its folder is linked as $(SIGNOFF_DIR)/lzd_top, where
+# the own checks and the hand-off read it
+TOP_SIGNOFF := lzd_top_r13
 
 .DELETE_ON_ERROR:
 
@@ -42,9 +49,9 @@ tests:
 # the testbench outside sign-off: make sim TEST=errors SEED=3
 TEST ?= workload
 SEED ?= 1
-sim:
+sim: $(TOP_DESIGN)
 	@mkdir -p $(BUILD_DIR)/sim
-	@$(call simulate,$(TOP_RTL) tb/models/*.v $(BENCH_FILES),lzd_tb,tb tests/cases,+test=$(TEST) +seed=$(SEED),$(SEED),$(BUILD_DIR)/sim/$(TEST)_$(SEED).log)
+	@$(call simulate,$(TOP_RTL) tb/models/*.v $(BENCH_FILES),lzd_tb,$(eco_source)/tb tests/cases,+test=$(TEST) +seed=$(SEED),$(SEED),$(BUILD_DIR)/sim/$(TEST)_$(SEED).log)
 
 # unit testbenches of the slice's parts and the slice itself
 unit_scripts := run_stream_fetch run_copy_engine run_decode run_slice
@@ -58,7 +65,7 @@ unit:
 	done
 
 # no control output unknown after reset, from an all-unknown start
-reset-xcheck:
+reset-xcheck: $(TOP_DESIGN)
 	@mkdir -p $(BUILD_DIR)/checks
 	@$(call simulate,$(TOP_RTL) tb/models/*.v scripts/reset_xcheck/lzd_reset_xcheck_tb.sv,lzd_reset_xcheck_tb,,,1,$(BUILD_DIR)/checks/reset_xcheck.log)
 
@@ -101,8 +108,8 @@ $(NETLIST_lzd_slice): $(call stamp,$(SLICE_RTL) designs/lzd_slice.json constrain
 	cp constraints/lzd_slice.sdc $(SDC_lzd_slice)
 	@cat $(slice_synth)/cell_counts.txt
 
-$(NETLIST_lzd_top): $(call stamp,$(TOP_RTL) design.json constraints/lzd_top.sdc tools/synth.tcl tools/tools.mk)
-	@echo "synthesis of lzd_top"
+$(NETLIST_lzd_top): $(TOP_DESIGN) $(call stamp,constraints/lzd_top.sdc tools/synth.tcl tools/tools.mk)
+	@echo "synthesis of lzd_top, from the patched copy"
 	@$(call synthesize,lzd_top,$(TOP_RTL),constraints/lzd_top.sdc,lzd_slice)
 	cp constraints/lzd_top.sdc $(SDC_lzd_top)
 	@cat $(top_synth)/cell_counts.txt
@@ -136,7 +143,7 @@ early-slice: $(slice_place)/done
 	signoff run signoff/lzd_slice.toml --early $(slice_place)/lzd_slice.def --out $(BUILD_DIR)/signoff-early-slice -j $(THREADS)
 
 early-top: $(NETLIST_lzd_top)
-	signoff run signoff/lzd_top.toml --early $(NETLIST_lzd_top) --out $(BUILD_DIR)/signoff-early-top -j $(THREADS)
+	signoff run signoff/$(TOP_SIGNOFF).toml --early $(NETLIST_lzd_top) --out $(BUILD_DIR)/signoff-early-top -j $(THREADS)
 
 # continuous integration, whose steps may run side by side (make -j)
 .PHONY: ci-lock ci-slice ci-top ci-mutants
@@ -147,35 +154,47 @@ ci-lock:
 ci-slice:
 	signoff run signoff/lzd_slice.toml --only lock,design,bench,coverage --out $(BUILD_DIR)/signoff-ci-slice -j $(THREADS)
 
-ci-top:
-	signoff run signoff/lzd_top.toml --only lock,design,bench,coverage --out $(BUILD_DIR)/signoff-ci-top -j $(THREADS)
+ci-top: $(TOP_DESIGN)
+	signoff run signoff/$(TOP_SIGNOFF).toml --only lock,design,bench,coverage --out $(BUILD_DIR)/signoff-ci-top -j $(THREADS)
 
 # the top's RTL holds the slice's, so its draw covers both levels
-ci-mutants:
-	signoff run signoff/lzd_top.toml --only mutants --out $(BUILD_DIR)/signoff-ci-mutants -j $(MUTANT_THREADS)
+ci-mutants: $(TOP_DESIGN)
+	signoff run signoff/$(TOP_SIGNOFF).toml --only mutants --out $(BUILD_DIR)/signoff-ci-mutants -j $(MUTANT_THREADS)
 
 ci-signoff: ci-lock ci-slice ci-top ci-mutants
 
-ci: ci-signoff eco-ci tests unit reset-xcheck layout-slice equivalence early check_floorplan-lzd_slice
+ci: ci-signoff tests unit reset-xcheck layout-slice equivalence early check_floorplan-lzd_slice
 
-# Sign-off from a clean build: the slice and the top as released, the ECO on the top,
-# then the slice and the edited top. Every step runs even when one before it fails, and
-# the run fails if any did. RECORD=1 renews the sign-off figures in runs/signoff.csv.
+# Sign-off from a clean build: the slice as released, then the top from the patched
+# copy. Every step runs even when one before it fails, and the run fails if any did.
+# RECORD=1 renews the sign-off figures in runs/signoff.csv.
 signoff: clean
 	@status=0; \
 	$(MAKE) signoff-slice || status=1; \
-	$(MAKE) signoff-eco || status=1; \
-	$(MAKE) -k eco-checks views-eco || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k own-checks final-floorplan-check cell-classes views || status=1; \
 	echo "make signoff: $$([ $$status = 0 ] && echo passed || echo failed)"; exit $$status
 
 # the project's own checks on the routed levels and their sign-off runs
-own-checks: scan-shift-top reset-xcheck project-checks
+own-checks: scan-shift-top reset-xcheck project-checks $(BUILD_DIR)/lzd_top/place/check.done
 
 signoff-slice: $(BUILD_DIR)/lzd_slice/final/lzd_slice.def $(BUILD_DIR)/lzd_slice/final/lzd_slice.gds abstract-lzd_slice
 	signoff run signoff/lzd_slice.toml -j $(THREADS) $(if $(RECORD),--record)
 
-signoff-top: $(BUILD_DIR)/lzd_top/final/lzd_top.def $(BUILD_DIR)/lzd_top/final/lzd_top.gds
-	signoff run signoff/lzd_top.toml -j $(THREADS) $(if $(RECORD),--record)
+signoff-top: $(BUILD_DIR)/lzd_top/final/lzd_top.def $(BUILD_DIR)/lzd_top/final/lzd_top.gds $(TOP_DESIGN)
+	@mkdir -p $(BUILD_DIR)/signoff && ln -sfn $(TOP_SIGNOFF) $(BUILD_DIR)/signoff/lzd_top
+	signoff run signoff/$(TOP_SIGNOFF).toml -j $(THREADS) $(if $(RECORD),--record)
+
+# the floorplan check's chain and scan items on the routed top, whose hold cells stand
+# in the scan hops; the placement items are checked on the placed top
+final_scan_items := scan_chains scan_coverage scan_enable
+final-floorplan-check: $(BUILD_DIR)/lzd_top/final/done
+	LEVEL=lzd_top BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD_DIR)/lzd_top/final/lzd_top.def $(OPENROAD) -exit -no_splash \
+	  scripts/check_floorplan.tcl > $(BUILD_DIR)/lzd_top/logs/check_floorplan_final.log 2>&1 || true
+	@status=0; for item in $(final_scan_items); do \
+	  line=$$(grep -E "^(PASS|FAIL) $$item( |$$)" $(BUILD_DIR)/lzd_top/logs/check_floorplan_final.log) || { echo "FAIL $$item: not reported"; status=1; continue; }; \
+	  echo "$$line"; case "$$line" in PASS*) ;; *) status=1;; esac; \
+	done; exit $$status
 
 # hand-off views
 view_files := $(foreach level,lzd_slice lzd_top,$(foreach ext,gds v sdc spef,$(BUILD_DIR)/$(level)/final/$(level).$(ext))) \
@@ -190,4 +209,5 @@ views: $(view_files)
 	cp $(view_files) $(BUILD_DIR)/views/
 
 clean:
-	rm -rf $(BUILD_DIR)/lzd_slice $(BUILD_DIR)/lzd_top $(BUILD_DIR)/eco $(BUILD_DIR)/signoff $(BUILD_DIR)/signoff-* $(BUILD_DIR)/sim
+	rm -rf $(BUILD_DIR)/lzd_slice $(BUILD_DIR)/lzd_top $(BUILD_DIR)/eco $(BUILD_DIR)/signoff $(BUILD_DIR)/signoff-* $(BUILD_DIR)/sim \
+	  $(BUILD_DIR)/checks

@@ -1,0 +1,25 @@
+# Release 1.3: the top with the error interrupt of release 1.2, laid out again by the full
+# flow from the patched copy of rtl/ and tb/ (eco/eco.mk); the slice is the released one.
+# The bumps' feed points come from the power grid stage (flow/pdn.tcl), and the committed
+# copy is checked against the one just built.
+include = ["signoff/lzd_top.limits.toml", "signoff/lzd_top.bumps.toml", "signoff/lzd_top.setup.toml"]
+design = "build/eco/source/design.json"
+
+[files]
+synth = "build/lzd_top/synth/lzd_top.v"
+def = "build/lzd_top/final/lzd_top.def"
+gds = "build/lzd_top/final/lzd_top.gds"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_file.error_pending*"]
+reason = "level: the error term of irq, registered on cfg_clk from the registered sticky bits and ERR_IRQ_EN"
+
+# The frame of release 1.2's top: its ports, pins, pin order, outline and the places of its
+# slices and memories, which the new layout keeps; the other cells and the clock tree are
+# new. scripts/frame_def.py writes signoff/lzd_top_frame.def from release 1.2's routed top
+# (see the file's header).
+[frozen]
+start = "signoff/lzd_top_frame.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "release 1.3 lays the top out again on release 1.2's frame"
