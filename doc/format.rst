@@ -7,7 +7,7 @@ header and then its streams, each starting on a byte at an offset that the
 header gives. All multi-byte header fields are little-endian.
 
 ``LIT_STATES`` is the number of interleaved literal states in a slice (2, 4, 6
-or 8; 4 in this design). The literal decoders number ``D = LIT_STATES/2``.
+or 8; 6 in this design). The literal decoders number ``D = LIT_STATES/2``.
 
 Streams
 -------

@@ -132,7 +132,7 @@ The integration notes are `doc/integration.rst`; the release note is
 | `doc/` | the specification (reStructuredText): plan, compressed format, interface, floorplan, workload, design review; integration notes and release note; large layout pictures in `doc/images/` |
 | `model/` | Python reference model (encoder, decoder, workload, rate estimate) and the case generator |
 | `rtl/` | SystemVerilog: `common/` (package and wrappers), `slice/`, `top/` |
-| `tb/` | top-level testbench, macro and cell models, unit testbenches (`tb/unit/`), `tb/pending` |
+| `tb/` | top-level testbench, macro and cell models, unit testbenches (`tb/unit/`) |
 | `tests/` | model tests and the generated cases (`tests/cases/`) |
 | `constraints/` | SDC per level, with the mode taken from `LZD_MODE` |
 | `flow/` | layout scripts, one per stage through the ECO stage and the GDS, the functional ECO of release 1.2, and their make rules |
