@@ -55,7 +55,9 @@ def read_table(path):
 def repair_reason(row, origin):
     """The reason for an other repair cell, from its name and the stage that added it."""
     name = row["name"]
-    for prefix, reason in (("input", "port buffer"), ("output", "port buffer"), ("load_slew", "slew"),
+    if name.startswith("load_slew"):
+        return "slew" if origin == "place" else "slew, or sharper edges at the slices"
+    for prefix, reason in (("input", "port buffer"), ("output", "port buffer"),
                            ("max_cap", "capacitance"), ("max_length", "long wire"), ("wire", "long wire"),
                            ("split", "setup"), ("clone", "setup"), ("eco_", "edit")):
         if name.startswith(prefix):
@@ -64,6 +66,18 @@ def repair_reason(row, origin):
         # placement repairs only limits; setup repair runs from the tree on
         return "slew or capacitance" if origin == "place" else "setup or limits after the tree"
     return "other"
+
+
+def spread_band(row):
+    """The spread of the net that a repair cell drives, in bands."""
+    try:
+        hpwl = float(row["hpwl"])
+    except ValueError:
+        return "-"
+    for limit, band in ((25.0, "under 25 um"), (100.0, "25 to 100 um")):
+        if hpwl < limit:
+            return band
+    return "100 um or more"
 
 
 def table(title, header, rows):
@@ -135,6 +149,16 @@ def main():
         for (reason, born), count in sorted(reasons.items()):
             body.append([name, reason, born, count])
     out += table("## Other repair cells by reason and by the stage that added them", ["stage", "reason", "added at", "cells"], body)
+
+    name, rows = stages[-1]
+    bands = ["under 25 um", "25 to 100 um", "100 um or more", "-"]
+    spread = collections.defaultdict(collections.Counter)
+    for cell, r in rows.items():
+        if r["class"] == "other_repair":
+            spread[(repair_reason(r, origin[cell]), origin[cell])][spread_band(r)] += 1
+    body = [[reason, born] + [spread[(reason, born)][b] for b in bands] for reason, born in sorted(spread)]
+    out += table(f"## Other repair cells at {name} by the spread of the net that each drives (half perimeter)",
+                 ["reason", "added at"] + bands, body)
 
     body = []
     for name, rows in stages:
