@@ -31,6 +31,10 @@ proc iterm_location {iterm} {
 # spare stays up to early_limit ps ahead of that, keeping reserve ps of their slack, so
 # that its inputs' hold takes fewer cells.
 proc attach_to_register_tree {detached master delay_master early_limit reserve} {
+  if {[info exists ::memory_advance_fast]} {
+    attach_memories_fast $detached $master $delay_master $::memory_advance_fast $reserve $::clock_arm_step
+    return
+  }
   set block [ord::get_db_block]
   estimate_parasitics -placement
   set mean [mean_arrival [sample_registers core_clk] slow]
@@ -86,6 +90,136 @@ proc attach_to_register_tree {detached master delay_master early_limit reserve} 
     [$block findInst $name] setDoNotTouch 1
     puts [format "clock: %s at %.1f ps against the registers' %.1f ps (inputs' setup slack %.1f ps at %.1f ps), from %s %.1f um away, %d delay cells" \
       $pin $arrival $mean $slack $start [[$best getNet] getName] [ord::dbu_to_microns $best_distance] $delays]
+  }
+}
+
+# A chain of buffers from a source net to a point, one at most every step um along the
+# way, first along x and then along y; the last, at the point, is named name. Returns
+# the names of the chain's cells and the last one's output net.
+proc tap_chain {name master source sx sy px py step} {
+  set length [expr {abs($px - $sx) + abs($py - $sy)}]
+  set count [expr {max(1, int(ceil($length / $step)))}]
+  set cells {}
+  set net $source
+  for {set i 1} {$i <= $count} {incr i} {
+    set along [expr {$length * $i / $count}]
+    if {$along <= abs($px - $sx)} {
+      set x [expr {$sx + ($px >= $sx ? $along : -$along)}]
+      set y $sy
+    } else {
+      set x $px
+      set rest [expr {$along - abs($px - $sx)}]
+      set y [expr {$sy + ($py >= $sy ? $rest : -$rest)}]
+    }
+    set cell [expr {$i == $count ? $name : "${name}_repeater_$i"}]
+    set net [add_buffer $cell $master $x $y $net]
+    lappend cells $cell
+  }
+  return [list $cells $net]
+}
+
+proc remove_cells {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set inst [$block findInst $name]
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# The advance of a memory's clock, sized at FF where hold is judged: the memory's pin
+# comes advance ps ahead of the registers' mean arrival at FF, which takes about twice
+# that at SS, and no earlier than keeps reserve ps of setup slack at its worst input
+# pin at SS, since the one clock pin moves every input, nor later at SS than 15 ps
+# before the registers' mean. From a buffer of the register tree the tap runs as a chain
+# of repeaters at most step um apart: a single wire of 110 to 230 um from the nearest
+# early buffer brought memories up to 24 ps after the registers at SS. The chain starts
+# at the nearest buffer that brings the pin to the target, or else at the one that
+# brings it earliest; delay cells at its start then hold the pin back to the target. The memories' views are typical only, so these figures are
+# estimates.
+proc attach_memories_fast {detached master delay_master advance reserve step} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set samples [sample_registers core_clk]
+  set mean_slow [mean_arrival $samples slow]
+  set mean_fast [mean_arrival $samples fast]
+  set target_fast [expr {$mean_fast - $advance}]
+  foreach entry $detached {
+    lassign $entry iterm root
+    lassign [iterm_location $iterm] x y
+    set candidates {}
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || [clock_root_name [$output getNet]] ne $root} {
+        continue
+      }
+      lassign [$inst getLocation] bx by
+      set pin [string map {\\ ""} [$inst getName]]/Y
+      if {[clock_arrival $pin fast] > $target_fast} {
+        continue
+      }
+      lappend candidates [list [expr {abs($bx - $x) + abs($by - $y)}] $output]
+    }
+    if {![llength $candidates]} {
+      error "clock: no early ungated buffer of $root for [[$iterm getInst] getName]"
+    }
+    set name [string map {\\ "" [ _ ] _ . _} [[$iterm getInst] getName]]_clock
+    set pin [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    set chosen ""
+    set earliest ""
+    foreach candidate [lsort -real -index 0 $candidates] {
+      lassign $candidate distance output
+      lassign [[$output getInst] getLocation] bx by
+      lassign [tap_chain $name $master [$output getNet] [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by] \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $step] cells tap
+      $iterm connect $tap
+      estimate_parasitics -placement
+      set arrival [clock_arrival $pin fast]
+      $iterm disconnect
+      remove_cells $cells
+      if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+        set earliest [list $arrival $candidate]
+      }
+      if {$arrival <= $target_fast} {
+        set chosen $candidate
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      set chosen [lindex $earliest 1]
+    }
+    lassign $chosen distance best
+    lassign [[$best getInst] getLocation] bx by
+    lassign [tap_chain $name $master [$best getNet] [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $step] cells tap
+    $iterm connect $tap
+    set chain_input [[$block findInst [lindex $cells 0]] findITerm A]
+    estimate_parasitics -placement
+    set start [clock_arrival $pin slow]
+    set slack [memory_input_slack [$iterm getInst]]
+    set floor_slow [expr {min($start + $reserve - $slack, $mean_slow - 15.0)}]
+    for {set delays 0} {$delays < 20} {incr delays} {
+      estimate_parasitics -placement
+      set arrival_fast [clock_arrival $pin fast]
+      set arrival_slow [clock_arrival $pin slow]
+      if {$arrival_fast > $target_fast && $arrival_slow >= $floor_slow} {
+        break
+      }
+      set source [$chain_input getNet]
+      $chain_input disconnect
+      $chain_input connect [add_buffer ${name}_delay_$delays $delay_master [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by] $source]
+    }
+    foreach cell $cells {
+      [$block findInst $cell] setDoNotTouch 1
+    }
+    puts [format "clock: %s at %.1f ps FF and %.1f ps SS against the registers' %.1f and %.1f ps (estimates; inputs' setup slack %.1f ps at %.1f ps SS), from %s %.1f um away through %d buffers, %d delay cells" \
+      $pin $arrival_fast $arrival_slow $mean_fast $mean_slow $slack $start [[$best getNet] getName] [ord::dbu_to_microns $distance] [llength $cells] $delays]
   }
 }
 
