@@ -107,10 +107,6 @@ set clock_memory_buffer BUFx8_ASAP7_75t_L
 # 80 ps of setup slack before repair
 set memory_clock_early 50
 set memory_setup_reserve 80
-# The top sizes its memories' advance at FF, where hold is judged, and runs their taps
-# as repeater chains (flow/clock_tree.tcl, attach_memories_fast); memory_clock_early, an
-# advance at SS, is the slice's sizing.
-set memory_advance_fast 30
 set clock_ports {core_clk cfg_clk}
 # the slices' trunk, from the west pin along the middle of the south strip to the
 # centre, a buffer every 100 um; the register tree waits behind delay cells
