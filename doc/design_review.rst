@@ -251,6 +251,49 @@ the ``[frozen]`` keep list with the added flops excepted, equivalence against
 the patched netlist, the lock on ``rtl/`` and the lengths of the ``cfg_clk``
 chains.
 
+Review of the area recovery plan
+--------------------------------
+
+The plan for release 1.3, which lays the top out again from the patched design
+to find and cut the causes of its hold and repair cells, was reviewed against
+the requirements and the plan, with cases worked through it. A1 and A5 are not
+faults; the rows give what each case rests on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - A case assumed a minimum core reset of 3 ``cfg_clk`` and 3 ``core_clk`` cycles, which brought the error term of ``irq`` two core cycles too late. The specification's minimum is 32 ns (8 ``cfg_clk``, 34 ``core_clk`` cycles); the error term needs at most about 27 ns, and the core domain leaves reset about 34 ns after the release.
+     - not a fault
+     - None. Weakness of the bench, listed for a later functional release: its lone core resets draw their length from 32 to 48 ns, so an exact 32 ns core reset alone is drawn, not forced.
+     - the bench's core-reset test (``irq`` in the first cycle after the core domain leaves reset, with ERR_IRQ_EN set), run 012's bench check
+   * - A2
+     - Clocking a memory early sized at SS gives about half the advance at FF, where hold is judged, while the memory's 50 ps of hold does not shrink; and the one clock pin moves every input's setup.
+     - minor
+     - Tried, not kept. Reading the tree's log found that the memory taps can reach their pins late, not early: the tap's wire of 110 to 230 um from the nearest early buffer of the register tree brought two of release 1.2's four memories 13 and 20 ps after the registers' mean at SS, and three of four, 14 to 24 ps, in release 1.3's flow. A tap sized at FF and checked against each memory's worst setup pin at SS (dev run 012f) still brought the pins 4 to 39 ps after the mean at FF. With the tap run as a chain of repeaters from the register tree (dev run 012h, commit b1c118d), the pins came 12 to 20 ps ahead of the mean at FF and at the mean at SS, and the memories' hold cells fell from 407 to 44; but other repair cells rose by 431, setup at route fell from +8.4 to +5.3 ps, and sign-off missed hold by 0.76 ps at an AXI4 port end, so the release keeps release 1.2's taps (commit 33ca41e). The memories' hold cells are counted by stage; their figures rest on typical-only models and are estimates.
+     - ``runs/012-area-recovery.rst`` (dev runs 012f and 012h, and the memory rows of the class tables), run 012's ``make cell-classes``
+   * - A3
+     - Release 1.2's 8,610 hold cells include the routed stage's, so a fix judged at global route against that total could seem to meet 4,300 and miss after routing.
+     - minor
+     - Every stage is classified: release 1.2's placement, tree, global route, route and final databases, release 1.0's (rebuilt), each dev run's, and the released top's; each fix is judged against the same stage of release 1.2.
+     - ``make cell-classes``; ``runs/cell_classes/``; ``runs/012-area-recovery.rst``
+   * - A4
+     - The link allowance was set on release 1.1's tree; a new tree changes the slew at each slice's clock pin, so an allowance from release 1.2's layout can come out short again.
+     - minor
+     - ``make flow-correlation`` ran on the first routed top of the new flow (dev run 012e, allowance 6 ps), where sign-off read the slices' side from 2.9 ps earlier to 0.6 ps later than the layout, and the allowance was set to 1.0 ps before the final route. On the released layout sign-off reads it 2.5 to 8.0 ps later, so 1.0 ps does not cover it, by up to 7.0 ps: the difference moves with the tree and the routed trim (release 1.1: 4.8 to 8.3 ps later), and one layout's reading does not fix it. The link figures pass in sign-off's reading, at most 28.5 ps apart against 30. Listed as open.
+     - dev run 012e and run 012 (``make flow-correlation``)
+   * - A5
+     - Removing about 4,300 buffers raises the SLVT share by about 11% of itself; the top is at 0.07% and the slice at 0.41% against a limit of 28%.
+     - not a fault
+     - None; the final checks report the share in every run.
+     - run 012's ``final-checks``
+
 Checked and found sound
 -----------------------
 
