@@ -54,6 +54,16 @@ run  commit     stage reached             level       WNS (ps)  TNS (ns)  hold  
 011  f38095b    functional ECO (stopped)  lzd_top_eco n/a       n/a       n/a    n/a      n/a    n/a
 011  06536b6    sign-off (PASS)           lzd_slice   +55.2     0         +6.3   0        0      54.10%
 011  06536b6    sign-off (OPEN, 1)        lzd_top_eco +6.8      0         +6.3   0        8,553  76.53%
+012a 26fdb5e*   global route              lzd_top     -22.57    -0.176    -4.89  n/r      n/a    7,687 hold cells
+012b 26fdb5e*   ECO stage                 lzd_top     -9.83     -0.032    +6.07  0        n/r    3,209 at global route
+012c 26fdb5e*   global route              lzd_top     -77.35    -3.165    +1.00  n/r      n/a    2,807 hold cells
+012d 26fdb5e*   global route              lzd_top     -12.23    -0.044    -21.50 n/r      n/a    2,933 hold cells
+012e 5cd6c1d*   sign-off, timing only     lzd_top_r13 +1.3      0         +3.6   n/r      n/r    1,581 hold cells
+012f 5cd6c1d*   clock tree (stopped)      lzd_top     n/r       n/r       n/r    n/a      n/a    n/r
+012g 5728150    sign-off (FAIL, 1)        lzd_top_r13 +1.7      0         +3.2   0        8,263  1,718 hold cells
+012h b1c118d    sign-off, timing only     lzd_top_r13 +7.4      0         -0.76  n/r      n/r    1,323 hold cells
+012  33ca41e    sign-off (PASS)           lzd_slice   +55.2     0         +6.3   0        0      54.10%
+012  33ca41e    sign-off (OPEN, 1)        lzd_top_r13 +1.7      0         +3.2   0        8,263  76.27%
 ==== ========== ========================= =========== ========= ========= ====== ======== ====== ==================
 
 n/a: not reached by the run. n/r: not recorded. d8cc08b*: the layout of that
@@ -61,7 +71,11 @@ commit with the south-edge blockage ending at the core's edge, signed off in a
 build folder of its own; its DRC count is that of the drc check's markers of
 classes that stock blocks do not show. 5eb7485*: the ECO of that commit with
 the later fixes, as ``011-error-irq-eco.rst`` says; its one failed check was
-the record, which only a ``--record`` run writes. Rows 007a to 007f and 009 to 009d ran only
+the record, which only a ``--record`` run writes. Rows 012a to 012h are dev runs of
+the top's layout stages (``runs/012-area-recovery.rst``); 26fdb5e* and 5cd6c1d*:
+uncommitted edits of the flow on that commit, in the forms that the record gives
+(012e's equal commit 5cd6c1d's flow); 012g failed only the record check; the
+flow's own figures stand in rows whose stage is not sign-off. Rows 007a to 007f and 009 to 009d ran only
 the timing groups of the sign-off command on a dev build; 0f2e98f*: uncommitted
 steps towards that commit, as ``009-link-clock.rst`` says; the top's 008 and 010 DRC counts are
 rule M4.W.3 inside the slices' memories (the pending ``tool:`` row). The synthesis figures are the
@@ -87,3 +101,6 @@ tool's own estimate before repair. The records:
   release 1.1's routed top, ``make signoff`` from a clean checkout for
   release 1.2, the mutant survivors of release 1.1 and the ECO stage's
   margins.
+- ``012-area-recovery.rst``: the top's hold and repair cells by class and
+  cause, the fixes judged on dev runs 012a to 012h, and ``make signoff`` from
+  a clean checkout for release 1.3.

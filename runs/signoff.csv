@@ -43,3 +43,18 @@ lzd_top_eco,setup_slack_ns,0.006805
 lzd_top_eco,synth_cells,27136
 lzd_top_eco,timed_endpoints,51525
 lzd_top_eco,wire_length_um,805513
+lzd_top_r13,bench_output_bytes_per_cycle,15.19
+lzd_top_r13,cell_area_um2,6398.48
+lzd_top_r13,core_area_um2,183872
+lzd_top_r13,die_area_um2,185843
+lzd_top_r13,excepted_endpoints,3329
+lzd_top_r13,exceptions,17
+lzd_top_r13,hold_slack_ns,0.00316
+lzd_top_r13,max_delays_ns,25.36
+lzd_top_r13,multicycles,3
+lzd_top_r13,period_ns,0.9375
+lzd_top_r13,power_mw,259.372
+lzd_top_r13,setup_slack_ns,0.001708
+lzd_top_r13,synth_cells,27136
+lzd_top_r13,timed_endpoints,51525
+lzd_top_r13,wire_length_um,819994
