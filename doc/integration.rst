@@ -10,10 +10,13 @@ signoff``) holds the views, layouts, constraints, parasitics and reports that
 this document refers to. Its ``manifest.tsv`` gives every file's source, the
 command that made it and its checksum.
 
-The figures below come from run 011 (the release run of release 1.2, commit
-06536b6): ``make signoff`` from synthesis to sign-off in a clean clone, with
-the error interrupt's ECO on the routed top, then ``make handoff-eco`` on the
-same build. The slice and its views are release 1.1's, byte for byte.
+The figures below come from run 012 (the release run of release 1.3, commit
+33ca41e): ``make signoff`` from synthesis to sign-off in a clean clone, the
+top laid out by the full flow from the patched design (the error interrupt of
+release 1.2 included), then ``make handoff``. The build of dev run 012g, whose
+routed DEFs equal run 012's byte for byte, gave the hand-off session's figures
+where a line says so. The slice and its views are release 1.2's (and 1.1's),
+byte for byte.
 
 Package
 -------
@@ -53,7 +56,7 @@ each corner, and ``LEVEL_MODE_clocks.tsv`` gives the same figures with the
 spread over the port registers.
 
 The kit has one set of extraction rules, so sign-off's SS, TT and FF
-parasitics of a level are the same file (run 011). The corners differ in the
+parasitics of a level are the same file (run 012). The corners differ in the
 cells' views only.
 
 Clocks
@@ -78,28 +81,27 @@ late arrival, is (ps):
 ============ ======= =================== ===============================
 clock        corner  mean, all registers port registers, mean (range)
 ============ ======= =================== ===============================
-``core_clk`` SS      538.5               535.8 (530.6 to 547.7)
-``core_clk`` TT      415.9               412.9 (407.4 to 421.7)
-``core_clk`` FF      345.6               342.5 (335.8 to 349.0)
-``cfg_clk``  SS      234.0               234.7 (233.4 to 237.3)
-``cfg_clk``  TT      179.2               179.2 (177.8 to 182.0)
-``cfg_clk``  FF      148.4               147.7 (146.2 to 150.6)
+``core_clk`` SS      552.2               541.8 (537.0 to 564.0)
+``core_clk`` TT      424.3               416.4 (411.8 to 435.9)
+``core_clk`` FF      351.3               344.4 (339.6 to 362.0)
+``cfg_clk``  SS      222.3               222.3 (216.9 to 225.8)
+``cfg_clk``  TT      169.7               168.7 (164.1 to 172.6)
+``cfg_clk``  FF      140.2               138.5 (134.2 to 142.5)
 ============ ======= =================== ===============================
 
-The means are from the hand-off timing session on run 011's edited top with
-its sign-off parasitics (``lzd_top/lzd_top_func_clocks.tsv``); sign-off gives
-the same 538.5 ps for all registers at SS. The port registers are the 658
-flops on paths to and from the AXI4 ports and ``irq`` (``core_clk``) and the
-184 of the register port (``cfg_clk``). The 657 AXI4 port registers alone
-have a mean of 535.74 ps at SS and 342.48 ps at FF in the flat timing's clock
-figures. The skew over all of the top's ``core_clk`` registers is 32.1 ps in
-sign-off. Run 008's tree was 22 ps shallower (515.8 ps at SS): the slices'
-clock now passes repeaters on the trunk's arms, and the top's registers wait
-for it (``runs/009-link-clock.rst``).
+The means are from the hand-off timing session on the routed top of run 012
+with its sign-off parasitics (``lzd_top/lzd_top_func_clocks.tsv``). The port
+registers are the 658 flops on paths to and from the AXI4 ports and ``irq``
+(``core_clk``) and the 184 of the register port (``cfg_clk``). The 657 AXI4
+port registers alone have a mean of 541.71 ps at SS and 344.38 ps at FF in
+the flat timing's clock figures, and lie 15.68 ps apart at SS. The top's
+``core_clk`` registers arrive from 535.5 to 581.5 ps at SS in those figures.
+Release 1.2's tree was 14 ps shallower (538.5 ps at SS): the top's tree is
+new in release 1.3, and its link registers now wait 1.0 ps after the slices'
+port registers, not 6 (``runs/012-area-recovery.rst``).
 
-Sign-off held the registers on port paths within 11.7 ps of the mean at SS
-(``core_clk``) and 3.3 ps (``cfg_clk``), against 46.9 ps and 200 ps. The AXI4
-port registers take an early branch of the tree at the centre of the die.
+Sign-off held the registers on port paths within 15.3 ps of the mean at SS
+(``core_clk``) and 5.4 ps (``cfg_clk``), against 46.9 ps and 200 ps.
 
 Inside the block, each slice's clock pin is balanced against the slice's own
 insertion delay (233.6 ps at SS, 177.4 ps at TT, 146.0 ps at FF in the
@@ -129,13 +131,13 @@ A reset must stay asserted for at least 32 ns, which is 8 ``cfg_clk`` and 34
 that *Interface* (Resets) gives. The constraints bound each raw reset to one
 period of its own clock (937.5 ps and 4.0 ns), with no hold check.
 
-In run 011's sign-off the AXI4 valid and ready outputs fall 589.9 ps after
-``core_rst_n`` at SS and 291.3 ps at FF (``m_axi_wvalid``), against one period
-(937.5 ps) at the pin. ``reg_ack`` falls 739.0 ps after ``cfg_rst_n`` at SS
-and 364.6 ps at FF, against 4.0 ns (run 010; not measured again on the edited
-top); that figure comes from a timing session on
-the hand-off netlist, constraints and parasitics, which reads the AXI4 fall
-within 0.2 ps of sign-off.
+In run 012's sign-off the AXI4 valid and ready outputs fall 616.3 ps after
+``core_rst_n`` at SS (``m_axi_wvalid``) and 311.1 ps at FF (``m_axi_bready``),
+against one period (937.5 ps) at the pin. ``reg_ack`` falls 923.9 ps after
+``cfg_rst_n`` at SS and 447.9 ps at FF, against 4.0 ns; that figure comes from
+a timing session on the hand-off netlist, constraints and parasitics (dev run
+012g's package, whose files equal run 012's), which reads the AXI4 falls as
+sign-off does (616.33 and 311.14 ps).
 
 AXI4 ports
 ----------
@@ -185,18 +187,19 @@ The block has 88 chains on ``scan_in[87:0]`` and ``scan_out[87:0]``, on M4 on
 the west edge from 13.0 to 39.0 um, after ``test_mode`` and ``scan_en``.
 
 ============= ========================== ============= =================
-ports         chains                     clock         flops (run 011)
+ports         chains                     clock         flops (run 012)
 ============= ========================== ============= =================
 0 to 63       chain *i* of slice *s* on  ``core_clk``  594 or 595 each
               port 16\ *s* + *i*
-64 to 83      the top's                  ``core_clk``  516 to 518 each
-84 to 87      the top's                  ``cfg_clk``   311 to 313 each
+64 to 83      the top's                  ``core_clk``  516 or 517 each
+84 to 87      the top's                  ``cfg_clk``   311 or 312 each
 ============= ========================== ============= =================
 
 ``scan/scan_chains.tsv`` lists every chain with its length and its first and
-last flop, and checks each chain's clock against the shift constraints. Run
-011 shifted all 88 chains of the edited top, 49,617 flops, the longest 595,
-in 2,560 cycles.
+last flop, and checks each chain's clock against the shift constraints. The
+top's chains keep each clock gate's flops together (release 1.3). Run 012
+shifted all 88 chains of the top, 49,617 flops, the longest 595, in 2,560
+cycles.
 Every flop passes on its inverted output, so a bit leaves a chain with an odd
 number of flops complemented. The synchronizers' flops are on no chain.
 
@@ -225,35 +228,36 @@ height. M8 carries 1.6 um straps under them, a VDD and VSS pair every
 apart, centred on the die's height (bump centres at y = 14.915 + 25 *k* um),
 so 144 VDD bumps (x = 13.58 + 50 *k* um) and 144 VSS bumps (x = 38.58 + 50
 *k* um). Each bump pad is 16 um wide and feeds its strap at five points 4 um
-apart. These places are those of runs 010 and 011, for the outline above, and
+apart. These places are those of runs 010 to 012, for the outline above, and
 ``signoff/lzd_top.bumps.toml`` gives every feed point. The chip's bump array
 must match them, or the drop figures no longer hold.
 
 ============================= ================================= ==========
 figure                        value                             source
 ============================= ================================= ==========
-static drop, top              1.87% (13.10 mV) VSS, 1.78%       run 011
+static drop, top              1.87% (13.1 mV) VSS, 1.78%        run 012
                               (12.5 mV) VDD (limit 2.0%)
-static drop, slice            0.27% (1.91 mV) VDD, 0.26%        run 011
+static drop, slice            0.27% (1.91 mV) VDD, 0.26%        run 012
                               (1.81 mV) VSS (limit 1.0%)
-drop summed at a slice's pins 2.13% worst, VSS at slice 0       run 011
+drop summed at a slice's pins 2.13% worst, VSS at slice 0       run 012
                               (limit 3%)
-power at TT, workload, block  260.2 mW, of which 244.8 mW in    run 011
+power at TT, workload, block  259.4 mW, of which 244.8 mW in    run 012
                               the slices and memories
-power at TT, workload, slice  54.5 mW, of which 42.9 mW in its  run 011
+power at TT, workload, slice  54.5 mW, of which 42.9 mW in its  run 012
                               memories
 ============================= ================================= ==========
 
 The top's sign-off figure is the whole block's. It counts each of the four
 slices at the 54.5 mW of the slice's own sign-off (218.0 mW together), the
 top's four memories at 26.8 mW and the top's own logic, clock tree and flops
-at 15.4 mW. The slice's figure comes from the activity of slice 0 in the
+at 14.6 mW (15.4 mW in release 1.2, whose top held 6,917 more hold and repair
+cells). The slice's figure comes from the activity of slice 0 in the
 top's testbench on the same workload, so slices 1 to 3 are counted at slice
 0's activity rather than their own. Memory power is an estimate at both
 levels, because sign-off takes each memory's Liberty power and adds a fixed
 figure per memory from the sign-off settings (3.5 mW for each of the top's,
 0.6 to 2.0 mW for the slice's). The top's static drop analysis draws the same
-260.2 mW, the slices' share included.
+259.4 mW, the slices' share included.
 
 Slices
 ------
@@ -339,8 +343,9 @@ transition on data and clock pins and 10 fF on each output, in ps. The top's
 view also holds the combinational arcs from each reset to the handshake
 outputs that it clears (``core_rst_n`` to the AXI4 valid and ready outputs,
 ``cfg_rst_n`` to ``reg_ack``), given as "from an input, max". The tables are
-written by ``scripts/handoff/liberty_table.py`` from run 011's views of both
-levels; the slice's views are byte for byte those of runs 008 and 010.
+written by ``scripts/handoff/liberty_table.py`` from run 012's views of both
+levels (dev run 012g's package); the slice's views are byte for byte those of
+runs 008, 010 and 011.
 
 Slice:
 
@@ -407,70 +412,69 @@ Top:
 =============== ==================== ====== ====== ======
 port            timing               SS     TT     FF
 =============== ==================== ====== ====== ======
-core_clk        insertion, min       460.1  358.6  299.0
-core_clk        insertion, max       553.9  437.0  368.0
-cfg_clk         insertion, min       217.6  166.9  137.3
-cfg_clk         insertion, max       235.9  183.4  153.1
-core_rst_n (in) setup                616.3  364.0  236.0
-core_rst_n (in) hold                 291.5  252.4  227.0
-cfg_rst_n (in)  setup                701.3  448.5  310.7
-cfg_rst_n (in)  hold                 92.9   116.6  126.4
-reg_* (in)      setup                637.1  410.8  285.2
-reg_* (in)      hold                 130.1  105.8  91.0
-reg_* (out)     clock to output, min 529.0  378.6  291.4
-reg_* (out)     clock to output, max 694.8  486.3  370.6
-reg_* (out)     from an input, max   714.6  477.1  346.1
-irq (out)       clock to output, min 747.9  559.5  450.4
-irq (out)       clock to output, max 792.2  588.4  471.3
-m_axi_ar* (in)  setup                -265.3 -220.1 -195.2
-m_axi_ar* (in)  hold                 429.8  344.3  294.4
-m_axi_ar* (out) clock to output, min 638.8  483.0  392.3
-m_axi_ar* (out) clock to output, max 707.6  529.4  427.5
-m_axi_ar* (out) from an input, max   551.9  375.1  275.6
-m_axi_r* (in)   setup                -268.8 -227.8 -199.9
-m_axi_r* (in)   hold                 425.3  338.1  291.5
-m_axi_r* (out)  clock to output, min 663.0  497.2  401.5
-m_axi_r* (out)  clock to output, max 702.5  525.6  424.4
-m_axi_r* (out)  from an input, max   546.8  371.3  272.7
-m_axi_aw* (in)  setup                -266.5 -224.1 -196.4
-m_axi_aw* (in)  hold                 440.4  346.0  292.9
-m_axi_aw* (out) clock to output, min 643.2  486.1  395.0
-m_axi_aw* (out) clock to output, max 739.4  543.0  430.5
-m_axi_aw* (out) from an input, max   553.7  377.2  278.1
-m_axi_w* (in)   setup                -271.0 -220.6 -192.4
-m_axi_w* (in)   hold                 436.1  345.0  292.6
-m_axi_w* (out)  clock to output, min 594.0  456.5  377.1
-m_axi_w* (out)  clock to output, max 724.9  540.3  434.8
-m_axi_w* (out)  from an input, max   569.2  386.0  283.5
-m_axi_b* (in)   setup                -271.0 -231.8 -203.4
-m_axi_b* (in)   hold                 400.0  324.0  278.2
-m_axi_b* (out)  clock to output, min 654.3  493.3  400.8
-m_axi_b* (out)  clock to output, max 713.0  534.4  431.9
-m_axi_b* (out)  from an input, max   557.4  380.2  280.5
-scan_en (in)    setup                557.0  373.8  292.5
-scan_en (in)    hold                 395.4  311.8  266.1
+core_clk        insertion, min       467.0  364.1  303.6
+core_clk        insertion, max       582.7  461.8  390.4
+cfg_clk         insertion, min       201.6  155.0  127.7
+cfg_clk         insertion, max       222.5  172.2  143.7
+core_rst_n (in) setup                664.7  405.3  276.2
+core_rst_n (in) hold                 324.6  281.6  254.0
+cfg_rst_n (in)  setup                868.9  555.5  388.7
+cfg_rst_n (in)  hold                 -48.5  26.3   64.2
+reg_* (in)      setup                598.4  384.1  267.5
+reg_* (in)      hold                 116.8  94.7   83.5
+reg_* (out)     clock to output, min 518.2  367.4  280.8
+reg_* (out)     clock to output, max 743.8  509.1  376.4
+reg_* (out)     from an input, max   876.8  583.1  421.5
+irq (out)       clock to output, min 758.7  572.7  464.1
+irq (out)       clock to output, max 789.0  592.5  479.1
+m_axi_ar* (in)  setup                -272.0 -227.9 -196.7
+m_axi_ar* (in)  hold                 429.4  341.4  286.6
+m_axi_ar* (out) clock to output, min 613.2  464.6  378.2
+m_axi_ar* (out) clock to output, max 687.3  514.7  417.8
+m_axi_ar* (out) from an input, max   557.5  379.5  280.3
+m_axi_r* (in)   setup                -269.6 -229.7 -201.5
+m_axi_r* (in)   hold                 423.5  337.0  288.0
+m_axi_r* (out)  clock to output, min 630.3  477.6  389.3
+m_axi_r* (out)  clock to output, max 688.2  516.4  418.4
+m_axi_r* (out)  from an input, max   560.6  380.9  280.9
+m_axi_aw* (in)  setup                -271.2 -222.8 -194.6
+m_axi_aw* (in)  hold                 430.3  339.9  289.6
+m_axi_aw* (out) clock to output, min 608.7  462.4  377.5
+m_axi_aw* (out) clock to output, max 721.0  540.3  437.4
+m_axi_aw* (out) from an input, max   593.4  404.8  299.8
+m_axi_w* (in)   setup                -275.8 -229.3 -195.9
+m_axi_w* (in)   hold                 430.7  340.1  288.7
+m_axi_w* (out)  clock to output, min 599.2  455.4  371.5
+m_axi_w* (out)  clock to output, max 722.8  541.2  437.9
+m_axi_w* (out)  from an input, max   595.1  405.7  300.2
+m_axi_b* (in)   setup                -271.2 -228.7 -201.6
+m_axi_b* (in)   hold                 408.3  327.7  282.6
+m_axi_b* (out)  clock to output, min 622.7  474.4  388.5
+m_axi_b* (out)  clock to output, max 718.7  539.7  437.7
+m_axi_b* (out)  from an input, max   591.0  404.2  300.2
+scan_en (in)    setup                638.4  428.8  329.8
+scan_en (in)    hold                 381.6  295.0  248.1
 test_mode (in)  untimed              -      -      -
-scan_in (in)    setup                307.9  149.9  68.0
-scan_in (in)    hold                 381.2  302.5  264.7
-scan_out (out)  clock to output, min 527.9  378.9  292.2
-scan_out (out)  clock to output, max 1446.0 1013.1 774.1
+scan_in (in)    setup                346.2  175.9  90.1
+scan_in (in)    hold                 389.5  310.7  266.2
+scan_out (out)  clock to output, min 512.4  368.2  283.5
+scan_out (out)  clock to output, max 1378.0 973.4  757.9
 =============== ==================== ====== ====== ======
 
 Open items
 ----------
 
-In run 011 the slice signs off, and the edited top passes every sign-off
-check but the DRC row below. Both levels meet setup and hold (the top by
-6.8 ps of setup at SS and 6.3 ps of hold at FF), timing across both levels
-passes in all four sessions, the link port registers of every placement lie
-within 24.8 ps of each other at both corners, and the slice's utilization
-after routing is 54.10%. One item is open:
+In run 012 the slice signs off, and the top passes every sign-off check but
+the DRC row below. Both levels meet setup and hold (the top by 1.7 ps of
+setup at SS and 3.2 ps of hold at FF), timing across both levels passes in
+all four sessions, the link port registers of every placement lie within
+28.5 ps of each other at both corners, and the slice's utilization after
+routing is 54.10%. One item is open:
 
 =========================== =====================================================
-item                        figure (run 011)
+item                        figure (run 012)
 =========================== =====================================================
-top DRC, rule M4.W.3        8,553 markers in the 379 of 1,891 windows that the
-                            deck ran on, all within the slices' 40 memories
+top DRC, rule M4.W.3        8,263 markers, all within the slices' 40 memories
                             (``make block-drc``). They are the via pads on the
                             memories' M4 supply pins, which stand alone because
                             the sign-off command's DRC of the top leaves out

@@ -1,6 +1,82 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of Chartreuse-LZD is release 1.2's function (``rtl/`` with
+``eco/rtl.patch``) on a top laid out again by the full flow from the patched
+design, with the causes of most of its hold cells removed
+(``runs/012-area-recovery.rst``). The top keeps release 1.2's outline, pins,
+pin order and the places of its slices and memories; its cells, clock tree
+and routing are new, and the ECO's cells are ordinary cells of the netlist.
+The slice, its views and its port budgets are release 1.2's, byte for byte.
+The top's hold cells fall from 8,610 to 1,718:
+
+- hold repair pads only the ends that miss the flow's hold margin and aims
+  them at it, where it had padded narrowly met ends and aimed past the
+  margin;
+- each scan chain keeps the flops of one clock gate together, so that few
+  hops cross between clock-gating branches;
+- the link allowance of the slices' clock is 1.0 ps, set from the flow
+  correlation on the new flow's first routed top (on the released top,
+  sign-off reads the slices' side up to 7.0 ps later than that covers; the
+  link figures pass).
+
+The top is signed off under ``signoff/lzd_top_r13.toml``; releases 1.1 and
+1.2 rebuild from their own commits, and release 1.2's ECO stage is no longer
+in the tree. The design and flow are those of commit 33ca41e, built by
+``make signoff`` in run 012 from a clean clone and packaged by ``make
+handoff``. The release commit adds the records and documents only.
+
+Contents
+~~~~~~~~
+
+The package in ``build/handoff/`` holds what release 1.2's holds, made from
+the new top: its GDS, LEF, Liberty, netlist, parasitics, constraints, clock
+figures and scan chains (the top's 24 chains reordered by clock gate, longest
+517), with *Interface* and the integration notes of this release. The
+slice's files are release 1.2's.
+
+Sign-off
+~~~~~~~~
+
+============== ============================================ ===================================
+level          verdict                                      run
+============== ============================================ ===================================
+``lzd_slice``  ``SIGNOFF PASS``, 28 checks passed           run 012; ``--release``: PASS, 29
+top            ``SIGNOFF OPEN``, 30 checks passed, drc open run 012; ``--release``: FAIL, drc
+============== ============================================ ===================================
+
+The slice is signed off. The top is not: its one open check is the DRC rule
+M4.W.3 on the via pads of the memories inside the slices, as in releases 1.1
+and 1.2 (tried again with sign-off 1.6d: 8,263 markers), and ``make
+block-drc`` holds every marker to the slices' 40 memories. Equivalence with
+the patched synthesis, the frozen frame, the bench on the patched RTL and the
+routed netlists, coverage and the mutants pass. Setup and hold are met at
+every mode and corner (top: +1.7 ps setup at SS, +3.2 ps hold at FF, against
++6.8 and +6.3 ps in release 1.2), timing across both levels passes in all
+four sessions, and every one of the project's own checks passes, the scan
+shift through all 88 chains (49,617 flops) included.
+
+Open items
+~~~~~~~~~~
+
+They stand in ``signoff/pending`` with their figures:
+
+- the top's DRC rule M4.W.3 (8,263 markers), under ``lzd_top_r13``, a limit of
+  the sign-off command, for which the DRC inside the slices stands in.
+
+Also open (``runs/012-area-recovery.rst``): the link allowance, which
+sign-off's reading on the released top exceeds by up to 7.0 ps; the AXI4
+inputs' 1,046 hold cells,
+which the frozen budgets, OCV on the tree's latency and the top's worst setup
+paths on the same inputs leave; the other repair cells (6,491), not cut; the
+memory taps, which reach some memories after the registers; the smaller
+setup margin; the eight mutant survivors of release 1.1 argued to have no
+effect at the ports; and a lone 32 ns core reset, which the bench draws but
+does not force.
+
 Release 1.2
 -----------
 
