@@ -12,7 +12,7 @@ top `lzd_top` and the slice `lzd_slice`, hardened once and placed four times.
 
 ![The routed top: four slices along the north edge, the buffers and memories in the centre column, the strip along the south edge](doc/images/lzd_top.png)
 
-**Release 1.3 is the commit that records run 012** (`doc/release.rst`): release 1.2's
+**Release 1.3 is commit 3ea5471** (`doc/release.rst`): release 1.2's
 function (`rtl/` with `eco/rtl.patch`, the error interrupt) on a top laid out
 again by the full flow from the patched design, with most of its hold cells
 removed at their causes: 8,610 in release 1.2, 1,718 now
