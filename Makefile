@@ -22,8 +22,7 @@ NETLIST_lzd_top := $(top_synth)/lzd_top.v
 SDC_lzd_slice := $(slice_synth)/lzd_slice.sdc
 SDC_lzd_top := $(top_synth)/lzd_top.sdc
 -include flow/stages.mk
-include scripts/checks.mk
-include scripts/handoff.mk
+# the patched copy comes first, since the checks' rules name its files
 include eco/eco.mk
 TOP_RTL ?= $(ECO_RTL)
 BENCH_FILES ?= $(ECO_BENCH)
@@ -31,6 +30,8 @@ TOP_DESIGN := $(eco_source)/design.json
 # the top's sign-off configuration; its folder is linked as $(SIGNOFF_DIR)/lzd_top, where
 # the own checks and the hand-off read it
 TOP_SIGNOFF := lzd_top_r13
+include scripts/checks.mk
+include scripts/handoff.mk
 
 .DELETE_ON_ERROR:
 
