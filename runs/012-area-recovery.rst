@@ -354,6 +354,21 @@ A1 to A5 are rows of *Design review* (Review of the area recovery plan), each
 with its test or run. A1's weakness stays listed: the bench's lone core resets
 draw their length from 32 to 48 ns and never force exactly 32 ns.
 
+Self-tests and CI
+-----------------
+
+``make scripts-selftest handoff-selftest THREADS=8`` on run 012's build first
+stopped at the four-state reset check's self-test: the Makefile included the
+checks' rules before the patched copy's, so the test named a file of an empty
+folder. Commit 07bbb84 includes the copy's rules first; with that Makefile the
+self-tests ran on the same build and every one failed on its bad input
+(exit 0), the cell classes' new self-test included. ``make signoff``'s targets
+do not depend on the order. ``frame_def.py`` stops on a DEF without pins, and
+rebuilds ``signoff/lzd_top_frame.def`` byte for byte from run 011's top.
+
+``.ci/run`` with an empty HOME on a clean clone: commit edc4051 (names the
+release) 10 min 2 s, exit 0; commit 07bbb84, 9 min 57 s, exit 0.
+
 What failed or went unchecked
 -----------------------------
 

@@ -180,7 +180,9 @@ and coverage checks of both levels (the top's on the patched copy), the mutant
 check, the model tests, the unit testbenches, the four-state reset check, the
 slice through global placement with its constraint checks, the equivalence
 proof of the placed slice against its RTL, the early sign-off checks of both
-levels and the floorplan check.
+levels and the floorplan check. A clean clone of commit edc4051, which names
+release 1.3, ran it with an empty HOME in 10 min 2 s and exited 0, and a clean
+clone of commit 07bbb84 (the self-test fix below) in 9 min 57 s.
 
 `make signoff` rebuilds the slice and the top from a clean checkout to GDS,
 the top from the patched copy, runs the sign-off command on the slice and
