@@ -33,14 +33,15 @@ SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN* DHLx* DLLx*
 SYNTH_LEAK_PRICE ?= 0.04
 SLVT_MAX_PCT ?= 28
 
-# $(1) level, $(2) sources, $(3) constraints, $(4) black boxes
-synthesize = mkdir -p $(BUILD_DIR)/$(1)/synth && \
-  LEVEL=$(1) SYNTH_DIR=$(BUILD_DIR)/$(1)/synth SDC_FILE=$(3) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+# $(1) level, $(2) sources, $(3) constraints, $(4) black boxes, $(5) folder if not the level's
+synth_dir = $(if $(5),$(5),$(BUILD_DIR)/$(1)/synth)
+synthesize = mkdir -p $(synth_dir) && \
+  LEVEL=$(1) SYNTH_DIR=$(synth_dir) SDC_FILE=$(3) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
   CELL_LIBS="$(CELL_LIBS)" MACRO_LIBS="$(foreach m,$(macros_$(1)),$(kit_lib_dir)/$(m).lib)" \
   CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(foreach m,$(macros_$(1)),$(kit_lef_dir)/$(m).lef)" \
   DONT_USE="$(SYNTH_DONT_USE)" LEAK_PRICE=$(SYNTH_LEAK_PRICE) SLVT_MAX_PCT=$(SLVT_MAX_PCT) BLACKBOXES="$(4)" RTL_FILES="$(2)" \
-  $(SYNTH) --run-record $(BUILD_DIR)/$(1)/synth/run.json tools/synth.tcl \
-  > $(BUILD_DIR)/$(1)/synth/synth.log 2>&1 || { tail -n 40 $(BUILD_DIR)/$(1)/synth/synth.log; exit 1; }
+  $(SYNTH) --run-record $(synth_dir)/run.json tools/synth.tcl \
+  > $(synth_dir)/synth.log 2>&1 || { tail -n 40 $(synth_dir)/synth.log; exit 1; }
 
 # $(1) sources, $(2) bench top, $(3) include folders, $(4) plusargs, $(5) seed, $(6) log
 # A run passes on exit 0 with BENCH PASS as its last line and no BENCH FAIL.
