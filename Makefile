@@ -29,7 +29,7 @@ BENCH_FILES ?= $(ECO_BENCH)
 TOP_DESIGN := $(eco_source)/design.json
 # the top's sign-off configuration; its folder is linked as $(SIGNOFF_DIR)/lzd_top, where
 # the own checks and the hand-off read it
-TOP_SIGNOFF := lzd_top_r13
+TOP_SIGNOFF := lzd_top_r14
 include scripts/checks.mk
 include scripts/handoff.mk
 

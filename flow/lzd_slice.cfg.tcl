@@ -118,3 +118,9 @@ set eco_setup_floor 40
 set eco_rounds 2
 set eco_memory_hold 0
 set eco_port_hold 0
+
+# spare cells: groups on a grid (x and y pitch in um), and more at the control logic
+set spare_pitch {38.0 19.0}
+set spare_near {u_decode.u_builder* 4 u_decode.u_sequencer* 4}
+set spare_macro_halo 2.0
+set spare_row_min_width 20.0

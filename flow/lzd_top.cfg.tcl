@@ -175,3 +175,9 @@ set eco_setup_floor 40
 set eco_rounds 2
 set eco_memory_hold 15
 set eco_port_hold 35
+
+# spare cells: groups on a grid (x and y pitch in um), and more at the control logic
+set spare_pitch {100.0 25.0}
+set spare_near {u_reg_file* 2 u_irq* 1 u_write_engine* 2 u_read_engine* 2}
+set spare_macro_halo 2.0
+set spare_row_min_width 20.0

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-open_stage global_place
+open_stage spares
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -54,7 +54,10 @@ $(BUILD_DIR)/%/pins.odb: $(BUILD_DIR)/%/pdn.odb $(call stamp,flow/pins.tcl) $(la
 $(BUILD_DIR)/%/global_place.odb: $(BUILD_DIR)/%/pins.odb $(call stamp,flow/place.tcl) $(layout_common)
 	$(call layout_step,$*,place)
 
-$(BUILD_DIR)/%/scan_stitch.odb: $(BUILD_DIR)/%/global_place.odb $(call stamp,flow/scan_stitch.tcl) $(layout_common)
+$(BUILD_DIR)/%/spares.odb: $(BUILD_DIR)/%/global_place.odb $(call stamp,flow/spares.tcl) $(layout_common)
+	$(call layout_step,$*,spares)
+
+$(BUILD_DIR)/%/scan_stitch.odb: $(BUILD_DIR)/%/spares.odb $(call stamp,flow/scan_stitch.tcl) $(layout_common)
 	$(call layout_step,$*,scan_stitch)
 
 $(BUILD_DIR)/%/place/done: $(BUILD_DIR)/%/scan_stitch.odb $(call stamp,flow/detail_place.tcl) $(layout_common)
@@ -121,7 +124,7 @@ $(BUILD_DIR)/lzd_top/abstract/lzd_top.lef: $(BUILD_DIR)/lzd_top/abstract/lzd_top
 $(BUILD_DIR)/lzd_top/axi_pin_order.csv: $(BUILD_DIR)/lzd_top/final/done $(call stamp,flow/axi_pin_order.tcl)
 	$(call layout_step,lzd_top,axi_pin_order)
 
-.PRECIOUS: $(foreach stage,floorplan scan_swap macros pdn pins global_place scan_stitch cts global_route route,$(BUILD_DIR)/%/$(stage).odb) \
+.PRECIOUS: $(foreach stage,floorplan scan_swap macros pdn pins global_place spares scan_stitch cts global_route route,$(BUILD_DIR)/%/$(stage).odb) \
   $(BUILD_DIR)/%/place/done $(BUILD_DIR)/%/final/done
 
 .PHONY: layout abstract-lzd_slice abstract-lzd_top axi_pin_order

@@ -16,7 +16,7 @@ import sys
 
 COLUMNS = ["name", "master", "area", "class", "kind", "start", "end", "slack_ff", "skew_ff",
            "launch_gate", "capture_gate", "fanout", "hpwl", "load_ff", "slack_ss"]
-CLASSES = ["logic", "clock_tree", "hold", "other_repair"]
+CLASSES = ["logic", "clock_tree", "hold", "other_repair", "spare"]
 HOLD_KINDS = ["scan_hop", "memory_input", "slice_port", "axi4_port", "register_port", "scan_port",
               "reset_port", "link", "register_to_register", "untimed"]
 

@@ -24,7 +24,9 @@ proc stop {text} {
 # the class that the names given by synthesis, the tree and the repairs stand for, as
 # the final checks count them
 proc name_class {name} {
-  if {[string match clkbuf_* $name] || [string match core_clk_* $name] || [string match cfg_clk_* $name] ||
+  if {[string match spare_g* $name]} {
+    return spare
+  } elseif {[string match clkbuf_* $name] || [string match core_clk_* $name] || [string match cfg_clk_* $name] ||
       [string match *_clock $name] || [string match *_clock_delay_* $name]} {
     return clock_tree
   } elseif {[string match hold* $name] || [string match eco_hold* $name]} {
@@ -157,7 +159,7 @@ foreach inst [$block getInsts] {
   set class [name_class $name]
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   set fields [list $name [$master getName] [format %.4f $area] $class]
-  if {$class eq "logic" || $class eq "clock_tree"} {
+  if {$class in {logic clock_tree spare}} {
     puts $out [join [concat $fields [lrepeat 11 -]] "\t"]
     incr counted
     continue

@@ -165,7 +165,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if {[string match clkbuf_* $name] || [string match core_clk_* $name] || [string match cfg_clk_* $name] ||
+  if {[string match spare_g* $name]} {
+    set class spare
+  } elseif {[string match clkbuf_* $name] || [string match core_clk_* $name] || [string match cfg_clk_* $name] ||
       [string match *_clock $name] || [string match *_clock_delay_* $name]} {
     set class clock_tree
   } elseif {[string match hold* $name] || [string match eco_hold* $name]} {
@@ -177,13 +179,14 @@ foreach inst [$block getInsts] {
   }
   dict incr classes $class
 }
-foreach class {logic clock_tree hold other_repair} {
+foreach class {logic clock_tree hold other_repair spare} {
   if {![dict exists $classes $class]} {
     dict set classes $class 0
   }
 }
-lappend results [format "cells: logic %d, clock tree %d, hold %d, other repair %d" \
-  [dict get $classes logic] [dict get $classes clock_tree] [dict get $classes hold] [dict get $classes other_repair]]
+lappend results [format "cells: logic %d, clock tree %d, hold %d, other repair %d, spare %d" \
+  [dict get $classes logic] [dict get $classes clock_tree] [dict get $classes hold] [dict get $classes other_repair] \
+  [dict get $classes spare]]
 puts [lindex $results end]
 
 file mkdir [file dirname $out_file]
