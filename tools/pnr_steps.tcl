@@ -95,3 +95,14 @@ proc pnr_edits_route {rules} {
 proc pnr_write_gds {lyt cell_layouts allow_empty blocks path} {
   write_gds -tech $lyt -cells $cell_layouts -allow_empty $allow_empty -blocks $blocks $path
 }
+
+# detailed routing of a metal-only change: antennas are cured with metal bridges alone,
+# since no cell may be added
+proc pnr_route_metal_only {drc_file} {
+  detailed_route -output_drc $drc_file -bridge_antennas -verbose 1
+}
+
+# opens, dead ends, rings and joints of the wiring; returns the fault count
+proc pnr_check_wiring {} {
+  return [check_wiring -verbose]
+}
