@@ -31,6 +31,7 @@ TOP_DESIGN := $(eco_source)/design.json
 # the own checks and the hand-off read it
 TOP_SIGNOFF := lzd_top_r14
 include scripts/checks.mk
+include scripts/eco_checks.mk
 include scripts/handoff.mk
 
 .DELETE_ON_ERROR:
@@ -147,7 +148,7 @@ early-top: $(NETLIST_lzd_top)
 	signoff run signoff/$(TOP_SIGNOFF).toml --early $(NETLIST_lzd_top) --out $(BUILD_DIR)/signoff-early-top -j $(THREADS)
 
 # continuous integration, whose steps may run side by side (make -j)
-.PHONY: ci-lock ci-slice ci-top ci-mutants
+.PHONY: ci-lock ci-slice ci-top ci-fix ci-mutants
 MUTANT_THREADS ?= $(THREADS)
 ci-lock:
 	signoff lock
@@ -158,22 +159,29 @@ ci-slice:
 ci-top: $(TOP_DESIGN)
 	signoff run signoff/$(TOP_SIGNOFF).toml --only lock,design,bench,coverage --out $(BUILD_DIR)/signoff-ci-top -j $(THREADS)
 
-# the top's RTL holds the slice's, so its draw covers both levels
-ci-mutants: $(TOP_DESIGN)
-	signoff run signoff/$(TOP_SIGNOFF).toml --only mutants --out $(BUILD_DIR)/signoff-ci-mutants -j $(MUTANT_THREADS)
+# the fixed copy, which the edited top is proved equal to
+ci-fix: $(FIX_DESIGN)
+	signoff run signoff/lzd_top_r14_eco.toml --only lock,design,bench,coverage --out $(BUILD_DIR)/signoff-ci-fix -j $(THREADS)
 
-ci-signoff: ci-lock ci-slice ci-top ci-mutants
+# the fixed top's RTL holds the slice's, so its draw covers both levels
+ci-mutants: $(FIX_DESIGN)
+	signoff run signoff/lzd_top_r14_eco.toml --only mutants --out $(BUILD_DIR)/signoff-ci-mutants -j $(MUTANT_THREADS)
+
+ci-signoff: ci-lock ci-slice ci-top ci-fix ci-mutants
 
 ci: ci-signoff tests unit reset-xcheck layout-slice equivalence early check_floorplan-lzd_slice
 
-# Sign-off from a clean build: the slice as released, then the top from the patched
-# copy. Every step runs even when one before it fails, and the run fails if any did.
-# RECORD=1 renews the sign-off figures in runs/signoff.csv.
+# Sign-off from a clean build: the base slice, the base top from the patched copy, and
+# the metal-only change of the base's top that fixes the interrupt. Every step runs even
+# when one before it fails, and the run fails if any did. RECORD=1 renews the sign-off
+# figures in runs/signoff.csv.
 signoff: clean
 	@status=0; \
 	$(MAKE) signoff-slice || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k own-checks final-floorplan-check cell-classes views || status=1; \
+	$(MAKE) -k own-checks final-floorplan-check cell-classes views spare-checks || status=1; \
+	$(MAKE) signoff-metal-eco || status=1; \
+	$(MAKE) -k metal-checks views-metal metal-spare-check irq-structure irq-structure-selftest || status=1; \
 	echo "make signoff: $$([ $$status = 0 ] && echo passed || echo failed)"; exit $$status
 
 # the project's own checks on the routed levels and their sign-off runs
@@ -210,5 +218,5 @@ views: $(view_files)
 	cp $(view_files) $(BUILD_DIR)/views/
 
 clean:
-	rm -rf $(BUILD_DIR)/lzd_slice $(BUILD_DIR)/lzd_top $(BUILD_DIR)/eco $(BUILD_DIR)/signoff $(BUILD_DIR)/signoff-* $(BUILD_DIR)/sim \
+	rm -rf $(BUILD_DIR)/lzd_slice $(BUILD_DIR)/lzd_top $(BUILD_DIR)/lzd_top_fix $(BUILD_DIR)/metal_eco $(BUILD_DIR)/eco $(BUILD_DIR)/signoff $(BUILD_DIR)/signoff-* $(BUILD_DIR)/sim \
 	  $(BUILD_DIR)/checks

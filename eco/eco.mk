@@ -71,7 +71,7 @@ tech_lef := $(kit_lef_dir)/asap7_tech_1x_201209.lef
 $(metal_stage)/edits.txt: $(BUILD_DIR)/lzd_top/final/done $(call stamp,eco/irq_edit.py)
 	@mkdir -p $(metal_stage)
 	$(PYTHON) eco/irq_edit.py --netlist $(BUILD_DIR)/lzd_top/final/lzd_top.v --def $(BUILD_DIR)/lzd_top/final/lzd_top.def \
-	  --liberty $(CELL_LIBS) --edits $@ --bounds $(metal_stage)/bounds.json
+	  --liberty $(CELL_LIBS) --edits $@ --bounds $(metal_stage)/bounds.json --used $(metal_stage)/spares_used.txt
 
 # the sign-off configuration's bound on rerouted nets must be the derived one
 metal-eco: $(metal_final)/done

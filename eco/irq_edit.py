@@ -144,6 +144,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--edits", required=True)
     parser.add_argument("--bounds", required=True)
+    parser.add_argument("--used", required=True, help="list of the spares that the fix takes")
     args = parser.parse_args()
 
     cells, drivers, loads = read_netlist(args.netlist)
@@ -320,6 +321,8 @@ def main():
     }
     with open(args.bounds, "w") as handle:
         json.dump(bounds, handle, indent=2)
+    with open(args.used, "w") as handle:
+        handle.write("\n".join(bounds["spares_used"]) + "\n")
     print(f"irq_edit: group {group}, spares {' '.join(bounds['spares_used'])}, "
           f"{bounds['nets_rerouted_max']} nets at most ({len(nets['new'])} new, {len(nets['changed'])} changed)")
 

@@ -9,7 +9,7 @@ SCRIPTS_TEST_DIR ?= /tmp/scripts-test
 
 .PHONY: project-checks flat-timing clock-figures ir-sum final-checks block-drc \
   scripts-selftest flat-timing-selftest clock-figures-selftest ir-sum-selftest final-checks-selftest block-drc-selftest \
-  scan-shift-selftest reset-xcheck-selftest cell-classes-selftest
+  scan-shift-selftest reset-xcheck-selftest cell-classes-selftest spare-check-selftest irq-structure-selftest metal-eco-selftest
 
 project-checks: flat-timing clock-figures ir-sum final-checks block-drc
 
@@ -64,7 +64,7 @@ block-drc:
 
 # Each check is run on bad inputs made from the real ones, and must fail on each.
 scripts-selftest: flat-timing-selftest clock-figures-selftest ir-sum-selftest final-checks-selftest block-drc-selftest \
-  scan-shift-selftest reset-xcheck-selftest cell-classes-selftest
+  scan-shift-selftest reset-xcheck-selftest cell-classes-selftest spare-check-selftest irq-structure-selftest metal-eco-selftest
 
 # the real markers and one more in the top's strip, outside every memory
 block-drc-selftest:
