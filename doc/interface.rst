@@ -165,25 +165,41 @@ written outside [destination, destination + DST_LEN).
 Interrupt
 ---------
 
+This section gives the function of the edited top of release 1.4, while the
+base layout of that release keeps the interrupt of releases 1.2 and 1.3.
+
 ``irq`` is high while either of its terms holds:
 
 - the completion term, IRQ_EN is 1 and COMP_COUNT is not 0;
 - the error term, ERR_IRQ_EN is 1 and PUSH_DROPPED or CORE_RESET is 1.
 
-The error term is computed in the ``cfg_clk`` domain from the registered
-sticky bits, registered there as ``error_pending``, and carried to the
-``irq`` register by a two-stage synchronizer, the same path that carries
-IRQ_EN. The bounds below count from the ``cfg_clk`` edge at which the named
-register takes its new value. A sticky bit is set at the edge after its
-cause, and an enable or a W1C clear takes effect at the edge of the write's
-ack.
+Both terms are computed in the ``cfg_clk`` domain from CTRL, the registered
+sticky bits and the cfg side's count of the completion queue. Their OR is
+registered there as ``error_pending`` and carried to the ``irq`` register by
+one two-stage synchronizer, so the two terms always reach ``irq`` together.
+``irq`` never falls across a CTRL write while a term holds both before and
+after the write. This includes the write that clears IRQ_EN and sets
+ERR_IRQ_EN while both terms hold.
+
+The bounds below count from the ``cfg_clk`` edge at which the named register
+or count takes its new value. A sticky bit is set at the edge after its cause,
+and an enable or a W1C clear takes effect at the edge of the write's ack.
+COMP_COUNT falls at the edge of the COMP_POP write's ack and rises at the edge
+at which the cfg side sees the new entry.
 
 ======================================= ==========================================
 event                                   ``irq``
 ======================================= ==========================================
-IRQ_EN set, COMP_COUNT not 0            rises within 4 ``core_clk`` cycles
-IRQ_EN cleared                          the completion term ends within 4
+IRQ_EN set, COMP_COUNT not 0            rises within 1 ``cfg_clk`` cycle plus 4
                                         ``core_clk`` cycles
+COMP_COUNT leaves 0, IRQ_EN set         rises within 1 ``cfg_clk`` cycle plus 4
+                                        ``core_clk`` cycles
+IRQ_EN cleared                          the completion term ends within 1
+                                        ``cfg_clk`` cycle plus 4 ``core_clk``
+                                        cycles
+COMP_POP of the last entry, IRQ_EN set  the completion term ends within 1
+                                        ``cfg_clk`` cycle plus 4 ``core_clk``
+                                        cycles
 ERR_IRQ_EN set, a sticky bit set        rises within 1 ``cfg_clk`` cycle plus 4
                                         ``core_clk`` cycles
 sticky bit set, ERR_IRQ_EN set          rises within 1 ``cfg_clk`` cycle plus 4
@@ -194,17 +210,22 @@ W1C clear of the last set sticky bit    the error term ends within 1 ``cfg_clk``
                                         cycle plus 4 ``core_clk`` cycles
 ======================================= ==========================================
 
-The 4 ``core_clk`` cycles are the sample, one cycle for late resolution, the
-synchronizer's second stage and the ``irq`` register. ``irq`` falls only when
-both terms have ended. An enable that is set and cleared again while its term
-holds gives a pulse on ``irq``, because two register writes are at least 2
-``cfg_clk`` cycles apart.
+The ``cfg_clk`` cycle is the ``error_pending`` register. The 4 ``core_clk``
+cycles are the sample, one cycle for late resolution, the synchronizer's
+second stage and the ``irq`` register. ``irq`` falls only when both terms have
+ended. An enable that is set and cleared again while its term holds gives a
+pulse on ``irq``, because two register writes are at least 2 ``cfg_clk``
+cycles apart.
 
 ============================================= =====================================================
 case                                          outcome
 ============================================= =====================================================
 both terms hold                               ``irq`` high; it stays high while either holds
 one term ends while the other holds           ``irq`` stays high
+one CTRL write that clears IRQ_EN and sets    ``irq`` stays high, since ``error_pending`` takes both
+ERR_IRQ_EN while both terms hold              enables at the same edge
+one CTRL write that clears ERR_IRQ_EN and     ``irq`` stays high
+sets IRQ_EN while both terms hold
 W1C clear of CORE_RESET in the cycle that     CORE_RESET is set after the cycle, so with ERR_IRQ_EN
 the cfg side sees a core reset                set ``irq`` is high or rises as for a set bit
 ERR_IRQ_EN cleared in the cycle that the cfg  CORE_RESET is set but does not raise the error term
@@ -215,16 +236,18 @@ PUSH dropped while CORE_READY is 0,           PUSH_DROPPED set; ``irq`` is held 
 ERR_IRQ_EN set                                domain is in reset and rises in the first ``core_clk``
                                               cycle after it leaves reset, or within 1 ``cfg_clk``
                                               cycle plus 4 ``core_clk`` cycles if it has left reset
-one CTRL write that clears IRQ_EN and sets    the completion term ends before the error term starts,
-ERR_IRQ_EN while both terms hold              so ``irq`` falls and rises again within 1 ``cfg_clk``
-                                              cycle plus 4 ``core_clk`` cycles of the write; an
-                                              edge-sensitive interrupt input sees two interrupts
-COMP_POP of the last entry, IRQ_EN set        the completion term ends within 8 ``core_clk`` cycles
 ============================================= =====================================================
 
 Only CORE_RESET can be set and cleared in the same cycle, since PUSH and the
 STATUS write are separate transfers and ``reg_ack`` is never high in two
 consecutive cycles.
+
+Both resets act on ``irq`` as *Resets* gives, with the same bounds. A core
+reset empties the completion queue on both sides and leaves CTRL as it is, so
+after the reset ``irq`` follows CORE_RESET and later completions without a
+CTRL write. A cfg reset clears both enables, the sticky bits, the cfg side's
+count and ``error_pending`` together, so a completion after it leaves ``irq``
+low until software sets IRQ_EN again.
 
 Status codes
 ------------
