@@ -410,7 +410,25 @@ proc build_block_trunk {detached port points arm_step master leaf_master delay_m
 # last delay cell, one master for all blocks, and each block's leaf buffer on its own,
 # are chosen from the given masters so that the port registers of every link, the top's
 # and the block's, lie as close together as they can at the slow and the fast corner
-# alike. The blocks' side counts the allowance later.
+# alike. The blocks' side counts the given allowance later.
+
+# The trim reads the routed layout as sign-off extracts it (flow/signoff_extraction.tcl).
+# The layout tool's own extraction cuts a long wire into pieces of under 50 ohm with its
+# coupling spread along them. Sign-off's keeps a straight wire as one resistor and puts
+# its coupling on the far end, which on release 1.3's top read each 100 um run of the
+# trunk 2 to 6 ps slower, and the slices' side 2.5 to 8 ps later against their link
+# registers than the layout tool's extraction did.
+proc read_signoff_parasitics {folder} {
+  set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+  file mkdir $folder
+  write_def $folder/layout.def
+  exec env PLATFORM_DIR=$::platform_dir LEFS=[physical_lefs] DEF=$folder/layout.def SPEF=$folder/layout.spef \
+    {*}$openroad -no_splash -no_init -exit flow/signoff_extraction.tcl >& $folder/extraction.log
+  if {![file isfile $folder/layout.spef] || [file size $folder/layout.spef] == 0} {
+    error "clock: no parasitics from sign-off's extraction in $folder"
+  }
+  read_spef $folder/layout.spef
+}
 
 # the block's port registers, earliest and latest, from their mean at a sharp edge
 proc block_port_range {master corner} {
@@ -425,7 +443,7 @@ proc block_port_range {master corner} {
 
 # for each block and corner: the top's link registers (earliest, mean, latest) and the
 # block's port registers (mean, earliest, latest), the allowance added
-proc block_link_figures {blocks port block_master} {
+proc block_link_figures {blocks port block_master allowance} {
   set figures {}
   foreach block $blocks {
     set pin $block/$port
@@ -442,7 +460,7 @@ proc block_link_figures {blocks port block_master} {
     foreach corner {slow fast} {
       set arrivals [lmap register $registers {clock_arrival $register $corner}]
       set ports [expr {[clock_arrival $pin $corner] + [block_port_clock $block_master $corner [clock_slew $pin $corner]] +
-                       $::clock_link_allowance}]
+                       $allowance}]
       lassign [block_port_range $block_master $corner] low high
       dict set figures $block $corner [list [tcl::mathfunc::min {*}$arrivals] \
         [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals] \
@@ -479,7 +497,7 @@ proc trunk_blocks {port} {
   return $blocks
 }
 
-proc trim_block_clocks {port root_masters leaf_masters} {
+proc trim_block_clocks {port root_masters leaf_masters allowance} {
   set block [ord::get_db_block]
   set blocks {}
   set leaves {}
@@ -517,12 +535,12 @@ proc trim_block_clocks {port root_masters leaf_masters} {
   set root_master [[[$block findInst $root] getMaster] getName]
   set leaf_master [[[$block findInst [lindex [dict values $leaves] 0]] getMaster] getName]
 
-  set base [block_link_figures $blocks $port $block_master]
+  set base [block_link_figures $blocks $port $block_master $allowance]
   # each root master moves the top's side of every link, each leaf master one block's side
   set root_moves {}
   foreach master $root_masters {
     swap_master $root $master
-    set moved [block_link_figures $blocks $port $block_master]
+    set moved [block_link_figures $blocks $port $block_master $allowance]
     foreach name $blocks {
       foreach corner {slow fast} {
         dict set root_moves $master $name $corner \
@@ -536,7 +554,7 @@ proc trim_block_clocks {port root_masters leaf_masters} {
     foreach name $blocks {
       swap_master [dict get $leaves $name] $master
     }
-    set moved [block_link_figures $blocks $port $block_master]
+    set moved [block_link_figures $blocks $port $block_master $allowance]
     foreach name $blocks {
       foreach corner {slow fast} {
         dict set leaf_moves $master $name $corner \
@@ -599,7 +617,7 @@ proc trim_block_clocks {port root_masters leaf_masters} {
 }
 
 # each block's link figures, one line a block and corner
-proc report_block_links {port} {
+proc report_block_links {port allowance} {
   set blocks {}
   set block_master ""
   foreach {name master} [trunk_blocks $port] {
@@ -608,7 +626,7 @@ proc report_block_links {port} {
   }
   set lines {}
   if {[llength $blocks]} {
-    set figures [block_link_figures $blocks $port $block_master]
+    set figures [block_link_figures $blocks $port $block_master $allowance]
     foreach name $blocks {
       foreach corner {slow fast} {
         set figure [dict get $figures $name $corner]

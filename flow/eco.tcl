@@ -31,22 +31,27 @@ if {[info exists eco_slew_margin]} {
 # The blocks' clock next: once routed, the west blocks' clock pins arrive some ps after
 # the east ones, which the tree's estimate did not show. The trim swaps the masters of the
 # register tree's last delay cell and of the blocks' leaf buffers on the routed layout.
+# It reads the layout as sign-off extracts it, so no allowance is left for sign-off.
 if {[llength $hardened_blocks]} {
   source flow/clock_tree.tcl
-  foreach line [report_block_links core_clk] {
+  read_signoff_parasitics $run_dir/eco/clock_trim
+  foreach line [report_block_links core_clk 0.0] {
     note "before the clock trim, $line"
   }
-  set swapped [trim_block_clocks core_clk $eco_root_masters $eco_leaf_masters]
+  set swapped [trim_block_clocks core_clk $eco_root_masters $eco_leaf_masters 0.0]
   foreach swap $swapped {
     note "clock trim: $swap"
   }
   if {[llength $swapped]} {
     set result [pnr_edits_route $rules]
     note "clock trim: $result"
+    read_signoff_parasitics $run_dir/eco/clock_trimmed
   }
-  foreach line [report_block_links core_clk] {
+  foreach line [report_block_links core_clk 0.0] {
     note "after the clock trim, $line"
   }
+  # hold is repaired on the layout tool's own extraction, as before the trim
+  pnr_extract_for_timing $rules
 }
 
 set added 0
@@ -112,6 +117,15 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 pnr_check_route $run_dir/eco/drc.rpt
+
+# the links as sign-off will read the stage's last layout
+if {[llength $hardened_blocks]} {
+  read_signoff_parasitics $run_dir/eco/clock_final
+  foreach line [report_block_links core_clk 0.0] {
+    note "at the end of the stage, $line"
+  }
+}
+
 pnr_extract_for_timing $rules
 note "$added delay cells added"
 close $log

@@ -116,12 +116,9 @@ set clock_trunk_buffer BUFx24_ASAP7_75t_L
 set clock_arm_step 60.0
 set clock_leaf_buffer BUFx16f_ASAP7_75t_L
 set clock_delay_buffer BUFx8_ASAP7_75t_L
-# The balance leaves the top's link registers this much after the slices' port registers,
-# for what sign-off reads later on the slices' side than the routed layout does. On
-# release 1.2's tree that was 4.8 to 8.3 ps, and 6 was short. On the first routed top of
-# release 1.3's flow (dev run 012e: hold repair of missed ends only, chains by clock gate)
-# sign-off read it from 2.9 ps earlier to 0.6 ps later at SS and FF (make
-# flow-correlation), so the allowance covers the 0.6 ps.
+# The tree's balance on placement estimates leaves the top's link registers this much
+# after the slices' port registers. The routed trim of the ECO stage then reads the
+# layout as sign-off extracts it and keeps no allowance (flow/eco.tcl).
 set clock_link_allowance 1.0
 set clock_trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 # the hold uncertainty in the constraints is the margin, and the memories' own 50 ps

@@ -53,17 +53,24 @@ proc read_corner_libraries {corners} {
   }
 }
 
-proc read_physical {} {
+proc physical_lefs {} {
   global platform_dir cell_flavours macro_masters hardened_blocks build_dir
-  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  set lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef]
   foreach flavour $cell_flavours {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+    lappend lefs $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
   }
   foreach master $macro_masters {
-    read_lef $platform_dir/lef/$master.lef
+    lappend lefs $platform_dir/lef/$master.lef
   }
   foreach block $hardened_blocks {
-    read_lef $build_dir/$block/abstract/$block.lef
+    lappend lefs $build_dir/$block/abstract/$block.lef
+  }
+  return $lefs
+}
+
+proc read_physical {} {
+  foreach lef [physical_lefs] {
+    read_lef $lef
   }
 }
 

@@ -17,7 +17,7 @@ top_views := $(BUILD_DIR)/lzd_top/abstract/lzd_top.lef \
 
 # $(1) level, $(2) script, $(3) more settings
 layout_step = mkdir -p $(BUILD_DIR)/$(1)/logs && \
-  LEVEL=$(1) BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) $(3) \
+  LEVEL=$(1) BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) OPENROAD=$(OPENROAD) $(3) \
   $(PNR) flow/$(2).tcl > $(BUILD_DIR)/$(1)/logs/$(2)$(4).log 2>&1 || \
   { tail -n 30 $(BUILD_DIR)/$(1)/logs/$(2)$(4).log; exit 1; }
 
@@ -73,7 +73,7 @@ $(BUILD_DIR)/%/global_route.odb: $(BUILD_DIR)/%/cts.odb $(call stamp,flow/global
 $(BUILD_DIR)/%/route.odb: $(BUILD_DIR)/%/global_route.odb $(call stamp,flow/detail_route.tcl) $(layout_common)
 	$(call layout_step,$*,detail_route)
 
-$(BUILD_DIR)/%/eco.odb: $(BUILD_DIR)/%/route.odb $(call stamp,flow/eco.tcl) $(layout_common)
+$(BUILD_DIR)/%/eco.odb: $(BUILD_DIR)/%/route.odb $(call stamp,flow/eco.tcl flow/clock_tree.tcl flow/signoff_extraction.tcl) $(layout_common)
 	$(call layout_step,$*,eco)
 
 $(BUILD_DIR)/%/final/done: $(BUILD_DIR)/%/eco.odb $(call stamp,flow/final.tcl) $(layout_common)

@@ -487,15 +487,16 @@ def main():
     parser.add_argument("--reproduction-limit", type=float, default=0.5)
     parser.add_argument("--slew-nets", type=int, default=20, help="nets listed at each corner by their slew against the limit")
     parser.add_argument("--flow-config", default=os.path.join(HERE, "..", "..", "flow", "lzd_top.cfg.tcl"),
-                        help="the top's flow settings, for the link allowance and the slew margin")
-    parser.add_argument("--link-allowance", type=float, help="ps, default clock_link_allowance of the flow settings")
+                        help="the top's flow settings, for the slew margin")
+    parser.add_argument("--link-spef", help="the parasitics that the ECO stage's clock trim read last, default "
+                        "BUILD_DIR/lzd_top/eco/clock_final/layout.spef")
+    parser.add_argument("--link-agreement", type=float, default=2.0,
+                        help="ps, how far the flow's and sign-off's link readings may lie apart either way")
     parser.add_argument("--slew-margin", type=float, help="percent, default eco_slew_margin of the flow settings")
     args = parser.parse_args()
     if args.slew_nets < 1:
         fail("--slew-nets must be at least 1")
-    allowance = args.link_allowance
-    if allowance is None:
-        allowance = flow_setting(args.flow_config, "clock_link_allowance")
+    agreement = args.link_agreement
     margin = args.slew_margin
     if margin is None:
         margin = flow_setting(args.flow_config, "eco_slew_margin")
@@ -508,6 +509,7 @@ def main():
     signoff_top = os.path.abspath(signoff_top)
     build_dir = os.path.abspath(args.build_dir)
     routed_db = need_file(args.routed_db or os.path.join(build_dir, "lzd_top", "final", "lzd_top.odb"))
+    link_spef = need_file(args.link_spef or os.path.join(build_dir, "lzd_top", "eco", "clock_final", "layout.spef"))
     signoff_db = need_file(os.path.join(signoff_top, "layout", "final.odb"))
     corners = {"slow": "SS", "fast": "FF"}
     spefs = {corner: need_file(os.path.join(signoff_top, "parasitics", tag + ".spef")) for corner, tag in corners.items()}
@@ -536,7 +538,8 @@ def main():
         environment = {key: value for key, value in os.environ.items() if key != "LZD_MODE"}
         environment.update(variables, LEVEL="lzd_top", BUILD_DIR=build_dir, OUT_DIR=run_dir, ROUTED_DB=routed_db,
                            SDC=sdc, SDC_TIME_UNIT=unit, CORNERS=corners_here, STEPS=steps,
-                           SIGNOFF_SPEF_SLOW=spefs["slow"], SIGNOFF_SPEF_FAST=spefs["fast"], CORRELATION_SCRIPTS=HERE)
+                           SIGNOFF_SPEF_SLOW=spefs["slow"], SIGNOFF_SPEF_FAST=spefs["fast"], CORRELATION_SCRIPTS=HERE,
+                           FLOW_LINK_SPEF=link_spef)
         run(shlex.split(args.pnr) + [os.path.join(HERE, "layout_timing.tcl")], environment, run_dir + ".log")
     flow_spef = need_file(os.path.join(out_dir, "layout_slow", "flow.spef"))
 
@@ -618,7 +621,7 @@ def main():
 
     # the slices' link clock and the nets nearest their slew limit, flow against sign-off
     lines += ["## Link clock and slew, flow against sign-off", "",
-              "Flow is the layout tool as run, with its own extraction. Sign-off is the plain timer with sign-off's "
+              "Flow is the layout tool as run, with the parasitics that the ECO stage's clock trim read last. Sign-off is the plain timer with sign-off's "
               "SPEF, which gives sign-off's slacks. Clock arrivals lie midway between early and late, and the slew "
               "at a slice's clock pin is the late rising one. A slice's port registers are its clock pin's arrival "
               "and the latency that the slice's abstract gives at that slew, as the flow's clock trim counts them.",
@@ -633,13 +636,12 @@ def main():
         table, later[corner] = link_tables(corner, tag, links, abstracts)
         lines += table + [""]
     lines += ["## Slices' side against the top's link registers, how much later sign-off reads it than the flow, ps", "",
-              "| slice | corner | at the clock pin | at the port registers | allowance | port registers less the allowance |",
-              "|---|---|---|---|---|---|"]
+              "| slice | corner | at the clock pin | at the port registers |",
+              "|---|---|---|---|"]
     residues = []
     for corner, tag in corners.items():
         for name, (at_pin, at_ports) in sorted(later[corner].items()):
-            lines.append(f"| {name} | {tag} | {at_pin:+.2f} | {at_ports:+.2f} | {allowance:.1f} | "
-                         f"{at_ports - allowance:+.2f} |")
+            lines.append(f"| {name} | {tag} | {at_pin:+.2f} | {at_ports:+.2f} |")
             residues.append((at_ports, name, tag))
     lines.append("")
     for corner, tag in corners.items():
@@ -656,11 +658,10 @@ def main():
     lines += ["## Margins of the ECO stage", ""]
     most, most_name, most_tag = max(residues)
     least, least_name, least_tag = min(residues)
-    verdict = "covers" if most <= allowance else "does not cover"
-    lines.append(f"The link allowance of {allowance:.1f} ps {verdict} the difference seen: sign-off reads the slices' "
-                 f"port registers at most {most:.2f} ps later against the top's link registers than the flow does "
-                 f"({most_name} at {most_tag}), and at least {least:.2f} ps ({least_name} at {least_tag}). "
-                 f"The difference less the allowance ranges from {least - allowance:+.2f} to {most - allowance:+.2f} ps.")
+    verdict = "agree" if max(abs(most), abs(least)) <= agreement else "do not agree"
+    lines.append(f"The flow's and sign-off's link readings {verdict} within {agreement:.1f} ps either way: sign-off reads "
+                 f"the slices' port registers against the top's link registers from {least:+.2f} ps ({least_name} at "
+                 f"{least_tag}) to {most:+.2f} ps ({most_name} at {most_tag}) later than the flow's clock trim does.")
     lines.append("")
     ratio, ratio_net, ratio_tag = max(ratios)
     cover = 1.0 / (1.0 - margin / 100.0)

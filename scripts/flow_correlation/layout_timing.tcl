@@ -61,12 +61,16 @@ proc read_signoff_parasitics {} {
 pnr_extract_for_timing $rules
 write_slacks layout_flow_aim
 if {$steps eq "run"} {
+  foreach corner $corners {
+    report_check_types -max_slew -scenes $corner -max_count 100000000 -no_line_splits -digits 6 \
+      > $out_dir/layout_flow_aim.$corner.slews.rpt
+  }
+  # the links as the ECO stage's clock trim read them last
   source flow/clock_tree.tcl
+  read_spef $::env(FLOW_LINK_SPEF)
   source $::env(CORRELATION_SCRIPTS)/clock_links.tcl
   foreach corner $corners {
     write_clock_links $out_dir/layout_flow_aim.$corner.clocks.tsv $corner $hardened_blocks
-    report_check_types -max_slew -scenes $corner -max_count 100000000 -no_line_splits -digits 6 \
-      > $out_dir/layout_flow_aim.$corner.slews.rpt
   }
   puts "correlation: clock links and slews written"
   exit
