@@ -93,7 +93,7 @@ $(metal_stage)/done: $(metal_stage)/edits.txt $(call stamp,$(metal_scripts) sign
 	touch $@
 
 $(metal_final)/done: $(metal_stage)/done
-	@mkdir -p $(metal_dir)/lzd_top $(metal_dir)/signoff
+	@mkdir -p $(metal_dir)/lzd_top/logs $(metal_dir)/signoff
 	ln -sfn $(abspath $(metal_stage)) $(metal_final)
 	ln -sfn $(abspath $(BUILD_DIR)/lzd_slice) $(metal_dir)/lzd_slice
 	ln -sfn $(abspath $(BUILD_DIR)/stamps) $(metal_dir)/stamps
