@@ -121,8 +121,12 @@ metal-checks: $(metal_final)/done
 	$(metal_make) -k scan-shift-top reset-xcheck project-checks final-floorplan-check || status=1; \
 	exit $$status
 
+# the package takes the slice's spare list from the base and the top's from the edited top,
+# and the change's report
 handoff-metal: $(metal_final)/done
-	$(metal_make) handoff
+	$(metal_make) SLICE_SPARE_LIST=$(abspath $(CHECKS_DIR))/spare_check/lzd_slice/spares.tsv \
+	  TOP_SPARE_LIST=$(abspath $(CHECKS_DIR))/spare_check_metal/lzd_top/spares.tsv \
+	  METAL_ECO_REPORT=$(abspath $(metal_stage))/metal_eco.rpt handoff
 
 views-metal: $(metal_final)/done
 	$(metal_make) views
