@@ -294,6 +294,60 @@ faults; the rows give what each case rests on.
      - None; the final checks report the share in every run.
      - run 012's ``final-checks``
 
+Review of the spare cells and metal-only change plan
+----------------------------------------------------
+
+The plan for release 1.4, which puts spare cells into both levels' base and
+fixes the enable swap of ``irq`` as a metal-only change of the routed top, was
+reviewed with cases worked through it. S1 to S5 are serious, and the plan was
+changed for each before the work. R17 and R18 are findings on release 1.3's
+documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A handshake crossing of both enables keeps stale enables across a reset of one domain: a core reset alone clears the captured word and no CTRL write follows, so ``irq`` never rises again, and a cfg reset alone can leave a stale IRQ_EN in the core domain.
+     - serious
+     - Both terms cross as one level: ``error_pending`` takes (IRQ_EN and the cfg side's queue not empty) or (ERR_IRQ_EN and a sticky bit), and ``irq`` follows ``u_sync_error_pending`` alone (``eco/irq_rtl.patch``). No flop and no crossing is added, and both resets behave as before.
+     - the bench's ``reset_core`` run (a core reset alone with both enables set and a completion pending) and ``reset_cfg`` run (a cfg reset alone followed by a completion), on the fixed copy in run 013's sign-off of the edited top
+   * - S2
+     - Spare flops off every chain fail the floorplan check's scan coverage and scan enable items, and a flop with its clock tied can't join a chain; the slice's chains have 89 places under 600.
+     - serious
+     - Every spare flop is the flow's scan twin on its domain's ungated tree, with ``D`` tied and ``SE`` on ``scan_en``, and the stitch puts it on a chain of its clock. The slice takes 46 spare flops and its chains hold 597 or 598. No spare pair serves as a synchronizer.
+     - run 013: the floorplan check at both levels, the chain items on the routed base and edited tops, the scan shift through all 88 chains, ``make spare-checks``
+   * - S3
+     - Simulation has no metastability and ``crossings`` does not judge reconvergence, so no run could show the swap fixed, and the fix moves bounds that release 1.2's bench checks in runs that are all in use.
+     - serious
+     - ``make irq-structure`` traces every path from a ``cfg_clk`` register into ``irq`` and passes only if all pass one first stage (``u_sync_error_pending.stage1``); it fails on release 1.3's netlists and on the base top (97 first stages). ``eco/irq_tb.patch`` moves the completion term's bounds to 1 ``cfg_clk`` cycle plus 4 ``core_clk`` cycles and adds the swap in both directions over 16 phases of ``core_clk`` inside the ``completion_order`` run; the swap that clears IRQ_EN fails on release 1.3's RTL in all 16 phases.
+     - run 013: ``irq-structure`` on the edited top, ``irq-structure-selftest`` on the base, the bench, coverage and mutants of the fixed copy
+   * - S4
+     - Holding only M8 and M9 holds nothing that the router touches: it also moves neighbouring nets and the clock trunks, and the link, hold and setup margins are thin.
+     - serious
+     - The stage holds every other net as special wiring, shape for shape, routes only the change's nets below M7 and splices their wiring into the patched DEF (``flow/metal_eco_*``). ``[frozen]`` keeps the base layers, the clock tree, ports, pins, pin order, outline and V6 to M9; cells added, moved and resized are 0 and nets rerouted at most the 11 that ``eco/irq_edit.py`` derives from the change.
+     - run 013: ``frozen`` and ``goals`` of ``lzd_top_r14_eco``, ``metal_eco.rpt`` (no net outside the change differs)
+   * - S5
+     - The link allowance item was one-sided, mixed readings from layouts built with allowances of 6 and 1 ps, and no step of the metal-only change builds or trims the tree.
+     - serious
+     - The cause was found on release 1.3's layout: the layout tool's extraction cuts long clock wires into pieces with their coupling spread along them, where sign-off's keeps a straight wire as one resistor with its coupling on the far end. The ECO stage's clock trim now reads sign-off's extraction and keeps no allowance. On the base the readings agree within 2 ps both ways and the link figure is judged at most 27 ps; on the edited top only the link figure.
+     - run 013: ``make flow-correlation`` and ``make clock-figures`` on the base, ``clock-figures`` on the edited top
+   * - R17
+     - The DRC pending row gave release 1.1's and 1.2's 8,553 markers.
+     - minor
+     - Each row gives the count of the layout that it covers.
+     - ``signoff/pending`` after run 013
+   * - R18
+     - The README's shift setup figure of release 1.3 was the ``setup`` item (``core_rst_n`` to a link clock gate), release 1.2's the ``output_setup`` item, and sign-off's ``setup_slack_shift_SS_ns`` another figure.
+     - minor
+     - The README quotes sign-off's figure ``setup_slack_shift_SS_ns`` for every release and names it.
+     - the README's table of run 013
+
 Checked and found sound
 -----------------------
 

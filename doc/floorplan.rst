@@ -325,20 +325,88 @@ Delay cells (``BUFx8``) at the root of the top's register tree hold the top's
 registers back until their link registers meet the slices' port registers at
 both corners, and the last of them is then swapped for, or followed by, the
 cell of a trim list (``BUFx2`` to ``BUFx6f``, ``HB1xp67``, ``HB2xp67``) that
-brings the worse corner closest. The balance leaves the top's link registers
-6 ps after the slices' port registers (``clock_link_allowance``), since
-sign-off reads the slices' side 3 to 10 ps later than the routed layout does
-(dev run 009b). The flow prints each step of this balance in the tree
-stage's log.
+brings the worse corner closest. The balance on the tree's estimate leaves the
+top's link registers 1 ps after the slices' port registers
+(``clock_link_allowance``). The flow prints each step of this balance in the
+tree stage's log.
 
-Once routed, the ECO stage trims this again on the extracted layout: it swaps
-the master of the register tree's last delay cell (one for all four slices)
-and of each slice's leaf buffer, from lists in the top's settings, for the
-choice whose worst spread of link port registers over the four links and the
-two corners is least, and routes the swapped cells as an edit. The routed
-west slices' pins arrive up to 6 ps after the east ones, which the tree's
-estimate does not show. ``eco/lzd_top.eco.txt`` lists each link's spread
-before and after.
+Once routed, the ECO stage trims this again: it swaps the master of the
+register tree's last delay cell (one for all four slices) and of each slice's
+leaf buffer, from lists in the top's settings, for the choice whose worst
+spread of link port registers over the four links and the two corners is
+least, and routes the swapped cells as an edit. The trim reads the routed top
+as sign-off extracts it (``flow/signoff_extraction.tcl``: the open extractor,
+the kit's rules and the kit's via resistances) and keeps no allowance. The
+layout tool's own extraction cuts a long wire into pieces of under 50 ohm with
+its coupling spread along them, while sign-off's keeps a straight wire as one
+resistor with its coupling on the far end, so on release 1.3's top the layout
+tool read the slices' side 2.5 to 8 ps earlier against the link registers than
+sign-off, and by an amount that moved with the tree. Hold repair keeps the
+layout tool's own extraction. ``eco/lzd_top.eco.txt`` lists each link's
+spread before and after the trim and at the end of the stage.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a fix found after the base layers are
+made costs metal masks only. They come in groups, each of 19 cells and the tie
+cell that holds their inputs:
+
+========== ==================== ===== =================================================
+kind       cell                 count use
+========== ==================== ===== =================================================
+flop       ``SDFHx1``           2     the scan twin of the flow's flops
+nand       ``NAND2xp5``         3
+nor        ``NOR2xp33``         3
+inv        ``INVx1``            3
+mux        ``AOI22xp5``         1     a two-input mux with one of the inverters, since
+                                      the kit has no mux cell
+xor        ``XOR2xp5``          1
+aoi        ``AOI21xp5``         1
+oai        ``OAI21xp5``         1
+buf        ``BUFx2``            2     hold repair by a later change
+delay      ``HB1xp67``          2     hold repair by a later change
+tie        ``TIELOx1``          1     every logic input and the flops' ``D``
+========== ==================== ===== =================================================
+
+All cells are RVT. A group is named ``spare_gNN`` and its cells
+``spare_gNN_<kind><index>``, on the tie net ``spare_gNN_tie_net``. The stage
+``flow/spares.tcl`` places the groups after global placement, half on each of
+two rows, and the scan stitch and detailed placement that follow treat them as
+any other cell.
+
+- Groups stand on a grid (the settings' ``spare_pitch``) and at the cells of
+  the control logic (``spare_near``): the table builder and the token
+  sequencer of the slice, and the register file, the interrupt register and
+  the AXI4 engines of the top.
+- A group keeps 2 um from every macro and needs rows that run at least 20 um
+  past it on both sides, which keeps it out of the channels between macros.
+- A group's flops take the clock of the nearest flop, on the port's ungated
+  net, so the tree builder puts them on the ungated tree. ``SE`` is on
+  ``scan_en`` and the stitch puts them on a chain of their clock. The kit's
+  scan twins have no reset pin.
+- The logic cells and the tie cells are ``dont_touch``, and the flops are left
+  free for the tree builder, which the flag would stop. Repair may resize a
+  spare flop to another ``SDFH`` drive.
+
+A new crossing between the clocks needs a synchronizer's first stage off the
+chains (``scan_exclude``), which no spare flop is, so a fix that adds a
+crossing is a change of the base.
+
+================ ======= ====== ============== ==================== ====================
+level            groups  cells  flops (clock)  share of the placed  share of the cell
+                                               cells                area
+================ ======= ====== ============== ==================== ====================
+lzd_slice        23      437    46 (core)      0.95%                0.59%
+lzd_top          19      361    38 (34 core,   0.97%                0.54%
+                                4 cfg)
+================ ======= ====== ============== ==================== ====================
+
+Ties are counted apart, 23 and 19. The slice's 16 chains then hold 597 or
+598 flops against the limit of 600. ``make spare-check-<level>`` lists every
+spare by group, kind, master and place, with its chain, and fails on a spare
+that is unplaced, not tied, read by anything but its chain, clocked behind a
+clock gate or missing from its group. The figures come from run 013.
 
 Layers
 ------
@@ -370,6 +438,7 @@ macros       ``flow/macros.tcl``       ``macros.odb``                 macros by 
 power grid   ``flow/pdn.tcl``          ``pdn.odb``                    grid, bumps (top)
 pins         ``flow/pins.tcl``         ``pins.odb``                   ordered pins on their edges
 placement    ``flow/place.tcl``        ``global_place.odb``           timing-driven global placement
+spares       ``flow/spares.tcl``       ``spares.odb``                 spare groups, placed and tied
 scan stitch  ``flow/scan_stitch.tcl``  ``scan_stitch.odb``            chains by location
 legalizing   ``flow/detail_place.tcl`` ``place/<level>.odb``          electrical repair, detailed
                                        and ``.def``, ``.v``, reports  placement, reports
@@ -404,6 +473,19 @@ extracted parasitics, each corner in a session of its own so that no view
 takes another corner's delays, from a copy of the SDC without
 ``set_driving_cell``, which the view would otherwise count into every arc,
 and with plain timing, without the flow's margins.
+
+The metal-only change of release 1.4 runs on the base's routed top
+(``make metal-eco``, rules in ``eco/eco.mk``). ``eco/irq_edit.py`` derives the
+edit from the base's netlist; ``flow/metal_eco_edit.tcl`` applies it and
+writes the DEF with the change's nets unrouted; ``flow/metal_eco_route.tcl``
+holds every other net as special wiring in a session from that DEF and routes
+the change's nets (M2 to M6, ``METAL_ECO_LAYERS``); ``flow/metal_eco_splice.py``
+puts their wiring into the patched DEF; ``flow/metal_eco_final.tcl`` writes
+the database, netlist, GDS and parasitics and runs the router's check and a
+check for opens; ``flow/metal_eco_check.py`` compares the result with the
+base. The outputs are in ``build/lzd_top/metal_eco/``, linked as
+``build/metal_eco/lzd_top/final/``, where the own checks and the hand-off of
+the edited top run.
 
 Checks
 ------

@@ -8,15 +8,17 @@ and the test ports, all on the west and south edges, and a supply grid whose
 pins are the M9 straps. The hand-off package (``make handoff``, after ``make
 signoff``) holds the views, layouts, constraints, parasitics and reports that
 this document refers to. Its ``manifest.tsv`` gives every file's source, the
-command that made it and its checksum.
+command that made it and its checksum. The package of release 1.4 holds the
+edited top: the base's routed top with the interrupt fix made in metal only
+(``make handoff-metal``).
 
-The figures below come from run 012 (the release run of release 1.3, commit
-33ca41e): ``make signoff`` from synthesis to sign-off in a clean clone, the
-top laid out by the full flow from the patched design (the error interrupt of
-release 1.2 included), then ``make handoff``. The build of dev run 012g, whose
-routed DEFs equal run 012's byte for byte, gave the hand-off session's figures
-where a line says so. The slice and its views are release 1.2's (and 1.1's),
-byte for byte.
+The figures below come from run 013 (the release run of release 1.4, commit
+6cce66c): ``make signoff`` from synthesis to sign-off in a clean clone, both
+levels laid out with spare cells, the top from the patched design (the error
+interrupt of release 1.2), the metal-only change that fixes the enable swap of
+``irq`` on the routed top, and sign-off of the base and the edited top, then
+``make handoff-metal``. The edited top's figures equal the base's except
+where a line says so.
 
 Package
 -------
@@ -41,6 +43,9 @@ file                                contents
 ``reports/flat_timing/``            timing across both levels, ``func`` and ``shift`` at slow and fast
 ``reports/ir/LEVEL/``               each level's static drop from sign-off
 ``reports/ir_sum.txt``              the top's drop at each slice's pins plus the slice's own
+``reports/metal_eco.rpt``           the metal-only change against the base: nets, layers, cells
+``spares/LEVEL_spares.tsv``         every spare cell by group, kind, master, place, clock and chain;
+                                    the top's four that the fix took are marked used
 ``doc/``                            this document and *Interface*
 =================================== ==================================================================
 
@@ -56,7 +61,7 @@ each corner, and ``LEVEL_MODE_clocks.tsv`` gives the same figures with the
 spread over the port registers.
 
 The kit has one set of extraction rules, so sign-off's SS, TT and FF
-parasitics of a level are the same file (run 012). The corners differ in the
+parasitics of a level are the same file (run 013). The corners differ in the
 cells' views only.
 
 Clocks
@@ -81,31 +86,29 @@ late arrival, is (ps):
 ============ ======= =================== ===============================
 clock        corner  mean, all registers port registers, mean (range)
 ============ ======= =================== ===============================
-``core_clk`` SS      552.2               541.8 (537.0 to 564.0)
-``core_clk`` TT      424.3               416.4 (411.8 to 435.9)
-``core_clk`` FF      351.3               344.4 (339.6 to 362.0)
-``cfg_clk``  SS      222.3               222.3 (216.9 to 225.8)
-``cfg_clk``  TT      169.7               168.7 (164.1 to 172.6)
-``cfg_clk``  FF      140.2               138.5 (134.2 to 142.5)
+``core_clk`` SS      558.6               552.1 (547.4 to 570.0)
+``core_clk`` TT      431.3               426.3 (421.2 to 442.0)
+``core_clk`` FF      358.9               354.7 (349.1 to 369.0)
+``cfg_clk``  SS      246.0               246.7 (244.6 to 248.5)
+``cfg_clk``  TT      188.6               188.3 (186.4 to 190.8)
+``cfg_clk``  FF      156.5               155.5 (153.6 to 158.1)
 ============ ======= =================== ===============================
 
-The means are from the hand-off timing session on the routed top of run 012
+The means are from the hand-off timing session on the edited top of run 013
 with its sign-off parasitics (``lzd_top/lzd_top_func_clocks.tsv``). The port
 registers are the 658 flops on paths to and from the AXI4 ports and ``irq``
 (``core_clk``) and the 184 of the register port (``cfg_clk``). The 657 AXI4
-port registers alone have a mean of 541.71 ps at SS and 344.38 ps at FF in
-the flat timing's clock figures, and lie 15.68 ps apart at SS. The top's
-``core_clk`` registers arrive from 535.5 to 581.5 ps at SS in those figures.
-Release 1.2's tree was 14 ps shallower (538.5 ps at SS): the top's tree is
-new in release 1.3, and its link registers now wait 1.0 ps after the slices'
-port registers, not 6 (``runs/012-area-recovery.rst``).
+port registers alone have a mean of 552.05 ps at SS and 354.72 ps at FF in the
+flat timing's clock figures, and lie 22.72 ps apart at SS. Release 1.3's tree
+was 6 ps shallower (552.2 ps at SS); the spare flops sit on the ungated trees
+and moved their leaves.
 
-Sign-off held the registers on port paths within 15.3 ps of the mean at SS
-(``core_clk``) and 5.4 ps (``cfg_clk``), against 46.9 ps and 200 ps.
+The AXI4 port registers lie at most 17.97 ps from their mean at SS (flat
+timing's clock figures, run 013).
 
 Inside the block, each slice's clock pin is balanced against the slice's own
-insertion delay (233.6 ps at SS, 177.4 ps at TT, 146.0 ps at FF in the
-slice's sign-off, skew 30.1 ps). The chip sees only the top's pins.
+insertion delay (234.3 ps at SS, 178.4 ps at TT, 147.0 ps at FF in the
+slice's sign-off of run 013, skew 24.1 ps). The chip sees only the top's pins.
 
 Resets
 ------
@@ -131,13 +134,12 @@ A reset must stay asserted for at least 32 ns, which is 8 ``cfg_clk`` and 34
 that *Interface* (Resets) gives. The constraints bound each raw reset to one
 period of its own clock (937.5 ps and 4.0 ns), with no hold check.
 
-In run 012's sign-off the AXI4 valid and ready outputs fall 616.3 ps after
-``core_rst_n`` at SS (``m_axi_wvalid``) and 311.1 ps at FF (``m_axi_bready``),
-against one period (937.5 ps) at the pin. ``reg_ack`` falls 923.9 ps after
-``cfg_rst_n`` at SS and 447.9 ps at FF, against 4.0 ns; that figure comes from
-a timing session on the hand-off netlist, constraints and parasitics (dev run
-012g's package, whose files equal run 012's), which reads the AXI4 falls as
-sign-off does (616.33 and 311.14 ps).
+In run 013's sign-off of the edited top the AXI4 valid and ready outputs fall
+651.3 ps after ``core_rst_n`` at SS (``m_axi_bready``) and 322.0 ps at FF,
+against one period (937.5 ps) at the pin, and ``reg_ack`` falls 714.7 ps after
+``cfg_rst_n`` at SS and 352.4 ps at FF, against 4.0 ns (sign-off's items from
+each raw reset to its port; release 1.3's ``reg_ack`` figures, 923.9 and
+447.9 ps, came from a timing session on the hand-off files).
 
 AXI4 ports
 ----------
@@ -171,10 +173,11 @@ transfer rules are in *Interface* (Register port). ``irq`` is registered on
 ``core_clk`` and has 420 ps output delay on it. An interrupt controller on
 another clock must synchronize it. From release 1.2 on, ``irq`` also rises for
 a dropped PUSH or a core reset when CTRL[1] (ERR_IRQ_EN) is set (*Interface*,
-Interrupt). ``irq`` is a level: a single CTRL write that clears IRQ_EN and
-sets ERR_IRQ_EN while both terms hold drops it for up to one ``cfg_clk``
-cycle, which an edge-sensitive input counts as a second interrupt, so software
-sets the new enable in a write of its own first. The pins stand on M4 on the
+Interrupt). ``irq`` is a level. From release 1.4 on, both terms cross the
+clocks as one level, so ``irq`` does not fall across a CTRL write while a term
+holds, a write that swaps the two enables included, and an edge-sensitive
+input sees one interrupt. The completion term now follows a change of the
+count within 1 ``cfg_clk`` cycle plus 4 ``core_clk`` cycles. The pins stand on M4 on the
 west edge, from 2.0 to 12.0 um above the die's south edge, south to north:
 ``core_clk``, ``core_rst_n``, ``irq``, ``cfg_clk``, ``cfg_rst_n``,
 ``reg_req``, ``reg_we``, ``reg_ack``, ``reg_addr``, ``reg_wdata``,
@@ -187,19 +190,20 @@ The block has 88 chains on ``scan_in[87:0]`` and ``scan_out[87:0]``, on M4 on
 the west edge from 13.0 to 39.0 um, after ``test_mode`` and ``scan_en``.
 
 ============= ========================== ============= =================
-ports         chains                     clock         flops (run 012)
+ports         chains                     clock         flops (run 013)
 ============= ========================== ============= =================
-0 to 63       chain *i* of slice *s* on  ``core_clk``  594 or 595 each
+0 to 63       chain *i* of slice *s* on  ``core_clk``  597 or 598 each
               port 16\ *s* + *i*
-64 to 83      the top's                  ``core_clk``  516 or 517 each
-84 to 87      the top's                  ``cfg_clk``   311 or 312 each
+64 to 83      the top's                  ``core_clk``  518 or 519 each
+84 to 87      the top's                  ``cfg_clk``   312 or 313 each
 ============= ========================== ============= =================
 
 ``scan/scan_chains.tsv`` lists every chain with its length and its first and
 last flop, and checks each chain's clock against the shift constraints. The
-top's chains keep each clock gate's flops together (release 1.3). Run 012
-shifted all 88 chains of the top, 49,617 flops, the longest 595, in 2,560
-cycles.
+top's chains keep each clock gate's flops together (release 1.3), and the
+spare flops are on the chains of their clock (*Floorplan*, Spare cells). Run
+013 shifted all 88 chains of the edited top, 49,839 flops, the longest 598,
+in 2,560 cycles.
 Every flop passes on its inverted output, so a bit leaves a chain with an odd
 number of flops complemented. The synchronizers' flops are on no chain.
 
@@ -228,36 +232,33 @@ height. M8 carries 1.6 um straps under them, a VDD and VSS pair every
 apart, centred on the die's height (bump centres at y = 14.915 + 25 *k* um),
 so 144 VDD bumps (x = 13.58 + 50 *k* um) and 144 VSS bumps (x = 38.58 + 50
 *k* um). Each bump pad is 16 um wide and feeds its strap at five points 4 um
-apart. These places are those of runs 010 to 012, for the outline above, and
+apart. These places are those of runs 010 to 013, for the outline above, and
 ``signoff/lzd_top.bumps.toml`` gives every feed point. The chip's bump array
 must match them, or the drop figures no longer hold.
 
 ============================= ================================= ==========
 figure                        value                             source
 ============================= ================================= ==========
-static drop, top              1.87% (13.1 mV) VSS, 1.78%        run 012
-                              (12.5 mV) VDD (limit 2.0%)
-static drop, slice            0.27% (1.91 mV) VDD, 0.26%        run 012
-                              (1.81 mV) VSS (limit 1.0%)
-drop summed at a slice's pins 2.13% worst, VSS at slice 0       run 012
+static drop, top              1.87% (13.1 mV) (limit 2.0%)      run 013
+static drop, slice            0.28% (1.94 mV) (limit 1.0%)      run 013
+drop summed at a slice's pins 2.15% worst, VSS at slice 0       run 013
                               (limit 3%)
-power at TT, workload, block  259.4 mW, of which 244.8 mW in    run 012
+power at TT, workload, block  260.5 mW, of which 245.1 mW in    run 013
                               the slices and memories
-power at TT, workload, slice  54.5 mW, of which 42.9 mW in its  run 012
+power at TT, workload, slice  54.6 mW, of which 42.9 mW in its  run 013
                               memories
 ============================= ================================= ==========
 
 The top's sign-off figure is the whole block's. It counts each of the four
-slices at the 54.5 mW of the slice's own sign-off (218.0 mW together), the
-top's four memories at 26.8 mW and the top's own logic, clock tree and flops
-at 14.6 mW (15.4 mW in release 1.2, whose top held 6,917 more hold and repair
-cells). The slice's figure comes from the activity of slice 0 in the
+slices at the 54.6 mW of the slice's own sign-off (218.3 mW together), the
+top's four memories and the top's own logic, clock tree and flops (15.4 mW
+outside the slices and memories). The slice's figure comes from the activity of slice 0 in the
 top's testbench on the same workload, so slices 1 to 3 are counted at slice
 0's activity rather than their own. Memory power is an estimate at both
 levels, because sign-off takes each memory's Liberty power and adds a fixed
 figure per memory from the sign-off settings (3.5 mW for each of the top's,
 0.6 to 2.0 mW for the slice's). The top's static drop analysis draws the same
-259.4 mW, the slices' share included.
+260.5 mW, the slices' share included.
 
 Slices
 ------
@@ -311,14 +312,14 @@ scan_out     out 560      0        5200      0
 In ``func``, ``core_rst_n`` is bounded to one period (937.5 ps) from the pin,
 with no hold check. In ``shift`` it is timed as data, and its 5.2 ns and that
 of the chains count the chip's 4.0 ns and the top's 1.2 ns together. The
-slice's 413 port registers see the clock 231.3 ps after its pin at SS on
-average (228.2 to 237.8 ps), 175.6 ps at TT and 144.3 ps at FF, against a
-mean of 233.6, 177.4 and 146.0 ps over all its registers (the routed slice
-of runs 008 and 010, which are the same, with its sign-off parasitics,
-``lzd_slice/lzd_slice_func_clocks.tsv``). These figures take the clock at the
-pin as sign-off's constraints give it. The slice's views are written on the
-layout's own extraction, which puts the same registers at 220.6, 167.7 and
-137.9 ps for a sharp edge at the pin and at 232.1, 177.7 and 145.8 ps for a
+slice's 413 port registers see the clock 229.8 ps after its pin at SS on
+average (226.3 to 237.3 ps), 175.4 ps at TT and 144.7 ps at FF, against a
+mean of 234.3, 178.4 and 147.0 ps over all its registers (the routed slice of
+run 013 with its sign-off parasitics, ``lzd_slice/lzd_slice_func_clocks.tsv``).
+These figures take the clock at the pin as sign-off's constraints give it.
+The slice's views are written on the layout's own extraction, which puts the
+same registers at 219.1, 167.8 and 138.8 ps for a sharp edge at the pin and at
+230.6, 177.8 and 146.6 ps for a
 40 ps ramp; the top's tree reads them at the slew that it gives the pin.
 
 Keep-out
@@ -343,68 +344,67 @@ transition on data and clock pins and 10 fF on each output, in ps. The top's
 view also holds the combinational arcs from each reset to the handshake
 outputs that it clears (``core_rst_n`` to the AXI4 valid and ready outputs,
 ``cfg_rst_n`` to ``reg_ack``), given as "from an input, max". The tables are
-written by ``scripts/handoff/liberty_table.py`` from run 012's views of both
-levels (dev run 012g's package); the slice's views are byte for byte those of
-runs 008, 010 and 011.
+written by ``scripts/handoff/liberty_table.py`` from run 013's views of both
+levels (the package of ``make handoff-metal``), the top's from the edited top.
 
 Slice:
 
 ================== ==================== ===== ===== =====
 port               timing               SS    TT    FF
 ================== ==================== ===== ===== =====
-core_clk           insertion, min       178.5 135.4 110.2
-core_clk           insertion, max       254.5 193.3 158.6
-cmd_dst_len (in)   setup                -2.2  -26.1 -35.8
-cmd_dst_len (in)   hold                 111.1 100.5 93.4
-cmd_ready (out)    clock to output, min 388.1 288.6 229.4
-cmd_ready (out)    clock to output, max 425.6 309.4 248.1
-cmd_src_addr (in)  setup                6.4   -20.7 -31.9
-cmd_src_addr (in)  hold                 115.5 103.6 95.8
-cmd_src_len (in)   setup                4.3   -21.8 -32.9
-cmd_src_len (in)   hold                 114.7 102.9 94.9
-cmd_valid (in)     setup                45.4  6.3   -11.8
-cmd_valid (in)     hold                 108.2 96.2  90.4
-core_rst_n (in)    setup                -4.3  -23.6 -33.2
-core_rst_n (in)    hold                 109.2 97.4  89.3
-done_bytes (out)   clock to output, min 334.6 249.7 200.2
-done_bytes (out)   clock to output, max 396.8 288.0 226.4
-done_ready (in)    setup                16.0  -9.6  -22.5
-done_ready (in)    hold                 101.1 90.7  85.0
-done_status (out)  clock to output, min 357.2 264.5 210.7
-done_status (out)  clock to output, max 393.3 286.0 225.0
-done_valid (out)   clock to output, min 382.1 281.6 223.1
-done_valid (out)   clock to output, max 416.0 306.3 244.8
-fetch_block (out)  clock to output, min 351.5 259.6 206.7
-fetch_block (out)  clock to output, max 433.4 311.8 242.7
-fetch_ready (in)   setup                8.0   -20.6 -31.2
-fetch_ready (in)   hold                 87.6  85.5  84.1
-fetch_stream (out) clock to output, min 383.0 281.9 223.1
-fetch_stream (out) clock to output, max 419.7 303.1 236.5
-fetch_valid (out)  clock to output, min 380.8 279.1 220.5
-fetch_valid (out)  clock to output, max 426.9 315.8 252.9
-in_data (in)       setup                25.7  -9.4  -24.6
-in_data (in)       hold                 128.4 109.0 99.0
-in_error (in)      setup                4.5   -20.1 -30.2
-in_error (in)      hold                 87.8  83.5  80.9
-in_ready (out)     clock to output, min 340.9 255.3 204.1
-in_ready (out)     clock to output, max 412.3 306.1 245.8
-in_stream (in)     setup                9.5   -16.1 -27.4
-in_stream (in)     hold                 112.9 100.2 92.5
-in_valid (in)      setup                -9.9  -24.0 -26.2
-in_valid (in)      hold                 118.2 103.0 94.3
-out_data (out)     clock to output, min 331.0 243.5 192.4
-out_data (out)     clock to output, max 452.9 324.6 251.6
-out_ready (in)     setup                132.3 91.5  77.2
-out_ready (in)     hold                 106.3 78.7  65.9
-out_valid (out)    clock to output, min 358.4 266.0 212.4
-out_valid (out)    clock to output, max 417.5 309.9 248.2
-scan_en (in)       setup                442.6 300.9 241.7
-scan_en (in)       hold                 121.0 96.8  83.9
-scan_in (in)       setup                7.5   -19.2 -33.5
-scan_in (in)       hold                 167.7 126.6 106.9
-scan_out (out)     clock to output, min 368.3 272.9 212.4
-scan_out (out)     clock to output, max 428.8 311.6 244.2
-test_mode (in)     untimed
+core_clk           insertion, min       189.1 146.0 120.6
+core_clk           insertion, max       253.3 197.4 165.2
+cmd_dst_len (in)   setup                -23.6 -40.3 -43.4
+cmd_dst_len (in)   hold                 132.1 110.5 99.7
+cmd_ready (out)    clock to output, min 380.0 283.3 226.1
+cmd_ready (out)    clock to output, max 423.3 305.5 243.7
+cmd_src_addr (in)  setup                -20.4 -37.2 -41.5
+cmd_src_addr (in)  hold                 132.2 110.8 100.2
+cmd_src_len (in)   setup                -25.7 -41.7 -44.5
+cmd_src_len (in)   hold                 128.6 107.5 98.4
+cmd_valid (in)     setup                -7.2  -24.1 -29.6
+cmd_valid (in)     hold                 139.6 115.8 102.8
+core_rst_n (in)    setup                -26.0 -37.8 -42.8
+core_rst_n (in)    hold                 118.8 105.3 95.0
+done_bytes (out)   clock to output, min 338.5 250.3 198.8
+done_bytes (out)   clock to output, max 386.2 278.3 217.0
+done_ready (in)    setup                -12.6 -29.8 -35.2
+done_ready (in)    hold                 130.0 109.8 98.6
+done_status (out)  clock to output, min 349.9 258.5 205.4
+done_status (out)  clock to output, max 383.1 278.0 218.3
+done_valid (out)   clock to output, min 366.0 267.4 210.2
+done_valid (out)   clock to output, max 409.9 303.1 242.9
+fetch_block (out)  clock to output, min 335.7 251.4 201.9
+fetch_block (out)  clock to output, max 438.0 315.0 245.6
+fetch_ready (in)   setup                -19.4 -33.1 -38.1
+fetch_ready (in)   hold                 106.9 98.0  91.1
+fetch_stream (out) clock to output, min 378.8 278.7 220.5
+fetch_stream (out) clock to output, max 418.7 302.9 237.0
+fetch_valid (out)  clock to output, min 368.9 273.2 217.4
+fetch_valid (out)  clock to output, max 427.2 315.4 252.3
+in_data (in)       setup                16.8  -16.6 -32.2
+in_data (in)       hold                 152.6 122.3 106.8
+in_error (in)      setup                -47.2 -54.5 -54.6
+in_error (in)      hold                 135.9 114.3 102.2
+in_ready (out)     clock to output, min 364.5 270.1 214.9
+in_ready (out)     clock to output, max 417.3 308.0 246.6
+in_stream (in)     setup                -51.2 -55.5 -56.2
+in_stream (in)     hold                 134.9 113.8 101.9
+in_valid (in)      setup                -6.9  -20.6 -22.7
+in_valid (in)      hold                 143.5 119.2 105.5
+out_data (out)     clock to output, min 332.4 248.6 199.5
+out_data (out)     clock to output, max 439.2 316.0 245.5
+out_ready (in)     setup                145.2 97.5  80.7
+out_ready (in)     hold                 139.3 101.3 83.5
+out_valid (out)    clock to output, min 365.0 269.3 213.5
+out_valid (out)    clock to output, max 419.2 311.6 250.2
+scan_en (in)       setup                424.5 309.8 249.5
+scan_en (in)       hold                 181.8 139.1 118.4
+scan_in (in)       setup                7.0   -22.1 -38.2
+scan_in (in)       hold                 154.2 123.4 107.2
+scan_out (out)     clock to output, min 379.8 278.4 219.5
+scan_out (out)     clock to output, max 432.2 314.1 247.4
+test_mode (in)     untimed              -     -     -
 ================== ==================== ===== ===== =====
 
 Top:
@@ -412,72 +412,94 @@ Top:
 =============== ==================== ====== ====== ======
 port            timing               SS     TT     FF
 =============== ==================== ====== ====== ======
-core_clk        insertion, min       467.0  364.1  303.6
-core_clk        insertion, max       582.7  461.8  390.4
-cfg_clk         insertion, min       201.6  155.0  127.7
-cfg_clk         insertion, max       222.5  172.2  143.7
-core_rst_n (in) setup                664.7  405.3  276.2
-core_rst_n (in) hold                 324.6  281.6  254.0
-cfg_rst_n (in)  setup                868.9  555.5  388.7
-cfg_rst_n (in)  hold                 -48.5  26.3   64.2
-reg_* (in)      setup                598.4  384.1  267.5
-reg_* (in)      hold                 116.8  94.7   83.5
-reg_* (out)     clock to output, min 518.2  367.4  280.8
-reg_* (out)     clock to output, max 743.8  509.1  376.4
-reg_* (out)     from an input, max   876.8  583.1  421.5
-irq (out)       clock to output, min 758.7  572.7  464.1
-irq (out)       clock to output, max 789.0  592.5  479.1
-m_axi_ar* (in)  setup                -272.0 -227.9 -196.7
-m_axi_ar* (in)  hold                 429.4  341.4  286.6
-m_axi_ar* (out) clock to output, min 613.2  464.6  378.2
-m_axi_ar* (out) clock to output, max 687.3  514.7  417.8
-m_axi_ar* (out) from an input, max   557.5  379.5  280.3
-m_axi_r* (in)   setup                -269.6 -229.7 -201.5
-m_axi_r* (in)   hold                 423.5  337.0  288.0
-m_axi_r* (out)  clock to output, min 630.3  477.6  389.3
-m_axi_r* (out)  clock to output, max 688.2  516.4  418.4
-m_axi_r* (out)  from an input, max   560.6  380.9  280.9
-m_axi_aw* (in)  setup                -271.2 -222.8 -194.6
-m_axi_aw* (in)  hold                 430.3  339.9  289.6
-m_axi_aw* (out) clock to output, min 608.7  462.4  377.5
-m_axi_aw* (out) clock to output, max 721.0  540.3  437.4
-m_axi_aw* (out) from an input, max   593.4  404.8  299.8
-m_axi_w* (in)   setup                -275.8 -229.3 -195.9
-m_axi_w* (in)   hold                 430.7  340.1  288.7
-m_axi_w* (out)  clock to output, min 599.2  455.4  371.5
-m_axi_w* (out)  clock to output, max 722.8  541.2  437.9
-m_axi_w* (out)  from an input, max   595.1  405.7  300.2
-m_axi_b* (in)   setup                -271.2 -228.7 -201.6
-m_axi_b* (in)   hold                 408.3  327.7  282.6
-m_axi_b* (out)  clock to output, min 622.7  474.4  388.5
-m_axi_b* (out)  clock to output, max 718.7  539.7  437.7
-m_axi_b* (out)  from an input, max   591.0  404.2  300.2
-scan_en (in)    setup                638.4  428.8  329.8
-scan_en (in)    hold                 381.6  295.0  248.1
+core_clk        insertion, min       477.6  375.3  314.9
+core_clk        insertion, max       573.8  452.7  383.2
+cfg_clk         insertion, min       227.8  176.2  145.5
+cfg_clk         insertion, max       244.7  189.5  157.9
+core_rst_n (in) setup                780.5  491.6  348.1
+core_rst_n (in) hold                 336.9  292.7  262.6
+cfg_rst_n (in)  setup                735.9  463.2  318.9
+cfg_rst_n (in)  hold                 59.7   98.2   116.5
+reg_* (in)      setup                671.6  423.7  286.7
+reg_* (in)      hold                 132.1  108.1  94.2
+reg_* (out)     clock to output, min 534.9  389.3  302.5
+reg_* (out)     clock to output, max 751.6  518.3  385.9
+reg_* (out)     from an input, max   691.0  464.3  339.4
+irq (out)       clock to output, min 793.4  596.0  481.0
+irq (out)       clock to output, max 827.7  616.3  497.5
+m_axi_ar* (in)  setup                -289.4 -242.8 -213.8
+m_axi_ar* (in)  hold                 460.5  366.2  311.1
+m_axi_ar* (out) clock to output, min 627.7  480.1  394.8
+m_axi_ar* (out) clock to output, max 753.9  559.8  449.1
+m_axi_ar* (out) from an input, max   624.2  422.0  308.0
+m_axi_r* (in)   setup                -281.7 -240.1 -209.5
+m_axi_r* (in)   hold                 435.8  348.3  299.1
+m_axi_r* (out)  clock to output, min 647.6  492.8  404.1
+m_axi_r* (out)  clock to output, max 714.3  538.4  437.7
+m_axi_r* (out)  from an input, max   605.4  410.6  300.5
+m_axi_aw* (in)  setup                -300.6 -246.1 -213.6
+m_axi_aw* (in)  hold                 443.2  349.4  298.0
+m_axi_aw* (out) clock to output, min 639.3  481.5  391.0
+m_axi_aw* (out) clock to output, max 737.6  553.3  449.0
+m_axi_aw* (out) from an input, max   627.2  425.5  311.9
+m_axi_w* (in)   setup                -304.7 -245.7 -208.5
+m_axi_w* (in)   hold                 463.6  359.0  300.1
+m_axi_w* (out)  clock to output, min 641.7  483.6  393.3
+m_axi_w* (out)  clock to output, max 748.8  554.2  449.1
+m_axi_w* (out)  from an input, max   629.4  426.4  312.1
+m_axi_b* (in)   setup                -289.7 -243.6 -216.3
+m_axi_b* (in)   hold                 427.4  342.4  293.9
+m_axi_b* (out)  clock to output, min 700.8  523.0  422.1
+m_axi_b* (out)  clock to output, max 741.2  557.4  452.5
+m_axi_b* (out)  from an input, max   632.3  429.6  315.3
+scan_en (in)    setup                687.0  488.4  380.8
+scan_en (in)    hold                 409.3  320.9  273.1
 test_mode (in)  untimed              -      -      -
-scan_in (in)    setup                346.2  175.9  90.1
-scan_in (in)    hold                 389.5  310.7  266.2
-scan_out (out)  clock to output, min 512.4  368.2  283.5
-scan_out (out)  clock to output, max 1378.0 973.4  757.9
+scan_in (in)    setup                328.7  161.1  75.6
+scan_in (in)    hold                 397.1  317.7  273.5
+scan_out (out)  clock to output, min 541.7  389.3  299.6
+scan_out (out)  clock to output, max 1524.2 1075.8 828.6
 =============== ==================== ====== ====== ======
 
 Open items
 ----------
 
-In run 012 the slice signs off, and the top passes every sign-off check but
-the DRC row below. Both levels meet setup and hold (the top by 1.7 ps of
-setup at SS and 3.2 ps of hold at FF), timing across both levels passes in
-all four sessions, the link port registers of every placement lie within
-28.5 ps of each other at both corners, and the slice's utilization after
-routing is 54.10%. One item is open:
+In run 013 the slice signs off. Both tops, the base and the edited top that
+the package holds, pass every sign-off check but the two rows below. Setup is
+met at every mode and corner (the edited top by 12.6 ps at SS), timing across
+both levels passes at the slow corner and fails at the fast one on the same
+three ends as sign-off, the link port registers of every placement lie within
+22.9 ps of each other at both corners, and the slice's utilization after
+routing is 54.10%.
 
 =========================== =====================================================
-item                        figure (run 012)
+item                        figure (run 013)
 =========================== =====================================================
-top DRC, rule M4.W.3        8,263 markers, all within the slices' 40 memories
+hold at the AXI4 read-      -11.2 ps at FF (3 ends) and -3.8 ps at TT (1 end),
+address port                worst ``m_axi_arready`` into
+                            ``u_read_engine.u_ar_port.port_full``, the flop that
+                            drives ``m_axi_arvalid``; ``skid_full`` and
+                            ``r_id[2]`` miss by less. These are input ports with
+                            a minimum input delay of 0 at the mean clock arrival:
+                            a chip whose ``m_axi_arready`` arrives at least
+                            11.3 ps after that clock edge at FF meets hold there.
+top DRC, rule M4.W.3        8,252 markers, all within the slices' 40 memories
                             (``make block-drc``). They are the via pads on the
                             memories' M4 supply pins, which stand alone because
                             the sign-off command's DRC of the top leaves out
                             the memories inside the slices. The slice's own
                             DRC passes.
 =========================== =====================================================
+
+Spare cells and later fixes
+---------------------------
+
+Both levels carry spare cells in groups of two scan flops and seventeen logic
+cells on a tie cell (``spares/LEVEL_spares.tsv`` lists each, with its place,
+clock and chain). A later fix can use them with a change of the metal layers
+alone, as release 1.4's interrupt fix did: the flow derives the connections
+from the netlist, routes only the change's nets with every other wire held,
+and the sign-off compares the result with the base. The spare flops are on
+the chains and on their clock's ungated tree, so a flop taken into use is
+already scanned. No spare pair serves as a synchronizer: a fix that needs a
+new crossing between the clocks is a change of the base layers.

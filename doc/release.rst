@@ -1,6 +1,81 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of Chartreuse-LZD puts spare cells into both levels and fixes the
+enable swap of ``irq`` as a metal-only change of the routed top that uses only
+those spares (``runs/013-spares-metal-eco.rst``).
+
+- The base: both levels laid out again by their full flows with spare groups
+  (*Floorplan*, Spare cells), release 1.2's function (``rtl/`` with
+  ``eco/rtl.patch``), the slice's outline, pins and budgets and the top's
+  frame as in release 1.3. The base is signed off under
+  ``signoff/lzd_slice.toml`` and ``signoff/lzd_top_r14.toml``.
+- The link clock: the ECO stage's clock trim reads the routed top as sign-off
+  extracts it, so the flow's and sign-off's readings of the slices' clock now
+  agree within 0.1 ps.
+- The fix (``eco/irq_rtl.patch``, ``eco/irq_tb.patch``): both terms of ``irq``
+  cross as one level, so ``irq`` no longer falls across a CTRL write while a
+  term holds (*Interface*, Interrupt). The completion term now takes 1
+  ``cfg_clk`` cycle plus 4 ``core_clk`` cycles.
+- The edited top: four spare cells of one group and one moved pin on the
+  base's routed top, 11 nets routed again on M1 to M6 and every other wire,
+  cell and fill of the base kept, signed off under
+  ``signoff/lzd_top_r14_eco.toml``. This is the top that the package holds.
+
+The design and flow are those of commit 6cce66c, built by ``make signoff`` in
+run 013 from a clean clone and packaged by ``make handoff-metal``. The release
+commit adds records and documents only. Releases 1.1 to 1.3 rebuild from their
+own commits.
+
+Sign-off
+~~~~~~~~
+
+=================== =============================================== =======================================
+level               verdict                                         run
+=================== =============================================== =======================================
+``lzd_slice``       ``SIGNOFF PASS``, 28 checks passed              run 013; ``--release``: PASS, 29
+base top            ``SIGNOFF OPEN``, 29 passed, drc and slack open run 013; ``--release``: FAIL, drc and slack
+edited top          ``SIGNOFF OPEN``, 29 passed, drc and slack open run 013; ``--release``: running at naming
+=================== =============================================== =======================================
+
+The slice is signed off. Neither top is. Both keep the DRC rule M4.W.3 on the
+via pads of the memories inside the slices (``tool:``; 8,252 markers on the
+base, 8,252 on the edited top, all within the slices' 40 memories by
+``make block-drc``), and both miss hold at three AXI4 read-address port ends,
+worst ``m_axi_arready`` into ``u_read_engine.u_ar_port.port_full`` by 11.2
+ps at FF (3.8 ps at TT). Release 1.3's top met hold there. The spare groups
+moved the placement, and the window of hold at FF plus setup at SS on that
+path narrowed from about 26 ps to 12 ps; three fixes were tried and none
+closed it (``runs/013-spares-metal-eco.rst``). The misses stand in
+``signoff/pending``, and flat timing fails on the same three ends. Every other
+check passes at both tops, equivalence of the edited top with the fixed RTL's
+synthesis and the frozen base layers, clock tree and upper layers included.
+
+The edited top against release 1.3 (run 012) and its base (ps): setup at SS
++12.6 (release 1.3 +1.7, base +12.9), hold at FF -11.2 (release 1.3 +3.2,
+base -11.2), sign-off's shift setup figure ``setup_slack_shift_SS_ns``
++1319.6 (+1106.5). The link port registers lie at most 22.9 ps apart (28.5 in
+release 1.3), the AXI4 port registers 22.7 ps at SS, the summed static drop
+is 2.15% (2.13%) and the power at TT 260.5 mW (259.4). ``frozen`` passes 12
+of 12 items and the goals 6 of 6: no cell added, moved, resized or removed,
+11 nets rerouted against the derived bound of 11, and V6 to M9 unchanged.
+The own checks pass on the edited top but flat timing at the fast corner:
+scan shift through all 88 chains (49,839 flops), the four-state reset check
+on the fixed RTL, the spare check with the four used spares, and the
+interrupt structure check.
+
+Contents
+~~~~~~~~
+
+The package in ``build/handoff/`` holds the edited top's GDS, LEF, Liberty,
+netlist, parasitics, constraints, clock figures and scan chains, the slice's
+files from the base, the spare lists of both levels (``spares/``, the four
+spares that the fix took marked as used) and the metal-only change's report
+(``reports/metal_eco.rpt``), with *Interface* and the integration notes.
+
 Release 1.3
 -----------
 

@@ -7,64 +7,70 @@ flow's own worst over the slow and fast corners at the stage named, or, in rows
 whose stage is sign-off, the sign-off command's worst setup (func, slow) and
 worst hold over every mode and corner; TNS is in ns.
 
-==== ========== ========================= =========== ========= ========= ====== ======== ====== ==================
-run  commit     stage reached             level       WNS (ps)  TNS (ns)  hold   overflow DRC    area
-==== ========== ========================= =========== ========= ========= ====== ======== ====== ==================
-001  9452faf    synthesis                 lzd_slice   -275.5    -94.8     n/a    n/a      n/a    37,054 cells
-001  9452faf    synthesis                 lzd_top     n/r       n/r       n/a    n/a      n/a    27,359 cells
-002  9452faf    detailed placement        lzd_slice   -105.47   -25.94    n/a    n/a      n/a    53.83% of 27,970 um2
-002  7cdc8ef    detailed placement        lzd_slice   +7.06     0         n/a    n/a      n/a    n/r
-003  ef1a299    detailed placement        lzd_top     -621.0    -38.45    n/a    n/a      n/a    77.2%
-003  5998ea4    detailed placement        lzd_slice   +7.06     0         n/a    n/a      n/a    53.32% of 29,957 um2
-003  5998ea4    detailed placement        lzd_top     +23.08    0         n/a    n/a      n/a    77.19% of 179,963 um2
-004  af36383    clock tree                lzd_slice   +4.48     0         +0.39  n/a      n/a    n/r
-004  af36383    detailed route            lzd_slice   +12.04    0         +5.05  0        0      n/r
-004  af36383    sign-off (FAIL, 5)        lzd_slice   +61.6     0         -70.6  0        0      n/r
-004  d5bfc71    sign-off (PASS)           lzd_slice   +72.3     0         +9.6   0        0      58.18%
-004  89fc057    sign-off (PASS)           lzd_slice   +63.2     0         +9.8   0        0      57.82%
-005  8538a0c    clock tree                lzd_top     +5.63     0         -22.25 n/a      n/a    n/r
-005  8538a0c    global route              lzd_top     +6.93     0         -29.84 0        n/a    n/r
-005  8538a0c    detailed route            lzd_top     +5.61     0         -3.85  0        0      n/r
-005  8538a0c    sign-off (FAIL, 6)        lzd_top     -38.0     n/r       -4.2   0        n/r    n/r
-006  d8cc08b    sign-off (PASS)           lzd_slice   +64.4     0         +9.2   0        0      58.15%
-006  d8cc08b    detailed route (stopped)  lzd_top     n/r       n/r       n/r    0        6      n/r
-006  d8cc08b*   sign-off (FAIL, 4)        lzd_top     -16.6     n/r       -8.8   0        17,034 n/r
-006  0f171b1    ECO                       lzd_slice   +22.71    0         +3.87  0        0      n/r
-006  0f171b1    sign-off (PASS)           lzd_slice   +64.4     0         +9.2   0        0      58.15%
-006  0f171b1    ECO                       lzd_top     +4.99     0         +2.28  0        0      n/r
-006  0f171b1    sign-off (FAIL, 2)        lzd_top     -19.3     -0.050    -2.1   0        7,813  77.49%
-007a e053b65    sign-off, timing only     lzd_slice   +33.8     0         +7.2   n/r      n/r    54.55%
-007a e053b65    sign-off, timing only     lzd_top     -3.2      -0.005    +0.4   n/r      n/r    n/r
-007b 46d5559    sign-off, timing only     lzd_slice   +55.2     0         +6.3   n/r      n/r    54.10%
-007b 46d5559    sign-off, timing only     lzd_top     +5.9      0         +2.6   n/r      n/r    n/r
-007c 2a6c044    sign-off, timing only     lzd_top     +7.3      0         -0.15  n/r      n/r    n/r
-007d 53f29f8    sign-off, timing only     lzd_top     +6.3      0         +2.8   n/r      n/r    n/r
-007e 9aeb5f8    sign-off, timing only     lzd_top     +3.2      0         +6.2   n/r      n/r    n/r
-007f 59fa80a    sign-off, timing only     lzd_top     +3.2      0         +6.2   n/r      n/r    n/r
-008  88bd26d    sign-off (PASS)           lzd_slice   +55.2     0         +6.3   0        0      54.10%
-008  88bd26d    sign-off (OPEN, 1)        lzd_top     +3.2      0         +6.2   0        8,564  76.48%
-009  c190b0a    sign-off, timing only     lzd_top     +3.2      0         +6.2   n/r      n/r    n/r
-009a 0f2e98f*   sign-off, timing only     lzd_top     +2.0      0         +1.3   n/r      n/r    n/r
-009b 0f2e98f*   sign-off, timing only     lzd_top     +3.1      0         +4.7   n/r      n/r    n/r
-009c 0f2e98f    sign-off, timing only     lzd_top     +7.3      0         +5.7   n/r      n/r    n/r
-009d 705d448    sign-off, timing only     lzd_top     +6.9      0         +6.1   n/r      n/r    n/r
-010  0e0f503    sign-off (PASS)           lzd_slice   +55.2     0         +6.3   0        0      54.10%
-010  0e0f503    sign-off (OPEN, 1)        lzd_top     +6.9      0         +6.1   0        8,553  76.53%
-011a 5eb7485*   sign-off (FAIL, 1)        lzd_top_eco +6.8      0         +6.3   0        8,553  76.53%
-011  f38095b    functional ECO (stopped)  lzd_top_eco n/a       n/a       n/a    n/a      n/a    n/a
-011  06536b6    sign-off (PASS)           lzd_slice   +55.2     0         +6.3   0        0      54.10%
-011  06536b6    sign-off (OPEN, 1)        lzd_top_eco +6.8      0         +6.3   0        8,553  76.53%
-012a 26fdb5e*   global route              lzd_top     -22.57    -0.176    -4.89  n/r      n/a    7,687 hold cells
-012b 26fdb5e*   ECO stage                 lzd_top     -9.83     -0.032    +6.07  0        n/r    3,209 at global route
-012c 26fdb5e*   global route              lzd_top     -77.35    -3.165    +1.00  n/r      n/a    2,807 hold cells
-012d 26fdb5e*   global route              lzd_top     -12.23    -0.044    -21.50 n/r      n/a    2,933 hold cells
-012e 5cd6c1d*   sign-off, timing only     lzd_top_r13 +1.3      0         +3.6   n/r      n/r    1,581 hold cells
-012f 5cd6c1d*   clock tree (stopped)      lzd_top     n/r       n/r       n/r    n/a      n/a    n/r
-012g 5728150    sign-off (FAIL, 1)        lzd_top_r13 +1.7      0         +3.2   0        8,263  1,718 hold cells
-012h b1c118d    sign-off, timing only     lzd_top_r13 +7.4      0         -0.76  n/r      n/r    1,323 hold cells
-012  33ca41e    sign-off (PASS)           lzd_slice   +55.2     0         +6.3   0        0      54.10%
-012  33ca41e    sign-off (OPEN, 1)        lzd_top_r13 +1.7      0         +3.2   0        8,263  76.27%
-==== ========== ========================= =========== ========= ========= ====== ======== ====== ==================
+==== ========== ========================= =============== ========= ========= ====== ======== ====== ==================
+run  commit     stage reached             level           WNS (ps)  TNS (ns)  hold   overflow DRC    area
+==== ========== ========================= =============== ========= ========= ====== ======== ====== ==================
+001  9452faf    synthesis                 lzd_slice       -275.5    -94.8     n/a    n/a      n/a    37,054 cells
+001  9452faf    synthesis                 lzd_top         n/r       n/r       n/a    n/a      n/a    27,359 cells
+002  9452faf    detailed placement        lzd_slice       -105.47   -25.94    n/a    n/a      n/a    53.83% of 27,970 um2
+002  7cdc8ef    detailed placement        lzd_slice       +7.06     0         n/a    n/a      n/a    n/r
+003  ef1a299    detailed placement        lzd_top         -621.0    -38.45    n/a    n/a      n/a    77.2%
+003  5998ea4    detailed placement        lzd_slice       +7.06     0         n/a    n/a      n/a    53.32% of 29,957 um2
+003  5998ea4    detailed placement        lzd_top         +23.08    0         n/a    n/a      n/a    77.19% of 179,963 um2
+004  af36383    clock tree                lzd_slice       +4.48     0         +0.39  n/a      n/a    n/r
+004  af36383    detailed route            lzd_slice       +12.04    0         +5.05  0        0      n/r
+004  af36383    sign-off (FAIL, 5)        lzd_slice       +61.6     0         -70.6  0        0      n/r
+004  d5bfc71    sign-off (PASS)           lzd_slice       +72.3     0         +9.6   0        0      58.18%
+004  89fc057    sign-off (PASS)           lzd_slice       +63.2     0         +9.8   0        0      57.82%
+005  8538a0c    clock tree                lzd_top         +5.63     0         -22.25 n/a      n/a    n/r
+005  8538a0c    global route              lzd_top         +6.93     0         -29.84 0        n/a    n/r
+005  8538a0c    detailed route            lzd_top         +5.61     0         -3.85  0        0      n/r
+005  8538a0c    sign-off (FAIL, 6)        lzd_top         -38.0     n/r       -4.2   0        n/r    n/r
+006  d8cc08b    sign-off (PASS)           lzd_slice       +64.4     0         +9.2   0        0      58.15%
+006  d8cc08b    detailed route (stopped)  lzd_top         n/r       n/r       n/r    0        6      n/r
+006  d8cc08b*   sign-off (FAIL, 4)        lzd_top         -16.6     n/r       -8.8   0        17,034 n/r
+006  0f171b1    ECO                       lzd_slice       +22.71    0         +3.87  0        0      n/r
+006  0f171b1    sign-off (PASS)           lzd_slice       +64.4     0         +9.2   0        0      58.15%
+006  0f171b1    ECO                       lzd_top         +4.99     0         +2.28  0        0      n/r
+006  0f171b1    sign-off (FAIL, 2)        lzd_top         -19.3     -0.050    -2.1   0        7,813  77.49%
+007a e053b65    sign-off, timing only     lzd_slice       +33.8     0         +7.2   n/r      n/r    54.55%
+007a e053b65    sign-off, timing only     lzd_top         -3.2      -0.005    +0.4   n/r      n/r    n/r
+007b 46d5559    sign-off, timing only     lzd_slice       +55.2     0         +6.3   n/r      n/r    54.10%
+007b 46d5559    sign-off, timing only     lzd_top         +5.9      0         +2.6   n/r      n/r    n/r
+007c 2a6c044    sign-off, timing only     lzd_top         +7.3      0         -0.15  n/r      n/r    n/r
+007d 53f29f8    sign-off, timing only     lzd_top         +6.3      0         +2.8   n/r      n/r    n/r
+007e 9aeb5f8    sign-off, timing only     lzd_top         +3.2      0         +6.2   n/r      n/r    n/r
+007f 59fa80a    sign-off, timing only     lzd_top         +3.2      0         +6.2   n/r      n/r    n/r
+008  88bd26d    sign-off (PASS)           lzd_slice       +55.2     0         +6.3   0        0      54.10%
+008  88bd26d    sign-off (OPEN, 1)        lzd_top         +3.2      0         +6.2   0        8,564  76.48%
+009  c190b0a    sign-off, timing only     lzd_top         +3.2      0         +6.2   n/r      n/r    n/r
+009a 0f2e98f*   sign-off, timing only     lzd_top         +2.0      0         +1.3   n/r      n/r    n/r
+009b 0f2e98f*   sign-off, timing only     lzd_top         +3.1      0         +4.7   n/r      n/r    n/r
+009c 0f2e98f    sign-off, timing only     lzd_top         +7.3      0         +5.7   n/r      n/r    n/r
+009d 705d448    sign-off, timing only     lzd_top         +6.9      0         +6.1   n/r      n/r    n/r
+010  0e0f503    sign-off (PASS)           lzd_slice       +55.2     0         +6.3   0        0      54.10%
+010  0e0f503    sign-off (OPEN, 1)        lzd_top         +6.9      0         +6.1   0        8,553  76.53%
+011a 5eb7485*   sign-off (FAIL, 1)        lzd_top_eco     +6.8      0         +6.3   0        8,553  76.53%
+011  f38095b    functional ECO (stopped)  lzd_top_eco     n/a       n/a       n/a    n/a      n/a    n/a
+011  06536b6    sign-off (PASS)           lzd_slice       +55.2     0         +6.3   0        0      54.10%
+011  06536b6    sign-off (OPEN, 1)        lzd_top_eco     +6.8      0         +6.3   0        8,553  76.53%
+012a 26fdb5e*   global route              lzd_top         -22.57    -0.176    -4.89  n/r      n/a    7,687 hold cells
+012b 26fdb5e*   ECO stage                 lzd_top         -9.83     -0.032    +6.07  0        n/r    3,209 at global route
+012c 26fdb5e*   global route              lzd_top         -77.35    -3.165    +1.00  n/r      n/a    2,807 hold cells
+012d 26fdb5e*   global route              lzd_top         -12.23    -0.044    -21.50 n/r      n/a    2,933 hold cells
+012e 5cd6c1d*   sign-off, timing only     lzd_top_r13     +1.3      0         +3.6   n/r      n/r    1,581 hold cells
+012f 5cd6c1d*   clock tree (stopped)      lzd_top         n/r       n/r       n/r    n/a      n/a    n/r
+012g 5728150    sign-off (FAIL, 1)        lzd_top_r13     +1.7      0         +3.2   0        8,263  1,718 hold cells
+012h b1c118d    sign-off, timing only     lzd_top_r13     +7.4      0         -0.76  n/r      n/r    1,323 hold cells
+012  33ca41e    sign-off (PASS)           lzd_slice       +55.2     0         +6.3   0        0      54.10%
+012  33ca41e    sign-off (OPEN, 1)        lzd_top_r13     +1.7      0         +3.2   0        8,263  76.27%
+013a ebd6da2*   sign-off (PASS)           lzd_slice       n/r       n/r       n/r    0        0      n/r
+013a bda3472*   sign-off, DRC stopped     lzd_top_r14     n/r       n/r       -11.2  0        n/r    n/r
+013c 7c34ca8*   ECO stage (not kept)      lzd_top         -11.55    -0.129    -8.83  0        n/r    spares 20 um from pins
+013  6cce66c    sign-off (PASS)           lzd_slice       +57.7     0         +8.0   0        0      54.10%
+013  6cce66c    sign-off (OPEN, 2)        lzd_top_r14     +12.9     0         -11.2  0        8,252  76.39%
+013  6cce66c    sign-off (OPEN, 2)        lzd_top_r14_eco +12.6     0         -11.2  0        8,252  11 nets rerouted
+==== ========== ========================= =============== ========= ========= ====== ======== ====== ==================
 
 n/a: not reached by the run. n/r: not recorded. d8cc08b*: the layout of that
 commit with the south-edge blockage ending at the core's edge, signed off in a
@@ -104,3 +110,8 @@ tool's own estimate before repair. The records:
 - ``012-area-recovery.rst``: the top's hold and repair cells by class and
   cause, the fixes judged on dev runs 012a to 012h, and ``make signoff`` from
   a clean checkout for release 1.3.
+
+- ``013-spares-metal-eco.rst``: spare cells in both levels, the cause and fix
+  of the link clock's reading, the interrupt fix as a metal-only change of
+  the base's routed top, the hold misses at the AXI4 read-address port, and
+  ``make signoff`` from a clean checkout for release 1.4.

@@ -1,18 +1,18 @@
 name,figure,value
 lzd_slice,bench_output_bytes_per_cycle,15.19
-lzd_slice,cell_area_um2,7376.65
+lzd_slice,cell_area_um2,7374.52
 lzd_slice,core_area_um2,30242.2
 lzd_slice,die_area_um2,30647.4
 lzd_slice,excepted_endpoints,3
 lzd_slice,exceptions,3
-lzd_slice,hold_slack_ns,0.006301
+lzd_slice,hold_slack_ns,0.00795
 lzd_slice,max_delays_ns,0.9375
 lzd_slice,period_ns,0.9375
-lzd_slice,power_mw,54.4976
-lzd_slice,setup_slack_ns,0.055191
+lzd_slice,power_mw,54.5687
+lzd_slice,setup_slack_ns,0.057706
 lzd_slice,synth_cells,40228
-lzd_slice,timed_endpoints,40543
-lzd_slice,wire_length_um,406260
+lzd_slice,timed_endpoints,40635
+lzd_slice,wire_length_um,405745
 lzd_top,bench_output_bytes_per_cycle,15.19
 lzd_top,cell_area_um2,6861.57
 lzd_top,core_area_um2,183872
@@ -58,3 +58,33 @@ lzd_top_r13,setup_slack_ns,0.001708
 lzd_top_r13,synth_cells,27136
 lzd_top_r13,timed_endpoints,51525
 lzd_top_r13,wire_length_um,819994
+lzd_top_r14,bench_output_bytes_per_cycle,15.19
+lzd_top_r14,cell_area_um2,6606.56
+lzd_top_r14,core_area_um2,183872
+lzd_top_r14,die_area_um2,185843
+lzd_top_r14,excepted_endpoints,3329
+lzd_top_r14,exceptions,17
+lzd_top_r14,hold_slack_ns,-0.011224
+lzd_top_r14,max_delays_ns,25.36
+lzd_top_r14,multicycles,3
+lzd_top_r14,period_ns,0.9375
+lzd_top_r14,power_mw,260.49
+lzd_top_r14,setup_slack_ns,0.012944
+lzd_top_r14,synth_cells,27136
+lzd_top_r14,timed_endpoints,51601
+lzd_top_r14,wire_length_um,824194
+lzd_top_r14_eco,bench_output_bytes_per_cycle,15.19
+lzd_top_r14_eco,cell_area_um2,6606.56
+lzd_top_r14_eco,core_area_um2,183872
+lzd_top_r14_eco,die_area_um2,185843
+lzd_top_r14_eco,excepted_endpoints,3329
+lzd_top_r14_eco,exceptions,17
+lzd_top_r14_eco,hold_slack_ns,-0.011224
+lzd_top_r14_eco,max_delays_ns,25.36
+lzd_top_r14_eco,multicycles,3
+lzd_top_r14_eco,period_ns,0.9375
+lzd_top_r14_eco,power_mw,260.488
+lzd_top_r14_eco,setup_slack_ns,0.012628
+lzd_top_r14_eco,synth_cells,27168
+lzd_top_r14_eco,timed_endpoints,51601
+lzd_top_r14_eco,wire_length_um,824244

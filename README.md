@@ -12,131 +12,126 @@ top `lzd_top` and the slice `lzd_slice`, hardened once and placed four times.
 
 ![The routed top: four slices along the north edge, the buffers and memories in the centre column, the strip along the south edge](doc/images/lzd_top.png)
 
-**Release 1.3 is commit 3ea5471** (`doc/release.rst`): release 1.2's
-function (`rtl/` with `eco/rtl.patch`, the error interrupt) on a top laid out
-again by the full flow from the patched design, with most of its hold cells
-removed at their causes: 8,610 in release 1.2, 1,718 now
-(`runs/012-area-recovery.rst`). Hold repair pads only the ends that miss the
-flow's margin, and each scan chain keeps a clock gate's flops together. The
-top keeps release 1.2's outline, pins, pin order and block places; the slice
-is release 1.2's, byte for byte. Release 1.2 was commit 59ac081, release 1.1
-commit 8cb286e and release 1.0 commit c1c8e7d; each rebuilds from its own
-commit.
+**Release 1.4** (`doc/release.rst`): spare cells in
+both levels' base, and the enable swap of `irq` fixed as a metal-only change
+of the base's routed top that uses only those spares
+(`runs/013-spares-metal-eco.rst`). The base keeps release 1.2's function
+(`rtl/` with `eco/rtl.patch`), the slice's outline, pins and budgets and the
+top's frame. Both terms of `irq` now cross as one level (`eco/irq_rtl.patch`,
+*Interface*, Interrupt), so `irq` no longer falls across a CTRL write while a
+term holds. The edited top is the one that the hand-off package holds. The
+ECO stage's clock trim now reads the routed top as sign-off extracts it, and
+the two readings of the slices' clock agree within 0.1 ps. Release 1.3 was
+commit 3ea5471, release 1.2 commit 59ac081, release 1.1 commit 8cb286e and
+release 1.0 commit c1c8e7d; each rebuilds from its own commit.
 
-The slice is signed off: `SIGNOFF PASS`, also under `--release`. The top is
-**not signed off**: `SIGNOFF OPEN` under its configuration
-`signoff/lzd_top_r13.toml`, with one item open, the top's DRC rule M4.W.3 on
-the via pads of the memories inside the slices, which the sign-off command
-takes as bare pins at the top (a `tool:` row; `make block-drc` holds all
-8,263 markers to the slices' 40 memories). Every other sign-off check of the
-top passes, and every one of the project's own checks passes on it: `make
-signoff` ended `passed`.
+The slice is signed off: `SIGNOFF PASS`, also under `--release`. Neither top
+is signed off: the base (`signoff/lzd_top_r14.toml`) and the edited top
+(`signoff/lzd_top_r14_eco.toml`) are `SIGNOFF OPEN` with two items open, in
+`signoff/pending`:
+- the top's DRC rule M4.W.3 on the via pads of the memories inside the
+  slices, which the sign-off command takes as bare pins at the top (a `tool:`
+  row; `make block-drc` holds all 8,252 markers to the slices' 40 memories);
+- **hold at three AXI4 read-address port ends**, worst `m_axi_arready` into
+  `u_read_engine.u_ar_port.port_full` by 11.2 ps at FF (3.8 ps at TT). The
+  spare groups moved the base's placement, and the window of hold plus setup
+  on that path narrowed to about 12 ps, which three fixes did not close. The
+  metal-only change keeps it, since it may add, move or resize no cell. Flat
+  timing fails at the fast corner on the same three ends, so `make signoff`
+  ended `failed`.
 
-Each figure below comes from run 012, `make signoff THREADS=8 RECORD=1` in a
-clean clone of commit 33ca41e (record `runs/012-area-recovery.rst`, report
+Every other sign-off check of both tops and every other own check passes.
+
+Each figure below comes from run 013, `make signoff THREADS=8 RECORD=1` in a
+clean clone of commit 6cce66c (record `runs/013-spares-metal-eco.rst`, report
 excerpts in `runs/excerpts/`, cell classes in `runs/cell_classes/`), unless
-the row says otherwise.
+the row says otherwise. Top figures are the edited top's where they differ
+from the base's.
 
-| target | specification | measured, run 012 | state |
+| target | specification | measured, run 013 | state |
 |---|---|---|---|
 | output bytes per cycle, four slices, texture workload | at least 12.0 | 15.19 (sign-off bench, both levels) | met |
 | slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed; `--release` `SIGNOFF PASS`, 29 passed | met |
-| top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN` (`lzd_top_r13`), 30 checks passed, drc open (`tool:` row); `--release` `SIGNOFF FAIL` on drc alone, 31 passed | open |
-| top hold cells | at most 4,300, half of release 1.2's 8,610 | 1,718: AXI4 ports 1,046, memory inputs 407, scan hops 106, links 80, register to register 49, slice inputs 30 (release 1.2: scan hops 5,151) | met |
-| top's other repair cells | each class traced, cut where its cause allows | 6,491 (release 1.2: 6,516), by reason and stage in `runs/cell_classes/release-1.3.txt`; not cut | traced |
-| equivalence of the top with the patched RTL's synthesis | proved | `equiv` passes | met |
-| top's frame: ports, pins, pin order, outline, block places | release 1.2's | sign-off's `frozen` passes against release 1.2's frame | met |
-| slice setup, func SS | 0 | +55.2 ps (TT +160.3, FF +210.0; shift SS +379.9) | met |
-| slice hold | 0 | +6.3 ps at FF (SS +24.7, TT +12.9), func and shift | met |
-| top setup, func SS | 0 | +1.7 ps (TT +87.3, FF +136.2; shift SS +4801.8); release 1.2: +6.8 | met |
-| top hold | 0 | +3.2 ps at FF (SS +26.8, TT +15.3), func and shift; release 1.2: +6.3 | met |
-| AXI4 valid and ready fall after `core_rst_n` | one period at the pin | 616.3 ps at SS (`m_axi_wvalid`), 311.1 ps at FF (`m_axi_bready`) | met |
-| `reg_ack` fall after `cfg_rst_n` | one period at the pin | 923.9 ps at SS, 447.9 ps at FF (a timing session on the hand-off netlist, constraints and parasitics, which reads the AXI4 falls as sign-off does; release 1.1: 739.0 and 364.6) | met |
-| flat timing, top and four slices | closes on the frozen budgets | passes in all four sessions: func SS +1.8 / +24.7 ps (setup / hold), func FF +136.4 / +3.6, shift SS +1073.3 / +24.7, shift FF +1532.9 / +3.6; no budget breach | met |
-| link port registers, top and slice, every placement | within 30 ps at SS and FF | SS 23.1 to 26.6 ps; FF 22.9 to 28.5 ps | met |
-| AXI4 port registers | within 30 ps of their mean | 15.7 ps apart at SS, 13.0 at FF, at most 10.9 ps from the mean | met |
-| clock latency | none set | slice 234 ps, top 552 ps (mean of the top's `core_clk` registers, SS) | reported |
-| DRC | no class beyond a stock block's | slice 0; top 8,263 of M4.W.3, all within the slices' memories | slice met, top open |
-| LVS, router markers, routing overflow | 0 | 0 at both levels | met |
-| static IR drop, each level | at most 1% (slice), 2% (top) | slice 0.27% (1.91 mV), top 1.87% (13.1 mV) | met |
-| IR drop summed over the levels | at most 3% | worst 2.13% (VSS at slice 0) | met |
+| base top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN` (`lzd_top_r14`), 29 passed, drc (`tool:`) and slack open; `--release` `SIGNOFF FAIL` on drc and slack, 30 passed (record included) | open |
+| edited top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN` (`lzd_top_r14_eco`), 29 passed, drc (`tool:`) and slack open; `--release` run after the release was named, result in the run record | open |
+| spare cells, each level | about 1% of placed cells, at most 1.5% of cell area | slice 437 in 23 groups (0.95%, 0.59% of the area, 46 flops), top 361 in 19 groups (0.97%, 0.54%, 38 flops) | met |
+| metal-only change | spares only; no cell added, moved or resized; nets rerouted at most the change's own | 4 spares of one group, 0 cells added, moved, resized or removed, 11 nets rerouted (bound 11), V6 to M9 and the base layers, clock tree and frame unchanged (`frozen`) | met |
+| `irq` across a CTRL write that swaps the enables | never falls while a term holds | the bench's swap in both directions over 16 phases passes on the fixed RTL and fails on release 1.3's; `make irq-structure`: every `cfg_clk` register reaches `irq` through `u_sync_error_pending.stage1` alone | met |
+| equivalence of the edited top with the fixed RTL's synthesis | proved | `equiv` passes | met |
+| flow's and sign-off's link readings, base | within 2 ps both ways at SS and FF | sign-off +0.06 to +0.09 ps later (`make flow-correlation`) | met |
+| link port registers, top and slice, every placement | within 30 ps at SS and FF; 27 on the base | SS 18.8 to 21.5 ps; FF 17.8 to 22.9 ps (both tops) | met |
+| AXI4 port registers | within 30 ps of their mean | 22.7 ps apart at SS, 19.8 at FF, at most 18.0 ps from the mean | met |
+| slice setup, func SS | 0 | +57.7 ps (TT +174.6, FF +218.4); `setup_slack_shift_SS_ns` +383.7 | met |
+| slice hold | 0 | +8.0 ps at FF (SS +27.4, TT +15.2), func and shift | met |
+| top setup, func SS | 0 | +12.6 ps (base +12.9; release 1.3 +1.7); TT +100.6, FF +144.7 | met |
+| top setup, shift SS | 0 | sign-off's figure `setup_slack_shift_SS_ns` +1319.6 ps (release 1.3 +1106.5) | met |
+| top hold | 0 | **-11.2 ps at FF** and -3.8 ps at TT (3 and 1 ends, AXI4 read-address port), +11.7 ps at SS, func and shift; release 1.3 +3.2 at FF | missed |
+| flat timing, top and four slices | closes on the frozen budgets | func SS +12.86 / +11.82 ps (setup / hold), shift SS +1282.16 / +11.82 pass; func FF +144.18 / **-11.80**, shift FF +1624.92 / **-11.80** fail on the three ends; no budget breach | missed at FF |
+| DRC | no class beyond a stock block's | slice 0; tops 8,252 of M4.W.3, all within the slices' memories | slice met, tops open |
+| LVS, router markers, routing overflow | 0 | 0 at both levels and on the edited top | met |
+| static IR drop, each level | at most 1% (slice), 2% (top) | slice 0.28% (1.94 mV), top 1.87% (13.1 mV) | met |
+| IR drop summed over the levels | at most 3% | worst 2.15% (VSS at slice 0) | met |
 | slice die area | at most 32,600 um2 | 30,647 um2 (119.232 x 257.040 um) | met |
 | top die area | at most 196,000 um2 | 185,843 um2 (609.660 x 304.830 um), twice as wide as high | met |
 | slice utilization, routed | 54%, at most 55% | 54.10% | met |
 | channels between slices | at most 12 um | 12.000 and 11.904 um | met |
-| SLVT share of cells | at most 28% | slice 0.41%, top 0.05% | met |
-| scan chains | at most about 600 flops | longest 595 (slice), top's longest 517; shift simulation through all 88 top chains, 49,617 flops, passes | met |
-| four-state reset check | no control output unknown | passes on the patched RTL | met |
-| coverage, all runs | 90% of lines and branches | slice 98.92% / 98.30%, top 99.18% / 98.52% (patched RTL) | met |
-| mutants | 26 of 30, 14 of 20 control | slice 27 / 20, top 30 / 15 | met |
-| slice cells | 26,000 estimated | 40,228 synthesized; 46,342 placed: 40,645 logic, 534 clock tree, 2,557 hold, 2,606 other repair | over the estimate |
-| top cells | 15,000 estimated | 27,136 synthesized from the patched RTL; 35,476 placed: 26,695 logic, 572 clock tree, 1,718 hold, 6,491 other repair (release 1.2: 42,927); 220,844 placed over the top and four slices | over the estimate |
-| top cell area, placed | none set | 6,398.5 um2: logic 5,608.8, clock tree 131.4, hold 126.6, other repair 531.5 (release 1.2: 6,863.5, hold 537.0) | reported |
+| SLVT share of cells | at most 28% | slice 0.38%, top 0.03% | met |
+| scan chains | at most about 600 flops | longest 598 (slice), top's longest 519; shift simulation through all 88 chains of each top, 49,839 flops, passes | met |
+| four-state reset check | no control output unknown | passes on the patched RTL (base) and the fixed RTL (edited top) | met |
+| coverage, all runs | 90% of lines and branches | slice 98.92% / 98.30%, top 99.18% / 98.52% (fixed RTL) | met |
+| mutants | 26 of 30, 14 of 20 control | slice 27 / 20, top 30 / 15 (fixed RTL) | met |
+| slice cells | 26,000 estimated | 40,228 synthesized; 46,166 placed, 437 spares and 23 ties among them | over the estimate |
+| top cells | 15,000 estimated | 27,136 synthesized (base), 27,168 (fixed RTL); 37,122 placed: 26,732 logic, 895 clock tree, 2,458 hold, 6,657 other repair, 380 spare (release 1.3: 35,476, 1,718 hold) | over the estimate |
 | SRAMs | 40 planned at `LIT_STATES` 4 | 44 (10 per slice, 4 in the top) | follows `LIT_STATES` 6 |
-| power, workload at TT | none set | slice 54.5 mW, top 259.4 mW with its four slices (release 1.2: 260.2) | reported |
+| power, workload at TT | none set | slice 54.6 mW, top 260.5 mW with its four slices | reported |
 
-Closed in release 1.3: the cause of the hold cells, by class and stage, and of
-the 1,869 that release 1.1 added (`runs/012-area-recovery.rst`); the figures
-that release 1.2 had not measured on its edited top (`reg_ack`'s reset fall,
-and the pin that the flow left at 0.968 of its slew limit, now traced; the
-flow's highest share on the new top is 0.843). Open, in `signoff/pending` with
-its figure: the top's DRC rule M4.W.3 (`tool:`), under `lzd_top_r13`. Also
-open: the link allowance, set to 1.0 ps from the flow correlation on the new
-flow's first routed top (where sign-off read the slices' side 2.9 ps earlier
-to 0.6 ps later than the flow), which sign-off's reading on the released top
-exceeds by up to 7.0 ps (2.5 to 8.0 ps later), since the difference moves
-with the tree (the link figures pass, at most 28.5 ps apart against 30); the
-AXI4 inputs' 1,046 hold cells, which the
-frozen budgets, OCV over the tree's latency and the top's worst setup paths
-on the same inputs leave; the other repair cells, traced but not cut; the
-memory taps, which can reach a memory after the registers (a fix sized at FF
-was tried and not kept, *Design review*, A2); the top's setup margin, +1.7 ps
-against release 1.2's +6.8; the eight mutant survivors of release 1.1 argued to
-have no effect at the ports; and a lone core reset of exactly 32 ns, which the
-bench draws from 32 to 48 ns and does not force (*Design review*, A1).
-
-## RTL freeze and frozen budgets
-
-The RTL is frozen at commit e6a88e3, and no file in `rtl/` has changed since;
-the sign-off command's lock check compares `rtl/`, `tb/`, `tests/cases/` and
-the patches with the released copy. Release 1.2's change stands in
-`eco/rtl.patch` (with its tests in `eco/tb.patch`), which make applies to a
-copy in `build/eco/source/`, from which the top is synthesized and its bench
-runs. The slice's port budgets are frozen at commit 12fda37, one set for all
-four placements (*Interface*, slice ports): 560 ps of each data port's period
-for the top in func, 400 ps for `out_ready`, and in shift 4.0 ns outside the
-top, 1.2 ns in the top and 4.8 ns in the slice for the ports that pass
-through the top. The slice was signed off with them in runs 008, 010, 011 and
-012.
+Closed in release 1.4: the enable swap of `irq`; spare cells at both levels;
+the link allowance, replaced by a trim that reads sign-off's extraction; the
+DRC row's count (each row now gives its layout's), and the README's shift
+setup figure, now sign-off's `setup_slack_shift_SS_ns` for every release.
+Open, in `signoff/pending` with its figure: the tops' DRC rule M4.W.3
+(`tool:`) and hold at the AXI4 read-address port, and flat timing at FF on
+the same ends. Also open: the top's hold cells, up from 1,718 to 2,458 (the
+links' from 80 to 436, not traced); the slew margin, which sign-off exceeds at
+FF on one net (1.221 times the flow's; `electrical` passes); the memory taps
+(*Design review*, A2); release 1.1's eight mutant survivors argued to have no
+effect at the ports; and a lone core reset of exactly 32 ns, which the bench
+draws and does not force (*Design review*, A1).
 
 ## The project's own checks
 
-They run on the routed top after its sign-off run in `make signoff` (`make
-own-checks` and the targets after it), each with a self-test that must fail
+They run on the routed base top after its sign-off run in `make signoff`
+(`make own-checks` and the targets after it), and again on the edited top in
+`build/metal_eco` (`make metal-checks`), each with a self-test that must fail
 on a bad input (`make scripts-selftest`):
 
-| check | make target | what it does | run 012 |
+| check | make target | what it does | run 013 |
 |---|---|---|---|
-| scan shift | `scan-shift-top` | shifts every chain of the routed top, the slices' chains in it, on the kit's cell models | pass, 88 chains, 49,617 flops |
-| reset four-state | `reset-xcheck` | a short four-state simulation: no control output unknown after reset | pass, on the patched RTL |
-| flat timing | `flat-timing` | both levels' routed netlists and sign-off parasitics as one design, each mode and corner, against the slice's budgets, with every untimed port and its reason (`scripts/flat_timing/README.rst`) | pass in all four sessions |
-| clock figures | `clock-figures` | clock arrival at the link and AXI4 port registers across the levels | pass, at most 28.47 ps apart (slice 0, FF) |
-| IR sum | `ir-sum` | the top's drop at each slice's pins plus the slice's own, per rail | pass, 2.13% |
+| scan shift | `scan-shift-top` | shifts every chain of the routed top, the slices' chains in it, on the kit's cell models | pass on both tops, 88 chains, 49,839 flops |
+| reset four-state | `reset-xcheck` | a short four-state simulation: no control output unknown after reset | pass, on the patched and the fixed RTL |
+| flat timing | `flat-timing` | both levels' routed netlists and sign-off parasitics as one design, each mode and corner, against the slice's budgets, with every untimed port and its reason (`scripts/flat_timing/README.rst`) | **fail** at FF on both tops (hold -11.80 ps, three AXI4 read-address port ends); SS passes |
+| clock figures | `clock-figures` | clock arrival at the link and AXI4 port registers across the levels | pass, at most 22.89 ps apart (slice 1, FF) |
+| IR sum | `ir-sum` | the top's drop at each slice's pins plus the slice's own, per rail | pass, 2.15% |
 | final checks | `final-checks` | SLVT share, slice utilization, channels and placed cells by class on the routed DEFs | pass |
-| DRC inside the slices | `block-drc` | holds the top's failing DRC markers to the slices' memories (stands in for the top's DRC there) | pass, 8,263 of 8,263 |
+| DRC inside the slices | `block-drc` | holds the top's failing DRC markers to the slices' memories (stands in for the top's DRC there) | pass, 8,252 of 8,252 on both tops |
 | floorplan | `build/lzd_top/place/check.done` | the floorplan check on the placed top: outline, pins, blocks, chains, scan coverage and scan enable | pass |
-| chains on the routed top | `final-floorplan-check` | the floorplan check's chain, scan coverage and scan enable items on the routed top's DEF, whose hold cells stand in scan hops | pass, top's 24 chains, longest 517 |
-| cell classes | `cell-classes` | the top's placed cells by class at every stage, each hold cell by the end that it protects and each other repair cell by reason (`scripts/cell_classes/README.rst`); a count, not a pass or fail | `runs/cell_classes/release-1.3.txt` |
-| flow correlation | `flow-correlation` | times a routed top in the flow's session and as sign-off does, with both parasitics, per path class, and the link clock and slew nearest the limit against the flow's margins | run outside `make signoff` on dev run 012e's top and on run 012's (`runs/012-area-recovery.rst`) |
+| chains on the routed top | `final-floorplan-check` | the floorplan check's chain, scan coverage and scan enable items on the routed top's DEF | pass on both tops, 24 chains, longest 519 |
+| spare cells | `spare-checks`, `metal-spare-check` | lists every spare by group, kind and place, and fails on one unplaced, not tied, read off its chain or clocked behind a gate (`scripts/spare_check/README.rst`) | pass at both levels, and on the edited top with its 4 used spares |
+| interrupt structure | `irq-structure` | every path from a `cfg_clk` register into `irq` passes one synchronizer (`scripts/irq_structure/README.rst`) | pass on the edited top; fails on the base top, as its self-test wants |
+| metal-only change | `metal-eco` | the edited top against the base: only the change's nets differ, cells and other sections equal, router clean, no open | pass, 11 nets |
+| cell classes | `cell-classes` | the top's placed cells by class at every stage (`scripts/cell_classes/README.rst`); a count | `runs/cell_classes/release-1.4.txt` |
+| flow correlation | `flow-correlation` | times a routed top in the flow's session and as sign-off does, per path class, and the link clock and slew against the flow's margins | run in the release clone after `make signoff`: links agree within 0.09 ps |
 
 ## Hand-off
 
-`make handoff`, after `make signoff`, packages the release for chip
-integration into `build/handoff/`: the top's GDS with each slice drawn once,
+`make handoff-metal`, after `make signoff`, packages the release for chip
+integration into `build/metal_eco/handoff/`: the edited top's GDS with each slice drawn once,
 both levels' LEF, Liberty at SS, TT and FF, scan-inserted netlists and
 sign-off parasitics, self-contained constraints per mode, the slice's
-budgets, the clock figures, the AXI4 pin order, the scan chains, the flat
-timing and IR reports, and a manifest with checksums. `make handoff-check`
+budgets, the clock figures, the AXI4 pin order, the scan chains, the spare
+lists of both levels, the flat timing and IR reports, the metal-only change's
+report, and a manifest with checksums. `make handoff` packages the base the
+same way. `make handoff-check`
 fails on a package that lacks a file, and `make handoff-selftest` shows it.
 The integration notes are `doc/integration.rst`; the release note is
 `doc/release.rst`.
@@ -151,8 +146,8 @@ The integration notes are `doc/integration.rst`; the release note is
 | `tb/` | top-level testbench, macro and cell models, unit testbenches (`tb/unit/`) |
 | `tests/` | model tests and the generated cases (`tests/cases/`) |
 | `constraints/` | SDC per level, with the mode taken from `LZD_MODE` |
-| `flow/` | layout scripts, one per stage through the ECO stage and the GDS, and their make rules |
-| `eco/` | release 1.2's RTL and testbench patches, and the make rules and design file of their patched copy |
+| `flow/` | layout scripts, one per stage through the ECO stage and the GDS, the spare cells, the metal-only change, and their make rules |
+| `eco/` | release 1.2's RTL and testbench patches, the interrupt fix's second pair, the make rules and design file of their patched copies, the fix's derivation as spare connections (`irq_edit.py`) and the make rules of the metal-only change |
 | `scripts/` | the project's own checks, the hand-off package (`scripts/handoff/`) and the report excerpt generator |
 | `signoff/` | sign-off configurations, the locked limits, release 1.2's frame of the top (`lzd_top_frame.def`, written by `scripts/frame_def.py`) and `signoff/pending` |
 | `runs/` | the run table and the records of runs that decided something |
@@ -176,17 +171,20 @@ and pytest are also used.
 
 It installs what it needs, then runs `make ci`, three steps at a time with
 the mutant check on most of the cores: the lock comparison, the design, bench
-and coverage checks of both levels (the top's on the patched copy), the mutant
-check, the model tests, the unit testbenches, the four-state reset check, the
-slice through global placement with its constraint checks, the equivalence
-proof of the placed slice against its RTL, the early sign-off checks of both
-levels and the floorplan check. A clean clone of commit edc4051, which names
-release 1.3, ran it with an empty HOME in 10 min 2 s and exited 0, and a clean
-clone of commit 07bbb84 (the self-test fix below) in 9 min 57 s.
+and coverage checks of both levels (the top's on the patched copy) and of the
+fixed copy, the mutant check on the fixed copy, the model tests, the unit
+testbenches, the four-state reset check, the slice through global placement
+with its constraint checks, the equivalence proof of the placed slice against
+its RTL, the early sign-off checks of both levels and the floorplan check.
+The release commit's CI run is recorded with the commit that names it.
 
-`make signoff` rebuilds the slice and the top from a clean checkout to GDS,
-the top from the patched copy, runs the sign-off command on the slice and
-then on the top, then the project's own checks, the cell classes and the
-views (`build/views`); `RECORD=1` renews `runs/signoff.csv`. It runs outside
-CI. Run 012 (commit 33ca41e, eight threads) took 65 min (3,895 s) and ended
-`make signoff: passed`.
+`make signoff` rebuilds the slice and the base top from a clean checkout to
+GDS, the top from the patched copy, with their spare cells; runs the sign-off
+command on the slice and then on the base top, the project's own checks, the
+cell classes, the views and the spare checks; then derives and makes the
+metal-only change of the base's routed top (`make metal-eco`), signs off the
+edited top against the fixed copy's synthesis and runs the own checks on it,
+its views, the spare check with the used spares and the interrupt structure
+check. `RECORD=1` renews `runs/signoff.csv`. It runs outside CI. Run 013
+(commit 6cce66c, eight threads) took 118 min and ended `make signoff:
+failed`, on flat timing at FF alone.
