@@ -25,9 +25,10 @@ those spares (``runs/013-spares-metal-eco.rst``).
   cell and fill of the base kept, signed off under
   ``signoff/lzd_top_r14_eco.toml``. This is the top that the package holds.
 
-The design and flow are those of commit 6cce66c, built by ``make signoff`` in
-run 013 from a clean clone and packaged by ``make handoff-metal``. The release
-commit adds records and documents only. Releases 1.1 to 1.3 rebuild from their
+Release 1.4 is commit e6d0de1. Its design and flow are those of commit
+6cce66c, built by ``make signoff`` in run 013 from a clean clone and packaged
+by ``make handoff-metal``. The release commit adds records and documents
+only. Releases 1.1 to 1.3 rebuild from their
 own commits.
 
 Sign-off

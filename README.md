@@ -12,7 +12,7 @@ top `lzd_top` and the slice `lzd_slice`, hardened once and placed four times.
 
 ![The routed top: four slices along the north edge, the buffers and memories in the centre column, the strip along the south edge](doc/images/lzd_top.png)
 
-**Release 1.4** (`doc/release.rst`): spare cells in
+**Release 1.4 is commit e6d0de1** (`doc/release.rst`): spare cells in
 both levels' base, and the enable swap of `irq` fixed as a metal-only change
 of the base's routed top that uses only those spares
 (`runs/013-spares-metal-eco.rst`). The base keeps release 1.2's function
