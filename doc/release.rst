@@ -39,7 +39,7 @@ level               verdict                                         run
 =================== =============================================== =======================================
 ``lzd_slice``       ``SIGNOFF PASS``, 28 checks passed              run 013; ``--release``: PASS, 29
 base top            ``SIGNOFF OPEN``, 29 passed, drc and slack open run 013; ``--release``: FAIL, drc and slack
-edited top          ``SIGNOFF OPEN``, 29 passed, drc and slack open run 013; ``--release``: running at naming
+edited top          ``SIGNOFF OPEN``, 29 passed, drc and slack open run 013; ``--release``: FAIL, drc and slack
 =================== =============================================== =======================================
 
 The slice is signed off. Neither top is. Both keep the DRC rule M4.W.3 on the

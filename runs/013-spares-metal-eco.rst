@@ -242,6 +242,11 @@ four used spares, and ``irq-structure`` (one first stage,
 global route on the tree that the spares moved
 (``runs/cell_classes/release-1.4.txt``).
 
+Under ``--release`` (run in the release clone, beside the hand-off), the slice
+passes (29); the base and the edited top fail on drc and slack alone, 30
+passed each, the record check included. The edited top's run ended after
+the release commit was named.
+
 What failed or went unchecked
 -----------------------------
 

@@ -53,7 +53,7 @@ from the base's.
 | output bytes per cycle, four slices, texture workload | at least 12.0 | 15.19 (sign-off bench, both levels) | met |
 | slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed; `--release` `SIGNOFF PASS`, 29 passed | met |
 | base top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN` (`lzd_top_r14`), 29 passed, drc (`tool:`) and slack open; `--release` `SIGNOFF FAIL` on drc and slack, 30 passed (record included) | open |
-| edited top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN` (`lzd_top_r14_eco`), 29 passed, drc (`tool:`) and slack open; `--release` run after the release was named, result in the run record | open |
+| edited top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN` (`lzd_top_r14_eco`), 29 passed, drc (`tool:`) and slack open; `--release` `SIGNOFF FAIL` on drc and slack, 30 passed (record included; run after the release was named) | open |
 | spare cells, each level | about 1% of placed cells, at most 1.5% of cell area | slice 437 in 23 groups (0.95%, 0.59% of the area, 46 flops), top 361 in 19 groups (0.97%, 0.54%, 38 flops) | met |
 | metal-only change | spares only; no cell added, moved or resized; nets rerouted at most the change's own | 4 spares of one group, 0 cells added, moved, resized or removed, 11 nets rerouted (bound 11), V6 to M9 and the base layers, clock tree and frame unchanged (`frozen`) | met |
 | `irq` across a CTRL write that swaps the enables | never falls while a term holds | the bench's swap in both directions over 16 phases passes on the fixed RTL and fails on release 1.3's; `make irq-structure`: every `cfg_clk` register reaches `irq` through `u_sync_error_pending.stage1` alone | met |
@@ -176,7 +176,8 @@ fixed copy, the mutant check on the fixed copy, the model tests, the unit
 testbenches, the four-state reset check, the slice through global placement
 with its constraint checks, the equivalence proof of the placed slice against
 its RTL, the early sign-off checks of both levels and the floorplan check.
-The release commit's CI run is recorded with the commit that names it.
+A clean clone of commit 165b7f9, which names release 1.4, ran it with an
+empty HOME in 11 min 40 s and exited 0.
 
 `make signoff` rebuilds the slice and the base top from a clean checkout to
 GDS, the top from the patched copy, with their spare cells; runs the sign-off
