@@ -31,6 +31,7 @@ TOP_DESIGN := $(eco_source)/design.json
 # the own checks and the hand-off read it
 TOP_SIGNOFF := lzd_top_r14
 include scripts/checks.mk
+include scripts/axi_room/axi_room.mk
 include scripts/eco_checks.mk
 include scripts/handoff.mk
 
