@@ -171,17 +171,38 @@ flow-correlation:
 	$(PYTHON) scripts/flow_correlation/correlate.py --build-dir $(BUILD_DIR) --signoff-dir $(SIGNOFF_DIR) \
 	  --out-dir $(CORRELATION_DIR) --pnr "$(PNR)" --openroad $(OPENROAD) --threads $(THREADS)
 
-# sign-off's folder without the fast corner's parasitics
+# three bad inputs: sign-off's folder without the fast corner's parasitics; sign-off's own
+# worst setup slack made 5 ps worse, which the plain session must no longer reproduce; and
+# the wire into slice 2's clock pin made slow in the parasitics that the flow's link reading
+# takes, which moves that reading away from sign-off's
+CORRELATION_SELFTEST_FACTOR ?= 5
+correlation_test := $(SCRIPTS_TEST_DIR)/correlation
+
+# $(1) case, $(2) sign-off folder, $(3) more options
+correlation_case = mkdir -p $(correlation_test)/$(1) && \
+  $(PYTHON) scripts/flow_correlation/correlate.py --build-dir $(BUILD_DIR) --signoff-dir $(2) \
+  --out-dir $(correlation_test)/$(1)-out --pnr "$(PNR)" --openroad $(OPENROAD) --threads $(THREADS) $(3) \
+  > $(correlation_test)/$(1).log 2>&1; echo $$? > $(correlation_test)/$(1)/status
+
 flow-correlation-selftest:
-	@top=$(SIGNOFF_DIR); [ -d $$top/lzd_top/layout ] && top=$$top/lzd_top; \
-	  rm -rf $(SCRIPTS_TEST_DIR)/correlation && mkdir -p $(SCRIPTS_TEST_DIR)/correlation/signoff/parasitics && \
-	  for item in layout timing liberty; do ln -s $$(cd $$top && pwd)/$$item $(SCRIPTS_TEST_DIR)/correlation/signoff/$$item; done && \
-	  ln -s $$(cd $$top && pwd)/parasitics/SS.spef $(SCRIPTS_TEST_DIR)/correlation/signoff/parasitics/SS.spef
-	@mkdir -p $(SCRIPTS_TEST_DIR)/correlation/run
-	@$(PYTHON) scripts/flow_correlation/correlate.py --build-dir $(BUILD_DIR) --signoff-dir $(SCRIPTS_TEST_DIR)/correlation/signoff \
-	  --out-dir $(SCRIPTS_TEST_DIR)/correlation/out --pnr "$(PNR)" --openroad $(OPENROAD) --threads $(THREADS) \
-	  > $(SCRIPTS_TEST_DIR)/correlation/run.log 2>&1; echo $$? > $(SCRIPTS_TEST_DIR)/correlation/run/status
-	@$(call expect_failure,$(SCRIPTS_TEST_DIR)/correlation/run,missing or empty input)
+	@top=$(SIGNOFF_DIR); [ -d $$top/lzd_top/layout ] && top=$$(cd $$top/lzd_top && pwd) || top=$$(cd $$top && pwd); \
+	  rm -rf $(correlation_test) && mkdir -p $(correlation_test)/missing-signoff/parasitics $(correlation_test)/slack-signoff && \
+	  for item in layout timing liberty; do ln -s $$top/$$item $(correlation_test)/missing-signoff/$$item; done && \
+	  ln -s $$top/parasitics/SS.spef $(correlation_test)/missing-signoff/parasitics/SS.spef && \
+	  for item in layout liberty parasitics; do ln -s $$top/$$item $(correlation_test)/slack-signoff/$$item; done && \
+	  mkdir -p $(correlation_test)/slack-signoff/timing/func/SS && ln -s $$top/timing/func/FF $(correlation_test)/slack-signoff/timing/func/FF && \
+	  for item in $$top/timing/func/SS/*; do ln -s $$item $(correlation_test)/slack-signoff/timing/func/SS/; done && \
+	  rm $(correlation_test)/slack-signoff/timing/func/SS/sta.tsv && \
+	  $(PYTHON) scripts/flow_correlation/shift_slack.py --side max --shift -5 $$top/timing/func/SS/sta.tsv \
+	    $(correlation_test)/slack-signoff/timing/func/SS/sta.tsv
+	$(PYTHON) scripts/flat_timing/scale_spef.py --pin "g_slice[2].u_slice:core_clk" --factor $(CORRELATION_SELFTEST_FACTOR) \
+	  $(BUILD_DIR)/lzd_top/eco/clock_final/layout.spef $(correlation_test)/slow_link.spef
+	@$(call correlation_case,missing,$(correlation_test)/missing-signoff)
+	@$(call expect_failure,$(correlation_test)/missing,missing or empty input)
+	@$(call correlation_case,slack,$(correlation_test)/slack-signoff)
+	@$(call expect_failure,$(correlation_test)/slack,plain timer with sign-off's RC)
+	@$(call correlation_case,link,$(SIGNOFF_DIR),--link-spef $(correlation_test)/slow_link.spef)
+	@$(call expect_failure,$(correlation_test)/link,FAIL link reading of g_slice[2].u_slice)
 
 # The top's placed cells by class over its layout stages: the end that each hold cell
 # protects, and the reason for each other repair cell (scripts/cell_classes/README.rst)

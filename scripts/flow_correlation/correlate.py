@@ -396,7 +396,8 @@ def read_slew_checks(path):
 
 
 def link_tables(corner, tag, links, abstracts):
-    """Clock figures of each slice at one corner, and per slice how much later sign-off reads its side than the flow."""
+    """Clock figures of each slice at one corner, and per slice how much later sign-off reads its side than the flow,
+    with the port registers against the top's link registers as the flow and sign-off read them."""
     flow, plain_flow, signoff = (links[source] for source in ("flow", "plain_flow", "signoff"))
     if not set(flow) == set(plain_flow) == set(signoff):
         fail(f"the sessions find different slices at {corner}: {sorted(flow)}, {sorted(plain_flow)}, {sorted(signoff)}")
@@ -424,7 +425,8 @@ def link_tables(corner, tag, links, abstracts):
             lines.append(f"| {name} | {label} | {values[0]:.2f} | {values[1]:.2f} | {values[2]:.2f} | "
                          f"{values[2] - values[0]:+.2f} |")
         later = {key: points["signoff"][key] - points["flow"][key] for key in ("link", "pin", "ports")}
-        differences[name] = (later["pin"] - later["link"], later["ports"] - later["link"])
+        readings = [points[source]["ports"] - points[source]["link"] for source in ("flow", "signoff")]
+        differences[name] = (later["pin"] - later["link"], later["ports"] - later["link"], *readings)
     return lines, differences
 
 
@@ -586,9 +588,14 @@ def main():
         theirs = reference[side]
         if set(mine) != set(theirs):
             fail(f"the plain session times {len(mine)} {side} ends and sign-off {len(theirs)}")
-        worst_gap = max(abs(mine[end][0] - theirs[end][0]) for end in theirs)
-        if worst_gap > args.reproduction_limit:
-            fail(f"the plain session differs from sign-off by {worst_gap:.2f} ps at some {side} end")
+        gaps = sorted(((abs(mine[end][0] - theirs[end][0]), end) for end in theirs), reverse=True)
+        over = [end for gap, end in gaps if gap > args.reproduction_limit]
+        if over:
+            end = over[0]
+            kind = CLASS_NAMES[path_class(end, theirs[end][1])]
+            fail(f"{kind}, {side} slack at {end}: plain timer with sign-off's RC {mine[end][0]:.2f} ps, sign-off "
+                 f"{theirs[end][0]:.2f} ps, {gaps[0][0]:.2f} ps apart where {args.reproduction_limit:g} ps is allowed "
+                 f"(ends over it: {len(over)})")
 
     lines = [f"# Correlation of {routed_db} with {signoff_top}", ""]
     lines.append("Slack in ps of the worst end of each class. Layout columns are the layout tool in the flow's set-up "
@@ -639,10 +646,15 @@ def main():
               "| slice | corner | at the clock pin | at the port registers |",
               "|---|---|---|---|"]
     residues = []
+    disagreements = []
     for corner, tag in corners.items():
-        for name, (at_pin, at_ports) in sorted(later[corner].items()):
+        for name, (at_pin, at_ports, flow_reading, signoff_reading) in sorted(later[corner].items()):
             lines.append(f"| {name} | {tag} | {at_pin:+.2f} | {at_ports:+.2f} |")
             residues.append((at_ports, name, tag))
+            if abs(at_ports) > agreement:
+                disagreements.append(f"link reading of {name} at {tag}: port registers against the top's link registers "
+                                     f"{flow_reading:+.2f} ps by the flow's clock trim, {signoff_reading:+.2f} ps by "
+                                     f"sign-off, {at_ports:+.2f} ps apart where {agreement:g} ps is allowed")
     lines.append("")
     for corner, tag in corners.items():
         checks = {source: read_slew_checks(os.path.join(out_dir, name)) for source, name in (
@@ -675,11 +687,28 @@ def main():
                      f"at {share_tag}.")
     lines.append("")
 
+    # the flow as run is not held to sign-off, so it is reported only
+    lines += ["## Layout as run against sign-off", "",
+              "Slack of the worst end of each class, the layout tool as the flow runs it minus sign-off, ps.", "",
+              "| class | setup at SS | hold at FF |", "|---|---|---|"]
+    worst = {side: (worst_by_class(slacks["layout_run"][side]), worst_by_class(reference[side])) for side in ("max", "min")}
+    for kind in CLASSES:
+        cells = []
+        for side in ("max", "min"):
+            layout, signoff = worst[side]
+            cells.append(f"{layout[kind][0] - signoff[kind][0]:+.1f}" if kind in layout and kind in signoff else "-")
+        lines.append(f"| {CLASS_NAMES[kind]} | {cells[0]} | {cells[1]} |")
+    lines.append("")
+
     report = os.path.join(out_dir, "correlation.md")
     with open(report, "w") as output:
         output.write("\n".join(lines))
     print("\n".join(lines))
     print(f"correlation: written to {report}")
+    for message in disagreements:
+        print(f"correlation: FAIL {message}")
+    if disagreements:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
