@@ -89,6 +89,329 @@ proc attach_to_register_tree {detached master delay_master early_limit reserve} 
   }
 }
 
+# the register clock pins that a clock pin reaches through buffers and inverters
+proc clock_sinks {iterm} {
+  set inst [$iterm getInst]
+  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [string match *ICG* [[$inst getMaster] getName]]} {
+    return [list $iterm]
+  }
+  set sinks {}
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      if {[$load getInst] ne $inst} {
+        lappend sinks {*}[clock_sinks $load]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc iterm_pin_name {iterm} {
+  return [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
+# the first clock gate above a register's clock pin, or "" on the ungated tree
+proc clock_gate_above {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getInst]
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+# buffers of the tree left without loads go
+proc remove_unloaded_buffers {nets} {
+  set block [ord::get_db_block]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      set driver ""
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$loads || $driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+        continue
+      }
+      set input [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      if {$input ne "NULL"} {
+        lappend next $input
+      }
+    }
+    set nets $next
+  }
+}
+
+# The registers that capture the given input ports, or the clock gate above them, move
+# to branches of their own that reach them early ps ahead of the registers' mean at
+# slow. Each branch is a buffer at its loads, fed from the nearest ungated tree buffer
+# early enough and as many delay cells behind that as bring it to the target, the last
+# one from the trim list. Clock gates reached only by their enable stay on the tree.
+proc attach_early_branches {ports early group_size master delay_master trim_masters} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set mean_slow [mean_arrival [sample_registers core_clk] slow]
+  set mean_fast [mean_arrival [sample_registers core_clk] fast]
+  set target [expr {$mean_slow - $early}]
+
+  # groups of clock pins to move: a clock gate's, or a leaf net's ungated registers
+  set groups {}
+  set seen {}
+  foreach pin [get_fanout -from [get_ports $ports] -endpoints_only] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    set clock_pin [get_pins -of_objects $cell -filter "is_register_clock"]
+    if {![llength $clock_pin]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [lindex $clock_pin 0]]
+    if {[dict exists $seen [iterm_pin_name $iterm]]} {
+      continue
+    }
+    dict set seen [iterm_pin_name $iterm] 1
+    set gate [clock_gate_above $iterm]
+    if {$gate ne ""} {
+      set key gate:[$gate getName]
+      if {![dict exists $groups $key]} {
+        dict set groups $key [list [$gate findITerm CLK]]
+      }
+    } elseif {[clock_root_name [$iterm getNet]] eq "core_clk"} {
+      lassign [iterm_location $iterm] x y
+      set cell_size [ord::microns_to_dbu $group_size]
+      dict lappend groups area:[expr {$x / $cell_size}]_[expr {$y / $cell_size}] $iterm
+    }
+  }
+
+  set index 0
+  set old_nets {}
+  dict for {key iterms} $groups {
+    # where the loads sit, and how far below the moved pins the registers lie
+    set xs {}
+    set ys {}
+    set offsets {}
+    set registers 0
+    foreach iterm $iterms {
+      lassign [iterm_location $iterm] x y
+      lappend xs $x
+      lappend ys $y
+      set sinks [clock_sinks $iterm]
+      if {[string match gate:* $key]} {
+        set sinks {}
+        foreach load [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend sinks {*}[clock_sinks $load]
+          }
+        }
+      }
+      incr registers [llength $sinks]
+      set moved [clock_arrival [iterm_pin_name $iterm] slow]
+      foreach sink [lrange $sinks 0 15] {
+        lappend offsets [expr {[clock_arrival [iterm_pin_name $sink] slow] - $moved}]
+      }
+    }
+    set below [expr {[llength $offsets] ? [tcl::mathop::+ {*}$offsets] / [llength $offsets] : 0.0}]
+    set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+
+    # the nearest ungated tree buffer that leaves room for the branch buffer
+    set best ""
+    set best_distance 0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]] && ![string match core_clk_delay_* [$inst getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || [clock_root_name [$output getNet]] ne "core_clk"} {
+        continue
+      }
+      if {[lsearch -exact [lmap iterm $iterms {$iterm getNet}] [$output getNet]] >= 0} {
+        continue
+      }
+      lassign [$inst getLocation] bx by
+      set distance [expr {abs($bx - $cx) + abs($by - $cy)}]
+      if {$best ne "" && $distance >= $best_distance} {
+        continue
+      }
+      if {[clock_arrival [string map {\\ ""} [$inst getName]]/Y slow] > $target - $below - 40.0} {
+        continue
+      }
+      set best $output
+      set best_distance $distance
+    }
+    if {$best eq ""} {
+      error "clock: no early ungated buffer for $key"
+    }
+
+    set name core_clk_early_$index
+    foreach iterm $iterms {
+      lappend old_nets [$iterm getNet]
+      $iterm disconnect
+    }
+    set tap [add_buffer $name $master [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy] [$best getNet]]
+    foreach iterm $iterms {
+      $iterm connect $tap
+    }
+    set tap_input [[$block findInst $name] findITerm A]
+    lassign [[$best getInst] getLocation] bx by
+    set probe [iterm_pin_name [lindex $iterms 0]]
+
+    # delay cells until the target, the last of them from the trim list
+    set delays 0
+    estimate_parasitics -placement
+    set arrival [expr {[clock_arrival $probe slow] + $below}]
+    while {$arrival < $target && $delays < 30} {
+      set source [$tap_input getNet]
+      $tap_input disconnect
+      set delayed [add_buffer ${name}_delay_$delays $delay_master [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by] $source]
+      $tap_input connect $delayed
+      incr delays
+      estimate_parasitics -placement
+      set arrival [expr {[clock_arrival $probe slow] + $below}]
+    }
+    if {$delays} {
+      set last ${name}_delay_[expr {$delays - 1}]
+      set choice [list $delay_master [expr {abs($arrival - $target)}]]
+      # the last cell out
+      set inst [$block findInst $last]
+      set before [[$inst findITerm A] getNet]
+      set after [[$inst findITerm Y] getNet]
+      $tap_input disconnect
+      $tap_input connect $before
+      estimate_parasitics -placement
+      set without [expr {[clock_arrival $probe slow] + $below}]
+      $tap_input disconnect
+      $tap_input connect $after
+      if {abs($without - $target) < [lindex $choice 1]} {
+        set choice [list "" [expr {abs($without - $target)}]]
+      }
+      foreach trim_master $trim_masters {
+        replace_cell $last $trim_master
+        estimate_parasitics -placement
+        set trimmed [expr {[clock_arrival $probe slow] + $below}]
+        if {abs($trimmed - $target) < [lindex $choice 1]} {
+          set choice [list $trim_master [expr {abs($trimmed - $target)}]]
+        }
+      }
+      if {[lindex $choice 0] eq ""} {
+        $tap_input disconnect
+        $tap_input connect $before
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $after
+        incr delays -1
+      } else {
+        replace_cell $last [lindex $choice 0]
+      }
+      estimate_parasitics -placement
+      set arrival [expr {[clock_arrival $probe slow] + $below}]
+    }
+    foreach inst [$block getInsts] {
+      if {[string match ${name}* [$inst getName]]} {
+        $inst setDoNotTouch 1
+      }
+    }
+    set fast [expr {[clock_arrival $probe fast] + $below * $mean_fast / $mean_slow}]
+    puts [format "clock: early branch %s for %s, %d registers, at %.1f ps against the registers' %.1f ps (slow), about %.1f against %.1f (fast), from %s %.1f um away, %d delay cells" \
+      $name $key $registers $arrival $mean_slow $fast $mean_fast [[$best getNet] getName] [ord::dbu_to_microns $best_distance] $delays]
+    incr index
+  }
+  remove_unloaded_buffers [lsort -unique $old_nets]
+}
+
+# the register clock pins below an early branch's buffer
+proc early_branch_sinks {name} {
+  set block [ord::get_db_block]
+  set sinks {}
+  foreach load [[[[$block findInst $name] findITerm Y] getNet] getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    if {[string match ICG* [[[$load getInst] getMaster] getName]]} {
+      foreach gated [[[[$load getInst] findITerm GCLK] getNet] getITerms] {
+        if {[$gated isInputSignal]} {
+          lappend sinks {*}[clock_sinks $gated]
+        }
+      }
+    } else {
+      lappend sinks {*}[clock_sinks $load]
+    }
+  }
+  return $sinks
+}
+
+# Once routed, each early branch's last delay cell takes the master of the given list
+# that brings the branch's registers closest to early ps ahead of the registers' mean at
+# slow, where the port registers' limit binds.
+proc trim_early_branches {early masters} {
+  set block [ord::get_db_block]
+  set mean [mean_arrival [sample_registers core_clk] slow]
+  set target [expr {$mean - $early}]
+  set changed {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^core_clk_early_(\d+)$} [$inst getName] -> index]} {
+      continue
+    }
+    set name [$inst getName]
+    set probes [lmap sink [lrange [early_branch_sinks $name] 0 15] {iterm_pin_name $sink}]
+    set last ""
+    for {set delay 0} {[$block findInst ${name}_delay_$delay] ne "NULL"} {incr delay} {
+      set last ${name}_delay_$delay
+    }
+    set before [mean_arrival $probes slow]
+    if {$last eq ""} {
+      puts [format "clock: early branch %s at %.1f ps against the registers' %.1f ps (slow), no delay cell to trim" $name $before $mean]
+      continue
+    }
+    set master [[[$block findInst $last] getMaster] getName]
+    set best [list $master [expr {abs($before - $target)}]]
+    foreach candidate $masters {
+      swap_master $last $candidate
+      set arrival [mean_arrival $probes slow]
+      if {abs($arrival - $target) < [lindex $best 1]} {
+        set best [list $candidate [expr {abs($arrival - $target)}]]
+      }
+    }
+    swap_master $last [lindex $best 0]
+    set after [mean_arrival $probes slow]
+    puts [format "clock: early branch %s at %.1f ps, %.1f ps with %s, against the registers' %.1f ps (slow)" \
+      $name $before $after [lindex $best 0] $mean]
+    if {[lindex $best 0] ne $master} {
+      lappend changed "$last $master to [lindex $best 0]"
+    }
+  }
+  return $changed
+}
+
 # worst setup slack at a memory's inputs, in ps
 proc memory_input_slack {inst} {
   set worst 1e9

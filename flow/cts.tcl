@@ -25,8 +25,15 @@ if {[llength $block_clocks]} {
     $clock_trim_buffers
 }
 attach_to_register_tree $memory_clocks $clock_memory_buffer $clock_delay_buffer $memory_clock_early $memory_setup_reserve
+if {[info exists clock_early_ports]} {
+  attach_early_branches $clock_early_ports $clock_early $clock_early_group $clock_early_buffer $clock_delay_buffer $clock_trim_buffers
+}
 
 # port budgets count from the mean clock arrival once the tree is built
+if {[info exists port_reference_corner]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

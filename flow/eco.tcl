@@ -1,14 +1,27 @@
 # Last hold misses on the routed design: a delay cell before each missing end whose
-# setup slack can pay for it, placed and routed as an edit, with the flow's own
-# extraction. Memory inputs count as missing below eco_memory_hold, and paths from input
+# setup slack can pay for it, placed and routed as an edit. Memory inputs count as missing below eco_memory_hold, and paths from input
 # ports below eco_port_hold. An end whose setup slack is too small is left and reported.
 source flow/setup.tcl
-open_clocked_stage $run_dir/route.odb
-set rules $platform_dir/rcx_patterns.rules
-pnr_extraction_rules $rules
-pnr_extract_for_timing $rules
-
+source flow/clock_tree.tcl
 file mkdir $run_dir/eco
+set rules $platform_dir/rcx_patterns.rules
+
+# Where a level sets eco_signoff_extraction, the stage reads the layout as sign-off
+# extracts it after each edit, and picks the budgets' reference register on that.
+proc eco_parasitics {name} {
+  global run_dir rules
+  if {[info exists ::eco_signoff_extraction] && $::eco_signoff_extraction} {
+    read_signoff_parasitics $run_dir/eco/$name
+  } elseif {$name eq "opening"} {
+    pnr_extract_for_timing $rules
+  }
+}
+open_clocked_stage $run_dir/route.odb {eco_parasitics opening}
+pnr_extraction_rules $rules
+if {![info exists port_reference_corner]} {
+  eco_parasitics opening
+}
+
 set log [open $run_dir/eco/$level.eco.txt w]
 proc note {text} {
   global log
@@ -26,6 +39,7 @@ if {[info exists eco_slew_margin]} {
   repair_design -slew_margin $eco_slew_margin
   set result [pnr_edits_route $rules]
   note "slew repair at a margin of $eco_slew_margin%: $result"
+  eco_parasitics slew_repaired
 }
 
 # The blocks' clock next: once routed, the west blocks' clock pins arrive some ps after
@@ -33,8 +47,9 @@ if {[info exists eco_slew_margin]} {
 # register tree's last delay cell and of the blocks' leaf buffers on the routed layout.
 # It reads the layout as sign-off extracts it, so no allowance is left for sign-off.
 if {[llength $hardened_blocks]} {
-  source flow/clock_tree.tcl
-  read_signoff_parasitics $run_dir/eco/clock_trim
+  if {![info exists eco_signoff_extraction] || !$eco_signoff_extraction} {
+    read_signoff_parasitics $run_dir/eco/clock_trim
+  }
   foreach line [report_block_links core_clk 0.0] {
     note "before the clock trim, $line"
   }
@@ -50,14 +65,32 @@ if {[llength $hardened_blocks]} {
   foreach line [report_block_links core_clk 0.0] {
     note "after the clock trim, $line"
   }
-  # hold is repaired on the layout tool's own extraction, as before the trim
-  pnr_extract_for_timing $rules
+  if {![info exists eco_signoff_extraction] || !$eco_signoff_extraction} {
+    pnr_extract_for_timing $rules
+  }
+}
+
+# the early branches of the AXI4 inputs' registers, trimmed on the routed layout
+if {[info exists clock_early_ports]} {
+  set swapped [trim_early_branches $clock_early [concat $clock_delay_buffer $clock_trim_buffers]]
+  foreach swap $swapped {
+    note "early branch trim: $swap"
+  }
+  if {[llength $swapped]} {
+    set result [pnr_edits_route $rules]
+    note "early branch trim: $result"
+    eco_parasitics early_trimmed
+  }
 }
 
 set added 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set ends {}
   set targets {}
+  # Two cells on one path would each spend the setup slack read before either, so where
+  # a level sets eco_path_once, an end whose path crosses one padded in this round waits
+  # for the next.
+  set padded {}
   set slack_max [expr {max(0.0, $eco_memory_hold, $eco_port_hold)}]
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $slack_max] {
     set pin [get_property $path endpoint]
@@ -95,6 +128,25 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {[dict exists $targets $target]} {
       continue
     }
+    if {[info exists eco_path_once] && $eco_path_once} {
+      set path_pins {}
+      set crossed 0
+      foreach point [get_property $path points] {
+        set point_pin [get_property $point pin]
+        if {![get_property $point_pin is_port]} {
+          lappend path_pins [get_full_name $point_pin]
+          if {[dict exists $padded [get_full_name $point_pin]]} {
+            set crossed 1
+          }
+        }
+      }
+      if {$crossed} {
+        continue
+      }
+      foreach path_pin $path_pins {
+        dict set padded $path_pin 1
+      }
+    }
     dict set targets $target 1
     lappend ends [list $name $hold $setup $target]
   }
@@ -110,6 +162,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   set result [pnr_edits_route $rules]
   note "round $round: $result"
+  eco_parasitics hold_round_$round
 }
 global_route -end_incremental
 # the edits take the fill out of every row, so it goes back

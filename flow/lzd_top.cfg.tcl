@@ -91,6 +91,11 @@ set scan_stripes horizontal
 set scan_max_length 600
 set scan_exclude {{\.stage1(\[[0-9]+\])?(\$|$)} {\.u_stage1$}}
 
+# The port budgets count from the register nearest the mean clock arrival, which
+# sign-off picks at each corner alone, and the flow at the fast one, where the inputs'
+# hold is decided.
+set port_reference_corner fast
+
 # placement
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -108,6 +113,18 @@ set clock_memory_buffer BUFx8_ASAP7_75t_L
 set memory_clock_early 50
 set memory_setup_reserve 80
 set clock_ports {core_clk cfg_clk}
+# The registers that capture AXI4 inputs, or the clock gate above them, run on
+# branches of their own ahead of the registers' mean. Sign-off derates the reference
+# register's clock and theirs apart, so every ps earlier at the fast corner is worth
+# about 1.05 ps of hold there for 1.5 ps of setup at slow, where a padding cell costs
+# about twice its fast delay. The port registers must stay within 30 ps of the mean at
+# slow, so the ECO stage trims each branch to this on the routed top.
+set clock_early_ports {m_axi_arready m_axi_rvalid m_axi_rid* m_axi_rresp* m_axi_rlast m_axi_rdata*
+  m_axi_awready m_axi_wready m_axi_bvalid m_axi_bid* m_axi_bresp*}
+set clock_early 20.0
+# ungated registers within one square of this side share a branch
+set clock_early_group 40.0
+set clock_early_buffer BUFx12f_ASAP7_75t_L
 # the slices' trunk, from the west pin along the middle of the south strip to the
 # centre, a buffer every 100 um; the register tree waits behind delay cells
 set clock_trunk {{2.0 20.0} {100.0 20.0} {200.0 20.0} {{$w / 2} 20.0}}
@@ -148,6 +165,12 @@ foreach flavour {R L SL} {
   }
 }
 
+# Without the kit's extraction rules the global routes' estimate put the register
+# tree's long nets 37 to 49 ps late at FF at the link registers and up to 96 ps at a
+# memory's clock pin on release 1.4's top, against 1 to 3 ps with them, and hold repair
+# padded 432 link ends and about 300 memory inputs that the routed top did not need.
+set global_route_extraction_rules 1
+
 # routing
 # no M3 or M4 below the core's south edge, where the power grid's via stacks to the
 # bottom rails stand; the tracer found a signal wire there shorted to one. The
@@ -156,11 +179,15 @@ foreach flavour {R L SL} {
 set edge_blockages [list [list M3 bottom $core_space] [list M4 bottom $core_space]]
 
 # the last hold misses after routing: a delay cell each, where setup can pay for it
-# (one cell costs about 25 ps at the slow corner). The flow reads hold up to 14.4 ps
-# better than sign-off at the memories' inputs, through its extraction. On paths from
-# input ports it picks the budgets' reference register for both corners at once, and
-# read 26.1 ps at slice 0's scan_in[4] where the flat check found its slice-side
-# minimum missed by 1.4 ps.
+# (one cell costs about 25 ps at the slow corner), one a path in each round. The stage
+# reads the routed top as sign-off extracts it, for the slew repair, the clock trim and
+# each round of hold cells, and picks the budgets' reference register at FF as
+# sign-off's FF session does. On release 1.4's top the layout tool's own extraction read
+# the memories' inputs up to 14.4 ps and the AXI4 inputs 3.5 ps better than sign-off,
+# and the pick made for both corners at once another 7 ps, which the margins below
+# covered before.
+set eco_signoff_extraction 1
+set eco_path_once 1
 # sign-off reads slew on long nets up to 16% above the flow's extraction
 set eco_slew_margin 15
 # The routed clock trim picks the register tree's last delay cell and each slice's leaf
@@ -169,9 +196,9 @@ set eco_root_masters [concat $clock_delay_buffer $clock_trim_buffers]
 set eco_leaf_masters {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set eco_delay_cell HB1xp67_ASAP7_75t_R
 set eco_setup_floor 40
-set eco_rounds 2
-set eco_memory_hold 15
-set eco_port_hold 35
+set eco_rounds 3
+set eco_memory_hold 5
+set eco_port_hold 5
 
 # spare cells: groups on a grid (x and y pitch in um), and more at the control logic
 set spare_pitch {100.0 25.0}

@@ -163,11 +163,67 @@ proc report_stage {stage} {
   report_design_area
 }
 
-# after the tree: budgets from the mean clock arrival, propagated clocks
-proc open_clocked_stage {path} {
-  global signal_layers clock_layers
+# The port budgets' reference register as sign-off's session of one corner picks it:
+# the rising-edge register nearest the mean clock arrival at that corner. The SDC's own
+# pick weighs both corners of the flow's session at once.
+proc corner_reference {clock} {
+  set corner $::port_reference_corner
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built ||
+      [lsearch -exact [lmap scene [sta::scenes] {$scene name}] $corner] < 0} {
+    return [at_mean_arrival $clock]
+  }
+  foreach other [all_clocks] {
+    set_propagated_clock $other
+  }
+  set head "([get_name [get_clocks $clock]] ^) r "
+  set arrivals {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+      continue
+    }
+    lappend arrivals [list $pin [expr {($early + $late) / 2}]]
+  }
+  if {![llength $arrivals]} {
+    error "no registers of $clock for the port budgets"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / [llength $arrivals]}]
+  set reference ""
+  foreach entry $arrivals {
+    lassign $entry pin arrival
+    if {$reference eq "" || abs($arrival - $mean) < $nearest} {
+      set reference $pin
+      set nearest [expr {abs($arrival - $mean)}]
+    }
+  }
+  puts [format "port budgets of %s from %s, %.2f ps from the mean of %d registers at %s" $clock \
+    [get_full_name $reference] $nearest [llength $arrivals] $corner]
+  return [list -clock $clock -reference_pin $reference]
+}
+if {[info exists port_reference_corner]} {
+  set ::port_reference corner_reference
+}
+
+# After the tree: budgets from the mean clock arrival, propagated clocks. The budgets'
+# reference register is picked once, when the SDC is read, so where a level picks it
+# at one corner the wires are estimated, or read with the given command, before that.
+proc open_clocked_stage {path {parasitics ""}} {
+  global signal_layers clock_layers platform_dir
   read_corner_libraries {slow fast}
   read_db $path
+  if {[info exists ::port_reference_corner]} {
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+    if {$parasitics eq ""} {
+      set parasitics {estimate_parasitics -placement}
+    }
+    uplevel #0 $parasitics
+  }
   set ::clock_tree_built 1
   read_constraints
   set_propagated_clock [all_clocks]
