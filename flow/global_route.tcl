@@ -1,8 +1,5 @@
 source flow/setup.tcl
 open_clocked_stage $run_dir/cts.odb
-if {[info exists global_route_extraction_rules] && $global_route_extraction_rules} {
-  pnr_extraction_rules $platform_dir/rcx_patterns.rules
-}
 
 file mkdir $run_dir/global_route
 if {[info exists edge_blockages]} {

@@ -165,12 +165,6 @@ foreach flavour {R L SL} {
   }
 }
 
-# Without the kit's extraction rules the global routes' estimate put the register
-# tree's long nets 37 to 49 ps late at FF at the link registers and up to 96 ps at a
-# memory's clock pin on release 1.4's top, against 1 to 3 ps with them, and hold repair
-# padded 432 link ends and about 300 memory inputs that the routed top did not need.
-set global_route_extraction_rules 1
-
 # routing
 # no M3 or M4 below the core's south edge, where the power grid's via stacks to the
 # bottom rails stand; the tracer found a signal wire there shorted to one. The
