@@ -17,11 +17,15 @@ close $channel
 
 # Every other net is held: its wiring becomes special wiring, shape for shape, so that
 # the router takes it as fixed. A held net with pins but no wiring turns special too,
-# or the router would route it.
+# or the router would route it. Special wiring carries no non-default rule, so the
+# wires of a net with one are widened on each side by the rule's spacing less the
+# layer's own, from M3 up, where no cell pin lies. The router then keeps the clock
+# rule's spacing, which it left unchecked against bare special wiring.
 set start [clock milliseconds]
 set held 0
 set held_bare 0
 set held_shapes 0
+set widened 0
 set shape [odb::dbShape]
 set walker [odb::dbWireShapeItr]
 foreach net [$block getNets] {
@@ -35,6 +39,7 @@ foreach net [$block getNets] {
     continue
   }
   set special_wire [odb::dbSWire_create $net ROUTED]
+  set rule [$net getNonDefaultRule]
   $walker begin $wire
   while {[$walker next $shape]} {
     set box [$shape getBox]
@@ -48,8 +53,19 @@ foreach net [$block getNets] {
       odb::dbSBox_create $special_wire $via \
         [expr {[$box xMin] - [$via_box xMin]}] [expr {[$box yMin] - [$via_box yMin]}] NONE
     } else {
-      odb::dbSBox_create $special_wire [$shape getTechLayer] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      set layer [$shape getTechLayer]
+      set extra 0
+      if {$rule ne "NULL" && [$layer getRoutingLevel] >= 3} {
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule ne "NULL"} {
+          set extra [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
+        }
+      }
+      if {$extra} {
+        incr widened
+      }
+      odb::dbSBox_create $special_wire $layer \
+        [expr {[$box xMin] - $extra}] [expr {[$box yMin] - $extra}] [expr {[$box xMax] + $extra}] [expr {[$box yMax] + $extra}] NONE
     }
     incr held_shapes
   }
@@ -57,8 +73,8 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-puts [format "metal eco: %d nets held with %d shapes, %d held without wiring, in %.1f s" \
-  $held $held_shapes $held_bare [expr {([clock milliseconds] - $start) / 1000.0}]]
+puts [format "metal eco: %d nets held with %d shapes, %d of them widened by a rule's spacing, %d held without wiring, in %.1f s" \
+  $held $held_shapes $widened $held_bare [expr {([clock milliseconds] - $start) / 1000.0}]]
 
 set routed {}
 foreach net [$block getNets] {
@@ -88,7 +104,35 @@ global_route -verbose
 puts [format "metal eco: global route in %.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
 set start [clock milliseconds]
 pnr_route_metal_only $eco_dir/route_drc.rpt
-puts "metal eco: [detailed_route_num_drvs] violations left by the router"
+
+# The widened wiring of held nets meets other held wiring closer than the rule, which
+# the router reports but which exists in this session only, so only violations that
+# involve a net of the change count.
+set change_violations 0
+set held_violations 0
+set report [open $eco_dir/route_drc.rpt]
+foreach line [split [read $report] \n] {
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    continue
+  }
+  set ours 0
+  foreach source [regexp -all -inline {net:\S+} $sources] {
+    if {[dict exists $change_nets [string range $source 4 end]]} {
+      set ours 1
+    }
+  }
+  if {$ours} {
+    incr change_violations
+  } else {
+    incr held_violations
+  }
+}
+close $report
+if {$change_violations + $held_violations != [detailed_route_num_drvs]} {
+  puts "metal eco: the router's report lists [expr {$change_violations + $held_violations}] violations, its count is [detailed_route_num_drvs]"
+  exit 1
+}
+puts "metal eco: $change_violations violations left by the router on the change's nets, $held_violations between held nets alone"
 puts [format "metal eco: detailed route in %.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
 
 if {[llength [$block getInsts]] != $cells_before} {
