@@ -29,7 +29,7 @@ BENCH_FILES ?= $(ECO_BENCH)
 TOP_DESIGN := $(eco_source)/design.json
 # the top's sign-off configuration; its folder is linked as $(SIGNOFF_DIR)/lzd_top, where
 # the own checks and the hand-off read it
-TOP_SIGNOFF := lzd_top_r14
+TOP_SIGNOFF := lzd_top_r15
 include scripts/checks.mk
 include scripts/axi_room/axi_room.mk
 include scripts/eco_checks.mk
@@ -162,11 +162,11 @@ ci-top: $(TOP_DESIGN)
 
 # the fixed copy, which the edited top is proved equal to
 ci-fix: $(FIX_DESIGN)
-	signoff run signoff/lzd_top_r14_eco.toml --only lock,design,bench,coverage --out $(BUILD_DIR)/signoff-ci-fix -j $(THREADS)
+	signoff run signoff/lzd_top_r15_eco.toml --only lock,design,bench,coverage --out $(BUILD_DIR)/signoff-ci-fix -j $(THREADS)
 
 # the fixed top's RTL holds the slice's, so its draw covers both levels
 ci-mutants: $(FIX_DESIGN)
-	signoff run signoff/lzd_top_r14_eco.toml --only mutants --out $(BUILD_DIR)/signoff-ci-mutants -j $(MUTANT_THREADS)
+	signoff run signoff/lzd_top_r15_eco.toml --only mutants --out $(BUILD_DIR)/signoff-ci-mutants -j $(MUTANT_THREADS)
 
 ci-signoff: ci-lock ci-slice ci-top ci-fix ci-mutants
 

@@ -75,12 +75,12 @@ $(metal_stage)/edits.txt: $(BUILD_DIR)/lzd_top/final/done $(call stamp,eco/irq_e
 
 # the sign-off configuration's bound on rerouted nets must be the derived one
 metal-eco: $(metal_final)/done
-$(metal_stage)/done: $(metal_stage)/edits.txt $(call stamp,$(metal_scripts) signoff/lzd_top_r14_eco.toml) \
+$(metal_stage)/done: $(metal_stage)/edits.txt $(call stamp,$(metal_scripts) signoff/lzd_top_r15_eco.toml) \
   $(subst %,lzd_top,$(layout_common))
 	@$(PYTHON) -c 'import json, sys, tomllib; bound = json.load(open(sys.argv[1]))["nets_rerouted_max"]; \
 	  goals = [g.get("max") for g in tomllib.load(open(sys.argv[2], "rb")).get("goal", []) if g["figure"] == "nets_rerouted"]; \
 	  sys.exit(0 if goals == [bound] else f"metal eco: {sys.argv[2]} bounds nets_rerouted by {goals}, not the derived {bound}")' \
-	  $(metal_stage)/bounds.json signoff/lzd_top_r14_eco.toml
+	  $(metal_stage)/bounds.json signoff/lzd_top_r15_eco.toml
 	rm -f $(metal_stage)/*.def
 	$(call layout_step,lzd_top,metal_eco_edit,ECO_EDITS=$<)
 	$(call layout_step,lzd_top,metal_eco_route,ECO_LAYERS=$(METAL_ECO_LAYERS))
@@ -98,7 +98,7 @@ $(metal_final)/done: $(metal_stage)/done
 	ln -sfn $(abspath $(BUILD_DIR)/lzd_slice) $(metal_dir)/lzd_slice
 	ln -sfn $(abspath $(BUILD_DIR)/stamps) $(metal_dir)/stamps
 	for folder in place scan synth; do ln -sfn $(abspath $(BUILD_DIR)/lzd_top)/$$folder $(metal_dir)/lzd_top/$$folder; done
-	ln -sfn $(abspath $(BUILD_DIR)/signoff/lzd_top_r14_eco) $(metal_dir)/signoff/lzd_top
+	ln -sfn $(abspath $(BUILD_DIR)/signoff/lzd_top_r15_eco) $(metal_dir)/signoff/lzd_top
 	ln -sfn $(abspath $(BUILD_DIR)/signoff/lzd_slice) $(metal_dir)/signoff/lzd_slice
 	@test -f $@
 
@@ -109,7 +109,7 @@ metal-eco-selftest: $(metal_stage)/done
 
 # sign-off of the edited top, against the fixed RTL's synthesis
 signoff-metal-eco: $(metal_final)/done $(fix_synth)/lzd_top.v $(FIX_DESIGN) abstract-lzd_slice
-	signoff run signoff/lzd_top_r14_eco.toml -j $(THREADS) $(if $(RECORD),--record)
+	signoff run signoff/lzd_top_r15_eco.toml -j $(THREADS) $(if $(RECORD),--record)
 
 # the own checks, the views and the hand-off of the edited top run in a make of their own
 # in $(metal_dir); -o keeps it from building the edited top again

@@ -1,5 +1,5 @@
-# Release 1.4: the interrupt fix as a metal-only change of the base's routed top, which
-# uses only the base's spare cells.
+# Release 1.5: the interrupt fix as a metal-only change of the new base's routed top,
+# which uses only the base's spare cells.
 include = ["signoff/lzd_top.limits.toml", "signoff/lzd_top.bumps.toml", "signoff/lzd_top.setup.toml"]
 design = "build/eco/fix/design.json"
 

@@ -1,5 +1,6 @@
-# The base top of release 1.4: release 1.2's function (the patched copy of rtl/ and tb/,
-# eco/eco.mk), laid out by the full flow with spare cells, over the base slice.
+# The base top of release 1.5: release 1.2's function (the patched copy of rtl/ and tb/,
+# eco/eco.mk), laid out by the full flow with spare cells over the base slice, with the
+# registers of the AXI4 inputs on early clock branches.
 # The bumps' feed points come from the power grid stage (flow/pdn.tcl), and the committed
 # copy is checked against the one just built.
 include = ["signoff/lzd_top.limits.toml", "signoff/lzd_top.bumps.toml", "signoff/lzd_top.setup.toml"]
@@ -22,4 +23,4 @@ reason = "level: the error term of irq, registered on cfg_clk from the registere
 [frozen]
 start = "signoff/lzd_top_frame.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the base of release 1.4 is laid out again, with spare cells, on release 1.2's frame"
+reason = "the base of release 1.5 is laid out again, with spare cells, on release 1.2's frame"
