@@ -164,6 +164,61 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   note "round $round: $result"
   eco_parasitics hold_round_$round
 }
+
+# Setup back from input ports' paths that repair padded past their hold: where a level
+# sets eco_recover_ports, each hold cell on a path from those ports with less than
+# eco_recover_setup ps of setup takes the master of eco_recover_masters that gives it
+# the most setup and leaves every path through it eco_port_hold ps of hold.
+if {[info exists eco_recover_ports]} {
+  set swaps {}
+  foreach path [find_timing_paths -path_delay max -from [get_ports $eco_recover_ports] -group_path_count 10000 \
+      -endpoint_path_count 1 -slack_max $eco_recover_setup] {
+    set end [get_full_name [get_property $path endpoint]]
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {![llength $cell] || ![regexp {^(eco_)?hold} [get_full_name $cell]] ||
+          [get_property [get_property $point pin] direction] ne "output"} {
+        continue
+      }
+      set name [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      set output [get_property $point pin]
+      set best [list $master [get_property $output slack_max]]
+      foreach candidate $eco_recover_masters {
+        if {$candidate eq $master} {
+          continue
+        }
+        replace_cell $name $candidate
+        set hold [get_property $output slack_min]
+        set setup [get_property $output slack_max]
+        if {$hold >= $eco_port_hold && $setup > [lindex $best 1]} {
+          set best [list $candidate $setup]
+        }
+        replace_cell $name $master
+      }
+      if {[lindex $best 0] ne $master} {
+        replace_cell $name [lindex $best 0]
+        lappend swaps $name
+        note [format "setup recovery: %s %s to %s on the path to %s, setup %.2f ps at its output" \
+          $name $master [lindex $best 0] $end [lindex $best 1]]
+      }
+    }
+  }
+  if {[llength $swaps]} {
+    set result [pnr_edits_route $rules]
+    note "setup recovery: $result"
+    eco_parasitics recovered
+  }
+}
+
+# The edits after the first slew repair route some nets again, so where the stage reads
+# sign-off's extraction the repair runs once more on the last layout.
+if {[info exists eco_slew_margin] && [info exists eco_signoff_extraction] && $eco_signoff_extraction} {
+  repair_design -slew_margin $eco_slew_margin
+  set result [pnr_edits_route $rules]
+  note "slew repair after the last edit: $result"
+  eco_parasitics slew_last
+}
 global_route -end_incremental
 # the edits take the fill out of every row, so it goes back
 filler_placement $fill_cells

@@ -93,7 +93,10 @@ set scan_exclude {{\.stage1(\[[0-9]+\])?(\$|$)} {\.u_stage1$}}
 
 # The port budgets count from the register nearest the mean clock arrival, which
 # sign-off picks at each corner alone, and the flow at the fast one, where the inputs'
-# hold is decided.
+# hold is decided. The SDC's own pick, nearest at both corners, read the AXI4 inputs'
+# setup and hold as sign-off does once the wires were read before it, but repair on
+# the estimates then left setup and hold misses at them that routing did not close
+# (dev run 014e, -1.2 ps of setup at the ECO stage).
 set port_reference_corner fast
 
 # placement
@@ -175,15 +178,17 @@ set edge_blockages [list [list M3 bottom $core_space] [list M4 bottom $core_spac
 # the last hold misses after routing: a delay cell each, where setup can pay for it
 # (one cell costs about 25 ps at the slow corner), one a path in each round. The stage
 # reads the routed top as sign-off extracts it, for the slew repair, the clock trim and
-# each round of hold cells, and picks the budgets' reference register at FF as
-# sign-off's FF session does. On release 1.4's top the layout tool's own extraction read
-# the memories' inputs up to 14.4 ps and the AXI4 inputs 3.5 ps better than sign-off,
-# and the pick made for both corners at once another 7 ps, which the margins below
-# covered before.
+# each round of hold cells, and picks the budgets' reference register at FF on it. On
+# release 1.4's top the layout tool's own extraction read the memories' inputs up to
+# 14.4 ps and the AXI4 inputs 3.5 ps better than sign-off, and the register picked
+# before the wires were read another 7 ps, which the margins below covered before.
 set eco_signoff_extraction 1
 set eco_path_once 1
-# sign-off reads slew on long nets up to 16% above the flow's extraction
-set eco_slew_margin 15
+# On sign-off's extraction the stage read every net that it left unchanged within 1.35%
+# of sign-off's slew at SS and 0.03% at FF (dev run 014c), so the margin is 2%. Nets
+# that its later edits route again moved by up to 28% there, so the repair runs again
+# after the last edit.
+set eco_slew_margin 2
 # The routed clock trim picks the register tree's last delay cell and each slice's leaf
 # buffer from these.
 set eco_root_masters [concat $clock_delay_buffer $clock_trim_buffers]
@@ -193,6 +198,15 @@ set eco_setup_floor 40
 set eco_rounds 3
 set eco_memory_hold 5
 set eco_port_hold 5
+# Repair before routing pads the AXI4 inputs on estimates, and some end up with more
+# hold than the routed top needs and less setup than the ports' aim of 10 ps. Their hold
+# cells then take a faster master that keeps eco_port_hold.
+set eco_recover_ports $clock_early_ports
+# The register picked at FF reads the inputs' setup at SS about 6 ps better than
+# sign-off's (dev run 014c: 12.8 against 7.2 ps), so the aim is read 6 ps higher.
+set eco_recover_setup 16.0
+set eco_recover_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R
+  HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
 
 # spare cells: groups on a grid (x and y pitch in um), and more at the control logic
 set spare_pitch {100.0 25.0}
