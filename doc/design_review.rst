@@ -348,6 +348,80 @@ documents.
      - The README quotes sign-off's figure ``setup_slack_shift_SS_ns`` for every release and names it.
      - the README's table of run 013
 
+Review of the AXI4 input window plan
+------------------------------------
+
+The plan for release 1.5, which widens the window of setup and hold at the
+AXI4 inputs, lays the top's base out again and makes the metal-only change
+again on it, was reviewed with cases worked through it. T1 to T5 are serious,
+and the plan was changed for each before the work. R19 to R24 are findings on
+release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The tree is about 1.55 times deeper at SS than at FF, so a capture register moved e ps earlier at FF loses about 1.47e of setup at SS for 1.05e of hold at FF. On ``m_axi_arready`` into ``port_full`` (unpadded, +13 ps of setup) 16 ps earlier gives +6 ps of hold and about -11 ps of setup.
+     - serious
+     - The capture registers move as far as the port registers' limit allows (20 ps at SS, trimmed on the routed top), and each end's padding or cell delay is set again by the repairs that follow the move. Unpadded handshake ends are measured by their room, not by either slack alone.
+     - ``make axi-room`` on dev runs 014a to 014c and run 014, class "ready into flops"
+   * - T2
+     - Wire changes little between corners and a hold cell's delay about doubles, so each ps of wire taken out of a padded input must be padded back at about 2 ps of SS delay; ``m_axi_rdata[70]`` would miss setup after about 7 ps of wire removed.
+     - serious
+     - No register is moved toward its pin. The read data's registers keep their place and move only in clock.
+     - ``make axi-room``, class "read data" (wire share of the data path)
+   * - T3
+     - ``port_full`` captures ``arready`` and launches ``m_axi_arvalid``, and ``port_load`` from ``arready`` enables the gate of the 45, 47 and 289 flops that launch the address and data.
+     - serious
+     - The port banks' gates stay on the mean tree, and the ready-to-enable paths are a class of their own in every table. The valid and skid flops take the offset; their output setup and hold are read in sign-off's ``output_setup`` and ``output_hold`` items.
+     - ``make axi-room``, class "ready into clock-gate enables"; sign-off's output items in run 014
+   * - T4
+     - A change to the port registers' RTL fails the lock, which CI and both tops' sign-off compare.
+     - serious
+     - No RTL changes. The window is made by the tree, placement and repair.
+     - ``lock`` in run 014 and in CI
+   * - T5
+     - Sign-off's reading can't be had before routing: release 1.4 added 2,335 of its 2,458 hold cells at clock tree and global route, on estimates that read long wires 2 to 6 ps per 100 um faster and memory inputs up to 14.4 ps faster than sign-off.
+     - serious
+     - Every trial was routed, extracted as sign-off does and timed by sign-off's own timing checks and ``make axi-room``. The ECO stage reads the routed top as sign-off extracts it.
+     - dev runs 014a to 014f (``runs/014-axi-input-room.rst``)
+   * - R19
+     - Every AXI4 input had little room: the budgets count from a register near the mean, and sign-off derates its clock and the capturing register's 5% each way without common-path credit, which costs about 36 ps of hold at FF on about 359 ps of latency. On ``m_axi_arready`` into ``port_full`` setup at SS plus twice the hold at FF was +0.4 ps (-11.2 ps of hold), and release 1.4's three tries only moved slack between setup and hold.
+     - serious
+     - The registers that capture AXI4 inputs, or the read data bank's clock gate, run on early branches (*Floorplan*, Clock trees), and the ECO stage reads the top as sign-off does. Room by class before and after is in the run record.
+     - run 014, ``make axi-room`` (every AXI4 end, sign-off's own slacks reproduced to 0.0001 ps)
+   * - R20
+     - The flow read ``port_full`` 10 ps better than sign-off (-0.81 against -11.2 ps).
+     - serious
+     - Traced: 3.5 ps came from the layout tool's extraction, and 7 ps from the budgets' reference register, which the SDC picks once when it is read and which the flow picked before any wire was estimated. The flow now estimates the wires before the SDC is read, the reference register is picked at FF as sign-off's FF session picks it, and the ECO stage reads sign-off's extraction for its slew repair, trims and every hold round. The stated margins of the ECO stage (15 ps at memory inputs, 35 ps at ports) fall to 5 ps.
+     - ``make flow-correlation`` on run 014
+   * - R21
+     - ``make flow-correlation`` could not fail.
+     - minor
+     - It fails when the flow's and sign-off's link readings differ by more than 2 ps at a corner, and when its plain session does not reproduce sign-off's slacks. Its self-test feeds a sign-off table with the worst setup moved by 5 ps and a slowed wire into a slice's clock pin, and fails on each.
+     - ``make flow-correlation`` and ``flow-correlation-selftest`` in run 014
+   * - R22
+     - The top's link hold cells rose from 80 to 436 and its memory-input hold cells from 407 to 722, with no cause traced.
+     - minor
+     - Traced: the global-route stage times on the global routes' estimate without the kit's extraction rules, which reads the register tree's long nets 37 to 49 ps late at the link registers and up to 96 ps late at a memory's clock pin; the spare flops gave that tree one more level and longer upper nets. With the rules (dev run 014b) the estimate comes within 1 to 3 ps of the routed top, but flat timing then found three of slice 0's ``in_data`` bits 8 ps past the slice's budget and two of slice 1's ``out_data`` bits 1.6 ps under their hold minimum, which the slice's view does not show. The estimate stays as it was, and the cells stay. Listed as open.
+     - dev runs 014b and 014c
+   * - R23
+     - The slew margin (15%) did not cover sign-off on one net at FF (1.221 times).
+     - minor
+     - The ECO stage now repairs slew on sign-off's extraction. On dev run 014c it read every unchanged net within 1.35% of sign-off at SS and 0.03% at FF, so the margin is 2%; nets that later edits route again moved by up to 28%, so the repair runs again after the last edit.
+     - sign-off's ``electrical`` in run 014
+   * - R24
+     - Whether the router's check in the metal-only stage weighs the clock nets' spacing rule was not shown.
+     - minor
+     - Shown on a bad input: a change wire 24 nm from a clock wire whose rule asks 48 nm gave the router's check no spacing marker, and release 1.4's edited top has 8 such places. The scratch session now widens the held wires of ruled nets by the rule's extra spacing, and ``metal_eco_check.py`` measures the change's wiring against every ruled net at the rule's spacing; its self-test adds a wire beside a clock wire and fails.
+     - run 014's metal-only stage (``metal_eco.rpt``), ``make metal-eco-selftest``
+
 Checked and found sound
 -----------------------
 

@@ -341,9 +341,62 @@ layout tool's own extraction cuts a long wire into pieces of under 50 ohm with
 its coupling spread along them, while sign-off's keeps a straight wire as one
 resistor with its coupling on the far end, so on release 1.3's top the layout
 tool read the slices' side 2.5 to 8 ps earlier against the link registers than
-sign-off, and by an amount that moved with the tree. Hold repair keeps the
-layout tool's own extraction. ``eco/lzd_top.eco.txt`` lists each link's
-spread before and after the trim and at the end of the stage.
+sign-off, and by an amount that moved with the tree. ``eco/lzd_top.eco.txt``
+lists each link's spread before and after the trim and at the end of the
+stage.
+
+AXI4 input registers
+~~~~~~~~~~~~~~~~~~~~
+
+Every AXI4 input has a minimum input delay of 0, counted from the register
+nearest the mean clock arrival, and sign-off derates that register's clock
+and the capturing register's 5% each way with no common-path credit between
+them. On the top's 560 ps of latency at SS (360 ps at FF) that costs about
+36 ps of hold at FF and 56 ps of setup at SS on every input. A hold cell adds
+about half as much delay at FF as at SS (the ratio *r* is 1.97 to 2.26 for
+the kit's delay cells and buffers on these paths), so an end's window is
+judged by its room, the setup at SS plus *r* times the hold at FF.
+
+The registers that capture AXI4 inputs are therefore clocked early. After the
+tree is built, the tree stage takes each capture register off its leaf, or,
+where a clock gate sits above it (the read data bank ``u_r_data``), the gate,
+and hangs it on a branch of its own (``core_clk_early_N``): a ``BUFx12f`` at
+its loads, fed from the nearest ungated tree buffer that is early enough, with
+``BUFx8`` delay cells and one cell of the trim list between them to bring the
+branch 20 ps ahead of the registers' mean at SS (``clock_early``). Registers
+within one 40 um square share a branch. The port banks' clock gates, which
+the ready inputs enable, stay on the mean tree. Moving a register e ps
+earlier at FF moves it about 1.5e at SS, for about 1.8e of room once its
+padding is set again. The port registers must stay within 30 ps of the mean
+at SS, where the limit binds, so once routed the ECO stage trims each
+branch's last delay cell to 20 ps again on sign-off's extraction.
+
+The budgets' reference register is picked when the SDC is read. The flow
+picks it at FF, as sign-off's FF session does, on the wires it has then
+(estimated at the tree and global route stages, sign-off's extraction in the
+ECO stage). Release 1.4's flow picked it before any wire was read, which read
+the AXI4 inputs' hold 7 ps better than sign-off. The register picked at FF
+reads setup at SS about 6 ps better than sign-off's own pick. A pick nearest
+at both corners was tried (dev run 014e) and read both corners as sign-off
+does, but repair on the estimates then left misses that routing did not
+close.
+
+The latency itself is set by the slices. At SS the slices' clock pins see
+the clock about 325 ps after the ``core_clk`` pin through the trunk and arms,
+and their port registers 219 ps after that, and the top's link registers must
+meet them. On the late path to the budgets' reference register (run 014) the
+trunk to the register tree's tap takes 135 ps, the two root delay cells 47 ps,
+the root buffer and four single-fanout repeaters from the tap to the tree's
+centre 184 ps, and the branching levels, a clock gate and the leaves 230 ps.
+A shallower register tree only adds root delay cells, so no latency was cut.
+
+The ECO stage reads the routed top as sign-off extracts it for its slew
+repair, the clock trims and every round of hold cells, so its margins cover
+no extraction difference: 5 ps of hold at memory inputs and at ports (15 and
+35 ps before), one cell a path in each round, and a slew margin of 2%
+(*Design review*, R23). Hold cells on paths from the AXI4 inputs with less
+than the ports' aim of 10 ps of setup take the faster master that keeps 5 ps
+of hold, and slew is repaired once more after the last edit.
 
 Spare cells
 -----------
@@ -406,7 +459,8 @@ Ties are counted apart, 23 and 19. The slice's 16 chains then hold 597 or
 598 flops against the limit of 600. ``make spare-check-<level>`` lists every
 spare by group, kind, master and place, with its chain, and fails on a spare
 that is unplaced, not tied, read by anything but its chain, clocked behind a
-clock gate or missing from its group. The figures come from run 013.
+clock gate or missing from its group. The figures come from run 013, and run
+014 gave the same.
 
 Layers
 ------
@@ -474,7 +528,7 @@ takes another corner's delays, from a copy of the SDC without
 ``set_driving_cell``, which the view would otherwise count into every arc,
 and with plain timing, without the flow's margins.
 
-The metal-only change of release 1.4 runs on the base's routed top
+The metal-only change runs on the base's routed top
 (``make metal-eco``, rules in ``eco/eco.mk``). ``eco/irq_edit.py`` derives the
 edit from the base's netlist; ``flow/metal_eco_edit.tcl`` applies it and
 writes the DEF with the change's nets unrouted; ``flow/metal_eco_route.tcl``
@@ -483,7 +537,13 @@ the change's nets (M2 to M6, ``METAL_ECO_LAYERS``); ``flow/metal_eco_splice.py``
 puts their wiring into the patched DEF; ``flow/metal_eco_final.tcl`` writes
 the database, netlist, GDS and parasitics and runs the router's check and a
 check for opens; ``flow/metal_eco_check.py`` compares the result with the
-base. The outputs are in ``build/lzd_top/metal_eco/``, linked as
+base. Special wiring carries no non-default rule, and the router's check was
+seen to pass a change wire 24 nm from a clock wire whose rule asks 48 nm. The
+scratch session therefore widens the held wires of every ruled net by the
+rule's extra spacing from M3 up, counts only the router's violations that
+involve the change's nets, and ``metal_eco_check.py`` measures the change's
+wiring against every ruled net's wiring at the rule's spacing from the base
+DEF. The outputs are in ``build/lzd_top/metal_eco/``, linked as
 ``build/metal_eco/lzd_top/final/``, where the own checks and the hand-off of
 the edited top run.
 

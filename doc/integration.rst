@@ -8,16 +8,16 @@ and the test ports, all on the west and south edges, and a supply grid whose
 pins are the M9 straps. The hand-off package (``make handoff``, after ``make
 signoff``) holds the views, layouts, constraints, parasitics and reports that
 this document refers to. Its ``manifest.tsv`` gives every file's source, the
-command that made it and its checksum. The package of release 1.4 holds the
+command that made it and its checksum. The package of release 1.5 holds the
 edited top: the base's routed top with the interrupt fix made in metal only
 (``make handoff-metal``).
 
-The figures below come from run 013 (the release run of release 1.4, commit
-6cce66c): ``make signoff`` from synthesis to sign-off in a clean clone, both
-levels laid out with spare cells, the top from the patched design (the error
-interrupt of release 1.2), the metal-only change that fixes the enable swap of
-``irq`` on the routed top, and sign-off of the base and the edited top, then
-``make handoff-metal``. The edited top's figures equal the base's except
+The figures below come from run 014 (the release run of release 1.5, commit
+17fb6a9): ``make signoff`` from synthesis to sign-off in a clean clone, both
+levels laid out with spare cells (the slice as in release 1.4, byte for byte),
+the top from the patched design (the error interrupt of release 1.2), the
+metal-only change that fixes the enable swap of ``irq`` on the routed top, and
+sign-off of the base and the edited top, then ``make handoff-metal``. The edited top's figures equal the base's except
 where a line says so.
 
 Package
@@ -61,7 +61,7 @@ each corner, and ``LEVEL_MODE_clocks.tsv`` gives the same figures with the
 spread over the port registers.
 
 The kit has one set of extraction rules, so sign-off's SS, TT and FF
-parasitics of a level are the same file (run 013). The corners differ in the
+parasitics of a level are the same file (run 014). The corners differ in the
 cells' views only.
 
 Clocks
@@ -86,29 +86,31 @@ late arrival, is (ps):
 ============ ======= =================== ===============================
 clock        corner  mean, all registers port registers, mean (range)
 ============ ======= =================== ===============================
-``core_clk`` SS      558.6               552.1 (547.4 to 570.0)
-``core_clk`` TT      431.3               426.3 (421.2 to 442.0)
-``core_clk`` FF      358.9               354.7 (349.1 to 369.0)
-``cfg_clk``  SS      246.0               246.7 (244.6 to 248.5)
-``cfg_clk``  TT      188.6               188.3 (186.4 to 190.8)
-``cfg_clk``  FF      156.5               155.5 (153.6 to 158.1)
+``core_clk`` SS      556.0               544.1 (529.1 to 568.4)
+``core_clk`` TT      428.6               418.4 (406.1 to 439.5)
+``core_clk`` FF      356.2               347.0 (335.5 to 366.4)
+``cfg_clk``  SS      243.4               244.1 (242.4 to 246.4)
+``cfg_clk``  TT      186.5               186.4 (184.6 to 189.0)
+``cfg_clk``  FF      154.6               153.9 (151.9 to 156.7)
 ============ ======= =================== ===============================
 
-The means are from the hand-off timing session on the edited top of run 013
+The means are from the hand-off timing session on the edited top of run 014
 with its sign-off parasitics (``lzd_top/lzd_top_func_clocks.tsv``). The port
 registers are the 658 flops on paths to and from the AXI4 ports and ``irq``
 (``core_clk``) and the 184 of the register port (``cfg_clk``). The 657 AXI4
-port registers alone have a mean of 552.05 ps at SS and 354.72 ps at FF in the
-flat timing's clock figures, and lie 22.72 ps apart at SS. Release 1.3's tree
-was 6 ps shallower (552.2 ps at SS); the spare flops sit on the ungated trees
-and moved their leaves.
+port registers alone have a mean of 543.98 ps at SS and 347.01 ps at FF in the
+flat timing's clock figures, and lie 39.24 ps apart at SS. The registers that
+capture AXI4 inputs are clocked about 20 ps ahead of the mean at SS (*Floorplan*,
+AXI4 input registers), which gives each input room for setup and hold
+against a chip clocked at the mean; release 1.4's port registers lay 22.72 ps
+apart and its tree was 2.6 ps deeper (558.6 ps at SS).
 
-The AXI4 port registers lie at most 17.97 ps from their mean at SS (flat
-timing's clock figures, run 013).
+The AXI4 port registers lie at most 24.31 ps from their mean at SS and 19.42
+ps at FF (flat timing's clock figures, run 014).
 
 Inside the block, each slice's clock pin is balanced against the slice's own
 insertion delay (234.3 ps at SS, 178.4 ps at TT, 147.0 ps at FF in the
-slice's sign-off of run 013, skew 24.1 ps). The chip sees only the top's pins.
+slice's sign-off of run 014, skew 24.1 ps). The chip sees only the top's pins.
 
 Resets
 ------
@@ -134,12 +136,12 @@ A reset must stay asserted for at least 32 ns, which is 8 ``cfg_clk`` and 34
 that *Interface* (Resets) gives. The constraints bound each raw reset to one
 period of its own clock (937.5 ps and 4.0 ns), with no hold check.
 
-In run 013's sign-off of the edited top the AXI4 valid and ready outputs fall
-651.3 ps after ``core_rst_n`` at SS (``m_axi_bready``) and 322.0 ps at FF,
-against one period (937.5 ps) at the pin, and ``reg_ack`` falls 714.7 ps after
-``cfg_rst_n`` at SS and 352.4 ps at FF, against 4.0 ns (sign-off's items from
-each raw reset to its port; release 1.3's ``reg_ack`` figures, 923.9 and
-447.9 ps, came from a timing session on the hand-off files).
+In run 014's sign-off of the edited top the AXI4 valid and ready outputs fall
+501.1 ps after ``core_rst_n`` at SS (``m_axi_bready``) and 254.5 ps at FF,
+against one period (937.5 ps) at the pin (sign-off's path reports from the raw
+reset to the port). ``reg_ack`` fell 714.7 ps after ``cfg_rst_n`` at SS and
+352.4 ps at FF in run 013, against 4.0 ns; run 014's sign-off reports do not
+list that path.
 
 AXI4 ports
 ----------
@@ -159,6 +161,11 @@ fabric must
 therefore register every AXI4 signal at its own port, on a clock balanced to
 the block's port registers (above). The minimum input and output delays are
 0, so the block meets hold on its side without delay from the fabric's wires.
+The block's registers that capture AXI4 inputs see the clock 14 to 23 ps
+before the mean at SS and 8 to 18 ps before it at FF (means of each class of
+input), and every input keeps
+at least 13.4 ps of setup at SS and 4.5 ps of hold at FF against these
+budgets (run 014, ``make axi-room``).
 
 The 704 AXI4 pins stand on M5 along the south edge, from x = 254.220 to
 355.452 um, in the order AR, R, AW, W, B (each channel's valid and ready
@@ -190,7 +197,7 @@ The block has 88 chains on ``scan_in[87:0]`` and ``scan_out[87:0]``, on M4 on
 the west edge from 13.0 to 39.0 um, after ``test_mode`` and ``scan_en``.
 
 ============= ========================== ============= =================
-ports         chains                     clock         flops (run 013)
+ports         chains                     clock         flops (run 014)
 ============= ========================== ============= =================
 0 to 63       chain *i* of slice *s* on  ``core_clk``  597 or 598 each
               port 16\ *s* + *i*
@@ -202,7 +209,7 @@ ports         chains                     clock         flops (run 013)
 last flop, and checks each chain's clock against the shift constraints. The
 top's chains keep each clock gate's flops together (release 1.3), and the
 spare flops are on the chains of their clock (*Floorplan*, Spare cells). Run
-013 shifted all 88 chains of the edited top, 49,839 flops, the longest 598,
+014 shifted all 88 chains of the edited top, 49,839 flops, the longest 598,
 in 2,560 cycles.
 Every flop passes on its inverted output, so a bit leaves a chain with an odd
 number of flops complemented. The synchronizers' flops are on no chain.
@@ -232,20 +239,20 @@ height. M8 carries 1.6 um straps under them, a VDD and VSS pair every
 apart, centred on the die's height (bump centres at y = 14.915 + 25 *k* um),
 so 144 VDD bumps (x = 13.58 + 50 *k* um) and 144 VSS bumps (x = 38.58 + 50
 *k* um). Each bump pad is 16 um wide and feeds its strap at five points 4 um
-apart. These places are those of runs 010 to 013, for the outline above, and
+apart. These places are those of runs 010 to 014, for the outline above, and
 ``signoff/lzd_top.bumps.toml`` gives every feed point. The chip's bump array
 must match them, or the drop figures no longer hold.
 
 ============================= ================================= ==========
 figure                        value                             source
 ============================= ================================= ==========
-static drop, top              1.87% (13.1 mV) (limit 2.0%)      run 013
-static drop, slice            0.28% (1.94 mV) (limit 1.0%)      run 013
-drop summed at a slice's pins 2.15% worst, VSS at slice 0       run 013
+static drop, top              1.87% (13.1 mV) (limit 2.0%)      run 014
+static drop, slice            0.28% (1.94 mV) (limit 1.0%)      run 014
+drop summed at a slice's pins 2.15% worst, VSS at slice 0       run 014
                               (limit 3%)
-power at TT, workload, block  260.5 mW, of which 245.1 mW in    run 013
+power at TT, workload, block  260.5 mW, of which 245.1 mW in    run 014
                               the slices and memories
-power at TT, workload, slice  54.6 mW, of which 42.9 mW in its  run 013
+power at TT, workload, slice  54.6 mW, of which 42.9 mW in its  run 014
                               memories
 ============================= ================================= ==========
 
@@ -315,7 +322,7 @@ of the chains count the chip's 4.0 ns and the top's 1.2 ns together. The
 slice's 413 port registers see the clock 229.8 ps after its pin at SS on
 average (226.3 to 237.3 ps), 175.4 ps at TT and 144.7 ps at FF, against a
 mean of 234.3, 178.4 and 147.0 ps over all its registers (the routed slice of
-run 013 with its sign-off parasitics, ``lzd_slice/lzd_slice_func_clocks.tsv``).
+run 014 with its sign-off parasitics, ``lzd_slice/lzd_slice_func_clocks.tsv``).
 These figures take the clock at the pin as sign-off's constraints give it.
 The slice's views are written on the layout's own extraction, which puts the
 same registers at 219.1, 167.8 and 138.8 ps for a sharp edge at the pin and at
@@ -344,7 +351,7 @@ transition on data and clock pins and 10 fF on each output, in ps. The top's
 view also holds the combinational arcs from each reset to the handshake
 outputs that it clears (``core_rst_n`` to the AXI4 valid and ready outputs,
 ``cfg_rst_n`` to ``reg_ack``), given as "from an input, max". The tables are
-written by ``scripts/handoff/liberty_table.py`` from run 013's views of both
+written by ``scripts/handoff/liberty_table.py`` from run 014's views of both
 levels (the package of ``make handoff-metal``), the top's from the edited top.
 
 Slice:
@@ -412,84 +419,80 @@ Top:
 =============== ==================== ====== ====== ======
 port            timing               SS     TT     FF
 =============== ==================== ====== ====== ======
-core_clk        insertion, min       477.6  375.3  314.9
-core_clk        insertion, max       573.8  452.7  383.2
-cfg_clk         insertion, min       227.8  176.2  145.5
-cfg_clk         insertion, max       244.7  189.5  157.9
-core_rst_n (in) setup                780.5  491.6  348.1
-core_rst_n (in) hold                 336.9  292.7  262.6
-cfg_rst_n (in)  setup                735.9  463.2  318.9
-cfg_rst_n (in)  hold                 59.7   98.2   116.5
-reg_* (in)      setup                671.6  423.7  286.7
-reg_* (in)      hold                 132.1  108.1  94.2
-reg_* (out)     clock to output, min 534.9  389.3  302.5
-reg_* (out)     clock to output, max 751.6  518.3  385.9
-reg_* (out)     from an input, max   691.0  464.3  339.4
-irq (out)       clock to output, min 793.4  596.0  481.0
-irq (out)       clock to output, max 827.7  616.3  497.5
-m_axi_ar* (in)  setup                -289.4 -242.8 -213.8
-m_axi_ar* (in)  hold                 460.5  366.2  311.1
-m_axi_ar* (out) clock to output, min 627.7  480.1  394.8
-m_axi_ar* (out) clock to output, max 753.9  559.8  449.1
-m_axi_ar* (out) from an input, max   624.2  422.0  308.0
-m_axi_r* (in)   setup                -281.7 -240.1 -209.5
-m_axi_r* (in)   hold                 435.8  348.3  299.1
-m_axi_r* (out)  clock to output, min 647.6  492.8  404.1
-m_axi_r* (out)  clock to output, max 714.3  538.4  437.7
-m_axi_r* (out)  from an input, max   605.4  410.6  300.5
-m_axi_aw* (in)  setup                -300.6 -246.1 -213.6
-m_axi_aw* (in)  hold                 443.2  349.4  298.0
-m_axi_aw* (out) clock to output, min 639.3  481.5  391.0
-m_axi_aw* (out) clock to output, max 737.6  553.3  449.0
-m_axi_aw* (out) from an input, max   627.2  425.5  311.9
-m_axi_w* (in)   setup                -304.7 -245.7 -208.5
-m_axi_w* (in)   hold                 463.6  359.0  300.1
-m_axi_w* (out)  clock to output, min 641.7  483.6  393.3
-m_axi_w* (out)  clock to output, max 748.8  554.2  449.1
-m_axi_w* (out)  from an input, max   629.4  426.4  312.1
-m_axi_b* (in)   setup                -289.7 -243.6 -216.3
-m_axi_b* (in)   hold                 427.4  342.4  293.9
-m_axi_b* (out)  clock to output, min 700.8  523.0  422.1
-m_axi_b* (out)  clock to output, max 741.2  557.4  452.5
-m_axi_b* (out)  from an input, max   632.3  429.6  315.3
-scan_en (in)    setup                687.0  488.4  380.8
-scan_en (in)    hold                 409.3  320.9  273.1
-test_mode (in)  untimed              -      -      -
-scan_in (in)    setup                328.7  161.1  75.6
-scan_in (in)    hold                 397.1  317.7  273.5
-scan_out (out)  clock to output, min 541.7  389.3  299.6
-scan_out (out)  clock to output, max 1524.2 1075.8 828.6
+core_clk        insertion, min       476.6  374.4  314.1
+core_clk        insertion, max       595.0  472.2  400.1
+cfg_clk         insertion, min       227.6  176.2  145.6
+cfg_clk         insertion, max       244.6  189.2  157.5
+core_rst_n (in) setup                602.6  368.6  253.0
+core_rst_n (in) hold                 357.8  305.0  270.3
+cfg_rst_n (in)  setup                672.8  425.8  290.8
+cfg_rst_n (in)  hold                 118.3  135.6  142.9
+reg_* (in)      setup                737.7  465.5  314.8
+reg_* (in)      hold                 129.8  106.4  92.5
+reg_* (out)     clock to output, min 574.3  414.0  317.8
+reg_* (out)     clock to output, max 809.2  552.6  409.2
+reg_* (out)     from an input, max   679.0  454.2  328.2
+irq (out)       clock to output, min 759.1  573.9  465.1
+irq (out)       clock to output, max 795.4  595.0  482.7
+m_axi_ar* (in)  setup                -284.4 -237.6 -208.9
+m_axi_ar* (in)  hold                 431.0  343.3  295.3
+m_axi_ar* (out) clock to output, min 630.4  482.1  396.4
+m_axi_ar* (out) clock to output, max 711.6  536.7  436.7
+m_axi_ar* (out) from an input, max   471.5  323.5  239.9
+m_axi_r* (in)   setup                -292.2 -242.7 -205.2
+m_axi_r* (in)   hold                 453.3  353.2  298.6
+m_axi_r* (out)  clock to output, min 634.0  483.3  397.8
+m_axi_r* (out)  clock to output, max 707.6  533.8  434.5
+m_axi_r* (out)  from an input, max   467.3  320.6  237.6
+m_axi_aw* (in)  setup                -283.3 -236.5 -207.0
+m_axi_aw* (in)  hold                 441.4  345.8  290.0
+m_axi_aw* (out) clock to output, min 619.3  470.8  384.4
+m_axi_aw* (out) clock to output, max 722.9  545.5  444.3
+m_axi_aw* (out) from an input, max   482.7  332.4  247.5
+m_axi_w* (in)   setup                -309.1 -247.2 -213.0
+m_axi_w* (in)   hold                 449.2  352.8  298.4
+m_axi_w* (out)  clock to output, min 613.6  467.5  383.0
+m_axi_w* (out)  clock to output, max 713.0  538.9  439.5
+m_axi_w* (out)  from an input, max   472.6  325.7  242.6
+m_axi_b* (in)   setup                -291.1 -238.2 -207.8
+m_axi_b* (in)   hold                 448.1  352.1  297.5
+m_axi_b* (out)  clock to output, min 660.0  501.1  409.7
+m_axi_b* (out)  clock to output, max 715.9  542.1  442.8
+m_axi_b* (out)  from an input, max   476.0  329.1  245.9
+scan_en (in)    setup                671.0  474.3  369.1
+scan_en (in)    hold                 411.0  333.7  288.9
+test_mode (in)  untimed
+scan_in (in)    setup                300.9  142.7  70.7
+scan_in (in)    hold                 439.8  345.6  294.8
+scan_out (out)  clock to output, min 515.9  371.2  286.8
+scan_out (out)  clock to output, max 1377.8 988.5  775.6
 =============== ==================== ====== ====== ======
 
 Open items
 ----------
 
-In run 013 the slice signs off. Both tops, the base and the edited top that
-the package holds, pass every sign-off check but the two rows below. Setup is
-met at every mode and corner (the edited top by 12.6 ps at SS), timing across
-both levels passes at the slow corner and fails at the fast one on the same
-three ends as sign-off, the link port registers of every placement lie within
-22.9 ps of each other at both corners, and the slice's utilization after
-routing is 54.10%.
+In run 014 the slice signs off. Both tops, the base and the edited top that
+the package holds, pass every sign-off check but the DRC row below. Setup and
+hold are met at every mode and corner (the edited top by 13.4 ps of setup at
+SS and 4.5 ps of hold at FF), timing across both levels passes in all four
+sessions, the link port registers of every placement lie within 24.0 ps of
+each other at both corners, and the slice's utilization after routing is
+54.10%.
 
 =========================== =====================================================
-item                        figure (run 013)
+item                        figure (run 014)
 =========================== =====================================================
-hold at the AXI4 read-      -11.2 ps at FF (3 ends) and -3.8 ps at TT (1 end),
-address port                worst ``m_axi_arready`` into
-                            ``u_read_engine.u_ar_port.port_full``, the flop that
-                            drives ``m_axi_arvalid``; ``skid_full`` and
-                            ``r_id[2]`` miss by less. These are input ports with
-                            a minimum input delay of 0 at the mean clock arrival:
-                            a chip whose ``m_axi_arready`` arrives at least
-                            11.3 ps after that clock edge at FF meets hold there.
-top DRC, rule M4.W.3        8,252 markers, all within the slices' 40 memories
+top DRC, rule M4.W.3        8,306 markers, all within the slices' 40 memories
                             (``make block-drc``). They are the via pads on the
                             memories' M4 supply pins, which stand alone because
                             the sign-off command's DRC of the top leaves out
                             the memories inside the slices. The slice's own
                             DRC passes.
 =========================== =====================================================
+
+Every AXI4 input keeps at least 13.4 ps of setup at SS and 4.5 ps of hold at
+FF against a chip whose registers see the clock at the block's mean arrival,
+with its input delays within the budgets (0 to 610 ps).
 
 Spare cells and later fixes
 ---------------------------

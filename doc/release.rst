@@ -1,6 +1,72 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 of Chartreuse-LZD gives every AXI4 input room for setup and hold,
+lays the top's base out again and makes the interrupt fix again on it as a
+metal-only change (``runs/014-axi-input-room.rst``).
+
+- The AXI4 inputs: the registers that capture them, or the read data bank's
+  clock gate, run on early clock branches 20 ps ahead of the registers' mean
+  at SS (*Floorplan*, AXI4 input registers). Every AXI4 input end now has at
+  least +13.4 ps of setup at SS and +4.5 ps of hold at FF (release 1.4: -11.2
+  ps of hold at ``port_full``).
+- The flow reads these ends as sign-off does: the port budgets' reference
+  register is picked on the wires, at FF, and the ECO stage reads the routed
+  top as sign-off extracts it for its slew repair, trims and hold rounds. Its
+  margins are 5 ps at memory and port ends and 2% of slew.
+- The base: the top laid out again by its full flow with its spare cells,
+  signed off under ``signoff/lzd_top_r15.toml``. The slice is release 1.4's
+  (its DEF byte for byte), and the top keeps its outline, pins, pin order,
+  slices' places, channels and function.
+- The edited top: the same four spare cells of group ``spare_g13`` and the
+  same pin move, derived again from the new base's netlist, 11 nets routed
+  again, every other wire, cell and fill of the base kept, signed off under
+  ``signoff/lzd_top_r15_eco.toml``. The change's wiring now keeps the clock
+  nets' spacing rule, which the router's check did not weigh. This is the top
+  that the package holds.
+
+The design and flow are those of commit 17fb6a9, built by ``make signoff`` in
+run 014 from a clean clone and packaged by ``make handoff-metal``. The release
+commit adds records and documents only. Releases 1.1 to 1.4 rebuild from their
+own commits.
+
+Sign-off
+~~~~~~~~
+
+=================== =============================================== =======================================
+level               verdict                                         run
+=================== =============================================== =======================================
+``lzd_slice``       ``SIGNOFF PASS``, 28 checks passed              run 014; ``--release``: PASS, 29
+base top            ``SIGNOFF OPEN``, 30 passed, drc open           run 014; ``--release``: FAIL, drc alone
+edited top          ``SIGNOFF OPEN``, 30 passed, drc open           run 014; ``--release``: FAIL, drc alone
+=================== =============================================== =======================================
+
+The slice is signed off. The tops are open on the DRC rule M4.W.3 alone, on
+the via pads of the memories inside the slices (``tool:``; 8,306 markers on
+each top, all within the slices' 40 memories by ``make block-drc``). Every
+other check passes at both tops, flat timing in all four sessions, the
+equivalence of the edited top with the fixed RTL's synthesis and the frozen
+base layers, clock tree and upper layers included.
+
+The edited top against releases 1.4 (run 013) and 1.3 (run 012), ps: setup
+at SS +13.4 (+12.6, +1.7), hold at FF +4.5 (-11.2, +3.2), at TT +13.8 (-3.8,
++15.3), sign-off's shift setup figure ``setup_slack_shift_SS_ns`` +1328.3
+(+1319.6, +1106.5). The least room of an AXI4 input, setup at SS plus about
+twice the hold at FF, is +29.5 ps (+0.4, +26.6). The link port registers lie
+at most 24.0 ps apart, the AXI4 port registers at most 24.3 ps from their
+mean, the summed static drop is 2.15% and the power at TT 260.5 mW.
+``frozen`` passes 12 of 12 items and the goals 6 of 6: no cell added, moved,
+resized or removed, 11 nets rerouted against the derived bound of 11.
+
+Contents
+~~~~~~~~
+
+The package in ``build/metal_eco/handoff/`` holds the same files as release
+1.4's, for the new base and its edited top.
+
 Release 1.4
 -----------
 

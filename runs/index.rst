@@ -70,6 +70,14 @@ run  commit     stage reached             level           WNS (ps)  TNS (ns)  ho
 013  6cce66c    sign-off (PASS)           lzd_slice       +57.7     0         +8.0   0        0      54.10%
 013  6cce66c    sign-off (OPEN, 2)        lzd_top_r14     +12.9     0         -11.2  0        8,252  76.39%
 013  6cce66c    sign-off (OPEN, 2)        lzd_top_r14_eco +12.6     0         -11.2  0        8,252  11 nets rerouted
+014a 40bad2a*   sign-off, timing only     lzd_top_r15     -46.2     -0.081    +4.7   n/r      n/r    438 ECO cells
+014b e7f408e    sign-off, timing only     lzd_top_r15     +7.1      0         +3.2   n/r      n/r    flat timing fails
+014c a6200b8*   sign-off, timing only     lzd_top_r15     +7.2      0         +3.6   n/r      n/r    13 ECO cells
+014e 92c7d84*   ECO stage (not kept)      lzd_top         -1.23     -0.001    +5.40  0        n/r    pick at both corners
+014f 17fb6a9    sign-off, timing only     lzd_top_r15     +13.4     0         +4.5   n/r      n/r    2,491 hold cells
+014  17fb6a9    sign-off (PASS)           lzd_slice       +57.7     0         +8.0   0        0      54.10%
+014  17fb6a9    sign-off (OPEN, 1)        lzd_top_r15     +13.4     0         +4.5   0        8,306  76.39%
+014  17fb6a9    sign-off (OPEN, 1)        lzd_top_r15_eco +13.4     0         +4.5   0        8,306  11 nets rerouted
 ==== ========== ========================= =============== ========= ========= ====== ======== ====== ==================
 
 n/a: not reached by the run. n/r: not recorded. d8cc08b*: the layout of that
@@ -84,8 +92,11 @@ uncommitted edits of the flow on that commit, in the forms that the record gives
 flow's own figures stand in rows whose stage is not sign-off. Rows 007a to 007f and 009 to 009d ran only
 the timing groups of the sign-off command on a dev build; 0f2e98f*: uncommitted
 steps towards that commit, as ``009-link-clock.rst`` says; the top's 008 and 010 DRC counts are
-rule M4.W.3 inside the slices' memories (the pending ``tool:`` row). The synthesis figures are the
-tool's own estimate before repair. The records:
+rule M4.W.3 inside the slices' memories (the pending ``tool:`` row). Rows 014a to 014f are dev runs
+of the top (``runs/014-axi-input-room.rst``); 40bad2a*, a6200b8* and 92c7d84*: uncommitted edits of
+the flow on that commit, in the forms that the record gives (014c's layout equals commit a6200b8's
+flow); 014d, a run of 014c's layout with the setup recovery that found no end, has no row. The synthesis
+figures are the tool's own estimate before repair. The records:
 
 - ``001-first-synthesis.rst``: cell counts and the choice of ``LIT_STATES``.
 - ``002-slice-placement.rst``: the slice's placed timing and its fixes.
@@ -115,3 +126,8 @@ tool's own estimate before repair. The records:
   of the link clock's reading, the interrupt fix as a metal-only change of
   the base's routed top, the hold misses at the AXI4 read-address port, and
   ``make signoff`` from a clean checkout for release 1.4.
+
+- ``014-axi-input-room.rst``: the AXI4 inputs' room by class on releases 1.3
+  and 1.4, early clock branches for their registers, the flow's reading made
+  sign-off's, the trials 014a to 014f, and ``make signoff`` from a clean
+  checkout for release 1.5.

@@ -88,3 +88,33 @@ lzd_top_r14_eco,setup_slack_ns,0.012628
 lzd_top_r14_eco,synth_cells,27168
 lzd_top_r14_eco,timed_endpoints,51601
 lzd_top_r14_eco,wire_length_um,824244
+lzd_top_r15,bench_output_bytes_per_cycle,15.19
+lzd_top_r15,cell_area_um2,6613.82
+lzd_top_r15,core_area_um2,183872
+lzd_top_r15,die_area_um2,185843
+lzd_top_r15,excepted_endpoints,3329
+lzd_top_r15,exceptions,17
+lzd_top_r15,hold_slack_ns,0.004486
+lzd_top_r15,max_delays_ns,25.36
+lzd_top_r15,multicycles,3
+lzd_top_r15,period_ns,0.9375
+lzd_top_r15,power_mw,260.539
+lzd_top_r15,setup_slack_ns,0.013401
+lzd_top_r15,synth_cells,27136
+lzd_top_r15,timed_endpoints,51601
+lzd_top_r15,wire_length_um,826016
+lzd_top_r15_eco,bench_output_bytes_per_cycle,15.19
+lzd_top_r15_eco,cell_area_um2,6613.82
+lzd_top_r15_eco,core_area_um2,183872
+lzd_top_r15_eco,die_area_um2,185843
+lzd_top_r15_eco,excepted_endpoints,3329
+lzd_top_r15_eco,exceptions,17
+lzd_top_r15_eco,hold_slack_ns,0.004486
+lzd_top_r15_eco,max_delays_ns,25.36
+lzd_top_r15_eco,multicycles,3
+lzd_top_r15_eco,period_ns,0.9375
+lzd_top_r15_eco,power_mw,260.538
+lzd_top_r15_eco,setup_slack_ns,0.013401
+lzd_top_r15_eco,synth_cells,27168
+lzd_top_r15_eco,timed_endpoints,51601
+lzd_top_r15_eco,wire_length_um,826069

@@ -12,62 +12,58 @@ top `lzd_top` and the slice `lzd_slice`, hardened once and placed four times.
 
 ![The routed top: four slices along the north edge, the buffers and memories in the centre column, the strip along the south edge](doc/images/lzd_top.png)
 
-**Release 1.4 is commit e6d0de1** (`doc/release.rst`): spare cells in
-both levels' base, and the enable swap of `irq` fixed as a metal-only change
-of the base's routed top that uses only those spares
-(`runs/013-spares-metal-eco.rst`). The base keeps release 1.2's function
-(`rtl/` with `eco/rtl.patch`), the slice's outline, pins and budgets and the
-top's frame. Both terms of `irq` now cross as one level (`eco/irq_rtl.patch`,
-*Interface*, Interrupt), so `irq` no longer falls across a CTRL write while a
-term holds. The edited top is the one that the hand-off package holds. The
-ECO stage's clock trim now reads the routed top as sign-off extracts it, and
-the two readings of the slices' clock agree within 0.1 ps. Release 1.3 was
-commit 3ea5471, release 1.2 commit 59ac081, release 1.1 commit 8cb286e and
-release 1.0 commit c1c8e7d; each rebuilds from its own commit.
+**Release 1.5** (`doc/release.rst`): room at every AXI4
+input, a new base of the top, and the interrupt fix made again on it as a
+metal-only change (`runs/014-axi-input-room.rst`). The registers that
+capture AXI4 inputs run on early clock branches, the flow picks the port
+budgets' reference register on the wires, as sign-off's fast session does,
+and its ECO stage reads the routed top as sign-off extracts it, so every AXI4
+input end now has at least
++13.4 ps of setup at SS and +4.5 ps of hold at FF (release 1.4: -11.2 ps of
+hold at `port_full`). The slice is release 1.4's, byte for byte; the top
+keeps its frame and function (`rtl/` with `eco/rtl.patch`, and
+`eco/irq_rtl.patch` for the edited top). The edited top is the one that the
+hand-off package holds. Release 1.4 was commit e6d0de1, release 1.3 commit
+3ea5471, release 1.2 commit 59ac081, release 1.1 commit 8cb286e and release
+1.0 commit c1c8e7d; each rebuilds from its own commit.
 
-The slice is signed off: `SIGNOFF PASS`, also under `--release`. Neither top
-is signed off: the base (`signoff/lzd_top_r14.toml`) and the edited top
-(`signoff/lzd_top_r14_eco.toml`) are `SIGNOFF OPEN` with two items open, in
-`signoff/pending`:
-- the top's DRC rule M4.W.3 on the via pads of the memories inside the
-  slices, which the sign-off command takes as bare pins at the top (a `tool:`
-  row; `make block-drc` holds all 8,252 markers to the slices' 40 memories);
-- **hold at three AXI4 read-address port ends**, worst `m_axi_arready` into
-  `u_read_engine.u_ar_port.port_full` by 11.2 ps at FF (3.8 ps at TT). The
-  spare groups moved the base's placement, and the window of hold plus setup
-  on that path narrowed to about 12 ps, which three fixes did not close. The
-  metal-only change keeps it, since it may add, move or resize no cell. Flat
-  timing fails at the fast corner on the same three ends, so `make signoff`
-  ended `failed`.
+The slice is signed off: `SIGNOFF PASS`, also under `--release`. The tops
+are not: the base (`signoff/lzd_top_r15.toml`) and the edited top
+(`signoff/lzd_top_r15_eco.toml`) are `SIGNOFF OPEN` with one item open, the
+top's DRC rule M4.W.3 on the via pads of the memories inside the slices,
+which the sign-off command takes as bare pins at the top. It stands in
+`signoff/pending` as a `tool:` row, and `make block-drc` holds all 8,306
+markers of each top to the slices' 40 memories. Every other sign-off check of
+both tops and every own check passes, flat timing in all four sessions
+included.
 
-Every other sign-off check of both tops and every other own check passes.
-
-Each figure below comes from run 013, `make signoff THREADS=8 RECORD=1` in a
-clean clone of commit 6cce66c (record `runs/013-spares-metal-eco.rst`, report
+Each figure below comes from run 014, `make signoff THREADS=8 RECORD=1` in a
+clean clone of commit 17fb6a9 (record `runs/014-axi-input-room.rst`, report
 excerpts in `runs/excerpts/`, cell classes in `runs/cell_classes/`), unless
 the row says otherwise. Top figures are the edited top's where they differ
 from the base's.
 
-| target | specification | measured, run 013 | state |
+| target | specification | measured, run 014 | state |
 |---|---|---|---|
 | output bytes per cycle, four slices, texture workload | at least 12.0 | 15.19 (sign-off bench, both levels) | met |
 | slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed; `--release` `SIGNOFF PASS`, 29 passed | met |
-| base top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN` (`lzd_top_r14`), 29 passed, drc (`tool:`) and slack open; `--release` `SIGNOFF FAIL` on drc and slack, 30 passed (record included) | open |
-| edited top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN` (`lzd_top_r14_eco`), 29 passed, drc (`tool:`) and slack open; `--release` `SIGNOFF FAIL` on drc and slack, 30 passed (record included; run after the release was named) | open |
+| base top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN` (`lzd_top_r15`), 30 passed, drc (`tool:`) open; `--release` `SIGNOFF FAIL` on drc alone, 31 passed (record included) | open (tool) |
+| edited top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN` (`lzd_top_r15_eco`), 30 passed, drc (`tool:`) open; `--release` `SIGNOFF FAIL` on drc alone, 31 passed (record included) | open (tool) |
+| AXI4 inputs, every end | the aim: +10 ps of setup at SS and +3 ps of hold at FF | least setup +13.4 ps (`m_axi_awready` into `skid_full`), least hold +4.5 ps, least room +29.5 ps (release 1.4: -11.2 ps of hold, room +0.4), `make axi-room` | met |
 | spare cells, each level | about 1% of placed cells, at most 1.5% of cell area | slice 437 in 23 groups (0.95%, 0.59% of the area, 46 flops), top 361 in 19 groups (0.97%, 0.54%, 38 flops) | met |
-| metal-only change | spares only; no cell added, moved or resized; nets rerouted at most the change's own | 4 spares of one group, 0 cells added, moved, resized or removed, 11 nets rerouted (bound 11), V6 to M9 and the base layers, clock tree and frame unchanged (`frozen`) | met |
-| `irq` across a CTRL write that swaps the enables | never falls while a term holds | the bench's swap in both directions over 16 phases passes on the fixed RTL and fails on release 1.3's; `make irq-structure`: every `cfg_clk` register reaches `irq` through `u_sync_error_pending.stage1` alone | met |
+| metal-only change | spares only; no cell added, moved or resized; nets rerouted at most the change's own | 4 spares of one group, 0 cells added, moved, resized or removed, 11 nets rerouted (bound 11), V6 to M9 and the base layers, clock tree and frame unchanged (`frozen`), the clock rule's spacing kept | met |
+| `irq` across a CTRL write that swaps the enables | never falls while a term holds | the bench's swap in both directions over 16 phases passes on the fixed RTL; `make irq-structure`: every `cfg_clk` register reaches `irq` through `u_sync_error_pending.stage1` alone | met |
 | equivalence of the edited top with the fixed RTL's synthesis | proved | `equiv` passes | met |
-| flow's and sign-off's link readings, base | within 2 ps both ways at SS and FF | sign-off +0.06 to +0.09 ps later (`make flow-correlation`) | met |
-| link port registers, top and slice, every placement | within 30 ps at SS and FF; 27 on the base | SS 18.8 to 21.5 ps; FF 17.8 to 22.9 ps (both tops) | met |
-| AXI4 port registers | within 30 ps of their mean | 22.7 ps apart at SS, 19.8 at FF, at most 18.0 ps from the mean | met |
+| flow's and sign-off's link readings, base | within 2 ps both ways at SS and FF | sign-off -0.00 to +0.08 ps later (`make flow-correlation`, which now fails beyond 2 ps) | met |
+| link port registers, top and slice, every placement | within 30 ps at SS and FF; 27 on the base | SS 15.7 to 22.8 ps; FF 19.0 to 24.0 ps | met |
+| AXI4 port registers | within 30 ps of their mean | at most 24.3 ps from their mean at SS, 19.4 at FF; sign-off's port item 26.9 ps against 46.9 | met |
 | slice setup, func SS | 0 | +57.7 ps (TT +174.6, FF +218.4); `setup_slack_shift_SS_ns` +383.7 | met |
 | slice hold | 0 | +8.0 ps at FF (SS +27.4, TT +15.2), func and shift | met |
-| top setup, func SS | 0 | +12.6 ps (base +12.9; release 1.3 +1.7); TT +100.6, FF +144.7 | met |
-| top setup, shift SS | 0 | sign-off's figure `setup_slack_shift_SS_ns` +1319.6 ps (release 1.3 +1106.5) | met |
-| top hold | 0 | **-11.2 ps at FF** and -3.8 ps at TT (3 and 1 ends, AXI4 read-address port), +11.7 ps at SS, func and shift; release 1.3 +3.2 at FF | missed |
-| flat timing, top and four slices | closes on the frozen budgets | func SS +12.86 / +11.82 ps (setup / hold), shift SS +1282.16 / +11.82 pass; func FF +144.18 / **-11.80**, shift FF +1624.92 / **-11.80** fail on the three ends; no budget breach | missed at FF |
-| DRC | no class beyond a stock block's | slice 0; tops 8,252 of M4.W.3, all within the slices' memories | slice met, tops open |
+| top setup, func SS | 0 | +13.4 ps (release 1.4 +12.9, 1.3 +1.7); TT +98.5, FF +140.0 | met |
+| top setup, shift SS | 0 | sign-off's figure `setup_slack_shift_SS_ns` +1328.3 ps (release 1.4 +1319.6) | met |
+| top hold | 0 | +4.5 ps at FF, +13.8 at TT, +23.7 at SS, func and shift (release 1.4 -11.2 at FF) | met |
+| flat timing, top and four slices | closes on the frozen budgets | func SS +11.37 / +23.65 ps (setup / hold), func FF +139.64 / +3.14, shift SS +1290.07 / +23.65, shift FF +1635.98 / +3.14; no budget breach | met |
+| DRC | no class beyond a stock block's | slice 0; tops 8,306 of M4.W.3, all within the slices' memories | slice met, tops open (tool) |
 | LVS, router markers, routing overflow | 0 | 0 at both levels and on the edited top | met |
 | static IR drop, each level | at most 1% (slice), 2% (top) | slice 0.28% (1.94 mV), top 1.87% (13.1 mV) | met |
 | IR drop summed over the levels | at most 3% | worst 2.15% (VSS at slice 0) | met |
@@ -75,28 +71,32 @@ from the base's.
 | top die area | at most 196,000 um2 | 185,843 um2 (609.660 x 304.830 um), twice as wide as high | met |
 | slice utilization, routed | 54%, at most 55% | 54.10% | met |
 | channels between slices | at most 12 um | 12.000 and 11.904 um | met |
-| SLVT share of cells | at most 28% | slice 0.38%, top 0.03% | met |
+| SLVT share of cells | at most 28% | slice 0.38%, top 0.04% | met |
 | scan chains | at most about 600 flops | longest 598 (slice), top's longest 519; shift simulation through all 88 chains of each top, 49,839 flops, passes | met |
 | four-state reset check | no control output unknown | passes on the patched RTL (base) and the fixed RTL (edited top) | met |
 | coverage, all runs | 90% of lines and branches | slice 98.92% / 98.30%, top 99.18% / 98.52% (fixed RTL) | met |
 | mutants | 26 of 30, 14 of 20 control | slice 27 / 20, top 30 / 15 (fixed RTL) | met |
 | slice cells | 26,000 estimated | 40,228 synthesized; 46,166 placed, 437 spares and 23 ties among them | over the estimate |
-| top cells | 15,000 estimated | 27,136 synthesized (base), 27,168 (fixed RTL); 37,122 placed: 26,732 logic, 895 clock tree, 2,458 hold, 6,657 other repair, 380 spare (release 1.3: 35,476, 1,718 hold) | over the estimate |
+| top cells | 15,000 estimated | 27,136 synthesized (base), 27,168 (fixed RTL); 37,148 placed: 26,737 logic, 912 clock tree, 2,491 hold, 6,628 other repair, 380 spare (release 1.4: 37,122, 2,458 hold) | over the estimate |
 | SRAMs | 40 planned at `LIT_STATES` 4 | 44 (10 per slice, 4 in the top) | follows `LIT_STATES` 6 |
 | power, workload at TT | none set | slice 54.6 mW, top 260.5 mW with its four slices | reported |
 
-Closed in release 1.4: the enable swap of `irq`; spare cells at both levels;
-the link allowance, replaced by a trim that reads sign-off's extraction; the
-DRC row's count (each row now gives its layout's), and the README's shift
-setup figure, now sign-off's `setup_slack_shift_SS_ns` for every release.
-Open, in `signoff/pending` with its figure: the tops' DRC rule M4.W.3
-(`tool:`) and hold at the AXI4 read-address port, and flat timing at FF on
-the same ends. Also open: the top's hold cells, up from 1,718 to 2,458 (the
-links' from 80 to 436, not traced); the slew margin, which sign-off exceeds at
-FF on one net (1.221 times the flow's; `electrical` passes); the memory taps
-(*Design review*, A2); release 1.1's eight mutant survivors argued to have no
-effect at the ports; and a lone core reset of exactly 32 ns, which the bench
-draws and does not force (*Design review*, A1).
+Closed in release 1.5: hold at the AXI4 inputs, with room at every end; the
+flow's reading of them (the reference register was picked before any wire was
+read, and the layout tool's extraction read 3.5 ps better than sign-off's);
+flat timing at FF; `make flow-correlation`, which now fails on a
+disagreement; the slew margin, now 2% from the measured residue with a repair
+after the last edit; and the metal-only change, whose router check was seen
+to miss the clock rule's spacing (8 places on release 1.4's edited top) and
+which now keeps it and checks it. Open, in `signoff/pending`: the tops' DRC
+rule M4.W.3 (`tool:`). Also open: the top's hold cells on memory inputs and
+links (1,026 and 520), whose cause is the global routes' estimate without the
+kit's extraction rules; loading the rules cut them but took three of slice 0's
+`in_data` bits past the slice's budget in flat timing, so the estimate stays
+(*Design review*, R22); no latency was cut, since the slices' side sets it;
+the memory taps (*Design review*, A2); release 1.1's eight mutant survivors
+argued to have no effect at the ports; and a lone core reset of exactly 32
+ns, which the bench draws and does not force (*Design review*, A1).
 
 ## The project's own checks
 
@@ -105,22 +105,23 @@ They run on the routed base top after its sign-off run in `make signoff`
 `build/metal_eco` (`make metal-checks`), each with a self-test that must fail
 on a bad input (`make scripts-selftest`):
 
-| check | make target | what it does | run 013 |
+| check | make target | what it does | run 014 |
 |---|---|---|---|
 | scan shift | `scan-shift-top` | shifts every chain of the routed top, the slices' chains in it, on the kit's cell models | pass on both tops, 88 chains, 49,839 flops |
 | reset four-state | `reset-xcheck` | a short four-state simulation: no control output unknown after reset | pass, on the patched and the fixed RTL |
-| flat timing | `flat-timing` | both levels' routed netlists and sign-off parasitics as one design, each mode and corner, against the slice's budgets, with every untimed port and its reason (`scripts/flat_timing/README.rst`) | **fail** at FF on both tops (hold -11.80 ps, three AXI4 read-address port ends); SS passes |
-| clock figures | `clock-figures` | clock arrival at the link and AXI4 port registers across the levels | pass, at most 22.89 ps apart (slice 1, FF) |
+| flat timing | `flat-timing` | both levels' routed netlists and sign-off parasitics as one design, each mode and corner, against the slice's budgets, with every untimed port and its reason (`scripts/flat_timing/README.rst`) | pass on both tops in all four sessions, no budget breach |
+| clock figures | `clock-figures` | clock arrival at the link and AXI4 port registers across the levels | pass, links at most 23.99 ps apart (slice 1, FF) |
 | IR sum | `ir-sum` | the top's drop at each slice's pins plus the slice's own, per rail | pass, 2.15% |
 | final checks | `final-checks` | SLVT share, slice utilization, channels and placed cells by class on the routed DEFs | pass |
-| DRC inside the slices | `block-drc` | holds the top's failing DRC markers to the slices' memories (stands in for the top's DRC there) | pass, 8,252 of 8,252 on both tops |
+| DRC inside the slices | `block-drc` | holds the top's failing DRC markers to the slices' memories (stands in for the top's DRC there) | pass, 8,306 of 8,306 on both tops |
 | floorplan | `build/lzd_top/place/check.done` | the floorplan check on the placed top: outline, pins, blocks, chains, scan coverage and scan enable | pass |
 | chains on the routed top | `final-floorplan-check` | the floorplan check's chain, scan coverage and scan enable items on the routed top's DEF | pass on both tops, 24 chains, longest 519 |
 | spare cells | `spare-checks`, `metal-spare-check` | lists every spare by group, kind and place, and fails on one unplaced, not tied, read off its chain or clocked behind a gate (`scripts/spare_check/README.rst`) | pass at both levels, and on the edited top with its 4 used spares |
 | interrupt structure | `irq-structure` | every path from a `cfg_clk` register into `irq` passes one synchronizer (`scripts/irq_structure/README.rst`) | pass on the edited top; fails on the base top, as its self-test wants |
-| metal-only change | `metal-eco` | the edited top against the base: only the change's nets differ, cells and other sections equal, router clean, no open | pass, 11 nets |
-| cell classes | `cell-classes` | the top's placed cells by class at every stage (`scripts/cell_classes/README.rst`); a count | `runs/cell_classes/release-1.4.txt` |
-| flow correlation | `flow-correlation` | times a routed top in the flow's session and as sign-off does, per path class, and the link clock and slew against the flow's margins | run in the release clone after `make signoff`: links agree within 0.09 ps |
+| metal-only change | `metal-eco` | the edited top against the base: only the change's nets differ, cells and other sections equal, router clean on the change's nets, no open, and the change's wiring at the clock rule's spacing from every ruled net | pass, 11 nets |
+| cell classes | `cell-classes` | the top's placed cells by class at every stage (`scripts/cell_classes/README.rst`); a count | `runs/cell_classes/release-1.5.txt` |
+| AXI4 input room | `axi-room` | every AXI4 input end timed as sign-off times it, by class: setup at SS, hold at FF, hold cells, room and capture clock (`scripts/axi_room/README.rst`); a table | run in the release clone after `make signoff`: least setup +13.4 ps, least hold +4.5 ps |
+| flow correlation | `flow-correlation` | times a routed top in the flow's session and as sign-off does, per path class, and the link clock and slew against the flow's margins; fails when the link readings differ by more than 2 ps | run in the release clone after `make signoff`: links agree within 0.08 ps |
 
 ## Hand-off
 
@@ -176,8 +177,9 @@ fixed copy, the mutant check on the fixed copy, the model tests, the unit
 testbenches, the four-state reset check, the slice through global placement
 with its constraint checks, the equivalence proof of the placed slice against
 its RTL, the early sign-off checks of both levels and the floorplan check.
-A clean clone of commit 165b7f9, which names release 1.4, ran it with an
-empty HOME in 11 min 40 s and exited 0.
+A clean clone of commit 17fb6a9, whose design and flow are release 1.5's,
+ran it with an empty HOME in 11 min 47 s, beside the release run, and exited
+0.
 
 `make signoff` rebuilds the slice and the base top from a clean checkout to
 GDS, the top from the patched copy, with their spare cells; runs the sign-off
@@ -186,6 +188,6 @@ cell classes, the views and the spare checks; then derives and makes the
 metal-only change of the base's routed top (`make metal-eco`), signs off the
 edited top against the fixed copy's synthesis and runs the own checks on it,
 its views, the spare check with the used spares and the interrupt structure
-check. `RECORD=1` renews `runs/signoff.csv`. It runs outside CI. Run 013
-(commit 6cce66c, eight threads) took 118 min and ended `make signoff:
-failed`, on flat timing at FF alone.
+check. `RECORD=1` renews `runs/signoff.csv`. It runs outside CI. Run 014
+(commit 17fb6a9, eight threads) took 100 min and ended `make signoff:
+passed`.
