@@ -28,10 +28,10 @@ metal-only change (``runs/014-axi-input-room.rst``).
   nets' spacing rule, which the router's check did not weigh. This is the top
   that the package holds.
 
-The design and flow are those of commit 17fb6a9, built by ``make signoff`` in
-run 014 from a clean clone and packaged by ``make handoff-metal``. The release
-commit adds records and documents only. Releases 1.1 to 1.4 rebuild from their
-own commits.
+Release 1.5 is commit bed87c8. Its design and flow are those of commit
+17fb6a9, built by ``make signoff`` in run 014 from a clean clone and packaged
+by ``make handoff-metal``. The release commit adds records and documents
+only. Releases 1.1 to 1.4 rebuild from their own commits.
 
 Sign-off
 ~~~~~~~~

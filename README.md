@@ -12,7 +12,7 @@ top `lzd_top` and the slice `lzd_slice`, hardened once and placed four times.
 
 ![The routed top: four slices along the north edge, the buffers and memories in the centre column, the strip along the south edge](doc/images/lzd_top.png)
 
-**Release 1.5** (`doc/release.rst`): room at every AXI4
+**Release 1.5 is commit bed87c8** (`doc/release.rst`): room at every AXI4
 input, a new base of the top, and the interrupt fix made again on it as a
 metal-only change (`runs/014-axi-input-room.rst`). The registers that
 capture AXI4 inputs run on early clock branches, the flow picks the port
