@@ -177,9 +177,9 @@ fixed copy, the mutant check on the fixed copy, the model tests, the unit
 testbenches, the four-state reset check, the slice through global placement
 with its constraint checks, the equivalence proof of the placed slice against
 its RTL, the early sign-off checks of both levels and the floorplan check.
-A clean clone of commit 17fb6a9, whose design and flow are release 1.5's,
-ran it with an empty HOME in 11 min 47 s, beside the release run, and exited
-0.
+A clean clone of commit cfddeef, which names release 1.5, ran it with an
+empty HOME in 10 min 45 s and exited 0 (commit 17fb6a9, whose design and flow
+are release 1.5's, in 11 min 47 s beside the release run).
 
 `make signoff` rebuilds the slice and the base top from a clean checkout to
 GDS, the top from the patched copy, with their spare cells; runs the sign-off
