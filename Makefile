@@ -24,12 +24,28 @@ SDC_lzd_top := $(top_synth)/lzd_top.sdc
 -include flow/stages.mk
 # the patched copy comes first, since the checks' rules name its files
 include eco/eco.mk
+# The 1.2 GHz grade (LZD_GRADE=1200, make signoff-1200) builds in a folder of its own
+# with the grade's constraints, settings (flow/*_1200.cfg.tcl) and configurations, and
+# its top from the fixed copy. Without LZD_GRADE the build is the 1.0667 GHz design's.
+ifdef LZD_GRADE
+export LZD_GRADE
+TOP_RTL ?= $(FIX_RTL)
+BENCH_FILES ?= $(FIX_BENCH)
+TOP_DESIGN ?= $(FIX_DESIGN)
+SLICE_SIGNOFF := lzd_slice_$(LZD_GRADE)
+TOP_SIGNOFF := lzd_top_$(LZD_GRADE)
+# each sign-off run writes to a folder of the grade's build, where the own checks read it
+signoff_out = --out $(SIGNOFF_DIR)/$(1)
+else
 TOP_RTL ?= $(ECO_RTL)
 BENCH_FILES ?= $(ECO_BENCH)
-TOP_DESIGN := $(eco_source)/design.json
+TOP_DESIGN ?= $(eco_source)/design.json
+SLICE_SIGNOFF := lzd_slice
 # the top's sign-off configuration; its folder is linked as $(SIGNOFF_DIR)/lzd_top, where
 # the own checks and the hand-off read it
 TOP_SIGNOFF := lzd_top_r15
+signoff_out =
+endif
 include scripts/checks.mk
 include scripts/axi_room/axi_room.mk
 include scripts/eco_checks.mk
@@ -143,7 +159,7 @@ $(BUILD_DIR)/lzd_slice/equivalence/pass: $(slice_place)/done $(NETLIST_lzd_slice
 early: early-slice early-top
 
 early-slice: $(slice_place)/done
-	signoff run signoff/lzd_slice.toml --early $(slice_place)/lzd_slice.def --out $(BUILD_DIR)/signoff-early-slice -j $(THREADS)
+	signoff run signoff/$(SLICE_SIGNOFF).toml --early $(slice_place)/lzd_slice.def --out $(BUILD_DIR)/signoff-early-slice -j $(THREADS)
 
 early-top: $(NETLIST_lzd_top)
 	signoff run signoff/$(TOP_SIGNOFF).toml --early $(NETLIST_lzd_top) --out $(BUILD_DIR)/signoff-early-top -j $(THREADS)
@@ -185,15 +201,30 @@ signoff: clean
 	$(MAKE) -k metal-checks views-metal metal-spare-check irq-structure irq-structure-selftest || status=1; \
 	echo "make signoff: $$([ $$status = 0 ] && echo passed || echo failed)"; exit $$status
 
+# Sign-off of the 1.2 GHz grade from a clean build of its own: its slice, its top from
+# the fixed copy over that slice, and the own checks on both.
+GRADE_BUILD_DIR := build/g1200
+grade_make = $(MAKE) --no-print-directory LZD_GRADE=1200 BUILD_DIR=$(GRADE_BUILD_DIR) SIGNOFF_DIR=$(GRADE_BUILD_DIR)/signoff \
+  CHECKS_DIR=$(GRADE_BUILD_DIR)/checks
+.PHONY: signoff-1200
+signoff-1200:
+	rm -rf $(GRADE_BUILD_DIR)
+	@status=0; \
+	$(grade_make) signoff-slice || status=1; \
+	$(grade_make) signoff-top || status=1; \
+	$(grade_make) -k own-checks final-floorplan-check cell-classes views spare-checks || status=1; \
+	echo "make signoff-1200: $$([ $$status = 0 ] && echo passed || echo failed)"; exit $$status
+
 # the project's own checks on the routed levels and their sign-off runs
 own-checks: scan-shift-top reset-xcheck project-checks $(BUILD_DIR)/lzd_top/place/check.done
 
 signoff-slice: $(BUILD_DIR)/lzd_slice/final/lzd_slice.def $(BUILD_DIR)/lzd_slice/final/lzd_slice.gds abstract-lzd_slice
-	signoff run signoff/lzd_slice.toml -j $(THREADS) $(if $(RECORD),--record)
+	@$(if $(LZD_GRADE),mkdir -p $(SIGNOFF_DIR) && ln -sfn $(SLICE_SIGNOFF) $(SIGNOFF_DIR)/lzd_slice)
+	signoff run signoff/$(SLICE_SIGNOFF).toml -j $(THREADS) $(if $(RECORD),--record) $(call signoff_out,$(SLICE_SIGNOFF))
 
 signoff-top: $(BUILD_DIR)/lzd_top/final/lzd_top.def $(BUILD_DIR)/lzd_top/final/lzd_top.gds $(TOP_DESIGN)
-	@mkdir -p $(BUILD_DIR)/signoff && ln -sfn $(TOP_SIGNOFF) $(BUILD_DIR)/signoff/lzd_top
-	signoff run signoff/$(TOP_SIGNOFF).toml -j $(THREADS) $(if $(RECORD),--record)
+	@mkdir -p $(SIGNOFF_DIR) && ln -sfn $(TOP_SIGNOFF) $(SIGNOFF_DIR)/lzd_top
+	signoff run signoff/$(TOP_SIGNOFF).toml -j $(THREADS) $(if $(RECORD),--record) $(call signoff_out,$(TOP_SIGNOFF))
 
 # the floorplan check's chain and scan items on the routed top, whose hold cells stand
 # in the scan hops; the placement items are checked on the placed top

@@ -3,8 +3,13 @@
 set mode [expr {[info exists ::env(LZD_MODE)] ? $::env(LZD_MODE) : "layout"}]
 set shift [expr {$mode eq "shift"}]
 
+# The grade: LZD_GRADE=1200 gives the 1.2 GHz grade's period and port budgets; without
+# it the constraints are the 1.0667 GHz design's.
+set grade [expr {[info exists ::env(LZD_GRADE)] ? $::env(LZD_GRADE) : "1067"}]
+set func_period [dict get {1067 937.5 1200 833.3} $grade]
+
 # clock
-set core_period [expr {$shift ? 10000.0 : 937.5}]
+set core_period [expr {$shift ? 10000.0 : $func_period}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
@@ -39,8 +44,9 @@ if {$mode eq "func"} {
 # (60% of the period) and the slice keeps the rest. One set holds for all four placements.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set input_budget [expr {$shift ? 4000 : 560}]
-set output_budget [expr {$shift ? 4000 : 560}]
+set port_budget [dict get {1067 560 1200 500} $grade]
+set input_budget [expr {$shift ? 4000 : $port_budget}]
+set output_budget [expr {$shift ? 4000 : $port_budget}]
 
 set data_inputs [get_ports {cmd_valid cmd_src_addr* cmd_src_len* cmd_dst_len* fetch_ready in_valid in_data*
                              in_stream* in_error out_ready done_ready}]
@@ -50,7 +56,7 @@ set_input_delay {*}$outside -min 0 $data_inputs
 
 # out_ready selects the enables of the output queue's clock gates, which the tree
 # clocks ahead of their registers, so the top's registered out_ready gets 400 ps
-set ready_budget [expr {$shift ? 4000 : 400}]
+set ready_budget [expr {$shift ? 4000 : [dict get {1067 400 1200 356} $grade]}]
 set_input_delay {*}$outside -max $ready_budget [get_ports out_ready]
 set_output_delay {*}$outside -max $output_budget $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
@@ -58,7 +64,7 @@ set_output_delay {*}$outside -min 0 $data_outputs
 # The chains, and the reset in shift, pass from the chip's pins through the top. In
 # shift the chip's 4.0 ns outside delay and the top's 1.2 ns share both count as
 # outside, and the slice keeps the other 4.8 ns.
-set pass_budget [expr {$shift ? 5200 : 560}]
+set pass_budget [expr {$shift ? 5200 : $port_budget}]
 set pass_inputs [get_ports scan_in*]
 if {$shift} {
   lappend pass_inputs [get_ports core_rst_n]
@@ -81,7 +87,7 @@ if {$mode eq "layout"} {
 if {!$shift} {
   # The raw reset is asynchronous. It only reaches the synchronizer and the handshake
   # gates, so it is bounded to one period, and in func it has no hold check.
-  set_max_delay 937.5 -ignore_clock_latency -from [get_ports core_rst_n]
+  set_max_delay $func_period -ignore_clock_latency -from [get_ports core_rst_n]
 }
 if {$mode eq "layout"} {
   # shift times the reset pin as data, so the layout repairs its hold and removal too

@@ -3,8 +3,13 @@
 set mode [expr {[info exists ::env(LZD_MODE)] ? $::env(LZD_MODE) : "layout"}]
 set shift [expr {$mode eq "shift"}]
 
+# The grade: LZD_GRADE=1200 gives the 1.2 GHz grade's period and AXI4 budgets; without
+# it the constraints are the 1.0667 GHz design's.
+set grade [expr {[info exists ::env(LZD_GRADE)] ? $::env(LZD_GRADE) : "1067"}]
+set func_period [dict get {1067 937.5 1200 833.3} $grade]
+
 # clocks
-set core_period [expr {$shift ? 10000.0 : 937.5}]
+set core_period [expr {$shift ? 10000.0 : $func_period}]
 set cfg_period [expr {$shift ? 10000.0 : 4000.0}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
@@ -88,7 +93,8 @@ set cfg_outside [at_mean_arrival cfg_clk]
 # The scan ports carry no data in func, and keep a loose budget there so that
 # their paths stay timed.
 set scan_budget [expr {$shift ? 4000 : 300}]
-set axi_budget [expr {$shift ? 4000 : 610}]
+# the AXI4 ports get 65% of the period, as the specification states the fabric's budget
+set axi_budget [expr {$shift ? 4000 : [dict get {1067 610 1200 541.7} $grade]}]
 set irq_budget [expr {$shift ? 4000 : 420}]
 set reg_budget [expr {$shift ? 4000 : 1800}]
 
@@ -153,7 +159,7 @@ if {$shift} {
 } else {
   # The raw resets are asynchronous. Each is bounded to one period of its clock and has
   # no hold check.
-  set_max_delay 937.5 -ignore_clock_latency -from [get_ports core_rst_n]
+  set_max_delay $func_period -ignore_clock_latency -from [get_ports core_rst_n]
   set_max_delay 4000 -ignore_clock_latency -from [get_ports cfg_rst_n]
   if {$mode eq "func"} {
     set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]

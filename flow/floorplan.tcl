@@ -35,7 +35,10 @@ foreach inst [$block getInsts] {
 }
 puts [format "cells %d, %.1f um2 with scan twins; macros %d, %.1f um2" $cell_count $cell_area $macro_count $macro_area]
 
-if {[info exists utilization]} {
+if {[info exists die_size]} {
+  # an outline kept from an earlier build, whatever the netlist's area
+  lassign $die_size die_width die_height
+} elseif {[info exists utilization]} {
   # the top's outline sets the height: four slices, two channels and the centre column side by side make
   # its width, half of that its height, which holds the slice above the strip; with the core area a
   # and margin m, the core height is the root of h^2 + b h - 2a = 0

@@ -8,6 +8,10 @@ file mkdir $run_dir
 
 
 source flow/$level.cfg.tcl
+# the 1.2 GHz grade's settings over the level's own (LZD_GRADE=1200)
+if {[info exists ::env(LZD_GRADE)]} {
+  source flow/${level}_$::env(LZD_GRADE).cfg.tcl
+}
 source tools/pnr_steps.tcl
 pnr_set_effort $flow_effort
 

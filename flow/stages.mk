@@ -34,7 +34,8 @@ $(STAMP_DIR)/%.sha256: FORCE
 FORCE:
 .NOTINTERMEDIATE: $(STAMP_DIR)/%.sha256 $(BUILD_DIR)/%.odb
 
-layout_common := $(call stamp,flow/setup.tcl flow/%.cfg.tcl tools/pnr_steps.tcl)
+# a grade's build (LZD_GRADE=1200) also reads the level's settings for that grade
+layout_common := $(call stamp,flow/setup.tcl flow/%.cfg.tcl tools/pnr_steps.tcl $(if $(LZD_GRADE),flow/%_$(LZD_GRADE).cfg.tcl))
 
 $(BUILD_DIR)/%/floorplan.odb: $(call stamp,flow/floorplan.tcl) $(layout_common)
 	$(call layout_step,$*,floorplan)

@@ -1,14 +1,6 @@
-# modes, ports, macros and crossings of the top, released and edited
-[[mode]]
-name = "func"
-sdc = ["constraints/lzd_top.sdc"]
-vars = { LZD_MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lzd_top.sdc"]
-vars = { LZD_MODE = "shift" }
-
+# ports, macros and crossings of the top, of both grades, released and edited; the
+# modes, the slice's views and the built bumps are each grade's (lzd_top.build.toml,
+# lzd_top_1200.build.toml)
 # the scan ports carry no data in func, and keep a loose budget there so that their paths stay timed
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
@@ -31,12 +23,6 @@ model = ["tb/models/fakeram7_256x32.v"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
-
-[[macro]]
-name = "lzd_slice"
-lef = "build/lzd_slice/abstract/lzd_slice.lef"
-gds = "build/lzd_slice/final/lzd_slice.gds"
-lib = { slow = "build/lzd_slice/abstract/lzd_slice_slow.lib", typical = "build/lzd_slice/abstract/lzd_slice_typical.lib", fast = "build/lzd_slice/abstract/lzd_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -79,10 +65,6 @@ reason = "levels: each domain's reset state, the interrupt enable, the slices' b
 scheme = "qualified"
 from = ["u_command_queue_write.g_entry*", "u_completion_queue_write.g_entry*"]
 reason = "queue words, read only once the synchronized write pointer has passed them"
-
-[[rebuilt]]
-committed = "signoff/lzd_top.bumps.toml"
-built = "build/lzd_top/pdn/bumps.toml"
 
 [[allow]]
 what = "constant_output"

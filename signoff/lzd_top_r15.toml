@@ -3,7 +3,7 @@
 # registers of the AXI4 inputs on early clock branches.
 # The bumps' feed points come from the power grid stage (flow/pdn.tcl), and the committed
 # copy is checked against the one just built.
-include = ["signoff/lzd_top.limits.toml", "signoff/lzd_top.bumps.toml", "signoff/lzd_top.setup.toml"]
+include = ["signoff/lzd_top.limits.toml", "signoff/lzd_top.bumps.toml", "signoff/lzd_top.setup.toml", "signoff/lzd_top.build.toml"]
 design = "build/eco/source/design.json"
 
 [files]

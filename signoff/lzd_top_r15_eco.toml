@@ -1,6 +1,6 @@
 # Release 1.5: the interrupt fix as a metal-only change of the new base's routed top,
 # which uses only the base's spare cells.
-include = ["signoff/lzd_top.limits.toml", "signoff/lzd_top.bumps.toml", "signoff/lzd_top.setup.toml"]
+include = ["signoff/lzd_top.limits.toml", "signoff/lzd_top.bumps.toml", "signoff/lzd_top.setup.toml", "signoff/lzd_top.build.toml"]
 design = "build/eco/fix/design.json"
 
 [files]

@@ -1,0 +1,21 @@
+# the 1.2 GHz grade's modes, over the 1.0667 GHz design's slice views and bumps, for the
+# grade's baseline
+[[mode]]
+name = "func"
+sdc = ["constraints/lzd_top.sdc"]
+vars = { LZD_MODE = "func", LZD_GRADE = "1200" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lzd_top.sdc"]
+vars = { LZD_MODE = "shift", LZD_GRADE = "1200" }
+
+[[macro]]
+name = "lzd_slice"
+lef = "build/lzd_slice/abstract/lzd_slice.lef"
+gds = "build/lzd_slice/final/lzd_slice.gds"
+lib = { slow = "build/lzd_slice/abstract/lzd_slice_slow.lib", typical = "build/lzd_slice/abstract/lzd_slice_typical.lib", fast = "build/lzd_slice/abstract/lzd_slice_fast.lib" }
+
+[[rebuilt]]
+committed = "signoff/lzd_top.bumps.toml"
+built = "build/lzd_top/pdn/bumps.toml"
