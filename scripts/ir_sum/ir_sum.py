@@ -6,8 +6,12 @@ import pathlib
 import re
 import sys
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent))
+from signoff_config import ConfigError, ir_drop_pct, load, period_ps, run_config  # noqa: E402
+
 RAILS = ("VDD", "VSS")
-LIMIT_PCT = 3.0
+# the specification's limit on the sum, which the levels' own limits split between them
+TOTAL_PCT = 3.0
 
 
 class Fault(Exception):
@@ -90,6 +94,26 @@ def drop(rail, supply, volts):
     return supply - volts if rail == "VDD" else volts
 
 
+def level_limits(top, slice_):
+    """Each level's limit, from the configuration that its run names, and the clock both were timed at."""
+    levels = {}
+    for role, folder in (("top", top), ("slice", slice_)):
+        try:
+            config = run_config(folder)
+            tables = load(config)
+            levels[role] = (config.stem, ir_drop_pct(tables), period_ps(tables, "core_clk", "func"))
+        except ConfigError as error:
+            raise Fault(str(error)) from None
+    (top_name, top_limit, top_period), (slice_name, slice_limit, slice_period) = levels["top"], levels["slice"]
+    if abs(top_period - slice_period) > 0.05:
+        raise Fault(f"the top's run ({top_name}) times core_clk at {top_period:g} ps and the slice's "
+                    f"({slice_name}) at {slice_period:g} ps")
+    if top_limit + slice_limit > TOTAL_PCT + 1e-9:
+        raise Fault(f"the levels' limits, {top_limit:g}% ({top_name}) and {slice_limit:g}% ({slice_name}), "
+                    f"add up to more than {TOTAL_PCT:g}%")
+    return levels
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", type=pathlib.Path, required=True, help="the top's sign-off folder")
@@ -105,6 +129,8 @@ def main():
         # the supply as both runs' analyses state it, against the typical corner's Liberty
         for level in (args.top, args.slice):
             check_report(level / "report.json")
+        levels = level_limits(args.top, args.slice)
+        top_limit, slice_limit = levels["top"][1], levels["slice"][1]
         supply = log_supply(args.top / "ir" / "VDD.log")
         for level in (args.top, args.slice):
             for rail, wanted in (("VDD", supply), ("VSS", 0.0)):
@@ -115,24 +141,34 @@ def main():
         if abs(typical - supply) > 0.0005:
             raise Fault(f"the analyses ran at {supply} V, and the typical corner is {typical} V ({args.liberty})")
         lines.append(f"supply {supply:.3f} V ({args.top / 'ir' / 'VDD.log'}, {args.slice / 'ir' / 'VDD.log'})")
+        lines.append(f"limits: top {top_limit:g}% ({levels['top'][0]}), slice {slice_limit:g}% ({levels['slice'][0]}), "
+                     f"sum {TOTAL_PCT:g}%; core_clk {levels['top'][2]:g} ps")
 
         instances = args.instances.split()
-        lines.append("rail  slice               top at pins  slice own  sum      limit")
+        lines.append("rail  slice               top at pins  limit  slice own  limit  sum      limit")
         for rail in RAILS:
             top_nodes = read_voltages(args.top / "ir" / f"{rail}.voltage.csv", supply)
             slice_nodes = read_voltages(args.slice / "ir" / f"{rail}.voltage.csv", supply)
             slice_drop = max(drop(rail, supply, volts) for _, _, volts in slice_nodes)
+            slice_pct = 100.0 * slice_drop / supply
+            if slice_pct > slice_limit:
+                failures.append(f"{rail}: the slice's own drop {slice_pct:.3f}% of {supply:.3f} V, "
+                                f"over the slice's limit of {slice_limit:g}%")
             for instance in instances:
                 at_pins = [volts for name, pin, volts in top_nodes if name == instance and pin == rail]
                 if not at_pins:
                     raise Fault(f"{args.top / 'ir' / f'{rail}.voltage.csv'}: no {rail} pin of {instance}")
                 top_drop = max(drop(rail, supply, volts) for volts in at_pins)
-                total = 100.0 * (top_drop + slice_drop) / supply
-                lines.append(f"{rail:<5} {instance:<19} {100.0 * top_drop / supply:10.3f}% "
-                             f"{100.0 * slice_drop / supply:8.3f}% {total:7.3f}%  {LIMIT_PCT:.1f}%  "
+                top_pct = 100.0 * top_drop / supply
+                total = top_pct + slice_pct
+                lines.append(f"{rail:<5} {instance:<19} {top_pct:10.3f}% {top_limit:5.1f}% {slice_pct:8.3f}% "
+                             f"{slice_limit:5.1f}% {total:7.3f}%  {TOTAL_PCT:.1f}%  "
                              f"({1000.0 * top_drop:.2f} + {1000.0 * slice_drop:.2f} mV, {len(at_pins)} pin nodes)")
-                if total > LIMIT_PCT:
-                    failures.append(f"{rail} at {instance}: {total:.3f}% of {supply:.3f} V, over {LIMIT_PCT:.1f}%")
+                if top_pct > top_limit:
+                    failures.append(f"{rail} at {instance}: the top's drop at its pins {top_pct:.3f}% of {supply:.3f} V, "
+                                    f"over the top's limit of {top_limit:g}%")
+                if total > TOTAL_PCT:
+                    failures.append(f"{rail} at {instance}: {total:.3f}% of {supply:.3f} V, over {TOTAL_PCT:.1f}%")
     except Fault as fault:
         failures.append(str(fault))
 
