@@ -166,6 +166,12 @@ scan-shift-selftest: $(BUILD_DIR)/checks/scan_shift/lzd_top_cells.v
 	  echo $$? > $(SCRIPTS_TEST_DIR)/scan_shift/run/status
 	@$(call expect_failure,$(SCRIPTS_TEST_DIR)/scan_shift/run,scan_out[)
 
+# The reset check's bench runs core_clk at the period that the top's configuration gives in
+# func mode. Its rule passes no plusargs, so its simulation gets the period here.
+reset_xcheck_period_ps = $(shell $(PYTHON) scripts/signoff_config.py --config signoff/$(TOP_SIGNOFF).toml period core_clk func)
+$(eval simulate_as_given = $(value simulate))
+reset-xcheck reset-xcheck-selftest: simulate = $(call simulate_as_given,$(1),$(2),$(3),$(4) +core_period_ps=$(reset_xcheck_period_ps),$(5),$(6))
+
 # the RTL with m_axi_bready driven unknown, a control output that must be known after reset
 XCHECK_BAD_FILE := $(eco_source)/rtl/top/lzd_write_engine.sv
 reset-xcheck-selftest: $(TOP_DESIGN)

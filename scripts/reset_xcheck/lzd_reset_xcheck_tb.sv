@@ -4,7 +4,6 @@ module lzd_reset_xcheck_tb;
 
   import lzd_pkg::*;
 
-  localparam real CORE_HALF_NS = 0.469;
   localparam real CFG_HALF_NS = 2.0;
   localparam real RESET_NS = 32.0;
   localparam int IDLE_CYCLES = 200;
@@ -16,7 +15,16 @@ module lzd_reset_xcheck_tb;
   logic core_rst_n = 1'b0;
   logic cfg_rst_n = 1'b0;
 
-  always #(CORE_HALF_NS) core_clk = ~core_clk;
+  // core_clk at the build's period, which the Makefile passes (+core_period_ps=833.3)
+  real core_period_ps;
+  initial begin
+    if (!$value$plusargs("core_period_ps=%f", core_period_ps) || core_period_ps <= 0.0) begin
+      $display("BENCH FAIL no core_clk period (+core_period_ps)");
+      $fatal(1, "no core_clk period");
+    end
+    $display("core_clk period %0.1f ps", core_period_ps);
+    forever #(core_period_ps / 2000.0) core_clk = ~core_clk;
+  end
 
   // cfg edges kept off the reset release
   initial begin
