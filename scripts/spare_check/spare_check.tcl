@@ -176,6 +176,10 @@ foreach flavour {R L SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 source $cfg_file
+# the grade's settings over the level's own, as the flow reads them
+if {[info exists ::env(LZD_GRADE)]} {
+  source flow/${level}_$::env(LZD_GRADE).cfg.tcl
+}
 foreach master $macro_masters {
   read_lef $platform_dir/lef/$master.lef
 }
