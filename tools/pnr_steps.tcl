@@ -38,6 +38,11 @@ proc pnr_clock_tree_bounds {max_skew max_sink_slew} {
   return [list -max_skew $max_skew -max_sink_slew $max_sink_slew]
 }
 
+# the tree built for its sinks alone, without a look at the data paths
+proc pnr_clock_tree_plain {} {
+  return {-no_timing}
+}
+
 # extraction for timing with the kit's rules
 proc pnr_extraction_rules {rules} {
   set_extraction_rules_file $rules
