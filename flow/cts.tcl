@@ -15,8 +15,11 @@ source flow/clock_tree.tcl
 set memory_clocks [detach_clock_pins $macro_masters $clock_ports]
 set block_clocks [detach_clock_pins $hardened_blocks $clock_ports]
 
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  {*}[pnr_clock_tree_bounds $clock_max_skew $clock_max_sink_slew]
+set tree_options [pnr_clock_tree_bounds $clock_max_skew $clock_max_sink_slew]
+if {[info exists clock_tree_plain] && $clock_tree_plain} {
+  lappend tree_options {*}[pnr_clock_tree_plain]
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$tree_options
 
 set_wire_rc -clock -layer M5
 if {[llength $block_clocks]} {

@@ -3,3 +3,10 @@
 # The outline and pin places of the 1.0667 GHz slice stay: the top's frame holds four
 # slices of this size. The grade's cells may take the area that keeps the slice at 55%.
 set die_size {119.232 257.040}
+
+# clock tree
+# Built with a look at the data paths, the grade's tree came 58 ps later at the registers
+# (308 to 325 ps at slow) for 4.7 ps of setup before routing. The top's link registers
+# and AXI4 ports wait for the slices' latency, so the tree is built for its sinks alone
+# (243 to 261 ps).
+set clock_tree_plain 1
