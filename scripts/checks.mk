@@ -13,9 +13,10 @@ SCRIPTS_TEST_DIR ?= /tmp/scripts-test
 
 project-checks: flat-timing clock-figures ir-sum final-checks block-drc
 
-# $(1) script, $(2) mode, $(3) corner, $(4) sign-off folder, $(5) output folder; the exit code goes to $(5)/status
-flat_session = rm -rf $(5) && mkdir -p $(5) && \
-  CORNER=$(3) LZD_MODE=$(2) SIGNOFF_DIR=$(4) OUT_DIR=$(5) BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+# $(1) script, $(2) mode, $(3) corner, $(4) sign-off folder, $(5) output folder, $(6) a command
+# that changes the environment; the exit code goes to $(5)/status
+flat_session = rm -rf $(5) && mkdir -p $(5) && $(6) \
+  CORNER=$(3) LZD_MODE=$(2) SIGNOFF_DIR=$(4) OUT_DIR=$(5) BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PYTHON=$(PYTHON) \
   $(PNR) $(1) > $(5).log 2>&1; echo $$? > $(5)/status
 
 # setup and hold across both levels, each mode and corner in a session of its own
@@ -82,16 +83,22 @@ block-drc-selftest:
 expect_failure = if [ "$$(cat $(1)/status)" = 0 ]; then echo "FAIL: $(1) passed on a bad input"; exit 1; fi; \
   grep -F -m 3 "$(2)" $(1).log || { echo "FAIL: $(1) failed without '$(2)'"; tail -n 5 $(1).log; exit 1; }
 
-# $(3): a sign-off folder of links to the real netlists and parasitics, with $(1) left out,
-# or replaced by a copy of $(2)
+# $(3): a sign-off folder of links to the real reports, netlists and parasitics, with $(1) left
+# out, or replaced by a copy of $(2)
 bad_signoff = rm -rf $(3) && for level in lzd_slice lzd_top; do \
   mkdir -p $(3)/$$level/layout $(3)/$$level/parasitics && \
+  ln -s $(abspath $(SIGNOFF_DIR))/$$level/report.json $(3)/$$level/report.json && \
   ln -s $(abspath $(SIGNOFF_DIR))/$$level/layout/final.v $(3)/$$level/layout/final.v && \
   for corner in SS FF; do ln -s $(abspath $(SIGNOFF_DIR))/$$level/parasitics/$$corner.spef $(3)/$$level/parasitics/$$corner.spef; done; \
   done && rm $(3)/$(1) && { [ -z "$(2)" ] || cp $(2) $(3)/$(1); }
 
+# the real runs read with the other clock's constraints
+other_grade_env := $(if $(LZD_GRADE),env -u LZD_GRADE,env LZD_GRADE=1200)
+
 flat-timing-selftest:
 	@mkdir -p $(SCRIPTS_TEST_DIR)
+	@$(call flat_session,scripts/flat_timing/flat_timing.tcl,func,slow,$(SIGNOFF_DIR),$(SCRIPTS_TEST_DIR)/flat-other-clock,$(other_grade_env)); \
+	  $(call expect_failure,$(SCRIPTS_TEST_DIR)/flat-other-clock,was timed at)
 	@$(call bad_signoff,lzd_slice/parasitics/SS.spef,,$(SCRIPTS_TEST_DIR)/flat-missing)
 	@$(call flat_session,scripts/flat_timing/flat_timing.tcl,func,slow,$(SCRIPTS_TEST_DIR)/flat-missing,$(SCRIPTS_TEST_DIR)/flat-missing/run); \
 	  $(call expect_failure,$(SCRIPTS_TEST_DIR)/flat-missing/run,missing or empty input)

@@ -214,3 +214,19 @@ set ::port_reference top_reference
 set ::clock_tree_built 1
 read_sdc $top_sdc
 set_propagated_clock [all_clocks]
+
+# The constraints take the period from LZD_GRADE. Both runs must have been timed at it, as
+# the configuration that each run names gives it, or the budgets would be another build's.
+set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
+set grade [expr {[info exists ::env(LZD_GRADE)] ? "LZD_GRADE $::env(LZD_GRADE)" : "no LZD_GRADE"}]
+set sdc_period [get_property [get_clocks core_clk] period]
+foreach level {lzd_top lzd_slice} {
+  if {[catch {exec $python scripts/signoff_config.py --run $signoff_dir/$level period core_clk $mode} run_period]} {
+    fail "no core_clk period of the run in $signoff_dir/$level: $run_period"
+  }
+  if {abs($run_period - $sdc_period) > 0.05} {
+    fail [format "core_clk period %.1f ps from %s (%s), and the run in %s was timed at %.1f ps" \
+      $sdc_period $top_sdc $grade $signoff_dir/$level $run_period]
+  }
+}
+puts [format "flat: core_clk period %.1f ps in %s, as both runs were timed" $sdc_period $mode]
