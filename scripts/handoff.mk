@@ -1,8 +1,8 @@
 # the hand-off package for the chip team, from the routed levels, their sign-off runs and
 # the project's own checks; it runs after make signoff and never runs sign-off itself
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
-handoff_records := $(BUILD_DIR)/handoff-records
-handoff_logs := $(BUILD_DIR)/handoff-logs
+handoff_records := $(HANDOFF_DIR)-records
+handoff_logs := $(HANDOFF_DIR)-logs
 HANDOFF_TEST_DIR ?= $(SCRIPTS_TEST_DIR)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
@@ -48,6 +48,21 @@ ifdef METAL_ECO_REPORT
 $(eval $(call handoff_copy,reports/metal_eco.rpt,$(METAL_ECO_REPORT),make metal-eco))
 endif
 
+# A grade's package states its clock and limits in a README, which heads the manifest and
+# which the check holds the written constraints to, and it takes the clock figures too.
+ifdef LZD_GRADE
+handoff_files += README.txt
+handoff_title := --title-from $(HANDOFF_DIR)/README.txt
+$(HANDOFF_DIR)/README.txt: $(SIGNOFF_DIR)/lzd_top/report.json $(SIGNOFF_DIR)/lzd_slice/report.json \
+  $(call stamp,scripts/handoff/readme.py scripts/signoff_config.py)
+	@mkdir -p $(@D) $(handoff_records)
+	$(PYTHON) scripts/handoff/readme.py --top $(SIGNOFF_DIR)/lzd_top --slice $(SIGNOFF_DIR)/lzd_slice --grade $(LZD_GRADE) --out $@
+	@printf '%s\t%s\n' '$(SIGNOFF_DIR)/lzd_top/report.json $(SIGNOFF_DIR)/lzd_slice/report.json' 'scripts/handoff/readme.py' \
+	  > $(handoff_records)/README.txt
+$(foreach corner,$(CLOCK_CORNERS),$(foreach file,clock_figures.tsv summary.tsv, \
+  $(eval $(call handoff_copy,reports/clock_figures/func_$(corner)/$(file),$(CHECKS_DIR)/clock_figures/func_$(corner)/$(file),make clock-figures))))
+endif
+
 # constraints with every port delay as a number, from a timing session of each level and mode
 handoff_sdc_inputs_lzd_slice := $(BUILD_DIR)/lzd_slice/final/lzd_slice.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_DIR)/lzd_slice/parasitics/$(corner).spef)
@@ -63,8 +78,8 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: $(handoff_sdc_inputs_$(1)) $(call stamp,const
 	  $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/handoff/write_sdc.tcl > $(handoff_logs)/$(1)_$(2).log 2>&1 || \
 	  { tail -n 5 $(handoff_logs)/$(1)_$(2).log; rm -f $$@; exit 1; }
 	@tail -n 1 $(handoff_logs)/$(1)_$(2).log
-	@printf '%s\t%s\n' 'constraints/$(1).sdc' 'scripts/handoff/write_sdc.tcl (LZD_MODE=$(2))' > $(handoff_records)/$(1)/$(1)_$(2).sdc
-	@printf '%s\t%s\n' 'constraints/$(1).sdc' 'scripts/handoff/write_sdc.tcl (LZD_MODE=$(2))' > $(handoff_records)/$(1)/$(1)_$(2)_clocks.tsv
+	@printf '%s\t%s\n' 'constraints/$(1).sdc' 'scripts/handoff/write_sdc.tcl (LZD_MODE=$(2)$(if $(LZD_GRADE), LZD_GRADE=$(LZD_GRADE)))' > $(handoff_records)/$(1)/$(1)_$(2).sdc
+	@printf '%s\t%s\n' 'constraints/$(1).sdc' 'scripts/handoff/write_sdc.tcl (LZD_MODE=$(2)$(if $(LZD_GRADE), LZD_GRADE=$(LZD_GRADE)))' > $(handoff_records)/$(1)/$(1)_$(2)_clocks.tsv
 $(HANDOFF_DIR)/$(1)/$(1)_$(2)_clocks.tsv: $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc
 	@test -s $$@
 endef
@@ -124,7 +139,7 @@ handoff_sessions := $(foreach session,$(flat_sessions),$(HANDOFF_DIR)/reports/fl
 # manifest: every packaged file, its source, the command and its checksum
 $(HANDOFF_DIR)/manifest.tsv: $(addprefix $(HANDOFF_DIR)/,$(filter-out reports/flat_timing/% reports/ir/%,$(handoff_files))) \
   $(handoff_sessions) $(call stamp,scripts/handoff/manifest.py)
-	$(PYTHON) scripts/handoff/manifest.py --package $(HANDOFF_DIR) --records $(handoff_records) --out $@
+	$(PYTHON) scripts/handoff/manifest.py --package $(HANDOFF_DIR) --records $(handoff_records) --out $@ $(handoff_title)
 
 handoff_check = $(PYTHON) scripts/handoff/check.py --expect "$(handoff_files)"
 
@@ -155,3 +170,19 @@ handoff-selftest:
 	  '$$1 == file { $$2 = sum } { print }' $(HANDOFF_DIR)/manifest.tsv > $(HANDOFF_TEST_DIR)/sourcing/package/manifest.tsv
 	@$(call handoff_test_run,$(HANDOFF_TEST_DIR)/sourcing)
 	@$(call expect_failure,$(HANDOFF_TEST_DIR)/sourcing/run,handoff: FAIL $(notdir $(HANDOFF_SELFTEST_SDC)) is not self-contained)
+	@if [ -f $(HANDOFF_DIR)/README.txt ]; then $(MAKE) --no-print-directory handoff-selftest-period; \
+	  else echo "handoff-selftest: $(HANDOFF_DIR) has no README.txt, so the period case is not run"; fi
+
+# a package whose README states a core_clk period 100 ps longer than its constraints have
+.PHONY: handoff-selftest-period
+handoff-selftest-period:
+	@$(call handoff_test_copy,$(HANDOFF_TEST_DIR)/period)
+	rm $(HANDOFF_TEST_DIR)/period/package/README.txt $(HANDOFF_TEST_DIR)/period/package/manifest.tsv
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  print(re.sub(r"(core_clk runs at )([0-9.]+)", lambda m: m.group(1) + format(float(m.group(2)) + 100, "g"), text), end="")' \
+	  $(HANDOFF_DIR)/README.txt > $(HANDOFF_TEST_DIR)/period/package/README.txt
+	@! cmp -s $(HANDOFF_DIR)/README.txt $(HANDOFF_TEST_DIR)/period/package/README.txt || { echo "handoff-selftest: nothing was changed"; exit 1; }
+	awk -F '\t' -v OFS='\t' -v sum=$$(sha256sum $(HANDOFF_TEST_DIR)/period/package/README.txt | cut -d' ' -f1) \
+	  '$$1 == "README.txt" { $$2 = sum } { print }' $(HANDOFF_DIR)/manifest.tsv > $(HANDOFF_TEST_DIR)/period/package/manifest.tsv
+	@$(call handoff_test_run,$(HANDOFF_TEST_DIR)/period)
+	@$(call expect_failure,$(HANDOFF_TEST_DIR)/period/run,and README.txt states)

@@ -69,6 +69,19 @@ def period_ps(tables, clock, mode):
     raise ConfigError(f"no period of {clock} in {mode} in {', '.join(str(path) for path, _ in tables)}")
 
 
+def port_delay_ps(tables, port, mode, direction):
+    """The largest input or output delay of a port in a mode; the first entry that sets it binds."""
+    key = f"{direction}_ns"
+    for path, table in tables:
+        for entry in table.get("timing", {}).get("port", []):
+            names = entry.get("name", [])
+            modes = entry.get("modes")
+            if key in entry and any(fnmatch.fnmatchcase(port, name) for name in names) and \
+                    (modes is None or mode in modes):
+                return 1000.0 * max(float(value) for value in entry[key])
+    raise ConfigError(f"no {direction} delay of {port} in {mode} in {', '.join(str(path) for path, _ in tables)}")
+
+
 def ir_drop_pct(tables):
     """The level's limit on static IR drop; a later file may only tighten it."""
     values = [(float(table["limits"]["ir_drop_pct"]), path) for path, table in tables
@@ -83,8 +96,8 @@ def main():
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--run", help="a sign-off run's folder, with report.json")
     source.add_argument("--config", help="a sign-off configuration")
-    parser.add_argument("figure", choices=("name", "period", "ir"))
-    parser.add_argument("words", nargs="*", help="period: CLOCK MODE")
+    parser.add_argument("figure", choices=("name", "period", "port", "ir"))
+    parser.add_argument("words", nargs="*", help="period: CLOCK MODE; port: PORT MODE input|output")
     args = parser.parse_args()
 
     try:
@@ -96,6 +109,10 @@ def main():
             if len(args.words) != 2:
                 raise ConfigError("period takes a clock and a mode")
             value = f"{period_ps(tables, *args.words):g}"
+        elif args.figure == "port":
+            if len(args.words) != 3 or args.words[2] not in ("input", "output"):
+                raise ConfigError("port takes a port, a mode and input or output")
+            value = f"{port_delay_ps(tables, *args.words):g}"
         else:
             value = f"{ir_drop_pct(tables):g}"
     except ConfigError as error:

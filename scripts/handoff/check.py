@@ -57,6 +57,28 @@ def check_sdc(path, netlist, failures):
             failures.append(f"{name}: reference register {instance} is not in the packaged netlist")
 
 
+# A package that states its clock in README.txt must hold constraints written at that clock.
+def check_period(package, failures):
+    readme = package / "README.txt"
+    if not readme.is_file():
+        return
+    match = re.search(r"^core_clk runs at (-?[0-9.]+) ps in func mode", readme.read_text(), re.M)
+    if not match:
+        failures.append("README.txt states no core_clk period")
+        return
+    stated = float(match.group(1))
+    for level in ("lzd_slice", "lzd_top"):
+        sdc = package / level / f"{level}_func.sdc"
+        if not sdc.is_file():
+            continue
+        periods = [float(value) for value in
+                   re.findall(r"^create_clock\b.*-name core_clk\b.*-period (-?[0-9.]+)", sdc.read_text(), re.M)]
+        if len(periods) != 1:
+            failures.append(f"{sdc.name} creates core_clk {len(periods)} times")
+        elif abs(periods[0] - stated) > 0.05:
+            failures.append(f"{sdc.name} sets core_clk at {periods[0]:g} ps, and README.txt states {stated:g} ps")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("package", type=Path)
@@ -95,6 +117,8 @@ def main():
             view = args.package / level / f"{level}_{corner}.lib"
             if view.is_file() and not re.search(rf"^library \({level}_{corner}\)", view.read_text(), re.M):
                 failures.append(f"{view.relative_to(args.package)} is not the {corner} view of {level}")
+
+    check_period(args.package, failures)
 
     if failures:
         for failure in failures:
