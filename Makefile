@@ -186,7 +186,7 @@ ci-mutants: $(FIX_DESIGN)
 
 ci-signoff: ci-lock ci-slice ci-top ci-fix ci-mutants
 
-ci: ci-signoff tests unit reset-xcheck layout-slice equivalence early check_floorplan-lzd_slice
+ci: ci-signoff tests unit reset-xcheck layout-slice equivalence early check_floorplan-lzd_slice ci-1200
 
 # Sign-off from a clean build: the base slice, the base top from the patched copy, and
 # the metal-only change of the base's top that fixes the interrupt. Every step runs even
@@ -214,6 +214,16 @@ signoff-1200:
 	$(grade_make) signoff-top || status=1; \
 	$(grade_make) -k own-checks final-floorplan-check cell-classes views spare-checks || status=1; \
 	echo "make signoff-1200: $$([ $$status = 0 ] && echo passed || echo failed)"; exit $$status
+
+# The grade in CI: its slice through global placement with the constraint checks, early
+# sign-off on the placed slice and the floorplan check, all in the grade's folder. Its
+# hand-off package is built there after make signoff-1200.
+.PHONY: ci-1200 handoff-1200
+ci-1200:
+	$(grade_make) layout-slice early-slice check_floorplan-lzd_slice
+
+handoff-1200:
+	$(grade_make) handoff
 
 # the project's own checks on the routed levels and their sign-off runs
 own-checks: scan-shift-top reset-xcheck project-checks $(BUILD_DIR)/lzd_top/place/check.done
