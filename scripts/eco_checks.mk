@@ -4,7 +4,8 @@ SPARE_CHECK_DIR ?= $(CHECKS_DIR)/spare_check
 SPARE_SELFTEST_DIR ?= $(CHECKS_DIR)/spare_check_selftest
 IRQ_STRUCTURE_DIR ?= $(CHECKS_DIR)/irq_structure
 IRQ_SELFTEST_DIR ?= $(CHECKS_DIR)/irq_structure_selftest
-IRQ_NETLIST ?= $(BUILD_DIR)/lzd_top/metal_eco/lzd_top.v
+# the edited top, or a grade's top, which is laid out from the fixed copy
+IRQ_NETLIST ?= $(if $(LZD_GRADE),$(BUILD_DIR)/lzd_top/final/lzd_top.v,$(BUILD_DIR)/lzd_top/metal_eco/lzd_top.v)
 
 .PHONY: $(addprefix spare-check-,$(SPARE_LEVELS)) spare-check-selftest irq-structure irq-structure-selftest
 
