@@ -5,7 +5,7 @@ set shift [expr {$mode eq "shift"}]
 
 # The grade: LZD_GRADE=1200 gives the 1.2 GHz grade's period and port budgets; without
 # it the constraints are the 1.0667 GHz design's.
-set grade [expr {[info exists ::env(LZD_GRADE)] ? $::env(LZD_GRADE) : "1067"}]
+set grade [expr {[info exists ::env(LZD_GRADE)] && $::env(LZD_GRADE) ne "" ? $::env(LZD_GRADE) : "1067"}]
 set func_period [dict get {1067 937.5 1200 833.3} $grade]
 
 # clock

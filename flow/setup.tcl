@@ -9,7 +9,7 @@ file mkdir $run_dir
 
 source flow/$level.cfg.tcl
 # the 1.2 GHz grade's settings over the level's own (LZD_GRADE=1200)
-if {[info exists ::env(LZD_GRADE)]} {
+if {[info exists ::env(LZD_GRADE)] && $::env(LZD_GRADE) ne ""} {
   source flow/${level}_$::env(LZD_GRADE).cfg.tcl
 }
 source tools/pnr_steps.tcl
