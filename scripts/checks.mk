@@ -31,7 +31,7 @@ clock-figures:
 	@status=0; for corner in $(CLOCK_CORNERS); do \
 	  dir=$(CHECKS_DIR)/clock_figures/func_$$corner; \
 	  $(call flat_session,scripts/clock_figures/clock_figures.tcl,func,$$corner,$(SIGNOFF_DIR),$$dir); \
-	  echo "clock figures, func at $$corner:"; grep -v -E "^(\[|read |generated-by|flat: )" $$dir.log; \
+	  echo "clock figures, func at $$corner:"; grep -v -E "^(\[|read |generated-by|flat: [^F])" $$dir.log; \
 	  [ "$$(cat $$dir/status)" = 0 ] || status=1; \
 	done; exit $$status
 
