@@ -138,9 +138,54 @@ set axi_outputs [get_ports -filter "direction == output" m_axi_*]
 if {![llength $axi_inputs]} {
   fail "no AXI4 input ports"
 }
+if {![llength $axi_outputs]} {
+  fail "no AXI4 output ports"
+}
+
+# the AXI4 ports' delays as the timer holds them
+write_sdc -no_timestamp $out_dir/constraints.sdc
+set port_delays {}
+foreach line [split [read [set channel [open $out_dir/constraints.sdc]]] "\n"] {
+  if {![regexp {^set_(input|output)_delay } $line] || ![string match "*get_ports*m_axi_*" $line]} {
+    continue
+  }
+  if {![regexp {^set_(input|output)_delay (\S+) (.*) \[get_ports \{?(m_axi_[^\s\}]+)\}?\]$} $line - direction value options port]
+      || ![string is double -strict $value] || [regexp -- {-(rise|fall|clock_fall|network_latency_included|source_latency_included)\M} $options]} {
+    fail "unparsed line of the written constraints: $line"
+  }
+  set sides {}
+  foreach side {max min} {
+    if {[regexp "(^|\\s)-${side}(\\s|\$)" $options]} {
+      lappend sides $side
+    }
+  }
+  if {![llength $sides]} {
+    set sides {max min}
+  }
+  set reference -
+  regexp {\-reference_pin \[get_pins \{?([^\s\}]+)\}?\]} $options - reference
+  foreach side $sides {
+    dict set port_delays [list $port $side] [list $direction [expr {[sta::time_ui_sta $value] / $ps}] $reference]
+  }
+}
+close $channel
+set delays [open $out_dir/delays.tsv w]
+puts $delays [join {port direction side delay_ps reference} "\t"]
+foreach port [concat $axi_inputs $axi_outputs] {
+  foreach side {max min} {
+    set key [list [get_full_name $port] $side]
+    if {![dict exists $port_delays $key]} {
+      fail "[get_full_name $port] has no $side delay"
+    }
+    lassign [dict get $port_delays $key] direction delay reference
+    puts $delays [join [list [lindex $key 0] $direction $side [format %.3f $delay] $reference] "\t"]
+  }
+}
+close $delays
 
 set paths [open $out_dir/paths.tsv w]
-puts $paths [join {side end start slack_ps role capture_clock capture_master clock_early_ps clock_late_ps} "\t"]
+puts $paths [join {side end start slack_ps role capture_clock capture_master clock_early_ps clock_late_ps
+  required_ps check_ps capture_delay_ps} "\t"]
 set points [open $out_dir/points.tsv w]
 puts $points [join {side end index pin edge arrival_ps kind instance master} "\t"]
 set port_registers {}
@@ -177,8 +222,11 @@ foreach side {max min} {
         dict set port_registers $capture [dict get $register_clocks $capture]
       }
     }
+    set timing [lmap value [list [$end data_required_time] [$end margin] [$end target_clk_delay]] {
+      expr {[string is double -strict $value] ? [format %.3f [expr {$value / $ps}]] : "-"}
+    }]
     puts $paths [join [list $side $name $start [format %.3f [expr {$slack / $ps}]] [$end check_role] \
-      $capture $capture_master {*}[lrange $clock 0 1]] "\t"]
+      $capture $capture_master {*}[lrange $clock 0 1] {*}$timing] "\t"]
 
     set index 0
     foreach point [get_property $end points] {
@@ -209,6 +257,37 @@ foreach side {max min} {
 }
 close $paths
 close $points
+
+# the worst path to each AXI4 output
+set outputs [open $out_dir/outputs.tsv w]
+puts $outputs [join {side port start slack_ps role} "\t"]
+foreach side {max min} {
+  set worst {}
+  foreach end [find_timing_paths -to $axi_outputs -path_delay $side -group_path_count 100000000 -endpoint_path_count 1] {
+    set name [get_full_name [$end pin]]
+    if {![dict exists $worst $name] || [$end slack] < [[dict get $worst $name] slack]} {
+      dict set worst $name $end
+    }
+  }
+  foreach port $axi_outputs {
+    set name [get_full_name $port]
+    if {![dict exists $worst $name]} {
+      set value [sta::pin_sim_logic_value [sta::get_port_pin $port]]
+      if {$value ni {0 1}} {
+        fail "the AXI4 output $name has no $side path"
+      }
+      puts $outputs [join [list $side $name "constant $value" - -] "\t"]
+      continue
+    }
+    set end [dict get $worst $name]
+    if {![string is double -strict [$end slack]] || abs([$end slack]) > 1e-6} {
+      fail "$name has no $side slack"
+    }
+    puts $outputs [join [list $side $name [get_full_name [get_property $end startpoint]] \
+      [format %.3f [expr {[$end slack] / $ps}]] [$end check_role]] "\t"]
+  }
+}
+close $outputs
 
 # every end that an AXI4 input reaches must have been timed
 set timed {}
@@ -267,4 +346,4 @@ clock_row $clocks "reference [get_full_name $reference]" [dict create [get_full_
 close $clocks
 
 puts "axi_room: $corner worst setup [format %.3f [worst_slack -max]] ps, worst hold [format %.3f [worst_slack -min]] ps over all ends"
-puts "axi_room: $corner done, $end_count path ends from [llength $axi_inputs] AXI4 inputs, [llength $reached] ends reached, [dict size $unannotated] drivers without parasitics"
+puts "axi_room: $corner done, $end_count path ends from [llength $axi_inputs] AXI4 inputs, [llength $reached] ends reached, [llength $axi_outputs] AXI4 outputs, [dict size $unannotated] drivers without parasitics"
