@@ -3,6 +3,7 @@
 
 import argparse
 import sys
+import textwrap
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
@@ -33,17 +34,16 @@ def main():
         return 1
 
     frequency = 1000.0 / period
-    text = f"""Chartreuse-LZD hand-off package: the {frequency:.1f} GHz grade (LZD_GRADE={args.grade})
-
-core_clk runs at {period:g} ps in func mode, as the sign-off configurations
-{top_config.stem} and {slice_config.stem} give it. The AXI4 ports take {axi_input:g} ps of
-input delay and {axi_output:g} ps of output delay. The static IR drop limits are
-{top_ir:g}% for the top and {slice_ir:g}% for the slice.
-
-The constraints in lzd_top/ and lzd_slice/ were written with LZD_GRADE={args.grade},
-from the same sign-off runs whose parasitics are packaged. manifest.tsv lists
-every file with its checksum, its source and the command that made it.
-"""
+    paragraphs = [
+        f"core_clk runs at {period:g} ps in func mode, as the sign-off configurations {top_config.stem} and "
+        f"{slice_config.stem} give it. The AXI4 ports take {axi_input:g} ps of input delay and {axi_output:g} ps "
+        f"of output delay. The static IR drop limits are {top_ir:g}% for the top and {slice_ir:g}% for the slice.",
+        f"The constraints in lzd_top/ and lzd_slice/ were written with LZD_GRADE={args.grade}, from the same "
+        "sign-off runs whose parasitics are packaged. manifest.tsv lists every file with its checksum, its source "
+        "and the command that made it.",
+    ]
+    text = f"Chartreuse-LZD hand-off package: the {frequency:.1f} GHz grade (LZD_GRADE={args.grade})\n\n"
+    text += "\n\n".join(textwrap.fill(paragraph, 78, break_on_hyphens=False) for paragraph in paragraphs) + "\n"
     args.out.write_text(text)
     print(f"handoff readme: {frequency:.1f} GHz, core_clk {period:g} ps, written to {args.out}")
     return 0
