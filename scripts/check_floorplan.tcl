@@ -149,7 +149,7 @@ foreach flavour {R L SL} {
 }
 source $cfg_file
 # the grade's settings over the level's own, as the flow reads them
-if {[info exists ::env(LZD_GRADE)]} {
+if {[info exists ::env(LZD_GRADE)] && $::env(LZD_GRADE) ne ""} {
   source flow/${level}_$::env(LZD_GRADE).cfg.tcl
 }
 foreach master $macro_masters {

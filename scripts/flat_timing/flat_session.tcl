@@ -218,7 +218,7 @@ set_propagated_clock [all_clocks]
 # The constraints take the period from LZD_GRADE. Both runs must have been timed at it, as
 # the configuration that each run names gives it, or the budgets would be another build's.
 set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
-set grade [expr {[info exists ::env(LZD_GRADE)] ? "LZD_GRADE $::env(LZD_GRADE)" : "no LZD_GRADE"}]
+set grade [expr {[info exists ::env(LZD_GRADE)] && $::env(LZD_GRADE) ne "" ? "LZD_GRADE $::env(LZD_GRADE)" : "no LZD_GRADE"}]
 set sdc_period [get_property [get_clocks core_clk] period]
 foreach level {lzd_top lzd_slice} {
   if {[catch {exec $python scripts/signoff_config.py --run $signoff_dir/$level period core_clk $mode} run_period]} {
