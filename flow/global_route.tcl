@@ -17,6 +17,12 @@ if {[info exists edge_blockages]} {
 }
 global_route -congestion_report_file $run_dir/global_route/congestion.rpt -verbose
 
+# Without the kit's extraction rules the global routes' estimate reads the register
+# tree's long nets up to 49 ps late at the link registers and 96 ps at a memory's clock,
+# and hold repair pads for it. A level that sets global_route_rules reads them with the rules.
+if {[info exists global_route_rules] && $global_route_rules} {
+  pnr_extraction_rules $platform_dir/rcx_patterns.rules
+}
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design

@@ -170,8 +170,10 @@ proc report_stage {stage} {
 # The port budgets' reference register as sign-off's session of one corner picks it:
 # the rising-edge register nearest the mean clock arrival at that corner. The SDC's own
 # pick weighs both corners of the flow's session at once.
-proc corner_reference {clock} {
-  set corner $::port_reference_corner
+proc corner_reference {clock {corner ""}} {
+  if {$corner eq ""} {
+    set corner $::port_reference_corner
+  }
   if {![info exists ::clock_tree_built] || !$::clock_tree_built ||
       [lsearch -exact [lmap scene [sta::scenes] {$scene name}] $corner] < 0} {
     return [at_mean_arrival $clock]
@@ -211,6 +213,16 @@ proc corner_reference {clock} {
 }
 if {[info exists port_reference_corner]} {
   set ::port_reference corner_reference
+}
+# Sign-off picks the register at each corner in a session of its own. Where a level sets
+# port_setup_reference_corner, the flow picks the setup side's register there and the
+# hold side's at port_reference_corner, as sign-off's sessions of those corners do.
+proc setup_reference {clock} {
+  return [corner_reference $clock $::port_setup_reference_corner]
+}
+if {[info exists port_setup_reference_corner]} {
+  set ::port_reference setup_reference
+  set ::port_hold_reference corner_reference
 }
 
 # After the tree: budgets from the mean clock arrival, propagated clocks. The budgets'
