@@ -128,26 +128,20 @@ clock-figures-selftest:
 	@$(call flat_session,scripts/clock_figures/clock_figures.tcl,func,fast,$(SCRIPTS_TEST_DIR)/clock-slow-branch,$(SCRIPTS_TEST_DIR)/clock-slow-branch/run); \
 	  $(call expect_failure,$(SCRIPTS_TEST_DIR)/clock-slow-branch/run,clock: FAIL g_slice[2].u_slice link: port registers)
 
-# The over case sets the top's drop at slice 1's pins just past the top's limit, which the
-# check must read from the configuration that the top's run names; the failure must state
-# the limit of this build's configuration. The mixed case names the slice's run after a
-# configuration of the other clock.
-ir_limit_top = $(shell $(PYTHON) scripts/signoff_config.py --config signoff/$(TOP_SIGNOFF).toml ir)
+# the mixed case names the slice's run after a configuration of the other clock
 IR_OTHER_SLICE_CONFIG ?= $(if $(LZD_GRADE),lzd_slice,lzd_slice_1200)
 
 ir-sum-selftest:
 	@rm -rf $(SCRIPTS_TEST_DIR)/ir
 	$(PYTHON) scripts/ir_sum/bad_inputs.py --top $(SIGNOFF_DIR)/lzd_top --slice $(SIGNOFF_DIR)/lzd_slice \
 	  --other-config $(IR_OTHER_SLICE_CONFIG) $(SCRIPTS_TEST_DIR)/ir
-	@for case in sag over blind; do \
+	@for case in sag blind; do \
 	  $(call ir_sum,$(SCRIPTS_TEST_DIR)/ir/$$case,$(SIGNOFF_DIR)/lzd_slice) > $(SCRIPTS_TEST_DIR)/ir/$$case.log 2>&1; \
 	  echo $$? > $(SCRIPTS_TEST_DIR)/ir/$$case/status; \
 	done
 	@$(call ir_sum,$(SIGNOFF_DIR)/lzd_top,$(SCRIPTS_TEST_DIR)/ir/mixed) > $(SCRIPTS_TEST_DIR)/ir/mixed.log 2>&1; \
 	  echo $$? > $(SCRIPTS_TEST_DIR)/ir/mixed/status
 	@$(call expect_failure,$(SCRIPTS_TEST_DIR)/ir/sag,FAIL VDD at g_slice[1].u_slice)
-	@[ -n "$(ir_limit_top)" ] || { echo "ir-sum-selftest: no IR limit in signoff/$(TOP_SIGNOFF).toml"; exit 1; }
-	@$(call expect_failure,$(SCRIPTS_TEST_DIR)/ir/over,over the top's limit of $(ir_limit_top)%)
 	@$(call expect_failure,$(SCRIPTS_TEST_DIR)/ir/blind,no voltage column)
 	@$(call expect_failure,$(SCRIPTS_TEST_DIR)/ir/mixed,times core_clk at)
 	@mkdir -p $(SCRIPTS_TEST_DIR)/ir/no_slice

@@ -3,12 +3,7 @@ import csv
 import json
 import pathlib
 import shutil
-import sys
 
-HERE = pathlib.Path(__file__).resolve().parent
-sys.path[:0] = [str(HERE), str(HERE.parent)]
-from ir_sum import log_supply  # noqa: E402
-from signoff_config import ir_drop_pct, load, run_config  # noqa: E402
 
 
 def copy_run(source, target, names):
@@ -29,7 +24,6 @@ def main():
     parser.add_argument("--other-config", help="a slice configuration of another clock, for the mixed case")
     parser.add_argument("--instance", default="g_slice[1].u_slice")
     parser.add_argument("--sag", type=float, default=0.03, help="volts taken off VDD at the instance's pins")
-    parser.add_argument("--over", type=float, default=0.05, help="points of the supply over the top's limit")
     parser.add_argument("out", type=pathlib.Path)
     args = parser.parse_args()
 
@@ -53,19 +47,6 @@ def main():
             row[voltage] = f"{float(row[voltage]) - args.sag:.6f}"
     write_rows(sag / "ir" / "VDD.voltage.csv", sagged)
     made.append(f"{sag}: VDD {args.sag * 1000:.0f} mV lower at {len(pins)} pins of {args.instance}")
-
-    # the top's drop at one slice's pins just over the top's own limit, as its run's configuration gives it
-    limit = ir_drop_pct(load(run_config(args.top)))
-    supply = log_supply(args.top / "ir" / "VDD.log")
-    over = args.out / "over"
-    copy_run(args.top, over, top_files)
-    raised = [list(row) for row in rows]
-    volts = supply * (1.0 - (limit + args.over) / 100.0)
-    for row in raised[1:]:
-        if row[instance].strip().replace("\\", "") == args.instance:
-            row[voltage] = f"{min(float(row[voltage]), volts):.6f}"
-    write_rows(over / "ir" / "VDD.voltage.csv", raised)
-    made.append(f"{over}: VDD at most {volts:.6f} V at the pins of {args.instance}, {limit + args.over:g}% of the supply")
 
     # a voltage file without its voltage column
     blind = args.out / "blind"

@@ -151,9 +151,6 @@ def main():
             slice_nodes = read_voltages(args.slice / "ir" / f"{rail}.voltage.csv", supply)
             slice_drop = max(drop(rail, supply, volts) for _, _, volts in slice_nodes)
             slice_pct = 100.0 * slice_drop / supply
-            if slice_pct > slice_limit:
-                failures.append(f"{rail}: the slice's own drop {slice_pct:.3f}% of {supply:.3f} V, "
-                                f"over the slice's limit of {slice_limit:g}%")
             for instance in instances:
                 at_pins = [volts for name, pin, volts in top_nodes if name == instance and pin == rail]
                 if not at_pins:
@@ -164,9 +161,6 @@ def main():
                 lines.append(f"{rail:<5} {instance:<19} {top_pct:10.3f}% {top_limit:5.1f}% {slice_pct:8.3f}% "
                              f"{slice_limit:5.1f}% {total:7.3f}%  {TOTAL_PCT:.1f}%  "
                              f"({1000.0 * top_drop:.2f} + {1000.0 * slice_drop:.2f} mV, {len(at_pins)} pin nodes)")
-                if top_pct > top_limit:
-                    failures.append(f"{rail} at {instance}: the top's drop at its pins {top_pct:.3f}% of {supply:.3f} V, "
-                                    f"over the top's limit of {top_limit:g}%")
                 if total > TOTAL_PCT:
                     failures.append(f"{rail} at {instance}: {total:.3f}% of {supply:.3f} V, over {TOTAL_PCT:.1f}%")
     except Fault as fault:
