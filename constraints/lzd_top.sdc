@@ -88,12 +88,11 @@ if {[info exists ::port_reference]} {
 } else {
   set core_outside [at_mean_arrival core_clk]
 }
-# The layout may time hold from a register picked at another corner than setup's.
-set core_outside_min $core_outside
-set min_add {}
-if {[info exists ::port_hold_reference]} {
-  set core_outside_min [$::port_hold_reference core_clk]
-  set min_add -add_delay
+# The layout picks the register at its hold corner, and may move the setup side's
+# delays by the difference to the register that its setup corner picks.
+set setup_offset 0.0
+if {[info exists ::port_setup_offset]} {
+  set setup_offset [$::port_setup_offset core_clk]
 }
 set cfg_outside [at_mean_arrival cfg_clk]
 
@@ -112,16 +111,16 @@ set reg_outputs [get_ports -filter "direction == output" reg_*]
 set core_scan_in [get_ports $core_scan_in]
 set core_scan_out [get_ports $core_scan_out]
 
-set_input_delay {*}$core_outside -max $axi_budget $axi_inputs
-set_input_delay {*}$core_outside_min {*}$min_add -min 0 $axi_inputs
-set_output_delay {*}$core_outside -max $axi_budget $axi_outputs
-set_output_delay {*}$core_outside_min {*}$min_add -min 0 $axi_outputs
-set_output_delay {*}$core_outside -max $irq_budget [get_ports irq]
-set_output_delay {*}$core_outside_min {*}$min_add -min 0 [get_ports irq]
-set_input_delay {*}$core_outside -max $scan_budget $core_scan_in
-set_input_delay {*}$core_outside_min {*}$min_add -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max $scan_budget $core_scan_out
-set_output_delay {*}$core_outside_min {*}$min_add -min 0 $core_scan_out
+set_input_delay {*}$core_outside -max [expr {$axi_budget + $setup_offset}] $axi_inputs
+set_input_delay {*}$core_outside -min 0 $axi_inputs
+set_output_delay {*}$core_outside -max [expr {$axi_budget + $setup_offset}] $axi_outputs
+set_output_delay {*}$core_outside -min 0 $axi_outputs
+set_output_delay {*}$core_outside -max [expr {$irq_budget + $setup_offset}] [get_ports irq]
+set_output_delay {*}$core_outside -min 0 [get_ports irq]
+set_input_delay {*}$core_outside -max [expr {$scan_budget + $setup_offset}] $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max [expr {$scan_budget + $setup_offset}] $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
 if {!$shift} {
   # Outside shift, scan_en is 0 at every scan flop, so no flop takes a scan input and
   # the chains' outputs carry nothing. The core chains cross the die to S2 and S3, so
@@ -160,7 +159,7 @@ set slice_reset_share 1200
 set slice_resets [get_pins -of_objects [get_cells -filter "ref_name == lzd_slice" *] -filter "name == core_rst_n"]
 if {$shift} {
   set_input_delay {*}$core_outside -max 4000 [get_ports core_rst_n]
-  set_input_delay {*}$core_outside_min {*}$min_add -min 0 [get_ports core_rst_n]
+  set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
   set_input_delay {*}$cfg_outside -max 4000 [get_ports cfg_rst_n]
   set_input_delay {*}$cfg_outside -min 0 [get_ports cfg_rst_n]
 } else {
@@ -172,7 +171,7 @@ if {$shift} {
     set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
   } else {
     # shift times the reset pins as data, so the layout repairs their hold and removal too
-    set_input_delay {*}$core_outside_min {*}$min_add -min 0 [get_ports core_rst_n]
+    set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
     set_input_delay {*}$cfg_outside -min 0 [get_ports cfg_rst_n]
   }
   # The AXI4 valid and ready outputs must fall within one core_clk period of the reset
@@ -196,8 +195,8 @@ if {$shift} {
 # arrival with no outside delay, so its buffer tree to every scan flop and clock gate
 # is built for one core cycle and the shift paths still get hold repair.
 if {$mode eq "layout"} {
-  set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
-  set_input_delay {*}$core_outside_min {*}$min_add -min 0 [get_ports scan_en]
+  set_input_delay {*}$core_outside -max [expr {0 + $setup_offset}] [get_ports scan_en]
+  set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
   # A slice's own scan_en tree takes most of a core period behind its pin, so the
   # top's part to the slices gets a second period here. Only the layout times this:
   # scan_en moves only between shift and capture, with the clocks held, and sign-off

@@ -215,14 +215,31 @@ if {[info exists port_reference_corner]} {
   set ::port_reference corner_reference
 }
 # Sign-off picks the register at each corner in a session of its own. Where a level sets
-# port_setup_reference_corner, the flow picks the setup side's register there and the
-# hold side's at port_reference_corner, as sign-off's sessions of those corners do.
-proc setup_reference {clock} {
-  return [corner_reference $clock $::port_setup_reference_corner]
+# port_setup_reference_corner, the setup side's port delays move by the late clock
+# arrival at slow of the register picked there less that of the one picked at
+# port_reference_corner, so that setup counts as from sign-off's own pick.
+proc late_clock_arrival {pin clock corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  set head "([get_name [get_clocks $clock]] ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return $late
+}
+proc setup_offset {clock} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return 0.0
+  }
+  set corner $::port_setup_reference_corner
+  set hold_pin [get_pins [lindex [corner_reference $clock] end]]
+  set setup_pin [get_pins [lindex [corner_reference $clock $corner] end]]
+  set offset [expr {[late_clock_arrival $setup_pin $clock $corner] - [late_clock_arrival $hold_pin $clock $corner]}]
+  puts [format "port budgets of %s: setup side moved by %.2f ps at %s" $clock $offset $corner]
+  return $offset
 }
 if {[info exists port_setup_reference_corner]} {
-  set ::port_reference setup_reference
-  set ::port_hold_reference corner_reference
+  set ::port_setup_offset setup_offset
 }
 
 # After the tree: budgets from the mean clock arrival, propagated clocks. The budgets'
