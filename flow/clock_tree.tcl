@@ -609,14 +609,6 @@ proc build_block_trunk {detached port points arm_step master leaf_master delay_m
     }
   }
 
-  # The tree builder strings repeaters from the clock pin to the register tree's first
-  # branching buffer. Once the root buffer moves to the trunk they run back toward the
-  # pin and out again, so a level that sets clock_root_direct takes them out, and the root
-  # drives the branching buffer with at most one repeater halfway.
-  if {[info exists ::clock_root_direct] && $::clock_root_direct} {
-    set chain [root_chain $register_loads]
-  }
-
   # The register tree joins the trunk at the last point that leaves the top's link
   # registers ahead of the blocks' port registers at both corners, and its root buffer
   # moves there.
@@ -636,9 +628,6 @@ proc build_block_trunk {detached port points arm_step master leaf_master delay_m
       if {[string match clkbuf_* [[$load getInst] getName]]} {
         [$load getInst] setLocation [ord::microns_to_dbu $tap_x] [ord::microns_to_dbu $tap_y]
       }
-    }
-    if {[info exists chain]} {
-      place_root_repeater $chain $tap_x $tap_y
     }
     estimate_parasitics -placement
     set gaps [block_gaps $block_pins $block_master $link_registers]
@@ -738,65 +727,6 @@ proc build_block_trunk {detached port points arm_step master leaf_master delay_m
       $inst setDoNotTouch 1
     }
   }
-}
-
-# The repeaters between the register tree's root buffer and its first buffer of more
-# than one load go, but for the first, which stays as the halfway repeater. Returns the
-# repeater and the branching buffer.
-proc root_chain {register_loads} {
-  set block [ord::get_db_block]
-  set root ""
-  foreach load $register_loads {
-    if {[string match clkbuf_* [[$load getInst] getName]]} {
-      set root [$load getInst]
-    }
-  }
-  if {$root eq ""} {
-    error "clock: no root buffer of the register tree"
-  }
-  set chain {}
-  set inst $root
-  while {1} {
-    set loads {}
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-      break
-    }
-    set inst [[lindex $loads 0] getInst]
-    lappend chain $inst
-  }
-  if {[llength $chain] < 2} {
-    return {}
-  }
-  set repeater [lindex $chain 0]
-  set branching [lindex $chain end]
-  set drop [lrange $chain 1 end-1]
-  set branching_input [$branching findITerm A]
-  $branching_input disconnect
-  $branching_input connect [[$repeater findITerm Y] getNet]
-  foreach inst $drop {
-    set net [[$inst findITerm Y] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-  }
-  puts "clock: [llength $drop] repeaters between the register tree's root and its first branching buffer taken out"
-  set branching_x [ord::dbu_to_microns [lindex [$branching getLocation] 0]]
-  set branching_y [ord::dbu_to_microns [lindex [$branching getLocation] 1]]
-  return [list $repeater $branching_x $branching_y]
-}
-
-# the remaining repeater halfway from the root at the tap to the branching buffer
-proc place_root_repeater {chain tap_x tap_y} {
-  if {![llength $chain]} {
-    return
-  }
-  lassign $chain repeater branching_x branching_y
-  $repeater setLocation [ord::microns_to_dbu [expr {($tap_x + $branching_x) / 2}]] \
-    [ord::microns_to_dbu [expr {($tap_y + $branching_y) / 2}]]
 }
 
 # Once routed, the blocks' clock is trimmed on the extracted layout: the register tree's
