@@ -63,6 +63,53 @@ block-drc:
 	@mkdir -p $(CHECKS_DIR)
 	$(block_drc) | tee $(CHECKS_DIR)/block_drc.txt; exit $${PIPESTATUS[0]}
 
+# cells, power at TT and hold at FF of each level by threshold flavour
+VT_REPORT_DIR ?= $(CHECKS_DIR)/vt_report
+VT_LEVELS ?= lzd_slice=$(SIGNOFF_DIR)/lzd_slice lzd_top=$(SIGNOFF_DIR)/lzd_top
+VT_HOLD_MIN_PS ?= 10
+VT_THREADS ?= 2
+.PHONY: vt-report vt-report-selftest
+
+# $(1) NAME=FOLDER of each level, $(2) output folder
+vt_report = $(PYTHON) scripts/vt_report/vt_report.py $(foreach level,$(1),--level $(level)) --out-dir $(2) \
+  --platform-dir $(PLATFORM_DIR) --build-dir $(BUILD_DIR) --openroad $(OPENROAD) --threads $(VT_THREADS) \
+  --hold-min-ps $(VT_HOLD_MIN_PS)
+
+vt-report:
+	@mkdir -p $(VT_REPORT_DIR)
+	@$(call vt_report,$(VT_LEVELS),$(VT_REPORT_DIR))
+
+# The level's run with its netlist cut short, and with the first cell of its worst hold path
+# swapped to SLVT and its power folder left out; each must fail.
+VT_SELFTEST_LEVEL ?= $(firstword $(VT_LEVELS))
+vt_test := $(SCRIPTS_TEST_DIR)/vt_report
+vt_test_name = $(firstword $(subst =, ,$(VT_SELFTEST_LEVEL)))
+vt_test_folder = $(abspath $(patsubst $(vt_test_name)=%,%,$(VT_SELFTEST_LEVEL)))
+
+# $(1) case: a copy of the level's folder made of links, without its power folder and with
+# $(1)/final.v in place of its netlist
+vt_bad_level = rm -rf $(vt_test)/$(1) && mkdir -p $(vt_test)/$(1)/layout && \
+  for item in $(vt_test_folder)/*; do case $$(basename $$item) in layout|power) ;; *) ln -s $$item $(vt_test)/$(1)/;; esac; done && \
+  mv $(vt_test)/$(1)-final.v $(vt_test)/$(1)/layout/final.v
+
+# $(1) case; the exit code goes to $(vt_test)/$(1)-run/status and the output to $(vt_test)/$(1)-run.log
+vt_case = mkdir -p $(vt_test)/$(1)-run && $(call vt_report,$(vt_test_name)=$(vt_test)/$(1),$(vt_test)/$(1)-out) \
+  > $(vt_test)/$(1)-run.log 2>&1; echo $$? > $(vt_test)/$(1)-run/status
+
+vt-report-selftest:
+	@[ -s $(VT_REPORT_DIR)/$(vt_test_name)/hold_func_FF/worst_hold_path.tsv ] || \
+	  { echo "vt-report-selftest: no worst hold path of $(vt_test_name) in $(VT_REPORT_DIR); run make vt-report first"; exit 1; }
+	@rm -rf $(vt_test) && mkdir -p $(vt_test)
+	head -c $$(( $$(stat -c %s $(vt_test_folder)/layout/final.v) / 2 )) $(vt_test_folder)/layout/final.v > $(vt_test)/cut-final.v
+	@$(call vt_bad_level,cut)
+	@$(call vt_case,cut); $(call expect_failure,$(vt_test)/cut-run,the hold session in func at FF failed)
+	$(PYTHON) scripts/vt_report/swap_slvt.py --path $(VT_REPORT_DIR)/$(vt_test_name)/hold_func_FF/worst_hold_path.tsv \
+	  --liberty-dir $(PLATFORM_DIR)/lib/NLDM $(vt_test_folder)/layout/final.v $(vt_test)/slvt-final.v > $(vt_test)/swapped
+	@$(call vt_bad_level,slvt)
+	@$(call vt_case,slvt); instance=$$(cat $(vt_test)/swapped); \
+	  $(call expect_failure,$(vt_test)/slvt-run,$$instance); \
+	  $(call expect_failure,$(vt_test)/slvt-run,no power folder in)
+
 # Each check is run on bad inputs made from the real ones, and must fail on each. A grade's
 # build has no metal-only change and no top of release 1.2's function, which the last two
 # self-tests are made from.
