@@ -195,7 +195,7 @@ if {$shift} {
 # arrival with no outside delay, so its buffer tree to every scan flop and clock gate
 # is built for one core cycle and the shift paths still get hold repair.
 if {$mode eq "layout"} {
-  set_input_delay {*}$core_outside -max [expr {0 + $setup_offset}] [get_ports scan_en]
+  set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
   # A slice's own scan_en tree takes most of a core period behind its pin, so the
   # top's part to the slices gets a second period here. Only the layout times this:
@@ -217,6 +217,14 @@ if {$mode eq "layout"} {
     if {![string match scan_out* [get_property $pin name]]} {
       lappend slice_data_outputs $pin
     }
+  }
+  # At the grade the bound would end on the unloaded in_ready pins themselves, which no
+  # top register clocks, so it covers only the outputs that reach the top's registers.
+  if {$grade ne "1067"} {
+    set slice_data_outputs [lmap pin $slice_data_outputs {
+      if {![llength [get_fanout -from $pin -endpoints_only]]} continue
+      set pin
+    }]
   }
   set_max_delay [expr {$core_period - 100}] -through $slice_data_outputs
 }

@@ -2,6 +2,35 @@ source flow/setup.tcl
 open_clocked_stage $run_dir/eco.odb
 
 file mkdir $run_dir/final
+
+# SLVT stays off hold-critical paths: where a level sets vt_hold_floor, an SLVT cell that
+# carries a path with less hold slack at the fast corner takes the LVT master of its
+# footprint, if its paths keep vt_setup_floor ps of setup at the slow corner
+if {[info exists vt_hold_floor]} {
+  pnr_extract_for_timing $platform_dir/rcx_patterns.rules
+  set swapped 0
+  foreach cell [get_cells -filter "ref_name =~ *_ASAP7_75t_SL"] {
+    if {[regexp {^(DECAP|FILLER|TAPCELL)} [get_property $cell ref_name]]} {
+      continue
+    }
+    set hold [worst_pin_slack $cell slack_min]
+    if {$hold >= $vt_hold_floor} {
+      continue
+    }
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    replace_cell $name [string map {_75t_SL _75t_L} $master]
+    set setup [worst_pin_slack $cell slack_max]
+    if {$setup < $vt_setup_floor} {
+      replace_cell $name $master
+      puts [format "final: %s stays %s, %.2f ps of hold, %.2f ps of setup as LVT" $name $master $hold $setup]
+      continue
+    }
+    puts [format "final: %s from %s to LVT, %.2f ps of hold, %.2f ps of setup after" $name $master $hold $setup]
+    incr swapped
+  }
+  puts "final: $swapped SLVT cells to LVT"
+}
 global_connect
 check_placement
 write_db $run_dir/final/$level.odb

@@ -10,3 +10,9 @@ set die_size {119.232 257.040}
 # and AXI4 ports wait for the slices' latency, so the tree is built for its sinks alone
 # (243 to 261 ps).
 set clock_tree_plain 1
+
+# final
+# SLVT cells that carry less hold slack than this at the fast corner take the LVT master,
+# where setup at the slow corner keeps vt_setup_floor (ps)
+set vt_hold_floor 10.0
+set vt_setup_floor 10.0

@@ -100,9 +100,25 @@ proc save_stage {stage} {
 
 # repair stays out of the kit's weakest cells, and adds no super-low-threshold cells
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4* DFFLQx4*}
+# and those that a level keeps out besides
+if {[info exists repair_dont_use]} {
+  lappend dont_use_cells {*}$repair_dont_use
+}
 # The delay cells are among the weak ones by name, but one of them pads a hold path
 # that would take a chain of two to four buffers.
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# the worst slack of a cell's pins, slack_max or slack_min, in ps; 1e9 where none is timed
+proc worst_pin_slack {cell property} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin $property]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
 
 proc restrict_cells {} {
   set_dont_use $::dont_use_cells

@@ -421,6 +421,14 @@ def hold_r(end, session, ss_arcs, other_arcs, arc_ratio, table_r):
                 unmatched += 1
         r = ss_sum / other_sum if other_sum > 0 else None
         r_from = "own cells"
+        if r is None:
+            # the hold path shares no arc with the setup path: its cells' masters give r
+            weighted = [(table_r[point["master"]], point["arrival_ps"] - before["arrival_ps"])
+                        for before, point in zip(points, points[1:])
+                        if point["kind"] == "cell" and point["master"] in table_r]
+            weight = sum(delay for _, delay in weighted)
+            r = sum(ratio * delay for ratio, delay in weighted) / weight if weight > 0 else None
+            r_from = "own cells' masters"
     if r is None:
         fail(f"no r for the hold path to {end} at {session.corner}: none of its cell arcs is timed at SS")
     return holds, r, r_from, unmatched
@@ -492,7 +500,7 @@ def main():
     for end in ends:
         for session in (ff, tt):
             for point in session.points[("min", end)]:
-                if point["kind"] == "cell" and is_hold_cell(point["instance"]):
+                if point["kind"] == "cell":
                     hold_masters_seen.add(point["master"])
     table_masters = TABLE_MASTERS + sorted(hold_masters_seen - set(TABLE_MASTERS))
     ff_arc_ratio, ff_master_ratios, ff_fixed, ff_table_r = ratio_tables(ss, ff, ss_arcs, ff_arcs, args.liberty_dir,

@@ -209,6 +209,8 @@ proc top_reference {clock} {
   return [list -clock $clock -reference_pin $reference]
 }
 set ::port_reference top_reference
+# one corner a session, as in sign-off: no setup side moved to another corner's register
+unset -nocomplain ::port_setup_offset
 
 # The SDC counts the port budgets from the mean arrival only once it knows the tree is built.
 set ::clock_tree_built 1
