@@ -212,7 +212,7 @@ signoff-1200:
 	@status=0; \
 	$(grade_make) signoff-slice || status=1; \
 	$(grade_make) signoff-top || status=1; \
-	$(grade_make) -k own-checks final-floorplan-check cell-classes views spare-checks || status=1; \
+	$(grade_make) -k own-checks final-floorplan-check cell-classes views spare-checks irq-structure vt-report axi-room || status=1; \
 	echo "make signoff-1200: $$([ $$status = 0 ] && echo passed || echo failed)"; exit $$status
 
 # The grade in CI: its slice through global placement with the constraint checks, early

@@ -13,6 +13,7 @@ set clock_tree_plain 1
 
 # final
 # SLVT cells that carry less hold slack than this at the fast corner take the LVT master,
-# where setup at the slow corner keeps vt_setup_floor (ps)
-set vt_hold_floor 10.0
+# where setup at the slow corner keeps vt_setup_floor (ps). The report reads 10 ps on
+# sign-off's extraction, and the layout's own reads up to about 0.5 ps more.
+set vt_hold_floor 11.0
 set vt_setup_floor 10.0
