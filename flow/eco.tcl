@@ -211,6 +211,248 @@ if {[info exists eco_recover_ports]} {
   }
 }
 
+# Hold of wire in place of cells at the input ports. The kit's extraction gives one set
+# of wire RC to the slow and the fast corner, so a ps of hold made of wire costs a ps of
+# setup at slow, where a delay cell's costs two to three. Where a level sets
+# eco_wire_ports, each chain of hold cells on a path from those ports with less than
+# eco_wire_setup ps of setup (eco_recover_setup if unset) keeps its first cell as a
+# buffer of eco_wire_masters, moved off the line from its driver to its loads so that the
+# two wires give the hold that the cells gave. It follows the setup recovery, whose faster
+# masters gain more where the cells hold more than the ports need.
+proc wire_chained {from to} {
+  set block [ord::get_db_block]
+  set net [[[$block findInst $from] findITerm Y] getNet]
+  return [expr {[$net getITermCount] == 2 && [$net getBTermCount] == 0 &&
+    [[[$block findInst $to] findITerm A] getNet] eq $net}]
+}
+
+# wire delay at the hold corner ahead of and behind a buffer, on its worst hold path
+proc wire_delay {name} {
+  set points [get_property [find_timing_paths -path_delay min -through [get_pins $name/Y]] points]
+  set arrivals [lmap point $points {get_property $point arrival}]
+  set pins [lmap point $points {get_full_name [get_property $point pin]}]
+  set input [lsearch -exact $pins $name/A]
+  return [expr {[lindex $arrivals $input] - [lindex $arrivals $input-1] +
+    [lindex $arrivals $input+2] - [lindex $arrivals $input+1]}]
+}
+
+proc wire_place {name centre axis side distance} {
+  set core [[ord::get_db_block] getCoreArea]
+  lassign $centre x y
+  if {$axis eq "x"} {
+    set x [expr {min(max($x + $side * $distance, [ord::dbu_to_microns [$core xMin]]), [ord::dbu_to_microns [$core xMax]] - 2.0)}]
+  } else {
+    set y [expr {min(max($y + $side * $distance, [ord::dbu_to_microns [$core yMin]]), [ord::dbu_to_microns [$core yMax]] - 2.0)}]
+  }
+  place_inst -name $name -location [list $x $y]
+}
+
+proc wire_distance {name centre} {
+  lassign [[[ord::get_db_block] findInst $name] getLocation] x y
+  return [expr {abs([ord::dbu_to_microns $x] - [lindex $centre 0]) + abs([ord::dbu_to_microns $y] - [lindex $centre 1])}]
+}
+
+# the chain as it was: first cell's master and place, then the others behind it
+proc wire_restore {kept cells} {
+  lassign [lindex $cells 0] name master x y
+  replace_cell $kept $master
+  place_inst -name $kept -location [list $x $y]
+  set previous $kept
+  foreach cell [lrange $cells 1 end] {
+    lassign $cell name master x y
+    set net [get_nets -of_objects [get_pins $previous/Y]]
+    insert_buffer -buffer_cell $master -net $net -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    # the new cell takes the old one's name back, since insert_buffer numbers its names
+    set added [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $previous/Y]] -filter "direction == input"]]]
+    if {$added ne $name} {
+      [[ord::get_db_block] findInst $added] rename $name
+    }
+    set previous $name
+  }
+}
+
+if {[info exists eco_wire_ports]} {
+  set block [ord::get_db_block]
+  set wire_aim [expr {[info exists eco_wire_setup] ? $eco_wire_setup : $eco_recover_setup}]
+  # half a ps over the ports' hold, since the choice of master below moves in steps
+  set wire_hold [expr {$eco_port_hold + 0.5}]
+
+  # chains of hold cells on the setup paths under the aim
+  set chains {}
+  set claimed {}
+  foreach path [find_timing_paths -path_delay max -from [get_ports $eco_wire_ports] -group_path_count 10000 \
+      -endpoint_path_count 1 -slack_max $wire_aim] {
+    set found {}
+    set chain {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {![regexp {^(eco_)?hold} $name] || ([llength $chain] && ![wire_chained [lindex $chain end] $name])} {
+        lappend found $chain
+        set chain {}
+      }
+      if {[regexp {^(eco_)?hold} $name]} {
+        lappend chain $name
+      }
+    }
+    lappend found $chain
+    foreach chain $found {
+      set taken 0
+      foreach name $chain {
+        if {[dict exists $claimed $name]} {
+          set taken 1
+        }
+      }
+      if {![llength $chain] || $taken} {
+        continue
+      }
+      foreach name $chain {
+        dict set claimed $name 1
+      }
+      lappend chains [list $chain [get_property $path endpoint] [get_property $path slack]]
+    }
+  }
+
+  # each chain down to its first cell, moved as far off as the hold it lacks asks
+  set scene [sta::cmd_scene]
+  set wire_rc [expr {[rsz::wire_signal_resistance $scene] * [rsz::wire_signal_capacitance $scene]}]
+  set edits {}
+  foreach entry $chains {
+    lassign $entry chain end setup
+    set kept [lindex $chain 0]
+    set cells {}
+    foreach name $chain {
+      lassign [[$block findInst $name] getLocation] x y
+      lappend cells [list $name [get_property [get_cells $name] ref_name] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+    set source [[[$block findInst $kept] findITerm A] getNet]
+    if {[llength $chain] > 1} {
+      remove_buffers [lrange $chain 1 end]
+    }
+    replace_cell $kept [lindex $eco_wire_masters 0]
+    set loads {}
+    foreach iterm [[[[$block findInst $kept] findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [iterm_location $iterm]
+      }
+    }
+    # a port may drive the chain without a cell between
+    if {[$source getFirstOutput] ne "NULL"} {
+      lassign [iterm_location [$source getFirstOutput]] driver_x driver_y
+    } else {
+      set box [[$source get1stBTerm] getBBox]
+      set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set load_x [expr {([::tcl::mathop::+ {*}[lmap xy $loads {lindex $xy 0}]]) / [llength $loads]}]
+    set load_y [expr {([::tcl::mathop::+ {*}[lmap xy $loads {lindex $xy 1}]]) / [llength $loads]}]
+    set centre [list [ord::dbu_to_microns [expr {($driver_x + $load_x) / 2}]] [ord::dbu_to_microns [expr {($driver_y + $load_y) / 2}]]]
+    # off the line and into the core, away from its nearest edge
+    set core [$block getCoreArea]
+    lassign $centre x y
+    set edges [list [list x 1 [expr {$x - [ord::dbu_to_microns [$core xMin]]}]] \
+      [list x -1 [expr {[ord::dbu_to_microns [$core xMax]] - $x}]] \
+      [list y 1 [expr {$y - [ord::dbu_to_microns [$core yMin]]}]] \
+      [list y -1 [expr {[ord::dbu_to_microns [$core yMax]] - $y}]]]
+    lassign [lindex [lsort -real -index 2 $edges] 0] axis side
+    set hold [get_property [get_pins $kept/Y] slack_min]
+    # two wires of the same length, each 0.5 rc d^2
+    set distance [expr {sqrt(max(0.0, $wire_hold - $hold) / $wire_rc)}]
+    wire_place $kept $centre $axis $side $distance
+    lappend edits [list $kept $end $setup $centre $axis $side $cells $hold]
+    note [format "wire padding: %s on the path to %s with %.2f ps of setup, %s kept as %s, %.2f ps of hold in place, put %.1f um off" \
+      [join [lmap cell $cells {format "%s (%s)" [lindex $cell 0] [lindex $cell 1]}] ", "] [get_full_name $end] $setup \
+      $kept [lindex $eco_wire_masters 0] $hold $distance]
+  }
+
+  if {[llength $edits]} {
+    set result [pnr_edits_route $rules]
+    note "wire padding: $result"
+    eco_parasitics wire_placed
+
+    # A weak driver pays for the first wire at the slow corner's rate, and can lose more
+    # setup than the cells cost. Such a chain goes back as it was. The others move to the
+    # distance that the layout asks for: the hold grows with the square of the distance
+    # through the wires and about linearly through the driver's load.
+    set kept_edits {}
+    foreach edit $edits {
+      lassign $edit kept end setup centre axis side cells in_place
+      set hold [get_property [get_pins $kept/Y] slack_min]
+      set distance [wire_distance $kept $centre]
+      set delay [wire_delay $kept]
+      set now [get_property $end slack_max]
+      if {$now < $setup} {
+        wire_restore $kept $cells
+        note [format "wire padding: %s %.2f ps of wire at %.1f um, %.2f ps of setup against %.2f before; put back" \
+          $kept $delay $distance $now $setup]
+        continue
+      }
+      lappend kept_edits $edit
+      if {abs($hold - $wire_hold) < 1.0 || $distance < 1.0 || $delay <= 0.0} {
+        continue
+      }
+      set square [expr {$delay / ($distance * $distance)}]
+      set linear [expr {max(0.0, $hold - $in_place - $delay) / $distance}]
+      set lacking [expr {max(0.0, $wire_hold - $in_place)}]
+      set target [expr {(sqrt($linear * $linear + 4.0 * $square * $lacking) - $linear) / (2.0 * $square)}]
+      wire_place $kept $centre $axis $side $target
+      note [format "wire padding: %s %.2f ps of wire at %.1f um, %.2f ps of hold; moved to %.1f um" \
+        $kept $delay $distance $hold $target]
+    }
+    set result [pnr_edits_route $rules]
+    note "wire padding: $result"
+    eco_parasitics wire_moved
+
+    # the buffer with the most setup that keeps the ports' hold, or else the most hold
+    foreach edit $kept_edits {
+      lassign $edit kept end setup centre axis side cells
+      set output [get_pins $kept/Y]
+      set master [get_property [get_cells $kept] ref_name]
+      set best [list $master [get_property $output slack_min] [get_property $output slack_max]]
+      foreach candidate $eco_wire_masters {
+        replace_cell $kept $candidate
+        set hold [get_property $output slack_min]
+        set slack [get_property $output slack_max]
+        lassign $best best_master best_hold best_setup
+        if {($hold >= $eco_port_hold && ($best_hold < $eco_port_hold || $slack > $best_setup)) ||
+            ($hold < $eco_port_hold && $best_hold < $eco_port_hold && $hold > $best_hold)} {
+          set best [list $candidate $hold $slack]
+        }
+      }
+      replace_cell $kept [lindex $best 0]
+    }
+    set result [pnr_edits_route $rules]
+    note "wire padding: $result"
+    eco_parasitics wire_sized
+
+    # a chain that still misses the ports' hold or has lost setup goes back as it was
+    set restored 0
+    foreach edit $kept_edits {
+      lassign $edit kept end setup centre axis side cells
+      set hold [get_property [get_pins $kept/Y] slack_min]
+      set now [get_property $end slack_max]
+      if {$hold < $eco_port_hold || $now < $setup} {
+        wire_restore $kept $cells
+        incr restored
+        note [format "wire padding: %s %.2f ps of hold and %.2f ps of setup against %.2f before; put back" \
+          $kept $hold $now $setup]
+        continue
+      }
+      note [format "wire padding: %s %s at %.1f um, %.2f ps of wire, %.2f ps of hold at its output, %s setup %.2f ps (%.2f before)" \
+        $kept [get_property [get_cells $kept] ref_name] [wire_distance $kept $centre] [wire_delay $kept] \
+        [get_property [get_pins $kept/Y] slack_min] [get_full_name $end] [get_property $end slack_max] $setup]
+    }
+    if {$restored} {
+      set result [pnr_edits_route $rules]
+      note "wire padding: $result"
+      eco_parasitics wire_restored
+    }
+  }
+}
+
 # The edits after the first slew repair route some nets again, so where the stage reads
 # sign-off's extraction the repair runs once more on the last layout.
 if {[info exists eco_slew_margin] && [info exists eco_signoff_extraction] && $eco_signoff_extraction} {
