@@ -59,7 +59,10 @@ set_input_delay {*}$outside -min 0 $data_inputs
 set ready_budget [expr {$shift ? 4000 : [dict get {1067 400 1200 356} $grade]}]
 set_input_delay {*}$outside -max $ready_budget [get_ports out_ready]
 set_output_delay {*}$outside -max $output_budget $data_outputs
-set_output_delay {*}$outside -min 0 $data_outputs
+# At the grade the top may take an output up to 20 ps before the mean: its link registers
+# lie a few ps after the slice's at slow, and the slice's outputs hold over 40 ps at FF.
+set output_hold [expr {$shift ? 0 : [dict get {1067 0 1200 -20} $grade]}]
+set_output_delay {*}$outside -min $output_hold $data_outputs
 
 # The chains, and the reset in shift, pass from the chip's pins through the top. In
 # shift the chip's 4.0 ns outside delay and the top's 1.2 ns share both count as

@@ -83,6 +83,88 @@ if {[info exists clock_early_ports]} {
   }
 }
 
+# Setup where it runs short: where a level sets eco_vt_setup, each cell of a path with
+# less setup slack than that takes the master of its function, of any drive and of LVT or
+# SLVT, that gives the path's end the most setup slack, keeping the end's hold slack
+# (eco_port_hold on paths from ports, else 0) and, for SLVT, vt_hold_floor ps of hold
+# through the cell at the fast corner. Hold cells keep their masters.
+proc function_masters {master} {
+  if {![regexp {^([A-Z0-9]+?)(x[0-9p]+[a-zA-Z]*)_ASAP7_75t_(R|L|SL)$} $master -> function drive flavour]} {
+    return {}
+  }
+  set pattern "^$function"
+  append pattern {x[0-9p]+[a-zA-Z]*_ASAP7_75t_(L|SL)$}
+  set masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {[regexp $pattern $name] && ![regexp {x1p|xp} $name]} {
+        lappend masters $name
+      }
+    }
+  }
+  return $masters
+}
+if {[info exists eco_vt_setup]} {
+  set swaps {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $eco_vt_setup] {
+    set end_pin [get_property $path endpoint]
+    set end [get_full_name $end_pin]
+    set end_hold [expr {[get_property [get_property $path startpoint] is_port] ? $eco_port_hold : 0.0}]
+    # the driving cells of the path, and the capturing register, whose setup time the
+    # faster flavour also shortens
+    set pins [lmap point [get_property $path points] {get_property $point pin}]
+    foreach pin $pins {
+      if {[get_property $pin direction] ne "output" && $pin ne [lindex $pins end]} {
+        continue
+      }
+      set cell [get_cells -quiet -of_objects $pin]
+      if {![llength $cell] || [get_property $cell is_macro]} {
+        continue
+      }
+      set name [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      if {[regexp {^(eco_)?hold} $name] || [lsearch -exact $swaps $name] >= 0} {
+        continue
+      }
+      # a clock gate that ends the path only takes its own drive in SLVT, which shortens
+      # its enable's setup and moves its registers by a few ps
+      set candidates [function_masters $master]
+      if {[string match ICG* $master]} {
+        if {$pin ne [lindex $pins end] || ![regexp {^(.*_75t_)(R|L)$} $master -> stem]} {
+          continue
+        }
+        set candidates [list ${stem}SL]
+      }
+      set best [list $master [get_property $end_pin slack_max]]
+      foreach candidate $candidates {
+        if {$candidate eq $master} {
+          continue
+        }
+        replace_cell $name $candidate
+        set setup [get_property $end_pin slack_max]
+        set hold [get_property $end_pin slack_min]
+        set floor [expr {[string match *_75t_SL $candidate] ? $vt_hold_floor : 0.0}]
+        # a gate's own hold is its enable's, since its output is the gated clock
+        set through [expr {[string match ICG* $master] ? $hold : [worst_pin_slack $cell slack_min]}]
+        if {$setup > [lindex $best 1] + 0.1 && $hold >= $end_hold && $through >= $floor} {
+          set best [list $candidate $setup]
+        }
+      }
+      replace_cell $name [lindex $best 0]
+      if {[lindex $best 0] ne $master} {
+        lappend swaps $name
+        note [format "setup: %s %s to %s on the path to %s, %.2f ps of setup there" $name $master [lindex $best 0] $end [lindex $best 1]]
+      }
+    }
+  }
+  if {[llength $swaps]} {
+    set result [pnr_edits_route $rules]
+    note "setup, [llength $swaps] cells: $result"
+    eco_parasitics setup_masters
+  }
+}
+
 set added 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set ends {}
@@ -121,7 +203,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         set setup $slack
       }
     }
-    if {$target eq "" || $setup < $eco_setup_floor} {
+    # a port's path short of setup for a delay cell may take a smaller cell where a level
+    # names one, with eco_fine_setup_floor ps of setup to pay for it
+    set cell_master $eco_delay_cell
+    if {$target ne "" && $setup < $eco_setup_floor && $from_port && [info exists eco_fine_delay_cell] &&
+        $setup >= $eco_fine_setup_floor} {
+      set cell_master $eco_fine_delay_cell
+    } elseif {$target eq "" || $setup < $eco_setup_floor} {
       note "round $round: $name has [format %.2f $hold] ps of hold slack, and at most $setup ps of setup slack on its path; left"
       continue
     }
@@ -148,16 +236,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       }
     }
     dict set targets $target 1
-    lappend ends [list $name $hold $setup $target]
+    lappend ends [list $name $hold $setup $target $cell_master]
   }
   if {![llength $ends]} {
     break
   }
   foreach end $ends {
-    lassign $end name hold setup target
-    insert_buffer -buffer_cell $eco_delay_cell -load_pins [list $target] -buffer_name eco_hold_$added -net_name eco_hold_$added
+    lassign $end name hold setup target cell_master
+    insert_buffer -buffer_cell $cell_master -load_pins [list $target] -buffer_name eco_hold_$added -net_name eco_hold_$added
     note [format "round %d: %s has %.2f ps of hold slack; %s eco_hold_%d put before %s, with %.2f ps of setup slack" \
-      $round $name $hold $eco_delay_cell $added $target $setup]
+      $round $name $hold $cell_master $added $target $setup]
     incr added
   }
   set result [pnr_edits_route $rules]

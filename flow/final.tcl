@@ -13,7 +13,12 @@ if {[info exists vt_hold_floor]} {
     if {[regexp {^(DECAP|FILLER|TAPCELL)} [get_property $cell ref_name]]} {
       continue
     }
-    set hold [worst_pin_slack $cell slack_min]
+    # a clock gate's data path is its enable; its output is the gated clock
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      set hold [get_property [get_pins -of_objects $cell -filter "name == ENA"] slack_min]
+    } else {
+      set hold [worst_pin_slack $cell slack_min]
+    }
     if {$hold >= $vt_hold_floor} {
       continue
     }

@@ -25,6 +25,12 @@ name = ["out_ready"]
 modes = ["func"]
 input_ns = [0.0, 0.356]
 
+# the top may take the data outputs up to 20 ps before the mean (Slice ports)
+[[timing.port]]
+name = ["cmd_ready", "fetch_*", "in_ready", "out_valid", "out_data*", "done_*"]
+modes = ["func"]
+output_ns = [-0.020, 0.500]
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

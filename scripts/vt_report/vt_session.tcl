@@ -149,7 +149,12 @@ if {$task eq "hold"} {
     }
     set least ""
     set least_pin -
-    foreach pin [get_pins -of_objects $cell] {
+    # a clock gate's data path is its enable; its output is the gated clock
+    set pins [get_pins -of_objects $cell]
+    if {[string match ICG* $master]} {
+      set pins [get_pins -of_objects $cell -filter "name == ENA"]
+    }
+    foreach pin $pins {
       set slack [get_property $pin slack_min]
       if {[finite $slack] && ($least eq "" || $slack < $least)} {
         set least $slack
