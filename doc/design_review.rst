@@ -422,6 +422,67 @@ release 1.4.
      - Shown on a bad input: a change wire 24 nm from a clock wire whose rule asks 48 nm gave the router's check no spacing marker, and release 1.4's edited top has 8 such places. The scratch session now widens the held wires of ruled nets by the rule's extra spacing, and ``metal_eco_check.py`` measures the change's wiring against every ruled net at the rule's spacing; its self-test adds a wire beside a clock wire and fails.
      - run 014's metal-only stage (``metal_eco.rpt``), ``make metal-eco-selftest``
 
+Review of the 1.2 GHz grade plan
+--------------------------------
+
+The plan for release 1.6, which lays both levels out again from synthesis at
+833.3 ps in release 1.5's outlines and frame, was reviewed with cases worked
+through it. G1 to G4 are serious; G1 is answered by a stated input and an
+added report, and the plan was changed for G2 to G4 before the work. V1 to V4
+are findings on release 1.5. Every figure below is sign-off's, or an own
+check's on sign-off's extraction, from the runs that the last column names
+(``runs/015-grade-baseline.rst``, ``runs/016-grade-1200.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The AXI4 delay of 541.7 ps asks the fabric to do in 541.7 ps what it did in 610 ps, its wire across the I/O complex and its port register included, which do not shrink with the clock. At 610 ps, ``m_axi_awready`` into ``skid_full`` read -90.8 ps of setup at SS on release 1.5's top.
+     - serious
+     - The specification gives the fabric 65% of the period, and the grade keeps that share. *Integration*, AXI4 ports at the 1.2 GHz grade, states 541.7 ps as the grade's input from the fabric, and ``make axi-room`` gives every end's setup and room as if the fabric kept 610 ps.
+     - ``make axi-room`` (columns at 610 ps) on the baseline and on run 016
+   * - G2
+     - Every AXI4 end loses 35.9 ps of room at the grade: on release 1.5's top, ready into flops reads -6.4 ps, ready into gate enables +3.7 ps and read id, response and last +8.7 ps, and an end with negative room passes no padding.
+     - serious
+     - The grade's top reads setup from the register that sign-off picks at SS (V2), the capture registers stay on early branches, the tree is built for its sinks, the clock gates keep masters with a short enable setup, and cells on paths short of the ports' 10 ps of setup take SLVT masters where their hold allows. The port banks' gates were left on the mean tree, since their ends had +15 ps of hold to spare and missed on setup only, which an earlier gate would cut further. A shorter register tree only moved the top's delay into root delay cells (dev trials tA and t2). Room by class before and after is in the run record.
+     - ``make axi-room`` on the baseline and on run 016
+   * - G3
+     - The slice's chains have 43 free places under 600 flops, so a copy of the six bit readers' ``shift_offset`` (144 flops) does not fit.
+     - serious
+     - No flop was copied. Synthesis at 833.3 ps closed the slice with the locked RTL and its selects as synthesis buffers them.
+     - run 016: the slice's chains hold 597 or 598 flops, and its setup at SS is positive
+   * - G4
+     - Neither level's sign-off sees the derate on the unshared clock path of a link, so a bit whose top side sits at its budget with 0 ps in the slice reads about -32 ps in flat timing.
+     - serious
+     - The grade's budgets are derived with that derate (*Interface*, Slice ports): 500 ps to the top, 356 ps for ``out_ready``, and the slice keeps at least 50.7 ps at its inputs, more than the derate of about 39 ps. The top may take the data outputs up to 20 ps before the mean, since its link registers lie a few ps after the slice's at SS and the slice's outputs keep over 40 ps of hold at FF.
+     - flat timing in all four sessions, run 016
+   * - V1
+     - Repair cells are a quarter of the top: 2,491 hold and 6,628 other repair cells of 37,148 on release 1.5's base.
+     - serious
+     - ``make cell-classes`` reports the repair cells by class and cause at every stage of the grade's top, and the causes of the largest classes were cut (V3).
+     - ``make cell-classes``, run 016
+   * - V2
+     - The flow read AXI4 setup at SS about 6 ps better than sign-off, since it took the budgets' reference register picked at FF for both sides.
+     - serious
+     - The cause is removed: where a level asks, the flow moves the setup side's port delays by the late clock difference at SS between the register that SS picks and the one picked at FF, so setup counts as from sign-off's SS pick while hold keeps the FF pick. A second reference pin on the minimum delays was tried first and dropped, since the layout tool's timer left that reference's latency out and hold repair padded 490 ps. The recovery now aims at the ports' 10 ps with no added margin.
+     - ``make axi-room`` and sign-off's slack, run 016
+   * - V3
+     - Link hold cells rose from 80 to 520 and memory-input hold cells from 407 to 1,026, from the global routes' estimate without extraction rules.
+     - minor
+     - The grade's global-route stage reads the kit's extraction rules. Flat timing then found 13 of slice 2's ``out_data`` bits holding -0.3 to -1.9 ps against the 0 ps minimum at SS, which the grade's budgets answer (G4).
+     - ``make cell-classes`` and flat timing, run 016
+   * - V4
+     - ``make axi-room`` read SS and FF, not TT, and release 1.4 had missed hold at TT.
+     - minor
+     - It times every AXI4 end at TT too, with hold and room at TT and the aim of +3 ps of hold at FF and TT, and its self-test feeds two bad TT inputs.
+     - ``make axi-room`` and ``axi-room-selftest``, run 016
+
 Checked and found sound
 -----------------------
 

@@ -398,6 +398,55 @@ no extraction difference: 5 ps of hold at memory inputs and at ports (15 and
 than the ports' aim of 10 ps of setup take the faster master that keeps 5 ps
 of hold, and slew is repaired once more after the last edit.
 
+The 1.2 GHz grade
+~~~~~~~~~~~~~~~~~
+
+The grade keeps both outlines, the pins, the top's frame and the spare cells,
+and lays both levels out again from synthesis at 833.3 ps
+(``flow/lzd_slice_1200.cfg.tcl`` and ``flow/lzd_top_1200.cfg.tcl``, read
+after each level's own settings). Synthesis at the grade's period closes the
+slice with the locked RTL, at the area that release 1.5's synthesis gave
+within 0.7%, so no register is copied and the chains keep their lengths.
+
+Both levels build their trees for their sinks alone. Built with a look at the
+data paths, the slice's tree came 58 ps later at its registers (308 to 325 ps
+against 243 to 261 ps at SS) for about 5 ps of setup before routing, and the
+slices' latency is what the top's link registers, and with them the whole
+register tree, wait for. The slice's port registers now see the clock 196 ps
+after its pin at SS and 124 ps at FF (release 1.5: 219 and 139 ps). At the top
+the data-path tree had 511 buffers and 21.7 ps of skew against 732 and
+10.5 ps, and left the two east slices' link registers 37 to 42 ps apart at
+SS. The plain tree keeps them within 30 ps.
+
+The top's register tree is not made shorter. Taking out the single-fanout
+repeaters between its root and its first branching buffer (dev trials tA and
+t2) left the tree 110 ps ahead of the slices' port registers, and the balance
+put five delay cells back at its root; their delay scales from SS to FF as
+cells do while the slices' side has more wire, and the links of the east
+slices lay 38 ps apart at SS. Longer runs of the slices' trunk (stages of 160
+and 180 um in place of 100 and 60 um) brought the slices' pins only 17 ps
+earlier in the estimate, with input slews of 76 to 125 ps at the buffers.
+
+The port budgets' reference register is picked at FF as before, and the setup
+side's delays move by the difference in late clock arrival at SS between the
+register that SS picks and that one (``port_setup_reference_corner``), so
+setup counts from the register that sign-off's SS session picks. This takes
+out the 6 ps by which release 1.5's flow read setup at SS better than
+sign-off; no margin is kept for it, and the recovery aims at the ports' 10 ps.
+
+The repairs keep the clock gates out of the kit's ``ICG*DC`` masters, whose
+enable needs 110 ps of setup at SS against 49 ps of ``ICGx5``. In the ECO
+stage every cell of a path with less than 10 ps of setup takes the master of
+its function, drive and flavour (LVT or SLVT) that gives the path's end the
+most setup, keeping the end's hold and, for SLVT, 11 ps of hold through the
+cell at FF. The final stage takes every SLVT cell with less than 11 ps of
+hold at FF back to LVT where setup allows, so SLVT stays off hold-critical
+paths (``make vt-report`` holds it to 10 ps on sign-off's extraction).
+
+The global-route stage reads the kit's extraction rules, so hold repair pads
+the links and the memories' inputs for the clock that routing gives and not
+for the estimate's (*Design review*, V3).
+
 Spare cells
 -----------
 

@@ -385,6 +385,36 @@ In ``func`` the scan ports carry no data, because ``scan_en`` is 0 at every scan
 flop, and keep the data ports' 560 ps at the slice. ``scan_en`` and
 ``test_mode`` are held constant in both modes.
 
+At the 1.2 GHz grade the split is the same share of the shorter period: the
+top's register and wire get 500 ps (60% of 833.3 ps), ``out_ready`` 356 ps,
+and the slice keeps the rest, again one set for all four placements. Neither
+level's sign-off sees the derate on the part of a link's clock path that the
+two registers do not share, the top's register tree below its tap on the
+trunk on one side, and the trunk's rest, the arm, the leaf buffer and the
+slice's tree on the other. Flat timing sees it, so the budgets are derived to
+leave room for it at SS:
+
+======================================== ============ =========================================
+share of the 833.3 ps period             ps           source
+======================================== ============ =========================================
+setup uncertainty                        28.0         the specification
+top's register and wire                  500.0        the budget
+slice's port paths                       305.3        the rest, of which they use at most 254.6
+derate on the unshared clock paths       about 39     5% of about 387 ps on each side
+======================================== ============ =========================================
+
+The slice keeps at least 50.7 ps of setup at its inputs and 80.0 ps at its
+outputs at these budgets (its sign-off at SS), more than the derate, so the
+slice's margin covers it and the top may take its whole budget. Flat timing
+judges the sum on every link bit and the top's side against its budget.
+
+The minimum delays stay 0 ps at the slice's inputs. At its data outputs the
+top may take the data up to 20 ps before the mean (an output minimum of
+-20 ps). The top's link registers lie a few ps after the slice's port
+registers at SS, and the top side of some ``out_data`` bits then held -0.3 to
+-1.9 ps against a minimum of 0 ps in flat timing (dev trial t6), while the
+slice's outputs keep over 40 ps of hold at FF. Scan ports keep their 0 ps.
+
 ===================== ===== ====== ===================================================
 port                  dir   width  function
 ===================== ===== ====== ===================================================
