@@ -107,7 +107,19 @@ proc function_masters {master} {
 }
 if {[info exists eco_vt_setup]} {
   set swaps {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $eco_vt_setup] {
+  set short_paths [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $eco_vt_setup]
+  # The top's side of a link into a block must also keep within the block's budget, which
+  # the block's view does not show: where a level sets eco_link_setup, the paths into the
+  # blocks' inputs with less setup slack than that are taken too.
+  if {[info exists eco_link_setup] && [llength $hardened_blocks]} {
+    set block_inputs {}
+    foreach block $hardened_blocks {
+      lappend block_inputs {*}[get_pins -of_objects [get_cells -filter "ref_name == $block" *] -filter "direction == input"]
+    }
+    lappend short_paths {*}[find_timing_paths -path_delay max -to $block_inputs -group_path_count 10000 \
+      -endpoint_path_count 1 -slack_max $eco_link_setup]
+  }
+  foreach path $short_paths {
     set end_pin [get_property $path endpoint]
     set end [get_full_name $end_pin]
     set end_hold [expr {[get_property [get_property $path startpoint] is_port] ? $eco_port_hold : 0.0}]

@@ -30,6 +30,10 @@ set global_route_rules 1
 set eco_vt_setup 10.0
 set vt_hold_floor 11.0
 set vt_setup_floor 0.0
+# The links into the slices take the same step under 60 ps of setup: the slices' views
+# left the top's side of slice 0's in_data[112] 31 ps of setup, through an INVx1 of
+# 161 ps, and flat timing read it 8.4 ps past the slice's 500 ps budget (dev trial t8d).
+set eco_link_setup 60.0
 # with both picks made as sign-off makes them, the recovery aims at the ports' 10 ps
 set eco_recover_setup 10.0
 # the ports' hold aim is 3 ps, and the stage reads sign-off's extraction
