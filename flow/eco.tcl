@@ -109,15 +109,35 @@ if {[info exists eco_vt_setup]} {
   set swaps {}
   set short_paths [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $eco_vt_setup]
   # The top's side of a link into a block must also keep within the block's budget, which
-  # the block's view does not show: where a level sets eco_link_setup, the paths into the
-  # blocks' inputs with less setup slack than that are taken too.
-  if {[info exists eco_link_setup] && [llength $hardened_blocks]} {
-    set block_inputs {}
-    foreach block $hardened_blocks {
-      lappend block_inputs {*}[get_pins -of_objects [get_cells -filter "ref_name == $block" *] -filter "direction == input"]
+  # the block's view does not show: where a level sets eco_link_budgets (pin patterns and
+  # their budgets, the first match counting), the path into each block input whose data
+  # arrive at slow within eco_link_margin of its budget after the block's port registers'
+  # mean clock is taken too.
+  if {[info exists eco_link_budgets] && [llength $hardened_blocks]} {
+    foreach block_master $hardened_blocks {
+      foreach block_cell [get_cells -filter "ref_name == $block_master" *] {
+        set block_name [get_full_name $block_cell]
+        set clock_pin [get_pins $block_name/[lindex $clock_ports 0]]
+        set reference [expr {[clock_arrival [get_full_name $clock_pin] slow] +
+          [block_port_clock $block_master slow [clock_slew [get_full_name $clock_pin] slow]]}]
+        foreach pin [get_pins -of_objects $block_cell -filter "direction == input"] {
+          set link_budget ""
+          foreach {pattern budget} $eco_link_budgets {
+            if {$link_budget eq "" && [string match $pattern [get_property $pin name]]} {
+              set link_budget $budget
+            }
+          }
+          set arrival [get_property $pin arrival_max]
+          if {$link_budget eq "" || ![string is double -strict $arrival] ||
+              $arrival - $reference <= $link_budget - $eco_link_margin} {
+            continue
+          }
+          lappend short_paths {*}[find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1]
+          note [format "link: %s arrives %.1f ps after the port registers' mean at slow, budget %.1f ps" \
+            [get_full_name $pin] [expr {$arrival - $reference}] $link_budget]
+        }
+      }
     }
-    lappend short_paths {*}[find_timing_paths -path_delay max -to $block_inputs -group_path_count 10000 \
-      -endpoint_path_count 1 -slack_max $eco_link_setup]
   }
   foreach path $short_paths {
     set end_pin [get_property $path endpoint]
@@ -149,6 +169,8 @@ if {[info exists eco_vt_setup]} {
         set candidates [list ${stem}SL]
       }
       set best [list $master [get_property $end_pin slack_max]]
+      # an end already under its hold aim may not lose more
+      set hold_floor [expr {min($end_hold, [get_property $end_pin slack_min])}]
       foreach candidate $candidates {
         if {$candidate eq $master} {
           continue
@@ -159,7 +181,7 @@ if {[info exists eco_vt_setup]} {
         set floor [expr {[string match *_75t_SL $candidate] ? $vt_hold_floor : 0.0}]
         # a gate's own hold is its enable's, since its output is the gated clock
         set through [expr {[string match ICG* $master] ? $hold : [worst_pin_slack $cell slack_min]}]
-        if {$setup > [lindex $best 1] + 0.1 && $hold >= $end_hold && $through >= $floor} {
+        if {$setup > [lindex $best 1] + 0.1 && $hold >= $hold_floor && $through >= $floor} {
           set best [list $candidate $setup]
         }
       }

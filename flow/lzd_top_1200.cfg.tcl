@@ -30,10 +30,11 @@ set global_route_rules 1
 set eco_vt_setup 10.0
 set vt_hold_floor 11.0
 set vt_setup_floor 0.0
-# The links into the slices take the same step under 60 ps of setup: the slices' views
-# left the top's side of slice 0's in_data[112] 31 ps of setup, through an INVx1 of
-# 161 ps, and flat timing read it 8.4 ps past the slice's 500 ps budget (dev trial t8d).
-set eco_link_setup 60.0
+# The links into the slices whose data arrive within 15 ps of the slices' budgets take
+# the same step (the clock, scan and test inputs have none): the slices' views let the top's side of slice 0's in_data[112] run
+# through an INVx1 of 161 ps, 8.4 ps past the budget in flat timing (dev trial t8d).
+set eco_link_budgets {out_ready 356.0 core_clk {} scan_* {} core_rst_n {} test_mode {} * 500.0}
+set eco_link_margin 15.0
 # with both picks made as sign-off makes them, the recovery aims at the ports' 10 ps
 set eco_recover_setup 10.0
 # the ports' hold aim is 3 ps, and the stage reads sign-off's extraction
