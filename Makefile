@@ -206,7 +206,7 @@ signoff: clean
 GRADE_BUILD_DIR := build/g1200
 grade_make = $(MAKE) --no-print-directory LZD_GRADE=1200 BUILD_DIR=$(GRADE_BUILD_DIR) SIGNOFF_DIR=$(GRADE_BUILD_DIR)/signoff \
   CHECKS_DIR=$(GRADE_BUILD_DIR)/checks
-.PHONY: signoff-1200
+.PHONY: signoff-1200 readme-picture-1200
 signoff-1200:
 	rm -rf $(GRADE_BUILD_DIR)
 	@status=0; \
@@ -224,6 +224,11 @@ ci-1200:
 
 handoff-1200:
 	$(grade_make) handoff
+
+# the grade's picture, from its routed top
+readme-picture-1200:
+	$(grade_make) $(GRADE_BUILD_DIR)/lzd_top/final/picture.done
+	convert $(GRADE_BUILD_DIR)/lzd_top/final/lzd_top.png -resize 960x doc/images/lzd_top_1200.png
 
 # the project's own checks on the routed levels and their sign-off runs
 own-checks: scan-shift-top reset-xcheck project-checks $(BUILD_DIR)/lzd_top/place/check.done

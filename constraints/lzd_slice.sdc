@@ -61,7 +61,7 @@ set_input_delay {*}$outside -max $ready_budget [get_ports out_ready]
 set_output_delay {*}$outside -max $output_budget $data_outputs
 # At the grade the top may take an output up to 20 ps before the mean: its link registers
 # lie a few ps after the slice's at slow, and the slice's outputs hold over 40 ps at FF.
-set output_hold [expr {$shift ? 0 : [dict get {1067 0 1200 -20} $grade]}]
+set output_hold [dict get {1067 0 1200 -20} $grade]
 set_output_delay {*}$outside -min $output_hold $data_outputs
 
 # The chains, and the reset in shift, pass from the chip's pins through the top. In

@@ -2,6 +2,8 @@
 # the 1.0667 GHz slice's outline and pin places, in the grade's build folder.
 include = "signoff/lzd_slice_1200.limits.toml"
 design = "designs/lzd_slice.json"
+# the workload runs core_clk at the grade's period
+power.workload = "test=workload +period_ns=0.8333"
 
 [files]
 synth = "build/g1200/lzd_slice/synth/lzd_slice.v"
@@ -36,6 +38,11 @@ name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["cmd_ready", "fetch_*", "in_ready", "out_valid", "out_data*", "done_*"]
+modes = ["shift"]
+output_ns = [-0.020, 4.0]
 
 [[timing.port]]
 name = ["*"]

@@ -4,6 +4,8 @@
 include = ["signoff/lzd_top_1200.limits.toml", "signoff/lzd_top.bumps.toml", "signoff/lzd_top.setup.toml",
            "signoff/lzd_top_1200.build.toml"]
 design = "build/g1200/eco/fix/design.json"
+# the workload runs core_clk at the grade's period
+power.workload = "test=workload +period_ns=0.8333"
 
 [files]
 synth = "build/g1200/lzd_top/synth/lzd_top.v"
