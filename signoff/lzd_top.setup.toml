@@ -57,9 +57,8 @@ reason = "Gray-coded queue pointers, one bit changing at a time"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_sync.u_stage2", "u_cfg_reset_sync.u_stage2", "u_reg_file.irq_enable*", "u_write_engine.busy*",
-        "u_completion.draining*"]
-reason = "levels: each domain's reset state, the interrupt enable, the slices' busy bits and the draining flag"
+from = ["u_core_reset_sync.u_stage2", "u_cfg_reset_sync.u_stage2", "u_write_engine.busy*", "u_completion.draining*"]
+reason = "levels: each domain's reset state, the slices' busy bits and the draining flag"
 
 [[crossing]]
 scheme = "qualified"
