@@ -23,6 +23,8 @@ set target [open $view_sdc w]
 puts $target [join $lines "\n"]
 close $target
 set ::clock_tree_built 1
+# one corner a session: the setup side keeps its own register, as in sign-off
+unset -nocomplain ::port_setup_offset
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 read_spef $run_dir/final/$level.spef
