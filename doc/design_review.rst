@@ -450,7 +450,7 @@ check's on sign-off's extraction, from the runs that the last column names
    * - G2
      - Every AXI4 end loses 35.9 ps of room at the grade: on release 1.5's top, ready into flops reads -6.4 ps, ready into gate enables +3.7 ps and read id, response and last +8.7 ps, and an end with negative room passes no padding.
      - serious
-     - The grade's top reads setup from the register that sign-off picks at SS (V2), the capture registers stay on early branches, the tree is built for its sinks, the clock gates keep masters with a short enable setup, and cells on paths short of the ports' 10 ps of setup take SLVT masters where their hold allows. The port banks' gates were left on the mean tree, since their ends had +15 ps of hold to spare and missed on setup only, which an earlier gate would cut further. A shorter register tree only moved the top's delay into root delay cells (dev trials tA and t2). Room by class before and after is in the run record.
+     - The grade's top reads setup from the register that sign-off picks at SS (V2), the capture registers stay on early branches, the tree is built for its sinks, the clock gates keep masters with a short enable setup, and cells on paths short of the ports' 10 ps of setup take SLVT masters where their hold allows. The port banks' gates were left on the mean tree, since their ends had +15 ps of hold to spare and missed on setup only, which an earlier gate would cut further. A shorter register tree only moved the top's delay into root delay cells (dev runs 016c and 016d). Room by class before and after is in the run record.
      - ``make axi-room`` on the baseline and on run 016
    * - G3
      - The slice's chains have 43 free places under 600 flops, so a copy of the six bit readers' ``shift_offset`` (144 flops) does not fit.
@@ -460,12 +460,12 @@ check's on sign-off's extraction, from the runs that the last column names
    * - G4
      - Neither level's sign-off sees the derate on the unshared clock path of a link, so a bit whose top side sits at its budget with 0 ps in the slice reads about -32 ps in flat timing.
      - serious
-     - The grade's budgets are derived with that derate (*Interface*, Slice ports): 500 ps to the top, 356 ps for ``out_ready``, and the slice keeps at least 50.7 ps at its inputs, more than the derate of about 39 ps. The top may take the data outputs up to 20 ps before the mean, since its link registers lie a few ps after the slice's at SS and the slice's outputs keep over 40 ps of hold at FF.
-     - flat timing in all four sessions, run 016
+     - The grade's budgets are derived with that derate (*Interface*, Slice ports): 500 ps to the top, 356 ps for ``out_ready``, and the slice keeps at least 59.0 ps at its inputs, more than the derate of about 39 ps. The top may take the data outputs up to 20 ps before the mean, since its link registers lie a few ps after the slice's at SS and the slice's outputs keep 36.4 ps of hold at FF even then. The ECO stage takes the paths into slice inputs that come within 15 ps of the budget, since the slices' views gave the top no measure of it (dev run 016k: one ``in_data`` bit 8.4 ps over).
+     - flat timing in all four sessions, run 016: no budget breach, widest top side 447.2 of 500 ps
    * - V1
      - Repair cells are a quarter of the top: 2,491 hold and 6,628 other repair cells of 37,148 on release 1.5's base.
      - serious
-     - ``make cell-classes`` reports the repair cells by class and cause at every stage of the grade's top, and the causes of the largest classes were cut (V3).
+     - ``make cell-classes`` reports the repair cells by class and cause at every stage of the grade's top, and the cause of the link cells was cut (V3). Run 016's top has 1,254 hold cells (release 1.5: 2,491) and 7,084 other repair cells (6,628), the rise from setup repair at the shorter period.
      - ``make cell-classes``, run 016
    * - V2
      - The flow read AXI4 setup at SS about 6 ps better than sign-off, since it took the budgets' reference register picked at FF for both sides.
@@ -475,7 +475,7 @@ check's on sign-off's extraction, from the runs that the last column names
    * - V3
      - Link hold cells rose from 80 to 520 and memory-input hold cells from 407 to 1,026, from the global routes' estimate without extraction rules.
      - minor
-     - The grade's global-route stage reads the kit's extraction rules. Flat timing then found 13 of slice 2's ``out_data`` bits holding -0.3 to -1.9 ps against the 0 ps minimum at SS, which the grade's budgets answer (G4).
+     - The grade's global-route stage reads the kit's extraction rules. Flat timing then found 13 of slice 2's ``out_data`` bits holding -0.3 to -1.9 ps against the 0 ps minimum at SS, which the grade's budgets answer (G4). Run 016: 0 link hold cells (520) and 698 on memory inputs (1,026), of which 599 came at the route and ECO stages, not traced.
      - ``make cell-classes`` and flat timing, run 016
    * - V4
      - ``make axi-room`` read SS and FF, not TT, and release 1.4 had missed hold at TT.

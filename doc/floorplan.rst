@@ -419,8 +419,8 @@ the data-path tree had 511 buffers and 21.7 ps of skew against 732 and
 SS. The plain tree keeps them within 30 ps.
 
 The top's register tree is not made shorter. Taking out the single-fanout
-repeaters between its root and its first branching buffer (dev trials tA and
-t2) left the tree 110 ps ahead of the slices' port registers, and the balance
+repeaters between its root and its first branching buffer (dev runs 016c and
+016d) left the tree 110 ps ahead of the slices' port registers, and the balance
 put five delay cells back at its root; their delay scales from SS to FF as
 cells do while the slices' side has more wire, and the links of the east
 slices lay 38 ps apart at SS. Longer runs of the slices' trunk (stages of 160

@@ -172,6 +172,36 @@ The 704 AXI4 pins stand on M5 along the south edge, from x = 254.220 to
 first, data last). ``lzd_top/axi_pin_order.csv`` gives every pin's position,
 direction, layer and centre, from the placed top.
 
+AXI4 ports at the 1.2 GHz grade
+-------------------------------
+
+At the grade every AXI4 port has 541.7 ps of input and output delay on
+``core_clk``, 65% of the 833.3 ps period, as the specification states the
+fabric's budget. This is the grade's input from the fabric: its clock to
+output and wire to the pin for an input, and its wire and setup for an output,
+must fit in 541.7 ps, although they do not shrink with the clock. The block
+keeps 833.3 - 541.7 - 28 = 263.6 ps, 35.9 ps less than at 1.0667 GHz. Had the
+fabric kept 610 ps, no AXI4 input end of the grade would meet setup at SS: the
+least would read -65.5 ps, and the least room of a class would be -54.2 ps
+(ready into flops). The minimum delays stay 0.
+
+======================================= ====== ============ ============= ============= ==========
+class (run 016, ``make axi-room``)      ends   setup SS     hold FF       hold TT       room
+======================================= ====== ============ ============= ============= ==========
+read data                               256    +5.0         +2.2          +11.6         +32.9
+read id, response, last                 6      +17.0        +6.9          +22.7         +33.6
+read valid                              2      +12.7        +0.7          +14.7         +20.4
+ready into flops                        7      +7.0         +1.2          +12.0         +14.1
+ready into clock-gate enables           3      +2.8         +17.2         +27.0         +66.2
+write response                          4      +10.7        +4.4          +20.8         +31.0
+======================================= ====== ============ ============= ============= ==========
+
+Each figure is the class's worst end, in ps, and the room is setup at SS plus
+*r* times hold at FF (*r* about 2.2). The aim of +10 ps of setup and +3 ps of
+hold is missed at 17 ends, listed in the run record. The AXI4 outputs have at
+least +70.5 ps of setup at SS (+2.2 ps against 610 ps) and +35.6 ps of hold
+at FF.
+
 Register port and interrupt
 ---------------------------
 

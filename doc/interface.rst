@@ -399,21 +399,23 @@ share of the 833.3 ps period             ps           source
 ======================================== ============ =========================================
 setup uncertainty                        28.0         the specification
 top's register and wire                  500.0        the budget
-slice's port paths                       305.3        the rest, of which they use at most 254.6
+slice's port paths                       305.3        the rest, of which they use at most 246.3
 derate on the unshared clock paths       about 39     5% of about 387 ps on each side
 ======================================== ============ =========================================
 
-The slice keeps at least 50.7 ps of setup at its inputs and 80.0 ps at its
-outputs at these budgets (its sign-off at SS), more than the derate, so the
-slice's margin covers it and the top may take its whole budget. Flat timing
-judges the sum on every link bit and the top's side against its budget.
+The slice keeps at least 59.0 ps of setup at its inputs and 72.6 ps at its
+outputs at these budgets (its sign-off at SS, run 016), more than the derate,
+so the slice's margin covers it and the top may take its whole budget. Flat
+timing judges the sum on every link bit and the top's side against its
+budget; the widest top side in run 016 is 447.2 ps of an ``in_data`` bit.
 
 The minimum delays stay 0 ps at the slice's inputs. At its data outputs the
 top may take the data up to 20 ps before the mean (an output minimum of
 -20 ps). The top's link registers lie a few ps after the slice's port
 registers at SS, and the top side of some ``out_data`` bits then held -0.3 to
--1.9 ps against a minimum of 0 ps in flat timing (dev trial t6), while the
-slice's outputs keep over 40 ps of hold at FF. Scan ports keep their 0 ps.
+-1.9 ps against a minimum of 0 ps in flat timing (dev run 016h), while the
+slice's outputs keep 36.4 ps of hold at FF even against -20 ps (run 016). The
+minimum holds in ``func`` and ``shift``; scan ports keep their 0 ps.
 
 ===================== ===== ====== ===================================================
 port                  dir   width  function

@@ -1,6 +1,75 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 of Chartreuse-LZD adds the 1.2 GHz grade: ``core_clk`` at
+833.3 ps, for the SoC's faster memory bin, with AXI4 budgets of 541.7 ps
+(``runs/016-grade-1200.rst``). Its function is the fixed copy's (``rtl/``
+with ``eco/rtl.patch`` and ``eco/irq_rtl.patch``), and both levels are laid
+out again from synthesis at the new period in release 1.5's outlines, pin
+places, frame and spare cells, in ``build/g1200`` (``make signoff-1200``).
+Release 1.5 stays the 1.0667 GHz design and rebuilds at the head by ``make
+signoff``, byte for byte in both levels' DEFs.
+
+- The slice: synthesis at 833.3 ps closes it with the locked RTL and no
+  copied register. Its tree is built for its sinks, which brings its port
+  registers' clock 23 ps earlier at SS.
+- The slice's budgets are derived again with the derate on the links'
+  unshared clock paths (*Interface*, Slice ports): 500 ps to the top, 356 ps
+  for ``out_ready``, and the top may take the data outputs 20 ps before the
+  mean.
+- The top: its tree is built for its sinks, the clock gates keep masters
+  with a short enable setup, the flow reads the ports' setup from the
+  register that sign-off picks at SS, the global-route estimate reads the
+  kit's extraction rules, and the ECO stage gives the cells of short paths,
+  and of the links that come near the slices' budgets, the master of their
+  function that is fastest, SLVT only off hold-critical paths.
+- Every AXI4 end meets sign-off's 0 at the grade; the aim of +10 ps of setup
+  and +3 ps of hold is missed at 17 ends (*Integration*, AXI4 ports at the
+  1.2 GHz grade).
+
+Release 1.6 is commit @@REL16@@. Its design and flow are those of commit
+3c4df70, built by ``make signoff-1200`` in run 016 from a clean clone, and
+packaged by ``make handoff-1200`` in that clone with commit 8423f20's view
+step. The release commit adds records and documents only.
+
+Sign-off
+~~~~~~~~
+
+=================== =============================================== =======================================
+level               verdict                                         run
+=================== =============================================== =======================================
+``lzd_slice_1200``  ``SIGNOFF PASS``, 28 checks passed              run 016; ``--release``: PASS, 29
+``lzd_top_1200``    ``SIGNOFF OPEN``, 30 passed, drc open           run 016
+=================== =============================================== =======================================
+
+The grade's slice is signed off. Its top is open on the DRC rule M4.W.3 alone,
+on the via pads of the memories inside the slices (``tool:``; 8,553 markers,
+all within the slices' 40 memories by ``make block-drc``). Every other check
+of both levels passes, and every own check passes but the threshold flavour
+report, which finds one SLVT cell at +7.37 ps of hold at FF against its 10 ps
+rule and cannot read sign-off's activity for its power part
+(``signoff/pending``). ``make signoff-1200`` therefore ended failed.
+
+At the grade the top has +2.8 ps of setup at SS and +0.7 ps of hold at FF
+(release 1.5 at its own period: +13.4 and +4.5), flat timing passes in all
+four sessions on the grade's budgets, the links lie at most 23.9 ps apart,
+the static drop is 2.11% at the top and 2.40% summed, and the power at TT is
+293.3 mW.
+
+Contents
+~~~~~~~~
+
+The package in ``build/g1200/handoff/`` holds the grade's GDS of the top with
+each slice drawn once, both levels' LEF, Liberty at SS, TT and FF, netlists
+and sign-off parasitics, constraints per mode written with ``LZD_GRADE=1200``,
+the slice's budgets, the clock figures, the AXI4 pin order, the scan chains,
+the spare lists of both levels, the flat timing and IR reports, and a README
+that names the grade, its period, budgets and IR limits.
+
+
 Release 1.5
 -----------
 

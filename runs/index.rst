@@ -78,6 +78,22 @@ run  commit     stage reached             level           WNS (ps)  TNS (ns)  ho
 014  17fb6a9    sign-off (PASS)           lzd_slice       +57.7     0         +8.0   0        0      54.10%
 014  17fb6a9    sign-off (OPEN, 1)        lzd_top_r15     +13.4     0         +4.5   0        8,306  76.39%
 014  17fb6a9    sign-off (OPEN, 1)        lzd_top_r15_eco +13.4     0         +4.5   0        8,306  11 nets rerouted
+015  4caea78    sign-off, timing only     lzd_slice       -46.5     -1.630    +8.0   n/r      n/r    release 1.5 at 833.3 ps
+015  4caea78    sign-off, timing only     lzd_top_r15     -54.3     n/r       +4.5   n/r      n/r    release 1.5 at 833.3 ps
+016a daf51f8    sign-off, timing only     lzd_slice_1200  +35.6     0         +6.1   n/r      n/r    tree 308 to 325 ps
+016b d0f4125    sign-off, timing only     lzd_slice_1200  +35.5     0         +8.3   n/r      n/r    tree 243 to 261 ps
+016c d9052a4*   sign-off, timing only     lzd_top_1200    -2.6      -0.004    -0.01  n/r      n/r    links 52 ps apart
+016d d9052a4*   ECO stage (stopped)       lzd_top_1200    -18.51    -0.064    -1.97  0        n/r    links 38 ps apart
+016e d566140    sign-off, timing only     lzd_top_1200    -9.4      -0.017    -0.94  n/r      n/r    links 43 ps apart
+016f 0a09545*   ECO stage (stopped)       lzd_top_1200    -60.30    -0.147    +1.42  0        n/r    ICGx4DC gates
+016g 0a09545*   sign-off, timing only     lzd_top_1200    -2.0      -0.004    -0.94  n/r      n/r    129 SLVT cells
+016h eff68e9*   sign-off, timing only     lzd_top_1200    +3.1      0         +4.4   n/r      n/r    944 hold cells
+016i eff68e9*   sign-off, timing only     lzd_top_1200    -4.2      -0.004    -0.87  n/r      n/r    output hold -20 ps
+016j f7055c9*   ECO stage                 lzd_top_1200    -6.27     -0.011    +0.80  0        n/r    fine hold floor 14
+016k f7055c9    sign-off, timing only     lzd_top_1200    +0.1      0         +0.74  n/r      n/r    flat: 1 budget miss
+016l b3de354    sign-off, timing only     lzd_top_1200    +2.8      0         +0.72  n/r      n/r    flat timing passes
+016  3c4df70    sign-off (PASS)           lzd_slice_1200  +37.9     0         +6.8   0        0      54.73%
+016  3c4df70    sign-off (OPEN, 1)        lzd_top_1200    +2.8      0         +0.7   0        8,553  76.41%
 ==== ========== ========================= =============== ========= ========= ====== ======== ====== ==================
 
 n/a: not reached by the run. n/r: not recorded. d8cc08b*: the layout of that
@@ -95,7 +111,10 @@ steps towards that commit, as ``009-link-clock.rst`` says; the top's 008 and 010
 rule M4.W.3 inside the slices' memories (the pending ``tool:`` row). Rows 014a to 014f are dev runs
 of the top (``runs/014-axi-input-room.rst``); 40bad2a*, a6200b8* and 92c7d84*: uncommitted edits of
 the flow on that commit, in the forms that the record gives (014c's layout equals commit a6200b8's
-flow); 014d, a run of 014c's layout with the setup recovery that found no end, has no row. The synthesis
+flow); 014d, a run of 014c's layout with the setup recovery that found no end, has no row. Rows 015
+time release 1.5's layouts at the 1.2 GHz grade; rows 016a to 016l are dev runs of the grade
+(``runs/016-grade-1200.rst``), whose commits marked * carry the settings that the record gives for
+each trial, and stages "ECO stage" give the flow's reading on sign-off's extraction. The synthesis
 figures are the tool's own estimate before repair. The records:
 
 - ``001-first-synthesis.rst``: cell counts and the choice of ``LIT_STATES``.
@@ -131,3 +150,9 @@ figures are the tool's own estimate before repair. The records:
   and 1.4, early clock branches for their registers, the flow's reading made
   sign-off's, the trials 014a to 014f, and ``make signoff`` from a clean
   checkout for release 1.5.
+
+- ``015-grade-baseline.rst``: release 1.5's routed layouts timed with the
+  1.2 GHz grade's constraints, the table that the grade is set against.
+
+- ``016-grade-1200.rst``: the 1.2 GHz grade of both levels, the trials 016a
+  to 016l, and ``make signoff-1200`` from a clean checkout for release 1.6.

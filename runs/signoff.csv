@@ -13,6 +13,20 @@ lzd_slice,setup_slack_ns,0.057706
 lzd_slice,synth_cells,40228
 lzd_slice,timed_endpoints,40635
 lzd_slice,wire_length_um,405745
+lzd_slice_1200,bench_output_bytes_per_cycle,15.19
+lzd_slice_1200,cell_area_um2,7566.54
+lzd_slice_1200,core_area_um2,30242.2
+lzd_slice_1200,die_area_um2,30647.4
+lzd_slice_1200,excepted_endpoints,3
+lzd_slice_1200,exceptions,3
+lzd_slice_1200,hold_slack_ns,0.006811
+lzd_slice_1200,max_delays_ns,0.8333
+lzd_slice_1200,period_ns,0.8333
+lzd_slice_1200,power_mw,61.4321
+lzd_slice_1200,setup_slack_ns,0.037916
+lzd_slice_1200,synth_cells,40341
+lzd_slice_1200,timed_endpoints,40635
+lzd_slice_1200,wire_length_um,414456
 lzd_top,bench_output_bytes_per_cycle,15.19
 lzd_top,cell_area_um2,6861.57
 lzd_top,core_area_um2,183872
@@ -28,6 +42,21 @@ lzd_top,setup_slack_ns,0.006922
 lzd_top,synth_cells,27331
 lzd_top,timed_endpoints,51511
 lzd_top,wire_length_um,805185
+lzd_top_1200,bench_output_bytes_per_cycle,15.19
+lzd_top_1200,cell_area_um2,6650.9
+lzd_top_1200,core_area_um2,183872
+lzd_top_1200,die_area_um2,185843
+lzd_top_1200,excepted_endpoints,3325
+lzd_top_1200,exceptions,17
+lzd_top_1200,hold_slack_ns,0.000723
+lzd_top_1200,max_delays_ns,24.8749
+lzd_top_1200,multicycles,3
+lzd_top_1200,period_ns,0.8333
+lzd_top_1200,power_mw,293.272
+lzd_top_1200,setup_slack_ns,0.002774
+lzd_top_1200,synth_cells,27290
+lzd_top_1200,timed_endpoints,51595
+lzd_top_1200,wire_length_um,833577
 lzd_top_eco,bench_output_bytes_per_cycle,15.19
 lzd_top_eco,cell_area_um2,6863.78
 lzd_top_eco,core_area_um2,183872

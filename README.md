@@ -12,6 +12,47 @@ top `lzd_top` and the slice `lzd_slice`, hardened once and placed four times.
 
 ![The routed top: four slices along the north edge, the buffers and memories in the centre column, the strip along the south edge](doc/images/lzd_top.png)
 
+**Release 1.6 is commit @@REL16@@** (`doc/release.rst`): the 1.2 GHz grade of both
+levels, `core_clk` at 833.3 ps with AXI4 budgets of 541.7 ps, laid out again
+from synthesis in release 1.5's outlines and frame from the fixed copy of the
+RTL, in its own build folder (`make signoff-1200`, configurations
+`signoff/lzd_slice_1200.toml` and `signoff/lzd_top_1200.toml`, record
+`runs/016-grade-1200.rst`, baseline `runs/015-grade-baseline.rst`). The
+grade's slice is signed off, `SIGNOFF PASS` also under `--release`; its top
+is `SIGNOFF OPEN` on the DRC `tool:` row alone, restated under
+`lzd_top_1200`. Every own check passes on the grade but the threshold flavour
+report (`make vt-report`), which finds one SLVT cell at +7.37 ps of hold at FF
+against its 10 ps rule and cannot read sign-off's activity for its power part;
+both stand in `signoff/pending`. Release 1.5 below stays the 1.0667 GHz design, and `make
+signoff` rebuilds it at the head with both DEFs byte for byte release 1.5's.
+
+![The grade's routed top](doc/images/lzd_top_1200.png)
+
+The grade's figures come from run 016, `make signoff-1200 THREADS=8
+RECORD=1` in a clean clone of commit 3c4df70; release 1.5's from run 014.
+
+| target | specification | grade, run 016 | release 1.5, run 014 | state |
+|---|---|---|---|---|
+| `core_clk`, AXI4 budgets | 833.3 ps, 541.7 ps | 833.3 ps, 541.7 ps | 937.5 ps, 610 ps | met |
+| slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 passed; `--release` `SIGNOFF PASS`, 29 passed | `SIGNOFF PASS`, 28; `--release` PASS, 29 | met |
+| top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN` (`lzd_top_1200`), 30 passed, drc (`tool:`) open, 8,553 markers of M4.W.3 | `SIGNOFF OPEN`, 30 passed, drc (`tool:`) | open (tool) |
+| slice setup / hold, func | 0 | SS +37.9 / +25.6, TT +141.0 / +14.1, FF +181.4 / +6.8 ps | SS +57.7 / +27.4, TT +174.6 / +15.2, FF +218.4 / +8.0 | met |
+| top setup / hold, func | 0 | SS +2.8 / +16.5, TT +72.2 / +8.2, FF +108.4 / +0.7 ps | SS +13.4 / +23.7, TT +98.5 / +13.8, FF +140.0 / +4.5 | met |
+| top setup, shift SS | 0 | sign-off's `setup_slack_shift_SS_ns` +1261.5 ps | +1328.3 ps | met |
+| flat timing, four sessions | closes on the frozen budgets | func SS +2.20 / +16.52, func FF +108.43 / +0.79, shift SS +1225.15 / +16.52, shift FF +1600.25 / +0.79 ps; no budget breach (widest: `in_data` 447.2 of 500 ps) | func SS +11.37 / +23.65, FF +139.64 / +3.14 | met |
+| AXI4 inputs, every end | sign-off's 0; the aim +10 ps setup at SS, +3 ps hold at FF and TT | least setup +2.8 ps, least hold +0.7 ps at FF, +11.6 at TT; room of ready into flops, gate enables and read id from -6.4, +3.7 and +8.7 ps (baseline) to +14.1, +66.2 and +33.6 ps; aim missed at 17 of 278 ends | least setup +13.4, hold +4.5, room +29.5 | 0 met, aim open |
+| link port registers | within 27 ps at SS and FF | SS 16.8 to 23.9 ps, FF 16.8 to 23.7 ps | SS 15.7 to 22.8, FF 19.0 to 24.0 | met |
+| AXI4 port registers | within 30 ps of their mean | at most 16.8 ps at SS, 11.4 at FF | 24.3, 19.4 | met |
+| clock latency, top registers' mean | none set | 525.4 ps at SS, 338.4 at FF | 556.0, 356.2 | reported |
+| static IR drop, each level | at most 0.5% (slice), 2.5% (top) | slice 0.33% (2.28 mV), top 2.11% (14.8 mV, VSS) | 1.0% / 2.0%: 0.28%, 1.87% | met |
+| IR drop summed | at most 3% | worst 2.40% (VSS at slice 0) | 2.15% | met |
+| slice utilization, routed | 54%, at most 55% | 54.73% (cell area 7,566.5 um2, +192 of the 272 um2 left) | 54.10% | met |
+| SLVT share of cells | at most 28%, none on hold-critical paths | slice 0.57% (272 cells), top 1.45% (530); one top SLVT cell holds +7.37 ps at FF against the own rule of 10 ps (`make vt-report`) | slice 0.38%, top 0.04% | share met, hold rule missed at 1 cell |
+| power, workload at TT | none set | slice 61.4 mW, top 293.3 mW with its four slices (leakage 0.56 mW of the top's own cells) | 54.6, 260.5 mW | reported |
+| top cells | none set | 27,290 synthesized; 36,527 placed: 26,892 logic, 917 clock tree, 1,254 hold (memory inputs 698, AXI4 460, scan hops 92, links 0), 7,084 other repair, 380 spare | 37,148 placed, 2,491 hold, 6,628 other repair | reported |
+| scan chains | at most about 600 flops | slice longest 598, top 24 chains, longest 519; shift simulation through all 88 chains, 49,838 flops, passes | 598, top 519 | met |
+| slice and top die area | 32,600 and 196,000 um2 | release 1.5's outlines, 30,647 and 185,843 um2 | the same | met |
+
 **Release 1.5 is commit bed87c8** (`doc/release.rst`): room at every AXI4
 input, a new base of the top, and the interrupt fix made again on it as a
 metal-only change (`runs/014-axi-input-room.rst`). The registers that
@@ -120,7 +161,8 @@ on a bad input (`make scripts-selftest`):
 | interrupt structure | `irq-structure` | every path from a `cfg_clk` register into `irq` passes one synchronizer (`scripts/irq_structure/README.rst`) | pass on the edited top; fails on the base top, as its self-test wants |
 | metal-only change | `metal-eco` | the edited top against the base: only the change's nets differ, cells and other sections equal, router clean on the change's nets, no open, and the change's wiring at the clock rule's spacing from every ruled net | pass, 11 nets |
 | cell classes | `cell-classes` | the top's placed cells by class at every stage (`scripts/cell_classes/README.rst`); a count | `runs/cell_classes/release-1.5.txt` |
-| AXI4 input room | `axi-room` | every AXI4 input end timed as sign-off times it, by class: setup at SS, hold at FF, hold cells, room and capture clock (`scripts/axi_room/README.rst`); a table | run in the release clone after `make signoff`: least setup +13.4 ps, least hold +4.5 ps |
+| AXI4 input room | `axi-room` | every AXI4 input end timed as sign-off times it, by class: setup at SS, hold at FF and TT, hold cells, room, the figures at 610 ps and capture clock, and every AXI4 output (`scripts/axi_room/README.rst`); a table | run in the release clone after `make signoff`: least setup +13.4 ps, least hold +4.5 ps |
+| threshold flavours | `vt-report` | cells, area and power at TT by flavour with leakage, the SLVT share against 28%, and every SLVT cell's hold at FF, failing under 10 ps (`scripts/vt_report/README.rst`) | run 016 (grade): fails: one SLVT cell under 10 ps of hold (input268, +7.37 ps), and its power part cannot read sign-off's activity; SLVT share slice 0.57%, top 1.45% |
 | flow correlation | `flow-correlation` | times a routed top in the flow's session and as sign-off does, per path class, and the link clock and slew against the flow's margins; fails when the link readings differ by more than 2 ps | run in the release clone after `make signoff`: links agree within 0.08 ps |
 
 ## Hand-off
@@ -176,10 +218,13 @@ and coverage checks of both levels (the top's on the patched copy) and of the
 fixed copy, the mutant check on the fixed copy, the model tests, the unit
 testbenches, the four-state reset check, the slice through global placement
 with its constraint checks, the equivalence proof of the placed slice against
-its RTL, the early sign-off checks of both levels and the floorplan check.
+its RTL, the early sign-off checks of both levels and the floorplan check, and
+the 1.2 GHz grade's slice through global placement in its own folder with its
+constraint checks, early sign-off and floorplan check (`make ci-1200`).
 A clean clone of commit cfddeef, which names release 1.5, ran it with an
-empty HOME in 10 min 45 s and exited 0 (commit 17fb6a9, whose design and flow
-are release 1.5's, in 11 min 47 s beside the release run).
+empty HOME in 10 min 45 s and exited 0. With the grade's slice added, a clean
+clone of commit 7eecaa7 ran it with an empty HOME in 33 min 12 s and exited 0,
+held to six of the machine's cores beside run 016; @@CI16@@
 
 `make signoff` rebuilds the slice and the base top from a clean checkout to
 GDS, the top from the patched copy, with their spare cells; runs the sign-off
@@ -191,3 +236,11 @@ its views, the spare check with the used spares and the interrupt structure
 check. `RECORD=1` renews `runs/signoff.csv`. It runs outside CI. Run 014
 (commit 17fb6a9, eight threads) took 100 min and ended `make signoff:
 passed`.
+
+`make signoff-1200` rebuilds the 1.2 GHz grade in `build/g1200` from a clean
+folder: the slice, the top from the fixed copy over it, their sign-off runs
+(`lzd_slice_1200`, `lzd_top_1200`), and the own checks on the grade's top,
+flat timing on the grade's budgets, the interrupt structure, the threshold
+flavour report (`make vt-report`) and the AXI4 room included. `make
+handoff-1200` packages the grade in `build/g1200/handoff/`, and `make
+readme-picture-1200` draws its picture. Run 016 (commit 3c4df70, eight threads) took 112 min and ended `make signoff-1200: failed` on the threshold flavour report alone; every sign-off verdict and every other own check passed.
