@@ -30,7 +30,7 @@ signoff``, byte for byte in both levels' DEFs.
   and +3 ps of hold is missed at 17 ends (*Integration*, AXI4 ports at the
   1.2 GHz grade).
 
-Release 1.6 is commit @@REL16@@. Its design and flow are those of commit
+Release 1.6 is commit 6c2c8b1. Its design and flow are those of commit
 3c4df70, built by ``make signoff-1200`` in run 016 from a clean clone, and
 packaged by ``make handoff-1200`` in that clone with commit 8423f20's view
 step. The release commit adds records and documents only.

@@ -12,7 +12,7 @@ top `lzd_top` and the slice `lzd_slice`, hardened once and placed four times.
 
 ![The routed top: four slices along the north edge, the buffers and memories in the centre column, the strip along the south edge](doc/images/lzd_top.png)
 
-**Release 1.6 is commit @@REL16@@** (`doc/release.rst`): the 1.2 GHz grade of both
+**Release 1.6 is commit 6c2c8b1** (`doc/release.rst`): the 1.2 GHz grade of both
 levels, `core_clk` at 833.3 ps with AXI4 budgets of 541.7 ps, laid out again
 from synthesis in release 1.5's outlines and frame from the fixed copy of the
 RTL, in its own build folder (`make signoff-1200`, configurations
@@ -224,7 +224,7 @@ constraint checks, early sign-off and floorplan check (`make ci-1200`).
 A clean clone of commit cfddeef, which names release 1.5, ran it with an
 empty HOME in 10 min 45 s and exited 0. With the grade's slice added, a clean
 clone of commit 7eecaa7 ran it with an empty HOME in 33 min 12 s and exited 0,
-held to six of the machine's cores beside run 016; @@CI16@@
+held to six of the machine's cores beside run 016; the commit that names release 1.6 is run by CI as it lands.
 
 `make signoff` rebuilds the slice and the base top from a clean checkout to
 GDS, the top from the patched copy, with their spare cells; runs the sign-off
