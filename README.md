@@ -224,7 +224,8 @@ constraint checks, early sign-off and floorplan check (`make ci-1200`).
 A clean clone of commit cfddeef, which names release 1.5, ran it with an
 empty HOME in 10 min 45 s and exited 0. With the grade's slice added, a clean
 clone of commit 7eecaa7 ran it with an empty HOME in 33 min 12 s and exited 0,
-held to six of the machine's cores beside run 016; the commit that names release 1.6 is run by CI as it lands.
+held to six of the machine's cores beside run 016; a clean clone of commit 7a127d7, which names release 1.6, ran it with an
+empty HOME in 12 min 16 s and exited 0.
 
 `make signoff` rebuilds the slice and the base top from a clean checkout to
 GDS, the top from the patched copy, with their spare cells; runs the sign-off
