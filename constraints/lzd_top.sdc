@@ -220,14 +220,12 @@ if {$mode eq "layout"} {
       lappend slice_data_outputs $pin
     }
   }
-  # At the grade the bound would end on the unloaded in_ready pins themselves, which no
-  # top register clocks, so it covers only the outputs that reach the top's registers.
-  if {$grade ne "1067"} {
-    set slice_data_outputs [lmap pin $slice_data_outputs {
-      if {![llength [get_fanout -from $pin -endpoints_only]]} continue
-      set pin
-    }]
-  }
+  # The bound would end on the unloaded in_ready pins themselves, which no top register
+  # clocks, so it covers only the outputs that reach the top's registers.
+  set slice_data_outputs [lmap pin $slice_data_outputs {
+    if {![llength [get_fanout -from $pin -endpoints_only]]} continue
+    set pin
+  }]
   set_max_delay [expr {$core_period - 100}] -through $slice_data_outputs
 }
 

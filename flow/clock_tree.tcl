@@ -170,10 +170,25 @@ proc remove_unloaded_buffers {nets} {
 
 # The registers that capture the given input ports, or the clock gate above them, move
 # to branches of their own that reach them early ps ahead of the registers' mean at
-# slow. Each branch is a buffer at its loads, fed from the nearest ungated tree buffer
-# early enough and as many delay cells behind that as bring it to the target, the last
-# one from the trim list. Clock gates reached only by their enable stay on the tree.
-proc attach_early_branches {ports early group_size master delay_master trim_masters} {
+# slow, and no more than limit ps ahead of it at any corner. Each branch is a buffer at
+# its loads, fed from the nearest ungated tree buffer early enough, and as many delay
+# cells behind that as bring it to the target, the last one from the trim list. A clock
+# gate's registers lie so far below its clock pin that the nearest early tap can be the
+# tree's root, and a chain of delay cells gains on the tree at the fast corner, where the
+# tree's wires weigh more: a gate's branch is fed from the ungated tree buffer within
+# reach um that is early enough and needs the fewest delay cells (the nearest one if
+# none lies within reach), so that it follows the tree as far as it can. Clock gates
+# reached only by their enable stay on the tree.
+
+# how far a branch misses its aims: the ps by which its earliest register (slow, fast)
+# lies more than limit ahead of the registers' mean at either corner, weighed far above
+# the ps by which its registers' arrival at slow (aim) misses the target
+proc early_cost {aim slow fast mean_slow mean_fast target limit} {
+  set excess [expr {max(0.0, $mean_slow - $slow - $limit, $mean_fast - $fast - $limit)}]
+  return [expr {1000.0 * $excess + abs($aim - $target)}]
+}
+
+proc attach_early_branches {ports early limit reach group_size master delay_master trim_masters} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
   set mean_slow [mean_arrival [sample_registers core_clk] slow]
@@ -244,9 +259,10 @@ proc attach_early_branches {ports early group_size master delay_master trim_mast
     set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 
-    # the nearest ungated tree buffer that leaves room for the branch buffer
-    set best ""
-    set best_distance 0
+    # the ungated tree buffer that leaves room for the branch buffer: the latest within
+    # reach, else the nearest
+    set nearest ""
+    set latest ""
     foreach inst [$block getInsts] {
       if {![string match clkbuf_* [$inst getName]] && ![string match core_clk_delay_* [$inst getName]]} {
         continue
@@ -258,20 +274,23 @@ proc attach_early_branches {ports early group_size master delay_master trim_mast
       if {[lsearch -exact [lmap iterm $iterms {$iterm getNet}] [$output getNet]] >= 0} {
         continue
       }
+      set arrival [clock_arrival [string map {\\ ""} [$inst getName]]/Y slow]
+      if {$arrival > $target - $below - 40.0} {
+        continue
+      }
       lassign [$inst getLocation] bx by
       set distance [expr {abs($bx - $cx) + abs($by - $cy)}]
-      if {$best ne "" && $distance >= $best_distance} {
-        continue
+      if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+        set nearest [list $output $distance $arrival]
       }
-      if {[clock_arrival [string map {\\ ""} [$inst getName]]/Y slow] > $target - $below - 40.0} {
-        continue
+      if {$distance <= [ord::microns_to_dbu $reach] && ($latest eq "" || $arrival > [lindex $latest 2])} {
+        set latest [list $output $distance $arrival]
       }
-      set best $output
-      set best_distance $distance
     }
-    if {$best eq ""} {
+    if {$nearest eq ""} {
       error "clock: no early ungated buffer for $key"
     }
+    lassign [expr {$latest ne "" && [string match gate:* $key] ? $latest : $nearest}] best best_distance
 
     set name core_clk_early_$index
     foreach iterm $iterms {
@@ -290,6 +309,7 @@ proc attach_early_branches {ports early group_size master delay_master trim_mast
     set delays 0
     estimate_parasitics -placement
     set arrival [expr {[clock_arrival $probe slow] + $below}]
+    set below_fast [expr {$below * $mean_fast / $mean_slow}]
     while {$arrival < $target && $delays < 30} {
       set source [$tap_input getNet]
       $tap_input disconnect
@@ -301,7 +321,8 @@ proc attach_early_branches {ports early group_size master delay_master trim_mast
     }
     if {$delays} {
       set last ${name}_delay_[expr {$delays - 1}]
-      set choice [list $delay_master [expr {abs($arrival - $target)}]]
+      set choice [list $delay_master [early_cost $arrival $arrival [expr {[clock_arrival $probe fast] + $below_fast}] \
+        $mean_slow $mean_fast $target $limit]]
       # the last cell out
       set inst [$block findInst $last]
       set before [[$inst findITerm A] getNet]
@@ -309,18 +330,20 @@ proc attach_early_branches {ports early group_size master delay_master trim_mast
       $tap_input disconnect
       $tap_input connect $before
       estimate_parasitics -placement
-      set without [expr {[clock_arrival $probe slow] + $below}]
+      set slow [expr {[clock_arrival $probe slow] + $below}]
+      set cost [early_cost $slow $slow [expr {[clock_arrival $probe fast] + $below_fast}] $mean_slow $mean_fast $target $limit]
       $tap_input disconnect
       $tap_input connect $after
-      if {abs($without - $target) < [lindex $choice 1]} {
-        set choice [list "" [expr {abs($without - $target)}]]
+      if {$cost < [lindex $choice 1]} {
+        set choice [list "" $cost]
       }
       foreach trim_master $trim_masters {
         replace_cell $last $trim_master
         estimate_parasitics -placement
-        set trimmed [expr {[clock_arrival $probe slow] + $below}]
-        if {abs($trimmed - $target) < [lindex $choice 1]} {
-          set choice [list $trim_master [expr {abs($trimmed - $target)}]]
+        set slow [expr {[clock_arrival $probe slow] + $below}]
+        set cost [early_cost $slow $slow [expr {[clock_arrival $probe fast] + $below_fast}] $mean_slow $mean_fast $target $limit]
+        if {$cost < [lindex $choice 1]} {
+          set choice [list $trim_master $cost]
         }
       }
       if {[lindex $choice 0] eq ""} {
@@ -340,7 +363,7 @@ proc attach_early_branches {ports early group_size master delay_master trim_mast
         $inst setDoNotTouch 1
       }
     }
-    set fast [expr {[clock_arrival $probe fast] + $below * $mean_fast / $mean_slow}]
+    set fast [expr {[clock_arrival $probe fast] + $below_fast}]
     puts [format "clock: early branch %s for %s, %d registers, at %.1f ps against the registers' %.1f ps (slow), about %.1f against %.1f (fast), from %s %.1f um away, %d delay cells" \
       $name $key $registers $arrival $mean_slow $fast $mean_fast [[$best getNet] getName] [ord::dbu_to_microns $best_distance] $delays]
     incr index
@@ -369,45 +392,80 @@ proc early_branch_sinks {name} {
   return $sinks
 }
 
-# Once routed, each early branch's last delay cell takes the master of the given list
-# that brings the branch's registers closest to early ps ahead of the registers' mean at
-# slow, where the port registers' limit binds.
-proc trim_early_branches {early masters} {
+# Once routed, each early branch's last delay cell and its buffer at the loads take the
+# masters of the given lists that bring the branch's registers closest to early ps ahead
+# of the registers' mean at slow, with none of them more than limit ps ahead of the mean
+# at either corner, since sign-off holds the port registers within 5% of the period of
+# their mean at every corner, and the fast corner's lead is the larger.
+proc early_branch_figures {name sinks probes} {
+  set figures {}
+  foreach corner {slow fast} {
+    set arrivals [lmap pin $sinks {clock_arrival $pin $corner}]
+    lappend figures [tcl::mathfunc::min {*}$arrivals]
+  }
+  lappend figures [mean_arrival $probes slow]
+  return $figures
+}
+
+proc trim_early_branches {early limit delay_masters buffer_masters} {
   set block [ord::get_db_block]
-  set mean [mean_arrival [sample_registers core_clk] slow]
-  set target [expr {$mean - $early}]
+  set means {}
+  foreach corner {slow fast} {
+    dict set means $corner [mean_arrival [sample_registers core_clk] $corner]
+  }
+  set target [expr {[dict get $means slow] - $early}]
   set changed {}
   foreach inst [$block getInsts] {
     if {![regexp {^core_clk_early_(\d+)$} [$inst getName] -> index]} {
       continue
     }
     set name [$inst getName]
-    set probes [lmap sink [lrange [early_branch_sinks $name] 0 15] {iterm_pin_name $sink}]
+    set sinks [lmap sink [early_branch_sinks $name] {iterm_pin_name $sink}]
+    set probes [lrange $sinks 0 15]
     set last ""
     for {set delay 0} {[$block findInst ${name}_delay_$delay] ne "NULL"} {incr delay} {
       set last ${name}_delay_$delay
     }
-    set before [mean_arrival $probes slow]
-    if {$last eq ""} {
-      puts [format "clock: early branch %s at %.1f ps against the registers' %.1f ps (slow), no delay cell to trim" $name $before $mean]
-      continue
+    # the cells to trim and the masters that each may take
+    set knobs [list [list $name [[$inst getMaster] getName] $buffer_masters]]
+    if {$last ne ""} {
+      lappend knobs [list $last [[[$block findInst $last] getMaster] getName] $delay_masters]
     }
-    set master [[[$block findInst $last] getMaster] getName]
-    set best [list $master [expr {abs($before - $target)}]]
-    foreach candidate $masters {
-      swap_master $last $candidate
-      set arrival [mean_arrival $probes slow]
-      if {abs($arrival - $target) < [lindex $best 1]} {
-        set best [list $candidate [expr {abs($arrival - $target)}]]
+    set choices {{}}
+    foreach knob $knobs {
+      set next {}
+      foreach choice $choices {
+        foreach master [lindex $knob 2] {
+          lappend next [concat $choice [list $master]]
+        }
+      }
+      set choices $next
+    }
+    lassign [early_branch_figures $name $sinks $probes] slow fast mean
+    set before [list $slow $fast $mean]
+    set best [list [lmap knob $knobs {lindex $knob 1}] [early_cost $mean $slow $fast [dict get $means slow] [dict get $means fast] $target $limit] $before]
+    foreach choice $choices {
+      foreach knob $knobs master $choice {
+        swap_master [lindex $knob 0] $master
+      }
+      set figures [early_branch_figures $name $sinks $probes]
+      lassign $figures slow fast mean
+      set cost [early_cost $mean $slow $fast [dict get $means slow] [dict get $means fast] $target $limit]
+      if {$cost < [lindex $best 1] - 0.05} {
+        set best [list $choice $cost $figures]
       }
     }
-    swap_master $last [lindex $best 0]
-    set after [mean_arrival $probes slow]
-    puts [format "clock: early branch %s at %.1f ps, %.1f ps with %s, against the registers' %.1f ps (slow)" \
-      $name $before $after [lindex $best 0] $mean]
-    if {[lindex $best 0] ne $master} {
-      lappend changed "$last $master to [lindex $best 0]"
+    foreach knob $knobs master [lindex $best 0] {
+      swap_master [lindex $knob 0] $master
+      if {$master ne [lindex $knob 1]} {
+        lappend changed "[lindex $knob 0] [lindex $knob 1] to $master"
+      }
     }
+    lassign $before slow fast mean
+    lassign [lindex $best 2] new_slow new_fast new_mean
+    puts [format "clock: early branch %s at %.1f ps (slow), %.1f ps with %s, against the registers' %.1f ps; earliest register %.1f ps ahead at slow and %.1f at fast, %.1f and %.1f after (limit %.1f)" \
+      $name $mean $new_mean [join [lindex $best 0] " and "] [dict get $means slow] [expr {[dict get $means slow] - $slow}] \
+      [expr {[dict get $means fast] - $fast}] [expr {[dict get $means slow] - $new_slow}] [expr {[dict get $means fast] - $new_fast}] $limit]
   }
   return $changed
 }
@@ -730,10 +788,11 @@ proc build_block_trunk {detached port points arm_step master leaf_master delay_m
 }
 
 # Once routed, the blocks' clock is trimmed on the extracted layout: the register tree's
-# last delay cell, one master for all blocks, and each block's leaf buffer on its own,
-# are chosen from the given masters so that the port registers of every link, the top's
-# and the block's, lie as close together as they can at the slow and the fast corner
-# alike. The blocks' side counts the given allowance later.
+# last delay cell, one master for all blocks, each side's branch buffer, one master for
+# the blocks of that side, and each block's leaf buffer on its own, are chosen from the
+# given masters so that the port registers of every link, the top's and the block's,
+# lie as close together as they can at the slow and the fast corner alike. The blocks'
+# side counts the given allowance later.
 
 # The trim reads the routed layout as sign-off extracts it (flow/signoff_extraction.tcl).
 # The layout tool's own extraction cuts a long wire into pieces of under 50 ohm with its
@@ -820,22 +879,56 @@ proc trunk_blocks {port} {
   return $blocks
 }
 
-proc trim_block_clocks {port root_masters leaf_masters allowance} {
+proc driver_name {inst_name pin} {
+  set block [ord::get_db_block]
+  foreach iterm [[[[$block findInst $inst_name] findITerm $pin] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+# how each master of a list moves every block's port registers (index 3) or the top's
+# link registers (index 1) at each corner, with the given cells swapped to it together
+proc link_moves {cells masters blocks port block_master allowance base index} {
+  set moves {}
+  set originals [lmap cell $cells {[[[ord::get_db_block] findInst $cell] getMaster] getName}]
+  foreach master $masters {
+    foreach cell $cells {
+      swap_master $cell $master
+    }
+    set moved [block_link_figures $blocks $port $block_master $allowance]
+    foreach name $blocks {
+      foreach corner {slow fast} {
+        dict set moves $master $name $corner \
+          [expr {[lindex [dict get $moved $name $corner] $index] - [lindex [dict get $base $name $corner] $index]}]
+      }
+    }
+  }
+  foreach cell $cells original $originals {
+    swap_master $cell $original
+  }
+  return $moves
+}
+
+proc trim_block_clocks {port root_masters branch_masters leaf_masters allowance} {
   set block [ord::get_db_block]
   set blocks {}
   set leaves {}
+  set sides {}
   foreach {name block_master} [trunk_blocks $port] {
     lappend blocks $name
-    set driver ""
-    foreach iterm [[[[$block findInst $name] findITerm $port] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [[$iterm getInst] getName]
-      }
-    }
+    set driver [driver_name $name $port]
     if {![string match ${port}_leaf_* $driver]} {
       error "clock: $name/$port is not driven by a leaf of the trunk"
     }
     dict set leaves $name $driver
+    set branch [driver_name $driver A]
+    if {![string match ${port}_branch_* $branch]} {
+      error "clock: the leaf $driver of $name is not driven by a branch of the trunk"
+    }
+    dict lappend sides $branch $name
   }
   if {![llength $blocks]} {
     return {}
@@ -856,59 +949,50 @@ proc trim_block_clocks {port root_masters leaf_masters allowance} {
     error "clock: no delay cell at the register tree's root"
   }
   set root_master [[[$block findInst $root] getMaster] getName]
-  set leaf_master [[[$block findInst [lindex [dict values $leaves] 0]] getMaster] getName]
 
+  # each root master moves the top's side of every link, each branch master the blocks'
+  # side of one side, each leaf master one block's side
   set base [block_link_figures $blocks $port $block_master $allowance]
-  # each root master moves the top's side of every link, each leaf master one block's side
-  set root_moves {}
-  foreach master $root_masters {
-    swap_master $root $master
-    set moved [block_link_figures $blocks $port $block_master $allowance]
-    foreach name $blocks {
-      foreach corner {slow fast} {
-        dict set root_moves $master $name $corner \
-          [expr {[lindex [dict get $moved $name $corner] 1] - [lindex [dict get $base $name $corner] 1]}]
-      }
-    }
-  }
-  swap_master $root $root_master
-  set leaf_moves {}
-  foreach master $leaf_masters {
-    foreach name $blocks {
-      swap_master [dict get $leaves $name] $master
-    }
-    set moved [block_link_figures $blocks $port $block_master $allowance]
-    foreach name $blocks {
-      foreach corner {slow fast} {
-        dict set leaf_moves $master $name $corner \
-          [expr {[lindex [dict get $moved $name $corner] 3] - [lindex [dict get $base $name $corner] 3]}]
-      }
-    }
-  }
-  foreach name $blocks {
-    swap_master [dict get $leaves $name] $leaf_master
-  }
+  set root_moves [link_moves [list $root] $root_masters $blocks $port $block_master $allowance $base 1]
+  set branch_moves [link_moves [dict keys $sides] $branch_masters $blocks $port $block_master $allowance $base 3]
+  set leaf_moves [link_moves [dict values $leaves] $leaf_masters $blocks $port $block_master $allowance $base 3]
 
-  # the root master, and then each block's leaf master, with the least worst spread
+  # the root master, then each side's branch master, then each block's leaf master, with
+  # the least worst spread
   set best ""
   foreach master $root_masters {
-    set choice [list $master]
+    set choice [dict create root $master]
     set worst 0.0
-    foreach name $blocks {
-      set block_best ""
-      foreach leaf $leaf_masters {
-        set cost 0.0
-        foreach corner {slow fast} {
-          set spread [link_spread [dict get $base $name $corner] [dict get $root_moves $master $name $corner] \
-            [dict get $leaf_moves $leaf $name $corner]]
-          set cost [expr {max($cost, $spread)}]
+    dict for {branch names} $sides {
+      set side_best ""
+      foreach branch_choice $branch_masters {
+        set side_cost 0.0
+        set side_leaves {}
+        foreach name $names {
+          set block_best ""
+          foreach leaf $leaf_masters {
+            set cost 0.0
+            foreach corner {slow fast} {
+              set spread [link_spread [dict get $base $name $corner] [dict get $root_moves $master $name $corner] \
+                [expr {[dict get $branch_moves $branch_choice $name $corner] + [dict get $leaf_moves $leaf $name $corner]}]]
+              set cost [expr {max($cost, $spread)}]
+            }
+            if {$block_best eq "" || $cost < [lindex $block_best 1]} {
+              set block_best [list $leaf $cost]
+            }
+          }
+          dict set side_leaves $name [lindex $block_best 0]
+          set side_cost [expr {max($side_cost, [lindex $block_best 1])}]
         }
-        if {$block_best eq "" || $cost < [lindex $block_best 1]} {
-          set block_best [list $leaf $cost]
+        if {$side_best eq "" || $side_cost < [lindex $side_best 1]} {
+          set side_best [list $branch_choice $side_cost $side_leaves]
         }
       }
-      lappend choice [lindex $block_best 0]
-      set worst [expr {max($worst, [lindex $block_best 1])}]
+      dict set choice branch $branch [lindex $side_best 0]
+      dict for {name leaf} [lindex $side_best 2] {
+        dict set choice leaf $name $leaf
+      }
+      set worst [expr {max($worst, [lindex $side_best 1])}]
     }
     if {$best eq "" || $worst < [lindex $best 1]} {
       set best [list $choice $worst]
@@ -924,15 +1008,22 @@ proc trim_block_clocks {port root_masters leaf_masters allowance} {
   puts [format "clock: link port registers at most %.2f ps apart, %.2f ps with the trim" $worst_before $worst]
   set changed {}
   if {$worst < $worst_before} {
-    set leaf_choices [lassign $choice chosen_root]
-    if {$chosen_root ne $root_master} {
-      swap_master $root $chosen_root
-      lappend changed "$root $root_master to $chosen_root"
+    if {[dict get $choice root] ne $root_master} {
+      swap_master $root [dict get $choice root]
+      lappend changed "$root $root_master to [dict get $choice root]"
     }
-    foreach name $blocks leaf $leaf_choices {
-      if {$leaf ne $leaf_master} {
-        swap_master [dict get $leaves $name] $leaf
-        lappend changed "[dict get $leaves $name] $leaf_master to $leaf"
+    set cells {}
+    dict for {branch master} [dict get $choice branch] {
+      lappend cells $branch $master
+    }
+    dict for {name leaf} [dict get $choice leaf] {
+      lappend cells [dict get $leaves $name] $leaf
+    }
+    foreach {cell master} $cells {
+      set was [[[$block findInst $cell] getMaster] getName]
+      if {$master ne $was} {
+        swap_master $cell $master
+        lappend changed "$cell $was to $master"
       }
     }
   }

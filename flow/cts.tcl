@@ -29,7 +29,7 @@ if {[llength $block_clocks]} {
 }
 attach_to_register_tree $memory_clocks $clock_memory_buffer $clock_delay_buffer $memory_clock_early $memory_setup_reserve
 if {[info exists clock_early_ports]} {
-  attach_early_branches $clock_early_ports $clock_early $clock_early_group $clock_early_buffer $clock_delay_buffer $clock_trim_buffers
+  attach_early_branches $clock_early_ports $clock_early $clock_early_limit $clock_early_reach $clock_early_group $clock_early_buffer $clock_delay_buffer $clock_trim_buffers
 }
 
 # port budgets count from the mean clock arrival once the tree is built

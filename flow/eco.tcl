@@ -53,17 +53,22 @@ if {[llength $hardened_blocks]} {
   foreach line [report_block_links core_clk 0.0] {
     note "before the clock trim, $line"
   }
-  set swapped [trim_block_clocks core_clk $eco_root_masters $eco_leaf_masters 0.0]
-  foreach swap $swapped {
-    note "clock trim: $swap"
-  }
-  if {[llength $swapped]} {
+  # a second pass reads the routed result of the first, since the moves of the masters
+  # are measured one kind at a time
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set swapped [trim_block_clocks core_clk $eco_root_masters $eco_branch_masters $eco_leaf_masters 0.0]
+    foreach swap $swapped {
+      note "clock trim, pass $pass: $swap"
+    }
+    if {![llength $swapped]} {
+      break
+    }
     set result [pnr_edits_route $rules]
-    note "clock trim: $result"
-    read_signoff_parasitics $run_dir/eco/clock_trimmed
-  }
-  foreach line [report_block_links core_clk 0.0] {
-    note "after the clock trim, $line"
+    note "clock trim, pass $pass: $result"
+    read_signoff_parasitics $run_dir/eco/clock_trimmed_$pass
+    foreach line [report_block_links core_clk 0.0] {
+      note "after the clock trim, pass $pass: $line"
+    }
   }
   if {![info exists eco_signoff_extraction] || !$eco_signoff_extraction} {
     pnr_extract_for_timing $rules
@@ -72,7 +77,8 @@ if {[llength $hardened_blocks]} {
 
 # the early branches of the AXI4 inputs' registers, trimmed on the routed layout
 if {[info exists clock_early_ports]} {
-  set swapped [trim_early_branches $clock_early [concat $clock_delay_buffer $clock_trim_buffers]]
+  set swapped [trim_early_branches $clock_early $clock_early_limit [concat $clock_delay_buffer $clock_trim_buffers] \
+    $eco_leaf_masters]
   foreach swap $swapped {
     note "early branch trim: $swap"
   }
@@ -91,6 +97,10 @@ if {[info exists clock_early_ports]} {
 proc function_masters {master} {
   if {![regexp {^([A-Z0-9]+?)(x[0-9p]+[a-zA-Z]*)_ASAP7_75t_(R|L|SL)$} $master -> function drive flavour]} {
     return {}
+  }
+  # a delay cell that repair used as a buffer may take a buffer's master
+  if {[regexp {^HB[0-9]+$} $function]} {
+    set function BUF
   }
   set pattern "^$function"
   append pattern {x[0-9p]+[a-zA-Z]*_ASAP7_75t_(L|SL)$}
@@ -121,10 +131,13 @@ if {[info exists eco_vt_setup]} {
         set reference [expr {[clock_arrival [get_full_name $clock_pin] slow] +
           [block_port_clock $block_master slow [clock_slew [get_full_name $clock_pin] slow]]}]
         foreach pin [get_pins -of_objects $block_cell -filter "direction == input"] {
+          # the first pattern that matches counts, an empty budget for none
           set link_budget ""
+          set matched 0
           foreach {pattern budget} $eco_link_budgets {
-            if {$link_budget eq "" && [string match $pattern [get_property $pin name]]} {
+            if {!$matched && [string match $pattern [get_property $pin name]]} {
               set link_budget $budget
+              set matched 1
             }
           }
           set arrival [get_property $pin arrival_max]
@@ -223,18 +236,30 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       continue
     }
     # The cell goes before the pin of the path where setup has most to spare, which for a
-    # port's path can lie ahead of logic shared with tighter paths.
+    # port's path can lie ahead of logic shared with tighter paths. An end of a path from
+    # a register takes the cell at the end pin itself where its setup pays for it, since a
+    # cell on one input of the gate before it delays only the paths through that input:
+    # three rounds padded three inputs of the gate before a memory's wd_in[61], and its
+    # hold went from -0.43 to -0.23 ps in the stage and to -0.15 ps in flat timing (dev
+    # trial 019b).
     set target ""
     set setup -1e9
-    foreach point [get_property $path points] {
-      set point_pin [get_property $point pin]
-      if {[get_property $point_pin is_port] || [get_property $point_pin direction] ne "input"} {
-        continue
-      }
-      set slack [get_property $point_pin slack_max]
-      if {[string is double -strict $slack] && $slack > $setup} {
-        set target [get_full_name $point_pin]
-        set setup $slack
+    set end_setup [get_property $pin slack_max]
+    if {!$from_port && [string is double -strict $end_setup] && $end_setup >= $eco_setup_floor} {
+      set target $name
+      set setup $end_setup
+    }
+    if {$target eq ""} {
+      foreach point [get_property $path points] {
+        set point_pin [get_property $point pin]
+        if {[get_property $point_pin is_port] || [get_property $point_pin direction] ne "input"} {
+          continue
+        }
+        set slack [get_property $point_pin slack_max]
+        if {[string is double -strict $slack] && $slack > $setup} {
+          set target [get_full_name $point_pin]
+          set setup $slack
+        }
       }
     }
     # a port's path short of setup for a delay cell may take a smaller cell where a level

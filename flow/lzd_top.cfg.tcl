@@ -121,11 +121,22 @@ set clock_ports {core_clk cfg_clk}
 # branches of their own ahead of the registers' mean. Sign-off derates the reference
 # register's clock and theirs apart, so every ps earlier at the fast corner is worth
 # about 1.05 ps of hold there for 1.5 ps of setup at slow, where a padding cell costs
-# about twice its fast delay. The port registers must stay within 30 ps of the mean at
-# slow, so the ECO stage trims each branch to this on the routed top.
+# about twice its fast delay. The ECO stage trims each branch to this at slow on the
+# routed top.
 set clock_early_ports {m_axi_arready m_axi_rvalid m_axi_rid* m_axi_rresp* m_axi_rlast m_axi_rdata*
   m_axi_awready m_axi_wready m_axi_bvalid m_axi_bid* m_axi_bresp*}
 set clock_early 20.0
+# Sign-off holds every port register within 5% of the period of the registers' mean at
+# each corner (46.9 ps). A branch that waits behind a chain of delay cells leads by more
+# at the fast corner than at slow: the read data registers' branch, fed from the tree's
+# root through ten delay cells, led by 20 ps at slow and 48.5 ps at fast (run 017). A
+# clock gate's branch therefore takes its feed from the tree buffer within reach that
+# needs the fewest delay cells, and neither the tree step nor the routed trim lets a
+# register of a branch lead by more than the limit at slow or fast. The branches of
+# ungated registers keep the nearest tap: fed as the gate's, they led by 12 ps at fast
+# instead of 16, and two ready inputs missed hold at FF by up to 5.3 ps (dev trial 019a).
+set clock_early_limit 40.0
+set clock_early_reach 60.0
 # ungated registers within one square of this side share a branch
 set clock_early_group 40.0
 set clock_early_buffer BUFx12f_ASAP7_75t_L
@@ -194,6 +205,12 @@ set eco_slew_margin 2
 # buffer from these.
 set eco_root_masters [concat $clock_delay_buffer $clock_trim_buffers]
 set eco_leaf_masters {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# Each side's branch buffer is trimmed too: routed, the east slices' clock pins came
+# 10.7 ps (slow) and 8.5 ps (fast) ahead of the west ones, as each run of the west arm's
+# wires read 2 to 3 ps slower, and with the leaf buffers alone slice 3's link port
+# registers stayed 30.3 ps apart at slow and 31.3 at fast in flat timing (run 017).
+set eco_branch_masters {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set eco_delay_cell HB1xp67_ASAP7_75t_R
 set eco_setup_floor 40
 set eco_rounds 3
@@ -245,6 +262,15 @@ set global_route_rules 1
 set eco_vt_setup 10.0
 set vt_hold_floor 11.0
 set vt_setup_floor 0.0
+# The links into the slices whose data arrive at slow within eco_link_margin ps of the
+# slices' budgets, counted from the slices' port registers' mean clock, take the same
+# step (the clock, scan and test inputs have none), since the slices' views do not show
+# the budgets. Repair had used delay cells as buffers on such links, and in flat timing
+# the top's side of seven link inputs of slices 0 and 3 took 562 to 590 ps of the 560 ps
+# budget through two of them (run 017); a delay cell on such a path may take a buffer's
+# master here. The 1.2 GHz grade sets its own budgets.
+set eco_link_budgets {out_ready 400.0 core_clk {} scan_* {} core_rst_n {} test_mode {} * 560.0}
+set eco_link_margin 15.0
 # with both picks made as sign-off makes them, the recovery aims at the ports' 10 ps
 set eco_recover_setup 10.0
 # the ports' hold aim is 3 ps, and the stage reads sign-off's extraction
