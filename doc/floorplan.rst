@@ -336,10 +336,15 @@ top's link registers 1 ps after the slices' port registers
 tree stage's log.
 
 Once routed, the ECO stage trims this again: it swaps the master of the
-register tree's last delay cell (one for all four slices) and of each slice's
-leaf buffer, from lists in the top's settings, for the choice whose worst
-spread of link port registers over the four links and the two corners is
-least, and routes the swapped cells as an edit. The trim reads the routed top
+register tree's last delay cell (one for all four slices), of each side's
+branch buffer (one for the two slices of that side) and of each slice's leaf
+buffer, from lists in the top's settings, for the choice whose worst spread of
+link port registers over the four links and the two corners is least, and
+routes the swapped cells as an edit. A second pass reads the routed result of
+the first, since the moves of the three kinds of cell are measured one kind at
+a time. The sides need their own trim because the two arms, drawn alike,
+route differently: once routed, the east slices' clock pins can come about
+10 ps ahead of the west ones (``runs/019-timing-margins.rst``). The trim reads the routed top
 as sign-off extracts it (``flow/signoff_extraction.tcl``: the open extractor,
 the kit's rules and the kit's via resistances) and keeps no allowance. The
 layout tool's own extraction cuts a long wire into pieces of under 50 ohm with
@@ -366,15 +371,29 @@ The registers that capture AXI4 inputs are therefore clocked early. After the
 tree is built, the tree stage takes each capture register off its leaf, or,
 where a clock gate sits above it (the read data bank ``u_r_data``), the gate,
 and hangs it on a branch of its own (``core_clk_early_N``): a ``BUFx12f`` at
-its loads, fed from the nearest ungated tree buffer that is early enough, with
+its loads, fed from an ungated tree buffer that is early enough, with
 ``BUFx8`` delay cells and one cell of the trim list between them to bring the
 branch 20 ps ahead of the registers' mean at SS (``clock_early``). Registers
-within one 40 um square share a branch. The port banks' clock gates, which
-the ready inputs enable, stay on the mean tree. Moving a register e ps
-earlier at FF moves it about 1.5e at SS, for about 1.8e of room once its
-padding is set again. The port registers must stay within 30 ps of the mean
-at SS, where the limit binds, so once routed the ECO stage trims each
-branch's last delay cell to 20 ps again on sign-off's extraction.
+within one 40 um square share a branch, fed from the nearest such buffer. The
+port banks' clock gates, which the ready inputs enable, stay on the mean tree.
+
+A chain of delay cells gains on the tree at FF, where the tree's wires weigh
+more than at SS. The read data bank's gate lies so far above its 256
+registers that the nearest early buffer can be the tree's root, and a branch
+of ten delay cells from there leads the mean by more than sign-off's limit of
+5% of the period (46.9 ps) at FF. A gate's branch is therefore fed from the
+ungated tree buffer within 60 um (``clock_early_reach``) that is early enough
+and needs the fewest delay cells, so that it follows the tree as far as it
+can. The tree step and the
+ECO stage's routed trim keep every register of a branch within 40 ps
+(``clock_early_limit``; 35 ps at the 1.2 GHz grade) of the mean at SS and at
+FF, and as close to 20 ps ahead at SS as that allows: once routed, the trim
+swaps the branch buffer's master and the last delay cell's on sign-off's
+extraction. The area branches keep the nearest tap, which leaves their ready
+inputs more hold at FF. At the end of run 019's ECO stage, in the flow's
+reading, the read data branch's earliest register leads by 24.3 ps at SS and
+25.3 ps at FF, the other branches' by 19.5 to 20.7 ps at SS and 13.9 to
+16.7 ps at FF.
 
 The budgets' reference register is picked when the SDC is read. The flow
 picks it at FF, as sign-off's FF session does, on the wires it has then
@@ -401,7 +420,21 @@ no extraction difference: 5 ps of hold at memory inputs and at ports (15 and
 35 ps before), one cell a path in each round, and a slew margin of 2%
 (*Design review*, R23). Hold cells on paths from the AXI4 inputs with less
 than the ports' aim of 10 ps of setup take the faster master that keeps 5 ps
-of hold, and slew is repaired once more after the last edit.
+of hold, and slew is repaired once more after the last edit. A hold cell for
+an end of a path from a register goes at the end pin where its setup pays for
+it, since a cell on one input of the gate before the end delays only the paths
+through that input.
+
+The slices' views do not carry their port budgets, so the top's repair sees
+only the views' own setup at a slice input, and can use delay cells
+(``HB1xp67``) as buffers on links into the slices. The ECO stage's setup
+step therefore also takes every path into a slice input whose data arrive at
+SS within 15 ps of the budget (560 ps; 400 ps for ``out_ready``; 500 and
+356 ps at the grade), counted from the slices' port registers' mean clock,
+and each cell on it takes the master of its function, drive and flavour that
+gives the most setup while the end keeps its hold; a delay cell there may
+take a buffer's master. The clock, scan, test and reset inputs have no such
+budget.
 
 The 1.2 GHz grade
 ~~~~~~~~~~~~~~~~~

@@ -10,11 +10,11 @@ signoff``) holds the views, layouts, constraints, parasitics and reports that
 this document refers to. Its ``manifest.tsv`` gives every file's source, the
 command that made it and its checksum.
 
-Each figure below names the run that made it. Run 017 is the release run of
-release 1.7: ``make signoff`` from synthesis to sign-off in a clean clone,
-both levels laid out from the repaired RTL with spare cells, then ``make
-handoff``. Figures that name runs 014 or 016 were measured on the layouts of
-releases 1.5 and 1.6 and were not measured again on run 017's.
+Each figure below names the run that made it. Run 019 is the release run of
+release 1.8: ``make signoff`` from synthesis to sign-off in a clean clone of
+commit 249384a, both levels laid out from the repaired RTL with spare cells,
+then ``make handoff`` in that clone. The 1.2 GHz grade's figures come from
+run 018, the grade's layout of release 1.7, which was not laid out again.
 
 Package
 -------
@@ -55,7 +55,7 @@ each corner, and ``LEVEL_MODE_clocks.tsv`` gives the same figures with the
 spread over the port registers.
 
 The kit has one set of extraction rules, so sign-off's SS, TT and FF
-parasitics of a level are the same file (run 014). The corners differ in the
+parasitics of a level are the same file (run 019). The corners differ in the
 cells' views only.
 
 Clocks
@@ -80,31 +80,32 @@ late arrival, is (ps):
 ============ ======= =================== ===============================
 clock        corner  mean, all registers port registers, mean (range)
 ============ ======= =================== ===============================
-``core_clk`` SS      556.0               544.1 (529.1 to 568.4)
-``core_clk`` TT      428.6               418.4 (406.1 to 439.5)
-``core_clk`` FF      356.2               347.0 (335.5 to 366.4)
-``cfg_clk``  SS      243.4               244.1 (242.4 to 246.4)
-``cfg_clk``  TT      186.5               186.4 (184.6 to 189.0)
-``cfg_clk``  FF      154.6               153.9 (151.9 to 156.7)
+``core_clk`` SS      593.9               578.9 (570.7 to 588.9)
+``core_clk`` TT      468.9               455.3 (444.7 to 463.7)
+``core_clk`` FF      395.3               382.8 (370.8 to 390.3)
+``cfg_clk``  SS      226.4               227.4 (222.0 to 234.8)
+``cfg_clk``  TT      172.0               171.6 (166.9 to 176.5)
+``cfg_clk``  FF      141.4               140.0 (135.4 to 143.8)
 ============ ======= =================== ===============================
 
-The means are from the hand-off timing session on the edited top of run 014
+The means are from the hand-off timing session on the routed top of run 019
 with its sign-off parasitics (``lzd_top/lzd_top_func_clocks.tsv``). The port
-registers are the 658 flops on paths to and from the AXI4 ports and ``irq``
-(``core_clk``) and the 184 of the register port (``cfg_clk``). The 657 AXI4
-port registers alone have a mean of 543.98 ps at SS and 347.01 ps at FF in the
-flat timing's clock figures, and lie 39.24 ps apart at SS. The registers that
-capture AXI4 inputs are clocked about 20 ps ahead of the mean at SS (*Floorplan*,
-AXI4 input registers), which gives each input room for setup and hold
-against a chip clocked at the mean; release 1.4's port registers lay 22.72 ps
-apart and its tree was 2.6 ps deeper (558.6 ps at SS).
-
-The AXI4 port registers lie at most 24.31 ps from their mean at SS and 19.42
-ps at FF (flat timing's clock figures, run 014).
+registers are the 657 flops on paths to and from the AXI4 ports and ``irq``
+(``core_clk``) and the 184 of the register port (``cfg_clk``). The registers
+that capture AXI4 inputs are clocked about 20 ps ahead of the mean at SS
+(*Floorplan*, AXI4 input registers), which gives each input room for setup
+and hold against a chip clocked at the mean. In flat timing's clock figures
+the 656 AXI4 port registers have a mean of 578.72 ps at SS and 382.76 ps at
+FF, lie 18.16 ps apart at SS and 19.43 ps at FF, and lie at most 10.02 ps from
+their mean at SS and 11.95 ps at FF (run 019). Sign-off's port skew item puts
+every port register within 24.5 ps of the mean of all registers at every
+corner (limit 46.9 ps).
 
 Inside the block, each slice's clock pin is balanced against the slice's own
-insertion delay (234.3 ps at SS, 178.4 ps at TT, 147.0 ps at FF in the
-slice's sign-off of run 014, skew 24.1 ps). The chip sees only the top's pins.
+insertion delay (277.2 ps at SS, 213.9 ps at TT, 177.8 ps at FF in the
+slice's sign-off of run 019, skew 21.1 ps), and each slice's link port
+registers lie within 20.3 ps of the top's at SS and 16.9 ps at FF (run 019).
+The chip sees only the top's pins.
 
 Resets
 ------
@@ -130,12 +131,11 @@ A reset must stay asserted for at least 32 ns, which is 8 ``cfg_clk`` and 34
 that *Interface* (Resets) gives. The constraints bound each raw reset to one
 period of its own clock (937.5 ps and 4.0 ns), with no hold check.
 
-In run 014's sign-off of the edited top the AXI4 valid and ready outputs fall
-501.1 ps after ``core_rst_n`` at SS (``m_axi_bready``) and 254.5 ps at FF,
-against one period (937.5 ps) at the pin (sign-off's path reports from the raw
-reset to the port). ``reg_ack`` fell 714.7 ps after ``cfg_rst_n`` at SS and
-352.4 ps at FF in run 013, against 4.0 ns; run 014's sign-off reports do not
-list that path.
+In the top's views of run 019 the AXI4 valid and ready outputs fall at most
+445.9 ps after ``core_rst_n`` at SS (the B channel's ``m_axi_bready``) and
+237.2 ps at FF, against one period (937.5 ps) at the pin, and ``reg_ack``
+falls 782.3 ps after ``cfg_rst_n`` at SS and 379.0 ps at FF, against 4.0 ns
+(the arcs "from an input, max" under Timing views).
 
 AXI4 ports
 ----------
@@ -155,11 +155,12 @@ fabric must
 therefore register every AXI4 signal at its own port, on a clock balanced to
 the block's port registers (above). The minimum input and output delays are
 0, so the block meets hold on its side without delay from the fabric's wires.
-The block's registers that capture AXI4 inputs see the clock 14 to 23 ps
-before the mean at SS and 8 to 18 ps before it at FF (means of each class of
-input), and every input keeps
-at least 13.4 ps of setup at SS and 4.5 ps of hold at FF against these
-budgets (run 014, ``make axi-room``).
+The block's flops that capture AXI4 inputs see the clock 18.9 to 20.0 ps
+before the mean at SS and 14.0 to 21.2 ps before it at FF (means of each
+class of input captured by flops), and every input keeps at least 7.0 ps of
+setup at SS and 1.8 ps of hold at FF against these budgets (run 019, ``make
+axi-room``). Ten inputs fall short of the project's aim of 10 ps of setup and
+3 ps of hold (``runs/019-timing-margins.rst``).
 
 The 704 AXI4 pins stand on M5 along the south edge, from x = 254.220 to
 355.452 um, in the order AR, R, AW, W, B (each channel's valid and ready
@@ -176,25 +177,26 @@ output and wire to the pin for an input, and its wire and setup for an output,
 must fit in 541.7 ps, although they do not shrink with the clock. The block
 keeps 833.3 - 541.7 - 28 = 263.6 ps, 35.9 ps less than at 1.0667 GHz. Had the
 fabric kept 610 ps, no AXI4 input end of the grade would meet setup at SS: the
-least would read -65.5 ps, and the least room of a class would be -54.2 ps
-(ready into flops). The minimum delays stay 0.
+least would read -65.3 ps, and the least room of a class would be -70.2 ps
+(ready into flops; run 018). The minimum delays stay 0.
 
 ======================================= ====== ============ ============= ============= ==========
-class (run 016, ``make axi-room``)      ends   setup SS     hold FF       hold TT       room
+class (run 018, ``make axi-room``)      ends   setup SS     hold FF       hold TT       room
 ======================================= ====== ============ ============= ============= ==========
-read data                               256    +5.0         +2.2          +11.6         +32.9
-read id, response, last                 6      +17.0        +6.9          +22.7         +33.6
-read valid                              2      +12.7        +0.7          +14.7         +20.4
-ready into flops                        7      +7.0         +1.2          +12.0         +14.1
-ready into clock-gate enables           3      +2.8         +17.2         +27.0         +66.2
-write response                          4      +10.7        +4.4          +20.8         +31.0
+read data                               256    +3.9         -3.5          +5.4          +13.5
+read id, response, last                 6      +14.1        -2.6          +11.1         +11.2
+read valid                              2      +14.2        +12.9         +20.6         +43.5
+ready into flops                        6      +3.0         -9.0          -2.0          -1.9
+ready into clock-gate enables           3      +3.4         +19.4         +28.2         +45.9
+write response                          4      +11.0        +3.0          +13.0         +20.9
 ======================================= ====== ============ ============= ============= ==========
 
 Each figure is the class's worst end, in ps, and the room is setup at SS plus
-*r* times hold at FF (*r* about 2.2). The aim of +10 ps of setup and +3 ps of
-hold is missed at 17 ends, listed in the run record. The AXI4 outputs have at
-least +70.5 ps of setup at SS (+2.2 ps against 610 ps) and +35.6 ps of hold
-at FF.
+*r* times hold at FF (*r* about 2.2). The grade's top misses hold at 28 of
+these ends (``signoff/pending``), and the aim of +10 ps of setup and +3 ps of
+hold is missed at 96 ends, listed in the run record. The AXI4 outputs have at
+least +67.4 ps of setup at SS (-0.9 ps against 610 ps) and +38.2 ps of hold
+at FF. The grade's layout was not rebuilt with release 1.8's flow.
 
 Register port and interrupt
 ---------------------------
@@ -220,11 +222,11 @@ The block has 88 chains on ``scan_in[87:0]`` and ``scan_out[87:0]``, on M4 on
 the west edge from 13.0 to 39.0 um, after ``test_mode`` and ``scan_en``.
 
 ============= ========================== ============= =================
-ports         chains                     clock         flops (run 014)
+ports         chains                     clock         flops (run 019)
 ============= ========================== ============= =================
 0 to 63       chain *i* of slice *s* on  ``core_clk``  597 or 598 each
               port 16\ *s* + *i*
-64 to 83      the top's                  ``core_clk``  518 or 519 each
+64 to 83      the top's                  ``core_clk``  517 or 518 each
 84 to 87      the top's                  ``cfg_clk``   312 or 313 each
 ============= ========================== ============= =================
 
@@ -232,7 +234,7 @@ ports         chains                     clock         flops (run 014)
 last flop, and checks each chain's clock against the shift constraints. The
 top's chains keep each clock gate's flops together (release 1.3), and the
 spare flops are on the chains of their clock (*Floorplan*, Spare cells). Run
-014 shifted all 88 chains of the edited top, 49,839 flops, the longest 598,
+019 shifted all 88 chains of the routed top, 49,823 flops, the longest 598,
 in 2,560 cycles.
 Every flop passes on its inverted output, so a bit leaves a chain with an odd
 number of flops complemented. The synchronizers' flops are on no chain.
@@ -276,24 +278,26 @@ own bump map.
 ============================= ================================= ==========
 figure                        value                             source
 ============================= ================================= ==========
-static drop, top              1.52% (10.7 mV, VSS) (limit 2.0%)  run 017
-static drop, slice            0.29% (2.02 mV) (limit 1.0%)      run 017
-drop summed at a slice's pins 1.78% worst, VSS at slice 2       run 017
+static drop, top              1.52% (10.7 mV, VSS) (limit 2.0%)  run 019
+static drop, slice            0.29% (2.02 mV) (limit 1.0%)      run 019
+drop summed at a slice's pins 1.78% worst, VSS at slice 2       run 019
                               (limit 3%)
-power at TT, workload, block  262.1 mW                          run 017
-power at TT, workload, slice  55.1 mW                           run 017
+power at TT, workload, block  262.0 mW                          run 019
+power at TT, workload, slice  55.1 mW                           run 019
 ============================= ================================= ==========
 
-The top's sign-off figure is the whole block's. It counts each of the four
-slices at the 54.6 mW of the slice's own sign-off (218.3 mW together), the
-top's four memories and the top's own logic, clock tree and flops (15.4 mW
-outside the slices and memories). The slice's figure comes from the activity of slice 0 in the
-top's testbench on the same workload, so slices 1 to 3 are counted at slice
-0's activity rather than their own. Memory power is an estimate at both
-levels, because sign-off takes each memory's Liberty power and adds a fixed
-figure per memory from the sign-off settings (3.5 mW for each of the top's,
-0.6 to 2.0 mW for the slice's). The top's static drop analysis draws the same
-260.5 mW, the slices' share included.
+The top's sign-off figure is the whole block's (run 019). It counts each of
+the four slices at the 55.1 mW of the slice's own sign-off (220.3 mW
+together), the top's four memories (12.9 mW from their Liberty views, and
+3.5 mW each that the sign-off settings add) and the top's own logic, clock
+tree and flops (14.9 mW outside the slices and memories). The slice's figure
+comes from the activity of slice 0 in the top's testbench on the same
+workload, so slices 1 to 3 are counted at slice 0's activity rather than
+their own. Memory power is an estimate at both levels, because sign-off takes
+each memory's Liberty power and adds a fixed figure per memory from the
+sign-off settings (3.5 mW for each of the top's, 0.6 to 2.0 mW for the
+slice's). The top's static drop analysis draws the same 262 mW, the slices'
+share included.
 
 Slices
 ------
@@ -307,7 +311,8 @@ instance                   origin (die, um)         orientation
 ``g_slice[3].u_slice``     (489.288, 46.704)        MY
 ========================== ======================== ==============
 
-Each slice is 119.232 x 257.040 um (run 010, as in run 008). The two mirrored slices turn
+Each slice is 119.232 x 257.040 um, the frame's outline, which the slice's
+settings give at both grades. The two mirrored slices turn
 their output side toward the centre column. One abstract, one set of views and
 one set of port budgets serve all four placements.
 
@@ -347,15 +352,15 @@ scan_out     out 560      0        5200      0
 In ``func``, ``core_rst_n`` is bounded to one period (937.5 ps) from the pin,
 with no hold check. In ``shift`` it is timed as data, and its 5.2 ns and that
 of the chains count the chip's 4.0 ns and the top's 1.2 ns together. The
-slice's 413 port registers see the clock 229.8 ps after its pin at SS on
-average (226.3 to 237.3 ps), 175.4 ps at TT and 144.7 ps at FF, against a
-mean of 234.3, 178.4 and 147.0 ps over all its registers (the routed slice of
-run 014 with its sign-off parasitics, ``lzd_slice/lzd_slice_func_clocks.tsv``).
+slice's 413 port registers see the clock 274.8 ps after its pin at SS on
+average (264.9 to 281.6 ps), 211.9 ps at TT and 176.1 ps at FF, against a
+mean of 277.2, 213.9 and 177.8 ps over all its registers (the routed slice of
+run 019 with its sign-off parasitics, ``lzd_slice/lzd_slice_func_clocks.tsv``).
 These figures take the clock at the pin as sign-off's constraints give it.
 The slice's views are written on the layout's own extraction, which puts the
-same registers at 219.1, 167.8 and 138.8 ps for a sharp edge at the pin and at
-230.6, 177.8 and 146.6 ps for a
-40 ps ramp; the top's tree reads them at the slew that it gives the pin.
+same registers at 258.7, 200.7 and 167.6 ps for a sharp edge at the pin and at
+270.1, 210.5 and 175.2 ps for a 40 ps ramp; the top's tree reads them at the
+slew that it gives the pin.
 
 Keep-out
 --------
@@ -379,67 +384,67 @@ transition on data and clock pins and 10 fF on each output, in ps. The top's
 view also holds the combinational arcs from each reset to the handshake
 outputs that it clears (``core_rst_n`` to the AXI4 valid and ready outputs,
 ``cfg_rst_n`` to ``reg_ack``), given as "from an input, max". The tables are
-written by ``scripts/handoff/liberty_table.py`` from run 014's views of both
-levels (the package of ``make handoff-metal``), the top's from the edited top.
+written by ``scripts/handoff/liberty_table.py`` from run 019's views of both
+levels (the package of ``make handoff``).
 
 Slice:
 
 ================== ==================== ===== ===== =====
 port               timing               SS    TT    FF
 ================== ==================== ===== ===== =====
-core_clk           insertion, min       189.1 146.0 120.6
-core_clk           insertion, max       253.3 197.4 165.2
-cmd_dst_len (in)   setup                -23.6 -40.3 -43.4
-cmd_dst_len (in)   hold                 132.1 110.5 99.7
-cmd_ready (out)    clock to output, min 380.0 283.3 226.1
-cmd_ready (out)    clock to output, max 423.3 305.5 243.7
-cmd_src_addr (in)  setup                -20.4 -37.2 -41.5
-cmd_src_addr (in)  hold                 132.2 110.8 100.2
-cmd_src_len (in)   setup                -25.7 -41.7 -44.5
-cmd_src_len (in)   hold                 128.6 107.5 98.4
-cmd_valid (in)     setup                -7.2  -24.1 -29.6
-cmd_valid (in)     hold                 139.6 115.8 102.8
-core_rst_n (in)    setup                -26.0 -37.8 -42.8
-core_rst_n (in)    hold                 118.8 105.3 95.0
-done_bytes (out)   clock to output, min 338.5 250.3 198.8
-done_bytes (out)   clock to output, max 386.2 278.3 217.0
-done_ready (in)    setup                -12.6 -29.8 -35.2
-done_ready (in)    hold                 130.0 109.8 98.6
-done_status (out)  clock to output, min 349.9 258.5 205.4
-done_status (out)  clock to output, max 383.1 278.0 218.3
-done_valid (out)   clock to output, min 366.0 267.4 210.2
-done_valid (out)   clock to output, max 409.9 303.1 242.9
-fetch_block (out)  clock to output, min 335.7 251.4 201.9
-fetch_block (out)  clock to output, max 438.0 315.0 245.6
-fetch_ready (in)   setup                -19.4 -33.1 -38.1
-fetch_ready (in)   hold                 106.9 98.0  91.1
-fetch_stream (out) clock to output, min 378.8 278.7 220.5
-fetch_stream (out) clock to output, max 418.7 302.9 237.0
-fetch_valid (out)  clock to output, min 368.9 273.2 217.4
-fetch_valid (out)  clock to output, max 427.2 315.4 252.3
-in_data (in)       setup                16.8  -16.6 -32.2
-in_data (in)       hold                 152.6 122.3 106.8
-in_error (in)      setup                -47.2 -54.5 -54.6
-in_error (in)      hold                 135.9 114.3 102.2
-in_ready (out)     clock to output, min 364.5 270.1 214.9
-in_ready (out)     clock to output, max 417.3 308.0 246.6
-in_stream (in)     setup                -51.2 -55.5 -56.2
-in_stream (in)     hold                 134.9 113.8 101.9
-in_valid (in)      setup                -6.9  -20.6 -22.7
-in_valid (in)      hold                 143.5 119.2 105.5
-out_data (out)     clock to output, min 332.4 248.6 199.5
-out_data (out)     clock to output, max 439.2 316.0 245.5
-out_ready (in)     setup                145.2 97.5  80.7
-out_ready (in)     hold                 139.3 101.3 83.5
-out_valid (out)    clock to output, min 365.0 269.3 213.5
-out_valid (out)    clock to output, max 419.2 311.6 250.2
-scan_en (in)       setup                424.5 309.8 249.5
-scan_en (in)       hold                 181.8 139.1 118.4
-scan_in (in)       setup                7.0   -22.1 -38.2
-scan_in (in)       hold                 154.2 123.4 107.2
-scan_out (out)     clock to output, min 379.8 278.4 219.5
-scan_out (out)     clock to output, max 432.2 314.1 247.4
-test_mode (in)     untimed              -     -     -
+core_clk           insertion, min       208.7 163.5 136.3
+core_clk           insertion, max       282.5 220.9 185.7
+cmd_dst_len (in)   setup                -32.3 -51.1 -59.3
+cmd_dst_len (in)   hold                 170.0 141.3 126.7
+cmd_ready (out)    clock to output, min 439.4 324.5 256.5
+cmd_ready (out)    clock to output, max 503.6 374.7 300.4
+cmd_src_addr (in)  setup                -35.2 -53.1 -60.3
+cmd_src_addr (in)  hold                 155.4 136.7 123.1
+cmd_src_len (in)   setup                -37.0 -53.9 -61.2
+cmd_src_len (in)   hold                 174.9 145.3 129.3
+cmd_valid (in)     setup                -10.1 -32.4 -41.4
+cmd_valid (in)     hold                 163.6 139.7 124.1
+core_rst_n (in)    setup                68.2  21.5  -4.3
+core_rst_n (in)    hold                 49.2  63.0  67.5
+done_bytes (out)   clock to output, min 376.7 281.1 225.4
+done_bytes (out)   clock to output, max 428.0 312.6 246.6
+done_ready (in)    setup                -56.0 -62.4 -62.4
+done_ready (in)    hold                 172.9 143.1 126.0
+done_status (out)  clock to output, min 385.5 286.8 228.9
+done_status (out)  clock to output, max 431.4 314.7 248.4
+done_valid (out)   clock to output, min 398.9 294.8 233.7
+done_valid (out)   clock to output, max 488.0 362.4 289.9
+fetch_block (out)  clock to output, min 370.6 278.7 224.6
+fetch_block (out)  clock to output, max 469.6 337.9 262.4
+fetch_ready (in)   setup                -81.2 -80.4 -76.0
+fetch_ready (in)   hold                 182.8 151.6 131.5
+fetch_stream (out) clock to output, min 416.0 309.9 247.7
+fetch_stream (out) clock to output, max 458.9 335.6 264.8
+fetch_valid (out)  clock to output, min 446.0 327.3 258.4
+fetch_valid (out)  clock to output, max 501.5 372.8 298.1
+in_data (in)       setup                -17.4 -43.2 -54.2
+in_data (in)       hold                 178.4 148.5 133.3
+in_error (in)      setup                -76.7 -81.0 -79.5
+in_error (in)      hold                 171.2 145.2 128.4
+in_ready (out)     clock to output, min 430.3 317.5 251.9
+in_ready (out)     clock to output, max 489.1 362.5 291.0
+in_stream (in)     setup                -83.3 -83.8 -81.2
+in_stream (in)     hold                 171.2 145.5 130.6
+in_valid (in)      setup                -24.8 -39.3 -41.6
+in_valid (in)      hold                 172.7 146.8 128.9
+out_data (out)     clock to output, min 434.2 329.0 266.0
+out_data (out)     clock to output, max 518.4 385.1 319.6
+out_ready (in)     setup                145.5 88.0  66.5
+out_ready (in)     hold                 145.8 114.3 97.9
+out_valid (out)    clock to output, min 419.5 314.3 252.3
+out_valid (out)    clock to output, max 513.3 386.3 314.9
+scan_en (in)       setup                406.8 279.5 210.9
+scan_en (in)       hold                 189.2 146.3 119.3
+scan_in (in)       setup                -24.9 -47.2 -59.2
+scan_in (in)       hold                 195.7 156.2 135.6
+scan_out (out)     clock to output, min 396.9 295.9 236.5
+scan_out (out)     clock to output, max 499.7 361.2 281.4
+test_mode (in)     untimed
 ================== ==================== ===== ===== =====
 
 Top:
@@ -447,82 +452,78 @@ Top:
 =============== ==================== ====== ====== ======
 port            timing               SS     TT     FF
 =============== ==================== ====== ====== ======
-core_clk        insertion, min       476.6  374.4  314.1
-core_clk        insertion, max       595.0  472.2  400.1
-cfg_clk         insertion, min       227.6  176.2  145.6
-cfg_clk         insertion, max       244.6  189.2  157.5
-core_rst_n (in) setup                602.6  368.6  253.0
-core_rst_n (in) hold                 357.8  305.0  270.3
-cfg_rst_n (in)  setup                672.8  425.8  290.8
-cfg_rst_n (in)  hold                 118.3  135.6  142.9
-reg_* (in)      setup                737.7  465.5  314.8
-reg_* (in)      hold                 129.8  106.4  92.5
-reg_* (out)     clock to output, min 574.3  414.0  317.8
-reg_* (out)     clock to output, max 809.2  552.6  409.2
-reg_* (out)     from an input, max   679.0  454.2  328.2
-irq (out)       clock to output, min 759.1  573.9  465.1
-irq (out)       clock to output, max 795.4  595.0  482.7
-m_axi_ar* (in)  setup                -284.4 -237.6 -208.9
-m_axi_ar* (in)  hold                 431.0  343.3  295.3
-m_axi_ar* (out) clock to output, min 630.4  482.1  396.4
-m_axi_ar* (out) clock to output, max 711.6  536.7  436.7
-m_axi_ar* (out) from an input, max   471.5  323.5  239.9
-m_axi_r* (in)   setup                -292.2 -242.7 -205.2
-m_axi_r* (in)   hold                 453.3  353.2  298.6
-m_axi_r* (out)  clock to output, min 634.0  483.3  397.8
-m_axi_r* (out)  clock to output, max 707.6  533.8  434.5
-m_axi_r* (out)  from an input, max   467.3  320.6  237.6
-m_axi_aw* (in)  setup                -283.3 -236.5 -207.0
-m_axi_aw* (in)  hold                 441.4  345.8  290.0
-m_axi_aw* (out) clock to output, min 619.3  470.8  384.4
-m_axi_aw* (out) clock to output, max 722.9  545.5  444.3
-m_axi_aw* (out) from an input, max   482.7  332.4  247.5
-m_axi_w* (in)   setup                -309.1 -247.2 -213.0
-m_axi_w* (in)   hold                 449.2  352.8  298.4
-m_axi_w* (out)  clock to output, min 613.6  467.5  383.0
-m_axi_w* (out)  clock to output, max 713.0  538.9  439.5
-m_axi_w* (out)  from an input, max   472.6  325.7  242.6
-m_axi_b* (in)   setup                -291.1 -238.2 -207.8
-m_axi_b* (in)   hold                 448.1  352.1  297.5
-m_axi_b* (out)  clock to output, min 660.0  501.1  409.7
-m_axi_b* (out)  clock to output, max 715.9  542.1  442.8
-m_axi_b* (out)  from an input, max   476.0  329.1  245.9
-scan_en (in)    setup                671.0  474.3  369.1
-scan_en (in)    hold                 411.0  333.7  288.9
+core_clk        insertion, min       507.3  400.4  336.0
+core_clk        insertion, max       616.4  488.8  417.9
+cfg_clk         insertion, min       211.9  161.6  131.8
+cfg_clk         insertion, max       233.8  177.3  145.2
+core_rst_n (in) setup                502.9  301.4  196.4
+core_rst_n (in) hold                 409.5  338.1  292.4
+cfg_rst_n (in)  setup                695.1  441.7  306.5
+cfg_rst_n (in)  hold                 123.2  150.2  159.3
+reg_* (in)      setup                660.3  425.3  297.6
+reg_* (in)      hold                 91.9   80.7   72.9
+reg_* (out)     clock to output, min 522.4  369.8  281.4
+reg_* (out)     clock to output, max 765.2  530.2  398.0
+reg_* (out)     from an input, max   782.3  523.1  379.0
+irq (out)       clock to output, min 799.9  613.1  499.9
+irq (out)       clock to output, max 833.4  632.7  517.0
+m_axi_ar* (in)  setup                -318.9 -269.5 -236.6
+m_axi_ar* (in)  hold                 482.3  388.6  335.9
+m_axi_ar* (out) clock to output, min 661.1  512.1  424.0
+m_axi_ar* (out) clock to output, max 753.9  574.7  469.4
+m_axi_ar* (out) from an input, max   433.9  302.6  228.1
+m_axi_r* (in)   setup                -319.3 -272.9 -234.5
+m_axi_r* (in)   hold                 493.5  394.1  336.7
+m_axi_r* (out)  clock to output, min 718.9  549.1  447.9
+m_axi_r* (out)  clock to output, max 765.4  577.4  470.8
+m_axi_r* (out)  from an input, max   435.1  304.0  229.4
+m_axi_aw* (in)  setup                -316.2 -268.9 -236.8
+m_axi_aw* (in)  hold                 484.6  389.4  336.6
+m_axi_aw* (out) clock to output, min 671.1  518.0  427.0
+m_axi_aw* (out) clock to output, max 757.9  578.9  473.7
+m_axi_aw* (out) from an input, max   437.9  306.8  232.3
+m_axi_w* (in)   setup                -323.9 -270.1 -233.7
+m_axi_w* (in)   hold                 488.5  392.1  337.3
+m_axi_w* (out)  clock to output, min 657.2  507.2  419.3
+m_axi_w* (out)  clock to output, max 760.6  580.6  474.8
+m_axi_w* (out)  from an input, max   440.6  308.6  233.4
+m_axi_b* (in)   setup                -317.4 -272.9 -244.7
+m_axi_b* (in)   hold                 464.7  380.1  327.2
+m_axi_b* (out)  clock to output, min 694.5  537.2  443.2
+m_axi_b* (out)  clock to output, max 766.1  585.3  478.7
+m_axi_b* (out)  from an input, max   445.9  313.2  237.2
+scan_en (in)    setup                634.7  431.2  323.8
+scan_en (in)    hold                 481.0  391.7  337.3
 test_mode (in)  untimed
-scan_in (in)    setup                300.9  142.7  70.7
-scan_in (in)    hold                 439.8  345.6  294.8
-scan_out (out)  clock to output, min 515.9  371.2  286.8
-scan_out (out)  clock to output, max 1377.8 988.5  775.6
+scan_in (in)    setup                227.0  90.7   33.5
+scan_in (in)    hold                 465.0  378.9  329.1
+scan_out (out)  clock to output, min 504.7  363.5  277.9
+scan_out (out)  clock to output, max 1447.4 1044.7 828.6
 =============== ==================== ====== ====== ======
 
 Open items
 ----------
 
-In run 017 the slice signs off. The top meets setup and hold at every mode
-and corner (+15.8 ps of setup at SS, +1.5 ps of hold), every AXI4 input keeps
-at least +15.8 ps of setup at SS and +3.9 ps of hold at FF against a chip
+In run 019 the slice signs off. The top meets setup and hold at every mode
+and corner (+7.0 ps of setup at SS, +1.8 ps of hold at FF), flat timing
+closes on the slices' budgets, every AXI4 input meets sign-off against a chip
 whose registers see the clock at the block's mean arrival, with its input
 delays within the budgets (0 to 610 ps), and the slice's utilization after
-routing is 54.58%. These stand open (``signoff/pending``):
+routing is 54.58%. These stand open:
 
 =========================== =====================================================
-item                        figure (run 017)
+item                        figure (run 019)
 =========================== =====================================================
 top DRC, rule M4.W.3        8,553 markers, all within the slices' 40 memories
                             (``make block-drc``). They are the via pads on the
                             memories' M4 supply pins, which stand alone because
                             the sign-off command's DRC of the top leaves out
                             the memories inside the slices. The slice's own
-                            DRC passes.
-port skew at FF             the read data registers see the clock 48.5 ps ahead
-                            of the port registers' mean, against sign-off's
-                            46.9 ps; SS passes
-links in flat timing        seven link inputs of slices 0 and 3 take 562.0 to
-                            590.3 ps of the slices' 560 ps budget at SS; setup
-                            and hold close
-slice 3's link clock        its link port registers stand 30.3 ps apart at SS
-                            and 31.3 ps at FF, against 30 ps
+                            DRC passes (``signoff/pending``).
+AXI4 input aim              10 of 277 inputs fall short of the project's aim of
+                            +10 ps of setup at SS and +3 ps of hold at FF and
+                            TT: nine at +7.0 to +9.9 ps of setup, one at +1.8
+                            ps of hold, each within sign-off
 =========================== =====================================================
 
 Spare cells and later fixes

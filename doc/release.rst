@@ -1,6 +1,64 @@
 Releases
 ========
 
+Release 1.8
+-----------
+
+Release 1.8 of Chartreuse-LZD lays the 1.0667 GHz design out again, with the
+top's flow mended where release 1.7's layout of the repaired RTL had lost
+three timing figures that release 1.5 met (``runs/019-timing-margins.rst``).
+The RTL, the testbench, the constraints' budgets and the supply are release
+1.7's.
+
+- Sign-off's port skew at FF: the read data registers' early clock branch
+  hung on the tree's root behind ten delay cells and led the mean by 48.5 ps
+  at FF. A clock gate's branch now follows the tree as far as it can, and
+  the tree step and the routed trim hold every early register within 40 ps
+  of the mean at SS and FF. Sign-off's port skew is now at most 24.5 ps.
+- The slices' link budgets: the top's repair had used delay cells as
+  buffers on links into the slices. The ECO stage's link step now runs at
+  both grades and may give such a cell a buffer's master. The worst link
+  input takes 496.9 of the slices' 560 ps in flat timing.
+- Slice 3's link clock: the routed trim now also sizes each side's branch
+  buffer. Every slice's link port registers lie within 20.3 ps at SS and
+  16.9 ps at FF.
+- The layout-mode bound on the slices' outputs leaves out the unloaded
+  ``in_ready`` pins at 1.0667 GHz too, and a hold cell for an end of a
+  register path goes at the end pin where setup pays for it.
+
+Release 1.8 is built by ``make signoff`` from a clean clone of commit 249384a
+(run 019) and packaged by ``make handoff`` in that clone (85 files, the 69
+expected among them; ``make handoff-selftest`` exits 0). The 1.2 GHz grade
+was not laid out again: its figures are release 1.7's (run 018). The
+metal-only change of release 1.5 and its scripts stand outside the build and
+run at commit 9fb74c2.
+
+Sign-off
+~~~~~~~~
+
+=================== =============================================== =======================================
+level               verdict                                         run
+=================== =============================================== =======================================
+``lzd_slice``       ``SIGNOFF PASS``, 27 checks passed              run 019
+``lzd_top``         ``SIGNOFF OPEN``, 29 passed, drc open           run 019
+                    (``tool:``, in ``signoff/pending``)
+``lzd_slice_1200``  ``SIGNOFF PASS``, 27 checks passed              run 018
+``lzd_top_1200``    ``SIGNOFF FAIL``, 28 passed, slack failed, drc  run 018
+                    open
+=================== =============================================== =======================================
+
+The 1.0667 GHz design is not signed off, because the top's DRC stays open on
+the rule M4.W.3: the sign-off command's DRC of the top takes the top's own
+memories as their LEF pins but not the memories inside the slices, so the
+slices' via pads on those memories' M4 supply pins stand alone (``tool:``;
+``make block-drc`` holds all 8,553 markers within the slices' 40 memories). Every other check of
+both levels passes: setup and hold at every mode and corner (top +7.0 ps of
+setup at SS, +1.8 ps of hold at FF), sign-off's port skew, and the static
+drop (top 1.52%, summed 1.78%). Every own check passes, flat timing and the
+clock figures among them. Ten of the 277 AXI4 inputs fall short of the
+project's aim of +10 ps of setup and +3 ps of hold, which release 1.7's
+layout met; each meets sign-off (*Integration*, Open items).
+
 Release 1.7
 -----------
 

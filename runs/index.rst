@@ -105,6 +105,12 @@ run  commit     stage reached             level           WNS (ps)  TNS (ns)  ho
 018a cd3f311*   ECO stage                 lzd_top_1200    -12.58    -0.416    +2.44  0        n/r    hold aim 12 ps
 018b cd3f311*   ECO stage                 lzd_top_1200    -12.58    -0.013    +2.43  0        n/r    fine cell from 12 ps
 018c cd3f311*   ECO stage                 lzd_top_1200    +0.93     0         -6.41  0        n/r    fine cell from 16.5 ps
+019a b4c167b*   sign-off, timing only     lzd_top         -3.3      -0.003    -5.3   n/r      n/r    port skew 16.2 ps at FF
+019b b4c167b*   sign-off, timing only     lzd_top         +4.9      0         +0.7   n/r      n/r    flat: hold -0.15 ps
+019c b4c167b*   sign-off, timing only     lzd_top         +4.9      0         +0.7   n/r      n/r    flat timing passes
+019  249384a    sign-off (PASS)           lzd_slice       +64.6     0         +6.9   0        0      54.58%
+019  249384a    sign-off (OPEN, 1)        lzd_top         +7.0      0         +1.8   0        8,553  76.26%
+019d 249384a*   clock tree (stopped)      lzd_top         n/r       n/r       n/r    n/a      n/a    gate branch taps tried
 ==== ========== ========================= =============== ========= ========= ====== ======== ====== ==================
 
 n/a: not reached by the run. n/r: not recorded. d8cc08b*: the layout of that
@@ -125,7 +131,10 @@ the flow on that commit, in the forms that the record gives (014c's layout equal
 flow); 014d, a run of 014c's layout with the setup recovery that found no end, has no row. Rows 015
 time release 1.5's layouts at the 1.2 GHz grade; rows 016a to 016l are dev runs of the grade
 (``runs/016-grade-1200.rst``), whose commits marked * carry the settings that the record gives for
-each trial, and stages "ECO stage" give the flow's reading on sign-off's extraction. The synthesis
+each trial, and stages "ECO stage" give the flow's reading on sign-off's extraction. Rows 019a
+to 019d are dev runs of the top (``runs/019-timing-margins.rst``); b4c167b* and 249384a*:
+uncommitted edits of the flow on that commit, in the forms that the record gives (019c's flow
+equals commit 249384a's). The synthesis
 figures are the tool's own estimate before repair. The records:
 
 - ``001-first-synthesis.rst``: cell counts and the choice of ``LIT_STATES``.
@@ -173,3 +182,7 @@ figures are the tool's own estimate before repair. The records:
 
 - ``018-grade-repair.rst``: the 1.2 GHz grade from the repaired RTL, ``make
   signoff-1200`` from a clean checkout, and the ECO trials 018a to 018c.
+
+- ``019-timing-margins.rst``: the causes of the top's three lost timing
+  figures, the trials 019a to 019d, and ``make signoff`` from a clean
+  checkout for release 1.8.

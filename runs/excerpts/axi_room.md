@@ -8,54 +8,54 @@ Sign-off's figures come from build/signoff/lzd_top/timing/func. The table compar
 
 | check | worst here | worst in sign-off's table | worst in its path report | ends compared | largest difference | ends led by another start | outputs compared | largest difference at outputs | reference register, sign-off less here |
 |---|---|---|---|---|---|---|---|---|---|
-| setup at SS | 15.793 | 15.793 | 15.8 | 277 | 0.0000 | 0 | 385 | 0.0000 | +0.000 |
-| hold at FF | 3.891 | 3.891 | 3.9 | 277 | 0.0000 | 0 | 385 | 0.0000 | +0.000 |
-| hold at TT | 12.136 | 12.136 | 12.1 | 277 | 0.0000 | 0 | 385 | 0.0000 | +0.000 |
-| setup at TT | 85.514 | 85.514 | 85.5 | 277 | 0.0000 | 0 | 385 | 0.0000 | +0.000 |
+| setup at SS | 7.032 | 7.032 | 7.0 | 277 | 0.0000 | 0 | 385 | 0.0000 | -0.000 |
+| hold at FF | 1.768 | 1.768 | 1.8 | 277 | 0.0000 | 0 | 385 | 0.0000 | +0.000 |
+| hold at TT | 10.389 | 10.389 | 10.4 | 277 | 0.0000 | 0 | 385 | 0.0000 | +0.000 |
+| setup at TT | 87.462 | 87.462 | 87.5 | 277 | 0.0000 | 0 | 385 | 0.0000 | +0.000 |
 
 ## Ends by class
 
 | class | ends | worst setup SS | median setup SS | worst hold FF | median hold FF | worst hold TT | worst setup TT | hold cells (distinct) | worst room | worst room TT | worst setup SS at 610 ps | worst room at 610 ps | worst room TT at 610 ps | ends under the aim |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
-| read data | 256 | 16.3 | 43.5 | 18.2 | 34.8 | 12.1 | 85.5 | 321 (321) | 110.9 | 97.6 | 16.3 | 110.9 | 97.6 | 0 |
-| read id, response, last | 6 | 21.8 | 37.0 | 3.9 | 6.3 | 14.5 | 106.6 | 10 (10) | 38.2 | 61.3 | 21.8 | 38.2 | 61.3 | 0 |
-| read valid | 2 | 37.7 | 44.1 | 4.9 | 37.6 | 15.9 | 86.7 | 1 (1) | 61.2 | 75.1 | 37.7 | 61.2 | 75.1 | 0 |
-| ready into flops | 6 | 25.9 | 34.4 | 4.2 | 6.1 | 15.7 | 102.2 | 18 (15) | 37.5 | 48.5 | 25.9 | 37.5 | 48.5 | 0 |
-| ready into clock-gate enables | 3 | 36.1 | 40.5 | 10.1 | 14.7 | 17.2 | 108.6 | 3 (3) | 63.9 | 76.5 | 36.1 | 63.9 | 76.5 | 0 |
-| write response | 4 | 15.8 | 21.2 | 6.1 | 9.9 | 20.3 | 101.3 | 4 (4) | 39.7 | 57.6 | 15.8 | 39.7 | 57.6 | 0 |
+| read data | 256 | 9.7 | 18.5 | 3.8 | 23.0 | 10.4 | 90.0 | 734 (734) | 57.5 | 67.2 | 9.7 | 57.5 | 67.2 | 5 |
+| read id, response, last | 6 | 23.2 | 23.5 | 12.5 | 14.0 | 25.9 | 101.9 | 14 (14) | 52.5 | 67.5 | 23.2 | 52.5 | 67.5 | 0 |
+| read valid | 2 | 19.2 | 21.9 | 18.0 | 33.5 | 35.4 | 90.1 | 1 (1) | 59.4 | 74.4 | 19.2 | 59.4 | 74.4 | 0 |
+| ready into flops | 6 | 7.0 | 11.9 | 1.8 | 6.1 | 12.5 | 88.9 | 10 (8) | 16.6 | 31.6 | 7.0 | 16.6 | 31.6 | 4 |
+| ready into clock-gate enables | 3 | 15.6 | 22.1 | 24.0 | 25.7 | 36.5 | 87.5 | 2 (2) | 78.3 | 83.6 | 15.6 | 78.3 | 83.6 | 0 |
+| write response | 4 | 9.9 | 21.3 | 10.3 | 15.0 | 21.5 | 94.4 | 7 (7) | 49.0 | 63.1 | 9.9 | 49.0 | 63.1 | 1 |
 
 ## Capture clock and data path by class
 
-Clock arrivals are midway between early and late at the capturing register's clock pin, less the mean over the top's core_clk flops (SS 587.0 over 10366, FF 394.7) or over the AXI4 port registers (SS 575.2 over 656, FF 377.6), given as min / mean / max. The port budgets count from u_write_engine.u_aw_port.u_skid_data.q[35]$_DFF_P_/CLK at SS (+0.0 from the flops' mean), from u_completion_queue_write.g_entry[2].u_entry.q[24]$_DFF_P_/CLK at FF (+0.0) and from u_read_engine.g_forward[3].u_upper_half.q[116]$_DFF_P_/CLK at TT. Wire and cell shares are of the data path from the port to the end pin, on the setup path at SS and the hold path at FF.
+Clock arrivals are midway between early and late at the capturing register's clock pin, less the mean over the top's core_clk flops (SS 593.9 over 10366, FF 395.3) or over the AXI4 port registers (SS 578.9 over 656, FF 382.8), given as min / mean / max. The port budgets count from g_slice[2].u_link.u_fetch.q[17]$_DFF_P_/CLK at SS (-0.0 from the flops' mean), from u_read_engine.g_forward[2].u_beat.q[123]$_DFF_P_/CLK at FF (+0.0) and from u_write_engine.g_slice[2].u_queue.g_entry[1].g_gated.u_entry.q[11]$_DFF_P_/CLK at TT. Wire and cell shares are of the data path from the port to the end pin, on the setup path at SS and the hold path at FF.
 
 | class | clock SS - flops | clock FF - flops | clock SS - port registers | clock FF - port registers | wire / cell % SS | wire / cell % FF |
 |---|---|---|---|---|---|---|
-| read data | -32.4 / -30.4 / -29.2 | -48.5 / -47.2 / -46.1 | -20.5 / -18.6 / -17.4 | -31.4 / -30.1 / -29.0 | 2 / 98 | 2 / 98 |
-| read id, response, last | -19.0 / -18.4 / -18.0 | -14.5 / -12.2 / -11.1 | -7.2 / -6.5 / -6.2 | +2.6 / +4.8 / +6.0 | 4 / 96 | 6 / 94 |
-| read valid | -105.9 / -62.4 / -18.9 | -94.2 / -54.3 / -14.4 | -94.1 / -50.6 / -7.1 | -77.1 / -37.2 / +2.6 | 9 / 91 | 13 / 87 |
-| ready into flops | -21.4 / -20.2 / -17.9 | -14.8 / -13.5 / -11.0 | -9.6 / -8.4 / -6.1 | +2.3 / +3.6 / +6.1 | 3 / 97 | 4 / 96 |
-| ready into clock-gate enables | -87.4 / -66.5 / -51.0 | -49.8 / -39.2 / -32.4 | -75.6 / -54.6 / -39.2 | -32.7 / -22.1 / -15.3 | 7 / 93 | 8 / 92 |
-| write response | -21.5 / -19.5 / -18.7 | -14.9 / -11.4 / -10.2 | -9.7 / -7.7 / -6.9 | +2.2 / +5.6 / +6.9 | 3 / 97 | 6 / 94 |
+| read data | -23.2 / -18.9 / -17.5 | -24.5 / -21.2 / -19.5 | -8.1 / -3.9 / -2.5 | -12.0 / -8.6 / -7.0 | 2 / 98 | 2 / 98 |
+| read id, response, last | -20.4 / -20.0 / -19.4 | -16.5 / -16.3 / -15.9 | -5.4 / -5.0 / -4.4 | -3.9 / -3.7 / -3.3 | 3 / 97 | 5 / 95 |
+| read valid | -101.3 / -60.3 / -19.3 | -71.8 / -43.9 / -15.9 | -86.2 / -45.3 / -4.3 | -59.3 / -31.3 / -3.3 | 6 / 94 | 9 / 91 |
+| ready into flops | -20.3 / -19.6 / -18.9 | -16.4 / -15.2 / -14.2 | -5.3 / -4.6 / -3.8 | -3.8 / -2.6 / -1.6 | 2 / 98 | 2 / 98 |
+| ready into clock-gate enables | -93.8 / -73.6 / -62.6 | -56.5 / -45.0 / -38.9 | -78.8 / -58.6 / -47.6 | -44.0 / -32.4 / -26.4 | 3 / 97 | 4 / 96 |
+| write response | -19.4 / -19.4 / -19.4 | -14.7 / -14.0 / -13.7 | -4.4 / -4.4 / -4.4 | -2.1 / -1.4 / -1.1 | 4 / 96 | 5 / 95 |
 
 ## Ends with the least room
 
 | end | class | setup SS | hold FF | hold TT | hold cells | r | r TT | r from | room | room TT | room at 610 ps | room TT at 610 ps |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|
-| u_write_engine.u_w_port.skid_full$_SDFFE_PP0P_/D | ready into flops | 25.9 | 5.8 | 16.1 | BUFx3_ASAP7_75t_L,BUFx3_ASAP7_75t_L | 2.02 | 1.40 | hold cells | 37.5 | 48.5 | 37.5 | 48.5 |
-| u_read_engine.r_id[1]$_DFF_P_/D | read id, response, last | 21.8 | 7.4 | 27.6 | HB4xp67_ASAP7_75t_R | 2.22 | 1.48 | hold cells | 38.2 | 62.5 | 38.2 | 62.5 |
-| u_write_engine.b_valid$_SDFF_PP0_/D | write response | 26.2 | 6.1 | 20.3 | HB2xp67_ASAP7_75t_R | 2.20 | 1.54 | hold cells | 39.7 | 57.6 | 39.7 | 57.6 |
-| u_read_engine.u_ar_port.skid_full$_SDFFE_PP0P_/D | ready into flops | 33.5 | 4.2 | 15.7 | BUFx6f_ASAP7_75t_L,BUFx3_ASAP7_75t_L,BUFx6f_ASAP7_75t_L,BUFx3_ASAP7_75t_L | 1.96 | 1.42 | hold cells | 41.8 | 55.9 | 41.8 | 55.9 |
-| u_write_engine.b_error$_DFF_P_/D | write response | 25.5 | 7.7 | 25.8 | HB4xp67_ASAP7_75t_R | 2.22 | 1.48 | hold cells | 42.5 | 63.5 | 42.5 | 63.5 |
-| u_write_engine.b_id[0]$_DFF_P_/D | write response | 16.9 | 12.1 | 31.6 | HB4xp67_ASAP7_75t_R | 2.22 | 1.48 | hold cells | 43.7 | 63.6 | 43.7 | 63.6 |
-| u_write_engine.b_id[1]$_DFF_P_/D | write response | 15.8 | 12.6 | 32.4 | HB4xp67_ASAP7_75t_R | 2.22 | 1.48 | hold cells | 43.8 | 63.6 | 43.8 | 63.6 |
-| u_read_engine.r_id[0]$_DFF_P_/D | read id, response, last | 25.1 | 8.8 | 24.8 | BUFx3_ASAP7_75t_L,HB4xp67_ASAP7_75t_R | 2.18 | 1.46 | hold cells | 44.4 | 61.3 | 44.4 | 61.3 |
-| u_read_engine.r_id[2]$_DFF_P_/D | read id, response, last | 37.6 | 5.1 | 20.6 | BUFx6f_ASAP7_75t_L,BUFx6f_ASAP7_75t_L,HB3xp67_ASAP7_75t_R | 2.11 | 1.52 | hold cells | 48.4 | 68.9 | 48.4 | 68.9 |
-| u_write_engine.u_w_port.port_full$_SDFFE_PP0P_/D | ready into flops | 27.5 | 10.5 | 22.9 | BUFx3_ASAP7_75t_L,BUFx3_ASAP7_75t_L | 2.02 | 1.40 | hold cells | 48.8 | 59.8 | 48.8 | 59.8 |
-| u_read_engine.r_error$_DFF_P_/D | read id, response, last | 36.4 | 6.6 | 22.0 | BUFx3_ASAP7_75t_L,BUFx3_ASAP7_75t_L | 2.02 | 1.40 | hold cells | 49.7 | 67.2 | 49.7 | 67.2 |
-| u_read_engine.u_ar_port.port_full$_SDFFE_PP0P_/D | ready into flops | 39.2 | 6.5 | 20.1 | BUFx6f_ASAP7_75t_L,BUFx3_ASAP7_75t_L,BUFx3_ASAP7_75t_L,HB1xp67_ASAP7_75t_R | 2.05 | 1.46 | hold cells | 52.5 | 68.5 | 52.5 | 68.5 |
-| u_write_engine.u_aw_port.skid_full$_SDFFE_PP0P_/D | ready into flops | 35.3 | 8.3 | 22.1 | BUFx6f_ASAP7_75t_L,BUFx3_ASAP7_75t_L,HB3xp67_ASAP7_75t_R | 2.13 | 1.51 | hold cells | 52.9 | 68.5 | 52.9 | 68.5 |
-| u_write_engine.u_aw_port.port_full$_SDFFE_PP0P_/D | ready into flops | 49.1 | 5.8 | 19.4 | BUFx6f_ASAP7_75t_L,BUFx2_ASAP7_75t_L,HB2xp67_ASAP7_75t_R | 2.08 | 1.51 | hold cells | 61.1 | 78.4 | 61.1 | 78.4 |
-| u_read_engine.r_valid$_SDFF_PP0_/D | read valid | 50.5 | 4.9 | 15.9 | HB1xp67_ASAP7_75t_R | 2.20 | 1.54 | hold cells | 61.2 | 75.1 | 61.2 | 75.1 |
+| u_read_engine.u_ar_port.skid_full$_SDFFE_PP0P_/D | ready into flops | 9.8 | 3.1 | 14.1 | HB1xp67_ASAP7_75t_R,HB1xp67_ASAP7_75t_R | 2.19 | 1.54 | hold cells | 16.6 | 31.6 | 16.6 | 31.6 |
+| u_write_engine.u_aw_port.skid_full$_SDFFE_PP0P_/D | ready into flops | 14.3 | 1.8 | 12.5 | HB1xp67_ASAP7_75t_R,BUFx3_ASAP7_75t_L | 2.08 | 1.48 | hold cells | 18.0 | 32.8 | 18.0 | 32.8 |
+| u_write_engine.u_w_port.skid_full$_SDFFE_PP0P_/D | ready into flops | 19.0 | 3.7 | 12.8 | HB1xp67_ASAP7_75t_R | 2.19 | 1.54 | hold cells | 27.1 | 38.7 | 27.1 | 38.7 |
+| u_read_engine.u_ar_port.port_full$_SDFFE_PP0P_/D | ready into flops | 8.7 | 9.3 | 20.3 | HB1xp67_ASAP7_75t_R,BUFx3_ASAP7_75t_L | 2.09 | 1.48 | hold cells | 28.1 | 38.8 | 28.1 | 38.8 |
+| u_write_engine.u_w_port.port_full$_SDFFE_PP0P_/D | ready into flops | 13.9 | 8.6 | 19.0 | BUFx4_ASAP7_75t_L | 1.95 | 1.46 | hold cells | 30.6 | 41.6 | 30.6 | 41.6 |
+| u_write_engine.u_aw_port.port_full$_SDFFE_PP0P_/D | ready into flops | 7.0 | 12.7 | 19.6 | HB1xp67_ASAP7_75t_R,BUFx3_ASAP7_75t_L | 2.09 | 1.48 | hold cells | 33.6 | 36.2 | 33.6 | 36.2 |
+| u_write_engine.b_id[0]$_DFF_P_/D | write response | 9.9 | 20.1 | 41.6 | BUFx3_ASAP7_75t_L | 1.95 | 1.40 | hold cells | 49.0 | 68.0 | 49.0 | 68.0 |
+| u_read_engine.r_error$_DFF_P_/D | read id, response, last | 23.4 | 13.4 | 30.7 | HB3xp67_ASAP7_75t_R,HB1xp67_ASAP7_75t_R,BUFx3_ASAP7_75t_L | 2.17 | 1.53 | hold cells | 52.5 | 70.3 | 52.5 | 70.3 |
+| u_write_engine.b_id[1]$_DFF_P_/D | write response | 19.9 | 15.3 | 29.6 | BUFx3_ASAP7_75t_L,HB4xp67_ASAP7_75t_R | 2.17 | 1.46 | hold cells | 53.0 | 63.1 | 53.0 | 63.1 |
+| u_read_engine.r_id[1]$_DFF_P_/D | read id, response, last | 23.3 | 14.5 | 29.0 | HB3xp67_ASAP7_75t_R,HB1xp67_ASAP7_75t_R,BUFx3_ASAP7_75t_L | 2.17 | 1.53 | hold cells | 54.8 | 67.5 | 54.8 | 67.5 |
+| u_read_engine.r_id[2]$_DFF_P_/D | read id, response, last | 23.2 | 14.6 | 29.0 | HB3xp67_ASAP7_75t_R,HB1xp67_ASAP7_75t_R,BUFx3_ASAP7_75t_L | 2.17 | 1.53 | hold cells | 54.8 | 67.5 | 54.8 | 67.5 |
+| u_read_engine.r_id[0]$_DFF_P_/D | read id, response, last | 23.5 | 14.5 | 28.9 | HB3xp67_ASAP7_75t_R,HB1xp67_ASAP7_75t_R,BUFx3_ASAP7_75t_L | 2.17 | 1.53 | hold cells | 54.9 | 67.5 | 54.9 | 67.5 |
+| u_write_engine.b_valid$_SDFF_PP0_/D | write response | 22.7 | 14.7 | 32.4 | HB1xp67_ASAP7_75t_R,HB2xp67_ASAP7_75t_R | 2.20 | 1.54 | hold cells | 55.2 | 72.7 | 55.2 | 72.7 |
+| u_read_engine.u_r_data.q[17]$_DFF_P_/D | read data | 38.0 | 8.8 | 23.6 | HB4xp67_ASAP7_75t_R | 2.22 | 1.48 | hold cells | 57.5 | 72.9 | 57.5 | 72.9 |
+| u_read_engine.u_r_data.q[117]$_DFF_P_/D | read data | 22.3 | 16.2 | 33.5 | HB1xp67_ASAP7_75t_R,HB1xp67_ASAP7_75t_R,HB2xp67_ASAP7_75t_R | 2.20 | 1.54 | hold cells | 57.8 | 73.9 | 57.8 | 73.9 |
 
 ## AXI4 outputs by class
 
@@ -63,10 +63,10 @@ Every AXI4 output is timed at each corner, its worst setup path and its worst ho
 
 | class | ports | constant | output delay | worst setup SS | worst setup SS at 610 ps | worst setup TT | worst hold FF | worst hold TT |
 |---|---|---|---|---|---|---|---|---|
-| write address | 68 | 21 | 610.0 | 106.8 | 106.8 | 163.5 | 44.3 | 63.3 |
-| write data | 290 | 0 | 610.0 | 95.2 | 95.2 | 155.5 | 42.6 | 62.0 |
-| read address | 71 | 25 | 610.0 | 108.6 | 108.6 | 166.4 | 43.3 | 61.6 |
-| rready and bready | 2 | 0 | 610.0 | 104.2 | 104.2 | 160.4 | 57.6 | 81.3 |
+| write address | 68 | 21 | 610.0 | 110.9 | 110.9 | 172.6 | 42.1 | 63.4 |
+| write data | 290 | 0 | 610.0 | 108.8 | 108.8 | 171.4 | 33.3 | 52.6 |
+| read address | 71 | 25 | 610.0 | 115.6 | 115.6 | 177.5 | 37.6 | 57.3 |
+| rready and bready | 2 | 0 | 610.0 | 98.8 | 98.8 | 163.5 | 58.5 | 84.4 |
 
 ## SS over FF delay of the delay cells and buffers (r)
 
@@ -74,65 +74,61 @@ The fixed column is the mean of the rise and fall delay from A to Y in the kit's
 
 | master | r at 10 ps, 2 fF | instances measured | median r | least | most | hold cell on a hold path |
 |---|---|---|---|---|---|---|
-| HB1xp67_ASAP7_75t_R | 2.02 | 40 | 2.20 | 2.14 | 2.25 | yes |
-| HB2xp67_ASAP7_75t_R | 2.07 | 2 | 2.20 | 2.19 | 2.20 | yes |
-| HB3xp67_ASAP7_75t_R | 2.11 | 40 | 2.25 | 2.08 | 2.26 | yes |
-| HB4xp67_ASAP7_75t_R | 2.12 | 199 | 2.22 | 2.19 | 2.25 | yes |
-| BUFx2_ASAP7_75t_R | 1.91 | 3 | 2.24 | 2.24 | 2.27 | yes |
+| HB1xp67_ASAP7_75t_R | 2.02 | 99 | 2.19 | 1.99 | 2.26 | yes |
+| HB2xp67_ASAP7_75t_R | 2.07 | 31 | 2.21 | 2.18 | 2.22 | yes |
+| HB3xp67_ASAP7_75t_R | 2.11 | 74 | 2.24 | 2.15 | 2.27 | yes |
+| HB4xp67_ASAP7_75t_R | 2.12 | 153 | 2.22 | 1.99 | 2.23 | yes |
+| BUFx2_ASAP7_75t_R | 1.91 | 0 | - | - | - | no |
 | BUFx3_ASAP7_75t_R | 1.87 | 0 | - | - | - | no |
 | BUFx4_ASAP7_75t_R | 1.91 (below the load index) | 0 | - | - | - | no |
 | BUFx6f_ASAP7_75t_R | 1.81 (below the load index) | 0 | - | - | - | no |
 | BUFx8_ASAP7_75t_R | 1.86 (below the load index) | 0 | - | - | - | no |
-| BUFx2_ASAP7_75t_L | 1.75 | 42 | 2.03 | 1.94 | 2.05 | yes |
-| BUFx3_ASAP7_75t_L | 1.71 | 224 | 2.02 | 1.76 | 2.13 | yes |
-| BUFx4_ASAP7_75t_L | 1.72 (below the load index) | 0 | - | - | - | no |
-| BUFx6f_ASAP7_75t_L | 1.66 (below the load index) | 12 | 1.89 | 1.75 | 2.11 | yes |
+| BUFx2_ASAP7_75t_L | 1.75 | 86 | 1.97 | 1.77 | 2.09 | yes |
+| BUFx3_ASAP7_75t_L | 1.71 | 436 | 1.95 | 1.74 | 2.08 | yes |
+| BUFx4_ASAP7_75t_L | 1.72 (below the load index) | 2 | 1.95 | 1.93 | 1.96 | yes |
+| BUFx6f_ASAP7_75t_L | 1.66 (below the load index) | 36 | 1.93 | 1.74 | 2.09 | yes |
 | BUFx8_ASAP7_75t_L | 1.68 (below the load index) | 0 | - | - | - | no |
-| AND3x1_ASAP7_75t_L | - | 1 | 2.03 | 2.03 | 2.03 | yes |
-| AND3x4_ASAP7_75t_L | - | 1 | 2.06 | 2.06 | 2.06 | yes |
-| AO21x1_ASAP7_75t_L | - | 1 | 1.82 | 1.82 | 1.82 | yes |
+| AND3x4_ASAP7_75t_L | - | 2 | 2.02 | 1.94 | 2.09 | yes |
+| AO21x1_ASAP7_75t_L | - | 1 | 1.91 | 1.91 | 1.91 | yes |
 | AO32x1_ASAP7_75t_L | - | 1 | 1.82 | 1.82 | 1.82 | yes |
-| BUFx5_ASAP7_75t_L | 1.70 (below the load index) | 1 | 2.12 | 2.12 | 2.12 | yes |
-| INVx1_ASAP7_75t_L | 1.75 | 3 | 1.89 | 1.85 | 1.90 | yes |
-| INVx2_ASAP7_75t_L | 1.71 | 2 | 1.91 | 1.86 | 1.96 | yes |
-| INVx5_ASAP7_75t_L | 1.73 (below the load index) | 2 | 1.89 | 1.86 | 1.91 | yes |
-| NAND2x1_ASAP7_75t_L | - | 2 | 1.90 | 1.88 | 1.92 | yes |
-| NAND2x2_ASAP7_75t_L | - | 2 | 1.88 | 1.87 | 1.88 | yes |
-| NOR2x2_ASAP7_75t_L | - | 2 | 1.82 | 1.77 | 1.87 | yes |
-| OA21x2_ASAP7_75t_L | - | 1 | 1.74 | 1.74 | 1.74 | yes |
-| OAI21x1_ASAP7_75t_L | - | 1 | 1.80 | 1.80 | 1.80 | yes |
-| OR2x6_ASAP7_75t_SL | - | 1 | 1.58 | 1.58 | 1.58 | yes |
+| AOI21x1_ASAP7_75t_L | - | 2 | 1.98 | 1.92 | 2.04 | yes |
+| BUFx3_ASAP7_75t_SL | 1.61 | 25 | 1.71 | 1.67 | 1.90 | yes |
+| BUFx6f_ASAP7_75t_SL | 1.56 (below the load index) | 23 | 1.88 | 1.65 | 1.88 | yes |
+| INVx1_ASAP7_75t_L | 1.75 | 2 | 1.93 | 1.90 | 1.97 | yes |
+| INVx2_ASAP7_75t_L | 1.71 | 2 | 1.98 | 1.98 | 1.98 | yes |
+| OA211x2_ASAP7_75t_L | - | 2 | 1.81 | 1.80 | 1.82 | yes |
+| OR2x2_ASAP7_75t_L | - | 1 | 1.86 | 1.86 | 1.86 | yes |
+| OR3x1_ASAP7_75t_L | - | 2 | 1.89 | 1.89 | 1.90 | yes |
+| OR3x2_ASAP7_75t_L | - | 1 | 1.77 | 1.77 | 1.77 | yes |
 
 ## SS over TT delay of the delay cells and buffers (r TT)
 
 | master | r at 10 ps, 2 fF | instances measured | median r | least | most | hold cell on a hold path |
 |---|---|---|---|---|---|---|
-| HB1xp67_ASAP7_75t_R | 1.47 | 43 | 1.54 | 1.47 | 1.56 | yes |
-| HB2xp67_ASAP7_75t_R | 1.50 | 2 | 1.54 | 1.54 | 1.55 | yes |
-| HB3xp67_ASAP7_75t_R | 1.51 | 60 | 1.56 | 1.50 | 1.57 | yes |
-| HB4xp67_ASAP7_75t_R | 1.52 | 199 | 1.48 | 1.47 | 1.56 | yes |
-| BUFx2_ASAP7_75t_R | 1.43 | 3 | 1.53 | 1.53 | 1.57 | yes |
+| HB1xp67_ASAP7_75t_R | 1.47 | 116 | 1.54 | 1.46 | 1.56 | yes |
+| HB2xp67_ASAP7_75t_R | 1.50 | 31 | 1.54 | 1.49 | 1.55 | yes |
+| HB3xp67_ASAP7_75t_R | 1.51 | 92 | 1.56 | 1.48 | 1.57 | yes |
+| HB4xp67_ASAP7_75t_R | 1.52 | 153 | 1.48 | 1.47 | 1.56 | yes |
+| BUFx2_ASAP7_75t_R | 1.43 | 0 | - | - | - | no |
 | BUFx3_ASAP7_75t_R | 1.41 | 0 | - | - | - | no |
 | BUFx4_ASAP7_75t_R | 1.43 (below the load index) | 0 | - | - | - | no |
 | BUFx6f_ASAP7_75t_R | 1.39 (below the load index) | 0 | - | - | - | no |
 | BUFx8_ASAP7_75t_R | 1.41 (below the load index) | 0 | - | - | - | no |
-| BUFx2_ASAP7_75t_L | 1.37 | 79 | 1.49 | 1.39 | 1.50 | yes |
-| BUFx3_ASAP7_75t_L | 1.35 | 224 | 1.40 | 1.38 | 1.49 | yes |
-| BUFx4_ASAP7_75t_L | 1.36 (below the load index) | 0 | - | - | - | no |
-| BUFx6f_ASAP7_75t_L | 1.33 (below the load index) | 12 | 1.43 | 1.38 | 1.52 | yes |
+| BUFx2_ASAP7_75t_L | 1.37 | 102 | 1.40 | 1.38 | 1.50 | yes |
+| BUFx3_ASAP7_75t_L | 1.35 | 456 | 1.40 | 1.37 | 1.50 | yes |
+| BUFx4_ASAP7_75t_L | 1.36 (below the load index) | 2 | 1.46 | 1.45 | 1.46 | yes |
+| BUFx6f_ASAP7_75t_L | 1.33 (below the load index) | 36 | 1.39 | 1.37 | 1.51 | yes |
 | BUFx8_ASAP7_75t_L | 1.35 (below the load index) | 0 | - | - | - | no |
-| AND3x1_ASAP7_75t_L | - | 1 | 1.44 | 1.44 | 1.44 | yes |
-| AND3x4_ASAP7_75t_L | - | 1 | 1.50 | 1.50 | 1.50 | yes |
-| AO21x1_ASAP7_75t_L | - | 1 | 1.41 | 1.41 | 1.41 | yes |
+| AND3x4_ASAP7_75t_L | - | 2 | 1.48 | 1.46 | 1.51 | yes |
+| AO21x1_ASAP7_75t_L | - | 1 | 1.44 | 1.44 | 1.44 | yes |
 | AO32x1_ASAP7_75t_L | - | 1 | 1.40 | 1.40 | 1.40 | yes |
-| BUFx5_ASAP7_75t_L | 1.35 (below the load index) | 1 | 1.52 | 1.52 | 1.52 | yes |
-| INVx1_ASAP7_75t_L | 1.35 | 3 | 1.45 | 1.44 | 1.46 | yes |
-| INVx2_ASAP7_75t_L | 1.32 | 2 | 1.47 | 1.46 | 1.48 | yes |
-| INVx5_ASAP7_75t_L | 1.31 (below the load index) | 2 | 1.44 | 1.42 | 1.45 | yes |
-| NAND2x1_ASAP7_75t_L | - | 2 | 1.44 | 1.43 | 1.45 | yes |
-| NAND2x2_ASAP7_75t_L | - | 2 | 1.43 | 1.43 | 1.44 | yes |
-| NOR2x2_ASAP7_75t_L | - | 2 | 1.41 | 1.40 | 1.42 | yes |
-| OA21x2_ASAP7_75t_L | - | 1 | 1.37 | 1.37 | 1.37 | yes |
-| OAI21x1_ASAP7_75t_L | - | 1 | 1.39 | 1.39 | 1.39 | yes |
-| OR2x6_ASAP7_75t_SL | - | 1 | 1.31 | 1.31 | 1.31 | yes |
+| AOI21x1_ASAP7_75t_L | - | 2 | 1.46 | 1.43 | 1.49 | yes |
+| BUFx3_ASAP7_75t_SL | 1.31 | 25 | 1.35 | 1.34 | 1.44 | yes |
+| BUFx6f_ASAP7_75t_SL | 1.29 (below the load index) | 23 | 1.35 | 1.34 | 1.43 | yes |
+| INVx1_ASAP7_75t_L | 1.35 | 2 | 1.45 | 1.44 | 1.45 | yes |
+| INVx2_ASAP7_75t_L | 1.32 | 2 | 1.45 | 1.45 | 1.45 | yes |
+| OA211x2_ASAP7_75t_L | - | 2 | 1.40 | 1.40 | 1.40 | yes |
+| OR2x2_ASAP7_75t_L | - | 1 | 1.42 | 1.42 | 1.42 | yes |
+| OR3x1_ASAP7_75t_L | - | 2 | 1.43 | 1.43 | 1.43 | yes |
+| OR3x2_ASAP7_75t_L | - | 1 | 1.39 | 1.39 | 1.39 | yes |
 
