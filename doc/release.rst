@@ -27,8 +27,9 @@ The RTL, the testbench, the constraints' budgets and the supply are release
   register path goes at the end pin where setup pays for it.
 
 Release 1.8 is commit 3ccdc0a. Its design and flow are those of commit
-249384a, built by ``make signoff`` from a clean clone (run 019) and packaged by ``make handoff`` in that clone (85 files, the 69
-expected among them; ``make handoff-selftest`` exits 0). The 1.2 GHz grade
+249384a, built by ``make signoff`` from a clean clone (run 019) and packaged
+by ``make handoff`` in that clone (85 files, the 69 expected among them;
+``make handoff-selftest`` exits 0). The 1.2 GHz grade
 was not laid out again: its figures are release 1.7's (run 018). The
 metal-only change of release 1.5 and its scripts stand outside the build and
 run at commit 9fb74c2.
