@@ -254,12 +254,14 @@ set port_setup_reference_corner slow
 set global_route_rules 1
 
 # eco and final
-# Cells of paths with less than the ports' 10 ps of setup take the master of their
-# function, drive and flavour that gives the most setup, SLVT only where every path
-# through them keeps 11 ps of hold at the fast corner, and the final stage takes any SLVT
-# cell under that hold back to LVT; the report holds SLVT to 10 ps on sign-off's
-# extraction.
-set eco_vt_setup 10.0
+# Cells of paths with less than 12 ps of setup take the master of their function, drive
+# and flavour that gives the most setup, SLVT only where every path through them keeps
+# 11 ps of hold at the fast corner, and the final stage takes any SLVT cell under that
+# hold back to LVT; the report holds SLVT to 10 ps on sign-off's extraction. The ports'
+# aim is 10 ps; the flow's session on the stage's layout read seven AXI4 input ends 0.7
+# to 1.2 ps better than sign-off, which left them at +9.7 to +9.9 ps (run 019), so the
+# step and the recovery below aim 2 ps higher.
+set eco_vt_setup 12.0
 set vt_hold_floor 11.0
 set vt_setup_floor 0.0
 # The links into the slices whose data arrive at slow within eco_link_margin ps of the
@@ -271,8 +273,8 @@ set vt_setup_floor 0.0
 # master here. The 1.2 GHz grade sets its own budgets.
 set eco_link_budgets {out_ready 400.0 core_clk {} scan_* {} core_rst_n {} test_mode {} * 560.0}
 set eco_link_margin 15.0
-# with both picks made as sign-off makes them, the recovery aims at the ports' 10 ps
-set eco_recover_setup 10.0
+# the recovery aims at the ports' 10 ps with the same 2 ps
+set eco_recover_setup 12.0
 # the ports' hold aim is 3 ps, and the stage reads sign-off's extraction
 set eco_port_hold 4
 # A port's path short of the 40 ps that a delay cell costs takes a plain buffer, which
