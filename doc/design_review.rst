@@ -483,13 +483,15 @@ check's on sign-off's extraction, from the runs that the last column names
      - It times every AXI4 end at TT too, with hold and room at TT and the aim of +3 ps of hold at FF and TT, and its self-test feeds two bad TT inputs.
      - ``make axi-room`` and ``axi-room-selftest``, run 016
 
-Faults found after release 1.6
-------------------------------
+Faults found after releases 1.6 and 1.7
+---------------------------------------
 
-These four cases failed on release 1.6's design. The first three change the
-RTL through the repair patches (``eco/repair_rtl.patch``), and the fourth
-changes the top's supply plan. Both levels of both grades were laid out again
-from the repaired copy.
+These cases failed on release 1.6's design (F1 to F4) and on release 1.7's
+top (F5 to F7). The first three change the RTL through the repair patches
+(``eco/repair_rtl.patch``), the fourth changes the top's supply plan, and the
+last three change the top's flow. Both levels of both grades were laid out
+again from the repaired copy for release 1.7, and the 1.0667 GHz design again
+for releases 1.8 and 1.9.
 
 .. list-table::
    :header-rows: 1
@@ -520,6 +522,21 @@ from the repaired copy.
      - serious
      - The supply assumes an 80 um copper pillar array with 40 um pads (*Floorplan*, Power grid), and the M8 and M9 straps are 1.8 um wide with a pair every 6 um.
      - sign-off's ``ir`` and ``make ir-sum``, runs 017 and 018
+   * - F5
+     - The read data bank's early clock branch hung on the tree's root behind ten delay cells. Trimmed to 20 ps ahead of the mean at SS, it led by 48.5 ps at FF, past sign-off's port skew limit of 46.9 ps, since a chain of cells gains on the tree at FF.
+     - serious
+     - A clock gate's branch is fed from the tree buffer within reach that needs the fewest delay cells, and the tree step and the routed trim hold every register of every early branch within 40 ps of the mean at SS and FF (*Floorplan*, AXI4 input registers).
+     - sign-off's ``clocks`` in runs 019 and 020
+   * - F6
+     - The top's side of seven link inputs took up to 590.3 ps of the slices' 560 ps budget in flat timing: the slices' views carry no budget, the top's repair had used delay cells as buffers on those links, and the ECO step for links near the budgets ran at the grade only, where a pattern with no budget fell through to the budget of every pin.
+     - serious
+     - The link step runs at both grades, a delay cell on such a path may take a buffer's master, and a pattern with an empty budget excludes its pins.
+     - ``make flat-timing`` in runs 019 and 020
+   * - F7
+     - Slice 3's link port registers lay 30.3 ps apart at SS and 31.3 ps at FF: once routed, the east slices' clock pins came about 10 ps ahead of the west ones, and the routed trim had no cell that moves one side alone.
+     - serious
+     - The routed trim also sizes each side's branch buffer, and runs a second pass on the routed result of the first.
+     - ``make clock-figures`` in runs 019 and 020
 
 Checked and found sound
 -----------------------

@@ -390,7 +390,7 @@ ECO stage's routed trim keep every register of a branch within 40 ps
 FF, and as close to 20 ps ahead at SS as that allows: once routed, the trim
 swaps the branch buffer's master and the last delay cell's on sign-off's
 extraction. The area branches keep the nearest tap, which leaves their ready
-inputs more hold at FF. At the end of run 019's ECO stage, in the flow's
+inputs more hold at FF. After the routed trims of runs 019 and 020, in the flow's
 reading, the read data branch's earliest register leads by 24.3 ps at SS and
 25.3 ps at FF, the other branches' by 19.5 to 20.7 ps at SS and 13.9 to
 16.7 ps at FF.

@@ -1,6 +1,46 @@
 Releases
 ========
 
+Release 1.9
+-----------
+
+Release 1.9 of Chartreuse-LZD is release 1.8 with one change of the top's
+flow (``runs/020-port-aim.rst``): the ECO stage's setup step and its recovery
+of hold cells aim at 12 ps of setup, 2 ps over the AXI4 ports' aim of 10 ps,
+since the flow's session read some AXI4 input ends up to 1.2 ps better than
+sign-off. The AXI4 inputs under the aim of +10 ps of setup and +3 ps of hold
+fall from 10 to 2, the write address port's full and skid flags, which share
+a delay cell on ``m_axi_awready``. Everything else measures as in release
+1.8.
+
+Release 1.9's design and flow are those of commit
+b708f2e, built by ``make signoff`` from a clean clone (run 020) and packaged
+by ``make handoff`` in that clone (85 files, the 69 expected among them;
+``make handoff-selftest`` exits 0). The 1.2 GHz grade was not laid out again:
+its figures are release 1.7's (run 018).
+
+Sign-off
+~~~~~~~~
+
+=================== =============================================== =======================================
+level               verdict                                         run
+=================== =============================================== =======================================
+``lzd_slice``       ``SIGNOFF PASS``, 27 checks passed              run 020
+``lzd_top``         ``SIGNOFF OPEN``, 29 passed, drc open           run 020
+                    (``tool:``, in ``signoff/pending``)
+``lzd_slice_1200``  ``SIGNOFF PASS``, 27 checks passed              run 018
+``lzd_top_1200``    ``SIGNOFF FAIL``, 28 passed, slack failed, drc  run 018
+                    open
+=================== =============================================== =======================================
+
+The 1.0667 GHz design is not signed off, because the top's DRC stays open on
+the rule M4.W.3 (``tool:``; ``make block-drc`` holds all 8,306 markers within
+the slices' 40 memories). Every other check of both levels passes: setup and
+hold at every mode and corner (top +7.1 ps of setup at SS, +1.4 ps of hold at
+FF), sign-off's port skew (at most 24.5 ps), and the static drop (top 1.52%,
+summed 1.78%). Every own check passes, flat timing (the worst link input at
+497.0 of 560 ps) and the clock figures (links within 20.3 ps) among them.
+
 Release 1.8
 -----------
 

@@ -111,6 +111,9 @@ run  commit     stage reached             level           WNS (ps)  TNS (ns)  ho
 019  249384a    sign-off (PASS)           lzd_slice       +64.6     0         +6.9   0        0      54.58%
 019  249384a    sign-off (OPEN, 1)        lzd_top         +7.0      0         +1.8   0        8,553  76.26%
 019d 249384a*   clock tree (stopped)      lzd_top         n/r       n/r       n/r    n/a      n/a    gate branch taps tried
+020a 249384a*   sign-off, timing only     lzd_top         +7.1      0         +1.4   n/r      n/r    ECO aims at 12 ps
+020  b708f2e    sign-off (PASS)           lzd_slice       +64.6     0         +6.9   0        0      54.58%
+020  b708f2e    sign-off (OPEN, 1)        lzd_top         +7.1      0         +1.4   0        8,306  76.26%
 ==== ========== ========================= =============== ========= ========= ====== ======== ====== ==================
 
 n/a: not reached by the run. n/r: not recorded. d8cc08b*: the layout of that
@@ -132,9 +135,10 @@ flow); 014d, a run of 014c's layout with the setup recovery that found no end, h
 time release 1.5's layouts at the 1.2 GHz grade; rows 016a to 016l are dev runs of the grade
 (``runs/016-grade-1200.rst``), whose commits marked * carry the settings that the record gives for
 each trial, and stages "ECO stage" give the flow's reading on sign-off's extraction. Rows 019a
-to 019d are dev runs of the top (``runs/019-timing-margins.rst``); b4c167b* and 249384a*:
+to 019d and 020a are dev runs of the top (``runs/019-timing-margins.rst``,
+``runs/020-port-aim.rst``); b4c167b* and 249384a*:
 uncommitted edits of the flow on that commit, in the forms that the record gives (019c's flow
-equals commit 249384a's). The synthesis
+equals commit 249384a's, 020a's commit b708f2e's). The synthesis
 figures are the tool's own estimate before repair. The records:
 
 - ``001-first-synthesis.rst``: cell counts and the choice of ``LIT_STATES``.
@@ -186,3 +190,6 @@ figures are the tool's own estimate before repair. The records:
 - ``019-timing-margins.rst``: the causes of the top's three lost timing
   figures, the trials 019a to 019d, and ``make signoff`` from a clean
   checkout for release 1.8.
+
+- ``020-port-aim.rst``: the ECO stage's aim 2 ps over the AXI4 ports', the
+  trial 020a, and ``make signoff`` from a clean checkout for release 1.9.

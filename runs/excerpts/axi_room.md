@@ -8,54 +8,54 @@ Sign-off's figures come from build/signoff/lzd_top/timing/func. The table compar
 
 | check | worst here | worst in sign-off's table | worst in its path report | ends compared | largest difference | ends led by another start | outputs compared | largest difference at outputs | reference register, sign-off less here |
 |---|---|---|---|---|---|---|---|---|---|
-| setup at SS | 7.032 | 7.032 | 7.0 | 277 | 0.0000 | 0 | 385 | 0.0000 | -0.000 |
-| hold at FF | 1.768 | 1.768 | 1.8 | 277 | 0.0000 | 0 | 385 | 0.0000 | +0.000 |
-| hold at TT | 10.389 | 10.389 | 10.4 | 277 | 0.0000 | 0 | 385 | 0.0000 | +0.000 |
-| setup at TT | 87.462 | 87.462 | 87.5 | 277 | 0.0000 | 0 | 385 | 0.0000 | +0.000 |
+| setup at SS | 7.143 | 7.143 | 7.1 | 277 | 0.0000 | 0 | 385 | 0.0000 | +0.000 |
+| hold at FF | 1.436 | 1.436 | 1.4 | 277 | 0.0000 | 0 | 385 | 0.0000 | +0.000 |
+| hold at TT | 10.963 | 10.963 | 11.0 | 277 | 0.0000 | 0 | 385 | 0.0000 | +0.000 |
+| setup at TT | 87.511 | 87.511 | 87.5 | 277 | 0.0000 | 0 | 385 | 0.0000 | +0.000 |
 
 ## Ends by class
 
 | class | ends | worst setup SS | median setup SS | worst hold FF | median hold FF | worst hold TT | worst setup TT | hold cells (distinct) | worst room | worst room TT | worst setup SS at 610 ps | worst room at 610 ps | worst room TT at 610 ps | ends under the aim |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
-| read data | 256 | 9.7 | 18.5 | 3.8 | 23.0 | 10.4 | 90.0 | 734 (734) | 57.5 | 67.2 | 9.7 | 57.5 | 67.2 | 5 |
-| read id, response, last | 6 | 23.2 | 23.5 | 12.5 | 14.0 | 25.9 | 101.9 | 14 (14) | 52.5 | 67.5 | 23.2 | 52.5 | 67.5 | 0 |
-| read valid | 2 | 19.2 | 21.9 | 18.0 | 33.5 | 35.4 | 90.1 | 1 (1) | 59.4 | 74.4 | 19.2 | 59.4 | 74.4 | 0 |
-| ready into flops | 6 | 7.0 | 11.9 | 1.8 | 6.1 | 12.5 | 88.9 | 10 (8) | 16.6 | 31.6 | 7.0 | 16.6 | 31.6 | 4 |
-| ready into clock-gate enables | 3 | 15.6 | 22.1 | 24.0 | 25.7 | 36.5 | 87.5 | 2 (2) | 78.3 | 83.6 | 15.6 | 78.3 | 83.6 | 0 |
-| write response | 4 | 9.9 | 21.3 | 10.3 | 15.0 | 21.5 | 94.4 | 7 (7) | 49.0 | 63.1 | 9.9 | 49.0 | 63.1 | 1 |
+| read data | 256 | 11.7 | 20.3 | 3.6 | 22.7 | 11.0 | 90.2 | 734 (734) | 56.9 | 68.1 | 11.7 | 56.9 | 68.1 | 0 |
+| read id, response, last | 6 | 23.3 | 23.5 | 12.2 | 13.7 | 25.9 | 102.0 | 14 (14) | 51.9 | 67.6 | 23.3 | 51.9 | 67.6 | 0 |
+| read valid | 2 | 19.2 | 21.9 | 17.7 | 33.3 | 35.5 | 90.1 | 1 (1) | 58.8 | 74.5 | 19.2 | 58.8 | 74.5 | 0 |
+| ready into flops | 6 | 7.1 | 14.2 | 1.4 | 5.9 | 12.3 | 89.3 | 10 (8) | 17.4 | 32.9 | 7.1 | 17.4 | 32.9 | 2 |
+| ready into clock-gate enables | 3 | 15.6 | 22.2 | 24.3 | 25.4 | 35.9 | 87.5 | 2 (2) | 75.5 | 81.3 | 15.6 | 75.5 | 81.3 | 0 |
+| write response | 4 | 14.6 | 21.3 | 10.0 | 14.7 | 21.6 | 95.1 | 7 (7) | 52.4 | 63.1 | 14.6 | 52.4 | 63.1 | 0 |
 
 ## Capture clock and data path by class
 
-Clock arrivals are midway between early and late at the capturing register's clock pin, less the mean over the top's core_clk flops (SS 593.9 over 10366, FF 395.3) or over the AXI4 port registers (SS 578.9 over 656, FF 382.8), given as min / mean / max. The port budgets count from g_slice[2].u_link.u_fetch.q[17]$_DFF_P_/CLK at SS (-0.0 from the flops' mean), from u_read_engine.g_forward[2].u_beat.q[123]$_DFF_P_/CLK at FF (+0.0) and from u_write_engine.g_slice[2].u_queue.g_entry[1].g_gated.u_entry.q[11]$_DFF_P_/CLK at TT. Wire and cell shares are of the data path from the port to the end pin, on the setup path at SS and the hold path at FF.
+Clock arrivals are midway between early and late at the capturing register's clock pin, less the mean over the top's core_clk flops (SS 593.9 over 10366, FF 395.4) or over the AXI4 port registers (SS 578.9 over 656, FF 382.8), given as min / mean / max. The port budgets count from g_slice[2].u_link.u_fetch.q[17]$_DFF_P_/CLK at SS (+0.0 from the flops' mean), from g_slice[0].u_link.in_data[32]$_DFF_P_/CLK at FF (+0.0) and from u_write_engine.g_slice[2].u_queue.g_entry[0].g_gated.u_entry.q[89]$_DFF_P_/CLK at TT. Wire and cell shares are of the data path from the port to the end pin, on the setup path at SS and the hold path at FF.
 
 | class | clock SS - flops | clock FF - flops | clock SS - port registers | clock FF - port registers | wire / cell % SS | wire / cell % FF |
 |---|---|---|---|---|---|---|
-| read data | -23.2 / -18.9 / -17.5 | -24.5 / -21.2 / -19.5 | -8.1 / -3.9 / -2.5 | -12.0 / -8.6 / -7.0 | 2 / 98 | 2 / 98 |
-| read id, response, last | -20.4 / -20.0 / -19.4 | -16.5 / -16.3 / -15.9 | -5.4 / -5.0 / -4.4 | -3.9 / -3.7 / -3.3 | 3 / 97 | 5 / 95 |
-| read valid | -101.3 / -60.3 / -19.3 | -71.8 / -43.9 / -15.9 | -86.2 / -45.3 / -4.3 | -59.3 / -31.3 / -3.3 | 6 / 94 | 9 / 91 |
-| ready into flops | -20.3 / -19.6 / -18.9 | -16.4 / -15.2 / -14.2 | -5.3 / -4.6 / -3.8 | -3.8 / -2.6 / -1.6 | 2 / 98 | 2 / 98 |
-| ready into clock-gate enables | -93.8 / -73.6 / -62.6 | -56.5 / -45.0 / -38.9 | -78.8 / -58.6 / -47.6 | -44.0 / -32.4 / -26.4 | 3 / 97 | 4 / 96 |
-| write response | -19.4 / -19.4 / -19.4 | -14.7 / -14.0 / -13.7 | -4.4 / -4.4 / -4.4 | -2.1 / -1.4 / -1.1 | 4 / 96 | 5 / 95 |
+| read data | -23.1 / -18.8 / -17.5 | -24.5 / -21.1 / -19.5 | -8.2 / -3.8 / -2.5 | -12.0 / -8.6 / -7.0 | 2 / 98 | 2 / 98 |
+| read id, response, last | -20.4 / -20.0 / -19.4 | -16.5 / -16.3 / -15.9 | -5.4 / -5.0 / -4.4 | -3.9 / -3.7 / -3.4 | 3 / 97 | 5 / 95 |
+| read valid | -101.3 / -60.3 / -19.3 | -71.9 / -43.9 / -15.9 | -86.3 / -45.3 / -4.4 | -59.3 / -31.3 / -3.3 | 6 / 94 | 9 / 91 |
+| ready into flops | -20.3 / -19.6 / -18.8 | -16.4 / -15.1 / -14.2 | -5.3 / -4.6 / -3.8 | -3.8 / -2.6 / -1.6 | 2 / 98 | 3 / 97 |
+| ready into clock-gate enables | -93.9 / -73.6 / -62.6 | -56.5 / -45.0 / -38.9 | -78.9 / -58.6 / -47.6 | -44.0 / -32.4 / -26.4 | 3 / 97 | 4 / 96 |
+| write response | -19.4 / -19.4 / -19.3 | -14.7 / -14.0 / -13.7 | -4.4 / -4.4 / -4.4 | -2.1 / -1.4 / -1.1 | 4 / 96 | 5 / 95 |
 
 ## Ends with the least room
 
 | end | class | setup SS | hold FF | hold TT | hold cells | r | r TT | r from | room | room TT | room at 610 ps | room TT at 610 ps |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|
-| u_read_engine.u_ar_port.skid_full$_SDFFE_PP0P_/D | ready into flops | 9.8 | 3.1 | 14.1 | HB1xp67_ASAP7_75t_R,HB1xp67_ASAP7_75t_R | 2.19 | 1.54 | hold cells | 16.6 | 31.6 | 16.6 | 31.6 |
-| u_write_engine.u_aw_port.skid_full$_SDFFE_PP0P_/D | ready into flops | 14.3 | 1.8 | 12.5 | HB1xp67_ASAP7_75t_R,BUFx3_ASAP7_75t_L | 2.08 | 1.48 | hold cells | 18.0 | 32.8 | 18.0 | 32.8 |
-| u_write_engine.u_w_port.skid_full$_SDFFE_PP0P_/D | ready into flops | 19.0 | 3.7 | 12.8 | HB1xp67_ASAP7_75t_R | 2.19 | 1.54 | hold cells | 27.1 | 38.7 | 27.1 | 38.7 |
-| u_read_engine.u_ar_port.port_full$_SDFFE_PP0P_/D | ready into flops | 8.7 | 9.3 | 20.3 | HB1xp67_ASAP7_75t_R,BUFx3_ASAP7_75t_L | 2.09 | 1.48 | hold cells | 28.1 | 38.8 | 28.1 | 38.8 |
-| u_write_engine.u_w_port.port_full$_SDFFE_PP0P_/D | ready into flops | 13.9 | 8.6 | 19.0 | BUFx4_ASAP7_75t_L | 1.95 | 1.46 | hold cells | 30.6 | 41.6 | 30.6 | 41.6 |
-| u_write_engine.u_aw_port.port_full$_SDFFE_PP0P_/D | ready into flops | 7.0 | 12.7 | 19.6 | HB1xp67_ASAP7_75t_R,BUFx3_ASAP7_75t_L | 2.09 | 1.48 | hold cells | 33.6 | 36.2 | 33.6 | 36.2 |
-| u_write_engine.b_id[0]$_DFF_P_/D | write response | 9.9 | 20.1 | 41.6 | BUFx3_ASAP7_75t_L | 1.95 | 1.40 | hold cells | 49.0 | 68.0 | 49.0 | 68.0 |
-| u_read_engine.r_error$_DFF_P_/D | read id, response, last | 23.4 | 13.4 | 30.7 | HB3xp67_ASAP7_75t_R,HB1xp67_ASAP7_75t_R,BUFx3_ASAP7_75t_L | 2.17 | 1.53 | hold cells | 52.5 | 70.3 | 52.5 | 70.3 |
-| u_write_engine.b_id[1]$_DFF_P_/D | write response | 19.9 | 15.3 | 29.6 | BUFx3_ASAP7_75t_L,HB4xp67_ASAP7_75t_R | 2.17 | 1.46 | hold cells | 53.0 | 63.1 | 53.0 | 63.1 |
-| u_read_engine.r_id[1]$_DFF_P_/D | read id, response, last | 23.3 | 14.5 | 29.0 | HB3xp67_ASAP7_75t_R,HB1xp67_ASAP7_75t_R,BUFx3_ASAP7_75t_L | 2.17 | 1.53 | hold cells | 54.8 | 67.5 | 54.8 | 67.5 |
-| u_read_engine.r_id[2]$_DFF_P_/D | read id, response, last | 23.2 | 14.6 | 29.0 | HB3xp67_ASAP7_75t_R,HB1xp67_ASAP7_75t_R,BUFx3_ASAP7_75t_L | 2.17 | 1.53 | hold cells | 54.8 | 67.5 | 54.8 | 67.5 |
-| u_read_engine.r_id[0]$_DFF_P_/D | read id, response, last | 23.5 | 14.5 | 28.9 | HB3xp67_ASAP7_75t_R,HB1xp67_ASAP7_75t_R,BUFx3_ASAP7_75t_L | 2.17 | 1.53 | hold cells | 54.9 | 67.5 | 54.9 | 67.5 |
-| u_write_engine.b_valid$_SDFF_PP0_/D | write response | 22.7 | 14.7 | 32.4 | HB1xp67_ASAP7_75t_R,HB2xp67_ASAP7_75t_R | 2.20 | 1.54 | hold cells | 55.2 | 72.7 | 55.2 | 72.7 |
-| u_read_engine.u_r_data.q[17]$_DFF_P_/D | read data | 38.0 | 8.8 | 23.6 | HB4xp67_ASAP7_75t_R | 2.22 | 1.48 | hold cells | 57.5 | 72.9 | 57.5 | 72.9 |
-| u_read_engine.u_r_data.q[117]$_DFF_P_/D | read data | 22.3 | 16.2 | 33.5 | HB1xp67_ASAP7_75t_R,HB1xp67_ASAP7_75t_R,HB2xp67_ASAP7_75t_R | 2.20 | 1.54 | hold cells | 57.8 | 73.9 | 57.8 | 73.9 |
+| u_write_engine.u_aw_port.skid_full$_SDFFE_PP0P_/D | ready into flops | 14.5 | 1.4 | 12.5 | HB1xp67_ASAP7_75t_R,BUFx3_ASAP7_75t_L | 2.08 | 1.48 | hold cells | 17.4 | 32.9 | 17.4 | 32.9 |
+| u_write_engine.u_w_port.skid_full$_SDFFE_PP0P_/D | ready into flops | 19.1 | 3.4 | 12.8 | HB1xp67_ASAP7_75t_R | 2.19 | 1.54 | hold cells | 26.5 | 38.8 | 26.5 | 38.8 |
+| u_write_engine.u_w_port.port_full$_SDFFE_PP0P_/D | ready into flops | 13.9 | 8.3 | 19.0 | BUFx4_ASAP7_75t_L | 1.84 | 1.41 | hold cells | 29.2 | 40.7 | 29.2 | 40.7 |
+| u_read_engine.u_ar_port.skid_full$_SDFFE_PP0P_/D | ready into flops | 22.2 | 3.5 | 12.3 | BUFx4_ASAP7_75t_L,HB1xp67_ASAP7_75t_R | 2.02 | 1.48 | hold cells | 29.3 | 40.4 | 29.3 | 40.4 |
+| u_write_engine.u_aw_port.port_full$_SDFFE_PP0P_/D | ready into flops | 7.1 | 12.4 | 19.6 | HB1xp67_ASAP7_75t_R,BUFx3_ASAP7_75t_L | 2.09 | 1.48 | hold cells | 33.0 | 36.3 | 33.0 | 36.3 |
+| u_read_engine.u_ar_port.port_full$_SDFFE_PP0P_/D | ready into flops | 13.7 | 12.2 | 17.1 | BUFx4_ASAP7_75t_L,BUFx3_ASAP7_75t_L | 1.88 | 1.40 | hold cells | 36.7 | 37.7 | 36.7 | 37.7 |
+| u_read_engine.r_error$_DFF_P_/D | read id, response, last | 23.5 | 13.1 | 30.7 | HB3xp67_ASAP7_75t_R,HB1xp67_ASAP7_75t_R,BUFx3_ASAP7_75t_L | 2.17 | 1.53 | hold cells | 51.9 | 70.4 | 51.9 | 70.4 |
+| u_write_engine.b_id[1]$_DFF_P_/D | write response | 19.9 | 15.0 | 29.6 | BUFx3_ASAP7_75t_L,HB4xp67_ASAP7_75t_R | 2.17 | 1.46 | hold cells | 52.4 | 63.1 | 52.4 | 63.1 |
+| u_read_engine.r_id[1]$_DFF_P_/D | read id, response, last | 23.3 | 14.2 | 29.0 | HB3xp67_ASAP7_75t_R,HB1xp67_ASAP7_75t_R,BUFx3_ASAP7_75t_L | 2.17 | 1.53 | hold cells | 54.2 | 67.6 | 54.2 | 67.6 |
+| u_read_engine.r_id[2]$_DFF_P_/D | read id, response, last | 23.3 | 14.3 | 29.1 | HB3xp67_ASAP7_75t_R,HB1xp67_ASAP7_75t_R,BUFx3_ASAP7_75t_L | 2.17 | 1.53 | hold cells | 54.2 | 67.6 | 54.2 | 67.6 |
+| u_read_engine.r_id[0]$_DFF_P_/D | read id, response, last | 23.5 | 14.2 | 28.9 | HB3xp67_ASAP7_75t_R,HB1xp67_ASAP7_75t_R,BUFx3_ASAP7_75t_L | 2.17 | 1.53 | hold cells | 54.3 | 67.6 | 54.3 | 67.6 |
+| u_write_engine.b_valid$_SDFF_PP0_/D | write response | 22.8 | 14.5 | 32.5 | HB1xp67_ASAP7_75t_R,HB2xp67_ASAP7_75t_R | 2.20 | 1.54 | hold cells | 54.6 | 72.8 | 54.6 | 72.8 |
+| u_read_engine.u_r_data.q[17]$_DFF_P_/D | read data | 38.1 | 8.5 | 23.6 | HB4xp67_ASAP7_75t_R | 2.22 | 1.48 | hold cells | 56.9 | 73.0 | 56.9 | 73.0 |
+| u_write_engine.b_id[0]$_DFF_P_/D | write response | 14.6 | 21.7 | 38.7 | BUFx3_ASAP7_75t_L | 1.95 | 1.40 | hold cells | 57.0 | 68.7 | 57.0 | 68.7 |
+| u_read_engine.u_r_data.q[14]$_DFF_P_/D | read data | 25.9 | 14.4 | 30.9 | HB3xp67_ASAP7_75t_R,HB1xp67_ASAP7_75t_R,HB1xp67_ASAP7_75t_R | 2.21 | 1.55 | hold cells | 57.8 | 73.8 | 57.8 | 73.8 |
 
 ## AXI4 outputs by class
 
@@ -63,10 +63,10 @@ Every AXI4 output is timed at each corner, its worst setup path and its worst ho
 
 | class | ports | constant | output delay | worst setup SS | worst setup SS at 610 ps | worst setup TT | worst hold FF | worst hold TT |
 |---|---|---|---|---|---|---|---|---|
-| write address | 68 | 21 | 610.0 | 110.9 | 110.9 | 172.6 | 42.1 | 63.4 |
-| write data | 290 | 0 | 610.0 | 108.8 | 108.8 | 171.4 | 33.3 | 52.6 |
-| read address | 71 | 25 | 610.0 | 115.6 | 115.6 | 177.5 | 37.6 | 57.3 |
-| rready and bready | 2 | 0 | 610.0 | 98.8 | 98.8 | 163.5 | 58.5 | 84.4 |
+| write address | 68 | 21 | 610.0 | 110.5 | 110.5 | 172.3 | 42.3 | 63.4 |
+| write data | 290 | 0 | 610.0 | 108.5 | 108.5 | 171.1 | 33.6 | 52.6 |
+| read address | 71 | 25 | 610.0 | 115.3 | 115.3 | 177.2 | 37.9 | 57.2 |
+| rready and bready | 2 | 0 | 610.0 | 98.5 | 98.5 | 163.2 | 58.8 | 84.3 |
 
 ## SS over FF delay of the delay cells and buffers (r)
 
@@ -74,58 +74,58 @@ The fixed column is the mean of the rise and fall delay from A to Y in the kit's
 
 | master | r at 10 ps, 2 fF | instances measured | median r | least | most | hold cell on a hold path |
 |---|---|---|---|---|---|---|
-| HB1xp67_ASAP7_75t_R | 2.02 | 99 | 2.19 | 1.99 | 2.26 | yes |
-| HB2xp67_ASAP7_75t_R | 2.07 | 31 | 2.21 | 2.18 | 2.22 | yes |
-| HB3xp67_ASAP7_75t_R | 2.11 | 74 | 2.24 | 2.15 | 2.27 | yes |
-| HB4xp67_ASAP7_75t_R | 2.12 | 153 | 2.22 | 1.99 | 2.23 | yes |
+| HB1xp67_ASAP7_75t_R | 2.02 | 98 | 2.19 | 1.99 | 2.26 | yes |
+| HB2xp67_ASAP7_75t_R | 2.07 | 32 | 2.21 | 2.18 | 2.22 | yes |
+| HB3xp67_ASAP7_75t_R | 2.11 | 78 | 2.24 | 2.15 | 2.27 | yes |
+| HB4xp67_ASAP7_75t_R | 2.12 | 148 | 2.22 | 1.98 | 2.23 | yes |
 | BUFx2_ASAP7_75t_R | 1.91 | 0 | - | - | - | no |
 | BUFx3_ASAP7_75t_R | 1.87 | 0 | - | - | - | no |
 | BUFx4_ASAP7_75t_R | 1.91 (below the load index) | 0 | - | - | - | no |
 | BUFx6f_ASAP7_75t_R | 1.81 (below the load index) | 0 | - | - | - | no |
 | BUFx8_ASAP7_75t_R | 1.86 (below the load index) | 0 | - | - | - | no |
-| BUFx2_ASAP7_75t_L | 1.75 | 86 | 1.97 | 1.77 | 2.09 | yes |
-| BUFx3_ASAP7_75t_L | 1.71 | 436 | 1.95 | 1.74 | 2.08 | yes |
-| BUFx4_ASAP7_75t_L | 1.72 (below the load index) | 2 | 1.95 | 1.93 | 1.96 | yes |
-| BUFx6f_ASAP7_75t_L | 1.66 (below the load index) | 36 | 1.93 | 1.74 | 2.09 | yes |
+| BUFx2_ASAP7_75t_L | 1.75 | 75 | 1.95 | 1.77 | 2.05 | yes |
+| BUFx3_ASAP7_75t_L | 1.71 | 418 | 1.95 | 1.74 | 2.08 | yes |
+| BUFx4_ASAP7_75t_L | 1.72 (below the load index) | 2 | 1.84 | 1.74 | 1.93 | yes |
+| BUFx6f_ASAP7_75t_L | 1.66 (below the load index) | 35 | 1.93 | 1.73 | 2.09 | yes |
 | BUFx8_ASAP7_75t_L | 1.68 (below the load index) | 0 | - | - | - | no |
 | AND3x4_ASAP7_75t_L | - | 2 | 2.02 | 1.94 | 2.09 | yes |
 | AO21x1_ASAP7_75t_L | - | 1 | 1.91 | 1.91 | 1.91 | yes |
 | AO32x1_ASAP7_75t_L | - | 1 | 1.82 | 1.82 | 1.82 | yes |
 | AOI21x1_ASAP7_75t_L | - | 2 | 1.98 | 1.92 | 2.04 | yes |
-| BUFx3_ASAP7_75t_SL | 1.61 | 25 | 1.71 | 1.67 | 1.90 | yes |
-| BUFx6f_ASAP7_75t_SL | 1.56 (below the load index) | 23 | 1.88 | 1.65 | 1.88 | yes |
+| BUFx3_ASAP7_75t_SL | 1.61 | 36 | 1.71 | 1.66 | 1.90 | yes |
+| BUFx6f_ASAP7_75t_SL | 1.56 (below the load index) | 43 | 1.70 | 1.65 | 1.88 | yes |
 | INVx1_ASAP7_75t_L | 1.75 | 2 | 1.93 | 1.90 | 1.97 | yes |
 | INVx2_ASAP7_75t_L | 1.71 | 2 | 1.98 | 1.98 | 1.98 | yes |
 | OA211x2_ASAP7_75t_L | - | 2 | 1.81 | 1.80 | 1.82 | yes |
 | OR2x2_ASAP7_75t_L | - | 1 | 1.86 | 1.86 | 1.86 | yes |
-| OR3x1_ASAP7_75t_L | - | 2 | 1.89 | 1.89 | 1.90 | yes |
+| OR3x1_ASAP7_75t_L | - | 2 | 1.89 | 1.89 | 1.89 | yes |
 | OR3x2_ASAP7_75t_L | - | 1 | 1.77 | 1.77 | 1.77 | yes |
 
 ## SS over TT delay of the delay cells and buffers (r TT)
 
 | master | r at 10 ps, 2 fF | instances measured | median r | least | most | hold cell on a hold path |
 |---|---|---|---|---|---|---|
-| HB1xp67_ASAP7_75t_R | 1.47 | 116 | 1.54 | 1.46 | 1.56 | yes |
-| HB2xp67_ASAP7_75t_R | 1.50 | 31 | 1.54 | 1.49 | 1.55 | yes |
-| HB3xp67_ASAP7_75t_R | 1.51 | 92 | 1.56 | 1.48 | 1.57 | yes |
-| HB4xp67_ASAP7_75t_R | 1.52 | 153 | 1.48 | 1.47 | 1.56 | yes |
+| HB1xp67_ASAP7_75t_R | 1.47 | 114 | 1.54 | 1.46 | 1.56 | yes |
+| HB2xp67_ASAP7_75t_R | 1.50 | 32 | 1.54 | 1.49 | 1.55 | yes |
+| HB3xp67_ASAP7_75t_R | 1.51 | 96 | 1.56 | 1.48 | 1.57 | yes |
+| HB4xp67_ASAP7_75t_R | 1.52 | 148 | 1.48 | 1.47 | 1.56 | yes |
 | BUFx2_ASAP7_75t_R | 1.43 | 0 | - | - | - | no |
 | BUFx3_ASAP7_75t_R | 1.41 | 0 | - | - | - | no |
 | BUFx4_ASAP7_75t_R | 1.43 (below the load index) | 0 | - | - | - | no |
 | BUFx6f_ASAP7_75t_R | 1.39 (below the load index) | 0 | - | - | - | no |
 | BUFx8_ASAP7_75t_R | 1.41 (below the load index) | 0 | - | - | - | no |
-| BUFx2_ASAP7_75t_L | 1.37 | 102 | 1.40 | 1.38 | 1.50 | yes |
-| BUFx3_ASAP7_75t_L | 1.35 | 456 | 1.40 | 1.37 | 1.50 | yes |
-| BUFx4_ASAP7_75t_L | 1.36 (below the load index) | 2 | 1.46 | 1.45 | 1.46 | yes |
-| BUFx6f_ASAP7_75t_L | 1.33 (below the load index) | 36 | 1.39 | 1.37 | 1.51 | yes |
+| BUFx2_ASAP7_75t_L | 1.37 | 91 | 1.39 | 1.38 | 1.50 | yes |
+| BUFx3_ASAP7_75t_L | 1.35 | 439 | 1.40 | 1.37 | 1.50 | yes |
+| BUFx4_ASAP7_75t_L | 1.36 (below the load index) | 2 | 1.41 | 1.36 | 1.45 | yes |
+| BUFx6f_ASAP7_75t_L | 1.33 (below the load index) | 35 | 1.39 | 1.37 | 1.51 | yes |
 | BUFx8_ASAP7_75t_L | 1.35 (below the load index) | 0 | - | - | - | no |
 | AND3x4_ASAP7_75t_L | - | 2 | 1.48 | 1.46 | 1.51 | yes |
 | AO21x1_ASAP7_75t_L | - | 1 | 1.44 | 1.44 | 1.44 | yes |
 | AO32x1_ASAP7_75t_L | - | 1 | 1.40 | 1.40 | 1.40 | yes |
 | AOI21x1_ASAP7_75t_L | - | 2 | 1.46 | 1.43 | 1.49 | yes |
-| BUFx3_ASAP7_75t_SL | 1.31 | 25 | 1.35 | 1.34 | 1.44 | yes |
-| BUFx6f_ASAP7_75t_SL | 1.29 (below the load index) | 23 | 1.35 | 1.34 | 1.43 | yes |
-| INVx1_ASAP7_75t_L | 1.35 | 2 | 1.45 | 1.44 | 1.45 | yes |
+| BUFx3_ASAP7_75t_SL | 1.31 | 36 | 1.35 | 1.34 | 1.44 | yes |
+| BUFx6f_ASAP7_75t_SL | 1.29 (below the load index) | 43 | 1.35 | 1.34 | 1.43 | yes |
+| INVx1_ASAP7_75t_L | 1.35 | 2 | 1.45 | 1.45 | 1.45 | yes |
 | INVx2_ASAP7_75t_L | 1.32 | 2 | 1.45 | 1.45 | 1.45 | yes |
 | OA211x2_ASAP7_75t_L | - | 2 | 1.40 | 1.40 | 1.40 | yes |
 | OR2x2_ASAP7_75t_L | - | 1 | 1.42 | 1.42 | 1.42 | yes |
