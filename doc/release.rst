@@ -13,7 +13,7 @@ fall from 10 to 2, the write address port's full and skid flags, which share
 a delay cell on ``m_axi_awready``. Everything else measures as in release
 1.8.
 
-Release 1.9's design and flow are those of commit
+Release 1.9 is commit fd18c1e. Its design and flow are those of commit
 b708f2e, built by ``make signoff`` from a clean clone (run 020) and packaged
 by ``make handoff`` in that clone (85 files, the 69 expected among them;
 ``make handoff-selftest`` exits 0). The 1.2 GHz grade was not laid out again:

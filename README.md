@@ -12,7 +12,7 @@ four times. `LIT_STATES` is 6, so each slice has three literal decoders.
 
 ![The routed top: four slices along the north edge, the buffers and memories in the centre column, the strip along the south edge](doc/images/lzd_top.png)
 
-**Release 1.9** (`doc/release.rst`) lays the
+**Release 1.9 is commit fd18c1e** (`doc/release.rst`). It lays the
 1.0667 GHz design out again with the top's flow mended where release 1.7's
 layout had lost three timing figures: sign-off's port skew at FF, the slices'
 link budgets in flat timing, and slice 3's link clock spread
