@@ -7,8 +7,8 @@ Release 1.9
 Release 1.9 of Chartreuse-LZD is release 1.8 with one change of the top's
 flow (``runs/020-port-aim.rst``): the ECO stage's setup step and its recovery
 of hold cells aim at 12 ps of setup, 2 ps over the AXI4 ports' aim of 10 ps,
-since the flow's session read some AXI4 input ends up to 1.2 ps better than
-sign-off. The AXI4 inputs under the aim of +10 ps of setup and +3 ps of hold
+since the flow's session read seven AXI4 input ends 0.9 to 1.0 ps better
+than sign-off. The AXI4 inputs under the aim of +10 ps of setup and +3 ps of hold
 fall from 10 to 2, the write address port's full and skid flags, which share
 a delay cell on ``m_axi_awready``. Everything else measures as in release
 1.8.

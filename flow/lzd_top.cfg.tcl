@@ -258,8 +258,8 @@ set global_route_rules 1
 # and flavour that gives the most setup, SLVT only where every path through them keeps
 # 11 ps of hold at the fast corner, and the final stage takes any SLVT cell under that
 # hold back to LVT; the report holds SLVT to 10 ps on sign-off's extraction. The ports'
-# aim is 10 ps; the flow's session on the stage's layout read seven AXI4 input ends 0.7
-# to 1.2 ps better than sign-off, which left them at +9.7 to +9.9 ps (run 019), so the
+# aim is 10 ps; the flow's session on the stage's layout read seven AXI4 input ends 0.9
+# to 1.0 ps better than sign-off, which left them at +9.7 to +9.9 ps (run 019), so the
 # step and the recovery below aim 2 ps higher.
 set eco_vt_setup 12.0
 set vt_hold_floor 11.0
