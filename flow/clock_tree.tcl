@@ -797,9 +797,9 @@ proc build_block_trunk {detached port points arm_step master leaf_master delay_m
 # The trim reads the routed layout as sign-off extracts it (flow/signoff_extraction.tcl).
 # The layout tool's own extraction cuts a long wire into pieces of under 50 ohm with its
 # coupling spread along them. Sign-off's keeps a straight wire as one resistor and puts
-# its coupling on the far end, which on release 1.3's top read each 100 um run of the
-# trunk 2 to 6 ps slower, and the slices' side 2.5 to 8 ps later against their link
-# registers than the layout tool's extraction did.
+# its coupling on the far end, which reads each 100 um run of the trunk 2 to 6 ps
+# slower, and the slices' side 2.5 to 8 ps later against their link registers, than the
+# layout tool's extraction does.
 proc read_signoff_parasitics {folder} {
   set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
   file mkdir $folder

@@ -3,6 +3,7 @@
 # ports below eco_port_hold. An end whose setup slack is too small is left and reported.
 source flow/setup.tcl
 source flow/clock_tree.tcl
+source flow/port_hold.tcl
 file mkdir $run_dir/eco
 set rules $platform_dir/rcx_patterns.rules
 
@@ -32,9 +33,9 @@ proc note {text} {
 # the edits session opens before the first edit
 pnr_edits_open
 
-# Slew on long nets: sign-off read 342 ps at SS on a hold cell's 2-pin net that the
-# flow's extraction read at 296 ps, against a limit of 320 (dev run 009c). Where a level
-# sets eco_slew_margin, the nets within that share of their limit are repaired first.
+# Slew on long nets: sign-off's extraction can read a long net's slew over the limit
+# where the flow's own reads it well under. Where a level sets eco_slew_margin, the nets
+# within that share of their limit are repaired first.
 if {[info exists eco_slew_margin]} {
   repair_design -slew_margin $eco_slew_margin
   set result [pnr_edits_route $rules]
@@ -86,6 +87,26 @@ if {[info exists clock_early_ports]} {
     set result [pnr_edits_route $rules]
     note "early branch trim: $result"
     eco_parasitics early_trimmed
+  }
+}
+
+# Hold cells on the ports' paths, each where it delays only the ends that need it, and the
+# masters on each path from the ports that is short of setup or hold set for both, where a
+# level names the ports (flow/port_hold.tcl). The setup step below then takes the paths
+# that remain short.
+if {[info exists port_hold_ports]} {
+  set changed 0
+  foreach line [concat [port_hold_split $port_hold_ports $port_hold_setup $eco_port_hold $port_hold_masters eco_hold_split] \
+      [port_hold_balance $port_hold_ports $port_hold_setup $eco_port_hold $port_hold_masters eco_hold_own]] {
+    note "port hold cells: $line"
+    if {[regexp {^(split|balanced):} $line]} {
+      incr changed
+    }
+  }
+  if {$changed} {
+    set result [pnr_edits_route $rules]
+    note "port hold cells, $changed changed: $result"
+    eco_parasitics port_hold
   }
 }
 
@@ -235,13 +256,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       note "round $round: $name has [format %.2f $hold] ps of hold slack at a port; left"
       continue
     }
-    # The cell goes before the pin of the path where setup has most to spare, which for a
-    # port's path can lie ahead of logic shared with tighter paths. An end of a path from
-    # a register takes the cell at the end pin itself where its setup pays for it, since a
-    # cell on one input of the gate before it delays only the paths through that input:
-    # three rounds padded three inputs of the gate before a memory's wd_in[61], and its
-    # hold went from -0.43 to -0.23 ps in the stage and to -0.15 ps in flat timing (dev
-    # trial 019b).
+    # The cell goes before the pin of the path where setup has most to spare, and of pins
+    # with equal setup before the last, which delays the fewest other ends: ahead of logic
+    # that several ends share, it would cost setup at ends that need no hold. An end of a
+    # path from a register takes the cell at the end pin itself where its setup pays for
+    # it, since a cell on one input of the gate before it delays only the paths through
+    # that input, and the other inputs' paths then take rounds of their own.
     set target ""
     set setup -1e9
     set end_setup [get_property $pin slack_max]
@@ -256,7 +276,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
           continue
         }
         set slack [get_property $point_pin slack_max]
-        if {[string is double -strict $slack] && $slack > $setup} {
+        if {[string is double -strict $slack] && $slack >= $setup} {
           set target [get_full_name $point_pin]
           set setup $slack
         }

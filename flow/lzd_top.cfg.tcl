@@ -94,10 +94,9 @@ set scan_exclude {{\.stage1(\[[0-9]+\])?(\$|$)} {\.u_stage1$}}
 
 # The port budgets count from the register nearest the mean clock arrival, which
 # sign-off picks at each corner alone, and the flow at the fast one, where the inputs'
-# hold is decided. The SDC's own pick, nearest at both corners, read the AXI4 inputs'
-# setup and hold as sign-off does once the wires were read before it, but repair on
-# the estimates then left setup and hold misses at them that routing did not close
-# (dev run 014e, -1.2 ps of setup at the ECO stage).
+# hold is decided. The SDC's own pick, nearest at both corners, reads the AXI4 inputs'
+# setup and hold as sign-off does once the wires are read before it, but repair on
+# the estimates then leaves setup and hold misses at them that routing does not close.
 set port_reference_corner fast
 
 # placement
@@ -128,13 +127,12 @@ set clock_early_ports {m_axi_arready m_axi_rvalid m_axi_rid* m_axi_rresp* m_axi_
 set clock_early 20.0
 # Sign-off holds every port register within 5% of the period of the registers' mean at
 # each corner (46.9 ps). A branch that waits behind a chain of delay cells leads by more
-# at the fast corner than at slow: the read data registers' branch, fed from the tree's
-# root through ten delay cells, led by 20 ps at slow and 48.5 ps at fast (run 017). A
-# clock gate's branch therefore takes its feed from the tree buffer within reach that
-# needs the fewest delay cells, and neither the tree step nor the routed trim lets a
-# register of a branch lead by more than the limit at slow or fast. The branches of
-# ungated registers keep the nearest tap: fed as the gate's, they led by 12 ps at fast
-# instead of 16, and two ready inputs missed hold at FF by up to 5.3 ps (dev trial 019a).
+# at the fast corner than at slow, since a chain of cells gains on the tree's wires
+# there. A clock gate's branch therefore takes its feed from the tree buffer within
+# reach that needs the fewest delay cells, and neither the tree step nor the routed trim
+# lets a register of a branch lead by more than the limit at slow or fast. The branches
+# of ungated registers keep the nearest tap: fed as the gate's, they lose lead at the
+# fast corner, where the ready inputs' hold is decided.
 set clock_early_limit 40.0
 set clock_early_reach 60.0
 # ungated registers within one square of this side share a branch
@@ -155,7 +153,8 @@ set clock_link_allowance 1.0
 set clock_trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 # the hold uncertainty in the constraints is the margin, and the memories' own 50 ps
 # of hold makes every point of margin cost a cell on each of their inputs; the top
-# keeps 6 ps, since its first sign-off missed hold by 4.2 ps at 17 memory inputs
+# keeps 6 ps, since sign-off reads the memory inputs' hold a few ps worse than repair
+# before routing does
 set hold_margin 6
 # At plain tables the flow reads setup at most 5.6 ps better than sign-off on any path
 # class of the top (slice links), and most classes worse.
@@ -163,13 +162,11 @@ set setup_margin 6
 # hold cells may reach this share of the instances: every memory input and port needs some
 set hold_buffer_percent 100
 # Hold repair pads only the ends that miss the margin, and aims them at it: by default it
-# also padded ends that met the margin narrowly and aimed past it, so that the hold paths
-# through release 1.2's 8,610 hold cells kept a median of 20 to 40 ps at the worse of FF
-# and SS where the margin asks for 6 (scripts/cell_classes, run 012).
+# also pads ends that meet the margin narrowly and aims past it, which leaves the hold
+# paths through its cells 20 to 40 ps over the margin (scripts/cell_classes reads them).
 set hold_pad_met_ends 0
-# Scan hops across clock-gating branches, whose capture clock came a median 19 ps after
-# the launch at FF, took most of the hold cells of release 1.2 (5,151 of 8,610); the
-# chains keep each gate's flops together (flow/scan_stitch.tcl).
+# Scan hops across clock-gating branches, whose capture clock comes after the launch at
+# FF, need hold cells; the chains keep each gate's flops together (flow/scan_stitch.tcl).
 set scan_group_by_gate 1
 
 # fill, of each threshold flavour, since the implant layers follow the cells
@@ -190,25 +187,22 @@ set edge_blockages [list [list M3 bottom $core_space] [list M4 bottom $core_spac
 # the last hold misses after routing: a delay cell each, where setup can pay for it
 # (one cell costs about 25 ps at the slow corner), one a path in each round. The stage
 # reads the routed top as sign-off extracts it, for the slew repair, the clock trim and
-# each round of hold cells, and picks the budgets' reference register at FF on it. On
-# release 1.4's top the layout tool's own extraction read the memories' inputs up to
-# 14.4 ps and the AXI4 inputs 3.5 ps better than sign-off, and the register picked
-# before the wires were read another 7 ps, which the margins below covered before.
+# each round of hold cells, and picks the budgets' reference register at FF on it: the
+# layout tool's own extraction reads the memories' and the AXI4 inputs' hold better than
+# sign-off, and a register picked before the wires are read moves them further.
 set eco_signoff_extraction 1
 set eco_path_once 1
-# On sign-off's extraction the stage read every net that it left unchanged within 1.35%
-# of sign-off's slew at SS and 0.03% at FF (dev run 014c), so the margin is 2%. Nets
-# that its later edits route again moved by up to 28% there, so the repair runs again
-# after the last edit.
+# On sign-off's extraction the stage reads the slew of the nets that it leaves unchanged
+# within about 1.4% of sign-off's, so the margin is 2%. Nets that its later edits route
+# again move by far more, so the repair runs again after the last edit.
 set eco_slew_margin 2
 # The routed clock trim picks the register tree's last delay cell and each slice's leaf
 # buffer from these.
 set eco_root_masters [concat $clock_delay_buffer $clock_trim_buffers]
 set eco_leaf_masters {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-# Each side's branch buffer is trimmed too: routed, the east slices' clock pins came
-# 10.7 ps (slow) and 8.5 ps (fast) ahead of the west ones, as each run of the west arm's
-# wires read 2 to 3 ps slower, and with the leaf buffers alone slice 3's link port
-# registers stayed 30.3 ps apart at slow and 31.3 at fast in flat timing (run 017).
+# Each side's branch buffer is trimmed too: routed, the west arm's wires read slower than
+# the east's, so the east slices' clock pins come ahead of the west ones by more than the
+# leaf buffers alone can take up within the link port registers' 30 ps.
 set eco_branch_masters {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set eco_delay_cell HB1xp67_ASAP7_75t_R
@@ -229,23 +223,22 @@ set spare_macro_halo 2.0
 set spare_row_min_width 20.0
 
 # Settings first made for the 1.2 GHz grade (its design review, G1 to G4). Both grades
-# use them: with the repaired slice's later tree, the top's AXI4 inputs fell short of
-# setup at 1.0667 GHz as well (-15.6 ps at the ECO stage).
+# use them, since the repaired slice's later tree leaves the top's AXI4 inputs short of
+# setup at 1.0667 GHz as well.
 
 # clock tree
-# Built with a look at the data paths, the grade's register tree had 511 buffers and
-# 21.7 ps of skew where release 1.5's had 732 and 10.5 ps, and the links of the two east
-# slices lay 37 ps apart at slow after the routed trim (dev trial t3).
+# The register tree is built for its sinks alone: built with a look at the data paths,
+# it trades skew for slack on some paths and leaves the links of the east slices too far
+# apart for the routed trim.
 set clock_tree_plain 1
-# The repairs keep the clock gates out of their DC masters: built for its sinks alone,
-# the tree let the write ports' gates take ICGx4DC_ASAP7_75t_R, whose enable needs 110 ps
-# of setup at slow against 49 ps of ICGx5_ASAP7_75t_L, and the ready inputs missed by
-# 54 to 74 ps (dev trial t4).
+# The repairs keep the clock gates out of their DC masters, whose enable needs about
+# twice the setup time of the others' at slow (ICGx4DC_ASAP7_75t_R 110 ps against 49 ps
+# of ICGx5_ASAP7_75t_L), which the ready inputs into the write ports' gates cannot pay.
 set repair_dont_use {ICGx*DC_ASAP7_75t_*}
 
 # The port budgets' reference register for setup is picked at slow, as sign-off's slow
-# session picks it, and for hold at fast. One pick at fast read setup at slow about 6 ps
-# better than sign-off (release 1.5, dev run 014c).
+# session picks it, and for hold at fast; one pick at fast reads setup at slow better
+# than sign-off.
 set port_setup_reference_corner slow
 
 # global route
@@ -258,26 +251,39 @@ set global_route_rules 1
 # and flavour that gives the most setup, SLVT only where every path through them keeps
 # 11 ps of hold at the fast corner, and the final stage takes any SLVT cell under that
 # hold back to LVT; the report holds SLVT to 10 ps on sign-off's extraction. The ports'
-# aim is 10 ps; the flow's session on the stage's layout read seven AXI4 input ends 0.9
-# to 1.0 ps better than sign-off, which left them at +9.7 to +9.9 ps (run 019), so the
-# step and the recovery below aim 2 ps higher.
+# aim is 10 ps, and the flow's session on the stage's layout reads the AXI4 inputs'
+# setup up to about 1 ps better than sign-off, so the step and the recovery below aim
+# 2 ps higher.
 set eco_vt_setup 12.0
 set vt_hold_floor 11.0
 set vt_setup_floor 0.0
 # The links into the slices whose data arrive at slow within eco_link_margin ps of the
 # slices' budgets, counted from the slices' port registers' mean clock, take the same
 # step (the clock, scan and test inputs have none), since the slices' views do not show
-# the budgets. Repair had used delay cells as buffers on such links, and in flat timing
-# the top's side of seven link inputs of slices 0 and 3 took 562 to 590 ps of the 560 ps
-# budget through two of them (run 017); a delay cell on such a path may take a buffer's
-# master here. The 1.2 GHz grade sets its own budgets.
+# the budgets. Repair, blind to them, uses delay cells as buffers on such links, so a
+# delay cell on such a path may take a buffer's master here. The 1.2 GHz grade sets its
+# own budgets.
 set eco_link_budgets {out_ready 400.0 core_clk {} scan_* {} core_rst_n {} test_mode {} * 560.0}
 set eco_link_margin 15.0
 # the recovery aims at the ports' 10 ps with the same 2 ps
 set eco_recover_setup 12.0
-# the ports' hold aim is 3 ps, and the stage reads sign-off's extraction
-set eco_port_hold 4
+# The ports' hold aim is 3 ps. The stage reads sign-off's extraction, but its later edits
+# and their routing move a port end's hold by up to about 1 ps, so it keeps 2 ps over the
+# aim, as on the setup side.
+set eco_port_hold 5
 # A port's path short of the 40 ps that a delay cell costs takes a plain buffer, which
-# cost 17.6 ps of setup at SS on dev trial t8c, where it keeps 24 ps.
+# costs about 18 ps of setup at SS, where it keeps 24 ps.
 set eco_fine_delay_cell BUFx2_ASAP7_75t_R
 set eco_fine_setup_floor 24.0
+
+# A hold cell on an AXI4 input's path goes where it delays only the ends that need it:
+# put ahead of logic that several ends share, it costs setup at ends that need no hold.
+# On the routed top the ECO stage splits such cells, and sets the masters of the hold
+# cells and registers on each AXI4 input path short of either aim for both
+# (flow/port_hold.tcl): setup against the ports' 10 ps with the same 2 ps, hold against
+# eco_port_hold. Before routing the paths are judged on estimates, which routing moves
+# by more than the aims' margins.
+set port_hold_ports $clock_early_ports
+set port_hold_setup 12.0
+set port_hold_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R
+  HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

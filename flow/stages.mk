@@ -74,7 +74,7 @@ $(BUILD_DIR)/%/global_route.odb: $(BUILD_DIR)/%/cts.odb $(call stamp,flow/global
 $(BUILD_DIR)/%/route.odb: $(BUILD_DIR)/%/global_route.odb $(call stamp,flow/detail_route.tcl) $(layout_common)
 	$(call layout_step,$*,detail_route)
 
-$(BUILD_DIR)/%/eco.odb: $(BUILD_DIR)/%/route.odb $(call stamp,flow/eco.tcl flow/clock_tree.tcl flow/signoff_extraction.tcl) $(layout_common)
+$(BUILD_DIR)/%/eco.odb: $(BUILD_DIR)/%/route.odb $(call stamp,flow/eco.tcl flow/clock_tree.tcl flow/port_hold.tcl flow/signoff_extraction.tcl) $(layout_common)
 	$(call layout_step,$*,eco)
 
 $(BUILD_DIR)/%/final/done: $(BUILD_DIR)/%/eco.odb $(call stamp,flow/final.tcl) $(layout_common)
