@@ -483,15 +483,15 @@ check's on sign-off's extraction, from the runs that the last column names
      - It times every AXI4 end at TT too, with hold and room at TT and the aim of +3 ps of hold at FF and TT, and its self-test feeds two bad TT inputs.
      - ``make axi-room`` and ``axi-room-selftest``, run 016
 
-Faults found after releases 1.6 and 1.7
----------------------------------------
+Faults found after releases 1.6, 1.7 and 1.9
+--------------------------------------------
 
-These cases failed on release 1.6's design (F1 to F4) and on release 1.7's
-top (F5 to F7). The first three change the RTL through the repair patches
-(``eco/repair_rtl.patch``), the fourth changes the top's supply plan, and the
-last three change the top's flow. Both levels of both grades were laid out
-again from the repaired copy for release 1.7, and the 1.0667 GHz design again
-for releases 1.8 and 1.9.
+These cases failed on release 1.6's design (F1 to F4), on release 1.7's top
+(F5 to F7) and on release 1.9's top (F8). The first three change the RTL
+through the repair patches (``eco/repair_rtl.patch``), the fourth changes the
+top's supply plan, and the last four change the top's flow. Both levels of
+both grades were laid out again from the repaired copy for release 1.7, and
+the 1.0667 GHz design again for releases 1.8, 1.9 and 1.10.
 
 .. list-table::
    :header-rows: 1
@@ -526,17 +526,22 @@ for releases 1.8 and 1.9.
      - The read data bank's early clock branch hung on the tree's root behind ten delay cells. Trimmed to 20 ps ahead of the mean at SS, it led by 48.5 ps at FF, past sign-off's port skew limit of 46.9 ps, since a chain of cells gains on the tree at FF.
      - serious
      - A clock gate's branch is fed from the tree buffer within reach that needs the fewest delay cells, and the tree step and the routed trim hold every register of every early branch within 40 ps of the mean at SS and FF (*Floorplan*, AXI4 input registers).
-     - sign-off's ``clocks`` in runs 019 and 020
+     - sign-off's ``clocks`` in runs 019 to 021
    * - F6
      - The top's side of seven link inputs took up to 590.3 ps of the slices' 560 ps budget in flat timing: the slices' views carry no budget, the top's repair had used delay cells as buffers on those links, and the ECO step for links near the budgets ran at the grade only, where a pattern with no budget fell through to the budget of every pin.
      - serious
      - The link step runs at both grades, a delay cell on such a path may take a buffer's master, and a pattern with an empty budget excludes its pins.
-     - ``make flat-timing`` in runs 019 and 020
+     - ``make flat-timing`` in runs 019 to 021
    * - F7
      - Slice 3's link port registers lay 30.3 ps apart at SS and 31.3 ps at FF: once routed, the east slices' clock pins came about 10 ps ahead of the west ones, and the routed trim had no cell that moves one side alone.
      - serious
      - The routed trim also sizes each side's branch buffer, and runs a second pass on the routed result of the first.
-     - ``make clock-figures`` in runs 019 and 020
+     - ``make clock-figures`` in runs 019 to 021
+   * - F8
+     - The write address port's full flag kept +7.1 ps of setup at SS and its skid flag +1.4 ps of hold at FF, under the project's AXI4 aim of +10 and +3 ps: repair before routing had padded the skid flag's hold with one delay cell at ``m_axi_awready``, ahead of the load enable that both flags and the port bank's clock gate read, and the ECO stage could neither move nor speed it.
+     - minor
+     - The ECO stage takes such a shared cell out and pads only the ends that need hold, each at the first pin that reaches only such ends, and sets the hold cells and registers of every AXI4 input path short of either aim for both (*Floorplan*, AXI4 input registers).
+     - ``make axi-room`` in run 021
 
 Checked and found sound
 -----------------------

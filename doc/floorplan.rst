@@ -390,7 +390,7 @@ ECO stage's routed trim keep every register of a branch within 40 ps
 FF, and as close to 20 ps ahead at SS as that allows: once routed, the trim
 swaps the branch buffer's master and the last delay cell's on sign-off's
 extraction. The area branches keep the nearest tap, which leaves their ready
-inputs more hold at FF. After the routed trims of runs 019 and 020, in the flow's
+inputs more hold at FF. After the routed trims of runs 019 to 021, in the flow's
 reading, the read data branch's earliest register leads by 24.3 ps at SS and
 25.3 ps at FF, the other branches' by 19.5 to 20.7 ps at SS and 13.9 to
 16.7 ps at FF.
@@ -415,15 +415,40 @@ centre 184 ps, and the branching levels, a clock gate and the leaves 230 ps.
 A shallower register tree only adds root delay cells, so no latency was cut.
 
 The ECO stage reads the routed top as sign-off extracts it for its slew
-repair, the clock trims and every round of hold cells, so its margins cover
-no extraction difference: 5 ps of hold at memory inputs and at ports (15 and
-35 ps before), one cell a path in each round, and a slew margin of 2%
-(*Design review*, R23). Hold cells on paths from the AXI4 inputs with less
-than the ports' aim of 10 ps of setup take the faster master that keeps 5 ps
-of hold, and slew is repaired once more after the last edit. A hold cell for
-an end of a path from a register goes at the end pin where its setup pays for
-it, since a cell on one input of the gate before the end delays only the paths
-through that input.
+repair, the clock trims, its own steps and every round of hold cells, so its
+margins cover only what its later edits and their routing move: 5 ps of hold
+at memory inputs and at the AXI4 inputs (2 ps over the ports' aim of 3 ps),
+12 ps of setup on the AXI4 inputs' paths (2 ps over their aim of 10 ps), one
+cell a path in each round, and a slew margin of 2% (*Design review*, R23).
+
+Before its setup step the stage sets the AXI4 inputs' hold cells
+(``flow/port_hold.tcl``). Repair before routing pads an input's path where
+setup can pay for it, and that can be at the pin, ahead of logic that
+several ends share, such as a port's load enable, which feeds its full and
+skid flags and its bank's clock gate: a cell there that the skid flag needs
+for hold costs the full flag setup. A hold cell on an
+AXI4 input path with less than 12 ps of setup that reaches two or more ends
+is therefore taken out, and each end that then misses 5 ps of hold gets a
+cell at the first pin of its hold path that reaches only such ends. Those
+cells, the hold cells behind them and the ends' registers (``SDFH`` in LVT or
+RVT, keeping the paths that they launch) take, one at a time, the masters
+that make the lesser of the ends' setup over 12 ps and twice their hold over
+5 ps largest (a ps of hold costs a delay cell about 2 ps of setup at SS);
+the shared cell or a new one stays out where the ends are served better
+without it, and where nothing is gained all goes back. Every AXI4 input end
+still under either margin then has the hold cells on its paths and its
+register set the same way, with a cell of its own where it is short of hold.
+Before routing the paths are judged on estimates, and the same split at the
+global-route stage left less room (``runs/021-port-hold.rst``), so the step
+runs on the routed top.
+
+After the hold rounds, hold cells on paths from the AXI4 inputs with less
+than 12 ps of setup take the faster master that keeps 5 ps of hold, and slew
+is repaired once more after the last edit. A hold cell for an end of a path
+from a register goes at the end pin where its setup pays for it, since a cell
+on one input of the gate before the end delays only the paths through that
+input; on a port's path it goes before the pin with the most setup to spare,
+the last of several equal ones, so that it delays the fewest other ends.
 
 The slices' views do not carry their port budgets, so the top's repair sees
 only the views' own setup at a slice input, and can use delay cells
@@ -471,7 +496,7 @@ side's delays move by the difference in late clock arrival at SS between the
 register that SS picks and that one (``port_setup_reference_corner``), so
 setup counts from the register that sign-off's SS session picks. This takes
 out the 6 ps by which release 1.5's flow read setup at SS better than
-sign-off; no margin is kept for it, and the recovery aims at the ports' 10 ps.
+sign-off; no margin is kept for it.
 
 The repairs keep the clock gates out of the kit's ``ICG*DC`` masters, whose
 enable needs 110 ps of setup at SS against 49 ps of ``ICGx5``. In the ECO
@@ -590,7 +615,8 @@ clock tree   ``flow/cts.tcl``,         ``cts.odb``                    trees, mem
 global route ``flow/global_route.tcl`` ``global_route.odb``           routes, repair on routed estimates
 detail route ``flow/detail_route.tcl`` ``route.odb``                  routing, fill, repair on extracted
                                                                       wires, the router's check
-ECO          ``flow/eco.tcl``          ``eco.odb``, ``eco/``          the slices' clock trim; then a
+ECO          ``flow/eco.tcl``,         ``eco.odb``, ``eco/``          the slices' clock trim; the AXI4
+             ``flow/port_hold.tcl``                                   inputs' hold cells; then a
                                                                       delay cell before each end that
                                                                       still misses hold, where its setup
                                                                       slack pays for it; placed, routed

@@ -10,9 +10,9 @@ signoff``) holds the views, layouts, constraints, parasitics and reports that
 this document refers to. Its ``manifest.tsv`` gives every file's source, the
 command that made it and its checksum.
 
-Each figure below names the run that made it. Run 020 is the release run of
-release 1.9: ``make signoff`` from synthesis to sign-off in a clean clone of
-commit b708f2e, both levels laid out from the repaired RTL with spare cells,
+Each figure below names the run that made it. Run 021 is the release run of
+release 1.10: ``make signoff`` from synthesis to sign-off in a clean clone of
+commit 721196d, both levels laid out from the repaired RTL with spare cells,
 then ``make handoff`` in that clone. The 1.2 GHz grade's figures come from
 run 018, the grade's layout of release 1.7, which was not laid out again.
 
@@ -55,7 +55,7 @@ each corner, and ``LEVEL_MODE_clocks.tsv`` gives the same figures with the
 spread over the port registers.
 
 The kit has one set of extraction rules, so sign-off's SS, TT and FF
-parasitics of a level are the same file (run 020). The corners differ in the
+parasitics of a level are the same file (run 021). The corners differ in the
 cells' views only.
 
 Clocks
@@ -80,31 +80,31 @@ late arrival, is (ps):
 ============ ======= =================== ===============================
 clock        corner  mean, all registers port registers, mean (range)
 ============ ======= =================== ===============================
-``core_clk`` SS      593.9               578.9 (570.7 to 588.9)
-``core_clk`` TT      469.0               455.4 (444.7 to 463.7)
-``core_clk`` FF      395.4               382.8 (370.8 to 390.3)
+``core_clk`` SS      593.9               579.2 (570.8 to 588.9)
+``core_clk`` TT      469.0               455.6 (444.8 to 463.7)
+``core_clk`` FF      395.4               383.0 (370.9 to 390.3)
 ``cfg_clk``  SS      226.4               227.4 (222.0 to 234.8)
 ``cfg_clk``  TT      172.0               171.6 (166.9 to 176.5)
 ``cfg_clk``  FF      141.4               140.0 (135.4 to 143.8)
 ============ ======= =================== ===============================
 
-The means are from the hand-off timing session on the routed top of run 020
+The means are from the hand-off timing session on the routed top of run 021
 with its sign-off parasitics (``lzd_top/lzd_top_func_clocks.tsv``). The port
 registers are the 657 flops on paths to and from the AXI4 ports and ``irq``
 (``core_clk``) and the 184 of the register port (``cfg_clk``). The registers
 that capture AXI4 inputs are clocked about 20 ps ahead of the mean at SS
 (*Floorplan*, AXI4 input registers), which gives each input room for setup
 and hold against a chip clocked at the mean. In flat timing's clock figures
-the 656 AXI4 port registers have a mean of 578.77 ps at SS and 382.80 ps at
-FF, lie 18.14 ps apart at SS and 19.43 ps at FF, and lie at most 9.98 ps from
-their mean at SS and 11.97 ps at FF (run 020). Sign-off's port skew item puts
+the 656 AXI4 port registers have a mean of 579.07 ps at SS and 383.01 ps at
+FF, lie 18.08 ps apart at SS and 19.46 ps at FF, and lie at most 9.70 ps from
+their mean at SS and 12.14 ps at FF (run 021). Sign-off's port skew item puts
 every port register within 24.5 ps of the mean of all registers at every
 corner (limit 46.9 ps).
 
 Inside the block, each slice's clock pin is balanced against the slice's own
 insertion delay (277.2 ps at SS, 213.9 ps at TT, 177.8 ps at FF in the
-slice's sign-off of run 020, skew 21.1 ps), and each slice's link port
-registers lie within 20.3 ps of the top's at SS and 16.9 ps at FF (run 020).
+slice's sign-off of run 021, skew 21.1 ps), and each slice's link port
+registers lie within 20.3 ps of the top's at SS and 16.9 ps at FF (run 021).
 The chip sees only the top's pins.
 
 Resets
@@ -131,8 +131,8 @@ A reset must stay asserted for at least 32 ns, which is 8 ``cfg_clk`` and 34
 that *Interface* (Resets) gives. The constraints bound each raw reset to one
 period of its own clock (937.5 ps and 4.0 ns), with no hold check.
 
-In the top's views of run 020 the AXI4 valid and ready outputs fall at most
-446.0 ps after ``core_rst_n`` at SS (the B channel's ``m_axi_bready``) and
+In the top's views of run 021 the AXI4 valid and ready outputs fall at most
+446.1 ps after ``core_rst_n`` at SS (the B channel's ``m_axi_bready``) and
 237.3 ps at FF, against one period (937.5 ps) at the pin, and ``reg_ack``
 falls 782.3 ps after ``cfg_rst_n`` at SS and 379.0 ps at FF, against 4.0 ns
 (the arcs "from an input, max" under Timing views).
@@ -155,12 +155,12 @@ fabric must
 therefore register every AXI4 signal at its own port, on a clock balanced to
 the block's port registers (above). The minimum input and output delays are
 0, so the block meets hold on its side without delay from the fabric's wires.
-The block's flops that capture AXI4 inputs see the clock 18.9 to 20.0 ps
-before the mean at SS and 14.0 to 21.2 ps before it at FF (means of each
-class of input captured by flops), and every input keeps at least 7.1 ps of
-setup at SS and 1.4 ps of hold at FF against these budgets (run 020, ``make
-axi-room``). Two inputs fall short of the project's aim of 10 ps of setup and
-3 ps of hold (Open items).
+The block's flops that capture AXI4 inputs see the clock 18.2 to 20.0 ps
+before the mean at SS and 13.9 to 20.7 ps before it at FF (means of each
+class of input captured by flops), and every input keeps at least 13.3 ps of
+setup at SS, 5.9 ps of hold at FF and 10.9 ps of hold at TT against these
+budgets (run 021, ``make axi-room``), over the project's aim of 10 ps of
+setup and 3 ps of hold.
 
 The 704 AXI4 pins stand on M5 along the south edge, from x = 254.220 to
 355.452 um, in the order AR, R, AW, W, B (each channel's valid and ready
@@ -196,7 +196,7 @@ Each figure is the class's worst end, in ps, and the room is setup at SS plus
 these ends (``signoff/pending``), and the aim of +10 ps of setup and +3 ps of
 hold is missed at 96 ends, listed in the run record. The AXI4 outputs have at
 least +67.4 ps of setup at SS (-0.9 ps against 610 ps) and +38.2 ps of hold
-at FF. The grade's layout was not rebuilt with release 1.8's flow.
+at FF. The grade's layout was not rebuilt with the flow of releases 1.8 to 1.10.
 
 Register port and interrupt
 ---------------------------
@@ -222,7 +222,7 @@ The block has 88 chains on ``scan_in[87:0]`` and ``scan_out[87:0]``, on M4 on
 the west edge from 13.0 to 39.0 um, after ``test_mode`` and ``scan_en``.
 
 ============= ========================== ============= =================
-ports         chains                     clock         flops (run 020)
+ports         chains                     clock         flops (run 021)
 ============= ========================== ============= =================
 0 to 63       chain *i* of slice *s* on  ``core_clk``  597 or 598 each
               port 16\ *s* + *i*
@@ -234,7 +234,7 @@ ports         chains                     clock         flops (run 020)
 last flop, and checks each chain's clock against the shift constraints. The
 top's chains keep each clock gate's flops together (release 1.3), and the
 spare flops are on the chains of their clock (*Floorplan*, Spare cells). Run
-020 shifted all 88 chains of the routed top, 49,823 flops, the longest 598,
+021 shifted all 88 chains of the routed top, 49,823 flops, the longest 598,
 in 2,560 cycles.
 Every flop passes on its inverted output, so a bit leaves a chain with an odd
 number of flops complemented. The synchronizers' flops are on no chain.
@@ -278,15 +278,15 @@ own bump map.
 ============================= ================================= ==========
 figure                        value                             source
 ============================= ================================= ==========
-static drop, top              1.52% (10.7 mV, VSS) (limit 2.0%)  run 020
-static drop, slice            0.29% (2.02 mV) (limit 1.0%)      run 020
-drop summed at a slice's pins 1.78% worst, VSS at slice 2       run 020
+static drop, top              1.52% (10.7 mV, VSS) (limit 2.0%)  run 021
+static drop, slice            0.29% (2.02 mV) (limit 1.0%)      run 021
+drop summed at a slice's pins 1.78% worst, VSS at slice 2       run 021
                               (limit 3%)
-power at TT, workload, block  262.0 mW                          run 020
-power at TT, workload, slice  55.1 mW                           run 020
+power at TT, workload, block  262.0 mW                          run 021
+power at TT, workload, slice  55.1 mW                           run 021
 ============================= ================================= ==========
 
-The top's sign-off figure is the whole block's (run 020). It counts each of
+The top's sign-off figure is the whole block's (run 021). It counts each of
 the four slices at the 55.1 mW of the slice's own sign-off (220.3 mW
 together), the top's four memories (12.9 mW from their Liberty views, and
 3.5 mW each that the sign-off settings add) and the top's own logic, clock
@@ -355,7 +355,7 @@ of the chains count the chip's 4.0 ns and the top's 1.2 ns together. The
 slice's 413 port registers see the clock 274.8 ps after its pin at SS on
 average (264.9 to 281.6 ps), 211.9 ps at TT and 176.1 ps at FF, against a
 mean of 277.2, 213.9 and 177.8 ps over all its registers (the routed slice of
-run 020 with its sign-off parasitics, ``lzd_slice/lzd_slice_func_clocks.tsv``).
+run 021 with its sign-off parasitics, ``lzd_slice/lzd_slice_func_clocks.tsv``).
 These figures take the clock at the pin as sign-off's constraints give it.
 The slice's views are written on the layout's own extraction, which puts the
 same registers at 258.7, 200.7 and 167.6 ps for a sharp edge at the pin and at
@@ -384,7 +384,7 @@ transition on data and clock pins and 10 fF on each output, in ps. The top's
 view also holds the combinational arcs from each reset to the handshake
 outputs that it clears (``core_rst_n`` to the AXI4 valid and ready outputs,
 ``cfg_rst_n`` to ``reg_ack``), given as "from an input, max". The tables are
-written by ``scripts/handoff/liberty_table.py`` from run 020's views of both
+written by ``scripts/handoff/liberty_table.py`` from run 021's views of both
 levels (the package of ``make handoff``).
 
 Slice:
@@ -456,7 +456,7 @@ core_clk        insertion, min       507.3  400.4  336.0
 core_clk        insertion, max       616.5  488.8  417.9
 cfg_clk         insertion, min       211.9  161.6  131.8
 cfg_clk         insertion, max       233.8  177.3  145.2
-core_rst_n (in) setup                502.9  301.2  196.3
+core_rst_n (in) setup                502.9  301.3  196.3
 core_rst_n (in) hold                 409.5  338.1  292.5
 cfg_rst_n (in)  setup                695.1  441.7  306.5
 cfg_rst_n (in)  hold                 123.2  150.2  159.3
@@ -467,31 +467,31 @@ reg_* (out)     clock to output, max 765.2  530.2  398.0
 reg_* (out)     from an input, max   782.3  523.1  379.0
 irq (out)       clock to output, min 799.9  613.1  499.9
 irq (out)       clock to output, max 833.4  632.7  517.0
-m_axi_ar* (in)  setup                -324.9 -273.7 -239.2
-m_axi_ar* (in)  hold                 487.1  391.6  336.0
+m_axi_ar* (in)  setup                -323.4 -273.7 -238.1
+m_axi_ar* (in)  hold                 488.5  393.0  333.8
 m_axi_ar* (out) clock to output, min 661.1  512.1  424.0
-m_axi_ar* (out) clock to output, max 754.0  574.8  469.4
-m_axi_ar* (out) from an input, max   434.0  302.7  228.1
-m_axi_r* (in)   setup                -321.7 -272.9 -234.5
-m_axi_r* (in)   hold                 493.2  393.9  336.8
-m_axi_r* (out)  clock to output, min 719.0  549.2  448.3
-m_axi_r* (out)  clock to output, max 766.4  578.0  470.8
+m_axi_ar* (out) clock to output, max 754.0  574.8  469.5
+m_axi_ar* (out) from an input, max   434.1  302.7  228.1
+m_axi_r* (in)   setup                -320.0 -272.8 -234.5
+m_axi_r* (in)   hold                 485.5  389.6  335.5
+m_axi_r* (out)  clock to output, min 719.1  549.2  447.8
+m_axi_r* (out)  clock to output, max 765.1  577.2  470.8
 m_axi_r* (out)  from an input, max   435.2  304.0  229.5
-m_axi_aw* (in)  setup                -316.3 -269.0 -236.9
-m_axi_aw* (in)  hold                 484.8  389.5  336.6
-m_axi_aw* (out) clock to output, min 671.2  518.0  427.0
-m_axi_aw* (out) clock to output, max 758.0  579.0  473.7
+m_axi_aw* (in)  setup                -324.7 -274.0 -244.4
+m_axi_aw* (in)  hold                 483.4  391.7  333.2
+m_axi_aw* (out) clock to output, min 661.8  511.6  423.4
+m_axi_aw* (out) clock to output, max 758.0  579.0  473.8
 m_axi_aw* (out) from an input, max   438.0  306.9  232.4
-m_axi_w* (in)   setup                -323.9 -270.1 -233.7
-m_axi_w* (in)   hold                 488.6  392.1  337.3
-m_axi_w* (out)  clock to output, min 657.2  507.2  419.3
-m_axi_w* (out)  clock to output, max 760.7  580.7  474.8
-m_axi_w* (out)  from an input, max   440.7  308.7  233.4
+m_axi_w* (in)   setup                -322.8 -270.1 -233.8
+m_axi_w* (in)   hold                 489.6  393.4  335.1
+m_axi_w* (out)  clock to output, min 660.9  510.9  423.6
+m_axi_w* (out)  clock to output, max 759.9  580.3  474.6
+m_axi_w* (out)  from an input, max   439.9  308.2  233.2
 m_axi_b* (in)   setup                -322.2 -273.5 -245.8
 m_axi_b* (in)   hold                 464.7  380.2  327.2
-m_axi_b* (out)  clock to output, min 694.6  537.2  443.2
+m_axi_b* (out)  clock to output, min 694.6  537.2  443.3
 m_axi_b* (out)  clock to output, max 766.2  585.4  478.7
-m_axi_b* (out)  from an input, max   446.0  313.3  237.3
+m_axi_b* (out)  from an input, max   446.1  313.3  237.3
 scan_en (in)    setup                634.8  431.2  323.8
 scan_en (in)    hold                 481.0  391.7  337.3
 test_mode (in)  untimed
@@ -504,15 +504,15 @@ scan_out (out)  clock to output, max 1447.4 1044.7 828.6
 Open items
 ----------
 
-In run 020 the slice signs off. The top meets setup and hold at every mode
-and corner (+7.1 ps of setup at SS, +1.4 ps of hold at FF), flat timing
-closes on the slices' budgets, every AXI4 input meets sign-off against a chip
-whose registers see the clock at the block's mean arrival, with its input
-delays within the budgets (0 to 610 ps), and the slice's utilization after
-routing is 54.58%. These stand open:
+In run 021 the slice signs off. The top meets setup and hold at every mode
+and corner (+13.3 ps of setup at SS, +2.7 ps of hold at FF), flat timing
+closes on the slices' budgets, every AXI4 input meets sign-off and the
+project's aim against a chip whose registers see the clock at the block's
+mean arrival, with its input delays within the budgets (0 to 610 ps), and
+the slice's utilization after routing is 54.58%. This stands open:
 
 =========================== =====================================================
-item                        figure (run 020)
+item                        figure (run 021)
 =========================== =====================================================
 top DRC, rule M4.W.3        8,306 markers, all within the slices' 40 memories
                             (``make block-drc``). They are the via pads on the
@@ -520,12 +520,6 @@ top DRC, rule M4.W.3        8,306 markers, all within the slices' 40 memories
                             the sign-off command's DRC of the top leaves out
                             the memories inside the slices. The slice's own
                             DRC passes (``signoff/pending``).
-AXI4 input aim              2 of 277 inputs fall short of the project's aim of
-                            +10 ps of setup at SS and +3 ps of hold at FF and
-                            TT: the write address port's full flag at +7.1 ps
-                            of setup and its skid flag at +1.4 ps of hold,
-                            each within sign-off. ``m_axi_awready`` passes one
-                            delay cell at the pin that both flags share.
 =========================== =====================================================
 
 Spare cells and later fixes

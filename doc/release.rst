@@ -1,6 +1,51 @@
 Releases
 ========
 
+Release 1.10
+------------
+
+Release 1.10 of Chartreuse-LZD is release 1.9 with one step added to the
+top's ECO stage (``runs/021-port-hold.rst``). Release 1.9 left two AXI4 inputs
+under the project's aim of +10 ps of setup at SS and +3 ps of hold at FF and
+TT: the write address port's full and skid flags, which shared a delay cell
+at ``m_axi_awready`` that only the skid flag needed. On the routed top the
+ECO stage now takes such a shared hold cell out of an AXI4 input path and
+pads only the ends that need hold, and sets the hold cells and registers of
+every AXI4 input path short of either aim for both; it keeps 5 ps of hold at
+the ports, 2 ps over the aim. Every one of the 277 ends meets the aim, with
+at least +13.3 ps of setup at SS and +5.9 ps of hold at FF, and the ready
+flags' least room rises from 17.4 to 28.5 ps. Everything else measures as in
+release 1.9; the top's worst hold at FF is now +2.7 ps, on a register path.
+
+Release 1.10's design and flow are those of commit
+721196d, built by ``make signoff`` from a clean clone (run 021) and packaged
+by ``make handoff`` in that clone (85 files, the 69 expected among them;
+``make handoff-selftest`` exits 0). The 1.2 GHz grade was not laid out again:
+its figures are release 1.7's (run 018).
+
+Sign-off
+~~~~~~~~
+
+=================== =============================================== =======================================
+level               verdict                                         run
+=================== =============================================== =======================================
+``lzd_slice``       ``SIGNOFF PASS``, 27 checks passed              run 021
+``lzd_top``         ``SIGNOFF OPEN``, 29 passed, drc open           run 021
+                    (``tool:``, in ``signoff/pending``)
+``lzd_slice_1200``  ``SIGNOFF PASS``, 27 checks passed              run 018
+``lzd_top_1200``    ``SIGNOFF FAIL``, 28 passed, slack failed, drc  run 018
+                    open
+=================== =============================================== =======================================
+
+The 1.0667 GHz design is not signed off, because the top's DRC stays open on
+the rule M4.W.3 (``tool:``; ``make block-drc`` holds all 8,306 markers within
+the slices' 40 memories). Every other check of both levels passes: setup and
+hold at every mode and corner (top +13.3 ps of setup at SS, +2.7 ps of hold
+at FF), sign-off's port skew (at most 24.5 ps), and the static drop (top
+1.52%, summed 1.78%). Every own check passes, flat timing (the worst link
+input at 497.0 of 560 ps), the clock figures (links within 20.3 ps) and the
+AXI4 room among them.
+
 Release 1.9
 -----------
 

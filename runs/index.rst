@@ -114,6 +114,14 @@ run  commit     stage reached             level           WNS (ps)  TNS (ns)  ho
 020a 249384a*   sign-off, timing only     lzd_top         +7.1      0         +1.4   n/r      n/r    ECO aims at 12 ps
 020  b708f2e    sign-off (PASS)           lzd_slice       +64.6     0         +6.9   0        0      54.58%
 020  b708f2e    sign-off (OPEN, 1)        lzd_top         +7.1      0         +1.4   0        8,306  76.26%
+021a 90d168d*   ECO stage                 lzd_top         +6.81     0         +4.11  0        n/r    split sized alone
+021b 90d168d*   ECO stage                 lzd_top         +6.86     0         +4.07  0        n/r    splits put back
+021c 90d168d*   sign-off, timing only     lzd_top         +12.4     0         +1.6   n/r      n/r    2 AXI4 ends under aim
+021d 90d168d*   sign-off, timing only     lzd_top         n/r       0         n/r    n/r      n/r    AXI4 setup +9.7 ps
+021e 90d168d*   sign-off, timing only     lzd_top         +13.3     0         +2.7   n/r      n/r    AXI4 aim met
+021f 90d168d*   sign-off, timing only     lzd_top         +10.0     0         +1.3   n/r      n/r    split at global route
+021  721196d    sign-off (PASS)           lzd_slice       +64.6     0         +6.9   0        0      54.58%
+021  721196d    sign-off (OPEN, 1)        lzd_top         +13.3     0         +2.7   0        8,306  76.26%
 ==== ========== ========================= =============== ========= ========= ====== ======== ====== ==================
 
 n/a: not reached by the run. n/r: not recorded. d8cc08b*: the layout of that
@@ -193,3 +201,7 @@ figures are the tool's own estimate before repair. The records:
 
 - ``020-port-aim.rst``: the ECO stage's aim 2 ps over the AXI4 ports', the
   trial 020a, and ``make signoff`` from a clean checkout for release 1.9.
+
+- ``021-port-hold.rst``: the AXI4 inputs' hold cells set on the routed top,
+  the trace of the ready flags' room, the trials 021a to 021f, and ``make
+  signoff`` from a clean checkout for release 1.10.

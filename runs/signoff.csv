@@ -28,20 +28,20 @@ lzd_slice_1200,synth_cells,40710
 lzd_slice_1200,timed_endpoints,40635
 lzd_slice_1200,wire_length_um,402786
 lzd_top,bench_output_bytes_per_cycle,15.19
-lzd_top,cell_area_um2,6370.07
+lzd_top,cell_area_um2,6371.23
 lzd_top,core_area_um2,183872
 lzd_top,die_area_um2,185843
 lzd_top,excepted_endpoints,3310
 lzd_top,exceptions,17
-lzd_top,hold_slack_ns,0.001436
+lzd_top,hold_slack_ns,0.002736
 lzd_top,max_delays_ns,25.36
 lzd_top,multicycles,3
 lzd_top,period_ns,0.9375
-lzd_top,power_mw,262.037
-lzd_top,setup_slack_ns,0.007143
+lzd_top,power_mw,262.04
+lzd_top,setup_slack_ns,0.013306
 lzd_top,synth_cells,27398
 lzd_top,timed_endpoints,51535
-lzd_top,wire_length_um,839032
+lzd_top,wire_length_um,839017
 lzd_top_1200,bench_output_bytes_per_cycle,15.19
 lzd_top_1200,cell_area_um2,6409.43
 lzd_top_1200,core_area_um2,183872

@@ -12,12 +12,12 @@ four times. `LIT_STATES` is 6, so each slice has three literal decoders.
 
 ![The routed top: four slices along the north edge, the buffers and memories in the centre column, the strip along the south edge](doc/images/lzd_top.png)
 
-**Release 1.9 is commit fd18c1e** (`doc/release.rst`). It lays the
-1.0667 GHz design out again with the top's flow mended where release 1.7's
-layout had lost three timing figures: sign-off's port skew at FF, the slices'
-link budgets in flat timing, and slice 3's link clock spread
-(`runs/019-timing-margins.rst`, release 1.8), and with the ECO stage aiming
-2 ps over the AXI4 ports' aim (`runs/020-port-aim.rst`). The RTL is release
+**Release 1.10** (`doc/release.rst`) lays the
+1.0667 GHz design out again with the top's ECO stage setting the hold cells
+and registers of the AXI4 input paths, so that every input meets the
+project's aim of +10 ps of setup and +3 ps of hold again
+(`runs/021-port-hold.rst`). Its flow keeps the mends of releases 1.8 and 1.9
+(`runs/019-timing-margins.rst`, `runs/020-port-aim.rst`). The RTL is release
 1.7's: both levels are built from the repaired copy (`rtl/` and `tb/` with
 the patches in `eco/`, the last pair `eco/repair_rtl.patch` and
 `eco/repair_tb.patch`), and the top's supply rests on a bump array that a
@@ -25,7 +25,7 @@ package builds: copper pillar bumps 80 um apart, VDD and VSS alternating,
 40 um pads (*Floorplan*, Power grid; *Integration*, Power).
 
 The 1.0667 GHz design's slice is signed off, `SIGNOFF PASS` (27 passed). Its
-top is not: run 020 ended `SIGNOFF OPEN` (`lzd_top`, 29 passed), open on the
+top is not: run 021 ended `SIGNOFF OPEN` (`lzd_top`, 29 passed), open on the
 DRC rule M4.W.3 alone, on the via pads of the memories inside the slices
 (`tool:` in `signoff/pending`, 8,306 markers, all within the slices' 40
 memories by `make block-drc`). **The design is therefore not signed off.**
@@ -34,34 +34,33 @@ mode and corner, sign-off's port skew (at most 24.5 ps against 46.9 ps) and
 the static drop on the bump array. Every own check passes: flat timing
 closes in all four sessions with no slice budget breached (the worst link
 input takes 497.0 of 560 ps), and every slice's link port registers lie
-within 20.3 ps at SS and 16.9 ps at FF. The AXI4 inputs meet sign-off with at
-least +7.1 ps of setup at SS and +1.4 ps of hold at FF; two of the 277 ends
-miss the project's aim of +10 ps of setup and +3 ps of hold, which release
-1.7's layout met at every end (below).
+within 20.3 ps at SS and 16.9 ps at FF. Every one of the 277 AXI4 input ends
+meets the project's aim: at least +13.3 ps of setup at SS and +5.9 ps of hold
+at FF (+10.9 ps at TT) in sign-off's reading (`make axi-room`).
 
 The 1.2 GHz grade (`core_clk` at 833.3 ps, AXI4 budgets of 541.7 ps) is built
 from the same RTL in its own folder (`make signoff-1200`). It was not laid
-out again with the flow of releases 1.8 and 1.9: its figures are those of
+out again with the flow of releases 1.8 to 1.10: its figures are those of
 run 018 (commit cd3f311, `runs/018-grade-repair.rst`). Its slice is signed
 off; its top is not: it misses hold at 28 AXI4 input ends (-9.0 ps at FF),
 with flat timing at FF, the link clock figures and the threshold flavour
 report failing with it (`signoff/pending`).
 
-The figures come from run 020, `make signoff THREADS=6 RECORD=1` in a clean
-clone of commit b708f2e (record `runs/020-port-aim.rst`, excerpts in
+The figures come from run 021, `make signoff THREADS=6 RECORD=1` in a clean
+clone of commit 721196d (record `runs/021-port-hold.rst`, excerpts in
 `runs/excerpts/`), and from run 018, `make signoff-1200 THREADS=6 RECORD=1`
 in a clean clone of commit cd3f311.
 
-| target | specification | 1.0667 GHz, run 020 | 1.2 GHz grade, run 018 | state |
+| target | specification | 1.0667 GHz, run 021 | 1.2 GHz grade, run 018 | state |
 |---|---|---|---|---|
 | `core_clk`, AXI4 budgets | 937.5 ps, 610 ps; grade 833.3 ps, 541.7 ps | 937.5 ps, 610 ps | 833.3 ps, 541.7 ps | met |
 | output bytes per cycle, texture workload | at least 12.0 | 15.19 (sign-off bench, both levels) | 15.19 | met |
 | slice sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 passed | `SIGNOFF PASS`, 27 passed | met |
 | top sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, 29 passed; drc (`tool:`) open | `SIGNOFF FAIL`, 28 passed; slack (hold) failed, drc (`tool:`) open | open |
 | slice setup / hold, func | 0 | SS +64.6 / +24.7, TT +162.7 / +14.0, FF +195.1 / +6.9 ps | SS +22.7 / +26.2, TT +113.8 / +16.0, FF +163.1 / +7.7 ps | met |
-| top setup / hold, func | 0 | SS +7.1 / +23.0, TT +87.5 / +11.0, FF +127.9 / +1.4 ps | SS +3.0 / +6.2, TT +73.9 / -2.0, FF +109.0 / -9.0 ps | 1.0667 GHz met, grade missed |
-| flat timing, four sessions | closes on the frozen budgets | func SS +7.13 / +23.02, func FF +127.62 / +1.14, shift SS +1206.09 / +23.02, shift FF +1595.60 / +1.14 ps; no budget breached, worst link input 497.0 of 560 ps | func SS +2.42 / +5.64, func FF +108.98 / -9.05, shift SS +1192.63 / +5.64, shift FF +1573.79 / -9.05 ps; no budget breach | met (1.0667 GHz); hold missed (grade) |
-| AXI4 inputs, every end | sign-off's 0; the aim +10 ps setup at SS, +3 ps hold at FF and TT | least setup +7.1 ps at SS, least hold +1.4 ps at FF and +11.0 at TT; aim missed at 2 of 277 ends | least setup +3.0 ps, hold -9.0 ps at FF (28 ends under 0); aim missed at 96 of 277 ends | sign-off met (1.0667 GHz), aim missed at 2 ends; missed (grade) |
+| top setup / hold, func | 0 | SS +13.3 / +27.3, TT +87.6 / +10.9, FF +128.3 / +2.7 ps | SS +3.0 / +6.2, TT +73.9 / -2.0, FF +109.0 / -9.0 ps | 1.0667 GHz met, grade missed |
+| flat timing, four sessions | closes on the frozen budgets | func SS +9.75 / +24.75, func FF +128.00 / +2.72, shift SS +1206.09 / +24.75, shift FF +1595.60 / +2.72 ps; no budget breached, worst link input 497.0 of 560 ps | func SS +2.42 / +5.64, func FF +108.98 / -9.05, shift SS +1192.63 / +5.64, shift FF +1573.79 / -9.05 ps; no budget breach | met (1.0667 GHz); hold missed (grade) |
+| AXI4 inputs, every end | sign-off's 0; the aim +10 ps setup at SS, +3 ps hold at FF and TT | least setup +13.3 ps at SS, least hold +5.9 ps at FF and +10.9 at TT; aim met at all 277 ends | least setup +3.0 ps, hold -9.0 ps at FF (28 ends under 0); aim missed at 96 of 277 ends | met (1.0667 GHz); missed (grade) |
 | link port registers | within 30 ps at SS and FF | SS 17.1 to 20.3 ps, FF 11.4 to 16.9 ps | SS 25.7 to 34.6 ps, FF 18.6 to 21.8 ps | met (1.0667 GHz), missed at slices 0, 1 (grade) |
 | AXI4 port registers | within 5% of the period of their mean (sign-off) | sign-off's port item at most 24.5 ps (FF; 23.1 at SS, 24.3 at TT) | sign-off's port item passes | met |
 | static IR drop, top | at most 2.0% (grade 2.5%), from the chip's bumps: copper pillars 80 um apart, VDD and VSS alternating, 40 um pads | 1.52% (10.7 mV, VSS), VDD 1.40% | 1.70% (11.9 mV, VSS), VDD 1.56% | met |
@@ -69,7 +68,7 @@ in a clean clone of commit cd3f311.
 | IR drop summed at a slice's pins | at most 3% | worst 1.78% (VSS at slice 2) | worst 1.99% (VSS at slice 2) | met |
 | slice and top die area | at most 32,600 and 196,000 um2 | 30,647 and 185,843 um2 (the frame's outlines) | the same | met |
 | slice utilization, routed | 54%, at most 55% | 54.58% | 54.95% | met |
-| SLVT share of cells | at most 28% | slice 0.35%, top 0.77% | slice 0.71%, top 0.81% | met |
+| SLVT share of cells | at most 28% | slice 0.35%, top 0.34% | slice 0.71%, top 0.81% | met |
 | scan chains | at most about 600 flops | slice 598, top 518; all 88 chains shift, 49,823 flops | slice 598, top 518; all 88 chains shift | met |
 | DRC | no class beyond a stock block's | slice 0; top 8,306 of M4.W.3, all within the slices' memories | slice 0; top 8,721 of M4.W.3, the same | slice met, top open (tool) |
 | LVS, router markers | 0 | 0 at both levels | 0 at both levels | met |
@@ -79,19 +78,16 @@ in a clean clone of commit cd3f311.
 | top cells | 15,000 estimated | 27,398 synthesized, 35,131 placed | 27,206 synthesized, 35,412 placed | over the estimate |
 | slice cells | 26,000 estimated | 39,846 synthesized, 47,281 placed | 40,710 synthesized, 48,928 placed | over the estimate |
 
-The two AXI4 ends under the aim are the write address port's flags: its full
-flag at +7.1 ps of setup at SS and its skid flag at +1.4 ps of hold at FF,
-each within sign-off. ``m_axi_awready`` passes one delay cell at the pin that
-both flags share: the skid flag needs its delay for hold and the full flag
-loses it from setup, and the ECO stage's recovery, which keeps every path
-through a hold cell at 4 ps of hold, cannot give that cell a faster master.
-The read data registers, held within sign-off's port skew limit, see the
-clock 21 ps ahead of the mean at FF, and their 256 inputs carry 734 hold
-cells (`runs/019-timing-margins.rst`).
+The AXI4 inputs' least room (setup at SS plus about twice the hold at FF) is
+28.5 ps, at the ready flags; their cones keep the synthesized logic, which
+the ECO stage does not rebuild (`runs/021-port-hold.rst`). The read data
+registers, held within sign-off's port skew limit, see the clock 21 ps ahead
+of the mean at FF, and their 256 inputs carry 734 hold cells.
 
-Earlier releases each rebuild from their own commit: release 1.8 is commit
-3ccdc0a (run 019, the same flow with the ECO stage aiming at 10 ps; 10 AXI4
-ends under the aim), 1.7 370949a, 1.6 (the grade's first layout) 6c2c8b1, 1.5 bed87c8, 1.4 e6d0de1,
+Earlier releases each rebuild from their own commit: release 1.9 is commit
+fd18c1e (run 020, the flow without the ECO stage's step for the AXI4 inputs'
+hold cells; 2 AXI4 ends under the aim), 1.8 3ccdc0a (run 019, 10 ends under
+the aim), 1.7 370949a, 1.6 (the grade's first layout) 6c2c8b1, 1.5 bed87c8, 1.4 e6d0de1,
 1.3 3ea5471, 1.2 59ac081, 1.1 8cb286e and 1.0 c1c8e7d. Release 1.5's interrupt
 fix was a metal-only change of its routed base top; its make rules
 (`eco/metal_eco.mk`), scripts (`flow/metal_eco_*`, `eco/irq_edit.py`) and
@@ -101,8 +97,7 @@ build and CI, and run at commit 9fb74c2.
 Open, in `signoff/pending`: at 1.0667 GHz the DRC rule M4.W.3 (`tool:`); at
 the grade the top's hold at 28 AXI4 input ends, with flat timing at FF, the
 link clock figures of slices 0 and 1, and two SLVT cells under the flavour
-report's 10 ps of hold. Also open: the two AXI4 ends under the aim (above);
-four control mutants that survive the top's draw and four of the slice's
+report's 10 ps of hold. Also open: four control mutants that survive the top's draw and four of the slice's
 draw, argued or not yet shown to have no effect at the ports
 (`runs/017-repair.rst`); the repaired slice's tree, which came about 50 ps
 later at the tree stage than release 1.6's, not traced; the grade's port
@@ -114,9 +109,9 @@ the memory taps (*Design review*, A2); and a lone core reset of exactly
 
 They run on the routed levels after their sign-off runs in `make signoff`
 (`make own-checks` and the targets after it), each with a self-test that must
-fail on a bad input (`make scripts-selftest`). Of these, the flat timing and clock figures self-tests were run on run 020's levels, the interrupt structure's on run 017's top and the flavour report's on run 018's levels, each failing on every bad input as it must; the others were not run on this release's layouts:
+fail on a bad input (`make scripts-selftest`). Of these, the flat timing, clock figures and AXI4 room self-tests were run on run 021's levels, the interrupt structure's on run 017's top and the flavour report's on run 018's levels, each failing on every bad input as it must; the others were not run on this release's layouts:
 
-| check | make target | what it does | run 020 (1.0667 GHz) | run 018 (grade) |
+| check | make target | what it does | run 021 (1.0667 GHz) | run 018 (grade) |
 |---|---|---|---|---|
 | scan shift | `scan-shift-top` | shifts every chain of the routed top, the slices' chains in it, on the kit's cell models | pass, 88 chains, 49,823 flops | pass |
 | reset four-state | `reset-xcheck` | a short four-state simulation: no control output unknown after reset | pass | pass |
@@ -129,8 +124,8 @@ fail on a bad input (`make scripts-selftest`). Of these, the flat timing and clo
 | chains on the routed top | `final-floorplan-check` | the floorplan check's chain, scan coverage and scan enable items on the routed top's DEF | pass, 24 chains, longest 518 | pass |
 | spare cells | `spare-checks` | lists every spare by group, kind and place, and fails on one unplaced, not tied, read off its chain or clocked behind a gate (`scripts/spare_check/README.rst`) | pass, slice 460 in 23 groups, top 380 in 19 | pass |
 | interrupt structure | `irq-structure` | every path from a `cfg_clk` register into `irq` passes one synchronizer (`scripts/irq_structure/README.rst`); its self-test reads a synthesis of the patched copy, whose interrupt reads several crossings | pass | pass |
-| cell classes | `cell-classes` | the top's placed cells by class at every stage (`scripts/cell_classes/README.rst`); a count | `runs/cell_classes/release-1.9.txt` | run |
-| AXI4 input room | `axi-room` | every AXI4 input end timed as sign-off times it, by class: setup at SS, hold at FF and TT, hold cells, room, and every AXI4 output (`scripts/axi_room/README.rst`); a table | aim missed at 2 ends | aim missed at 96 ends |
+| cell classes | `cell-classes` | the top's placed cells by class at every stage (`scripts/cell_classes/README.rst`); a count | `runs/cell_classes/release-1.10.txt` | run |
+| AXI4 input room | `axi-room` | every AXI4 input end timed as sign-off times it, by class: setup at SS, hold at FF and TT, hold cells, room, and every AXI4 output (`scripts/axi_room/README.rst`); a table | aim met at all 277 ends | aim missed at 96 ends |
 | threshold flavours | `vt-report` | cells, area and power at TT by flavour with leakage, the SLVT share against 28%, and every SLVT cell's hold at FF, failing under 10 ps (`scripts/vt_report/README.rst`) | not run at 1.0667 GHz | fails: two SLVT cells at +8.49 and +9.33 ps; power part passes with commit 2207b5d |
 | flow correlation | `flow-correlation` | times a routed top in the flow's session and as sign-off does, per path class; fails when the link readings differ by more than 2 ps | not run | not run |
 
@@ -188,15 +183,15 @@ slice through global placement with its constraint checks, the equivalence
 proof of the placed slice against its RTL, the early sign-off checks of both
 levels and the floorplan check, and the 1.2 GHz grade's slice through global
 placement in its own folder with its constraint checks, early sign-off and
-floorplan check (`make ci-1200`). A clean clone of commit b708f2e ran it with an empty HOME in 26 min 47 s,
-held to four of the machine's cores beside run 020, and exited 0.
+floorplan check (`make ci-1200`). A clean clone of commit 721196d ran it with an empty HOME in 30 min 6 s,
+held to four of the machine's cores beside run 021, and exited 0.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, from the
 repaired copy, with their spare cells; lays the top out while the slice's
 sign-off runs; runs the sign-off command on the top; then the project's own
 checks, the cell classes, the views, the spare checks, the interrupt
 structure and the AXI4 room. `RECORD=1` renews `runs/signoff.csv`. It runs
-outside CI. Run 020 (commit b708f2e, six threads) took 83 min and ended `make
+outside CI. Run 021 (commit 721196d, six threads) took 94 min and ended `make
 signoff: passed` (the top's `SIGNOFF OPEN` on its listed DRC `tool:` row does
 not fail the make).
 

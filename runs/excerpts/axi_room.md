@@ -8,54 +8,54 @@ Sign-off's figures come from build/signoff/lzd_top/timing/func. The table compar
 
 | check | worst here | worst in sign-off's table | worst in its path report | ends compared | largest difference | ends led by another start | outputs compared | largest difference at outputs | reference register, sign-off less here |
 |---|---|---|---|---|---|---|---|---|---|
-| setup at SS | 7.143 | 7.143 | 7.1 | 277 | 0.0000 | 0 | 385 | 0.0000 | +0.000 |
-| hold at FF | 1.436 | 1.436 | 1.4 | 277 | 0.0000 | 0 | 385 | 0.0000 | +0.000 |
-| hold at TT | 10.963 | 10.963 | 11.0 | 277 | 0.0000 | 0 | 385 | 0.0000 | +0.000 |
-| setup at TT | 87.511 | 87.511 | 87.5 | 277 | 0.0000 | 0 | 385 | 0.0000 | +0.000 |
+| setup at SS | 13.306 | 13.306 | 13.3 | 277 | 0.0000 | 0 | 385 | 0.0000 | +0.000 |
+| hold at FF | 5.871 | 5.871 | not listed | 277 | 0.0000 | 0 | 385 | 0.0000 | +0.000 |
+| hold at TT | 10.878 | 10.878 | 10.9 | 277 | 0.0000 | 0 | 385 | 0.0000 | +0.000 |
+| setup at TT | 87.554 | 87.554 | 87.6 | 277 | 0.0000 | 0 | 385 | 0.0000 | +0.000 |
 
 ## Ends by class
 
 | class | ends | worst setup SS | median setup SS | worst hold FF | median hold FF | worst hold TT | worst setup TT | hold cells (distinct) | worst room | worst room TT | worst setup SS at 610 ps | worst room at 610 ps | worst room TT at 610 ps | ends under the aim |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
-| read data | 256 | 11.7 | 20.3 | 3.6 | 22.7 | 11.0 | 90.2 | 734 (734) | 56.9 | 68.1 | 11.7 | 56.9 | 68.1 | 0 |
-| read id, response, last | 6 | 23.3 | 23.5 | 12.2 | 13.7 | 25.9 | 102.0 | 14 (14) | 51.9 | 67.6 | 23.3 | 51.9 | 67.6 | 0 |
-| read valid | 2 | 19.2 | 21.9 | 17.7 | 33.3 | 35.5 | 90.1 | 1 (1) | 58.8 | 74.5 | 19.2 | 58.8 | 74.5 | 0 |
-| ready into flops | 6 | 7.1 | 14.2 | 1.4 | 5.9 | 12.3 | 89.3 | 10 (8) | 17.4 | 32.9 | 7.1 | 17.4 | 32.9 | 2 |
-| ready into clock-gate enables | 3 | 15.6 | 22.2 | 24.3 | 25.4 | 35.9 | 87.5 | 2 (2) | 75.5 | 81.3 | 15.6 | 75.5 | 81.3 | 0 |
-| write response | 4 | 14.6 | 21.3 | 10.0 | 14.7 | 21.6 | 95.1 | 7 (7) | 52.4 | 63.1 | 14.6 | 52.4 | 63.1 | 0 |
+| read data | 256 | 13.3 | 29.1 | 5.9 | 18.9 | 16.4 | 92.3 | 734 (734) | 58.2 | 69.5 | 13.3 | 58.2 | 69.5 | 0 |
+| read id, response, last | 6 | 24.7 | 25.0 | 12.5 | 14.0 | 25.9 | 101.9 | 14 (14) | 54.0 | 69.1 | 24.7 | 54.0 | 69.1 | 0 |
+| read valid | 2 | 20.7 | 23.5 | 18.0 | 33.5 | 35.5 | 90.2 | 1 (1) | 60.7 | 76.0 | 20.7 | 60.7 | 76.0 | 0 |
+| ready into flops | 6 | 14.3 | 16.1 | 6.5 | 8.3 | 10.9 | 92.1 | 8 (8) | 28.5 | 31.6 | 14.3 | 28.5 | 31.6 | 0 |
+| ready into clock-gate enables | 3 | 17.2 | 56.5 | 12.0 | 12.9 | 20.1 | 87.6 | 0 (0) | 80.6 | 87.4 | 17.2 | 80.6 | 87.4 | 0 |
+| write response | 4 | 16.2 | 23.1 | 10.3 | 14.8 | 21.6 | 95.1 | 7 (7) | 54.6 | 64.7 | 16.2 | 54.6 | 64.7 | 0 |
 
 ## Capture clock and data path by class
 
-Clock arrivals are midway between early and late at the capturing register's clock pin, less the mean over the top's core_clk flops (SS 593.9 over 10366, FF 395.4) or over the AXI4 port registers (SS 578.9 over 656, FF 382.8), given as min / mean / max. The port budgets count from g_slice[2].u_link.u_fetch.q[17]$_DFF_P_/CLK at SS (+0.0 from the flops' mean), from g_slice[0].u_link.in_data[32]$_DFF_P_/CLK at FF (+0.0) and from u_write_engine.g_slice[2].u_queue.g_entry[0].g_gated.u_entry.q[89]$_DFF_P_/CLK at TT. Wire and cell shares are of the data path from the port to the end pin, on the setup path at SS and the hold path at FF.
+Clock arrivals are midway between early and late at the capturing register's clock pin, less the mean over the top's core_clk flops (SS 593.9 over 10366, FF 395.4) or over the AXI4 port registers (SS 579.2 over 656, FF 383.0), given as min / mean / max. The port budgets count from u_write_engine.g_slice[0].u_done.q[2]$_DFF_P_/CLK at SS (-0.0 from the flops' mean), from u_read_engine.g_forward[2].u_beat.q[118]$_DFF_P_/CLK at FF (+0.0) and from u_write_engine.g_slice[2].u_queue.g_entry[1].g_gated.u_entry.q[49]$_DFF_P_/CLK at TT. Wire and cell shares are of the data path from the port to the end pin, on the setup path at SS and the hold path at FF.
 
 | class | clock SS - flops | clock FF - flops | clock SS - port registers | clock FF - port registers | wire / cell % SS | wire / cell % FF |
 |---|---|---|---|---|---|---|
-| read data | -23.1 / -18.8 / -17.5 | -24.5 / -21.1 / -19.5 | -8.2 / -3.8 / -2.5 | -12.0 / -8.6 / -7.0 | 2 / 98 | 2 / 98 |
-| read id, response, last | -20.4 / -20.0 / -19.4 | -16.5 / -16.3 / -15.9 | -5.4 / -5.0 / -4.4 | -3.9 / -3.7 / -3.4 | 3 / 97 | 5 / 95 |
-| read valid | -101.3 / -60.3 / -19.3 | -71.9 / -43.9 / -15.9 | -86.3 / -45.3 / -4.4 | -59.3 / -31.3 / -3.3 | 6 / 94 | 9 / 91 |
-| ready into flops | -20.3 / -19.6 / -18.8 | -16.4 / -15.1 / -14.2 | -5.3 / -4.6 / -3.8 | -3.8 / -2.6 / -1.6 | 2 / 98 | 3 / 97 |
-| ready into clock-gate enables | -93.9 / -73.6 / -62.6 | -56.5 / -45.0 / -38.9 | -78.9 / -58.6 / -47.6 | -44.0 / -32.4 / -26.4 | 3 / 97 | 4 / 96 |
-| write response | -19.4 / -19.4 / -19.3 | -14.7 / -14.0 / -13.7 | -4.4 / -4.4 / -4.4 | -2.1 / -1.4 / -1.1 | 4 / 96 | 5 / 95 |
+| read data | -23.1 / -18.2 / -16.6 | -24.5 / -20.7 / -19.4 | -8.4 / -3.5 / -1.9 | -12.2 / -8.3 / -7.0 | 2 / 98 | 2 / 98 |
+| read id, response, last | -20.4 / -20.0 / -19.4 | -16.5 / -16.3 / -15.9 | -5.7 / -5.3 / -4.7 | -4.2 / -3.9 / -3.6 | 3 / 97 | 5 / 95 |
+| read valid | -101.3 / -60.3 / -19.3 | -71.8 / -43.9 / -15.9 | -86.6 / -45.6 / -4.6 | -59.5 / -31.5 / -3.5 | 6 / 94 | 9 / 91 |
+| ready into flops | -20.3 / -19.3 / -18.4 | -16.4 / -15.0 / -13.8 | -5.6 / -4.6 / -3.7 | -4.1 / -2.6 / -1.5 | 2 / 98 | 3 / 97 |
+| ready into clock-gate enables | -93.8 / -73.5 / -62.6 | -56.5 / -44.9 / -38.9 | -79.1 / -58.8 / -47.9 | -44.1 / -32.6 / -26.5 | 4 / 96 | 6 / 94 |
+| write response | -19.5 / -19.3 / -19.0 | -14.4 / -13.9 / -13.7 | -4.8 / -4.6 / -4.3 | -2.0 / -1.6 / -1.4 | 4 / 96 | 5 / 95 |
 
 ## Ends with the least room
 
 | end | class | setup SS | hold FF | hold TT | hold cells | r | r TT | r from | room | room TT | room at 610 ps | room TT at 610 ps |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|
-| u_write_engine.u_aw_port.skid_full$_SDFFE_PP0P_/D | ready into flops | 14.5 | 1.4 | 12.5 | HB1xp67_ASAP7_75t_R,BUFx3_ASAP7_75t_L | 2.08 | 1.48 | hold cells | 17.4 | 32.9 | 17.4 | 32.9 |
-| u_write_engine.u_w_port.skid_full$_SDFFE_PP0P_/D | ready into flops | 19.1 | 3.4 | 12.8 | HB1xp67_ASAP7_75t_R | 2.19 | 1.54 | hold cells | 26.5 | 38.8 | 26.5 | 38.8 |
-| u_write_engine.u_w_port.port_full$_SDFFE_PP0P_/D | ready into flops | 13.9 | 8.3 | 19.0 | BUFx4_ASAP7_75t_L | 1.84 | 1.41 | hold cells | 29.2 | 40.7 | 29.2 | 40.7 |
-| u_read_engine.u_ar_port.skid_full$_SDFFE_PP0P_/D | ready into flops | 22.2 | 3.5 | 12.3 | BUFx4_ASAP7_75t_L,HB1xp67_ASAP7_75t_R | 2.02 | 1.48 | hold cells | 29.3 | 40.4 | 29.3 | 40.4 |
-| u_write_engine.u_aw_port.port_full$_SDFFE_PP0P_/D | ready into flops | 7.1 | 12.4 | 19.6 | HB1xp67_ASAP7_75t_R,BUFx3_ASAP7_75t_L | 2.09 | 1.48 | hold cells | 33.0 | 36.3 | 33.0 | 36.3 |
-| u_read_engine.u_ar_port.port_full$_SDFFE_PP0P_/D | ready into flops | 13.7 | 12.2 | 17.1 | BUFx4_ASAP7_75t_L,BUFx3_ASAP7_75t_L | 1.88 | 1.40 | hold cells | 36.7 | 37.7 | 36.7 | 37.7 |
-| u_read_engine.r_error$_DFF_P_/D | read id, response, last | 23.5 | 13.1 | 30.7 | HB3xp67_ASAP7_75t_R,HB1xp67_ASAP7_75t_R,BUFx3_ASAP7_75t_L | 2.17 | 1.53 | hold cells | 51.9 | 70.4 | 51.9 | 70.4 |
-| u_write_engine.b_id[1]$_DFF_P_/D | write response | 19.9 | 15.0 | 29.6 | BUFx3_ASAP7_75t_L,HB4xp67_ASAP7_75t_R | 2.17 | 1.46 | hold cells | 52.4 | 63.1 | 52.4 | 63.1 |
-| u_read_engine.r_id[1]$_DFF_P_/D | read id, response, last | 23.3 | 14.2 | 29.0 | HB3xp67_ASAP7_75t_R,HB1xp67_ASAP7_75t_R,BUFx3_ASAP7_75t_L | 2.17 | 1.53 | hold cells | 54.2 | 67.6 | 54.2 | 67.6 |
-| u_read_engine.r_id[2]$_DFF_P_/D | read id, response, last | 23.3 | 14.3 | 29.1 | HB3xp67_ASAP7_75t_R,HB1xp67_ASAP7_75t_R,BUFx3_ASAP7_75t_L | 2.17 | 1.53 | hold cells | 54.2 | 67.6 | 54.2 | 67.6 |
-| u_read_engine.r_id[0]$_DFF_P_/D | read id, response, last | 23.5 | 14.2 | 28.9 | HB3xp67_ASAP7_75t_R,HB1xp67_ASAP7_75t_R,BUFx3_ASAP7_75t_L | 2.17 | 1.53 | hold cells | 54.3 | 67.6 | 54.3 | 67.6 |
-| u_write_engine.b_valid$_SDFF_PP0_/D | write response | 22.8 | 14.5 | 32.5 | HB1xp67_ASAP7_75t_R,HB2xp67_ASAP7_75t_R | 2.20 | 1.54 | hold cells | 54.6 | 72.8 | 54.6 | 72.8 |
-| u_read_engine.u_r_data.q[17]$_DFF_P_/D | read data | 38.1 | 8.5 | 23.6 | HB4xp67_ASAP7_75t_R | 2.22 | 1.48 | hold cells | 56.9 | 73.0 | 56.9 | 73.0 |
-| u_write_engine.b_id[0]$_DFF_P_/D | write response | 14.6 | 21.7 | 38.7 | BUFx3_ASAP7_75t_L | 1.95 | 1.40 | hold cells | 57.0 | 68.7 | 57.0 | 68.7 |
-| u_read_engine.u_r_data.q[14]$_DFF_P_/D | read data | 25.9 | 14.4 | 30.9 | HB3xp67_ASAP7_75t_R,HB1xp67_ASAP7_75t_R,HB1xp67_ASAP7_75t_R | 2.21 | 1.55 | hold cells | 57.8 | 73.8 | 57.8 | 73.8 |
+| u_read_engine.u_ar_port.skid_full$_SDFFE_PP0P_/D | ready into flops | 15.8 | 6.5 | 10.9 | HB1xp67_ASAP7_75t_R,BUFx4_ASAP7_75t_L | 1.97 | 1.46 | hold cells | 28.5 | 31.6 | 28.5 | 31.6 |
+| u_write_engine.u_aw_port.skid_full$_SDFFE_PP0P_/D | ready into flops | 16.4 | 7.8 | 15.5 | BUFx3_ASAP7_75t_L,BUFx4_ASAP7_75t_L | 1.85 | 1.38 | hold cells | 30.8 | 37.8 | 30.8 | 37.8 |
+| u_write_engine.u_w_port.port_full$_SDFFE_PP0P_/D | ready into flops | 14.3 | 10.5 | 17.7 | BUFx4_ASAP7_75t_L | 1.76 | 1.37 | hold cells | 32.8 | 38.6 | 32.8 | 38.6 |
+| u_read_engine.u_ar_port.port_full$_SDFFE_PP0P_/D | ready into flops | 14.6 | 8.9 | 20.4 | HB2xp67_ASAP7_75t_R | 2.20 | 1.55 | hold cells | 34.1 | 46.1 | 34.1 | 46.1 |
+| u_write_engine.u_w_port.skid_full$_SDFFE_PP0P_/D | ready into flops | 18.6 | 9.3 | 13.0 | BUFx4_ASAP7_75t_L | 1.76 | 1.37 | hold cells | 34.9 | 36.4 | 34.9 | 36.4 |
+| u_write_engine.u_aw_port.port_full$_SDFFE_PP0P_/D | ready into flops | 27.5 | 6.7 | 12.0 | BUFx4_ASAP7_75t_L | 1.76 | 1.37 | hold cells | 39.4 | 44.0 | 39.4 | 44.0 |
+| u_read_engine.r_error$_DFF_P_/D | read id, response, last | 25.0 | 13.4 | 30.7 | HB3xp67_ASAP7_75t_R,HB1xp67_ASAP7_75t_R,BUFx3_ASAP7_75t_L | 2.17 | 1.53 | hold cells | 54.0 | 71.9 | 54.0 | 71.9 |
+| u_write_engine.b_id[1]$_DFF_P_/D | write response | 21.4 | 15.3 | 29.6 | BUFx3_ASAP7_75t_L,HB4xp67_ASAP7_75t_R | 2.17 | 1.46 | hold cells | 54.6 | 64.7 | 54.6 | 64.7 |
+| u_write_engine.b_valid$_SDFF_PP0_/D | write response | 24.8 | 14.3 | 32.0 | HB1xp67_ASAP7_75t_R,HB2xp67_ASAP7_75t_R | 2.19 | 1.55 | hold cells | 56.2 | 74.2 | 56.2 | 74.2 |
+| u_read_engine.r_id[1]$_DFF_P_/D | read id, response, last | 24.8 | 14.5 | 29.0 | HB3xp67_ASAP7_75t_R,HB1xp67_ASAP7_75t_R,BUFx3_ASAP7_75t_L | 2.17 | 1.52 | hold cells | 56.3 | 69.1 | 56.3 | 69.1 |
+| u_read_engine.r_id[2]$_DFF_P_/D | read id, response, last | 24.7 | 14.6 | 29.1 | HB3xp67_ASAP7_75t_R,HB1xp67_ASAP7_75t_R,BUFx3_ASAP7_75t_L | 2.17 | 1.52 | hold cells | 56.3 | 69.1 | 56.3 | 69.1 |
+| u_read_engine.r_id[0]$_DFF_P_/D | read id, response, last | 25.0 | 14.5 | 28.9 | HB3xp67_ASAP7_75t_R,HB1xp67_ASAP7_75t_R,BUFx3_ASAP7_75t_L | 2.17 | 1.52 | hold cells | 56.3 | 69.1 | 56.3 | 69.1 |
+| u_read_engine.u_r_data.q[117]$_DFF_P_/D | read data | 16.8 | 18.9 | 36.9 | HB1xp67_ASAP7_75t_R,HB1xp67_ASAP7_75t_R,HB2xp67_ASAP7_75t_R | 2.19 | 1.54 | hold cells | 58.2 | 73.8 | 58.2 | 73.8 |
+| u_read_engine.u_r_data.q[17]$_DFF_P_/D | read data | 39.7 | 8.7 | 23.5 | HB4xp67_ASAP7_75t_R | 2.22 | 1.48 | hold cells | 59.0 | 74.5 | 59.0 | 74.5 |
+| u_write_engine.b_id[0]$_DFF_P_/D | write response | 16.2 | 22.0 | 38.7 | BUFx3_ASAP7_75t_L | 1.95 | 1.40 | hold cells | 59.2 | 70.2 | 59.2 | 70.2 |
 
 ## AXI4 outputs by class
 
@@ -63,10 +63,10 @@ Every AXI4 output is timed at each corner, its worst setup path and its worst ho
 
 | class | ports | constant | output delay | worst setup SS | worst setup SS at 610 ps | worst setup TT | worst hold FF | worst hold TT |
 |---|---|---|---|---|---|---|---|---|
-| write address | 68 | 21 | 610.0 | 110.5 | 110.5 | 172.3 | 42.3 | 63.4 |
-| write data | 290 | 0 | 610.0 | 108.5 | 108.5 | 171.1 | 33.6 | 52.6 |
-| read address | 71 | 25 | 610.0 | 115.3 | 115.3 | 177.2 | 37.9 | 57.2 |
-| rready and bready | 2 | 0 | 610.0 | 98.5 | 98.5 | 163.2 | 58.8 | 84.3 |
+| write address | 68 | 21 | 610.0 | 109.6 | 109.6 | 172.7 | 38.0 | 57.7 |
+| write data | 290 | 0 | 610.0 | 108.3 | 108.3 | 171.9 | 38.4 | 57.5 |
+| read address | 71 | 25 | 610.0 | 114.2 | 114.2 | 177.6 | 37.6 | 57.2 |
+| rready and bready | 2 | 0 | 610.0 | 97.5 | 97.5 | 163.6 | 58.6 | 84.4 |
 
 ## SS over FF delay of the delay cells and buffers (r)
 
@@ -74,59 +74,59 @@ The fixed column is the mean of the rise and fall delay from A to Y in the kit's
 
 | master | r at 10 ps, 2 fF | instances measured | median r | least | most | hold cell on a hold path |
 |---|---|---|---|---|---|---|
-| HB1xp67_ASAP7_75t_R | 2.02 | 98 | 2.19 | 1.99 | 2.26 | yes |
-| HB2xp67_ASAP7_75t_R | 2.07 | 32 | 2.21 | 2.18 | 2.22 | yes |
-| HB3xp67_ASAP7_75t_R | 2.11 | 78 | 2.24 | 2.15 | 2.27 | yes |
-| HB4xp67_ASAP7_75t_R | 2.12 | 148 | 2.22 | 1.98 | 2.23 | yes |
-| BUFx2_ASAP7_75t_R | 1.91 | 0 | - | - | - | no |
+| HB1xp67_ASAP7_75t_R | 2.02 | 93 | 2.19 | 2.05 | 2.26 | yes |
+| HB2xp67_ASAP7_75t_R | 2.07 | 13 | 2.20 | 2.18 | 2.23 | yes |
+| HB3xp67_ASAP7_75t_R | 2.11 | 131 | 2.23 | 2.15 | 2.27 | yes |
+| HB4xp67_ASAP7_75t_R | 2.12 | 99 | 2.22 | 2.00 | 2.23 | yes |
+| BUFx2_ASAP7_75t_R | 1.91 | 2 | 2.22 | 2.22 | 2.22 | yes |
 | BUFx3_ASAP7_75t_R | 1.87 | 0 | - | - | - | no |
 | BUFx4_ASAP7_75t_R | 1.91 (below the load index) | 0 | - | - | - | no |
 | BUFx6f_ASAP7_75t_R | 1.81 (below the load index) | 0 | - | - | - | no |
 | BUFx8_ASAP7_75t_R | 1.86 (below the load index) | 0 | - | - | - | no |
-| BUFx2_ASAP7_75t_L | 1.75 | 75 | 1.95 | 1.77 | 2.05 | yes |
-| BUFx3_ASAP7_75t_L | 1.71 | 418 | 1.95 | 1.74 | 2.08 | yes |
-| BUFx4_ASAP7_75t_L | 1.72 (below the load index) | 2 | 1.84 | 1.74 | 1.93 | yes |
-| BUFx6f_ASAP7_75t_L | 1.66 (below the load index) | 35 | 1.93 | 1.73 | 2.09 | yes |
+| BUFx2_ASAP7_75t_L | 1.75 | 89 | 2.02 | 1.78 | 2.06 | yes |
+| BUFx3_ASAP7_75t_L | 1.71 | 460 | 1.95 | 1.74 | 2.08 | yes |
+| BUFx4_ASAP7_75t_L | 1.72 (below the load index) | 5 | 1.76 | 1.71 | 1.94 | yes |
+| BUFx6f_ASAP7_75t_L | 1.66 (below the load index) | 38 | 1.93 | 1.78 | 2.09 | yes |
 | BUFx8_ASAP7_75t_L | 1.68 (below the load index) | 0 | - | - | - | no |
 | AND3x4_ASAP7_75t_L | - | 2 | 2.02 | 1.94 | 2.09 | yes |
-| AO21x1_ASAP7_75t_L | - | 1 | 1.91 | 1.91 | 1.91 | yes |
-| AO32x1_ASAP7_75t_L | - | 1 | 1.82 | 1.82 | 1.82 | yes |
-| AOI21x1_ASAP7_75t_L | - | 2 | 1.98 | 1.92 | 2.04 | yes |
-| BUFx3_ASAP7_75t_SL | 1.61 | 36 | 1.71 | 1.66 | 1.90 | yes |
-| BUFx6f_ASAP7_75t_SL | 1.56 (below the load index) | 43 | 1.70 | 1.65 | 1.88 | yes |
-| INVx1_ASAP7_75t_L | 1.75 | 2 | 1.93 | 1.90 | 1.97 | yes |
-| INVx2_ASAP7_75t_L | 1.71 | 2 | 1.98 | 1.98 | 1.98 | yes |
+| AO21x1_ASAP7_75t_L | - | 1 | 1.85 | 1.85 | 1.85 | yes |
+| AO32x1_ASAP7_75t_L | - | 1 | 1.83 | 1.83 | 1.83 | yes |
+| AOI21x1_ASAP7_75t_L | - | 2 | 1.91 | 1.89 | 1.93 | yes |
+| BUFx3_ASAP7_75t_SL | 1.61 | 2 | 1.70 | 1.70 | 1.71 | yes |
+| BUFx6f_ASAP7_75t_SL | 1.56 (below the load index) | 1 | 1.70 | 1.70 | 1.70 | yes |
+| INVx1_ASAP7_75t_L | 1.75 | 2 | 1.93 | 1.89 | 1.97 | yes |
+| INVx2_ASAP7_75t_L | 1.71 | 2 | 2.03 | 2.02 | 2.04 | yes |
 | OA211x2_ASAP7_75t_L | - | 2 | 1.81 | 1.80 | 1.82 | yes |
 | OR2x2_ASAP7_75t_L | - | 1 | 1.86 | 1.86 | 1.86 | yes |
-| OR3x1_ASAP7_75t_L | - | 2 | 1.89 | 1.89 | 1.89 | yes |
+| OR3x1_ASAP7_75t_L | - | 2 | 1.90 | 1.90 | 1.90 | yes |
 | OR3x2_ASAP7_75t_L | - | 1 | 1.77 | 1.77 | 1.77 | yes |
 
 ## SS over TT delay of the delay cells and buffers (r TT)
 
 | master | r at 10 ps, 2 fF | instances measured | median r | least | most | hold cell on a hold path |
 |---|---|---|---|---|---|---|
-| HB1xp67_ASAP7_75t_R | 1.47 | 114 | 1.54 | 1.46 | 1.56 | yes |
-| HB2xp67_ASAP7_75t_R | 1.50 | 32 | 1.54 | 1.49 | 1.55 | yes |
-| HB3xp67_ASAP7_75t_R | 1.51 | 96 | 1.56 | 1.48 | 1.57 | yes |
-| HB4xp67_ASAP7_75t_R | 1.52 | 148 | 1.48 | 1.47 | 1.56 | yes |
-| BUFx2_ASAP7_75t_R | 1.43 | 0 | - | - | - | no |
+| HB1xp67_ASAP7_75t_R | 1.47 | 109 | 1.54 | 1.49 | 1.56 | yes |
+| HB2xp67_ASAP7_75t_R | 1.50 | 31 | 1.55 | 1.54 | 1.56 | yes |
+| HB3xp67_ASAP7_75t_R | 1.51 | 148 | 1.56 | 1.47 | 1.57 | yes |
+| HB4xp67_ASAP7_75t_R | 1.52 | 99 | 1.48 | 1.47 | 1.56 | yes |
+| BUFx2_ASAP7_75t_R | 1.43 | 2 | 1.56 | 1.56 | 1.56 | yes |
 | BUFx3_ASAP7_75t_R | 1.41 | 0 | - | - | - | no |
 | BUFx4_ASAP7_75t_R | 1.43 (below the load index) | 0 | - | - | - | no |
 | BUFx6f_ASAP7_75t_R | 1.39 (below the load index) | 0 | - | - | - | no |
 | BUFx8_ASAP7_75t_R | 1.41 (below the load index) | 0 | - | - | - | no |
-| BUFx2_ASAP7_75t_L | 1.37 | 91 | 1.39 | 1.38 | 1.50 | yes |
-| BUFx3_ASAP7_75t_L | 1.35 | 439 | 1.40 | 1.37 | 1.50 | yes |
-| BUFx4_ASAP7_75t_L | 1.36 (below the load index) | 2 | 1.41 | 1.36 | 1.45 | yes |
-| BUFx6f_ASAP7_75t_L | 1.33 (below the load index) | 35 | 1.39 | 1.37 | 1.51 | yes |
+| BUFx2_ASAP7_75t_L | 1.37 | 107 | 1.46 | 1.38 | 1.49 | yes |
+| BUFx3_ASAP7_75t_L | 1.35 | 490 | 1.40 | 1.37 | 1.50 | yes |
+| BUFx4_ASAP7_75t_L | 1.36 (below the load index) | 5 | 1.37 | 1.35 | 1.46 | yes |
+| BUFx6f_ASAP7_75t_L | 1.33 (below the load index) | 42 | 1.40 | 1.37 | 1.51 | yes |
 | BUFx8_ASAP7_75t_L | 1.35 (below the load index) | 0 | - | - | - | no |
 | AND3x4_ASAP7_75t_L | - | 2 | 1.48 | 1.46 | 1.51 | yes |
-| AO21x1_ASAP7_75t_L | - | 1 | 1.44 | 1.44 | 1.44 | yes |
+| AO21x1_ASAP7_75t_L | - | 1 | 1.42 | 1.42 | 1.42 | yes |
 | AO32x1_ASAP7_75t_L | - | 1 | 1.40 | 1.40 | 1.40 | yes |
-| AOI21x1_ASAP7_75t_L | - | 2 | 1.46 | 1.43 | 1.49 | yes |
-| BUFx3_ASAP7_75t_SL | 1.31 | 36 | 1.35 | 1.34 | 1.44 | yes |
-| BUFx6f_ASAP7_75t_SL | 1.29 (below the load index) | 43 | 1.35 | 1.34 | 1.43 | yes |
-| INVx1_ASAP7_75t_L | 1.35 | 2 | 1.45 | 1.45 | 1.45 | yes |
-| INVx2_ASAP7_75t_L | 1.32 | 2 | 1.45 | 1.45 | 1.45 | yes |
+| AOI21x1_ASAP7_75t_L | - | 2 | 1.43 | 1.42 | 1.43 | yes |
+| BUFx3_ASAP7_75t_SL | 1.31 | 2 | 1.35 | 1.35 | 1.35 | yes |
+| BUFx6f_ASAP7_75t_SL | 1.29 (below the load index) | 1 | 1.37 | 1.37 | 1.37 | yes |
+| INVx1_ASAP7_75t_L | 1.35 | 2 | 1.45 | 1.44 | 1.45 | yes |
+| INVx2_ASAP7_75t_L | 1.32 | 2 | 1.46 | 1.46 | 1.47 | yes |
 | OA211x2_ASAP7_75t_L | - | 2 | 1.40 | 1.40 | 1.40 | yes |
 | OR2x2_ASAP7_75t_L | - | 1 | 1.42 | 1.42 | 1.42 | yes |
 | OR3x1_ASAP7_75t_L | - | 2 | 1.43 | 1.43 | 1.43 | yes |
