@@ -17,7 +17,7 @@ at least +13.3 ps of setup at SS and +5.9 ps of hold at FF, and the ready
 flags' least room rises from 17.4 to 28.5 ps. Everything else measures as in
 release 1.9; the top's worst hold at FF is now +2.7 ps, on a register path.
 
-Release 1.10's design and flow are those of commit
+Release 1.10 is commit 903e527. Its design and flow are those of commit
 721196d, built by ``make signoff`` from a clean clone (run 021) and packaged
 by ``make handoff`` in that clone (85 files, the 69 expected among them;
 ``make handoff-selftest`` exits 0). The 1.2 GHz grade was not laid out again:

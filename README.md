@@ -12,7 +12,7 @@ four times. `LIT_STATES` is 6, so each slice has three literal decoders.
 
 ![The routed top: four slices along the north edge, the buffers and memories in the centre column, the strip along the south edge](doc/images/lzd_top.png)
 
-**Release 1.10** (`doc/release.rst`) lays the
+**Release 1.10 is commit 903e527** (`doc/release.rst`). It lays the
 1.0667 GHz design out again with the top's ECO stage setting the hold cells
 and registers of the AXI4 input paths, so that every input meets the
 project's aim of +10 ps of setup and +3 ps of hold again
